@@ -1,0 +1,369 @@
+Interface
+=========
+
+The block ``occ`` has five interfaces: three window fill streams from the
+frame-store reader, the vector record stream from the motion estimator, the
+output record stream to the interpolator, a register port, and clock, reset
+and test pins. Everything except the register port runs on ``core_clk``.
+This page gives every rule that a testbench needs. The processing itself
+(candidates, interpolation, errors and the decision) is defined in
+:doc:`specification`, section "Processing".
+
+Ports
+-----
+
+======================  =====  ======  ========  ==========================================
+Port                    Dir    Width   Clock     Meaning
+======================  =====  ======  ========  ==========================================
+``core_clk``            in     1                 core clock, 85.5 MHz
+``core_rst_n``          in     1                 core reset, active low, asynchronous assert
+``cfg_clk``             in     1                 configuration clock, 27 MHz
+``cfg_rst_n``           in     1                 configuration reset, active low
+``fill_prev_valid``     in     1       core_clk  previous-frame fill beat offered
+``fill_prev_first``     in     1       core_clk  beat is the first of a frame
+``fill_prev_data``      in     64      core_clk  eight pixels
+``fill_prev_ready``     out    1       core_clk  beat accepted when valid and ready
+``fill_cur_*``          (same four ports for the current frame)
+``fill_next_*``         (same four ports for the next frame)
+``vec_valid``           in     1       core_clk  vector record offered
+``vec_data``            in     32      core_clk  vector record
+``vec_ready``           out    1       core_clk  record accepted when valid and ready
+``rec_valid``           out    1       core_clk  output record offered
+``rec_data``            out    128     core_clk  output record
+``rec_ready``           in     1       core_clk  record taken when valid and ready
+``csr_req``             in     1       cfg_clk   register access request
+``csr_we``              in     1       cfg_clk   1 for a write
+``csr_addr``            in     8       cfg_clk   byte address, bits 1:0 ignored
+``csr_wdata``           in     32      cfg_clk   write data
+``csr_ack``             out    1       cfg_clk   one-cycle acknowledge
+``csr_rdata``           out    32      cfg_clk   read data, valid with ``csr_ack``
+``scan_mode``           in     1                 test mode: reset bypass, one shift clock
+``scan_en``             in     1                 scan shift enable
+``scan_in``             in     8                 chain inputs
+``scan_out``            out    8                 chain outputs, low until the chains are stitched
+======================  =====  ======  ========  ==========================================
+
+In functional use ``scan_mode`` and ``scan_en`` are held low. Every ready
+output, ``rec_valid``, ``rec_data`` and ``csr_ack`` come straight from
+registers, so none of them depends on an input in the same cycle.
+``rec_data`` is zero in every cycle with ``rec_valid`` low, and
+``csr_rdata`` is zero in every cycle with ``csr_ack`` low.
+
+Streams and handshakes
+----------------------
+
+All four core streams use valid/ready. A transfer happens on the rising edge
+that ends a cycle in which both are high. A source must hold valid and data
+until the transfer; the block may change ready at any cycle boundary. In the
+rules below, "cycle t" is the clock period that ends with edge t, and a
+register's value "in cycle t" is the one it took at edge t-1.
+
+Fill beat
+~~~~~~~~~
+
+A beat is eight horizontally adjacent pixels of one window row of one frame,
+pixel 0 (leftmost) in bits 7:0 and pixel 7 in bits 63:56. Pixels are 8-bit
+luma. ``fill_*_first`` is high on the first beat of each frame.
+
+For each frame the reader sends, for every block row ``r`` from 0 to
+``rows - 1``, ``columns + 7`` strips, and every strip is 48 beats, window
+rows 0 to 47 from top to bottom. Strip ``s`` of block row ``r`` holds frame
+pixels ``x = 8s - 28`` to ``8s - 21`` of frame rows ``y = 8r - 20`` to
+``8r + 27``. A frame on one stream is therefore
+``rows x (columns + 7) x 48`` beats. Pixels outside the picture are
+supplied by the reader (replicated edges); the block does not check them.
+Within a block row, beat ``b = 48 s + w`` is strip ``s``, window row ``w``.
+
+Vector record
+~~~~~~~~~~~~~
+
+=======  ==========  ===============================================
+Bits     Field       Meaning
+=======  ==========  ===============================================
+9:0      ``vx``      horizontal vector, signed, quarter pixels
+19:10    ``vy``      vertical vector, signed, quarter pixels
+29:20    ``error``   match error from the motion estimator, unsigned
+30       ``first``   first record of a frame
+31       ``weak``    the estimator marks the vector unreliable
+=======  ==========  ===============================================
+
+A frame holds ``rows x columns`` records in raster order. A vector points
+from the previous frame towards the next: an object at pixel ``x`` in the
+current frame is at ``x + vx/4`` in the next one.
+
+Output record
+~~~~~~~~~~~~~
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+19:0       sub-block 0 vector (``vx`` in 9:0, ``vy`` in 19:10)
+39:20      sub-block 1 vector
+59:40      sub-block 2 vector
+79:60      sub-block 3 vector
+87:80      labels, two bits a sub-block, sub-block 0 in 81:80
+95:88      fetch modes, two bits a sub-block, sub-block 0 in 89:88
+115:96     background vector
+116        first record of a frame (block 0, 0)
+120:117    candidates tested, 0 to 8
+127:121    zero
+=========  ===========================================================
+
+Sub-blocks are numbered 0 (top left), 1 (top right), 2 (bottom left) and
+3 (bottom right) of the 8x8 block. Labels are 0 normal, 1 covering,
+2 uncovering. Fetch modes are 0 bidirectional, 1 backward (from the current
+frame only) and 2 forward (from the next frame only). Codes 3 are never
+produced. One record leaves for every block, in raster order.
+
+Register port
+~~~~~~~~~~~~~
+
+An access starts in a ``cfg_clk`` cycle where ``csr_req`` is high and
+``csr_ack`` is low. The block raises ``csr_ack`` for exactly the next cycle,
+with ``csr_rdata`` valid in that cycle for a read (zero for a write). The
+requester holds ``csr_we``, ``csr_addr`` and ``csr_wdata`` from the request
+until the acknowledge. A request that is still high in the acknowledge cycle
+is not a new access. If ``csr_req`` is high in the cycle after the
+acknowledge, that is a new access, so a requester that holds the request
+high gets one access every two cycles. A write takes effect on the register
+at the edge that ends the request cycle, so a read acknowledged after it
+returns the new value.
+
+Registers
+---------
+
+========  ======================  ======  ===========  ====================================================
+Address   Name                    Access  Reset        Fields
+========  ======================  ======  ===========  ====================================================
+0x00      ``CONTROL``             rw      0x00000000   0: ``enable``
+0x04      ``PHASE``               rw      0x00000008   3:0: output phase in sixteenths of a frame period
+0x08      ``GEOMETRY``            rw      0x000060AA   7:0: ``columns`` (blocks a row); 14:8: ``rows``
+0x0C      ``MATCH_THRESHOLD``     rw      0x00000258   12:0: base threshold on the two-sided cost
+0x10      ``OCCLUSION_MARGIN``    rw      0x0000012C   11:0: base margin between one-sided errors
+0x14      ``TEXTURE_GAIN``        rw      0x00000020   7:0: scaling of both by the block's texture
+0x18      ``STATUS``              ro                   0: copy pending; 1: core active; 15:8: frame count
+0x1C      ``IDENTITY``            ro      0x0CC001nn   31:16: 0x0CC0; 15:8: revision; 7:0: ``CANDIDATES``
+========  ======================  ======  ===========  ====================================================
+
+Bits outside the fields read as zero and ignore writes. Unmapped addresses
+read as zero and ignore writes; writes to ``STATUS`` and ``IDENTITY`` are
+ignored. Every access is acknowledged. The revision byte is 1 in the base
+revision and 2 in the revision that skips candidates outside the window.
+``columns`` must be 2 to 170 and ``rows`` 2 to 96; other values give
+undefined records but never stop the handshakes.
+
+``frame count`` counts, modulo 256, the frames whose last block has issued
+its end-of-block token since the core reset. ``core active`` is the core's
+clock-gate enable. Both arrive through the status crossing, so they lag the
+core by a few ``cfg_clk`` cycles and a read may see either side of a change.
+
+Configuration crossing
+----------------------
+
+A write to any rw register sets ``copy pending``. When a copy is pending
+and none is in flight, the register side loads all rw values into a holding
+register, clears ``copy pending`` and raises its request. The core side
+synchronizes the request, copies the holding register into its shadow
+registers in one edge, and answers. A write during a copy sets
+``copy pending`` again, so the last write always reaches the core. The
+shadow copy of ``enable`` takes effect at once. ``PHASE``, ``GEOMETRY`` and
+the three thresholds take effect at the next frame start (below), so every
+block of a frame uses one set of values. A copy takes about two ``cfg_clk``
+and four ``core_clk`` cycles; a bench must leave at least 30 ``core_clk``
+cycles between the write's acknowledge and the frame start that should see it.
+
+Status returns the same way: the core loads ``core active`` and
+``frame count`` into a holding register when it raises its request, and the
+register side copies them into ``STATUS``. The core starts a new status
+copy whenever the values differ from the last one sent and none is in flight.
+
+Operation
+---------
+
+Activation and frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is active when the shadow ``enable`` is 1. The first cycle in which
+it is active is **cycle 0** of a run: every ready output is high in that
+cycle, and all cycle numbers on this page and in the reference model count
+from it. A run ends when the core leaves the active state (enable cleared or
+core reset).
+
+Cycle 0 is the first frame start. After it, a frame start is the first
+cycle that comes after the token of the frame's last block and in which every
+fill stream has accepted the whole frame. (The vector stream has, since the
+last block needs the last record.) At each frame start the core loads the shadow ``PHASE``, ``GEOMETRY``
+and thresholds into its working registers, and the frame's ``columns``
+(``W``) and ``rows`` (``H``) apply to all four input streams and the
+sequencer.
+
+From cycle 0 each input stream waits for its first-of-frame marker. While
+waiting, it has ready high and accepts and drops every transfer whose
+``first`` bit is 0. The transfer that carries ``first = 1`` is the frame's
+first beat or record. After that the ``first`` bit is not examined again in
+the run: each stream counts its transfers to find frame and row ends, and
+the first transfer after a frame's last one belongs to the next frame.
+
+A stream that has accepted a whole frame holds ready low until the next
+frame start, so no stream accepts data of a frame before that frame starts.
+
+Vector stream
+~~~~~~~~~~~~~
+
+Let ``count(t)`` be the number of records of the current frame accepted in
+cycles before t. Records are numbered ``n = R W + C`` and kept in a 512-entry
+ring. The fetch target ``(r, c)`` is the block whose neighborhood is being
+read or held (below); it moves to the next block in the cycle after the
+sequencer takes the neighborhood, and stays on the frame's last block once
+that is taken. In cycle t, ``vec_ready`` is high if the core is
+active and either the stream is waiting for its marker, or all of these hold:
+``count(t) < W H`` and ``count(t) - (max(r-1, 0) W + c) < 512``.
+
+Neighborhood fetch
+~~~~~~~~~~~~~~~~~~
+
+The fetch reads a block's 3x3 neighborhood of records from the ring, one
+read a cycle, and holds it until the sequencer takes it. Rows are clamped to
+0 to ``H-1`` and columns to 0 to ``W-1``, so edges repeat the nearest
+record. For a block with ``c = 0`` it reads six records in the order
+``(r-1,0) (r,0) (r+1,0) (r-1,1) (r,1) (r+1,1)``. For ``c > 0`` it keeps the
+two right columns of the previous block and reads ``(r-1,c+1) (r,c+1)
+(r+1,c+1)``. A read of record ``n`` is issued in the first cycle at or after
+the fetch start in which ``count(t) > n``, one read a cycle, in order. The
+neighborhood is complete in the cycle that follows the last read by three
+cycles (read in t, complete from t+3).
+
+The fetch of block (0, 0) starts at the frame start. The fetch of every
+later block of the frame starts in the cycle after the sequencer takes the
+previous block's neighborhood. After the last block of a frame is taken,
+the fetch waits for the next frame start.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer handles one block at a time in raster order. A block has eight
+**setup cycles** followed by its **row cycles**.
+
+Setup cycle 0 of a block is the first cycle t in which the block's
+neighborhood is complete and which comes after the previous block's token
+cycle (for block (0, 0), at or after the frame start). In setup cycle 0 the
+sequencer takes the neighborhood. The candidate table (specification,
+"Candidates") is ready after setup cycle 7. Setup cycles never stall.
+
+A block tests ``n`` candidates, nine rows each: row ``i = 0`` to ``8`` of
+candidate 0, then of candidate 1, and so on. In the revision that skips
+candidates outside the window, those candidates are left out of the order.
+From the cycle after setup cycle 7 the sequencer, in every cycle, either
+**issues** the next row or **holds**. It issues row ``i`` of candidate ``k``
+in cycle t when, for each frame ``f`` (previous, current, next):
+
+- the read's beat has been written: with ``(x_f, y_f)`` the candidate's
+  window position in that frame (specification, "Projection"), row ``i``
+  needs beat ``need_f = r B + 48 S_f + y_f + i`` of the frame, where
+  ``B = 48 (W + 7)`` is a block row's beats and
+  ``S_f = c + floor((floor(x_f / 4) + 2) / 2)`` is the highest strip that
+  the read touches, and the stream must have accepted more than ``need_f``
+  beats of the frame in cycles up to t-2;
+
+and, for the block's last row only, the output has room: ``credit(t) > 0``,
+where ``credit(t) = 2 - tokens issued before t + records taken before t``.
+
+The block's last row carries its **end-of-block token**. A block that tests
+no candidate (only possible when every candidate is skipped) issues its
+token alone in a cycle of its own, in the first cycle after setup cycle 7
+with ``credit(t) > 0``. The next block's setup cycle 0 can be the cycle
+right after the token.
+
+With no stall, a block therefore takes ``8 + 9 n`` cycles, 80 at eight
+candidates.
+
+Fill streams
+~~~~~~~~~~~~
+
+Let the sequencer's row be the block row of the first block of the frame
+that has not issued its token. After the frame's last token and until the
+next frame start, every block row of the ending frame counts as below the
+sequencer's row. Let ``done(t)`` be the number of tokens
+issued in that block row before cycle t. A stream that is not waiting for its
+marker has ``fill_*_ready`` high in cycle t if the core is active, the stream
+has accepted fewer than ``H B`` beats of the frame, and the next beat, the
+frame's beat ``L = R B + 48 s + w``, has either ``R`` below the sequencer's
+row or ``s < 8 + done(t)``. The strip for block ``c + 1`` therefore enters
+once block ``c`` has issued its token, and a new block row's first eight
+strips once the previous row's last block has.
+
+The three streams are independent: back-pressure or a gap on one never
+affects another's ready, except through the sequencer's progress.
+
+Output
+~~~~~~
+
+The output is a two-entry queue. The record of a block whose token is issued
+in cycle t enters the queue at edge t+10. ``rec_valid`` is high whenever the
+queue holds a record, and ``rec_data`` is its oldest record. With
+``rec_ready`` high, a record is therefore offered in cycle t+11 exactly, and
+never later than 11 cycles after its last row address. The credit rule above
+guarantees that the queue never overflows.
+
+Enable cleared
+~~~~~~~~~~~~~~
+
+When the shadow ``enable`` falls, no further row or token is issued and the
+block in progress produces no record. Rows already issued drain through the
+pipeline. Records whose token was issued are still delivered through the
+queue, under ``rec_ready``. The input streams, fill and vector pointers,
+fetch and sequencer return to their start state, every ready output is low
+from the first cycle with ``enable`` at 0, and the root clock gate closes
+once the pipeline and the queue are empty. The block is then idle however
+the reader and estimator behave. Setting ``enable`` again starts a new run
+(cycle 0) with every stream waiting for its marker.
+
+Resets
+------
+
+A **core reset** alone (``core_rst_n`` low) clears the core: the pipeline,
+queue, streams, fetch, sequencer, shadow registers (to the reset values in
+the register table) and the status crossing. Every ready output and
+``rec_valid`` are low from the assertion until the core is active again, and
+no transfer is accepted in between, including in the first cycles after the
+reset is released. A record that was offered but not taken is lost. After
+the release the core asks the register side to send its values again; when
+that copy arrives with ``enable`` set, a new run starts as after enabling,
+with every stream waiting for its marker. The register side and its values
+are not touched, and register accesses go on during the core reset.
+
+A **configuration reset** alone (``cfg_rst_n`` low) returns the registers
+to their reset values, clears ``copy pending``, and holds ``csr_ack`` low
+until two ``cfg_clk`` cycles after the release. A request held across the
+release is acknowledged after that. The core is not touched: it goes on with
+the shadow values it holds until a later write completes a copy. A copy that
+was in flight completes with the values loaded before the reset or does not
+happen; the shadow registers are never a mix of old and new values.
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. With ``scan_mode`` high the synchronizers
+are bypassed and both resets follow their ports.
+
+Where requests meet
+-------------------
+
+================================================  ==========================================================
+Case                                              Outcome
+================================================  ==========================================================
+fill write and row read on one window macro       Both happen in the same cycle on different ports, and a
+                                                  read never addresses a word that is written in the same
+                                                  cycle (the two-cycle rule of the sequencer).
+record write and neighborhood read, vector macro  The same: a read waits until the record was accepted at
+                                                  least one cycle earlier.
+register write and copy in flight                 The write completes at once; a second copy follows.
+register read during a core reset                 Acknowledged as usual; ``STATUS`` shows the last values
+                                                  that crossed.
+register access during a configuration reset      Not acknowledged until two cycles after the release.
+write to a rw register in the middle of a frame   Takes effect at the next frame start.
+enable cleared and set again before the copy      Only the value in the holding register at the copy edge
+                                                  counts; two writes between copies give one copy.
+back-pressure on several streams at once          Each stream waits on its own ready; the order in which
+                                                  streams resume is free, and the records are the same.
+a stream offers data while the core is inactive   Not accepted; ready is low.
+``first`` set in the middle of a frame            Ignored; the stream keeps counting.
+================================================  ==========================================================
