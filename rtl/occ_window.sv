@@ -1,0 +1,421 @@
+// Window memory of one frame. Fill beats are counted by block row, strip and
+// window row, and the two words of a beat are captured by two of the three
+// banks two cycles after the beat is accepted. The word at column u and
+// window row w lives in bank (u + w) mod 3 at address 16 floor(w / 3) +
+// (u mod 16), so the three words of any read sit in different banks and a
+// row reads in one cycle.
+module occ_window (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        active_next,
+  input  logic        frame_start,
+  input  logic [7:0]  strip_last,
+  input  logic [6:0]  rows_last,
+
+  // Fill stream
+  input  logic        fill_valid,
+  input  logic        fill_first,
+  input  logic [63:0] fill_data,
+  output logic        fill_ready,
+
+  // Sequencer position, and where a token in this cycle moves it
+  input  logic        token_issue,
+  input  logic [6:0]  block_row,
+  input  logic [7:0]  block_col,
+  input  logic        frame_done,
+  input  logic        token_next_row,
+  input  logic        token_last,
+
+  // Fill position {block row, strip, window row} of the next beat
+  output logic [20:0] fill_count,
+  output logic        fill_complete_next,
+
+  // Row read, in the decision cycle
+  input  logic        read_issue,
+  input  logic [3:0]  read_row_third,
+  input  logic [3:0]  read_word,
+  input  logic [1:0]  read_bank,
+  input  logic [1:0]  read_byte,
+  input  logic [1:0]  read_frac_x,
+  input  logic [1:0]  read_frac_y,
+
+  // Row bus
+  output logic [95:0] bank_data,
+  output logic [1:0]  word_bank,
+  output logic [1:0]  byte_offset,
+  output logic [1:0]  frac_x,
+  output logic [1:0]  frac_y
+);
+
+  // Fill position
+  logic        waiting;
+  logic [6:0]  fill_row;
+  logic [7:0]  fill_strip;
+  logic [5:0]  fill_line;
+  logic [1:0]  strip_mod3;
+  logic [1:0]  line_mod3;
+  logic [3:0]  line_third;
+  logic        accept;
+  logic        store;
+  logic        last_line;
+  logic        at_last_strip;
+  logic        at_last_row;
+  logic        complete;
+  logic        last_beat;
+  logic        at_last_strip_step;
+  logic        at_last_row_step;
+  logic        waiting_next;
+  logic [6:0]  row_step;
+  logic [7:0]  strip_step;
+  logic [5:0]  line_step;
+  logic [1:0]  strip_mod3_step;
+  logic [1:0]  line_mod3_step;
+  logic [3:0]  line_third_step;
+  logic        row_below;
+  logic        row_here;
+  logic        row_before;
+  logic        row_two_below;
+  logic        row_after;
+  logic        strip_open;
+  logic        strip_edge;
+  logic        strip_open_next;
+  logic        strip_edge_next;
+  logic        strip_first;
+  logic        strip_first_next;
+  logic        allow_hold;
+  logic        allow_store;
+  logic        widen_hold;
+  logic        widen_store;
+  logic        ready_hold;
+  logic        ready_store;
+  logic        ready_counted;
+
+  // Beat register next to the pins
+  logic        beat_clk;
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic [2:0]  beat_strip_low;
+  logic [1:0]  beat_strip_mod3;
+  logic [1:0]  beat_line_mod3;
+  logic [3:0]  beat_line_third;
+  logic [1:0]  beat_bank;
+  logic [1:0]  beat_bank_second;
+
+  // Write stage
+  logic             write_clk;
+  logic [2:0]       write_enable;
+  logic [2:0][7:0]  write_address;
+  logic [2:0][31:0] write_data;
+
+  // Read stages
+  logic             address_clk;
+  logic             read_enable;
+  logic [2:0][7:0]  read_address;
+  logic [2:0][31:0] read_data;
+  logic             read_valid1;
+  logic             read_valid2;
+  logic [7:0]       read_side1;
+  logic [7:0]       read_side2;
+  logic [7:0]       read_side3;
+  logic             data_clk;
+
+  assign accept = fill_valid & fill_ready;
+  assign store = accept & (~waiting | fill_first);
+  assign waiting_next = waiting & ~store;
+  assign last_beat = at_last_row & at_last_strip & last_line;
+
+  // Position after one more beat
+  always_comb begin
+    row_step = fill_row;
+    strip_step = fill_strip;
+    line_step = fill_line;
+    strip_mod3_step = strip_mod3;
+    line_mod3_step = line_mod3;
+    line_third_step = line_third;
+    at_last_strip_step = at_last_strip;
+    at_last_row_step = at_last_row;
+    if (last_line) begin
+      line_step = '0;
+      line_mod3_step = '0;
+      line_third_step = '0;
+      if (at_last_strip) begin
+        strip_step = '0;
+        strip_mod3_step = '0;
+        row_step = fill_row + 7'd1;
+        at_last_strip_step = 1'b0;
+        at_last_row_step = (fill_row + 7'd1 == rows_last);
+      end else begin
+        strip_step = fill_strip + 8'd1;
+        strip_mod3_step = (strip_mod3 == 2'd2) ? 2'd0 : strip_mod3 + 2'd1;
+        at_last_strip_step = (fill_strip + 8'd1 == strip_last);
+      end
+    end else begin
+      line_step = fill_line + 6'd1;
+      if (line_mod3 == 2'd2) begin
+        line_mod3_step = '0;
+        line_third_step = line_third + 4'd1;
+      end else begin
+        line_mod3_step = line_mod3 + 2'd1;
+      end
+    end
+  end
+
+  // A stream that still waits for its marker is at beat 0, never at the
+  // last beat, so the marker bit stays out of this path.
+  assign fill_complete_next = complete | (accept & last_beat);
+
+  // Ready of the next cycle. Beats of earlier block rows always enter, and
+  // in the sequencer's block row the strip of block c + 1 enters once block
+  // c has sent its token. After the frame's last token every beat enters.
+  // Beats of a later block row wait, because its first strips take the
+  // window places that the row's last block still reads. A token only widens
+  // the rule: by strip c + 8 within the row, and by the rest of the row and
+  // the next row's first strips when it moves to the next row. The rule is
+  // worked out for the position with and without this cycle's beat, and the
+  // token comes last.
+  assign row_below = (fill_row < block_row);
+  assign row_here = (fill_row == block_row);
+  assign row_before = (fill_row + 7'd1 == block_row);
+  assign row_two_below = (fill_row + 7'd1 < block_row);
+  assign row_after = (fill_row == block_row + 7'd1);
+  assign strip_open = ({1'b0, fill_strip} < {1'b0, block_col} + 9'd8);
+  assign strip_edge = ({1'b0, fill_strip} == {1'b0, block_col} + 9'd8);
+  assign strip_open_next = ({1'b0, fill_strip} < {1'b0, block_col} + 9'd7);
+  assign strip_edge_next = ({1'b0, fill_strip} == {1'b0, block_col} + 9'd7);
+  assign strip_first = (fill_strip < 8'd8);
+  assign strip_first_next = (fill_strip < 8'd7);
+
+  assign allow_hold = frame_done | row_below | (row_here & strip_open);
+  assign widen_hold = token_last | (token_next_row ? (row_here | (row_after & strip_first)) : (row_here & strip_edge));
+
+  // With a beat: the next line, the next strip, or the next block row
+  always_comb begin
+    if (!last_line) begin
+      allow_store = allow_hold;
+      widen_store = widen_hold;
+    end else if (!at_last_strip) begin
+      allow_store = frame_done | row_below | (row_here & strip_open_next);
+      widen_store = token_last | (token_next_row ? (row_here | (row_after & strip_first_next)) : (row_here & strip_edge_next));
+    end else begin
+      allow_store = frame_done | row_two_below | row_before;
+      widen_store = token_last | (token_next_row & (row_before | row_here));
+    end
+  end
+
+  assign ready_hold = ~complete & (allow_hold | (token_issue & widen_hold));
+  assign ready_store = ~(complete | last_beat) & (allow_store | (token_issue & widen_store));
+  assign ready_counted = store ? ready_store : ready_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b1;
+      fill_row <= '0;
+      fill_strip <= '0;
+      fill_line <= '0;
+      strip_mod3 <= '0;
+      line_mod3 <= '0;
+      line_third <= '0;
+      last_line <= 1'b0;
+      at_last_strip <= 1'b0;
+      at_last_row <= 1'b0;
+      complete <= 1'b0;
+      fill_ready <= 1'b0;
+    end else if (!active_next) begin
+      waiting <= 1'b1;
+      fill_row <= '0;
+      fill_strip <= '0;
+      fill_line <= '0;
+      strip_mod3 <= '0;
+      line_mod3 <= '0;
+      line_third <= '0;
+      last_line <= 1'b0;
+      at_last_strip <= 1'b0;
+      at_last_row <= 1'b0;
+      complete <= 1'b0;
+      fill_ready <= 1'b0;
+    end else if (frame_start) begin
+      waiting <= waiting_next;
+      fill_row <= '0;
+      fill_strip <= '0;
+      fill_line <= '0;
+      strip_mod3 <= '0;
+      line_mod3 <= '0;
+      line_third <= '0;
+      last_line <= 1'b0;
+      at_last_strip <= 1'b0;
+      at_last_row <= 1'b0;
+      complete <= 1'b0;
+      fill_ready <= 1'b1;
+    end else begin
+      waiting <= waiting_next;
+      if (store) begin
+        fill_row <= row_step;
+        fill_strip <= strip_step;
+        fill_line <= line_step;
+        strip_mod3 <= strip_mod3_step;
+        line_mod3 <= line_mod3_step;
+        line_third <= line_third_step;
+        last_line <= ~last_line & (fill_line == 6'd46);
+        at_last_strip <= at_last_strip_step;
+        at_last_row <= at_last_row_step;
+        complete <= complete | last_beat;
+      end
+      fill_ready <= waiting_next | ready_counted;
+    end
+  end
+
+  assign fill_count = {fill_row, fill_strip, fill_line};
+
+  // Beat register
+  occ_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= fill_data;
+    beat_strip_low <= fill_strip[2:0];
+    beat_strip_mod3 <= strip_mod3;
+    beat_line_mod3 <= line_mod3;
+    beat_line_third <= line_third;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= store;
+    end
+  end
+
+  // Word 2s goes to bank (2s + w) mod 3 and word 2s + 1 to the bank after it
+  always_comb begin
+    case ({beat_strip_mod3, beat_line_mod3})
+      4'b00_00: beat_bank = 2'd0;
+      4'b00_01: beat_bank = 2'd1;
+      4'b00_10: beat_bank = 2'd2;
+      4'b01_00: beat_bank = 2'd2;
+      4'b01_01: beat_bank = 2'd0;
+      4'b01_10: beat_bank = 2'd1;
+      4'b10_00: beat_bank = 2'd1;
+      4'b10_01: beat_bank = 2'd2;
+      default: beat_bank = 2'd0;
+    endcase
+    beat_bank_second = (beat_bank == 2'd2) ? 2'd0 : beat_bank + 2'd1;
+  end
+
+  // Write stage
+  occ_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int b = 0; b < 3; b++) begin
+      write_address[b] <= {beat_line_third, beat_strip_low, (beat_bank_second == 2'(b))};
+      write_data[b] <= (beat_bank_second == 2'(b)) ? beat_data[63:32] : beat_data[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        write_enable[b] <= beat_valid & ((beat_bank == 2'(b)) | (beat_bank_second == 2'(b)));
+      end
+    end
+  end
+
+  // Read address per bank. Bank b holds word (b - read_bank) mod 3 of the
+  // read, and the word column wraps at 16.
+  occ_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    for (int b = 0; b < 3; b++) begin
+      read_address[b] <= {read_row_third, read_word + 4'((3'(b) + 3'd3 - 3'(read_bank)) % 3'd3)};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= read_issue;
+    end
+  end
+
+  occ_sram_256x32 u_bank0 (
+    .clk           (clk),
+    .write_enable  (write_enable[0]),
+    .write_address (write_address[0]),
+    .write_data    (write_data[0]),
+    .read_enable   (read_enable),
+    .read_address  (read_address[0]),
+    .read_data     (read_data[0])
+  );
+
+  occ_sram_256x32 u_bank1 (
+    .clk           (clk),
+    .write_enable  (write_enable[1]),
+    .write_address (write_address[1]),
+    .write_data    (write_data[1]),
+    .read_enable   (read_enable),
+    .read_address  (read_address[1]),
+    .read_data     (read_data[1])
+  );
+
+  occ_sram_256x32 u_bank2 (
+    .clk           (clk),
+    .write_enable  (write_enable[2]),
+    .write_address (write_address[2]),
+    .write_data    (write_data[2]),
+    .read_enable   (read_enable),
+    .read_address  (read_address[2]),
+    .read_data     (read_data[2])
+  );
+
+  // Row fields beside the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid1 <= 1'b0;
+      read_valid2 <= 1'b0;
+      read_side1 <= '0;
+      read_side2 <= '0;
+      read_side3 <= '0;
+    end else begin
+      read_valid1 <= read_issue;
+      read_valid2 <= read_valid1;
+      read_side1 <= {read_bank, read_byte, read_frac_x, read_frac_y};
+      read_side2 <= read_side1;
+      read_side3 <= read_side2;
+    end
+  end
+
+  // Bank data register, loaded only after a read because the macro output
+  // is not held between reads
+  occ_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_valid2),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    bank_data <= {read_data[2], read_data[1], read_data[0]};
+  end
+
+  assign {word_bank, byte_offset, frac_x, frac_y} = read_side3;
+
+endmodule
