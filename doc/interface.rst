@@ -217,7 +217,9 @@ read or held (below); it moves to the next block in the cycle after the
 sequencer takes the neighborhood, and stays on the frame's last block once
 that is taken. In cycle t, ``vec_ready`` is high if the core is
 active and either the stream is waiting for its marker, or all of these hold:
-``count(t) < W H`` and ``count(t) - (max(r-1, 0) W + c) < 512``.
+``count(t) < W H`` and ``count(t) - oldest < 512``, where ``oldest`` is 0
+while the fetch target is in block row 0 (every block of row 1 reads row 0
+again from its first column) and ``(r-1) W + c`` after that.
 
 Neighborhood fetch
 ~~~~~~~~~~~~~~~~~~
@@ -288,7 +290,8 @@ issued in that block row before cycle t. A stream that is not waiting for its
 marker has ``fill_*_ready`` high in cycle t if the core is active, the stream
 has accepted fewer than ``H B`` beats of the frame, and the next beat, the
 frame's beat ``L = R B + 48 s + w``, has either ``R`` below the sequencer's
-row or ``s < 8 + done(t)``. The strip for block ``c + 1`` therefore enters
+row, or ``R`` equal to it and ``s < 8 + done(t)``. A stream never enters the
+next block row while the current row's last block can still read. The strip for block ``c + 1`` therefore enters
 once block ``c`` has issued its token, and a new block row's first eight
 strips once the previous row's last block has.
 

@@ -145,3 +145,71 @@ which is then the only source.
 The record holds the four sub-block vectors, labels and fetch modes, the
 background slot's vector, the first-of-frame bit for block (0, 0) and the
 number of candidates tested (``n``, or the in-window count in revision 2).
+
+Throughput
+----------
+
+A block takes ``8 + 9 n`` cycles when nothing stalls: eight setup cycles
+and nine row reads for each of its ``n`` candidates. In a frame of ordinary
+motion the interior blocks have eight distinct vectors in their
+neighborhood, so ``n = 8`` and a block takes 80 cycles. Blocks on the top and
+bottom block rows see a clamped neighborhood with at most six distinct
+vectors, and take 62 cycles at most.
+
+Each block row also waits for the window prefill, which can only start
+after the previous row's last token. The first block of a row reads only
+the strips that it touches, so its reads overlap the last part of the
+384-beat prefill. In the reference model an interior 170-block row with
+small vectors takes ``170 x 80 + 170 = 13,770`` cycles, so a frame of 96 rows
+takes about 1.32 M cycles, against the 1,425,000 cycles that 60 interpolated
+frames a second allow (14,843 cycles a row). The plan's figure of 13,984
+cycles a row counted the whole prefill. The workload run of the testbench measures the
+figure ``row_cycles`` on full-width rows.
+
+A read that reaches the newest strip of the window (a displacement of 20
+pixels or more to the right) can stall on the fill. With the reader
+supplying a beat every cycle the strip for block ``c + 1`` starts as soon as
+block ``c`` has issued its token, and it is complete 48 cycles later, so
+such reads stall only for the first candidates of a block.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (85.5 MHz, 11.695 ns) drives all core logic and the 20 clock
+pins of the ten memories. It first enters the root gate ``u_root_gate``,
+placed near the clock port, whose enable is the registered ``core_active``
+(the shadow ``enable``, or anything still in the pipeline or the output
+queue). The enable synchronizer, the core side of the configuration
+crossing and the ``core_active`` register run on the ungated clock, so the
+block can wake up. Leaf gates below the root take the stage valid bits, and
+the gates of the sequencer and of the lanes' entry stage take the step
+decision. The gate cell is ``sky130_fd_sc_hd__sdlclkp_4``, whose test enable
+is driven by ``scan_en``, so every flop shifts in scan mode.
+
+``cfg_clk`` (27 MHz, 37.037 ns) drives only the register file and the
+register side of the crossing. It is asynchronous to ``core_clk``. In scan
+mode ``u_cfg_clock_mux`` switches these flops to ``core_clk``, so that all
+eight chains shift on one clock.
+
+The two clocks meet only in the configuration crossing. Each direction is a
+four-phase request and acknowledge, with the request synchronized by two
+flops (``occ_sync``) and the data held in a register without reset that is
+loaded when the request rises and stays unchanged until the acknowledge
+returns. The data paths of the crossing are bounded to one core period in
+the constraints, and nothing else crosses.
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through ``occ_reset_sync`` in their own domain. ``scan_mode`` bypasses both
+synchronizers, so that the resets are controllable in test.
+
+Scan
+----
+
+The block has full scan in eight chains, balanced within 5%, which shift at
+20 MHz on ``core_clk`` with ``scan_en`` high. The flops are swapped for scan
+flops after the floorplan, and the chains are stitched by location after
+global placement. No chain ends on the first stage of a synchronizer. The
+``shift`` mode holds ``scan_mode`` and ``scan_en`` at 1 by case analysis,
+and the ``func`` mode holds them at 0. The scan ports stand in the RTL from
+the start, with ``scan_out`` tied low until the chains are stitched, so the
+RTL, the netlist and the abstract always have the same ports.

@@ -511,13 +511,18 @@ class Occ:
                 else:
                     beat_row = stream.count // config.row_beats
                     strip = (stream.count % config.row_beats) // STRIP_BEATS
-                    ready[name] = int(beat_row < sequencer_row or strip < PREFILL_STRIPS + done)
+                    same_row = beat_row == sequencer_row
+                    ready[name] = int(beat_row < sequencer_row
+                                      or (same_row and strip < PREFILL_STRIPS + done))
             if not active:
                 ready["vec"] = 0
             elif not vec_synced:
                 ready["vec"] = 1
             else:
-                oldest = max(fetch_target[0] - 1, 0) * config.columns + fetch_target[1]
+                if fetch_target[0] == 0:
+                    oldest = 0
+                else:
+                    oldest = (fetch_target[0] - 1) * config.columns + fetch_target[1]
                 count = len(vec_records)
                 ready["vec"] = int(count < config.frame_records and count - oldest < RING_ENTRIES)
 
