@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was fixed in the plan before the specification was written.
+The last column names the testbench run (``+test=NAME``) or the layout run
+that covers the finding. Runs are described in ``tb/README.rst`` and the
+layout runs in ``runs/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Static picture, all vectors zero. The rule "needed rows at or below
+       the fill pointer" held block ``c+1``'s first read until the strip of
+       block ``c+1`` was written, although that read touches only older
+       strips. A block took about 93 cycles and a row 16,194.
+     - serious
+     - A read compares its own highest strip and row with the frame's
+       written count (interface, "Sequencer"), so only a read that reaches
+       the newest strip can wait.
+     - ``workload`` (no stall with ordinary vectors, ``row_cycles`` 13,774);
+       ``frame_edges`` and ``stalls`` (reads of the newest strip stall and
+       still match the model)
+   * - DR2
+     - Block ``(r,169)`` issues its last row, then block ``(r+1,0)`` waits
+       for the prefill. With every stage gated by the step decision, the
+       record left near cycle 390 instead of 10, and at a frame end with
+       enable low it never left.
+     - serious
+     - The step decision gates only the sequencer and the lanes' entry
+       stage; later stages run on their own valid bits, and the record
+       follows the end-of-block token.
+     - assertion in every run: a record is offered exactly 11 cycles after
+       its token when the queue ahead of it is empty; ``workload`` and
+       ``stalls`` exercise row and frame ends
+   * - DR3
+     - Block ``c`` has background (-12,0) and block ``c+1`` (0,0). Block
+       ``c+1``'s setup rewrote the table that block ``c``'s last stages
+       still read, so record ``c`` carried (0,0).
+     - serious
+     - Everything the record needs travels on the row bus with the rows and
+       the token (microarchitecture, "Row bus"); texture scaling is applied
+       at the compare stage.
+     - ``neighbors``
+   * - DR4
+     - Rows of four with 60 um channels are 2,099 um wide, so 1.4:1 needs
+       a core of 3.21 mm2 and, at 46%, 0.555 mm2 of cells.
+     - serious
+     - Rows flush with the core edges and 30 um channels (2,009 um, at
+       least 0.40 mm2 of cells); both figures checked at the first
+       synthesis. See DR13 for the result.
+     - first synthesis and ``flow/outline.tcl``; the layout check in CI
+   * - DR5
+     - With 0.555 mm2 of cells the central band starts at 69% and ends at
+       76 to 79%.
+     - serious
+     - The central band starts at no more than about 60%; region densities
+       are measured at the first placement.
+     - band densities at the trial placement (``runs/``)
+   * - DR6
+     - After reset every ready is low and enable was to take effect at a
+       frame start that only a record can show, so the block stayed idle.
+       Clearing enable waited for a frame end that never came with the
+       reader stopped.
+     - serious
+     - Setting enable makes the core active at once and every stream waits
+       for its marker; clearing it stops at once, drains issued rows,
+       drops the rest of the frame and closes the root gate.
+     - ``enable``; ``workload`` ends with enable cleared and idle ports
+   * - DR7
+     - A core reset during block (40,77) with the reader in the middle of a
+       strip left every later window offset, and the interpolator got a
+       partial frame.
+     - serious
+     - ``fill_*_first`` marks each frame's first beat and every stream
+       drops data until its marker; the output record carries a
+       first-of-frame bit.
+     - ``core_reset`` (mid-strip reset, access in the first cycle after it,
+       next frame matched)
+   * - DR8
+     - A uniform pan of 20 pixels at phase 0.5 projects 30 pixels into the
+       previous frame. The skipping revision issued no row and the record
+       never came.
+     - serious
+     - Every block sends an end-of-block token with its last row or in a
+       cycle of its own, and the record, the room check and the 11-cycle
+       rule follow it. The record with every error saturated is defined.
+     - ``frame_edges`` (the pan, clamped in the base revision; the cases for
+       the skipping revision are generated and wait for that revision)
+   * - DR9
+     - A threshold write's request passes the synchronizer, then
+       ``cfg_rst_n`` asserts before the copy edge, so the core copied
+       defaults or a mix.
+     - serious
+     - Each direction sends from a holding register without reset, loaded
+       when the request rises; only request and acknowledge reset.
+     - ``config_reset`` (six resets during a copy, next frame wholly old or
+       wholly new); ``core_reset`` (reset during a status copy)
+   * - DR10
+     - Thresholds copied whenever the handshake completes applied from
+       block ``k`` or ``k+1``; cutting the rows at row 50 left the row
+       counter past the last row.
+     - minor
+     - Thresholds, phase and geometry take effect at the next frame start;
+       ``STATUS`` shows a copy pending.
+     - ``midframe_writes``, ``stalls``
+   * - DR11
+     - The read-address pins were described on the wrong edges, and 32
+       read-address wires ran through unbudgeted bands.
+     - minor
+     - Description corrected; the eastern macros are R180 (north) and MY
+       (south).
+     - macro orientation in the layout check (``scripts/check_layout.py``)
+   * - DR12
+     - The budget left out the scan flop's clock-to-output and setup, so
+       9.7 ns remain flop to flop, and 4.2 ns on the SRAM read path.
+     - minor
+     - Budget table corrected.
+     - placed timing at the slow corner with scan flops (``runs/``)
+
+Findings after the first synthesis
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR13
+     - The full design at eight candidates synthesizes to 25,059 cells and
+       0.304 mm2 after the scan swap, a quarter short of the 0.40 mm2 that
+       rows of four need at 46% and 1.4:1. At 46% the die would be 1.50:1.
+       Channels of 15 um need 0.34 mm2, and channels narrow enough to fit
+       (5 um) leave the short-edge pins unreachable. Rows of three leave
+       87 um of the central band for three gaps between four stacked
+       macros.
+     - serious
+     - No arrangement meets both 46% and 1.4:1 with these cells. The
+       aspect limit is kept and the arrangement of the plan stays, because
+       it is the one that the data flow wants: the core is sized by the
+       rows of four at 1.4:1. The starting utilization (about 35%) stands
+       as a miss in ``signoff/pending``. No logic is added to reach a size.
+     - ``doc/floorplan.rst``; the layout check reports the utilization

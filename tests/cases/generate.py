@@ -1,0 +1,1108 @@
+#!/usr/bin/env python3
+"""Builds the testbench's case files from stimulus and the reference model."""
+
+import argparse
+import os
+import shutil
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model.occ_model import Config, run, vector_record  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+CANDIDATES = 8
+REVISIONS = (1, 2)
+
+CORE_NS = 11.695
+CFG_NS = 37.037
+CFG_IN_CORE = CFG_NS / CORE_NS
+
+STREAMS = ("prev", "cur", "next")
+ALL_STREAMS = STREAMS + ("vec",)
+
+# register map
+CONTROL = 0x00
+PHASE = 0x04
+GEOMETRY = 0x08
+MATCH = 0x0C
+MARGIN = 0x10
+GAIN = 0x14
+STATUS = 0x18
+IDENTITY = 0x1C
+
+# the bench reads the revision itself and picks its cases by it
+IDENTITY_MASK = 0xFFFF00FF
+DEFAULTS = {CONTROL: 0x0, PHASE: 0x8, GEOMETRY: 0x60AA, MATCH: 0x258, MARGIN: 0x12C, GAIN: 0x20}
+
+# shared with tb/occ_tb.sv
+FORMAT_TAG = 0x0CC00001
+EV_WRITE = 1
+EV_READ = 2
+EV_CORE_RESET = 3
+EV_CFG_RESET = 4
+EV_ARM = 5
+BEFORE_FIRST = 0xFFFFFFFF
+NO_WRITE = 0xFFFFFFFF
+NOT_TAKEN = 0xFFFFFFFF
+PROBE_NONE = 0
+PROBE_HELD = 1
+PROBE_AFTER = 2
+CHUNK_PICTURE = 1
+CHUNK_RAW = 2
+FRAME_IDS = 1024
+SEGMENT_WORDS = 16
+MANIFEST_HEADER = 16
+LIMITS = {
+    "pictures": 1 << 16,
+    "raw": 1 << 12,
+    "chunks": 1 << 10,
+    "vectors": 1 << 14,
+    "cycles": 1 << 17,
+    "records": 1 << 12,
+    "events": 1 << 9,
+    "manifest": 1024,
+}
+
+MARGIN_PX = 160
+
+
+# Scenes
+
+def bilinear(image, ys, xs):
+    height, width = image.shape
+    y0 = np.floor(ys).astype(int)
+    x0 = np.floor(xs).astype(int)
+    fy = ys - y0
+    fx = xs - x0
+    ya = np.clip(y0, 0, height - 1)
+    yb = np.clip(y0 + 1, 0, height - 1)
+    xa = np.clip(x0, 0, width - 1)
+    xb = np.clip(x0 + 1, 0, width - 1)
+    top = image[ya, xa] * (1 - fx) + image[ya, xb] * fx
+    bottom = image[yb, xa] * (1 - fx) + image[yb, xb] * fx
+    return top * (1 - fy) + bottom * fy
+
+
+def texture(rng, height, width, style):
+    if style == "flat":
+        return np.full((height, width), float(rng.integers(50, 200)))
+    scale, amplitude, grain = {"smooth": (7, 45, 4), "busy": (2, 55, 12), "fine": (3, 35, 8)}[style]
+    grid = rng.normal(0.0, amplitude, (height // scale + 3, width // scale + 3))
+    ys, xs = np.mgrid[0:height, 0:width].astype(float)
+    return 128 + bilinear(grid, ys / scale, xs / scale) + rng.normal(0.0, grain, (height, width))
+
+
+@dataclass
+class Layer:
+    texture: np.ndarray
+    vector: tuple
+    mask: object = None
+
+
+def make_layer(rng, columns, rows, vector, style, mask=None):
+    height = 8 * rows + 2 * MARGIN_PX
+    width = 8 * columns + 2 * MARGIN_PX
+    return Layer(texture(rng, height, width, style), vector, mask)
+
+
+def rectangle(x0, y0, width, height):
+    return lambda xs, ys: (xs >= x0) & (xs < x0 + width) & (ys >= y0) & (ys < y0 + height)
+
+
+def stripes(period, width):
+    return lambda xs, ys: np.mod(np.floor(xs), period) < width
+
+
+def render(layers, columns, rows, tau):
+    ys, xs = np.mgrid[0:8 * rows, 0:8 * columns].astype(float)
+    picture = np.zeros(xs.shape)
+    for layer in layers:
+        vx, vy = layer.vector
+        source_x = xs - tau * vx / 4.0
+        source_y = ys - tau * vy / 4.0
+        value = bilinear(layer.texture, source_y + MARGIN_PX, source_x + MARGIN_PX)
+        if layer.mask is None:
+            picture = value
+        else:
+            picture = np.where(layer.mask(source_x, source_y), value, picture)
+    return np.clip(np.rint(picture), 0, 255).astype(np.uint8)
+
+
+def scene_vectors(layers, columns, rows):
+    vectors = []
+    for r in range(rows):
+        row = []
+        for c in range(columns):
+            x = np.array([8.0 * c + 3.5])
+            y = np.array([8.0 * r + 3.5])
+            vector = layers[0].vector
+            for layer in layers[1:]:
+                if layer.mask(x, y)[0]:
+                    vector = layer.vector
+            row.append(tuple(vector))
+        vectors.append(row)
+    return vectors
+
+
+def window_positions(vector, phase):
+    vx, vy = vector
+    px = (phase * vx + 8) >> 4
+    py = (phase * vy + 8) >> 4
+    offsets = ((-vx - px, -vy - py), (-px, -py), (vx - px, vy - py))
+    return [(28 + (dx >> 2), 20 + (dy >> 2)) for dx, dy in offsets]
+
+
+def inside(vector, phase):
+    return all(0 <= x <= 55 and 0 <= y <= 39 for x, y in window_positions(vector, phase))
+
+
+def reaches_newest_strip(vector, phase):
+    return inside(vector, phase) and any(x >= 48 for x, _ in window_positions(vector, phase))
+
+
+# Stimulus patterns
+
+class Pattern:
+    """Offer or rec_ready bits, the same prefix for any length."""
+
+    def __init__(self, kind="always", seed=0, duty=1.0, burst=8.0, low=()):
+        self.kind = kind
+        self.seed = seed
+        self.duty = duty
+        self.burst = burst
+        self.low = list(low)
+
+    def __call__(self, length):
+        if self.kind == "always":
+            bits = [1] * length
+        else:
+            rng = np.random.default_rng(self.seed)
+            draws = rng.random(length)
+            mean_on = self.burst
+            mean_off = max(1.0, self.burst * (1.0 - self.duty) / max(self.duty, 1e-3))
+            state = 1
+            bits = []
+            for draw in draws:
+                bits.append(state)
+                leave = 1.0 / mean_on if state else 1.0 / mean_off
+                if draw < leave:
+                    state ^= 1
+        for start, stop in self.low:
+            for t in range(start, min(stop, length)):
+                bits[t] = 0
+        return bits
+
+    def with_low(self, start, stop):
+        return Pattern(self.kind, self.seed, self.duty, self.burst, self.low + [(start, stop)])
+
+
+ALWAYS = Pattern()
+
+
+# Case building
+
+@dataclass
+class Frame:
+    config: Config
+    pictures: dict
+    vectors: list
+
+
+@dataclass
+class Sim:
+    configs: list
+    fill: dict
+    vec: list
+    offer: dict
+    rec_ready: list
+    result: object
+    cycles: int
+
+    def frame_ends(self):
+        """Token cycle of the last block of each frame the run completed."""
+        ends = []
+        for record in self.result.records:
+            config = self.configs[min(record.frame, len(self.configs) - 1)]
+            if record.row == config.rows - 1 and record.column == config.columns - 1:
+                ends.append(record.token_cycle)
+        return ends
+
+    def frames_done(self, cycle):
+        return sum(1 for end in self.frame_ends() if end < cycle)
+
+    def accepted(self, name, before):
+        return sum(self.result.accept[name][:before])
+
+    def record_at(self, frame, row, column):
+        for index, record in enumerate(self.result.records):
+            if (record.frame, record.row, record.column) == (frame, row, column):
+                return index, record
+        raise KeyError((frame, row, column))
+
+
+@dataclass
+class Segment:
+    sim: Sim
+    cycles: int
+    exact: int
+    end: int
+    records: list
+    minimum: int
+    taken: int
+    kind: int
+    alternates: dict = field(default_factory=dict)
+
+
+class Case:
+    def __init__(self, name, revision, seed):
+        self.name = name
+        self.revision = revision
+        self.rng = np.random.default_rng(seed)
+        self.pictures = []
+        self.picture_beats = {}
+        self.segments = []
+        self.events = []
+        self.figure = None
+        self.test_mode = False
+
+    # pictures and programs
+
+    def frame(self, config, layers, vectors, weak=0.1, error=(0, 1024)):
+        pictures = {}
+        for name, tau in (("prev", -1), ("cur", 0), ("next", 1)):
+            self.pictures.append(render(layers, config.columns, config.rows, tau))
+            pictures[name] = len(self.pictures) - 1
+        records = []
+        for r in range(config.rows):
+            for c in range(config.columns):
+                vx, vy = vectors[r][c]
+                assert -512 <= vx < 512 and -512 <= vy < 512
+                records.append(vector_record(vx, vy, int(self.rng.integers(*error)),
+                                             int(r == 0 and c == 0),
+                                             int(self.rng.random() < weak)))
+        return Frame(config, pictures, records)
+
+    def program(self, frames):
+        fill = {name: [("picture", frame.pictures[name], frame.config.columns, frame.config.rows,
+                        0, frame.config.frame_beats) for frame in frames] for name in STREAMS}
+        vec = [record for frame in frames for record in frame.vectors]
+        return fill, vec
+
+    def beats_of_picture(self, picture, columns, rows):
+        key = (picture, columns, rows)
+        if key not in self.picture_beats:
+            image = self.pictures[picture]
+            assert image.shape == (8 * rows, 8 * columns)
+            r = np.arange(rows)[:, None, None, None]
+            s = np.arange(columns + 7)[None, :, None, None]
+            w = np.arange(48)[None, None, :, None]
+            k = np.arange(8)[None, None, None, :]
+            y = np.clip(8 * r - 20 + w, 0, 8 * rows - 1)
+            x = np.clip(8 * s - 28 + k, 0, 8 * columns - 1)
+            pixels = image[y, x].astype(np.uint64)
+            shifts = (8 * np.arange(8)).astype(np.uint64)
+            words = np.bitwise_or.reduce(pixels << shifts, axis=3)
+            self.picture_beats[key] = [int(word) for word in words.reshape(-1)]
+        return self.picture_beats[key]
+
+    def expand(self, program):
+        beats = []
+        for chunk in program:
+            if chunk[0] == "picture":
+                _, picture, columns, rows, start, count = chunk
+                words = self.beats_of_picture(picture, columns, rows)
+                for index in range(start, start + count):
+                    beats.append((words[index], int(index == 0)))
+            else:
+                beats.extend(chunk[1])
+        return beats
+
+    # stimulus edits
+
+    @staticmethod
+    def skip(program, count):
+        result = []
+        for chunk in program:
+            length = chunk[5] if chunk[0] == "picture" else len(chunk[1])
+            if count >= length:
+                count -= length
+                continue
+            if chunk[0] == "picture":
+                _, picture, columns, rows, start, length = chunk
+                result.append(("picture", picture, columns, rows, start + count, length - count))
+            else:
+                result.append(("raw", chunk[1][count:]))
+            count = 0
+        return result
+
+    def junk(self, count, first=0):
+        return ("raw", [(int(self.rng.integers(0, 1 << 63)) * 2 + int(self.rng.integers(0, 2)), first)
+                        for _ in range(count)])
+
+    def stray_first(self, program, chunk_index, beat):
+        """Sets first on one beat inside a picture chunk; the stream must ignore it."""
+        _, picture, columns, rows, start, count = program[chunk_index]
+        assert 0 < beat < count
+        data = self.beats_of_picture(picture, columns, rows)[start + beat]
+        program[chunk_index:chunk_index + 1] = [
+            ("picture", picture, columns, rows, start, beat),
+            ("raw", [(data, 1)]),
+            ("picture", picture, columns, rows, start + beat + 1, count - beat - 1),
+        ]
+
+    def vector_junk(self, count):
+        return [vector_record(int(self.rng.integers(-100, 100)), int(self.rng.integers(-60, 60)),
+                              int(self.rng.integers(0, 1024)), 0, int(self.rng.integers(0, 2)))
+                for _ in range(count)]
+
+    # model
+
+    def simulate(self, configs, fill, vec, offer=None, rec_ready=ALWAYS, cycles=None):
+        offer = offer or {}
+        if cycles is None:
+            cycles = 2000 + sum(4 * c.rows * (400 + 80 * c.columns) for c in configs)
+        offer_bits = {name: offer.get(name, ALWAYS)(cycles) for name in ALL_STREAMS}
+        ready_bits = rec_ready(cycles)
+        result = run(candidates=CANDIDATES, revision=self.revision, configs=configs,
+                     fill={name: self.expand(fill[name]) for name in STREAMS}, vec=vec,
+                     offer=offer_bits, rec_ready=ready_bits, cycles=cycles)
+        return Sim(configs, fill, vec, offer_bits, ready_bits, result, cycles)
+
+    def complete(self, configs, fill, vec, offer=None, rec_ready=ALWAYS, frames=None):
+        """Runs the model until every record of the given frames is taken."""
+        frames = len(configs) if frames is None else frames
+        expected = sum(configs[min(k, len(configs) - 1)].frame_records for k in range(frames))
+        cycles = None
+        for _ in range(6):
+            sim = self.simulate(configs, fill, vec, offer, rec_ready, cycles)
+            taken = [r for r in sim.result.records if r.take_cycle is not None]
+            if len(taken) >= expected:
+                return sim
+            cycles = 2 * sim.cycles
+        raise RuntimeError(f"{self.name}: only {len(taken)} of {expected} records were taken")
+
+    # events
+
+    def event(self, segment, cycle, kind, a=0, b=0, c=0, d=0, e=0):
+        assert cycle >= 1
+        self.events.append((BEFORE_FIRST if segment < 0 else segment, cycle, kind, a, b, c, d, e))
+
+    def writes(self, segment, start, values, deadline=None, spacing=0, held=False):
+        """Register writes from cycle start; returns the cycle by which they are acknowledged."""
+        cycle = start
+        for index, (address, data) in enumerate(values):
+            keep = held and index < len(values) - 1
+            self.event(segment, cycle, EV_WRITE, address, data, 0, int(keep))
+            cycle += spacing
+        finish = start + len(values) * max(spacing, op_cycles(1))
+        if deadline is not None:
+            assert finish + 60 <= deadline, f"{self.name}: writes end at {finish}, frame starts at {deadline}"
+        return finish
+
+    def read(self, segment, cycle, address, expected, mask=0xFFFFFFFF, other=None):
+        """A read compared under mask, with another value accepted where a crossing may be caught halfway."""
+        if other is None:
+            self.event(segment, cycle, EV_READ, address, expected, mask)
+        else:
+            self.event(segment, cycle, EV_READ, address, expected, mask, other, 1)
+
+    def start(self, config, cycle=2):
+        """Register values for the first frame, then enable."""
+        self.read(-1, cycle, IDENTITY, identity(0), IDENTITY_MASK)
+        self.writes(-1, cycle, config_writes(config) + [(CONTROL, 1)])
+        self.event(-1, cycle, EV_ARM)
+
+    def config_writes_for(self, segment, sim, frame, config, offset=40, spacing=0, held=False):
+        """Writes the values of a frame during the frame before it."""
+        starts = sim.result.frame_starts
+        assert len(starts) > frame, f"{self.name}: frame {frame} never starts"
+        return self.writes(segment, starts[frame - 1] + offset, config_writes(config),
+                           deadline=starts[frame], spacing=spacing, held=held)
+
+    def status(self, segment, cycle, frames, active):
+        self.read(segment, cycle, STATUS, ((frames & 0xFF) << 8) | (int(active) << 1), 0xFF03)
+
+    # segments
+
+    def add(self, sim, cycles, exact=None, end=None, minimum=None, kind=0, alternates=None):
+        exact = cycles if exact is None else exact
+        end = cycles if end is None else end
+        records = [r for r in sim.result.records if r.offer_cycle is not None and r.offer_cycle < cycles]
+        taken = sum(1 for r in records if r.take_cycle is not None and r.take_cycle < cycles)
+        if minimum is None:
+            minimum = taken
+        self.segments.append(Segment(sim, cycles, exact, end, records, minimum, taken, kind, alternates or {}))
+        return len(self.segments) - 1
+
+
+def op_cycles(count):
+    """Core cycles that register accesses take, rounded up."""
+    return int(np.ceil(count * 3 * CFG_IN_CORE)) + 2
+
+
+def identity(revision):
+    return 0x0CC00000 | (revision << 8) | CANDIDATES
+
+
+def config_writes(config):
+    return [(GEOMETRY, config.columns | (config.rows << 8)), (PHASE, config.phase),
+            (MATCH, config.match_threshold), (MARGIN, config.occlusion_margin),
+            (GAIN, config.texture_gain)]
+
+
+def last_take(sim):
+    return max(r.take_cycle for r in sim.result.records if r.take_cycle is not None)
+
+
+def spread_vectors(vectors, offsets):
+    """Adds a 3x3 pattern of offsets, so every 3x3 neighborhood holds nine distinct vectors."""
+    return [[(vx + offsets[(c % 3) + 3 * (r % 3)][0], vy + offsets[(c % 3) + 3 * (r % 3)][1])
+             for c, (vx, vy) in enumerate(row)] for r, row in enumerate(vectors)]
+
+
+SPREAD = [(0, 0), (3, 0), (-3, 0), (0, 3), (0, -3), (3, 3), (-3, -3), (3, -3), (-3, 3)]
+
+
+def random_scene(case, columns, rows, reach=24, objects=2):
+    rng = case.rng
+    background = make_layer(rng, columns, rows,
+                            (int(rng.integers(-reach, reach + 1)), int(rng.integers(-reach // 2, reach // 2 + 1))),
+                            str(rng.choice(["smooth", "fine", "busy"])))
+    layers = [background]
+    for _ in range(objects):
+        width = int(rng.integers(10, 8 * columns))
+        height = int(rng.integers(8, 8 * rows + 1))
+        x0 = int(rng.integers(-8, 8 * columns))
+        y0 = int(rng.integers(-8, 8 * rows))
+        vector = (int(rng.integers(-2 * reach, 2 * reach + 1)), int(rng.integers(-reach, reach + 1)))
+        layers.append(make_layer(rng, columns, rows, vector, str(rng.choice(["smooth", "busy", "flat"])),
+                                 rectangle(x0, y0, width, height)))
+    return layers
+
+
+# Runs
+
+def build_workload(case):
+    """Sustained workload over full-width rows, every input offered and the output always ready."""
+    rng = case.rng
+    config = Config(columns=170, rows=3, phase=8, match_threshold=600, occlusion_margin=300, texture_gain=32)
+    layers = [make_layer(rng, 170, 3, (6, -2), "smooth")]
+    for x0 in range(60, 1300, 230):
+        layers.append(make_layer(rng, 170, 3, (-14, 4), "busy", rectangle(x0, -4, 90, 18)))
+    vectors = spread_vectors(scene_vectors(layers, 170, 3), SPREAD)
+    frame = case.frame(config, layers, vectors, weak=0.05)
+    case.start(config)
+    fill, vec = case.program([frame])
+    sim = case.complete([config], fill, vec)
+
+    stop = last_take(sim) + 40
+    case.event(0, stop, EV_WRITE, CONTROL, 0)
+    cycles = stop + 100
+    case.status(0, cycles + 20, 1, False)
+    case.add(sim, cycles, exact=stop, end=cycles + 120, kind=2)
+
+    first, _ = sim.record_at(0, 0, 169)
+    last, _ = sim.record_at(0, config.rows - 2, 169)
+    frame_last, _ = sim.record_at(0, config.rows - 1, 169)
+    case.figure = (first, last, config.rows - 2, frame_last)
+
+
+def build_stalls(case, seed):
+    """Random gaps on every input and random back-pressure on the output."""
+    rng = case.rng
+    frames = []
+    for k in range(3):
+        config = Config(columns=int(rng.integers(3, 9)), rows=int(rng.integers(2, 5)),
+                        phase=int(rng.integers(0, 16)), match_threshold=int(rng.integers(100, 2500)),
+                        occlusion_margin=int(rng.integers(20, 800)), texture_gain=int(rng.integers(0, 256)))
+        layers = random_scene(case, config.columns, config.rows)
+        vectors = scene_vectors(layers, config.columns, config.rows)
+        for r in range(config.rows):
+            for c in range(config.columns):
+                draw = rng.random()
+                if draw < 0.15:
+                    vectors[r][c] = (int(rng.integers(-140, 141)), int(rng.integers(-100, 101)))
+                elif draw < 0.35:
+                    vx, vy = vectors[r][c]
+                    vectors[r][c] = (vx + int(rng.integers(-6, 7)), vy + int(rng.integers(-6, 7)))
+        frames.append(case.frame(config, layers, vectors, weak=0.15))
+    configs = [frame.config for frame in frames]
+
+    fill, vec = case.program(frames)
+    for name in STREAMS:
+        fill[name].insert(0, case.junk(int(rng.integers(0, 70))))
+    case.stray_first(fill["cur"], 2, int(rng.integers(1, configs[1].frame_beats)))
+    vec = case.vector_junk(int(rng.integers(0, 7))) + vec
+    stray = len(vec) - configs[2].frame_records - int(rng.integers(1, configs[1].frame_records))
+    vec[stray] |= 1 << 30
+
+    offer = {name: Pattern("bursty", seed * 10 + index, float(rng.uniform(0.35, 1.0)), float(rng.uniform(1, 40)))
+             for index, name in enumerate(ALL_STREAMS)}
+    rec_ready = Pattern("bursty", seed * 10 + 7, float(rng.uniform(0.3, 0.95)), float(rng.uniform(1, 30)))
+
+    case.start(configs[0])
+    sim = case.complete(configs, fill, vec, offer, rec_ready)
+    for k in range(1, len(configs)):
+        case.config_writes_for(0, sim, k, configs[k], held=(k == 2))
+    ends = sim.frame_ends()
+    check = ends[-1] + 80
+    case.status(0, check, len(configs), True)
+    case.add(sim, max(last_take(sim) + 30, check + op_cycles(1) + 10))
+
+
+def build_core_reset(case):
+    """Core reset alone in mid-traffic and mid-strip, during a register copy, then a new run."""
+    config = Config(columns=6, rows=3, phase=5, match_threshold=700, occlusion_margin=200, texture_gain=48)
+    frames = []
+    for _ in range(6):
+        layers = random_scene(case, 6, 3)
+        frames.append(case.frame(config, layers, scene_vectors(layers, 6, 3)))
+    offer = {name: Pattern("bursty", 30 + index, 0.85, 12) for index, name in enumerate(STREAMS)}
+    rec_ready = Pattern("bursty", 37, 0.8, 10)
+
+    case.start(config)
+    fill, vec = case.program(frames[:2])
+    sim = case.complete([config], fill, vec, offer, rec_ready)
+
+    # mid-frame, mid-strip on every fill stream, with a record in the pipeline
+    starts = sim.result.frame_starts
+    ends = sim.frame_ends()
+    reset = None
+    for cycle in range((starts[1] + ends[1]) // 2, ends[1]):
+        counts = [sim.accepted(name, cycle) for name in STREAMS]
+        tokens = [t for t in sim.result.tokens if cycle - 8 <= t < cycle]
+        if all(8 <= (n % 48) <= 40 for n in counts) and tokens:
+            reset = cycle
+            break
+    assert reset is not None, "no mid-strip cycle for the core reset"
+
+    new_match = 1900
+    case.event(0, reset - 8, EV_WRITE, MATCH, new_match)
+    case.event(0, reset, EV_CORE_RESET, 12, 0b11, 1)
+    case.status(0, reset + 4, sim.frames_done(reset), True)
+    case.add(sim, reset, end=reset + 600, kind=1)
+
+    # the reader and the estimator carry on where they were
+    after = Config(columns=6, rows=3, phase=5, match_threshold=new_match, occlusion_margin=200, texture_gain=48)
+    rest_fill, rest_vec = case.program(frames[2:4])
+    fill = {name: case.skip(fill[name], sim.accepted(name, reset)) + rest_fill[name] for name in STREAMS}
+    vec = vec[sim.accepted("vec", reset):] + rest_vec
+    probe = case.complete([after], fill, vec, offer, rec_ready)
+    case.read(1, 20, MATCH, new_match)
+
+    # Second reset just after the first frame's last token, while its status is crossing and the
+    # output is stalled: the records waiting in the queue are lost.
+    end = probe.frame_ends()[0]
+    reset = end + 3
+    rec_ready = rec_ready.with_low(end - 60, reset + 20)
+    sim = case.simulate([after], fill, vec, offer, rec_ready, cycles=probe.cycles)
+    assert sim.frame_ends()[0] == end
+    assert any(r.token_cycle < reset and (r.take_cycle is None or r.take_cycle >= reset) for r in sim.result.records)
+    case.event(1, reset, EV_CORE_RESET, 10, 0b10)
+    case.read(1, reset + 2, STATUS, 0x002, 0xFF03, other=0x102)
+    case.add(sim, reset, end=reset + 600, kind=1)
+
+    rest_fill, rest_vec = case.program(frames[4:])
+    fill = {name: case.skip(fill[name], sim.accepted(name, reset)) + rest_fill[name] for name in STREAMS}
+    vec = vec[sim.accepted("vec", reset):] + rest_vec
+    sim = case.complete([after], fill, vec, offer, Pattern("bursty", 38, 0.8, 10))
+    ends = sim.frame_ends()
+    case.status(2, ends[0] + 80, 1, True)
+    case.add(sim, last_take(sim) + 30)
+    case.test_mode = True
+
+
+def build_config_reset(case):
+    """Configuration reset alone in mid-traffic, then resets while a write is being copied."""
+    rng = case.rng
+    base = Config(columns=3, rows=2, phase=6, match_threshold=1500, occlusion_margin=120, texture_gain=90)
+    trials = 6
+    frames_total = trials + 2
+
+    frames = []
+    for _ in range(frames_total):
+        layers = [make_layer(rng, 3, 2, (int(rng.integers(-28, 29)), int(rng.integers(-20, 21))), "smooth"),
+                  make_layer(rng, 3, 2, (int(rng.integers(-32, 33)), int(rng.integers(-20, 21))), "busy",
+                             rectangle(int(rng.integers(0, 12)), int(rng.integers(-4, 8)), 10, 10))]
+        frames.append(case.frame(base, layers, scene_vectors(layers, 3, 2)))
+    fill, vec = case.program(frames)
+    rec_ready = Pattern("bursty", 41, 0.85, 12)
+
+    # Old and new sets differ in the threshold written last, with complementary bits, so that a
+    # mix of bits or the reset values match neither. Thresholds never change timing.
+    pairs = [(0x00AA, 0x1F55), (0x1F55, 0x00AA), (0x0155, 0x1EAA), (0x1EAA, 0x0155), (0x002A, 0x1FD5),
+             (0x1FD5, 0x002A)]
+    trial_configs = []
+    for trial in range(trials):
+        old_match, new_match = pairs[trial]
+        phase = int(rng.integers(0, 16))
+        margin = int(rng.integers(10, 60))
+        gain = int(rng.integers(0, 64))
+        trial_configs.append((Config(3, 2, phase, old_match, margin, gain),
+                              Config(3, 2, phase, new_match, margin, gain)))
+
+    def configs_with(old_trial=None):
+        configs = [base, base]
+        for trial, (old, new) in enumerate(trial_configs):
+            configs.append(old if trial == old_trial else new)
+        return configs
+
+    configs = configs_with()
+    case.start(base)
+    sim = case.complete(configs, fill, vec, rec_ready=rec_ready)
+    starts = sim.result.frame_starts
+
+    # reset alone, with a request held across the release, then the reset values
+    cycle = starts[0] + 300
+    case.event(0, cycle, EV_CFG_RESET, NO_WRITE, 0, 5000, 4, PROBE_HELD)
+    cycle += 60
+    for address, value in DEFAULTS.items():
+        case.read(0, cycle, address, value)
+    case.read(0, cycle, IDENTITY, identity(0), IDENTITY_MASK)
+    case.read(0, cycle, 0x20, 0)
+    case.read(0, cycle, 0xFC, 0)
+    for address in (IDENTITY, STATUS, 0x24, 0xF0):
+        case.writes(0, cycle, [(address, 0xFFFFFFFF)])
+    case.read(0, cycle, IDENTITY, identity(0), IDENTITY_MASK)
+    case.read(0, cycle, CONTROL, 0)
+    assert cycle + op_cycles(16) + 60 < starts[1]
+
+    # each trial rewrites every value, then resets while the last write is copied
+    alternates = {}
+    delays_ps = [0, 20000, 40000, 60000, 80000, 110000]
+    for trial, (old, new) in enumerate(trial_configs):
+        frame = trial + 2
+        cycle = starts[frame - 1] + 40
+        finish = case.writes(0, cycle, [(CONTROL, 1)] + config_writes(old), spacing=40)
+        probe = PROBE_HELD if trial % 2 else PROBE_AFTER
+        case.event(0, finish + 10, EV_CFG_RESET, MATCH, new.match_threshold, delays_ps[trial], 3, probe)
+        assert finish + 10 + 80 + 60 < starts[frame], "trial does not fit in its frame"
+
+        other = case.complete(configs_with(trial), fill, vec, rec_ready=rec_ready)
+        assert other.result.ready == sim.result.ready and other.result.rec_valid == sim.result.rec_valid
+        old_records = [r for r in other.result.records if r.frame == frame]
+        new_records = [r for r in sim.result.records if r.frame == frame]
+        assert [r.take_cycle for r in old_records] == [r.take_cycle for r in new_records]
+        assert [r.data for r in old_records] != [r.data for r in new_records], f"trial {trial} cannot tell the sets"
+        for old_record, new_record in zip(old_records, new_records):
+            alternates[(frame, new_record.row, new_record.column)] = old_record.data
+
+    ends = sim.frame_ends()
+    case.status(0, ends[-1] + 80, frames_total, True)
+    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10), alternates=alternates)
+
+
+def build_enable(case):
+    """Enable from idle, cleared with the reader stopped, set again, and cleared in traffic."""
+    config = Config(columns=5, rows=2, phase=10, match_threshold=900, occlusion_margin=250, texture_gain=40)
+    frames = []
+    for _ in range(4):
+        layers = random_scene(case, 5, 2)
+        frames.append(case.frame(config, layers, scene_vectors(layers, 5, 2)))
+    case.start(config)
+
+    # reader and estimator stop in frame 1, the output stalls across the clear
+    fill, vec = case.program(frames[:2])
+    probe = case.complete([config], fill, vec)
+    starts = probe.result.frame_starts
+    ends = probe.frame_ends()
+    stop = (starts[1] + ends[1]) // 2
+    clear = stop + 150
+    rec_ready = ALWAYS.with_low(stop - 30, clear + 40)
+    offer = {name: ALWAYS.with_low(stop, 1 << 30) for name in ALL_STREAMS}
+    sim = case.simulate([config], fill, vec, offer, rec_ready, cycles=clear + 200)
+    for name in ALL_STREAMS:
+        assert sum(sim.result.accept[name][clear:]) == 0, "transfer after the clear"
+    case.event(0, clear, EV_WRITE, CONTROL, 0)
+    cycles = clear + 160
+    minimum = sum(1 for r in sim.result.records if r.token_cycle < clear)
+    case.status(0, cycles + 40, sim.frames_done(cycles), False)
+    case.writes(0, cycles + 120, [(CONTROL, 1)])
+    case.event(0, cycles + 120, EV_ARM)
+    case.add(sim, cycles, exact=clear, end=cycles + 600, minimum=minimum, kind=2)
+    done = sim.frames_done(cycles)
+
+    # rest of frame 1 is dropped until the marker of frame 2
+    rest_fill, rest_vec = case.program(frames[2:])
+    fill = {name: case.skip(fill[name], sim.accepted(name, clear)) + rest_fill[name] for name in STREAMS}
+    vec = vec[sim.accepted("vec", clear):] + rest_vec
+    sim = case.complete([config], fill, vec, rec_ready=Pattern("bursty", 51, 0.8, 6))
+    starts = sim.result.frame_starts
+    ends = sim.frame_ends()
+    clear = (starts[1] + ends[1]) // 2
+    case.event(1, clear, EV_WRITE, CONTROL, 0)
+    cycles = clear + 200
+    minimum = sum(1 for r in sim.result.records if r.token_cycle < clear)
+    done += sim.frames_done(clear)
+    case.status(1, cycles + 40, done, False)
+
+    # new values while idle, then enable again with fresh frames
+    after = Config(columns=4, rows=3, phase=2, match_threshold=400, occlusion_margin=90, texture_gain=150)
+    finish = case.writes(1, cycles + 100, config_writes(after) + [(CONTROL, 1)])
+    case.event(1, cycles + 100, EV_ARM)
+    case.add(sim, cycles, exact=clear, end=finish + 600, minimum=minimum, kind=2)
+
+    frames = []
+    for _ in range(2):
+        layers = random_scene(case, 4, 3)
+        frames.append(case.frame(after, layers, scene_vectors(layers, 4, 3)))
+    fill, vec = case.program(frames)
+    sim = case.complete([after], fill, vec)
+    ends = sim.frame_ends()
+    case.status(2, ends[-1] + 80, done + 2, True)
+    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+
+
+def build_midframe_writes(case):
+    """Register writes in the middle of frames take effect at the next frame start."""
+    configs = [
+        Config(6, 4, 8, 600, 300, 32),
+        Config(4, 2, 3, 900, 150, 64),
+        Config(7, 3, 12, 300, 600, 200),
+        Config(2, 2, 0, 2000, 50, 0),
+        Config(5, 3, 15, 50, 1000, 255),
+    ]
+    frames = []
+    for config in configs:
+        layers = random_scene(case, config.columns, config.rows)
+        frames.append(case.frame(config, layers, scene_vectors(layers, config.columns, config.rows)))
+    fill, vec = case.program(frames)
+    offer = {name: Pattern("bursty", 60 + index, 0.9, 20) for index, name in enumerate(ALL_STREAMS)}
+    rec_ready = Pattern("bursty", 67, 0.85, 10)
+
+    case.start(configs[0])
+    sim = case.complete(configs, fill, vec, offer, rec_ready)
+    starts = sim.result.frame_starts
+
+    # rows cut from 4 to 2 while frame 0 works on its last row
+    _, record = sim.record_at(0, 3, 0)
+    case.writes(0, record.token_cycle + 20, config_writes(configs[1]), deadline=starts[1])
+
+    # back-to-back writes with the request held, each during the copy of the one before
+    case.config_writes_for(0, sim, 2, configs[2], offset=30, held=True)
+
+    # bits outside the fields are dropped
+    config = configs[3]
+    cycle = starts[2] + 40
+    values = [(GEOMETRY, 0xFFFF8000 | config.columns | (config.rows << 8)),
+              (PHASE, 0xFFFFFFF0 | config.phase),
+              (MATCH, 0xFFFFE000 | config.match_threshold),
+              (MARGIN, 0xFFFFF000 | config.occlusion_margin),
+              (GAIN, 0xFFFFFF00 | config.texture_gain)]
+    finish = case.writes(0, cycle, values, deadline=starts[3])
+    for address, value in config_writes(config):
+        case.read(0, finish, address, value)
+    assert finish + op_cycles(5) + 60 < starts[3]
+
+    # spaced writes and a write of enable that changes nothing
+    finish = case.writes(0, starts[3] + 20, config_writes(configs[4]) + [(CONTROL, 1)], deadline=starts[4],
+                         spacing=30)
+
+    ends = sim.frame_ends()
+    case.status(0, ends[-1] + 80, len(configs), True)
+    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+
+
+def build_frame_edges(case):
+    """Smallest frames, picture edges, vectors at and beyond the window's reach, and fill stalls."""
+    rng = case.rng
+    plans = []
+
+    # at the reach: every read inside, the right-hand reads on the newest strip
+    config = Config(2, 2, 0, 500, 200, 32)
+    layers = [make_layer(rng, 2, 2, (0, 0), "busy")]
+    vectors = [[(111, 0), (-111, 0)], [(0, 79), (0, -79)]]
+    plans.append((config, layers, vectors))
+
+    # just beyond the reach, clamped in the base revision and skipped in the second
+    config = Config(3, 2, 0, 500, 200, 32)
+    layers = [make_layer(rng, 3, 2, (0, 0), "smooth")]
+    vectors = [[(112, 0), (-112, 0), (0, 80)], [(0, -80), (200, -150), (12, 8)]]
+    plans.append((config, layers, vectors))
+
+    # uniform pan of 20 pixels at phase 8: every candidate outside
+    config = Config(3, 2, 8, 500, 200, 32)
+    layers = [make_layer(rng, 3, 2, (80, 0), "busy")]
+    vectors = [[(80, 0)] * 3, [(80, 0)] * 3]
+    plans.append((config, layers, vectors))
+
+    # leftward motion that reads the newest strip of the previous frame
+    config = Config(4, 3, 8, 700, 250, 64)
+    layers = [make_layer(rng, 4, 3, (-60, 4), "smooth"),
+              make_layer(rng, 4, 3, (6, 0), "busy", rectangle(8, 6, 14, 10))]
+    vectors = [[(int(rng.integers(-74, -53)), int(rng.integers(-8, 9))) for _ in range(4)] for _ in range(3)]
+    vectors[1][1] = (6, 0)
+    plans.append((config, layers, vectors))
+
+    # rightward motion at phase 0 that reads the newest strip of the next frame
+    config = Config(3, 3, 0, 700, 250, 64)
+    layers = [make_layer(rng, 3, 3, (96, -8), "fine")]
+    vectors = [[(int(rng.integers(80, 112)), int(rng.integers(-20, 21))) for _ in range(3)] for _ in range(3)]
+    vectors[2][0] = (4, -4)
+    plans.append((config, layers, vectors))
+
+    # mixture at phase 15, with steep vertical vectors near the picture edges
+    config = Config(2, 3, 15, 400, 100, 200)
+    layers = [make_layer(rng, 2, 3, (-20, 30), "busy"),
+              make_layer(rng, 2, 3, (10, -36), "flat", rectangle(-4, 10, 12, 20))]
+    vectors = [[(-20, 30), (-40, 44)], [(10, -36), (-44, -2)], [(4, 41), (-20, 30)]]
+    plans.append((config, layers, vectors))
+
+    frames = [case.frame(config, layers, vectors) for config, layers, vectors in plans]
+    configs = [frame.config for frame in frames]
+    assert all(inside(v, 0) for row in plans[0][2] for v in row)
+    assert all(reaches_newest_strip(v, 0) for v in plans[0][2][0])
+    assert not any(inside(v, 8) for row in plans[2][2] for v in row)
+    assert all(reaches_newest_strip(v, 8) for row in plans[3][2] for v in row if v != (6, 0))
+
+    fill, vec = case.program(frames)
+    rec_ready = Pattern("bursty", 71, 0.5, 4)
+    case.start(configs[0])
+    sim = case.complete(configs, fill, vec, rec_ready=rec_ready)
+    for k in range(1, len(configs)):
+        case.config_writes_for(0, sim, k, configs[k], offset=30)
+    ends = sim.frame_ends()
+    case.status(0, ends[-1] + 80, len(configs), True)
+    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+
+
+def build_neighbors(case):
+    """Neighboring blocks with different background vectors, candidate sets and texture."""
+    rng = case.rng
+    configs = [Config(8, 3, 8, 400, 150, 120), Config(8, 3, 4, 250, 80, 60)]
+    frames = []
+    for config in configs:
+        back = make_layer(rng, 8, 3, (0, 0), "busy")
+        front = make_layer(rng, 8, 3, (-12, 0), "flat", stripes(16, 8))
+        layers = [back, front]
+        vectors = scene_vectors(layers, 8, 3)
+        vectors[1][3] = (5, 7)
+        vectors[1][4] = (-9, 2)
+        vectors[0][6] = (20, -6)
+        vectors[2][1] = (-3, 11)
+        vectors[1][6] = (-12, 4)
+        frames.append(case.frame(config, layers, vectors, weak=0.0, error=(0, 200)))
+    fill, vec = case.program(frames)
+    case.start(configs[0])
+    sim = case.complete(configs, fill, vec)
+    case.config_writes_for(0, sim, 1, configs[1])
+    ends = sim.frame_ends()
+    case.status(0, ends[-1] + 80, len(configs), True)
+    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+
+
+RUNS = {
+    "workload": (build_workload, None),
+    "stalls_seed1": (build_stalls, 1),
+    "stalls_seed2": (build_stalls, 2),
+    "stalls_seed3": (build_stalls, 3),
+    "core_reset": (build_core_reset, None),
+    "config_reset": (build_config_reset, None),
+    "enable": (build_enable, None),
+    "midframe_writes": (build_midframe_writes, None),
+    "frame_edges": (build_frame_edges, None),
+    "neighbors": (build_neighbors, None),
+}
+
+
+# Files
+
+def hex_lines(values, digits):
+    if not values:
+        values = [0]
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def render_case(case):
+    files = {}
+    pictures = []
+    picture_base = []
+    for image in case.pictures:
+        picture_base.append(len(pictures))
+        height, width = image.shape
+        words = image.reshape(height, width // 8, 8).astype(np.uint64)
+        packed = np.bitwise_or.reduce(words << (8 * np.arange(8)).astype(np.uint64), axis=2)
+        pictures.extend(int(word) for word in packed.reshape(-1))
+
+    raw = []
+    chunks = []
+    vectors = []
+    cycles = []
+    records = []
+    alternates = []
+    manifest_segments = []
+    has_alternates = False
+    for index, segment in enumerate(case.segments):
+        sim = segment.sim
+        result = sim.result
+        chunk_words = []
+        for name in STREAMS:
+            base = len(chunks)
+            for chunk in sim.fill[name]:
+                if chunk[0] == "picture":
+                    _, picture, columns, rows, start, count = chunk
+                    if count == 0:
+                        continue
+                    chunks.append((CHUNK_PICTURE << 128) | (picture_base[picture] << 96) | (columns << 80)
+                                  | (rows << 64) | (start << 32) | count)
+                else:
+                    if not chunk[1]:
+                        continue
+                    chunks.append((CHUNK_RAW << 128) | (len(raw) << 96) | len(chunk[1]))
+                    raw.extend((first << 64) | data for data, first in chunk[1])
+            chunk_words.append((base << 16) | (len(chunks) - base))
+
+        vector_base = len(vectors)
+        vectors.extend(sim.vec)
+
+        cycle_base = len(cycles)
+        for t in range(segment.cycles):
+            line = 0
+            for bit, name in enumerate(ALL_STREAMS):
+                line |= sim.offer[name][t] << bit
+                line |= result.ready[name][t] << (8 + bit)
+                line |= result.valid[name][t] << (12 + bit)
+            line |= sim.rec_ready[t] << 4
+            line |= result.rec_valid[t] << 16
+            cycles.append(line)
+
+        record_base = len(records)
+        for record in segment.records:
+            frame_id = 64 * index + record.frame
+            assert record.frame < 64 and frame_id < FRAME_IDS
+            take = record.take_cycle
+            if take is None or take >= segment.cycles:
+                take = NOT_TAKEN
+            records.append((frame_id << 240) | (record.row << 232) | (record.column << 224)
+                           | (record.token_cycle << 192) | (record.offer_cycle << 160)
+                           | (take << 128) | record.data)
+            alternate = segment.alternates.get((record.frame, record.row, record.column), record.data)
+            has_alternates |= alternate != record.data
+            alternates.append(alternate)
+
+        words = [cycle_base, segment.cycles, segment.exact, segment.end, record_base, len(segment.records),
+                 segment.minimum, vector_base, len(sim.vec)] + chunk_words + [segment.kind, segment.taken, 0, 0]
+        assert len(words) == SEGMENT_WORDS
+        manifest_segments.extend(words)
+
+    events = []
+    for segment, cycle, kind, a, b, c, d, e in case.events:
+        words = (segment, cycle, kind, a, b, c, d, e)
+        line = 0
+        for word in words:
+            line = (line << 32) | (word & 0xFFFFFFFF)
+        events.append(line)
+
+    total = sum(segment.end for segment in case.segments) + 2000 * len(case.segments)
+    figure = case.figure or (0, 0, 0, 0)
+    header = [FORMAT_TAG, 0, CANDIDATES, case.revision, len(case.segments), len(events), len(records),
+              len(cycles), int(has_alternates) | (int(case.figure is not None) << 1) | (int(case.test_mode) << 2),
+              figure[0], figure[1], figure[2], total, figure[3], 0, 0]
+    assert len(header) == MANIFEST_HEADER
+    manifest = header + manifest_segments
+
+    sizes = {"pictures": len(pictures), "raw": len(raw), "chunks": len(chunks), "vectors": len(vectors),
+             "cycles": len(cycles), "records": len(records), "events": len(events), "manifest": len(manifest)}
+    for key, size in sizes.items():
+        assert size <= LIMITS[key], f"{case.name}: {size} {key} exceed the bench's {LIMITS[key]}"
+
+    files["run.hex"] = hex_lines(manifest, 8)
+    files["pictures.hex"] = hex_lines(pictures, 16)
+    files["raw.hex"] = hex_lines(raw, 17)
+    files["chunks.hex"] = hex_lines(chunks, 40)
+    files["vectors.hex"] = hex_lines(vectors, 8)
+    files["cycles.hex"] = hex_lines(cycles, 5)
+    files["records.hex"] = hex_lines(records, 64)
+    files["alternates.hex"] = hex_lines(alternates if has_alternates else [], 32)
+    files["events.hex"] = hex_lines(events, 64)
+    return files
+
+
+def check_case(case):
+    """Consistency of the model's traces with its records, before anything is written."""
+    for segment in case.segments:
+        result = segment.sim.result
+        queue = [r for r in result.records if r.offer_cycle is not None]
+        for t in range(segment.cycles):
+            head = [r for r in queue if r.offer_cycle <= t and (r.take_cycle is None or t <= r.take_cycle)]
+            if result.rec_valid[t]:
+                assert head and head[0].data == result.rec_data[t], f"{case.name}: record trace at {t}"
+            else:
+                assert result.rec_data[t] == 0
+        for record in segment.records:
+            assert record.take_cycle is None or record.offer_cycle <= record.take_cycle
+        assert segment.exact <= segment.cycles <= segment.end
+
+
+def build(name, revision):
+    builder, seed = RUNS[name]
+    case = Case(name, revision, hash_seed(name))
+    if seed is None:
+        builder(case)
+    else:
+        builder(case, seed)
+    case.events.sort(key=lambda event: ((event[0] + 1) & 0xFFFFFFFF, event[1]))
+    check_case(case)
+    return case
+
+
+def hash_seed(name):
+    return sum((index + 1) * ord(char) for index, char in enumerate(name))
+
+
+def write_run(name):
+    renders = {revision: render_case(build(name, revision)) for revision in REVISIONS}
+    directory = os.path.join(CASES, name)
+    if os.path.isdir(directory):
+        shutil.rmtree(directory)
+    os.makedirs(directory)
+    first = renders[REVISIONS[0]]
+    same = {revision: dict(renders[revision], **{"run.hex": retag(renders[revision]["run.hex"], 0)})
+            for revision in REVISIONS}
+    if all(same[revision] == same[REVISIONS[0]] for revision in REVISIONS):
+        places = {0: directory}
+        texts = {0: first}
+        texts[0] = dict(first)
+        texts[0]["run.hex"] = retag(first["run.hex"], 0)
+    else:
+        places = {}
+        texts = {}
+        for revision in REVISIONS:
+            places[revision] = os.path.join(directory, f"rev{revision}")
+            os.makedirs(places[revision])
+            texts[revision] = renders[revision]
+        with open(os.path.join(directory, "run.hex"), "w") as handle:
+            handle.write(hex_lines([FORMAT_TAG, 1, CANDIDATES, 0], 8))
+    size = 0
+    for key, place in places.items():
+        for filename, text in texts[key].items():
+            with open(os.path.join(place, filename), "w") as handle:
+                handle.write(text)
+            size += len(text)
+    split = "split by revision" if len(places) > 1 else "same for both revisions"
+    print(f"{name}: {size / 1024:.0f} KiB, {split}")
+
+
+def retag(manifest, revision):
+    lines = manifest.splitlines(keepends=True)
+    lines[3] = f"{revision:08x}\n"
+    return "".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to regenerate (default: all)")
+    args = parser.parse_args()
+    for name in args.runs or RUNS:
+        if name not in RUNS:
+            parser.error(f"unknown run {name}; runs are {', '.join(RUNS)}")
+        write_run(name)
+
+
+if __name__ == "__main__":
+    main()
