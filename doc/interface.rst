@@ -168,14 +168,18 @@ registers in one edge, and answers. A write during a copy sets
 ``copy pending`` again, so the last write always reaches the core. The
 shadow copy of ``enable`` takes effect at once. ``PHASE``, ``GEOMETRY`` and
 the three thresholds take effect at the next frame start (below), so every
-block of a frame uses one set of values. A copy takes about two ``cfg_clk``
-and four ``core_clk`` cycles; a bench must leave at least 30 ``core_clk``
-cycles between the write's acknowledge and the frame start that should see it.
+block of a frame uses one set of values. A copy from an idle crossing takes
+about seven ``core_clk`` cycles from the write's acknowledge, and up to 28
+when it waits behind a copy in flight, so software (and a testbench) must
+leave at least 60 ``core_clk`` cycles between the write's acknowledge and the
+frame start that should see it.
 
 Status returns the same way: the core loads ``core active`` and
 ``frame count`` into a holding register when it raises its request, and the
 register side copies them into ``STATUS``. The core starts a new status
-copy whenever the values differ from the last one sent and none is in flight.
+copy whenever the values differ from the last one sent and none is in flight,
+and once after either reset, so ``STATUS`` is correct again within one status
+copy even with the core idle.
 
 Operation
 ---------

@@ -28,8 +28,8 @@ Module                     Job
 ``occ_config_sync``        holding registers and handshakes in both directions
 ``occ_sram_256x32``        window bank, one ``sky130_sram_1kbyte_1rw1r_32x256_8``
 ``occ_sram_512x32``        vector ring, one ``sky130_sram_2kbyte_1rw1r_32x512_8``
-``occ_clock_gate``         ``sky130_fd_sc_hd__sdlclkp_1`` to ``_4``, test enable on ``scan_en``
-``occ_clock_mux``          ``sky130_fd_sc_hd__mux2_1`` on a clock
+``occ_clock_gate``         one ``sky130_fd_sc_hd__sdlclkp_4``, test enable on ``scan_en``
+``occ_clock_mux``          one ``sky130_fd_sc_hd__mux2_4`` on a clock
 ``occ_sync``               two-flop synchronizer
 ``occ_reset_sync``         asynchronous-assert, synchronous-release reset, bypassed by ``scan_mode``
 =========================  ===========================================================

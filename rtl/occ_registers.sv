@@ -1,6 +1,6 @@
 // Register file on the configuration clock. An access starts when csr_req is
-// high and csr_ack is low, and is acknowledged in the next cycle from
-// registers. Every write to a rw register marks a copy pending, as does a
+// high and csr_ack is low, and csr_ack and csr_rdata answer it from flops in
+// the next cycle. Every write to a rw register marks a copy pending, as does a
 // resend request from the core, and the copy starts as soon as the crossing
 // is idle.
 module occ_registers #(
@@ -32,13 +32,15 @@ module occ_registers #(
   localparam logic [5:0] STATUS = 6'h06;
   localparam logic [5:0] IDENTITY = 6'h07;
 
-  localparam logic [31:0] IDENTITY_VALUE = {16'h0CC0, REVISION, 8'(CANDIDATES)};
+  localparam logic [15:0] IDENTITY_CODE = 16'h0CC0;
 
   logic [5:0] word_address;
   logic access;
   logic write;
   logic config_write;
-  logic [31:0] read_value;
+  logic [15:0] read_value;
+  logic [15:0] read_data;
+  logic identity_read;
 
   logic enable;
   logic [3:0] phase;
@@ -107,27 +109,33 @@ module occ_registers #(
   // Read mux
   always_comb begin
     case (word_address)
-      CONTROL: read_value = {31'd0, enable};
-      PHASE: read_value = {28'd0, phase};
-      GEOMETRY: read_value = {17'd0, rows, columns};
-      MATCH_THRESHOLD: read_value = {19'd0, match_threshold};
-      OCCLUSION_MARGIN: read_value = {20'd0, occlusion_margin};
-      TEXTURE_GAIN: read_value = {24'd0, texture_gain};
-      STATUS: read_value = {16'd0, status_word[8:1], 6'd0, status_word[0], copy_pending};
-      IDENTITY: read_value = IDENTITY_VALUE;
-      default: read_value = 32'd0;
+      CONTROL: read_value = {15'd0, enable};
+      PHASE: read_value = {12'd0, phase};
+      GEOMETRY: read_value = {1'b0, rows, columns};
+      MATCH_THRESHOLD: read_value = {3'd0, match_threshold};
+      OCCLUSION_MARGIN: read_value = {4'd0, occlusion_margin};
+      TEXTURE_GAIN: read_value = {8'd0, texture_gain};
+      STATUS: read_value = {status_word[8:1], 6'd0, status_word[0], copy_pending};
+      IDENTITY: read_value = {REVISION, 8'(CANDIDATES)};
+      default: read_value = 16'd0;
     endcase
   end
 
   // Acknowledge and read data
+  // Only IDENTITY has bits in the upper half, and they are a constant, so one
+  // flop marks an IDENTITY read instead of sixteen mostly constant ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       csr_ack <= 1'b0;
-      csr_rdata <= 32'd0;
+      read_data <= 16'd0;
+      identity_read <= 1'b0;
     end else begin
       csr_ack <= access;
-      csr_rdata <= (access && !csr_we) ? read_value : 32'd0;
+      read_data <= (access && !csr_we) ? read_value : 16'd0;
+      identity_read <= access && !csr_we && word_address == IDENTITY;
     end
   end
+
+  assign csr_rdata = {identity_read ? IDENTITY_CODE : 16'd0, read_data};
 
 endmodule
