@@ -1,0 +1,70 @@
+# Layout settings of occ for OpenROAD-flow-scripts
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+OCC_BUILD ?= $(PROJECT_DIR)/build/occ/flow
+
+export DESIGN_NAME = occ
+export DESIGN_NICKNAME = occ
+export PLATFORM = sky130hd
+
+# Netlist and constraints
+OCC_NETLIST ?= $(PROJECT_DIR)/build/occ/synth/occ.v
+OCC_SDC ?= $(PROJECT_DIR)/constraints/occ_flow.sdc
+export OCC_NETLIST
+export SYNTH_NETLIST_FILES = $(OCC_NETLIST)
+export SDC_FILE = $(OCC_SDC)
+
+# Kit views: slow and fast corners, SRAMs from run-time copies
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS = $(OCC_BUILD)/sram
+WINDOW_SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+VECTOR_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(SRAM_VIEWS)/$(WINDOW_SRAM)_TT_1p8V_25C.lib $(SRAM_VIEWS)/$(VECTOR_SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(WINDOW_SRAM).lef $(SRAM_VIEWS)/$(VECTOR_SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WINDOW_SRAM).gds $(SRAM_DIR)/gds/$(VECTOR_SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Floorplan
+export OCC_START_UTILIZATION = 46
+export OCC_ASPECT_LIMIT = 1.4
+export OCC_CHANNEL = 30
+export OCC_LEAST_CHANNEL = 15
+export OCC_MACRO_HALO = 10
+export OCC_OUTER_BAND = 40
+export OCC_VECTOR_INSET = 40
+# The core height comes from the starting utilization. A trial may take it
+# from the aspect limit instead (OCC_OUTLINE_RULE = aspect), where the cells
+# are too few for the macro arrangement.
+export OCC_OUTLINE_RULE ?= utilization
+export OCC_OUTLINE = $(OCC_BUILD)/outline.mk
+export OCC_OUTLINE_REPORT = $(OCC_BUILD)/outline.rpt
+-include $(OCC_OUTLINE)
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+# The halos are cut from the rows at the tap step. The macro placer, which
+# only reports on the fixed macros, would add soft blockages of its own.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+# Timing-driven global placement kept about a fifth more area in buffers and
+# spread them into the outer bands, and global routing then overflowed four
+# times as much. Timing is repaired after the clock tree instead.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export OCC_SCAN_CHAINS = 8
+export OCC_SCAN_REPORT = $(OCC_BUILD)/scan_chains.rpt
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
