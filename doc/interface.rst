@@ -195,8 +195,10 @@ core reset).
 
 Cycle 0 is the first frame start. After it, a frame start is the first
 cycle that comes after the token of the frame's last block and in which every
-fill stream has accepted the whole frame. (The vector stream has, since the
-last block needs the last record.) At each frame start the core loads the shadow ``PHASE``, ``GEOMETRY``
+fill stream has accepted the whole frame in cycles up to t-2. (The vector
+stream has, since the last block needs the last record.) The two-cycle rule
+lets the core decide a frame start from registered counts alone, so no
+input port reaches the frame-start logic of all three windows in one cycle. At each frame start the core loads the shadow ``PHASE``, ``GEOMETRY``
 and thresholds into its working registers, and the frame's ``columns``
 (``W``) and ``rows`` (``H``) apply to all four input streams and the
 sequencer.

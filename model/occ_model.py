@@ -471,7 +471,7 @@ class Occ:
 
             # frame start
             if active and state == "gap":
-                if all(streams[name].count == config.frame_beats for name in FRAMES):
+                if all(streams[name].lagged == config.frame_beats for name in FRAMES):
                     frame += 1
                     config = configs[min(frame, len(configs) - 1)]
                     frame_starts.append(t)
