@@ -213,3 +213,39 @@ global placement. No chain ends on the first stage of a synchronizer. The
 and the ``func`` mode holds them at 0. The scan ports stand in the RTL from
 the start, with ``scan_out`` tied low until the chains are stitched, so the
 RTL, the netlist and the abstract always have the same ports.
+
+Budgets
+-------
+
+Setup is signed off at the slow corner (ss, 1.60 V, 100 C) with a 5%
+derate on cells and wires, and 10% on the SRAMs, which have only a typical
+timing view. Hold is checked at the fast corner as well.
+
+====================================================  ===========================================
+Path                                                  Budget
+====================================================  ===========================================
+register to register, ``core_clk``                    11.695 - 0.35 uncertainty = 11.345 ns; less
+                                                      the 5% derate, the scan flop's clock to
+                                                      output (0.52 to 0.57 ns) and setup (about
+                                                      0.45 ns): about 9.7 ns of logic and wire
+SRAM read data to its register                        data comes about 0.48 ns after the falling
+                                                      edge; derated by 10%, about 4.2 ns remain
+fill inputs (4.7 ns outside)                          about 6.5 ns inside, to a register next to
+                                                      the pin
+``fill_*_ready`` (5.3 ns outside)                     driven straight from a register
+``vec_*`` (5.9 ns both ways)                          captured in and driven from registers next
+                                                      to the west pins
+``rec_*`` (6.4 ns both ways)                          driven from the queue's registers next to the
+                                                      east pins
+register port (15 ns of 37.037 ns both ways)          about 21 ns inside
+configuration crossing                                at most one core period, 11.695 ns, from the
+                                                      holding register to the shadow register
+hold-or-advance decision                              at least 1.0 ns of setup slack kept for the
+                                                      revision that skips candidates
+====================================================  ===========================================
+
+The hold-or-advance decision is the only one-cycle loop of the design that
+cannot be pipelined. The sequencer computes every comparison that it needs
+one cycle ahead for both outcomes, step and hold, from registered counts, and
+the registered decision selects one. The loop is then a select and the gate
+enables of the sequencer's own registers and the lanes' entry stage.

@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+``occ`` is one hard block with ten SRAM macros inside. It has no pads and no
+level shifters and runs from one supply pair (``vccd1`` and ``vssd1``, which
+the macros share). Its outline, pin sides and grid are fixed at RTL freeze.
+
+Placement in the chip
+---------------------
+
+Pins are placed by interface on four sides, so that the block can sit
+between its neighbours without crossing wires:
+
+=====================================  =====  ==========================================
+Interface                              Side   Neighbour
+=====================================  =====  ==========================================
+``fill_prev_*``, ``fill_cur_*``,       north  frame-store reader (adjacent)
+``fill_next_*``
+``vec_*``                              west   motion estimator
+``rec_*``                              east   interpolator (across the die)
+``csr_*``, clocks, resets, scan        south  register bus, clock and test controller
+=====================================  =====  ==========================================
+
+Signals route on met1 to met5 inside the block. Power enters on the met4
+and met5 straps of the block's grid, which the chip's grid joins from above.
+The limit on the static drop inside the block is 3% per rail, with 5 mW for
+each window macro and 2 mW for the vector macro. Since the drops of the two
+levels add, the chip's own grid must stay within the remainder of its budget
+at the block's pins.
+
+Clocks and resets
+-----------------
+
+``core_clk`` must not be slower than 85.5 MHz and ``cfg_clk`` is 27 MHz,
+asynchronous to it. The block's timing views assume the port budgets of the
+specification (section "Budgets"): the reader must launch the fill inputs
+within 4.7 ns of the clock and capture ``fill_*_ready`` within 5.3 ns, the
+estimator 5.9 ns both ways, the interpolator 6.4 ns both ways, and the
+register bus 15 ns both ways.
+
+Both resets may be asserted at any time and released asynchronously; each is
+synchronized inside. A core reset alone loses the frame in progress and the
+record that was waiting, and the block then asks the register side for its
+values again, so software needs to do nothing. A configuration reset alone
+returns the registers to their reset values, while the core keeps running on
+the values that it has until the next write. Software that resets the
+register side must therefore write every register again, ``CONTROL`` last.
+
+Software
+--------
+
+Program ``PHASE``, ``GEOMETRY`` and the thresholds first and ``CONTROL``
+last. A write reaches the core within about 30 core cycles, and values other
+than ``enable`` take effect at the next frame start, so a change in the
+middle of a frame never splits a frame. ``STATUS`` shows a copy pending and
+the frame count. Clearing ``enable`` stops the block at once, even with the
+reader stopped in the middle of a frame (game mode and 60 Hz pass-through),
+and the root clock gate then closes.
+
+Test
+----
+
+With ``scan_mode`` high both reset synchronizers are bypassed and the
+configuration flops are clocked by ``core_clk``. With ``scan_en`` high the
+eight chains (``scan_in[i]`` to ``scan_out[i]``) shift at up to 20 MHz. Every
+clock gate is open while ``scan_en`` is high.

@@ -1,0 +1,53 @@
+Runs
+====
+
+Every run that decided something has a short record in this folder. The
+table gives the figures of each, at the last stage that the run reached.
+Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derate and 0.35 ns
+of setup uncertainty, and hold at the fast corner. Figures before the clock
+tree use ideal clocks. The SRAMs have a typical timing view only, so every
+figure on a path through a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - feafb97
+     - synthesis
+     - -0.73
+     - -3.3
+     - n/a
+     - n/a
+     - n/a
+     - 284,405 (323,334 with scan)
+   * - :doc:`r02_first_placement`
+     - feafb97
+     - detailed placement
+     - -1.29
+     - -39.1
+     - -0.53
+     - 12,218
+     - n/a
+     - 0.304 mm2 with scan
+   * - :doc:`r03_frame_start_path`
+     - ed9d3a3
+     - detailed placement
+     - -1.97
+     - -70.2
+     - -0.53
+     - not run
+     - n/a
+     - 323,334 with scan
+
+Overflow is the number of global-route tracks over capacity in a trial
+global route of the placed design. DRC counts are given once the design is
+routed.
