@@ -75,13 +75,14 @@ module occ #(
 
   // Frame control
   logic        active;
-  logic        frame_start;
+  logic        frame_start_now;
+  logic        frame_start_on_token;
+  logic        frame_begin;
   logic [3:0]  phase;
+  logic [7:0]  columns;
   logic [7:0]  columns_last;
   logic [6:0]  rows_last;
   logic [7:0]  strip_last;
-  logic [7:0]  columns_start;
-  logic [13:0] frame_records;
   logic [7:0]  frame_count;
 
   // Fill progress
@@ -92,7 +93,8 @@ module occ #(
   logic             token_next_row;
   logic             token_last;
   logic [2:0][20:0] fill_count;
-  logic [2:0]       fill_complete_next;
+  logic [2:0]       fill_store;
+  logic [2:0]       fill_complete;
 
   // Neighborhood and candidate table
   logic                            neighborhood_complete;
@@ -248,13 +250,14 @@ module occ #(
     .shadow_margin         (shadow_margin),
     .shadow_gain           (shadow_gain),
     .active                (active),
-    .frame_start           (frame_start),
+    .frame_start_now       (frame_start_now),
+    .frame_start_on_token  (frame_start_on_token),
+    .frame_begin           (frame_begin),
     .phase                 (phase),
+    .columns               (columns),
     .columns_last          (columns_last),
     .rows_last             (rows_last),
     .strip_last            (strip_last),
-    .columns_start         (columns_start),
-    .frame_records         (frame_records),
     .frame_count           (frame_count),
     .token_issue           (token_issue),
     .block_row             (block_row),
@@ -263,7 +266,8 @@ module occ #(
     .token_next_row        (token_next_row),
     .token_last            (token_last),
     .fill_count            (fill_count),
-    .fill_complete_next    (fill_complete_next),
+    .fill_store            (fill_store),
+    .fill_complete         (fill_complete),
     .neighborhood_complete (neighborhood_complete),
     .take                  (take),
     .slot_vector           (slot_vector),
@@ -305,14 +309,16 @@ module occ #(
     .scan_en               (scan_en),
     .active                (active),
     .active_next           (shadow_enable),
-    .frame_start           (frame_start),
+    .frame_start_now       (frame_start_now),
+    .frame_start_on_token  (frame_start_on_token),
+    .frame_begin           (frame_begin),
+    .columns               (columns),
     .columns_last          (columns_last),
     .rows_last             (rows_last),
-    .columns_start         (columns_start),
-    .frame_records         (frame_records),
     .vec_valid             (vec_valid),
     .vec_data              (vec_data),
     .vec_ready             (vec_ready),
+    .token_issue           (token_issue),
     .take                  (take),
     .neighborhood_complete (neighborhood_complete),
     .neighborhood          (neighborhood)
@@ -338,105 +344,114 @@ module occ #(
   );
 
   occ_window u_window_prev (
-    .clk                (gated_clk),
-    .rst_n              (core_reset_n),
-    .scan_en            (scan_en),
-    .active_next        (shadow_enable),
-    .frame_start        (frame_start),
-    .strip_last         (strip_last),
-    .rows_last          (rows_last),
-    .fill_valid         (fill_prev_valid),
-    .fill_first         (fill_prev_first),
-    .fill_data          (fill_prev_data),
-    .fill_ready         (fill_prev_ready),
-    .token_issue        (token_issue),
-    .block_row          (block_row),
-    .block_col          (block_col),
-    .frame_done         (frame_done),
-    .token_next_row     (token_next_row),
-    .token_last         (token_last),
-    .fill_count         (fill_count[0]),
-    .fill_complete_next (fill_complete_next[0]),
-    .read_issue         (read_issue),
-    .read_row_third     (read_row_third[0]),
-    .read_word          (read_word[0]),
-    .read_bank          (read_bank[0]),
-    .read_byte          (read_byte[0]),
-    .read_frac_x        (read_frac_x[0]),
-    .read_frac_y        (read_frac_y[0]),
-    .bank_data          (bank_data[0]),
-    .word_bank          (word_bank[0]),
-    .byte_offset        (byte_offset[0]),
-    .frac_x             (frac_x[0]),
-    .frac_y             (frac_y[0])
+    .clk                  (gated_clk),
+    .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
+    .active_next          (shadow_enable),
+    .frame_start_now      (frame_start_now),
+    .frame_start_on_token (frame_start_on_token),
+    .frame_begin          (frame_begin),
+    .strip_last           (strip_last),
+    .rows_last            (rows_last),
+    .fill_valid           (fill_prev_valid),
+    .fill_first           (fill_prev_first),
+    .fill_data            (fill_prev_data),
+    .fill_ready           (fill_prev_ready),
+    .token_issue          (token_issue),
+    .block_row            (block_row),
+    .block_col            (block_col),
+    .frame_done           (frame_done),
+    .token_next_row       (token_next_row),
+    .token_last           (token_last),
+    .fill_count           (fill_count[0]),
+    .fill_store           (fill_store[0]),
+    .fill_complete        (fill_complete[0]),
+    .read_issue           (read_issue),
+    .read_row_third       (read_row_third[0]),
+    .read_word            (read_word[0]),
+    .read_bank            (read_bank[0]),
+    .read_byte            (read_byte[0]),
+    .read_frac_x          (read_frac_x[0]),
+    .read_frac_y          (read_frac_y[0]),
+    .bank_data            (bank_data[0]),
+    .word_bank            (word_bank[0]),
+    .byte_offset          (byte_offset[0]),
+    .frac_x               (frac_x[0]),
+    .frac_y               (frac_y[0])
   );
 
   occ_window u_window_cur (
-    .clk                (gated_clk),
-    .rst_n              (core_reset_n),
-    .scan_en            (scan_en),
-    .active_next        (shadow_enable),
-    .frame_start        (frame_start),
-    .strip_last         (strip_last),
-    .rows_last          (rows_last),
-    .fill_valid         (fill_cur_valid),
-    .fill_first         (fill_cur_first),
-    .fill_data          (fill_cur_data),
-    .fill_ready         (fill_cur_ready),
-    .token_issue        (token_issue),
-    .block_row          (block_row),
-    .block_col          (block_col),
-    .frame_done         (frame_done),
-    .token_next_row     (token_next_row),
-    .token_last         (token_last),
-    .fill_count         (fill_count[1]),
-    .fill_complete_next (fill_complete_next[1]),
-    .read_issue         (read_issue),
-    .read_row_third     (read_row_third[1]),
-    .read_word          (read_word[1]),
-    .read_bank          (read_bank[1]),
-    .read_byte          (read_byte[1]),
-    .read_frac_x        (read_frac_x[1]),
-    .read_frac_y        (read_frac_y[1]),
-    .bank_data          (bank_data[1]),
-    .word_bank          (word_bank[1]),
-    .byte_offset        (byte_offset[1]),
-    .frac_x             (frac_x[1]),
-    .frac_y             (frac_y[1])
+    .clk                  (gated_clk),
+    .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
+    .active_next          (shadow_enable),
+    .frame_start_now      (frame_start_now),
+    .frame_start_on_token (frame_start_on_token),
+    .frame_begin          (frame_begin),
+    .strip_last           (strip_last),
+    .rows_last            (rows_last),
+    .fill_valid           (fill_cur_valid),
+    .fill_first           (fill_cur_first),
+    .fill_data            (fill_cur_data),
+    .fill_ready           (fill_cur_ready),
+    .token_issue          (token_issue),
+    .block_row            (block_row),
+    .block_col            (block_col),
+    .frame_done           (frame_done),
+    .token_next_row       (token_next_row),
+    .token_last           (token_last),
+    .fill_count           (fill_count[1]),
+    .fill_store           (fill_store[1]),
+    .fill_complete        (fill_complete[1]),
+    .read_issue           (read_issue),
+    .read_row_third       (read_row_third[1]),
+    .read_word            (read_word[1]),
+    .read_bank            (read_bank[1]),
+    .read_byte            (read_byte[1]),
+    .read_frac_x          (read_frac_x[1]),
+    .read_frac_y          (read_frac_y[1]),
+    .bank_data            (bank_data[1]),
+    .word_bank            (word_bank[1]),
+    .byte_offset          (byte_offset[1]),
+    .frac_x               (frac_x[1]),
+    .frac_y               (frac_y[1])
   );
 
   occ_window u_window_next (
-    .clk                (gated_clk),
-    .rst_n              (core_reset_n),
-    .scan_en            (scan_en),
-    .active_next        (shadow_enable),
-    .frame_start        (frame_start),
-    .strip_last         (strip_last),
-    .rows_last          (rows_last),
-    .fill_valid         (fill_next_valid),
-    .fill_first         (fill_next_first),
-    .fill_data          (fill_next_data),
-    .fill_ready         (fill_next_ready),
-    .token_issue        (token_issue),
-    .block_row          (block_row),
-    .block_col          (block_col),
-    .frame_done         (frame_done),
-    .token_next_row     (token_next_row),
-    .token_last         (token_last),
-    .fill_count         (fill_count[2]),
-    .fill_complete_next (fill_complete_next[2]),
-    .read_issue         (read_issue),
-    .read_row_third     (read_row_third[2]),
-    .read_word          (read_word[2]),
-    .read_bank          (read_bank[2]),
-    .read_byte          (read_byte[2]),
-    .read_frac_x        (read_frac_x[2]),
-    .read_frac_y        (read_frac_y[2]),
-    .bank_data          (bank_data[2]),
-    .word_bank          (word_bank[2]),
-    .byte_offset        (byte_offset[2]),
-    .frac_x             (frac_x[2]),
-    .frac_y             (frac_y[2])
+    .clk                  (gated_clk),
+    .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
+    .active_next          (shadow_enable),
+    .frame_start_now      (frame_start_now),
+    .frame_start_on_token (frame_start_on_token),
+    .frame_begin          (frame_begin),
+    .strip_last           (strip_last),
+    .rows_last            (rows_last),
+    .fill_valid           (fill_next_valid),
+    .fill_first           (fill_next_first),
+    .fill_data            (fill_next_data),
+    .fill_ready           (fill_next_ready),
+    .token_issue          (token_issue),
+    .block_row            (block_row),
+    .block_col            (block_col),
+    .frame_done           (frame_done),
+    .token_next_row       (token_next_row),
+    .token_last           (token_last),
+    .fill_count           (fill_count[2]),
+    .fill_store           (fill_store[2]),
+    .fill_complete        (fill_complete[2]),
+    .read_issue           (read_issue),
+    .read_row_third       (read_row_third[2]),
+    .read_word            (read_word[2]),
+    .read_bank            (read_bank[2]),
+    .read_byte            (read_byte[2]),
+    .read_frac_x          (read_frac_x[2]),
+    .read_frac_y          (read_frac_y[2]),
+    .bank_data            (bank_data[2]),
+    .word_bank            (word_bank[2]),
+    .byte_offset          (byte_offset[2]),
+    .frac_x               (frac_x[2]),
+    .frac_y               (frac_y[2])
   );
 
   // Back half
@@ -541,6 +556,13 @@ module occ #(
     .busy         (record_busy)
   );
 
-  assign record_taken = rec_valid & rec_ready;
+  // Record handshake, registered at the east pins for the sequencer's credit
+  always_ff @(posedge gated_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      record_taken <= 1'b0;
+    end else begin
+      record_taken <= rec_valid & rec_ready;
+    end
+  end
 
 endmodule

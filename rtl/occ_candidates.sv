@@ -28,11 +28,44 @@ module occ_candidates #(
 
   localparam int PAIRS = (CANDIDATES + 1) / 2;
 
-  // Phase step of one vector component, (p v + 8) >> 4
+  // Carry-save step: three addends to a sum and a carry word
+  function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum;
+    logic [13:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Sum of two words with the carry chain cut at bit 7. The upper half is
+  // formed for both carries into it, because a 14-bit ripple chain of the
+  // smallest cells does not fit the cycle at the slow corner after placement.
+  function automatic logic [13:0] add_split(input logic [13:0] a, input logic [13:0] b);
+    logic [7:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low = {1'b0, a[6:0]} + {1'b0, b[6:0]};
+    high = a[13:7] + b[13:7];
+    high_carry = a[13:7] + b[13:7] + 7'd1;
+    return {low[7] ? high_carry : high, low[6:0]};
+  endfunction
+
+  // Phase step of one vector component, (p v + 8) >> 4. The product fits in
+  // 14 bits, since |v| <= 512 and p <= 15.
   function automatic logic [10:0] scale(input logic [9:0] component, input logic [3:0] phase_value);
-    logic signed [14:0] product;
-    product = $signed({1'b0, phase_value}) * $signed(component);
-    return 11'((product + 15'sd8) >>> 4);
+    logic [3:0][13:0] term;
+    logic [27:0]      first;
+    logic [27:0]      second;
+    logic [27:0]      third;
+    logic [13:0]      total;
+    for (int k = 0; k < 4; k++) begin
+      term[k] = phase_value[k] ? (14'($signed(component)) << k) : 14'd0;
+    end
+    first = carry_save(term[0], term[1], term[2]);
+    second = carry_save(first[13:0], first[27:14], term[3]);
+    third = carry_save(second[13:0], second[27:14], 14'd8);
+    total = add_split(third[13:0], third[27:14]);
+    return 11'($signed(total) >>> 4);
   endfunction
 
   // Offsets of one component into the previous, current and next frames,
@@ -71,21 +104,13 @@ module occ_candidates #(
     return result;
   endfunction
 
-  // Carry-save step: three addends to a sum and a carry word
-  function automatic logic [27:0] carry_save(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
-    logic [13:0] sum;
-    logic [13:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
   // step[n] is high in setup cycle n
   logic [PAIRS + 3:1] step;
 
-  // Taken records
-  logic             record_clk;
-  logic [8:0][30:0] record;
+  // Taken records, and the frame's phase for each product
+  logic                 record_clk;
+  logic [8:0][30:0]     record;
+  logic [1:0][1:0][3:0] block_phase;
 
   // Duplicate removal and the strong records of each vector
   logic [8:0][8:0]  same;
@@ -169,8 +194,13 @@ module occ_candidates #(
     .gated_clk   (record_clk)
   );
 
+  // The phase holds for the whole frame. Each of the four products gets a
+  // copy taken with the records, so that a phase bit drives only the
+  // fourteen gates of one product. A single copy needed a buffer tree in
+  // layout that cost about 2 ns on the scale stage.
   always_ff @(posedge record_clk) begin
     record <= neighborhood;
+    block_phase <= {4{phase}};
   end
 
   // Equal vectors, first occurrences and strong members of the
@@ -251,7 +281,7 @@ module occ_candidates #(
       end
     end
     for (int i = 0; i < 9; i++) begin
-      record_error[i] = record_sum_q[i] + record_carry_q[i];
+      record_error[i] = add_split(record_sum_q[i], record_carry_q[i]);
     end
   end
 
@@ -432,8 +462,8 @@ module occ_candidates #(
   always_ff @(posedge scale_clk) begin
     for (int unit = 0; unit < 2; unit++) begin
       scaled_vector[unit] <= input_vector[unit];
-      scaled_x[unit] <= scale(input_vector[unit][9:0], phase);
-      scaled_y[unit] <= scale(input_vector[unit][19:10], phase);
+      scaled_x[unit] <= scale(input_vector[unit][9:0], block_phase[unit][0]);
+      scaled_y[unit] <= scale(input_vector[unit][19:10], block_phase[unit][1]);
     end
   end
 

@@ -131,10 +131,8 @@ module occ_config_sync (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_request <= 1'b0;
-    end else if (status_send) begin
-      status_request <= 1'b1;
-    end else if (status_acknowledge_core) begin
-      status_request <= 1'b0;
+    end else begin
+      status_request <= status_send | (status_request & ~status_acknowledge_core);
     end
   end
 

@@ -24,13 +24,14 @@ module occ_sequencer #(
 
   // Run and frame
   output logic                            active,
-  output logic                            frame_start,
+  output logic                            frame_start_now,
+  output logic                            frame_start_on_token,
+  output logic                            frame_begin,
   output logic [3:0]                      phase,
+  output logic [7:0]                      columns,
   output logic [7:0]                      columns_last,
   output logic [6:0]                      rows_last,
   output logic [7:0]                      strip_last,
-  output logic [7:0]                      columns_start,
-  output logic [13:0]                     frame_records,
   output logic [7:0]                      frame_count,
 
   // Fill progress
@@ -41,7 +42,8 @@ module occ_sequencer #(
   output logic                            token_next_row,
   output logic                            token_last,
   input  logic [2:0][20:0]                fill_count,
-  input  logic [2:0]                      fill_complete_next,
+  input  logic [2:0]                      fill_store,
+  input  logic [2:0]                      fill_complete,
 
   // Neighborhood
   input  logic                            neighborhood_complete,
@@ -57,7 +59,7 @@ module occ_sequencer #(
   input  logic [2:0]                      background_slot,
   input  logic [19:0]                     background_vector,
 
-  // Output queue
+  // Output queue, a record taken in the cycle before
   input  logic                            record_taken,
 
   // Row reads, in the decision cycle
@@ -110,8 +112,6 @@ module occ_sequencer #(
 
   // Working registers of the frame
   logic        working_clk;
-  logic [7:0]  columns;
-  logic [6:0]  rows;
   logic [12:0] match_threshold;
   logic [11:0] occlusion_margin;
   logic [7:0]  texture_gain;
@@ -167,6 +167,8 @@ module occ_sequencer #(
   logic [2:0][13:0] need_step;
   logic [2:0]       fill_hold;
   logic [2:0]       fill_step;
+  logic             fills_hold;
+  logic             fills_step;
   logic             step_last;
 
   // Decision
@@ -175,7 +177,10 @@ module occ_sequencer #(
   logic        fills_ok;
   logic        last_row;
   logic [1:0]  credit;
-  logic        gap_next;
+  logic        credit_ok;
+  logic        issue_ready;
+  logic        token_ready;
+  logic        frame_start;
 
   // Register stages before the row bus
   logic        s1_clk;
@@ -214,20 +219,36 @@ module occ_sequencer #(
     end
   end
 
-  assign columns_start = columns_clamped;
-
   // Neighborhood taken in setup cycle 0
   assign take = active & (state == BLOCK_WAIT) & neighborhood_complete;
 
-  // Hold or advance
-  assign fills_ok = step_last ? (&fill_step) : (&fill_hold);
-  assign read_issue = in_rows & fills_ok & (~last_row | (credit != 2'd0));
-  assign token_issue = read_issue & last_row;
+  // Hold or advance. The credit counts the records taken up to two cycles
+  // back, and a record taken in the last cycle adds one more. Everything but
+  // the fill select comes from registers, and the select is the last gate
+  // before the decision, which has to reach the windows' ready registers at
+  // the north pins in the same cycle.
+  assign credit_ok = (credit != 2'd0) | record_taken;
+  assign issue_ready = in_rows & (~last_row | credit_ok);
+  assign token_ready = in_rows & last_row & credit_ok;
+  assign fills_ok = step_last ? fills_step : fills_hold;
+  assign read_issue = fills_ok & issue_ready;
+  assign token_issue = fills_ok & token_ready;
 
   // The next cycle is a frame start: at the start of a run, or once the
-  // frame's last token has gone out and every fill stream has the frame.
-  assign gap_next = (state == FRAME_END) | (token_issue & last_block);
-  assign frame_start = shadow_enable & (~active | (gap_next & (&fill_complete_next)));
+  // frame's last token has gone out and every fill stream had the frame
+  // before this cycle. The stream units get the term that waits for this
+  // cycle's token apart, so that the token stays their last select.
+  assign frame_start_now = shadow_enable & (~active | ((state == FRAME_END) & (&fill_complete)));
+  assign frame_start_on_token = shadow_enable & last_block & (&fill_complete);
+  assign frame_start = frame_start_now | (token_issue & frame_start_on_token);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_begin <= 1'b0;
+    end else begin
+      frame_begin <= frame_start;
+    end
+  end
 
   // Block position for the fill streams, and where a token moves it
   assign frame_done = (state == FRAME_END);
@@ -241,8 +262,6 @@ module occ_sequencer #(
       active <= 1'b0;
       state <= FRAME_END;
       in_rows <= 1'b0;
-      setup_count <= '0;
-      setup_last <= 1'b0;
       block_row <= '0;
       block_col <= '0;
       col_mod3 <= '0;
@@ -253,8 +272,6 @@ module occ_sequencer #(
       if (!shadow_enable) begin
         state <= FRAME_END;
         in_rows <= 1'b0;
-        setup_count <= '0;
-        setup_last <= 1'b0;
         block_row <= '0;
         block_col <= '0;
         col_mod3 <= '0;
@@ -270,10 +287,7 @@ module occ_sequencer #(
         last_block <= 1'b0;
       end else if (take) begin
         state <= SETUP;
-        setup_count <= 3'd1;
       end else if (state == SETUP) begin
-        setup_count <= setup_count + 3'd1;
-        setup_last <= (setup_count == 3'd6);
         if (setup_count == 3'd7) begin
           state <= ROWS;
           in_rows <= 1'b1;
@@ -305,6 +319,19 @@ module occ_sequencer #(
     end
   end
 
+  // Setup cycles 1 to 7 after the take. The count is written on every path
+  // in a block of its own, because two exclusive branches of the state chain
+  // gave the equivalence reference an x on a select that no state reaches.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_count <= 3'd1;
+      setup_last <= 1'b0;
+    end else begin
+      setup_count <= (state == SETUP) ? setup_count + 3'd1 : 3'd1;
+      setup_last <= shadow_enable & (state == SETUP) & (setup_count == 3'd6);
+    end
+  end
+
   // Working registers, loaded at each frame start
   occ_clock_gate u_working_gate (
     .clk         (clk),
@@ -317,7 +344,6 @@ module occ_sequencer #(
     if (!rst_n) begin
       phase <= 4'd8;
       columns <= 8'd170;
-      rows <= 7'd96;
       columns_last <= 8'd169;
       rows_last <= 7'd95;
       strip_last <= 8'd176;
@@ -327,24 +353,12 @@ module occ_sequencer #(
     end else begin
       phase <= shadow_phase;
       columns <= columns_clamped;
-      rows <= rows_clamped;
       columns_last <= columns_clamped - 8'd1;
       rows_last <= rows_clamped - 7'd1;
       strip_last <= columns_clamped + 8'd6;
       match_threshold <= shadow_match;
       occlusion_margin <= shadow_margin;
       texture_gain <= shadow_gain;
-    end
-  end
-
-  // Records of the frame, one cycle after the working registers. The
-  // vector stream compares against it from the frame's second cycle on, with
-  // at most two records accepted by then, so the late value never shows.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_records <= 14'd16320;
-    end else begin
-      frame_records <= columns * rows;
     end
   end
 
@@ -485,9 +499,10 @@ module occ_sequencer #(
     end
   end
 
-  // Fill comparisons for the next cycle. The fill count of this cycle is
-  // the count that the next cycle's rule looks at (beats accepted up to two
-  // cycles before it), so both outcomes can be compared now.
+  // Fill comparisons for the next cycle. The windows' counts and the beats
+  // in their pin registers give the beats accepted before this cycle, which
+  // is the count that the next cycle's rule looks at (up to two cycles before
+  // it), so both outcomes can be compared now.
   always_comb begin
     for (int frame = 0; frame < 3; frame++) begin
       if (load_first) begin
@@ -503,17 +518,22 @@ module occ_sequencer #(
     end
   end
 
+  always_comb begin
+    for (int frame = 0; frame < 3; frame++) begin
+      fill_hold[frame] = fill_store[frame] ? (fill_count[frame] >= {block_row, need_hold[frame]}) : (fill_count[frame] > {block_row, need_hold[frame]});
+      fill_step[frame] = fill_store[frame] ? (fill_count[frame] >= {block_row, need_step[frame]}) : (fill_count[frame] > {block_row, need_step[frame]});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_hold <= '0;
-      fill_step <= '0;
+      fills_hold <= 1'b0;
+      fills_step <= 1'b0;
       step_last <= 1'b0;
     end else begin
+      fills_hold <= &fill_hold;
+      fills_step <= &fill_step;
       step_last <= read_issue;
-      for (int frame = 0; frame < 3; frame++) begin
-        fill_hold[frame] <= fill_count[frame] > {block_row, need_hold[frame]};
-        fill_step[frame] <= fill_count[frame] > {block_row, need_step[frame]};
-      end
     end
   end
 

@@ -1,8 +1,9 @@
-// Vector record stream, the 512-entry ring and the neighborhood fetch. Records
-// are written in arrival order at their frame index modulo 512. The fetch
-// reads the 3x3 neighborhood of the target block one record a cycle, each
-// read waiting until its record has arrived, and holds it until the sequencer
-// takes it. Within a block row only the new right column is read.
+// Vector record stream, the 512-entry ring and the neighborhood fetch. Each
+// record is caught in a register at the pins and written in the next cycle,
+// in arrival order at its frame index modulo 512. The fetch reads the 3x3
+// neighborhood of the target block one record a cycle, each read waiting
+// until its record has arrived, and holds it until the sequencer takes it.
+// Within a block row only the new right column is read.
 module occ_vector_rows (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,40 +11,53 @@ module occ_vector_rows (
 
   input  logic             active,
   input  logic             active_next,
-  input  logic             frame_start,
+  input  logic             frame_start_now,
+  input  logic             frame_start_on_token,
+  input  logic             frame_begin,
+  input  logic [7:0]       columns,
   input  logic [7:0]       columns_last,
   input  logic [6:0]       rows_last,
-  input  logic [7:0]       columns_start,
-  input  logic [13:0]      frame_records,
 
   input  logic             vec_valid,
   input  logic [31:0]      vec_data,
   output logic             vec_ready,
 
+  input  logic             token_issue,
   input  logic             take,
   output logic             neighborhood_complete,
   output logic [8:0][30:0] neighborhood
 );
 
-  // Stream
+  // Pin registers
+  logic        accept;
+  logic        taken;
+  logic        record_clk;
+  logic [31:0] record;
+
+  // Stream, one record behind the pins
+  logic        store;
   logic        waiting;
+  logic        waiting_now;
   logic [13:0] count;
   logic [13:0] count_plus;
+  logic [13:0] count_now;
+  logic [13:0] count_after;
+  logic [6:0]  count_row;
+  logic [7:0]  count_col;
+  logic        count_last;
+  logic        count_second_last;
+  logic        full;
+  logic        full_now;
+  logic        last_now;
   logic        limit_step;
   logic        limit_row;
-  logic        accept;
-  logic        store;
-  logic        waiting_next;
   logic        room_hold;
-  logic        room_store;
+  logic        room_accept;
   logic        records_hold;
-  logic        records_store;
-
-  // Ring write stage
-  logic        write_clk;
-  logic        write_valid;
-  logic [8:0]  write_address;
-  logic [31:0] write_data;
+  logic        records_accept;
+  logic        ready_forced;
+  logic        ready_hold;
+  logic        ready_accept;
 
   // Fetch target and the records that its reads need
   logic            fetch_on;
@@ -85,82 +99,120 @@ module occ_vector_rows (
   logic                  held_clk;
   logic [2:0][2:0][30:0] held;
 
+  // Pin registers. The valid input goes no further than the transfer flag
+  // and the ready register's select.
   assign accept = vec_valid & vec_ready;
-  assign store = accept & (~waiting | vec_data[30]);
-  assign waiting_next = waiting & ~store;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else if (!active_next) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept;
+    end
+  end
+
+  occ_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (vec_ready),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= vec_data;
+  end
+
+  // A transfer is kept once the stream has seen its marker. count holds the
+  // records kept before the pin register's, and count_now adds that one,
+  // which gives the records accepted before this cycle.
+  assign store = taken & (~waiting | record[30]);
+  assign waiting_now = waiting & ~store;
+  assign count_now = store ? count_plus : count;
+  assign count_after = store ? count_plus + 14'd1 : count_plus;
 
   // Room in the ring, for both outcomes of this cycle's transfer and of a
   // take, which moves the limit on by one within a row and to the new row's
-  // limit at a row change. A frame start makes the stream ready whatever
-  // they give.
+  // limit at a row change. The stream is ready in the frame's first two
+  // cycles whatever they give.
   assign limit_step = take & ~last_col & (target_row != '0);
   assign limit_row = take & last_col;
 
   always_comb begin
     if (limit_row) begin
-      room_hold = ({1'b0, count} < row_limit);
-      room_store = ({1'b0, count_plus} < row_limit);
+      room_hold = ({1'b0, count_now} < row_limit);
+      room_accept = ({1'b0, count_after} < row_limit);
     end else if (limit_step) begin
-      room_hold = ({1'b0, count} <= room_limit);
-      room_store = ({1'b0, count_plus} <= room_limit);
+      room_hold = ({1'b0, count_now} <= room_limit);
+      room_accept = ({1'b0, count_after} <= room_limit);
     end else begin
-      room_hold = ({1'b0, count} < room_limit);
-      room_store = ({1'b0, count_plus} < room_limit);
+      room_hold = ({1'b0, count_now} < room_limit);
+      room_accept = ({1'b0, count_after} < room_limit);
     end
   end
-  assign records_hold = (count < frame_records);
-  assign records_store = (count_plus < frame_records);
+
+  // End of the frame. The count is also kept as block row and column, so
+  // that the frame's last record and the one before it are found by
+  // comparing with the geometry, and full_now and last_now tell whether the
+  // records accepted before this cycle are all of the frame or one short.
+  assign count_last = (count_row == rows_last) & (count_col == columns_last);
+  assign count_second_last = (count_row == rows_last) & (count_col + 8'd1 == columns_last);
+  assign full_now = full | (store & count_last);
+  assign last_now = store ? count_second_last : count_last;
+  assign records_hold = ~full_now;
+  assign records_accept = ~(full_now | last_now);
+  assign ready_forced = frame_start_now | (token_issue & frame_start_on_token) | frame_begin | waiting_now;
+  assign ready_hold = ready_forced | (records_hold & room_hold);
+  assign ready_accept = ready_forced | (records_accept & room_accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b1;
       count <= '0;
       count_plus <= 14'd1;
+      count_row <= '0;
+      count_col <= '0;
+      full <= 1'b0;
       vec_ready <= 1'b0;
     end else if (!active_next) begin
       waiting <= 1'b1;
       count <= '0;
       count_plus <= 14'd1;
+      count_row <= '0;
+      count_col <= '0;
+      full <= 1'b0;
       vec_ready <= 1'b0;
     end else begin
-      waiting <= waiting_next;
-      if (frame_start) begin
+      waiting <= waiting_now;
+      if (frame_begin) begin
         count <= '0;
         count_plus <= 14'd1;
+        count_row <= '0;
+        count_col <= '0;
+        full <= 1'b0;
       end else if (store) begin
         count <= count_plus;
         count_plus <= count_plus + 14'd1;
+        if (count_col == columns_last) begin
+          count_row <= count_row + 7'd1;
+          count_col <= '0;
+        end else begin
+          count_col <= count_col + 8'd1;
+        end
+        full <= full | count_last;
       end
-      vec_ready <= waiting_next | frame_start | (store ? (records_store & room_store) : (records_hold & room_hold));
+      vec_ready <= accept ? ready_accept : ready_hold;
     end
   end
 
-  // Ring write, one cycle after the transfer
-  occ_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (store),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_address <= count[8:0];
-    write_data <= vec_data;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= store;
-    end
-  end
-
+  // Ring write, in the cycle after the transfer, straight from the pin
+  // register
   occ_sram_512x32 u_ring (
     .clk           (clk),
-    .write_enable  (write_valid),
-    .write_address (write_address),
-    .write_data    (write_data),
+    .write_enable  (store),
+    .write_address (count[8:0]),
+    .write_data    (record),
     .read_enable   (read_valid1),
     .read_address  (read_address),
     .read_data     (read_data)
@@ -172,7 +224,7 @@ module occ_vector_rows (
   // case), and a take within the row moves them on by the column step.
   assign read_total = read_pair ? 3'd6 : 3'd3;
   assign read_row = (read_index >= 3'd3) ? 2'(read_index - 3'd3) : read_index[1:0];
-  assign read_issue = active & fetch_on & (read_index < read_total) & (count > read_record);
+  assign read_issue = active & fetch_on & (read_index < read_total) & (count_now > read_record);
   assign read_tag = {~(read_pair & (read_index < 3'd3)), read_row};
 
   always_comb begin
@@ -206,7 +258,7 @@ module occ_vector_rows (
     base_after_q <= base_after;
   end
 
-  assign base_after = (target_row + 7'd1 < rows_last) ? base_next + 14'(columns_last) + 14'd1 : base_next;
+  assign base_after = (target_row + 7'd1 < rows_last) ? base_next + 14'(columns) : base_next;
 
   // Room limit: 512 past the oldest record still needed, which is record
   // (r - 1, c) for a target in row r. Every block of row 1 reads row 0 again,
@@ -232,18 +284,18 @@ module occ_vector_rows (
     end else if (!active_next) begin
       fetch_on <= 1'b0;
       read_index <= '0;
-    end else if (frame_start) begin
+    end else if (frame_begin) begin
       fetch_on <= 1'b1;
       target_row <= '0;
       target_col <= '0;
       last_col <= 1'b0;
       last_row <= 1'b0;
-      next_last_col <= (columns_start == 8'd2);
+      next_last_col <= (columns == 8'd2);
       base_cur <= '0;
-      base_next <= 14'(columns_start);
+      base_next <= 14'(columns);
       column_record[0] <= '0;
       column_record[1] <= '0;
-      column_record[2] <= 14'(columns_start);
+      column_record[2] <= 14'(columns);
       room_limit <= 15'd512;
       row_limit <= 15'd512;
       read_pair <= 1'b1;

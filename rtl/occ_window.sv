@@ -1,16 +1,18 @@
-// Window memory of one frame. Fill beats are counted by block row, strip and
-// window row, and the two words of a beat are captured by two of the three
-// banks two cycles after the beat is accepted. The word at column u and
-// window row w lives in bank (u + w) mod 3 at address 16 floor(w / 3) +
-// (u mod 16), so the three words of any read sit in different banks and a
-// row reads in one cycle.
+// Window memory of one frame. Each fill beat is caught in a register at the
+// pins and counted by block row, strip and window row in the next cycle, and
+// its two words are written into two of the three banks in the cycle after
+// that. The word at column u and window row w lives in bank (u + w) mod 3 at
+// address 16 floor(w / 3) + (u mod 16), so the three words of any read sit
+// in different banks and a row reads in one cycle.
 module occ_window (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        active_next,
-  input  logic        frame_start,
+  input  logic        frame_start_now,
+  input  logic        frame_start_on_token,
+  input  logic        frame_begin,
   input  logic [7:0]  strip_last,
   input  logic [6:0]  rows_last,
 
@@ -28,9 +30,11 @@ module occ_window (
   input  logic        token_next_row,
   input  logic        token_last,
 
-  // Fill position {block row, strip, window row} of the next beat
+  // Fill position {block row, strip, window row} of the beats counted so
+  // far, the beat still being counted, and the whole frame accepted
   output logic [20:0] fill_count,
-  output logic        fill_complete_next,
+  output logic        fill_store,
+  output logic        fill_complete,
 
   // Row read, in the decision cycle
   input  logic        read_issue,
@@ -49,30 +53,39 @@ module occ_window (
   output logic [1:0]  frac_y
 );
 
-  // Fill position
+  // Pin registers
+  logic        accept;
+  logic        taken;
+  logic        beat_clk;
+  logic        beat_first;
+  logic [63:0] beat_data;
+
+  // Fill position, one beat behind the pins
+  logic        store;
   logic        waiting;
+  logic        waiting_now;
   logic [6:0]  fill_row;
   logic [7:0]  fill_strip;
   logic [5:0]  fill_line;
   logic [1:0]  strip_mod3;
   logic [1:0]  line_mod3;
   logic [3:0]  line_third;
-  logic        accept;
-  logic        store;
   logic        last_line;
+  logic        line_before_last;
   logic        at_last_strip;
   logic        at_last_row;
   logic        complete;
   logic        last_beat;
   logic        at_last_strip_step;
   logic        at_last_row_step;
-  logic        waiting_next;
   logic [6:0]  row_step;
   logic [7:0]  strip_step;
   logic [5:0]  line_step;
   logic [1:0]  strip_mod3_step;
   logic [1:0]  line_mod3_step;
   logic [3:0]  line_third_step;
+
+  // Ready rule
   logic        row_below;
   logic        row_here;
   logic        row_before;
@@ -84,27 +97,27 @@ module occ_window (
   logic        strip_edge_next;
   logic        strip_first;
   logic        strip_first_next;
-  logic        allow_hold;
-  logic        allow_store;
-  logic        widen_hold;
-  logic        widen_store;
+  logic        allow_same;
+  logic        widen_same;
+  logic        allow_cross;
+  logic        widen_cross;
+  logic        open_same;
+  logic        open_cross;
+  logic        cross_hold;
+  logic        cross_accept;
+  logic        forced_quiet;
+  logic        forced_token;
+  logic        hold_quiet;
+  logic        hold_token;
+  logic        accept_quiet;
+  logic        accept_token;
   logic        ready_hold;
-  logic        ready_store;
-  logic        ready_counted;
-
-  // Beat register next to the pins
-  logic        beat_clk;
-  logic        beat_valid;
-  logic [63:0] beat_data;
-  logic [2:0]  beat_strip_low;
-  logic [1:0]  beat_strip_mod3;
-  logic [1:0]  beat_line_mod3;
-  logic [3:0]  beat_line_third;
-  logic [1:0]  beat_bank;
-  logic [1:0]  beat_bank_second;
+  logic        ready_accept;
 
   // Write stage
   logic             write_clk;
+  logic [1:0]       write_bank;
+  logic [1:0]       write_bank_second;
   logic [2:0]       write_enable;
   logic [2:0][7:0]  write_address;
   logic [2:0][31:0] write_data;
@@ -121,12 +134,39 @@ module occ_window (
   logic [7:0]       read_side3;
   logic             data_clk;
 
+  // Pin registers. The valid input goes no further than the transfer flag
+  // and the ready register's select, because the pins sit on the north edge
+  // and the counters may be a millimetre away.
   assign accept = fill_valid & fill_ready;
-  assign store = accept & (~waiting | fill_first);
-  assign waiting_next = waiting & ~store;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else if (!active_next) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept;
+    end
+  end
+
+  occ_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (fill_ready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_first <= fill_first;
+    beat_data <= fill_data;
+  end
+
+  // A transfer is kept once the stream has seen its marker
+  assign store = taken & (~waiting | beat_first);
+  assign waiting_now = waiting & ~store;
   assign last_beat = at_last_row & at_last_strip & last_line;
 
-  // Position after one more beat
+  // Position after the beat
   always_comb begin
     row_step = fill_row;
     strip_step = fill_strip;
@@ -162,9 +202,70 @@ module occ_window (
     end
   end
 
-  // A stream that still waits for its marker is at beat 0, never at the
-  // last beat, so the marker bit stays out of this path.
-  assign fill_complete_next = complete | (accept & last_beat);
+  // The counters restart in the frame's first cycle. No beat is in the pin
+  // register then, because the frame start waits until every beat of the
+  // frame was accepted two cycles earlier.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b1;
+      fill_row <= '0;
+      fill_strip <= '0;
+      fill_line <= '0;
+      strip_mod3 <= '0;
+      line_mod3 <= '0;
+      line_third <= '0;
+      last_line <= 1'b0;
+      line_before_last <= 1'b0;
+      at_last_strip <= 1'b0;
+      at_last_row <= 1'b0;
+      complete <= 1'b0;
+    end else if (!active_next) begin
+      waiting <= 1'b1;
+      fill_row <= '0;
+      fill_strip <= '0;
+      fill_line <= '0;
+      strip_mod3 <= '0;
+      line_mod3 <= '0;
+      line_third <= '0;
+      last_line <= 1'b0;
+      line_before_last <= 1'b0;
+      at_last_strip <= 1'b0;
+      at_last_row <= 1'b0;
+      complete <= 1'b0;
+    end else if (frame_begin) begin
+      waiting <= waiting_now;
+      fill_row <= '0;
+      fill_strip <= '0;
+      fill_line <= '0;
+      strip_mod3 <= '0;
+      line_mod3 <= '0;
+      line_third <= '0;
+      last_line <= 1'b0;
+      line_before_last <= 1'b0;
+      at_last_strip <= 1'b0;
+      at_last_row <= 1'b0;
+      complete <= 1'b0;
+    end else begin
+      waiting <= waiting_now;
+      if (store) begin
+        fill_row <= row_step;
+        fill_strip <= strip_step;
+        fill_line <= line_step;
+        strip_mod3 <= strip_mod3_step;
+        line_mod3 <= line_mod3_step;
+        line_third <= line_third_step;
+        last_line <= line_before_last;
+        line_before_last <= (fill_line == 6'd45);
+        at_last_strip <= at_last_strip_step;
+        at_last_row <= at_last_row_step;
+        complete <= complete | last_beat;
+      end
+    end
+  end
+
+  assign fill_count = {fill_row, fill_strip, fill_line};
+  assign fill_store = store;
+  assign fill_complete = complete | (store & last_beat);
 
   // Ready of the next cycle. Beats of earlier block rows always enter, and
   // in the sequencer's block row the strip of block c + 1 enters once block
@@ -172,9 +273,7 @@ module occ_window (
   // Beats of a later block row wait, because its first strips take the
   // window places that the row's last block still reads. A token only widens
   // the rule: by strip c + 8 within the row, and by the rest of the row and
-  // the next row's first strips when it moves to the next row. The rule is
-  // worked out for the position with and without this cycle's beat, and the
-  // token comes last.
+  // the next row's first strips when it moves to the next row.
   assign row_below = (fill_row < block_row);
   assign row_here = (fill_row == block_row);
   assign row_before = (fill_row + 7'd1 == block_row);
@@ -187,139 +286,79 @@ module occ_window (
   assign strip_first = (fill_strip < 8'd8);
   assign strip_first_next = (fill_strip < 8'd7);
 
-  assign allow_hold = frame_done | row_below | (row_here & strip_open);
-  assign widen_hold = token_last | (token_next_row ? (row_here | (row_after & strip_first)) : (row_here & strip_edge));
+  // Next beat in the counted strip
+  assign allow_same = frame_done | row_below | (row_here & strip_open);
+  assign widen_same = token_last | (token_next_row ? (row_here | (row_after & strip_first)) : (row_here & strip_edge));
+  assign open_same = ~complete;
 
-  // With a beat: the next line, the next strip, or the next block row
+  // Next beat in the strip after it, or in the next block row
   always_comb begin
-    if (!last_line) begin
-      allow_store = allow_hold;
-      widen_store = widen_hold;
-    end else if (!at_last_strip) begin
-      allow_store = frame_done | row_below | (row_here & strip_open_next);
-      widen_store = token_last | (token_next_row ? (row_here | (row_after & strip_first_next)) : (row_here & strip_edge_next));
+    if (!at_last_strip) begin
+      allow_cross = frame_done | row_below | (row_here & strip_open_next);
+      widen_cross = token_last | (token_next_row ? (row_here | (row_after & strip_first_next)) : (row_here & strip_edge_next));
     end else begin
-      allow_store = frame_done | row_two_below | row_before;
-      widen_store = token_last | (token_next_row & (row_before | row_here));
+      allow_cross = frame_done | row_two_below | row_before;
+      widen_cross = token_last | (token_next_row & (row_before | row_here));
     end
   end
 
-  assign ready_hold = ~complete & (allow_hold | (token_issue & widen_hold));
-  assign ready_store = ~(complete | last_beat) & (allow_store | (token_issue & widen_store));
-  assign ready_counted = store ? ready_store : ready_hold;
+  assign open_cross = ~(complete | (at_last_row & at_last_strip));
+
+  // The next beat is the counted position plus the beat in the pin register
+  // plus this cycle's transfer, so it lies at most two lines on and crosses
+  // into the next strip from the last two lines only. All four outcomes of
+  // the transfer and the token are worked out from registers, and the token
+  // and then the valid input only select one.
+  assign cross_hold = store & last_line;
+  assign cross_accept = last_line | (store & line_before_last);
+  assign forced_quiet = frame_start_now | frame_begin | waiting_now;
+  assign forced_token = forced_quiet | frame_start_on_token;
+  assign hold_quiet = forced_quiet | (cross_hold ? (open_cross & allow_cross) : (open_same & allow_same));
+  assign hold_token = forced_token | (cross_hold ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
+  assign accept_quiet = forced_quiet | (cross_accept ? (open_cross & allow_cross) : (open_same & allow_same));
+  assign accept_token = forced_token | (cross_accept ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
+  assign ready_hold = token_issue ? hold_token : hold_quiet;
+  assign ready_accept = token_issue ? accept_token : accept_quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= 1'b1;
-      fill_row <= '0;
-      fill_strip <= '0;
-      fill_line <= '0;
-      strip_mod3 <= '0;
-      line_mod3 <= '0;
-      line_third <= '0;
-      last_line <= 1'b0;
-      at_last_strip <= 1'b0;
-      at_last_row <= 1'b0;
-      complete <= 1'b0;
       fill_ready <= 1'b0;
     end else if (!active_next) begin
-      waiting <= 1'b1;
-      fill_row <= '0;
-      fill_strip <= '0;
-      fill_line <= '0;
-      strip_mod3 <= '0;
-      line_mod3 <= '0;
-      line_third <= '0;
-      last_line <= 1'b0;
-      at_last_strip <= 1'b0;
-      at_last_row <= 1'b0;
-      complete <= 1'b0;
       fill_ready <= 1'b0;
-    end else if (frame_start) begin
-      waiting <= waiting_next;
-      fill_row <= '0;
-      fill_strip <= '0;
-      fill_line <= '0;
-      strip_mod3 <= '0;
-      line_mod3 <= '0;
-      line_third <= '0;
-      last_line <= 1'b0;
-      at_last_strip <= 1'b0;
-      at_last_row <= 1'b0;
-      complete <= 1'b0;
-      fill_ready <= 1'b1;
     end else begin
-      waiting <= waiting_next;
-      if (store) begin
-        fill_row <= row_step;
-        fill_strip <= strip_step;
-        fill_line <= line_step;
-        strip_mod3 <= strip_mod3_step;
-        line_mod3 <= line_mod3_step;
-        line_third <= line_third_step;
-        last_line <= ~last_line & (fill_line == 6'd46);
-        at_last_strip <= at_last_strip_step;
-        at_last_row <= at_last_row_step;
-        complete <= complete | last_beat;
-      end
-      fill_ready <= waiting_next | ready_counted;
-    end
-  end
-
-  assign fill_count = {fill_row, fill_strip, fill_line};
-
-  // Beat register
-  occ_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (store),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_data <= fill_data;
-    beat_strip_low <= fill_strip[2:0];
-    beat_strip_mod3 <= strip_mod3;
-    beat_line_mod3 <= line_mod3;
-    beat_line_third <= line_third;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= store;
+      fill_ready <= accept ? ready_accept : ready_hold;
     end
   end
 
   // Word 2s goes to bank (2s + w) mod 3 and word 2s + 1 to the bank after it
   always_comb begin
-    case ({beat_strip_mod3, beat_line_mod3})
-      4'b00_00: beat_bank = 2'd0;
-      4'b00_01: beat_bank = 2'd1;
-      4'b00_10: beat_bank = 2'd2;
-      4'b01_00: beat_bank = 2'd2;
-      4'b01_01: beat_bank = 2'd0;
-      4'b01_10: beat_bank = 2'd1;
-      4'b10_00: beat_bank = 2'd1;
-      4'b10_01: beat_bank = 2'd2;
-      default: beat_bank = 2'd0;
+    case ({strip_mod3, line_mod3})
+      4'b00_00: write_bank = 2'd0;
+      4'b00_01: write_bank = 2'd1;
+      4'b00_10: write_bank = 2'd2;
+      4'b01_00: write_bank = 2'd2;
+      4'b01_01: write_bank = 2'd0;
+      4'b01_10: write_bank = 2'd1;
+      4'b10_00: write_bank = 2'd1;
+      4'b10_01: write_bank = 2'd2;
+      default: write_bank = 2'd0;
     endcase
-    beat_bank_second = (beat_bank == 2'd2) ? 2'd0 : beat_bank + 2'd1;
+    write_bank_second = (write_bank == 2'd2) ? 2'd0 : write_bank + 2'd1;
   end
 
-  // Write stage
+  // Write stage, registered in the cycle after the transfer so that the
+  // banks write two cycles after it
   occ_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (beat_valid),
+    .enable      (store),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
     for (int b = 0; b < 3; b++) begin
-      write_address[b] <= {beat_line_third, beat_strip_low, (beat_bank_second == 2'(b))};
-      write_data[b] <= (beat_bank_second == 2'(b)) ? beat_data[63:32] : beat_data[31:0];
+      write_address[b] <= {line_third, fill_strip[2:0], (write_bank_second == 2'(b))};
+      write_data[b] <= (write_bank_second == 2'(b)) ? beat_data[63:32] : beat_data[31:0];
     end
   end
 
@@ -328,7 +367,7 @@ module occ_window (
       write_enable <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        write_enable[b] <= beat_valid & ((beat_bank == 2'(b)) | (beat_bank_second == 2'(b)));
+        write_enable[b] <= store & ((write_bank == 2'(b)) | (write_bank_second == 2'(b)));
       end
     end
   end
