@@ -6,17 +6,31 @@ FLOW_DIR := $(BUILD_DIR)/flow
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 PLACED_DEF = $(FLOW_DIR)/$(DESIGN)_placed.def
+PLACED_NETLIST = $(FLOW_DIR)/$(DESIGN)_placed.v
 NUM_CORES := 8
-OCC_OUTLINE_RULE := utilization
+OCC_OUTLINE_RULE := aspect
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place check_layout check_layout_case early_place place_image congestion
+.PHONY: all synth floorplan place equivalence check_layout check_layout_case early_place \
+  signoff-function ci place_image congestion readme_image
 all: place
 
--include tools/synth.mk
+# Digest of a stage's inputs: rewritten only when their content or the
+# settings change, so that a stage is redone for a changed input and never
+# for a file's date alone
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/synth.mk
 include tools/flow.mk
 
 synth: $(NETLIST)
@@ -25,21 +39,48 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_DIR)/place_check.passed
 
-check_layout: $(FLOW_DIR)/place_check.passed
-	python3 scripts/check_layout.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF_FILE) \
-	  --config flow/config.mk --outline $(FLOW_DIR)/outline.mk --lef $(LAYOUT_LEFS)
+# Landing checks, each of which fails on its own
+ci:
+	python3 scripts/ci.py
 
-# The layout check must fail on a small placed design that breaks its rules
-check_layout_case:
-	python3 tests/cases/layout_bad/make_case.py build/layout_bad
-	python3 scripts/check_layout.py --def build/layout_bad/placed.def --floorplan-def build/layout_bad/floorplan.def \
-	  --config flow/config.mk --outline build/layout_bad/outline.mk --lef $(LAYOUT_LEFS) \
-	  > build/layout_bad/check.log; test $$? -eq 1
-	test $$(grep -c '^FAIL' build/layout_bad/check.log) -ge 10
+signoff-function:
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff_function
+
+# The placed netlist, chains stitched, against the RTL with scan held off
+equivalence: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory prove-netlist PROVE_NETLIST=$(PLACED_NETLIST) PROVE_DIR=$(BUILD_DIR)/equivalence
 
 early_place: $(FLOW_DIR)/place_check.passed
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(PLACED_DEF) --out build/signoff_early_place
 
+LAYOUT_CHECK = python3 scripts/check_layout.py --config flow/config.mk --lef $(LAYOUT_LEFS)
+
+check_layout: $(FLOW_DIR)/place_check.passed
+	$(LAYOUT_CHECK) --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF_FILE) --outline $(FLOW_DIR)/outline.mk
+
+# The layout check must fail on a small placed design that breaks its rules,
+# with the pending list and without it, where the utilization fails too
+LAYOUT_BAD = build/layout_bad
+LAYOUT_BAD_CHECK = $(LAYOUT_CHECK) --def $(LAYOUT_BAD)/placed.def --floorplan-def $(LAYOUT_BAD)/floorplan.def \
+  --outline $(LAYOUT_BAD)/outline.mk
+
+check_layout_case:
+	python3 tests/cases/layout_bad/make_case.py $(LAYOUT_BAD)
+	$(LAYOUT_BAD_CHECK) > $(LAYOUT_BAD)/check.log; test $$? -eq 1
+	test $$(grep -c '^FAIL' $(LAYOUT_BAD)/check.log) -ge 10
+	grep -q '^OPEN starting_utilization' $(LAYOUT_BAD)/check.log
+	touch $(LAYOUT_BAD)/nothing_pending
+	$(LAYOUT_BAD_CHECK) --pending $(LAYOUT_BAD)/nothing_pending > $(LAYOUT_BAD)/check_unlisted.log; test $$? -eq 1
+	grep -q '^FAIL starting_utilization' $(LAYOUT_BAD)/check_unlisted.log
+	@echo "layout check failed on the bad case, as it must"
+
 place_image: $(FLOW_DIR)/place.png
 
 congestion: $(FLOW_DIR)/place_congestion.rpt
+
+# Generated file: doc/images/occ_placed.png is drawn from the placed DEF by
+# this target and committed for the README. Redraw it, never edit it.
+readme_image: $(PLACED_DEF) flow/layout_image.tcl
+	mkdir -p doc/images
+	$(call draw_layout,$(PLACED_DEF),doc/images/$(DESIGN)_placed.png,770,$(FLOW_DIR)/readme_image.log)
+	@echo "doc/images/$(DESIGN)_placed.png generated from $(PLACED_DEF)"

@@ -16,89 +16,90 @@ the other. Its read address is split over three edges: ``addr1[7:4]`` on the
 write edge, ``addr1[3:1]`` and ``csb1`` on the right short edge, ``addr1[0]``
 and ``clk1`` on the read-data edge. The write address and ``csb0`` sit on the
 left short edge. The orientations below keep every read-address edge on a
-channel or the central band, never on the core edge.
+channel or the central band, never on the core edge. The macros block met1 to
+met4 over their whole area, so a signal can cross a macro row only in a
+channel between two macros, and the central band only beside its two macros.
 
 Outline
 -------
 
 Starting utilization is the standard-cell area of the scan netlist, taps and
-fill left out, over the core area less the macros. The outline step
-(``flow/outline.tcl``) reads the synthesized netlist, counts every flop as its
-scan twin, and sizes the core so that utilization starts at the
-specification's 46%::
-
-    core area = macro area + cell area / 0.46
+fill left out, over the core area less the macros. The specification asks for
+46% and for a die of at most 1.4:1.
 
 The width comes from the macro rows. A row is four window macros flush with
-the west and east core edges, with three channels of 65 sites (29.90 um), so
-the core is 4 x 479.78 + 3 x 29.90 = 2008.82 um wide. The height is the core
-area over that width, rounded up to whole 2.72 um rows. The die adds 10.12 um
+the west and east core edges, with three channels of 87 sites (40.02 um), so
+the core is 4 x 479.78 + 3 x 40.02 = 2039.18 um wide. The die adds 10.12 um
 (22 sites) left and right and 10.88 um (four rows) top and bottom. That margin
 carries the write-address wires of the outer macros, whose left short edges
 face the core edge, and holds the pins.
 
-The die must stay within 1.4:1 either way. With the width fixed by the rows,
-this sets the least cell area that a row of four can take at 46%. Where the
-cells come in below it, the step narrows the channels site by site down to
-15 um, and where even that fails it stops and prints the figures below.
+At 46% the core area would be::
 
-=====================================================  ==============
-Figure (netlist of 25,059 cells, 5,503 flops)          Value
-=====================================================  ==============
-cell area after the scan swap                          0.3040 mm2
-of which the scan swap adds                            0.0345 mm2
-core area at 46%                                       2.662 mm2
-core height at that area, rows of four                 1327.4 um
-die aspect at that height                              1.50
-least cell area for 1.4:1, 29.90 um channels           0.3991 mm2
-least cell area for 1.4:1, 15 um channels              0.3405 mm2
-widest channel that meets 1.4:1 with these cells       5 um
-=====================================================  ==============
+    core area = macro area + cell area / 0.46
 
-So the netlist is about a quarter short of the cell area that the plan's
-arrangement needs at 46%, and the arrangement must change before the outline
-is frozen. Rows of three window macros do not help. The core would be
-1499 um wide and 1776 um tall, and the central band (901 um) would have to
-hold the vector macro and three window macros, two stacked at each end, which
-take 814 um of its height and leave 87 um for three gaps that each need two
-10 um halos and rows for the write logic. Rows of three would need about
-0.37 mm2 of cells before each gap had 40 um of rows, and from 0.34 mm2 on rows
-of four already fit with channels of 15 um.
-Channels of 5 um would meet the figures but leave no room to reach the pins on
-the macros' short edges. The choice between a lower starting utilization and
-another macro arrangement goes to the design review.
+and the height that area over the row width. For the netlist of commit
+38ef5d9 (25,843 cells, 6,177 flops, 0.3232 mm2 of cells after the scan swap)
+that is a core 1327.36 um high and a die of 1.53:1. The die reaches 1.4:1 at
+46% only from 0.439 mm2 of cells, and even with 15 um channels, which leave
+no room to reach the pins on the macros' short edges, only from 0.341 mm2.
+Rows of three window macros fit no better, because the central band would
+then have to hold the vector macro and three window macros stacked two high
+at its ends.
 
-Until then, ``make place OCC_OUTLINE_RULE=aspect`` places the design on a
-trial outline: full channels, and the core height that 1.4:1 allows. The
-layout check then fails on the starting utilization, as it must.
+We keep the arrangement, because it is the one that the data flow wants, and
+size the core by the rows of four at 1.4:1, as the design review decided
+(DR13). The outline step
+(``flow/outline.tcl``, rule ``aspect``, the default) takes the core width from
+the rows and the least height that the aspect limit allows, rounded up to whole
+2.72 um rows. Should the cells ever exceed what 46% allows in that core, it
+takes the height from the utilization instead. The starting utilization then
+stands below the specification's, and ``signoff/pending`` lists it. The step
+prints how far it is from 46%, and the layout check reports it as open.
+No logic is added to reach a size. The rule ``utilization`` sizes the core by
+46% instead and stops, with the figures above, where no channel width meets
+the aspect limit.
 
-=============================  ===========================
-Trial outline                  Value
-=============================  ===========================
-core                           2008.82 x 1428.00 um
-die                            2029.06 x 1449.76 um
-die aspect                     1.400
-starting utilization           35.0%, 35.6% after the
-                               floorplan's tie cells and
-                               first sizing
-=============================  ===========================
+=====================================================  ====================
+Outline (netlist of commit 38ef5d9)                    Value
+=====================================================  ====================
+core                                                   2039.18 x 1449.76 um
+die                                                    2059.42 x 1471.52 um
+die aspect                                             1.400
+die area                                               3.030 mm2
+cell area after the scan swap                          0.3232 mm2
+of which the scan swap adds                            0.0388 mm2
+starting utilization                                   33.8%
+short of the specification's 46%                       12.2 points
+cell area that would start at 46%                      0.439 mm2
+=====================================================  ====================
+
+The layout check counts the tie cells that the floorplan adds as well, and
+reads 34.4% on the same netlist.
+
+The channels were 29.90 um at first, which gave a die of 2029.06 x
+1449.76 um and 37.2% with the same netlist. They were widened to 40.02 um
+because every signal that crosses a macro row takes one of them, and at
+global route the wider channels roughly halved the overflow (see
+Congestion). That costs 3% of die area and 3.4 points of starting
+utilization.
 
 Macros
 ------
 
 Every SRAM top edge is moved to the nearest y that is 0.8 um above a multiple
 of 6.9 um, where macro columns have routed well on sky130hd (edges 2.5 and
-3.6 um above the grid overflowed). On the trial outline the rows stand at
-these heights (die coordinates):
+3.6 um above the grid overflowed). The rows stand at these heights (die
+coordinates):
 
 =========================  ======================================  =============  ============
 Region                     Content, west to east                   Orientation    Bottom y, um
 =========================  ======================================  =============  ============
-north band, 37.38 um       fill registers and north write logic
-north row                  previous frame banks 0 to 2,            MX, MX, MX,    1004.00
+north band, 38.44 um       fill registers and north write logic
+north row                  previous frame banks 0 to 2,            MX, MX, MX,    1024.70
                            current frame bank 0                    R180
-central band, 554.70 um    vector macro (inset 40.02 um),          R0             515.76
-                           current frame bank 2 (inset 40.02 um)   MY             527.90
+central band, 575.40 um    vector macro (inset 40.02 um),          R0             529.56
+                           current frame bank 2 (inset 69.92 um)   MY             541.70
 south row                  next frame banks 0 to 2,                R0, R0, R0,    51.80
                            current frame bank 1                    MY
 south band, 40.92 um       south write logic, register port,
@@ -107,39 +108,62 @@ south band, 40.92 um       south write logic, register port,
 
 The north row reads south and the south row reads north, both into the
 central band. The eastern macro of each row is turned (R180 north, MY south)
-so that its read-address edge faces a channel. The two central macros are set
-40.02 um in from the core edge, so that their outer short edges keep a strip
-of tapped rows for the vector input registers and the output queue.
+so that its read-address edge faces a channel. The vector macro is set
+40.02 um in from the west core edge, so that its outer short edge keeps a
+strip of tapped rows for the vector input registers. The ninth window macro
+is set 69.92 um in from the east core edge. Its strip holds the output queue,
+and the read data of the two other current-frame banks, which leave the north
+and south rows next to it, passes the macro there on its way to the current
+frame's lane.
 
 Every macro has a 10 um halo in which no row is kept. The rows in each
 channel get a soft placement blockage, so that global placement leaves them
-to repair buffers. The channels are 29.90 um wide, which leaves rows of
-9.9 um between the halos, each with its own tap.
+to repair buffers. The channels are 40.02 um wide, which leaves rows of
+20 um between the halos, each with its own tap.
 
 Pins
 ----
 
-=====  ==============================================  ==========================================
-Edge   Ports                                           Span
-=====  ==============================================  ==========================================
-north  ``fill_prev_*``                                 above the three previous-frame macros
-north  ``fill_next_*``                                 middle of the first to middle of the third
-                                                       macro, over the two western channels
-north  ``fill_cur_*``                                  above the eastern macro
-west   ``vec_*``                                       from 20 um below to 60 um above the
-                                                       vector macro's bottom edge
-east   ``rec_*``                                       the central band
-south  ``csr_*``                                       30% to 47% of the core width
-south  clocks, resets, ``scan_mode``, ``scan_en``      48% to 52%, ``core_clk`` near the middle
-south  ``scan_in[i]``, ``scan_out[i]``                 10% to 20% and 80% to 90% of eighth ``i``
-=====  ==============================================  ==========================================
-
 Pins sit on met2 on the north and south edges and on met3 on the west and
-east edges, each group spread evenly over its span in bit order. The next
-frame's beats cross both macro rows to reach the south row's write edge, so
-their pins straddle two channels. With all of them above the third macro, the
-channel beside it asked for 175% of what detailed routing can fill, against
-156% at the worst spot once they were spread.
+east edges, each group spread evenly over its span in bit order. The spans
+follow the data flow. Only two paths run straight from the north edge to the
+south edge: channel 1-2, and channel 2-3, which passes just west of the ninth
+macro. Channel 0-1 ends on the vector macro in the central band. The
+previous frame writes the north row, so its pins sit to the west of the first
+path. The next frame writes the south row, so its beats cross the whole die,
+the low word over the first path and the high word over the second. The
+current frame's pins follow east of the second path, and its beats take that
+path down to its south bank and to the write edge of the ninth macro.
+
+=====  ==================================================  ==========================================
+Edge   Ports                                               Span
+=====  ==================================================  ==========================================
+north  ``fill_prev_*``                                     west core edge to 200 um short of the
+                                                           middle of channel 1-2
+north  ``fill_next_valid``, ``fill_next_first``,           200 um west to 100 um east of the middle
+       ``fill_next_data[31:0]``                            of channel 1-2
+north  ``fill_next_data[63:32]``, ``fill_next_ready``      200 um to 50 um west of the middle of
+                                                           channel 2-3
+north  ``fill_cur_*``                                      45 um west to 300 um east of the middle
+                                                           of channel 2-3
+west   ``vec_*``                                           from 20 um below to 60 um above the
+                                                           vector macro's bottom edge
+east   ``rec_valid``, ``rec_data[63:0]``                   central band bottom to 40 um above the
+                                                           ninth macro's bottom edge
+east   ``rec_data[127:64]``, ``rec_ready``                 40 um below the ninth macro's top edge to
+                                                           the central band top
+south  ``csr_*``                                           120 um either side of the middle of
+                                                           channel 0-1
+south  clocks, resets, ``scan_mode``, ``scan_en``          48% to 52%, ``core_clk`` near the middle
+south  ``scan_in[i]``, ``scan_out[i]``                     10% to 20% and 80% to 90% of eighth ``i``
+=====  ==================================================  ==========================================
+
+The output record leaves in two halves, level with the strips below and above
+the ninth macro, so that it passes the macro on both sides and leaves the
+macro's east strip to the current frame's read data. The register port sits
+under channel 0-1, which no fill stream takes, so that the traffic between the
+register file and the core does not share channel 1-2 with the next frame's
+beats.
 
 Power grid
 ----------
@@ -158,33 +182,46 @@ enable on ``scan_en``. After global placement the core is cut into eight
 stripes of equal flop count, and each chain walks four columns of its stripe
 up, down, up and down, from ``scan_in[i]`` to ``scan_out[i]``. A
 synchronizer's first stage is always followed directly by its second stage,
-so that no chain ends on it and its output reaches nothing else. The trial
-placement has chains of 687 and 688 flops.
+so that no chain ends on it and its output reaches nothing else. The netlist
+of commit 38ef5d9 has chains of 772 and 773 flops.
 
-First placement
----------------
+Placement
+---------
 
-The trial outline was placed with the netlist above at 11.695 ns.
-Timing-driven global placement kept about a fifth more cell area in buffers,
-which it spread into the outer bands, so that many more nets crossed the
-macro rows. The flow therefore places for wire length and repairs timing after
-the clock tree.
+Global placement is driven by wire length, at a target density of 0.70.
+Timing-driven placement kept about a fifth more cell area in buffers, which it
+spread into the outer bands, so that many more nets crossed the macro rows.
+The flow therefore places for wire length and repairs timing after the clock
+tree. A density of 0.60 or lower let the cells spread into the strips above
+and below the two central macros, which the read data of the banks beside
+them must cross.
 
-=================================  ===================  ====================
-Figure                             Timing-driven        Wire-length driven
-=================================  ===================  ====================
-setup WNS, slow corner             -1.16 ns             -1.29 ns
-setup TNS, slow corner             -15.6 ns             -39.1 ns
-utilization after placement        46.6%                39.6%
-central band density               60.8%                57.0%
-outer band density, north/south    59.0% / 55.7%        28.8% / 19.7%
-global-route overflow              48,083               12,218
-die above routing capacity         20.9%                4.8%
-=================================  ===================  ====================
+Congestion
+----------
 
-The figures are estimates from placement wires and ideal clocks, with the
-SRAMs on their typical view. The worst path runs from ``fill_next_valid`` to
-the next frame's fill pointer (``u_window_next.line_mod3``) through twelve
-levels of logic and 1.3 mm of wire, where the input budget assumes a register
-next to the pin. The tightest routing is in the channels, where the beats and
-read addresses cross the macro rows.
+Congestion is judged by a global route of the placed design before the clock
+tree (``make congestion``), with the layer adjustments that routing uses
+(0.45 on met1, 0.35 on met2, 0.1 above). The floorplan was worked out on the
+netlist of commit cdd81d4 and checked again on that of commit 38ef5d9:
+
+==============================  ====================  ====================
+Figure                          First floorplan       This floorplan
+==============================  ====================  ====================
+channels                        29.90 um              40.02 um
+die                             2029.06 x 1449.76 um  2059.42 x 1471.52 um
+overflow, cdd81d4               20,202 tracks         3,192 tracks
+die above capacity, cdd81d4     10.3%                 1.6%
+tightest gcell, cdd81d4         189%                  128%
+overflow, 38ef5d9               18,913 tracks         2,548 tracks
+die above capacity, 38ef5d9     7.2%                  1.4%
+tightest gcell, 38ef5d9         196%                  116%
+central band density, 38ef5d9   60.3%                 54.4%
+==============================  ====================  ====================
+
+Two other placement draws of the cdd81d4 netlist gave 14,728 tracks on the
+first floorplan and 1,349 and 1,684 on this one. What is left lies in the
+central band, in channel 1-2, which carries half of the next frame's beats,
+and at the east die margin beside the south row's eastern macro. The figures
+are estimates from placement wires and ideal clocks. The record in ``runs/``
+gives the causes, the steps between the two columns and what was tried and
+dropped.

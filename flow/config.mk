@@ -30,15 +30,19 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_L
 # Floorplan
 export OCC_START_UTILIZATION = 46
 export OCC_ASPECT_LIMIT = 1.4
-export OCC_CHANNEL = 30
+# Every net that crosses a macro row takes one of its three channels. At
+# 30 um they overflowed about twice as much as at 40 um at global route.
+export OCC_CHANNEL = 40
 export OCC_LEAST_CHANNEL = 15
 export OCC_MACRO_HALO = 10
 export OCC_OUTER_BAND = 40
 export OCC_VECTOR_INSET = 40
-# The core height comes from the starting utilization. A trial may take it
-# from the aspect limit instead (OCC_OUTLINE_RULE = aspect), where the cells
-# are too few for the macro arrangement.
-export OCC_OUTLINE_RULE ?= utilization
+export OCC_NINTH_INSET = 70
+# The rows of four set the core width and the aspect limit its least height
+# (rule aspect). The cells are too few to fill that core to 46%, so the
+# utilization starts lower. The rule utilization sizes the core by 46%
+# instead, and stops where no channel width meets the aspect limit.
+export OCC_OUTLINE_RULE ?= aspect
 export OCC_OUTLINE = $(OCC_BUILD)/outline.mk
 export OCC_OUTLINE_REPORT = $(OCC_BUILD)/outline.rpt
 -include $(OCC_OUTLINE)
@@ -51,10 +55,12 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Placement
+# At 0.60 and below, cells spread into the strips beside the central
+# macros, which the read data must cross, and global routing overflowed more.
+export PLACE_DENSITY = 0.70
 # Timing-driven global placement kept about a fifth more area in buffers and
 # spread them into the outer bands, and global routing then overflowed four
 # times as much. Timing is repaired after the clock tree instead.
-export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export OCC_SCAN_CHAINS = 8

@@ -69,9 +69,12 @@ set plan [list \
 
 # Central band: vector macro at the west end, ninth window macro at the east
 # end, each inset so that its outer short edge keeps a routed, tapped strip.
-set inset [expr {0.46 * round($::env(OCC_VECTOR_INSET) / 0.46)}]
-lappend plan $vector [expr {$core_left + $inset}] $vector_y R0
-lappend plan $window(cur,2) [expr {$core_right - $inset - $window_width}] $ninth_y MY
+# The ninth macro's strip is wider, because the read data of the two other
+# current-frame banks passes it there on its way to the lane.
+set vector_inset [expr {0.46 * round($::env(OCC_VECTOR_INSET) / 0.46)}]
+set ninth_inset [expr {0.46 * round($::env(OCC_NINTH_INSET) / 0.46)}]
+lappend plan $vector [expr {$core_left + $vector_inset}] $vector_y R0
+lappend plan $window(cur,2) [expr {$core_right - $ninth_inset - $window_width}] $ninth_y MY
 
 foreach {inst x y orientation} $plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -128,28 +131,48 @@ proc bus_ports {name width} {
   return $ports
 }
 
-# North: the previous frame above the three macros it writes. The next
-# frame's beats cross both rows, so its pins straddle the two western channels
-# and share the previous frame's span. The current frame's pins sit above the
-# eastern macro, next to the eastern channel and core edge that its beats take.
-set row_end [expr {$column_x(3) + $window_width}]
-set half [expr {$window_width / 2.0}]
-spread_pins [stream_ports fill_prev 64] met2 north $column_x(0) [expr {$column_x(2) + $window_width}]
-spread_pins [stream_ports fill_next 64] met2 north [expr {$column_x(0) + $half}] [expr {$column_x(2) + $half}]
-spread_pins [stream_ports fill_cur 64] met2 north $column_x(3) $row_end
+# Straight paths across both macro rows and the central band: channel 1-2,
+# and channel 2-3, which runs past the west edge of the ninth macro.
+# Channel 0-1 leads onto the vector macro.
+set path(1) [expr {$column_x(2) - $channel / 2.0}]
+set path(2) [expr {$column_x(3) - $channel / 2.0}]
+set reach 200.0
 
-# West and east: vector records and output records across the central band
+# North: fill streams. The previous frame writes the north row, so its pins
+# sit above its western banks. The next frame writes the south row, so its
+# beats cross the die, the low word over one straight path and the high word
+# over the other. The current frame's pins follow to the east, above its
+# north bank, and its beats take the second path down.
+set prev_ports [stream_ports fill_prev 64]
+set next_ports [stream_ports fill_next 64]
+set cur_ports [stream_ports fill_cur 64]
+spread_pins $prev_ports met2 north $column_x(0) [expr {$path(1) - $reach}]
+spread_pins [lrange $next_ports 0 33] met2 north [expr {$path(1) - $reach}] [expr {$path(1) + $reach / 2.0}]
+spread_pins [lrange $next_ports 34 end] met2 north [expr {$path(2) - $reach}] [expr {$path(2) - $reach / 4.0}]
+spread_pins $cur_ports met2 north [expr {$path(2) - $reach / 4.0 + 5.0}] [expr {$path(2) + 1.5 * $reach}]
+
+# West: vector records beside the vector macro's write pins
 set band_bottom [expr {$south_y + $window_height + $::env(OCC_MACRO_HALO)}]
 set band_top [expr {$north_y - $::env(OCC_MACRO_HALO)}]
 spread_pins [list vec_valid {*}[bus_ports vec_data 32] vec_ready] met3 west \
   [expr {$vector_y - 20}] [expr {$vector_y + 60}]
-spread_pins [list rec_valid {*}[bus_ports rec_data 128] rec_ready] met3 east $band_bottom $band_top
 
-# South: register port, then clocks, resets and test controls in the middle
+# East: output records in two halves, level with the strips below and above
+# the ninth macro, so that the record passes the macro on both sides and
+# leaves its east strip to the current frame's read data
+set record_ports [list rec_valid {*}[bus_ports rec_data 128] rec_ready]
+set ninth_box [$window(cur,2) getBBox]
+spread_pins [lrange $record_ports 0 64] met3 east $band_bottom \
+  [expr {[ord::dbu_to_microns [$ninth_box yMin]] + 40}]
+spread_pins [lrange $record_ports 65 end] met3 east \
+  [expr {[ord::dbu_to_microns [$ninth_box yMax]] - 40}] $band_top
+
+# South: register port under channel 0-1, which no stream takes, then clocks,
+# resets and test controls in the middle
 set csr_ports [list csr_req csr_we {*}[bus_ports csr_addr 8] {*}[bus_ports csr_wdata 32] \
   csr_ack {*}[bus_ports csr_rdata 32]]
-spread_pins $csr_ports met2 south [expr {$core_left + 0.30 * $core_width}] \
-  [expr {$core_left + 0.47 * $core_width}]
+set path(0) [expr {$column_x(1) - $channel / 2.0}]
+spread_pins $csr_ports met2 south [expr {$path(0) - 120}] [expr {$path(0) + 120}]
 spread_pins {cfg_clk cfg_rst_n scan_mode core_clk core_rst_n scan_en} met2 south \
   [expr {$core_left + 0.48 * $core_width}] [expr {$core_left + 0.52 * $core_width}]
 

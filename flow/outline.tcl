@@ -77,13 +77,35 @@ proc least_cells {channel} {
 }
 
 # Core width: four window macros a row, flush with both core edges, with
-# channels of whole sites. The channels narrow only where the aspect limit
-# would fail at the starting utilization.
+# channels of whole sites
 set core_area_needed [expr {$macro_area + $cell_area / $utilization}]
 set channel_sites [expr {round($::env(OCC_CHANNEL) / $site_width)}]
 set least_channel_sites [expr {round($::env(OCC_LEAST_CHANNEL) / $site_width)}]
-set rule utilization
-while {1} {
+set rule $::env(OCC_OUTLINE_RULE)
+if {$rule ni {aspect utilization}} {
+  error "OCC_OUTLINE_RULE is $rule, not aspect or utilization"
+}
+
+# Aspect rule: full channels, and the core no lower than the aspect limit
+# allows. The cells are too few for rows of four at the starting utilization,
+# so the core is sized by the rows and the utilization starts below target.
+# The height from the utilization is taken where it is the larger one.
+if {$rule eq "aspect"} {
+  set channel [expr {$channel_sites * $site_width}]
+  set core_width [expr {4 * $window_width + 3 * $channel}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set rows_aspect [expr {int(ceil(($die_width / $aspect_limit - 2 * $margin_y) / $row_height))}]
+  set rows_utilization [expr {int(ceil($core_area_needed / $core_width / $row_height))}]
+  set rows [expr {max($rows_aspect, $rows_utilization)}]
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set aspect [expr {$die_width / $die_height}]
+  set height_from [expr {$rows_aspect >= $rows_utilization ? "aspect limit" : "utilization"}]
+}
+
+# Utilization rule: the height from the starting utilization, with the
+# channels narrowed site by site where the aspect limit would fail
+while {$rule eq "utilization"} {
   set channel [expr {$channel_sites * $site_width}]
   set core_width [expr {4 * $window_width + 3 * $channel}]
   set rows [expr {int(ceil($core_area_needed / $core_width / $row_height))}]
@@ -91,6 +113,7 @@ while {1} {
   set die_width [expr {$core_width + 2 * $margin_x}]
   set die_height [expr {$core_height + 2 * $margin_y}]
   set aspect [expr {$die_width / $die_height}]
+  set height_from utilization
   if {$aspect <= $aspect_limit} {
     break
   }
@@ -98,35 +121,12 @@ while {1} {
   if {$channel_sites >= $least_channel_sites} {
     continue
   }
-
-  # Nothing fits. Rows of three would leave a central band that must hold
-  # the vector macro and three window macros, two stacked at each end.
-  set width_three [expr {3 * $window_width + 2 * $::env(OCC_CHANNEL)}]
-  set band_three [expr {$core_area_needed / $width_three - 2 * ($band + $window_height)}]
-  set stack [expr {$vector_height + $window_height}]
   set message [format "%.4f mm2 of cells:" [expr {$cell_area / 1e6}]]
   append message [format " rows of four meet %.2f:1 at %.0f%% only from %.4f mm2 (%.0f um channels)" \
     $aspect_limit [expr {100 * $utilization}] [expr {[least_cells $::env(OCC_CHANNEL)] / 1e6}] $::env(OCC_CHANNEL)]
-  append message [format " or %.4f mm2 (%.0f um channels);" \
+  append message [format " or %.4f mm2 (%.0f um channels)." \
     [expr {[least_cells $::env(OCC_LEAST_CHANNEL)] / 1e6}] $::env(OCC_LEAST_CHANNEL)]
-  append message [format " rows of three leave a central band of %.0f um for a stack of %.0f um." $band_three $stack]
-  append message " The macro arrangement must change."
-  if {$::env(OCC_OUTLINE_RULE) ne "aspect"} {
-    error $message
-  }
-
-  # Trial outline: full channels, and the core height that the aspect
-  # limit allows, so that utilization starts below its target.
-  puts "trial outline: $message"
-  set rule aspect
-  set channel [expr {round($::env(OCC_CHANNEL) / $site_width) * $site_width}]
-  set core_width [expr {4 * $window_width + 3 * $channel}]
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set rows [expr {int(ceil(($die_width / $aspect_limit - 2 * $margin_y) / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  set aspect [expr {$die_width / $die_height}]
-  break
+  error $message
 }
 
 set central_band [expr {$core_height - 2 * ($band + $window_height)}]
@@ -142,6 +142,7 @@ puts $outline [format "export CORE_AREA = %s %s %.2f %.2f" $core_x $core_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 close $outline
 
+set start_utilization [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]
 set report [open $::env(OCC_OUTLINE_REPORT) w]
 foreach {label value} [list \
   "cells after scan swap, um2" [format %.1f $cell_area] \
@@ -153,10 +154,16 @@ foreach {label value} [list \
   "die, um" [format "%.2f x %.2f" $die_width $die_height] \
   "die aspect" [format %.3f $aspect] \
   "central band, um" [format %.1f $central_band] \
-  "starting utilization, %" [format %.2f [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]] \
-  "least cells for full channels, um2" [format %.0f [least_cells $::env(OCC_CHANNEL)]] \
-  "core height from" $rule] {
+  "starting utilization, %" [format %.2f $start_utilization] \
+  "against the target, points" [format %+.2f [expr {$start_utilization - 100 * $utilization}]] \
+  "least cells for the target, um2" [format %.0f [least_cells $channel]] \
+  "outline rule" $rule \
+  "core height from" $height_from] {
   puts $report [format "%-48s %s" $label $value]
 }
 close $report
 puts [exec cat $::env(OCC_OUTLINE_REPORT)]
+if {$start_utilization < 100 * $utilization - 0.5} {
+  puts [format "outline: starting utilization %.2f%%, %.2f points below the target of %.0f%%" \
+    $start_utilization [expr {100 * $utilization - $start_utilization}] [expr {100 * $utilization}]]
+}

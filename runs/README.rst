@@ -47,6 +47,15 @@ figure on a path through a macro is an estimate.
      - not run
      - n/a
      - 323,334 with scan
+   * - :doc:`r05_congestion`
+     - cdd81d4
+     - detailed placement
+     - -0.82
+     - -32.2
+     - -0.53
+     - 3,192 (20,202 on the first floorplan)
+     - n/a
+     - 323,334 with scan
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design. DRC counts are given once the design is

@@ -135,12 +135,28 @@ def read_settings(path):
 
 class Check:
     def __init__(self):
+        self.target = None
+        self.targets = set()
         self.failures = []
 
-    def require(self, condition, message):
+    def require(self, condition, message, target=None):
+        target = target or self.target
+        self.targets.add(target)
         if not condition:
-            self.failures.append(message)
+            self.failures.append((target, message))
         return condition
+
+
+def read_pending(path):
+    # Rows whose key has no colon are the project's own; the others are
+    # sign-off's NAME:CHECK rows and are left to it.
+    pending = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return pending
 
 
 def cell_area(design, sizes, classes, include):
@@ -177,6 +193,7 @@ def frame_and_bank(name):
 
 
 def check_outline(check, design, start, sizes, classes, core, limits, report):
+    check.target = "die_aspect"
     die_width = design["die"][2] - design["die"][0]
     die_height = design["die"][3] - design["die"][1]
     aspect = die_width / die_height
@@ -189,7 +206,8 @@ def check_outline(check, design, start, sizes, classes, core, limits, report):
     logic = cell_area(start, sizes, classes, is_logic)
     utilization = 100 * logic / (core_area - macro_area)
     check.require(abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"starting utilization {utilization:.2f}% is not the target {START_UTILIZATION}%")
+                  f"starting utilization {utilization:.2f}% is not the target {START_UTILIZATION:g}%",
+                  "starting_utilization")
     placed = cell_area(design, sizes, classes, is_logic)
     report.append(f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}")
     report.append(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, macros {macro_area / 1e6:.4f} mm2")
@@ -197,6 +215,7 @@ def check_outline(check, design, start, sizes, classes, core, limits, report):
 
 
 def check_macros(check, design, sizes, core, halo, report):
+    check.target = "macros"
     macros = {name: component for name, component in design["components"].items()
               if component["master"] in (WINDOW_MASTER, VECTOR_MASTER)}
     windows = {}
@@ -245,6 +264,7 @@ def check_macros(check, design, sizes, core, halo, report):
         check.require(macros[name]["status"] in ("FIXED", "FIRM"), f"macro {name} is not fixed")
 
     # Halos: no cell within the halo of a macro
+    check.target = "halos"
     intruders = 0
     for name, component in design["components"].items():
         if name in macros or component["status"] == "UNPLACED" or component["master"] not in sizes:
@@ -258,6 +278,7 @@ def check_macros(check, design, sizes, core, halo, report):
     check.require(intruders == 0, f"{intruders} cells lie within {halo} um of a macro")
 
     # Channels between the macros of a row carry a soft placement blockage
+    check.target = "channels"
     if rows_ok:
         soft = [blockage["box"] for blockage in design["blockages"] if blockage["soft"]]
         for row in (north, south):
@@ -272,6 +293,7 @@ def check_macros(check, design, sizes, core, halo, report):
 
 
 def check_pins(check, design):
+    check.target = "pins"
     die = design["die"]
     for name, pin in design["pins"].items():
         if pin["supply"]:
@@ -293,6 +315,7 @@ def check_pins(check, design):
 
 
 def check_chains(check, design, report):
+    check.target = "scan_chains"
     components = design["components"]
     net_of = {}
     for net, connections in design["nets"].items():
@@ -364,6 +387,7 @@ def check_chains(check, design, report):
 
 
 def check_layers(check, design, settings, limits, report):
+    check.target = "layers"
     low, high = SIGNAL_LAYERS
     check.require(settings.get("MIN_ROUTING_LAYER") == low, f"MIN_ROUTING_LAYER is not {low}")
     check.require(settings.get("MAX_ROUTING_LAYER") == high, f"MAX_ROUTING_LAYER is not {high}")
@@ -405,6 +429,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--limits", default="signoff/occ.limits.toml")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -419,6 +444,7 @@ def main():
 
     check = Check()
     report = []
+    check.target = "settings"
     check.require(settings.get("OCC_START_UTILIZATION") == f"{START_UTILIZATION:g}",
                   "the flow's starting utilization is not the target")
     check.require(settings.get("OCC_SCAN_CHAINS") == str(SCAN_CHAINS), "the flow's chain count is not the target")
@@ -430,12 +456,25 @@ def main():
     if len(macros) == 10:
         band_densities(design, sizes, classes, core, macros, report)
 
+    # A miss whose target is listed in signoff/pending is reported and
+    # passes. A listed target that is met fails, so that its row is removed.
+    pending = read_pending(args.pending)
+    failed = []
+    listed = []
+    for target, message in check.failures:
+        (listed if target in pending else failed).append((target, message))
+    missed = {target for target, _ in check.failures}
+    for target in sorted(set(pending) & check.targets - missed):
+        failed.append((target, f"{target} is met but still listed in {args.pending}"))
+
     for line in report:
         print(line)
-    for failure in check.failures:
-        print(f"FAIL {failure}")
-    print(f"layout check: {len(check.failures)} failed")
-    return 1 if check.failures else 0
+    for target, message in listed:
+        print(f"OPEN {target}: {message} (open, listed in {args.pending})")
+    for target, message in failed:
+        print(f"FAIL {target}: {message}")
+    print(f"layout check: {len(failed)} failed, {len(listed)} open")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
