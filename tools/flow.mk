@@ -39,26 +39,20 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $
   flow/scan_stitch.tcl flow/padding.tcl
 CHECK_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/check_place.tcl
 
-# Every stage has a digest of its inputs, rewritten only when their content
-# changes, so that a stage is redone for a changed input and never for a
-# file's date alone.
-define digest
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "threads $(NUM_CORES) outline $(OCC_OUTLINE_RULE)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-endef
-
-.PHONY: FORCE
-FORCE:
+# Each stage is redone when the digest of its inputs changes (Makefile)
+FLOW_SETTINGS_LINE = threads $(NUM_CORES) outline $(OCC_OUTLINE_RULE)
 
 $(FLOW_DIR)/floorplan.digest: FORCE $(NETLIST)
-	$(call digest,$(FLOORPLAN_INPUTS))
+	$(call digest,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS_LINE))
 
 $(FLOW_DIR)/place.digest: FORCE $(FLOW_RESULTS)/2_floorplan.odb
-	$(call digest,$(PLACE_INPUTS))
+	$(call digest,$(PLACE_INPUTS),$(FLOW_SETTINGS_LINE))
 
 $(FLOW_DIR)/check.digest: FORCE $(FLOW_RESULTS)/3_place.odb
-	$(call digest,$(CHECK_INPUTS))
+	$(call digest,$(CHECK_INPUTS),$(FLOW_SETTINGS_LINE))
+
+$(FLOW_DIR)/def.digest: FORCE $(FLOW_RESULTS)/3_place.odb
+	$(call digest,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.tcl,$(FLOW_SETTINGS_LINE))
 
 # Floorplan: run-time SRAM views, outline from the cell area, then the
 # flow's floorplan, macro, tap and grid steps with the scan swap
@@ -74,11 +68,13 @@ $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc &: $(FLOW_DIR)/f
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_DIR)/place.digest
 	$(ORFS) do-place
 
-# The placed design and its floorplan as DEF, for sign-off's early run, the
-# layout check and the pictures
-$(PLACED_DEF) $(FLOORPLAN_DEF_FILE) &: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
+# The placed design as DEF and netlist, for sign-off's early run, the
+# equivalence proof, the layout check and the pictures, and the floorplan as
+# DEF for the layout check
+$(PLACED_DEF) $(PLACED_NETLIST) $(FLOORPLAN_DEF_FILE) &: $(FLOW_DIR)/def.digest
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_6_def \
-	  OCC_ODB=$(abspath $(FLOW_RESULTS))/3_place.odb OCC_DEF=$(abspath $(PLACED_DEF))
+	  OCC_ODB=$(abspath $(FLOW_RESULTS))/3_place.odb OCC_DEF=$(abspath $(PLACED_DEF)) \
+	  OCC_VERILOG=$(abspath $(PLACED_NETLIST))
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_6_def \
 	  OCC_ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb OCC_DEF=$(abspath $(FLOORPLAN_DEF_FILE))
 
@@ -87,15 +83,22 @@ $(FLOW_DIR)/place_check.passed: $(FLOW_DIR)/check.digest $(PLACED_DEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_7_check
 	touch $@
 
-# Placed layout and its congestion, drawn by openroad from the DEF because
-# laypnr draws no pictures
+# Pictures of a DEF, drawn by openroad because laypnr draws none:
+# $(call draw_layout,DEF,PNG,WIDTH_PX,LOG[,CONGESTION_PNG])
+IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(abspath $(FLOW_DIR))/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(abspath $(FLOW_DIR))/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+define draw_layout
+	QT_QPA_PLATFORM=offscreen OCC_DEF=$(abspath $(1)) OCC_IMAGE=$(abspath $(2)) OCC_IMAGE_WIDTH=$(3) \
+	  $(if $(5),OCC_RUDY_IMAGE=$(abspath $(5))) OCC_LEFS="$(IMAGE_LEFS)" \
+	  $(OPENROAD_GUI_EXE) -no_init -exit flow/layout_image.tcl > $(4) 2>&1
+	test -s $(2)
+endef
+
+# Placed layout and its congestion
 $(FLOW_DIR)/place.png: $(PLACED_DEF) flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen OCC_DEF=$(abspath $(PLACED_DEF)) OCC_IMAGE=$(abspath $@) \
-	  OCC_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	  $(abspath $(FLOW_DIR))/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  $(abspath $(FLOW_DIR))/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
-	  $(OPENROAD_GUI_EXE) -no_init -exit flow/layout_image.tcl > $(FLOW_DIR)/place_image.log 2>&1
+	$(call draw_layout,$(PLACED_DEF),$@,1500,$(FLOW_DIR)/place_image.log,$(FLOW_DIR)/place_rudy.png)
 
 # Trial global route of the placed design, for its congestion
 $(FLOW_DIR)/place_congestion.rpt: $(FLOW_RESULTS)/3_place.odb flow/congestion.tcl flow/global_route.tcl
