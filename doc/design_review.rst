@@ -153,6 +153,11 @@ Findings after the first synthesis
      - No arrangement meets both 46% and 1.4:1 with these cells. The
        aspect limit is kept and the arrangement of the plan stays, because
        it is the one that the data flow wants: the core is sized by the
-       rows of four at 1.4:1. The starting utilization (about 35%) stands
-       as a miss in ``signoff/pending``. No logic is added to reach a size.
-     - ``doc/floorplan.rst``; the layout check reports the utilization
+       rows of four at 1.4:1. The first placements then overflowed the
+       channels (runs r02 and r05), so the channels were widened from 30 to
+       40 um, which halved the overflow and costs 3.4 points of
+       utilization. The starting utilization (34.4%) stands as a miss in
+       ``signoff/pending``; 46% would need 0.44 mm2 of cells. No logic is
+       added to reach a size.
+     - ``doc/floorplan.rst``; the layout check reports the utilization as a
+       listed miss
