@@ -1,10 +1,12 @@
 // Best candidate, background errors and decision for each sub-block. As a
 // candidate's sums arrive, its cost is compared with the best so far, and for
-// the background slot the difference of its two errors is kept. The block's
-// token then runs down a delay line that scales the thresholds by the
-// texture, decides the labels and writes the record into the queue. The
-// context that the record needs is captured with the token, because the next
-// block's rows may already be arriving.
+// the background slot the size and sign of the difference of its two errors
+// are kept. The block's token then runs down a delay line, along which the
+// texture times the gain is formed as a carry-save pair, each threshold test
+// is cut into partial sums for either carry in, and the partial results are
+// chained as the record is written into the queue. The context that the
+// record needs is captured with the token, because the next block's rows may
+// already be arriving.
 module occ_classifier (
     input  logic         clk,
     input  logic         rst_n,
@@ -37,6 +39,57 @@ module occ_classifier (
   localparam logic [1:0] COVERING = 2'd1;
   localparam logic [1:0] UNCOVERING = 2'd2;
 
+  typedef struct packed {
+    logic [17:0] sum;
+    logic [17:0] carry;
+  } pair_t;
+
+  // A threshold test is the sign of a 15-bit sum of four terms and a late
+  // carry in. The terms are reduced to a carry-save pair, whose bits 4:0,
+  // 9:5 and 14:10 are added apart for either carry into them, and the three
+  // parts are chained in the next cycle.
+  typedef struct packed {
+    logic [1:0] low_carry;
+    logic [1:0] middle_carry;
+    logic [1:0] negative;
+  } test_parts_t;
+
+  // Three terms to a carry-save pair, with extra in the free bit 0 of the carry
+  function automatic pair_t reduce_three(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c, input logic extra);
+    pair_t pair;
+    pair.sum = a ^ b ^ c;
+    pair.carry = {(a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]), extra};
+    return pair;
+  endfunction
+
+  function automatic test_parts_t test_parts(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c, input logic [14:0] d, input logic [1:0] extra);
+    pair_t first;
+    pair_t second;
+    logic [5:0] low [2];
+    logic [5:0] middle [2];
+    logic [4:0] high [2];
+    test_parts_t parts;
+    first = reduce_three(18'(a), 18'(b), 18'(c), extra[0]);
+    second = reduce_three(first.sum, first.carry, 18'(d), extra[1]);
+    for (int k = 0; k < 2; k++) begin
+      low[k] = {1'b0, second.sum[4:0]} + {1'b0, second.carry[4:0]} + 6'(k);
+      middle[k] = {1'b0, second.sum[9:5]} + {1'b0, second.carry[9:5]} + 6'(k);
+      high[k] = second.sum[14:10] + second.carry[14:10] + 5'(k);
+      parts.low_carry[k] = low[k][5];
+      parts.middle_carry[k] = middle[k][5];
+      parts.negative[k] = high[k][4];
+    end
+    return parts;
+  endfunction
+
+  function automatic logic met(input test_parts_t parts, input logic carry_in);
+    logic low_carry;
+    logic middle_carry;
+    low_carry = parts.low_carry[carry_in];
+    middle_carry = parts.middle_carry[low_carry];
+    return !parts.negative[middle_carry];
+  endfunction
+
   logic [7:1] token_delay;
 
   logic context_clk;
@@ -62,26 +115,31 @@ module occ_classifier (
   logic [3:0][19:0] best_vector;
   logic background_enable;
   logic background_clk;
-  logic [3:0][12:0] balance;
+  logic [3:0][11:0] balance_size;
+  logic [3:0] balance_covering;
   logic background_tested;
 
-  logic [17:0] texture_product;
-  logic offset_clk;
-  logic [11:0] texture_offset;
+  logic [9:0] texture_scaled;
+  pair_t product;
+  logic product_clk;
+  logic [17:0] product_sum;
+  logic [17:0] product_carry;
 
-  logic [13:0] match_limit;
-  logic signed [13:0] margin_limit;
+  test_parts_t [3:0] match_test;
+  test_parts_t [3:0] margin_test;
+  logic test_clk;
+  logic carry_into_match;
+  logic carry_into_margin;
+  test_parts_t [3:0] match_parts;
+  test_parts_t [3:0] margin_parts;
+
   logic background_usable;
-  logic signed [13:0] signed_balance;
   logic [3:0][1:0] decision;
-  logic decision_clk;
-  logic [3:0][1:0] decided;
-
   logic nothing_tested;
   logic [3:0][19:0] vector;
 
   logic unused_bits;
-  assign unused_bits = ^{texture[4:0], texture_product[5:0]};
+  assign unused_bits = ^texture[4:0];
 
   // Token delay line
   always_ff @(posedge clk or negedge rst_n) begin
@@ -159,8 +217,10 @@ module occ_classifier (
   end
 
   // Background errors
-  // Only SADcn - SADpc is kept. An untested background stands for 4095 in
-  // both errors, which passes neither one-sided test, so a flag replaces it.
+  // |SADcn - SADpc| is kept as t = SADcn + ~SADpc, complemented unless
+  // SADcn > SADpc, and the margin test adds the 1 that the larger case lacks.
+  // An untested background stands for 4095 in both errors, which passes
+  // neither one-sided test, so a flag replaces it.
   assign background_enable = candidate_done && candidate_background;
 
   occ_clock_gate u_background_gate (
@@ -171,8 +231,11 @@ module occ_classifier (
   );
 
   always_ff @(posedge background_clk) begin
+    logic [12:0] total;
     for (int s = 0; s < 4; s++) begin
-      balance[s] <= 13'(error_current_next[12*s+:12]) - 13'(error_previous_current[12*s+:12]);
+      total = {1'b0, error_current_next[12*s+:12]} + {1'b0, ~error_previous_current[12*s+:12]};
+      balance_covering[s] <= total[12];
+      balance_size[s] <= total[11:0] ^ {12{~total[12]}};
     end
   end
 
@@ -185,53 +248,84 @@ module occ_classifier (
   end
 
   // Texture scaling, with the token five cycles down
-  assign texture_product = texture[14:5] * context_gain;
+  // The product of T >> 5 and the gain is left as a carry-save pair.
+  assign texture_scaled = texture[14:5];
 
-  occ_clock_gate u_offset_gate (
+  always_comb begin
+    logic [7:0][17:0] rows;
+    pair_t first;
+    pair_t second;
+    pair_t third;
+    pair_t fourth;
+    pair_t fifth;
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = context_gain[i] ? 18'(texture_scaled) << i : 18'd0;
+    end
+    first = reduce_three(rows[0], rows[1], rows[2], 1'b0);
+    second = reduce_three(rows[3], rows[4], rows[5], 1'b0);
+    third = reduce_three(first.sum, first.carry, second.sum, 1'b0);
+    fourth = reduce_three(second.carry, rows[6], rows[7], 1'b0);
+    fifth = reduce_three(third.sum, third.carry, fourth.sum, 1'b0);
+    product = reduce_three(fifth.sum, fifth.carry, fourth.carry, 1'b0);
+  end
+
+  occ_clock_gate u_product_gate (
       .clk        (clk),
       .enable     (token_delay[5]),
       .test_enable(scan_en),
-      .gated_clk  (offset_clk)
+      .gated_clk  (product_clk)
   );
 
-  always_ff @(posedge offset_clk) begin
-    texture_offset <= texture_product[17:6];
+  always_ff @(posedge product_clk) begin
+    product_sum <= product.sum;
+    product_carry <= product.carry;
+  end
+
+  // Threshold tests, with the token six cycles down
+  // With X the product, best <= MATCH + (X >> 6) is
+  // MATCH + (S >> 6) + (C >> 6) + c6 - best >= 0, and
+  // |b - a| > MARGIN + (X >> 7) is
+  // |b - a| - MARGIN - (S >> 7) - (C >> 7) - c7 - 1 >= 0, where S and C are
+  // the pair and c6, c7 the carries out of their low six and seven bits.
+  // Both limits are used unsaturated: a best cost never exceeds 8190 and an
+  // error never exceeds 4095, so the saturated and plain limits compare
+  // alike.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      match_test[s] = test_parts(15'(context_match), 15'(product_sum[17:6]), 15'(product_carry[17:6]), ~15'(best_cost[s]), 2'b10);
+      margin_test[s] = test_parts(15'(balance_size[s]), ~15'(context_margin), ~15'(product_sum[17:7]), ~15'(product_carry[17:7]), {1'b1, balance_covering[s]});
+    end
+  end
+
+  occ_clock_gate u_test_gate (
+      .clk        (clk),
+      .enable     (token_delay[6]),
+      .test_enable(scan_en),
+      .gated_clk  (test_clk)
+  );
+
+  always_ff @(posedge test_clk) begin
+    carry_into_match <= ({1'b0, product_sum[5:0]} + {1'b0, product_carry[5:0]}) > 7'd63;
+    carry_into_margin <= ({1'b0, product_sum[6:0]} + {1'b0, product_carry[6:0]}) > 8'd127;
+    match_parts <= match_test;
+    margin_parts <= margin_test;
   end
 
   // Decision
-  // Both limits are used unsaturated. A best cost never exceeds 8190 and an
-  // error never exceeds 4095, so the saturated and plain sums compare alike.
-  assign match_limit = 14'(context_match) + 14'(texture_offset);
-  assign margin_limit = $signed(14'(context_margin) + 14'(texture_offset[11:1]));
-
   // A block that tested nothing may find the flag left by an abandoned block,
   // so the tested count gates it too.
   assign background_usable = background_tested && context_tested != 4'd0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      signed_balance = 14'($signed(balance[s]));
-      if (14'(best_cost[s]) <= match_limit) begin
+      if (met(match_parts[s], carry_into_match)) begin
         decision[s] = NORMAL;
-      end else if (background_usable && signed_balance > margin_limit) begin
-        decision[s] = COVERING;
-      end else if (background_usable && -signed_balance > margin_limit) begin
-        decision[s] = UNCOVERING;
+      end else if (background_usable && met(margin_parts[s], !carry_into_margin)) begin
+        decision[s] = balance_covering[s] ? COVERING : UNCOVERING;
       end else begin
         decision[s] = NORMAL;
       end
     end
-  end
-
-  occ_clock_gate u_decision_gate (
-      .clk        (clk),
-      .enable     (token_delay[6]),
-      .test_enable(scan_en),
-      .gated_clk  (decision_clk)
-  );
-
-  always_ff @(posedge decision_clk) begin
-    decided <= decision;
   end
 
   // Record
@@ -240,7 +334,7 @@ module occ_classifier (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      if (decided[s] != NORMAL) begin
+      if (decision[s] != NORMAL) begin
         vector[s] = context_background;
       end else if (nothing_tested) begin
         vector[s] = context_slot0;
@@ -251,7 +345,7 @@ module occ_classifier (
   end
 
   assign record_write = token_delay[7];
-  assign record = {7'd0, context_tested, context_frame_first, context_background, decided, decided, vector};
+  assign record = {7'd0, context_tested, context_frame_first, context_background, decision, decision, vector};
 
   assign busy = match_busy || token_delay != '0;
 

@@ -1,8 +1,11 @@
-// One frame's lane. The three bank words of a read are put in window order,
-// the nine pixels from the window column on are picked and interpolated
-// across, and each row is then interpolated down against the row before it.
-// Rows move one stage a cycle, so row i leaves as block row i-1 three cycles
-// after it was on the row bus.
+// One frame's lane puts the three bank words of a read in window order, picks
+// the nine pixels from the window column on, and reduces the terms of the
+// horizontal filter to a carry-save pair. The next stage adds the pair and
+// picks the vertical taps from the new row and the row before, and the last
+// stage reduces and adds those. No stage holds more than one carry chain of
+// seven bits, because the lanes' wires to the banks and to the error unit are
+// long. Row i leaves as block row i-1 three cycles after it was on the row
+// bus.
 module occ_lane (
     input  logic        clk,
     input  logic        rst_n,
@@ -18,19 +21,43 @@ module occ_lane (
     output logic [63:0] out_pixels
 );
 
-  // Rounded two-tap filter, (a (4 - f) + b f + 2) >> 2. The product terms
-  // are formed as a + (f[0] ? b : a) + 2 (f[1] ? b : a), which needs no
-  // multiplier.
-  function automatic logic [7:0] interpolate(input logic [7:0] a, input logic [7:0] b, input logic [1:0] fraction);
-    return 8'(({2'd0, a} + {2'd0, fraction[0] ? b : a} + {1'd0, fraction[1] ? b : a, 1'b0} + 10'd2) >> 2);
+  // The rounded two-tap filter (a (4 - f) + b f + 2) >> 2 is
+  // (a + (f[0] ? b : a) + 2 (f[1] ? b : a) + 2) >> 2. Its terms are reduced
+  // to bits 8:2 of a carry-save pair and the carry that bits 1:0 and the
+  // rounding 2 pass into bit 2, which is sum[1] | carry[1].
+  typedef struct packed {
+    logic [6:0] sum;
+    logic [6:0] carry;
+    logic       round;
+  } terms_t;
+
+  function automatic terms_t reduce_terms(input logic [7:0] base, input logic [7:0] tap_once, input logic [7:0] tap_twice);
+    logic [8:0] first;
+    logic [8:0] second;
+    logic [8:0] third;
+    logic [8:1] sum;
+    logic [8:1] carry;
+    terms_t terms;
+    first = {1'b0, base};
+    second = {1'b0, tap_once};
+    third = {tap_twice, 1'b0};
+    sum = first[8:1] ^ second[8:1] ^ third[8:1];
+    carry = (first[7:0] & second[7:0]) | (first[7:0] & third[7:0]) | (second[7:0] & third[7:0]);
+    terms.sum = sum[8:2];
+    terms.carry = carry[8:2];
+    terms.round = sum[1] | carry[1];
+    return terms;
+  endfunction
+
+  function automatic logic [7:0] add_terms(input terms_t terms);
+    return {1'b0, terms.sum} + {1'b0, terms.carry} + {7'd0, terms.round};
   endfunction
 
   logic [95:0] words;
   logic [71:0] selected;
 
   logic select_clk;
-  logic [71:0] pixels;
-  logic [1:0] select_frac_x;
+  terms_t [7:0] across_terms;
   logic [1:0] select_frac_y;
   logic select_valid;
   logic select_output;
@@ -38,12 +65,12 @@ module occ_lane (
   logic [63:0] across;
   logic across_clk;
   logic [63:0] across_row;
-  logic [63:0] across_above;
-  logic [1:0] across_frac_y;
+  logic [63:0] above_row;
+  logic [63:0] tap_once;
+  logic [63:0] tap_twice;
   logic across_valid;
   logic across_output;
 
-  logic [63:0] down;
   logic down_enable;
   logic down_clk;
 
@@ -59,6 +86,7 @@ module occ_lane (
   // Nine pixels from the window column
   assign selected = words[8*byte_offset+:72];
 
+  // Entry stage, horizontal terms
   occ_clock_gate u_select_gate (
       .clk        (clk),
       .enable     (row_valid),
@@ -67,8 +95,9 @@ module occ_lane (
   );
 
   always_ff @(posedge select_clk) begin
-    pixels <= selected;
-    select_frac_x <= frac_x;
+    for (int j = 0; j < 8; j++) begin
+      across_terms[j] <= reduce_terms(selected[8*j+:8], frac_x[0] ? selected[8*j+8+:8] : selected[8*j+:8], frac_x[1] ? selected[8*j+8+:8] : selected[8*j+:8]);
+    end
     select_frac_y <= frac_y;
     select_output <= row_index != 4'd0;
   end
@@ -81,10 +110,10 @@ module occ_lane (
     end
   end
 
-  // Horizontal step
+  // Horizontal sums, and the vertical taps from this row and the row before
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      across[8*j+:8] = interpolate(pixels[8*j+:8], pixels[8*j+8+:8], select_frac_x);
+      across[8*j+:8] = add_terms(across_terms[j]);
     end
   end
 
@@ -95,11 +124,11 @@ module occ_lane (
       .gated_clk  (across_clk)
   );
 
-  // The row before stays beside the new one for the vertical step.
   always_ff @(posedge across_clk) begin
     across_row <= across;
-    across_above <= across_row;
-    across_frac_y <= select_frac_y;
+    above_row <= across_row;
+    tap_once <= select_frac_y[0] ? across : across_row;
+    tap_twice <= select_frac_y[1] ? across : across_row;
     across_output <= select_output;
   end
 
@@ -111,13 +140,7 @@ module occ_lane (
     end
   end
 
-  // Vertical step
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      down[8*j+:8] = interpolate(across_above[8*j+:8], across_row[8*j+:8], across_frac_y);
-    end
-  end
-
+  // Vertical sums
   assign down_enable = across_valid && across_output;
 
   occ_clock_gate u_down_gate (
@@ -128,7 +151,9 @@ module occ_lane (
   );
 
   always_ff @(posedge down_clk) begin
-    out_pixels <= down;
+    for (int j = 0; j < 8; j++) begin
+      out_pixels[8*j+:8] <= add_terms(reduce_terms(above_row[8*j+:8], tap_once[8*j+:8], tap_twice[8*j+:8]));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
