@@ -46,14 +46,18 @@ Cycle  Work
 t      hold-or-advance decision; read addresses registered
 t+1    banks capture the addresses
 t+2    bank data registered next to each bank, with the row's control fields
-t+3    **row bus** valid; lanes select 9 of 12 bytes (registered at the end)
-t+4    horizontal interpolation
-t+5    vertical interpolation
-t+6    absolute differences and gradients
-t+7    sub-block sums and texture accumulated
-t+8    thresholds scaled by texture; candidate compared with the best and stored
-t+9    labels, fetch modes and vectors decided
-t+10   record written into the queue at the end of the cycle
+t+3    **row bus** valid; lanes pick 9 of 12 bytes, apply ``frac_x`` and reduce
+       each horizontal tap pair to a sum and a carry
+t+4    horizontal sums added; the vertical taps chosen by ``frac_y`` registered
+t+5    vertical sums added: the interpolated row is valid in t+6
+t+6    absolute differences (value and carry bit) and texture gradients, partly
+       reduced
+t+7    sub-block sums and texture accumulated in 4-bit carry-select blocks
+t+8    best candidate and background errors kept; texture times gain as a
+       carry-save pair
+t+9    each threshold test computed as the sign of one sum, in three parts
+t+10   labels, fetch modes and vectors decided; record written into the queue
+       at the end of the cycle
 t+11   record offered on ``rec_valid``
 =====  ==========================================================================
 
