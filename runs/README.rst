@@ -56,6 +56,15 @@ figure on a path through a macro is an estimate.
      - 3,192 (20,202 on the first floorplan)
      - n/a
      - 323,334 with scan
+   * - :doc:`r06_back_half_stages`
+     - bc47e23
+     - detailed placement
+     - +0.64
+     - 0.0
+     - -0.53
+     - 4,294
+     - n/a
+     - 303,509 (346,272 with scan)
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design. DRC counts are given once the design is
