@@ -32,6 +32,7 @@ FORCE:
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/checks.mk
 
 synth: $(NETLIST)
 
@@ -84,3 +85,23 @@ readme_image: $(PLACED_DEF) flow/layout_image.tcl
 	mkdir -p doc/images
 	$(call draw_layout,$(PLACED_DEF),doc/images/$(DESIGN)_placed.png,770,$(FLOW_DIR)/readme_image.log)
 	@echo "doc/images/$(DESIGN)_placed.png generated from $(PLACED_DEF)"
+
+# Own checks beside sign-off, each with the bad case that it must fail on.
+# They run outside CI: make -k own_checks
+OWN_CHECKS := xcheck xcheck_case check_gating check_gating_case scan_shift scan_shift_case
+.PHONY: own_checks check_gating check_gating_case
+own_checks: $(OWN_CHECKS)
+
+# Clock gating of the synthesized netlist (GATING_NETLIST=path for another)
+GATING_NETLIST ?= $(NETLIST)
+check_gating: $(GATING_NETLIST)
+	python3 scripts/check_gating.py $(GATING_NETLIST)
+
+GATING_BAD = build/checks_gating_bad
+check_gating_case:
+	python3 tests/cases/gating_bad/make_case.py $(GATING_BAD)
+	python3 scripts/check_gating.py $(GATING_BAD)/gating_bad.v > $(GATING_BAD)/check.log; test $$? -eq 1
+	cat $(GATING_BAD)/check.log
+	grep -q '^FAIL clock_gating 60.00% ' $(GATING_BAD)/check.log
+	grep -q '^clock_gating: 40.00% behind a gate below the root gate' $(GATING_BAD)/check.log
+	@echo "gating check failed on the bad netlist, as it must"
