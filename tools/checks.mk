@@ -1,0 +1,68 @@
+# Simulations of the project's own checks, for inclusion by the Makefile
+
+CHECK_SIM = poppy sim
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECK_SIM_CELLS = -DFUNCTIONAL -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
+CHECK_SIM_MACROS = tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+.PHONY: xcheck xcheck_case xcheck_placed scan_shift scan_shift_case
+
+# Four-state run from an unknown start: the RTL, as design.json lists it
+XCHECK_DIR = build/checks_xcheck
+XCHECK_SIM = $(CHECK_SIM) $(CHECK_SIM_CELLS) -DUNIT_DELAY= --top occ_xcheck_tb --seed 1
+XCHECK_VERDICT = python3 scripts/sim_verdict.py --tag XCHECK --prefix xcheck:
+
+$(XCHECK_DIR)/rtl.f: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+xcheck: $(XCHECK_DIR)/rtl.f
+	$(XCHECK_SIM) -f $< $(CHECK_SIM_MACROS) tb/occ_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	  $(XCHECK_VERDICT) --status $$? $(XCHECK_DIR)/xcheck.log
+
+# The same run must fail on RTL in which rec_valid loses its reset
+XCHECK_BAD_DIR = build/checks_xcheck_lost_reset
+xcheck_case:
+	python3 tests/cases/xcheck_lost_reset/make_case.py $(XCHECK_BAD_DIR)
+	$(XCHECK_SIM) -f $(XCHECK_BAD_DIR)/rtl.f $(CHECK_SIM_MACROS) tb/occ_xcheck_tb.sv > $(XCHECK_BAD_DIR)/xcheck.log 2>&1; \
+	  $(XCHECK_VERDICT) --status $$? $(XCHECK_BAD_DIR)/xcheck.log; test $$? -eq 1
+	grep -q '^xcheck: rec_valid unknown' $(XCHECK_BAD_DIR)/xcheck.log
+	@echo "xcheck failed on the lost reset, as it must"
+
+# The placed netlist from an unknown start, scan held off. A snapshot is
+# taken because the flow may rewrite the netlist during the run.
+XCHECK_PLACED_DIR = build/checks_xcheck_placed
+xcheck_placed: $(PLACED_NETLIST)
+	mkdir -p $(XCHECK_PLACED_DIR)
+	cp $(PLACED_NETLIST) $(XCHECK_PLACED_DIR)/occ_placed.v
+	$(XCHECK_SIM) -nospecify $(XCHECK_PLACED_DIR)/occ_placed.v $(CHECK_SIM_MACROS) tb/occ_xcheck_tb.sv \
+	  > $(XCHECK_PLACED_DIR)/xcheck.log 2>&1; \
+	  $(XCHECK_VERDICT) --status $$? $(XCHECK_PLACED_DIR)/xcheck.log
+
+# Scan shift through the eight chains of the placed netlist. The flip-flop
+# models get a unit delay, because with none a flip-flop behind more
+# buffers of the clock tree than its predecessor would take the new value.
+SCAN_DIR = build/checks_scan
+SCAN_REPORT = $(FLOW_DIR)/scan_chains.rpt
+SCAN_SIM = $(CHECK_SIM) $(CHECK_SIM_CELLS) -DUNIT_DELAY=\#1 -nospecify --top occ_scan_tb --seed 1
+SCAN_VERDICT = python3 scripts/sim_verdict.py --tag SCAN --prefix scan:
+
+scan_shift: $(PLACED_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	cp $(PLACED_NETLIST) $(SCAN_DIR)/occ_placed.v
+	cp $(SCAN_REPORT) $(SCAN_DIR)/scan_chains.rpt
+	lengths=$$(python3 scripts/scan_lengths.py $(SCAN_DIR)/scan_chains.rpt) || exit 1; \
+	  $(SCAN_SIM) $(SCAN_DIR)/occ_placed.v $(CHECK_SIM_MACROS) tb/occ_scan_tb.sv $$lengths > $(SCAN_DIR)/scan.log 2>&1; \
+	  $(SCAN_VERDICT) --status $$? $(SCAN_DIR)/scan.log
+
+# The shift must fail on a copy with two scan inputs swapped
+SCAN_BAD_DIR = build/checks_scan_swap
+scan_shift_case: $(PLACED_NETLIST)
+	mkdir -p $(SCAN_BAD_DIR)
+	cp $(SCAN_REPORT) $(SCAN_BAD_DIR)/scan_chains.rpt
+	python3 tests/cases/scan_swap/make_case.py $(PLACED_NETLIST) $(SCAN_BAD_DIR)/occ_placed.v
+	lengths=$$(python3 scripts/scan_lengths.py $(SCAN_BAD_DIR)/scan_chains.rpt) || exit 1; \
+	  $(SCAN_SIM) $(SCAN_BAD_DIR)/occ_placed.v $(CHECK_SIM_MACROS) tb/occ_scan_tb.sv $$lengths > $(SCAN_BAD_DIR)/scan.log 2>&1; \
+	  $(SCAN_VERDICT) --status $$? $(SCAN_BAD_DIR)/scan.log; test $$? -eq 1
+	test $$(grep -c '^scan: chain [0-7] ' $(SCAN_BAD_DIR)/scan.log) -eq 8
+	@echo "scan shift failed on the swapped chain, as it must"
