@@ -63,7 +63,9 @@
       "+test=enable",
       "+test=midframe_writes",
       "+test=frame_edges",
-      "+test=neighbors"
+      "+test=neighbors",
+      "+test=long_frames",
+      "+test=back_pressure"
     ]
   },
   "spec": "doc/specification.rst",

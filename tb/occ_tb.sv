@@ -26,13 +26,14 @@ module occ_tb;
   localparam int RECORD_DEPTH = 1 << 12;
   localparam int EVENT_DEPTH = 1 << 9;
   localparam int MANIFEST_DEPTH = 1024;
-  localparam int FRAME_IDS = 1024;
+  localparam int FRAME_IDS = 8192;
 
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
   localparam logic [7:0] ADDR_PHASE = 8'h04;
   localparam logic [7:0] ADDR_IDENTITY = 8'h1C;
 
   localparam int RECORD_LATENCY = 11;
+  localparam real SHORT_RESET_NS = 2.0;
   localparam int CLEAR_LATENCY = 60;
   localparam int START_TIMEOUT = 400;
   localparam int ERROR_LIMIT = 20;
@@ -366,6 +367,14 @@ module occ_tb;
           reset_flags = op.b;
           reset_probe = op.c;
           $display("core reset asserted at %0t", $time);
+          // A hold of 0 is a pulse shorter than a clock period, between two edges of core_clk. The
+          // release and its flags then follow at the next falling edge as usual.
+          if (reset_hold == 0) begin
+            reset_hold = 1;
+            fork
+              #(SHORT_RESET_NS * 1ns) core_rst_n = 1'b1;
+            join_none
+          end
         end
         EV_ARM: begin
           armed = 1'b1;
@@ -732,6 +741,11 @@ module occ_tb;
     end
   endtask
 
+  // An access may keep the request high into the next one, a write or a read
+  function automatic bit chained_next();
+    return csr_queue.size() != 0 && (csr_queue[0].kind == EV_WRITE || csr_queue[0].kind == EV_READ);
+  endfunction
+
   initial begin : register_port
     csr_op_t op;
     logic [31:0] read_data;
@@ -747,13 +761,13 @@ module occ_tb;
         case (op.kind)
           EV_WRITE: begin
             csr_access(1'b1, op.a[7:0], op.b, keep, read_data, ok);
-            keep = op.d[0] && csr_queue.size() != 0 && csr_queue[0].kind == EV_WRITE;
+            keep = op.d[0] && chained_next();
           end
           EV_READ: begin
             csr_access(1'b0, op.a[7:0], 32'h0, keep, read_data, ok);
             if (ok && (read_data & op.c) !== (op.b & op.c) && !(op.e[0] && (read_data & op.c) === (op.d & op.c)))
               fail($sformatf("address %h reads %h, expected %h under mask %h", op.a[7:0], read_data, op.b, op.c));
-            keep = 1'b0;
+            keep = op.e[1] && chained_next();
           end
           EV_CFG_RESET: begin
             cfg_reset(op);

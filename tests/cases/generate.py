@@ -12,7 +12,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model.occ_model import Config, run, vector_record  # noqa: E402
+from model.occ_model import NEIGHBOR_ORDER, Config, record_vector, run, vector_record  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CANDIDATES = 8
@@ -54,7 +54,7 @@ PROBE_HELD = 1
 PROBE_AFTER = 2
 CHUNK_PICTURE = 1
 CHUNK_RAW = 2
-FRAME_IDS = 1024
+FRAME_IDS = 8192
 SEGMENT_WORDS = 16
 MANIFEST_HEADER = 16
 LIMITS = {
@@ -69,6 +69,10 @@ LIMITS = {
 }
 
 MARGIN_PX = 160
+PREFILL_STRIPS = 8
+
+# core cycles kept between a STATUS read and a change of the frame count, either way
+STATUS_SETTLE = 80
 
 
 # Scenes
@@ -170,16 +174,23 @@ def reaches_newest_strip(vector, phase):
 class Pattern:
     """Offer or rec_ready bits, the same prefix for any length."""
 
-    def __init__(self, kind="always", seed=0, duty=1.0, burst=8.0, low=()):
+    def __init__(self, kind="always", seed=0, duty=1.0, burst=8.0, low=(), high=(), masks=()):
         self.kind = kind
         self.seed = seed
         self.duty = duty
         self.burst = burst
         self.low = list(low)
+        self.high = list(high)
+        self.masks = tuple(masks)
 
     def __call__(self, length):
         if self.kind == "always":
             bits = [1] * length
+        elif self.kind == "periodic":
+            # Each mask leaves out some cycles of every four, for seed cycles, then the next mask
+            # takes over.
+            bits = [int(not (self.masks[(t // self.seed) % len(self.masks)] >> (t % 4)) & 1)
+                    for t in range(length)]
         else:
             rng = np.random.default_rng(self.seed)
             draws = rng.random(length)
@@ -195,10 +206,18 @@ class Pattern:
         for start, stop in self.low:
             for t in range(start, min(stop, length)):
                 bits[t] = 0
+        for start, stop in self.high:
+            for t in range(start, min(stop, length)):
+                bits[t] = 1
         return bits
 
     def with_low(self, start, stop):
-        return Pattern(self.kind, self.seed, self.duty, self.burst, self.low + [(start, stop)])
+        return Pattern(self.kind, self.seed, self.duty, self.burst, self.low + [(start, stop)], self.high,
+                       self.masks)
+
+    def with_high(self, start, stop):
+        return Pattern(self.kind, self.seed, self.duty, self.burst, self.low, self.high + [(start, stop)],
+                       self.masks)
 
 
 ALWAYS = Pattern()
@@ -272,26 +291,46 @@ class Case:
 
     # pictures and programs
 
-    def frame(self, config, layers, vectors, weak=0.1, error=(0, 1024)):
+    def frame(self, config, layers, vectors, weak=0.1, error=(0, 1024), fields=None, images=None):
+        """fields, where given, holds each record's (error, weak) in raster order, and images the
+        previous, current and next pictures in place of the rendered layers."""
         pictures = {}
-        for name, tau in (("prev", -1), ("cur", 0), ("next", 1)):
-            self.pictures.append(render(layers, config.columns, config.rows, tau))
+        for index, (name, tau) in enumerate((("prev", -1), ("cur", 0), ("next", 1))):
+            if images is None:
+                self.pictures.append(render(layers, config.columns, config.rows, tau))
+            else:
+                self.pictures.append(images[index])
             pictures[name] = len(self.pictures) - 1
         records = []
         for r in range(config.rows):
             for c in range(config.columns):
                 vx, vy = vectors[r][c]
                 assert -512 <= vx < 512 and -512 <= vy < 512
-                records.append(vector_record(vx, vy, int(self.rng.integers(*error)),
-                                             int(r == 0 and c == 0),
-                                             int(self.rng.random() < weak)))
+                if fields is None:
+                    error_value = int(self.rng.integers(*error))
+                    weak_value = int(self.rng.random() < weak)
+                else:
+                    error_value, weak_value = fields[r * config.columns + c]
+                records.append(vector_record(vx, vy, error_value, int(r == 0 and c == 0), weak_value))
         return Frame(config, pictures, records)
 
-    def program(self, frames):
+    def program(self, frames, tail=None):
+        """Fill and vector programs of whole frames. A tail frame follows with its records and only
+        its first block row and the next row's prefill, so that its first row of records leaves."""
         fill = {name: [("picture", frame.pictures[name], frame.config.columns, frame.config.rows,
                         0, frame.config.frame_beats) for frame in frames] for name in STREAMS}
         vec = [record for frame in frames for record in frame.vectors]
+        if tail is not None:
+            beats = tail.config.row_beats + PREFILL_STRIPS * 48
+            for name in STREAMS:
+                fill[name].append(("picture", tail.pictures[name], tail.config.columns, tail.config.rows,
+                                   0, beats))
+            vec = vec + tail.vectors
         return fill, vec
+
+    def tail_frame(self, config):
+        layers = random_scene(self, config.columns, config.rows)
+        return self.frame(config, layers, scene_vectors(layers, config.columns, config.rows))
 
     def beats_of_picture(self, picture, columns, rows):
         key = (picture, columns, rows)
@@ -373,10 +412,13 @@ class Case:
                      offer=offer_bits, rec_ready=ready_bits, cycles=cycles)
         return Sim(configs, fill, vec, offer_bits, ready_bits, result, cycles)
 
-    def complete(self, configs, fill, vec, offer=None, rec_ready=ALWAYS, frames=None):
-        """Runs the model until every record of the given frames is taken."""
-        frames = len(configs) if frames is None else frames
+    def complete(self, configs, fill, vec, offer=None, rec_ready=ALWAYS, frames=None, tail=False):
+        """Runs the model until every record of the given frames is taken, and with a tail frame
+        last in configs, its first block row too."""
+        frames = len(configs) - int(tail) if frames is None else frames
         expected = sum(configs[min(k, len(configs) - 1)].frame_records for k in range(frames))
+        if tail:
+            expected += configs[-1].columns
         cycles = None
         for _ in range(6):
             sim = self.simulate(configs, fill, vec, offer, rec_ready, cycles)
@@ -392,11 +434,13 @@ class Case:
         assert cycle >= 1
         self.events.append((BEFORE_FIRST if segment < 0 else segment, cycle, kind, a, b, c, d, e))
 
-    def writes(self, segment, start, values, deadline=None, spacing=0, held=False):
-        """Register writes from cycle start; returns the cycle by which they are acknowledged."""
+    def writes(self, segment, start, values, deadline=None, spacing=0, held=False, chained=False):
+        """Register writes from cycle start; returns the cycle by which they are acknowledged. Held
+        writes keep the request high from one to the next, and a chained batch into the access after
+        it."""
         cycle = start
         for index, (address, data) in enumerate(values):
-            keep = held and index < len(values) - 1
+            keep = held and (chained or index < len(values) - 1)
             self.event(segment, cycle, EV_WRITE, address, data, 0, int(keep))
             cycle += spacing
         finish = start + len(values) * max(spacing, op_cycles(1))
@@ -404,12 +448,11 @@ class Case:
             assert finish + 60 <= deadline, f"{self.name}: writes end at {finish}, frame starts at {deadline}"
         return finish
 
-    def read(self, segment, cycle, address, expected, mask=0xFFFFFFFF, other=None):
-        """A read compared under mask, with another value accepted where a crossing may be caught halfway."""
-        if other is None:
-            self.event(segment, cycle, EV_READ, address, expected, mask)
-        else:
-            self.event(segment, cycle, EV_READ, address, expected, mask, other, 1)
+    def read(self, segment, cycle, address, expected, mask=0xFFFFFFFF, other=None, held=False):
+        """A read compared under mask, with another value accepted where a crossing may be caught
+        halfway. A held read keeps the request high into the next access."""
+        flags = int(other is not None) | (int(held) << 1)
+        self.event(segment, cycle, EV_READ, address, expected, mask, other or 0, flags)
 
     def start(self, config, cycle=2):
         """Register values for the first frame, then enable."""
@@ -417,15 +460,28 @@ class Case:
         self.writes(-1, cycle, config_writes(config) + [(CONTROL, 1)])
         self.event(-1, cycle, EV_ARM)
 
-    def config_writes_for(self, segment, sim, frame, config, offset=40, spacing=0, held=False):
+    def config_writes_for(self, segment, sim, frame, config, offset=40, spacing=0, held=False, chained=False):
         """Writes the values of a frame during the frame before it."""
         starts = sim.result.frame_starts
         assert len(starts) > frame, f"{self.name}: frame {frame} never starts"
         return self.writes(segment, starts[frame - 1] + offset, config_writes(config),
-                           deadline=starts[frame], spacing=spacing, held=held)
+                           deadline=starts[frame], spacing=spacing, held=held, chained=chained)
 
-    def status(self, segment, cycle, frames, active):
-        self.read(segment, cycle, STATUS, ((frames & 0xFF) << 8) | (int(active) << 1), 0xFF03)
+    def status(self, segment, cycle, frames, active, pending=False, count=1, held=False):
+        for index in range(count):
+            self.read(segment, cycle, STATUS, status_value(frames, active, pending), 0xFF03,
+                      held=held and index < count - 1)
+
+    def settled_status(self, segment, sim, cycle, base=0, count=1, held=False, queued=0, move=True):
+        """STATUS reads in a running segment, behind the given number of queued accesses, moved on
+        until no frame ends near them."""
+        span = STATUS_SETTLE + (queued + count) * op_cycles(1)
+        ends = sim.frame_ends()
+        while any(cycle - STATUS_SETTLE <= end <= cycle + span for end in ends):
+            assert move, f"{self.name}: a frame ends near the STATUS read at cycle {cycle}"
+            cycle += 50
+        self.status(segment, cycle, base + sim.frames_done(cycle), True, count=count, held=held)
+        return cycle + span
 
     # segments
 
@@ -443,6 +499,10 @@ class Case:
 def op_cycles(count):
     """Core cycles that register accesses take, rounded up."""
     return int(np.ceil(count * 3 * CFG_IN_CORE)) + 2
+
+
+def status_value(frames, active, pending=False):
+    return ((frames & 0xFF) << 8) | (int(active) << 1) | int(pending)
 
 
 def identity(revision):
@@ -485,6 +545,167 @@ def random_scene(case, columns, rows, reach=24, objects=2):
     return layers
 
 
+# Background ties
+
+def slot_statistics(neighborhood):
+    """Kept slots of a neighborhood with the position that opens each, strong counts and error sums."""
+    vectors = []
+    openers = []
+    for position, record in enumerate(neighborhood):
+        vector = record_vector(record)
+        if vector not in vectors:
+            vectors.append(vector)
+            openers.append(position)
+    vectors = vectors[:CANDIDATES]
+    openers = openers[:CANDIDATES]
+    counts = [0] * len(vectors)
+    sums = [0] * len(vectors)
+    for record in neighborhood:
+        vector = record_vector(record)
+        if vector in vectors and not (record >> 31) & 1:
+            counts[vectors.index(vector)] += 1
+            sums[vectors.index(vector)] += (record >> 20) & 0x3FF
+    return openers, counts, sums
+
+
+def background_slot(counts, sums):
+    best = 0
+    for slot in range(1, len(counts)):
+        if counts[slot] > counts[best] or (counts[slot] == counts[best] and sums[slot] < sums[best]):
+            best = slot
+    return best
+
+
+def tie_hits(neighborhood):
+    """What a block's background choice turns on: (position, bit) where clearing that bit of the
+    error sum of the slot opened at that position changes the background, and (position, first,
+    second) where that slot loses by the smallest step and the two records at first and second are
+    the only members with every error bit set, so that every carry between them counts."""
+    openers, counts, sums = slot_statistics(neighborhood)
+    chosen = background_slot(counts, sums)
+    hits = set()
+    for slot, total in enumerate(sums):
+        if slot == chosen:
+            continue
+        for bit in range(14):
+            if (total >> bit) & 1:
+                lowered = sums[:slot] + [total - (1 << bit)] + sums[slot + 1:]
+                if background_slot(counts, lowered) != chosen:
+                    hits.add((openers[slot], bit))
+        if total == 0 or background_slot(counts, sums[:slot] + [total - 1] + sums[slot + 1:]) == chosen:
+            continue
+        vector = record_vector(neighborhood[openers[slot]])
+        members = [position for position, record in enumerate(neighborhood)
+                   if record_vector(record) == vector and not (record >> 31) & 1]
+        full = [position for position in members if (neighborhood[position] >> 20) & 0x3FF == 0x3FF]
+        others = [position for position in members if (neighborhood[position] >> 20) & 0x3FF == 0]
+        if len(full) == 2 and len(full) + len(others) == len(members):
+            hits.add((openers[slot],) + tuple(full))
+    return hits
+
+
+def tie_fields(rng, columns, rows, alphabet, steps, fixed=None):
+    """Errors and weak flags of a frame in which, for as many neighborhood positions and error-sum
+    bits as can be reached, some block has two slots tied on count whose background choice turns
+    on that bit. Exact ties, ties off by one and sums of several records all arise. Cells given in
+    fixed, (vector, error, weak) by raster index, are kept as they are."""
+    fixed = fixed or {}
+
+    def draw():
+        pick = rng.random()
+        if pick < 0.4:
+            error = 1023
+        elif pick < 0.55:
+            error = 0
+        elif pick < 0.62:
+            error = 1022
+        else:
+            error = int(rng.integers(300, 1024))
+        return alphabet[int(rng.integers(len(alphabet)))], error, int(rng.random() < 0.45)
+
+    def neighborhood(cells, r, c):
+        result = []
+        for dr, dc in NEIGHBOR_ORDER:
+            row = min(max(r + dr, 0), rows - 1)
+            column = min(max(c + dc, 0), columns - 1)
+            vector, error, weak = cells[row * columns + column]
+            result.append(vector_record(vector[0], vector[1], error, 0, weak))
+        return result
+
+    cells = [fixed.get(index) or draw() for index in range(columns * rows)]
+    free = [index for index in range(columns * rows) if index not in fixed]
+    hits = {(r, c): tie_hits(neighborhood(cells, r, c)) for r in range(rows) for c in range(columns)}
+    covered = set().union(*hits.values())
+    for _ in range(steps):
+        index = free[int(rng.integers(len(free)))]
+        row, column = divmod(index, columns)
+        old = cells[index]
+        cells[index] = draw()
+        changed = {(r, c): tie_hits(neighborhood(cells, r, c))
+                   for r in range(max(row - 1, 0), min(row + 2, rows))
+                   for c in range(max(column - 1, 0), min(column + 2, columns))}
+        trial = set().union(*({**hits, **changed}.values()))
+        if len(trial) >= len(covered):
+            hits.update(changed)
+            covered = trial
+        else:
+            cells[index] = old
+    vectors = [[cells[r * columns + c][0] for c in range(columns)] for r in range(rows)]
+    fields = [(error, weak) for _, error, weak in cells]
+    return vectors, fields, covered
+
+
+# Texture at a threshold
+
+def block_texture(block):
+    return int(np.abs(np.diff(block, axis=1)).sum() + np.abs(np.diff(block, axis=0)).sum())
+
+
+def ramp_block(rng, residue, odd):
+    """An 8x8 block that rises to the right and downwards by odd (or even) steps, with a texture
+    of the given residue modulo 32."""
+    while True:
+        block = np.zeros((8, 8), dtype=int)
+        for m in range(8):
+            for j in range(8):
+                if m == 0 and j == 0:
+                    block[m, j] = 20
+                    continue
+                floor = max(block[m, j - 1] if j else 0, block[m - 1, j] if m else 0)
+                step = int(rng.choice([1, 3, 5])) if odd else int(rng.choice([2, 4, 6]))
+                value = floor + step
+                # an interior pixel keeps the parity of its steps from both neighbors
+                if m and j and (value - block[m, j - 1]) % 2 != int(odd):
+                    value += 1
+                block[m, j] = value
+        if block_texture(block) % 32 == residue and block.max() <= 235:
+            return block
+
+
+def texture_frames(case):
+    """Frames in which every block holds one ramp and tests the vector (0, 0) alone. The previous
+    frame equals the current one and the next is 20 brighter, so each sub-block costs 320 and is
+    covering once that exceeds the match threshold. With a gain of 64 the threshold rises by T >> 5,
+    and MATCH_THRESHOLD is set so that a texture one unit of 32 higher (for T just below a multiple
+    of 32) or lower (just above one) turns every label."""
+    rng = case.rng
+    frames = []
+    plans = [(28, True, False, True), (4, False, False, False), (2, True, False, False),
+             (28, True, True, True), (2, False, True, False), (30, True, False, True)]
+    for residue, odd, falling, below in plans:
+        block = ramp_block(rng, residue, odd)
+        if falling:
+            block = 255 - block
+        raise_step = block_texture(block) >> 5
+        match = 320 - raise_step - int(below)
+        config = Config(3, 2, int(rng.integers(0, 16)), match, 0, 64)
+        current = np.tile(block, (config.rows, config.columns)).astype(np.uint8)
+        images = (current, current, (current + 20).astype(np.uint8))
+        vectors = [[(0, 0)] * config.columns for _ in range(config.rows)]
+        frames.append(case.frame(config, None, vectors, weak=0.0, images=images))
+    return frames
+
+
 # Runs
 
 def build_workload(case):
@@ -503,7 +724,7 @@ def build_workload(case):
     stop = last_take(sim) + 40
     case.event(0, stop, EV_WRITE, CONTROL, 0)
     cycles = stop + 100
-    case.status(0, cycles + 20, 1, False)
+    case.status(0, cycles + 20, 1, False, count=8)
     case.add(sim, cycles, exact=stop, end=cycles + 120, kind=2)
 
     first, _ = sim.record_at(0, 0, 169)
@@ -531,9 +752,11 @@ def build_stalls(case, seed):
                     vx, vy = vectors[r][c]
                     vectors[r][c] = (vx + int(rng.integers(-6, 7)), vy + int(rng.integers(-6, 7)))
         frames.append(case.frame(config, layers, vectors, weak=0.15))
-    configs = [frame.config for frame in frames]
+    tail = case.tail_frame(Config(int(rng.integers(2, 9)), int(rng.integers(2, 5)), int(rng.integers(0, 16)),
+                                  600, 200, 32))
+    configs = [frame.config for frame in frames + [tail]]
 
-    fill, vec = case.program(frames)
+    fill, vec = case.program(frames, tail)
     for name in STREAMS:
         fill[name].insert(0, case.junk(int(rng.integers(0, 70))))
     case.stray_first(fill["cur"], 2, int(rng.integers(1, configs[1].frame_beats)))
@@ -546,20 +769,19 @@ def build_stalls(case, seed):
     rec_ready = Pattern("bursty", seed * 10 + 7, float(rng.uniform(0.3, 0.95)), float(rng.uniform(1, 30)))
 
     case.start(configs[0])
-    sim = case.complete(configs, fill, vec, offer, rec_ready)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
     for k in range(1, len(configs)):
         case.config_writes_for(0, sim, k, configs[k], held=(k == 2))
-    ends = sim.frame_ends()
-    check = ends[-1] + 80
-    case.status(0, check, len(configs), True)
-    case.add(sim, max(last_take(sim) + 30, check + op_cycles(1) + 10))
+    case.settled_status(0, sim, (sim.result.frame_starts[1] + sim.frame_ends()[1]) // 2, count=3)
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
 
 
 def build_core_reset(case):
     """Core reset alone in mid-traffic and mid-strip, during a register copy, then a new run."""
     config = Config(columns=6, rows=3, phase=5, match_threshold=700, occlusion_margin=200, texture_gain=48)
     frames = []
-    for _ in range(6):
+    for _ in range(8):
         layers = random_scene(case, 6, 3)
         frames.append(case.frame(config, layers, scene_vectors(layers, 6, 3)))
     offer = {name: Pattern("bursty", 30 + index, 0.85, 12) for index, name in enumerate(STREAMS)}
@@ -594,6 +816,7 @@ def build_core_reset(case):
     vec = vec[sim.accepted("vec", reset):] + rest_vec
     probe = case.complete([after], fill, vec, offer, rec_ready)
     case.read(1, 20, MATCH, new_match)
+    case.settled_status(1, probe, 150, count=8)
 
     # Second reset just after the first frame's last token, while its status is crossing and the
     # output is stalled: the records waiting in the queue are lost.
@@ -607,13 +830,45 @@ def build_core_reset(case):
     case.read(1, reset + 2, STATUS, 0x002, 0xFF03, other=0x102)
     case.add(sim, reset, end=reset + 600, kind=1)
 
-    rest_fill, rest_vec = case.program(frames[4:])
+    rest_fill, rest_vec = case.program(frames[4:6])
     fill = {name: case.skip(fill[name], sim.accepted(name, reset)) + rest_fill[name] for name in STREAMS}
     vec = vec[sim.accepted("vec", reset):] + rest_vec
-    sim = case.complete([after], fill, vec, offer, Pattern("bursty", 38, 0.8, 10))
+    rec_ready = Pattern("bursty", 38, 0.8, 10)
+    sim = case.complete([after], fill, vec, offer, rec_ready)
+    case.settled_status(2, sim, 100, count=4)
     ends = sim.frame_ends()
     case.status(2, ends[0] + 80, 1, True)
-    case.add(sim, last_take(sim) + 30)
+
+    # A third reset of one core cycle in the middle of a frame. The core must still ask for its
+    # register values again, so that a new run starts.
+    starts = sim.result.frame_starts
+    reset = (starts[1] + ends[1]) // 2
+    case.event(2, reset, EV_CORE_RESET, 1, 0b11, 1)
+    case.add(sim, reset, end=reset + 600, kind=1)
+
+    # Resets of 2 ns, between two clock edges, at a range of phases to the configuration clock, half
+    # of them at a range of delays after a register write so that some land while its copy is in
+    # flight. The reader and the estimator are quiet, and every reset must lead to a new run.
+    quiet = {name: [] for name in STREAMS}
+    for delay in range(6, 40):
+        idle = case.simulate([after], quiet, [], cycles=60)
+        segment = len(case.segments)
+        if delay % 2:
+            case.event(segment, 20, EV_WRITE, MATCH, new_match)
+        case.event(segment, 20 + delay, EV_CORE_RESET, 0, 0b10)
+        case.add(idle, 20 + delay, end=20 + delay + 600, kind=1)
+
+    tail = case.tail_frame(Config(4, 3, 2, 800, 100, 60))
+    rest_fill, rest_vec = case.program(frames[6:], tail)
+    fill = {name: case.skip(fill[name], sim.accepted(name, reset)) + rest_fill[name] for name in STREAMS}
+    vec = vec[sim.accepted("vec", reset):] + rest_vec
+    configs = [after, after, tail.config]
+    sim = case.complete(configs, fill, vec, offer, rec_ready, frames=2, tail=True)
+    segment = len(case.segments)
+    case.settled_status(segment, sim, 100, count=4)
+    case.config_writes_for(segment, sim, 2, tail.config)
+    check = case.settled_status(segment, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
     case.test_mode = True
 
 
@@ -630,7 +885,8 @@ def build_config_reset(case):
                   make_layer(rng, 3, 2, (int(rng.integers(-32, 33)), int(rng.integers(-20, 21))), "busy",
                              rectangle(int(rng.integers(0, 12)), int(rng.integers(-4, 8)), 10, 10))]
         frames.append(case.frame(base, layers, scene_vectors(layers, 3, 2)))
-    fill, vec = case.program(frames)
+    tail = case.tail_frame(Config(4, 2, 13, 300, 400, 10))
+    fill, vec = case.program(frames, tail)
     rec_ready = Pattern("bursty", 41, 0.85, 12)
 
     # Old and new sets differ in the threshold written last, with complementary bits, so that a
@@ -650,11 +906,11 @@ def build_config_reset(case):
         configs = [base, base]
         for trial, (old, new) in enumerate(trial_configs):
             configs.append(old if trial == old_trial else new)
-        return configs
+        return configs + [tail.config]
 
     configs = configs_with()
     case.start(base)
-    sim = case.complete(configs, fill, vec, rec_ready=rec_ready)
+    sim = case.complete(configs, fill, vec, rec_ready=rec_ready, tail=True)
     starts = sim.result.frame_starts
 
     # reset alone, with a request held across the release, then the reset values
@@ -666,11 +922,13 @@ def build_config_reset(case):
     case.read(0, cycle, IDENTITY, identity(0), IDENTITY_MASK)
     case.read(0, cycle, 0x20, 0)
     case.read(0, cycle, 0xFC, 0)
+    case.settled_status(0, sim, cycle, queued=9, move=False)
     for address in (IDENTITY, STATUS, 0x24, 0xF0):
         case.writes(0, cycle, [(address, 0xFFFFFFFF)])
     case.read(0, cycle, IDENTITY, identity(0), IDENTITY_MASK)
     case.read(0, cycle, CONTROL, 0)
-    assert cycle + op_cycles(16) + 60 < starts[1]
+    case.settled_status(0, sim, cycle, queued=16, count=3, move=False)
+    assert cycle + op_cycles(20) + 60 < starts[1]
 
     # each trial rewrites every value, then resets while the last write is copied
     alternates = {}
@@ -682,8 +940,9 @@ def build_config_reset(case):
         probe = PROBE_HELD if trial % 2 else PROBE_AFTER
         case.event(0, finish + 10, EV_CFG_RESET, MATCH, new.match_threshold, delays_ps[trial], 3, probe)
         assert finish + 10 + 80 + 60 < starts[frame], "trial does not fit in its frame"
+        case.settled_status(0, sim, finish + 160)
 
-        other = case.complete(configs_with(trial), fill, vec, rec_ready=rec_ready)
+        other = case.complete(configs_with(trial), fill, vec, rec_ready=rec_ready, tail=True)
         assert other.result.ready == sim.result.ready and other.result.rec_valid == sim.result.rec_valid
         old_records = [r for r in other.result.records if r.frame == frame]
         new_records = [r for r in sim.result.records if r.frame == frame]
@@ -692,9 +951,11 @@ def build_config_reset(case):
         for old_record, new_record in zip(old_records, new_records):
             alternates[(frame, new_record.row, new_record.column)] = old_record.data
 
-    ends = sim.frame_ends()
-    case.status(0, ends[-1] + 80, frames_total, True)
-    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10), alternates=alternates)
+    # the last reset left enable at 0 on the register side
+    case.writes(0, starts[frames_total - 1] + 40, [(CONTROL, 1)] + config_writes(tail.config),
+                deadline=starts[frames_total])
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check), alternates=alternates)
 
 
 def build_enable(case):
@@ -721,7 +982,7 @@ def build_enable(case):
     case.event(0, clear, EV_WRITE, CONTROL, 0)
     cycles = clear + 160
     minimum = sum(1 for r in sim.result.records if r.token_cycle < clear)
-    case.status(0, cycles + 40, sim.frames_done(cycles), False)
+    case.status(0, cycles + 20, sim.frames_done(cycles), False, count=8)
     case.writes(0, cycles + 120, [(CONTROL, 1)])
     case.event(0, cycles + 120, EV_ARM)
     case.add(sim, cycles, exact=clear, end=cycles + 600, minimum=minimum, kind=2)
@@ -751,11 +1012,13 @@ def build_enable(case):
     for _ in range(2):
         layers = random_scene(case, 4, 3)
         frames.append(case.frame(after, layers, scene_vectors(layers, 4, 3)))
-    fill, vec = case.program(frames)
-    sim = case.complete([after], fill, vec)
-    ends = sim.frame_ends()
-    case.status(2, ends[-1] + 80, done + 2, True)
-    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+    tail = case.tail_frame(Config(7, 2, 6, 500, 200, 80))
+    fill, vec = case.program(frames, tail)
+    configs = [after, after, tail.config]
+    sim = case.complete(configs, fill, vec, tail=True)
+    case.config_writes_for(2, sim, 2, tail.config)
+    check = case.settled_status(2, sim, sim.frame_ends()[-1] + STATUS_SETTLE, base=done)
+    case.add(sim, max(last_take(sim) + 30, check))
 
 
 def build_midframe_writes(case):
@@ -771,20 +1034,24 @@ def build_midframe_writes(case):
     for config in configs:
         layers = random_scene(case, config.columns, config.rows)
         frames.append(case.frame(config, layers, scene_vectors(layers, config.columns, config.rows)))
-    fill, vec = case.program(frames)
+    tail = case.tail_frame(Config(3, 3, 7, 700, 350, 45))
+    configs.append(tail.config)
+    fill, vec = case.program(frames, tail)
     offer = {name: Pattern("bursty", 60 + index, 0.9, 20) for index, name in enumerate(ALL_STREAMS)}
     rec_ready = Pattern("bursty", 67, 0.85, 10)
 
     case.start(configs[0])
-    sim = case.complete(configs, fill, vec, offer, rec_ready)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
     starts = sim.result.frame_starts
 
     # rows cut from 4 to 2 while frame 0 works on its last row
     _, record = sim.record_at(0, 3, 0)
     case.writes(0, record.token_cycle + 20, config_writes(configs[1]), deadline=starts[1])
 
-    # back-to-back writes with the request held, each during the copy of the one before
-    case.config_writes_for(0, sim, 2, configs[2], offset=30, held=True)
+    # Back-to-back writes with the request held, each during the copy of the one before, and a read
+    # straight after them. The copy of the first is still in flight, so a copy is pending.
+    case.config_writes_for(0, sim, 2, configs[2], offset=30, held=True, chained=True)
+    case.read(0, starts[1] + 30, STATUS, 1, 1)
 
     # bits outside the fields are dropped
     config = configs[3]
@@ -802,10 +1069,10 @@ def build_midframe_writes(case):
     # spaced writes and a write of enable that changes nothing
     finish = case.writes(0, starts[3] + 20, config_writes(configs[4]) + [(CONTROL, 1)], deadline=starts[4],
                          spacing=30)
+    case.config_writes_for(0, sim, 5, tail.config)
 
-    ends = sim.frame_ends()
-    case.status(0, ends[-1] + 80, len(configs), True)
-    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
 
 
 def build_frame_edges(case):
@@ -853,26 +1120,184 @@ def build_frame_edges(case):
     vectors = [[(-20, 30), (-40, 44)], [(10, -36), (-44, -2)], [(4, 41), (-20, 30)]]
     plans.append((config, layers, vectors))
 
+    # Block rows 1 to 4 pan by 20 pixels at phase 8, so in the second revision the blocks of rows 2
+    # and 3 test nothing and the sequencer passes them without a read, while the current frame's
+    # stream is held in block row 1 (below).
+    config = Config(4, 6, 8, 600, 200, 40)
+    layers = [make_layer(rng, 4, 6, (4, -4), "busy"),
+              make_layer(rng, 4, 6, (80, 0), "smooth", rectangle(-40, 8, 112, 32))]
+    vectors = [[(4, -4) if r in (0, 5) else (80, 0) for _ in range(4)] for r in range(6)]
+    plans.append((config, layers, vectors))
+    skip_frame = len(plans) - 1
+
     frames = [case.frame(config, layers, vectors) for config, layers, vectors in plans]
-    configs = [frame.config for frame in frames]
+    tail = case.tail_frame(Config(3, 2, 4, 800, 300, 16))
+    configs = [frame.config for frame in frames + [tail]]
     assert all(inside(v, 0) for row in plans[0][2] for v in row)
     assert all(reaches_newest_strip(v, 0) for v in plans[0][2][0])
     assert not any(inside(v, 8) for row in plans[2][2] for v in row)
     assert all(reaches_newest_strip(v, 8) for row in plans[3][2] for v in row if v != (6, 0))
 
-    fill, vec = case.program(frames)
+    fill, vec = case.program(frames, tail)
     rec_ready = Pattern("bursty", 71, 0.5, 4)
     case.start(configs[0])
-    sim = case.complete(configs, fill, vec, rec_ready=rec_ready)
+    probe = case.complete(configs, fill, vec, rec_ready=rec_ready, tail=True)
+    _, record = probe.record_at(skip_frame, 1, 3)
+    offer = {"cur": ALWAYS.with_low(record.token_cycle - 40, record.token_cycle + 1500)}
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
     for k in range(1, len(configs)):
         case.config_writes_for(0, sim, k, configs[k], offset=30)
-    ends = sim.frame_ends()
-    case.status(0, ends[-1] + 80, len(configs), True)
-    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
+
+
+def build_long_frames(case):
+    """Frames of more records than the vector ring, back to back with new geometry each, and fill
+    streams held off for thousands of cycles across row and frame ends."""
+    rng = case.rng
+    configs = [Config(170, 4, 8, 600, 300, 32), Config(40, 14, 5, 800, 200, 64), Config(5, 3, 11, 400, 120, 16),
+               Config(2, 2, 3, 900, 400, 100)]
+    frames = []
+    for config in configs:
+        layers = random_scene(case, config.columns, config.rows)
+        frames.append(case.frame(config, layers, scene_vectors(layers, config.columns, config.rows)))
+    tail = case.tail_frame(Config(6, 2, 12, 500, 250, 40))
+    configs.append(tail.config)
+    fill, vec = case.program(frames, tail)
+    case.start(configs[0])
+
+    # The vector stream is always offered, so the ring fills to 512 records in block row 0 and the
+    # room rule paces it from then on. The fill streams are slow through the first frame's first
+    # two block rows.
+    offer = {}
+    for index, name in enumerate(STREAMS):
+        pattern = ALWAYS
+        for start in range(300 + 7 * index, 12000, 50):
+            pattern = pattern.with_low(start, start + int(rng.integers(10, 30)))
+        offer[name] = pattern
+
+    # Each hold starts at a block row's end in the run with the holds before it.
+    holds = [("prev", (1, 3), -300, 3000), ("cur", (1, 8), -100, 2500), ("next", (1, 13), -1000, 4000)]
+    for name, (frame, row), lead, length in holds:
+        sim = case.complete(configs, fill, vec, offer, tail=True)
+        _, record = sim.record_at(frame, row, configs[frame].columns - 1)
+        offer[name] = offer[name].with_low(record.token_cycle + lead, record.token_cycle + lead + length)
+    sim = case.complete(configs, fill, vec, offer, tail=True)
+    assert min(sim.result.ready["vec"][600:1200]) == 0, "the room rule never held the vector stream"
+
+    for k in range(1, len(configs)):
+        case.config_writes_for(0, sim, k, configs[k])
+    starts = sim.result.frame_starts
+    case.settled_status(0, sim, starts[0] + 5000, count=4)
+    case.settled_status(0, sim, starts[1] + 2000, count=4)
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
+
+
+def build_back_pressure(case):
+    """The output held off for longer than a block, so the queue fills and the credit rule holds
+    the last row, fill streams with short gaps and held off across row and frame ends, and
+    register copies seen in STATUS."""
+    rng = case.rng
+    configs = [Config(10, 4, 7, 700, 250, 40), Config(3, 12, 12, 500, 150, 90), Config(7, 3, 3, 900, 300, 20)]
+    frames = []
+    for config in configs:
+        layers = random_scene(case, config.columns, config.rows)
+        vectors = [[(int(rng.integers(-8, 9)) * 2, 0) for _ in range(config.columns)] for _ in range(config.rows)]
+        frames.append(case.frame(config, layers, vectors))
+    tail = case.tail_frame(Config(4, 2, 10, 600, 200, 64))
+    configs.append(tail.config)
+    fill, vec = case.program(frames, tail)
+    case.start(configs[0])
+
+    # Two fill streams offer two beats in four at opposite phases and the third every beat, with
+    # the roles changing every 3000 cycles. The vectors are horizontal, so the three frames need the
+    # same window rows, and the two slow windows fill side by side, slower than the blocks read
+    # them, each in turn being the one that a row waits for.
+    offer = {"prev": Pattern("periodic", 3000, masks=(0b1100, 0b0000, 0b0011)),
+             "cur": Pattern("periodic", 3000, masks=(0b0011, 0b1100, 0b0000)),
+             "next": Pattern("periodic", 3000, masks=(0b0000, 0b0011, 0b1100)),
+             "vec": Pattern("bursty", 83, 0.8, 10)}
+    rec_ready = Pattern("bursty", 87, 0.6, 3)
+
+    # Fill streams held off within a frame and across the end of one, then the output held off from
+    # shortly before the token of a block row's last block. Each hold is placed in the run with the
+    # earlier ones.
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+    _, record = sim.record_at(1, 5, 2)
+    offer["prev"] = offer["prev"].with_low(record.token_cycle - 100, record.token_cycle + 2400)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+    _, record = sim.record_at(1, 11, 2)
+    offer["next"] = offer["next"].with_low(record.token_cycle - 700, record.token_cycle + 2300)
+    # After each hold one record is taken, and the next take comes ten cycles later, at the edge
+    # where the record of the token that the take released is written.
+    lows = ((0, 1, 3, 500), (0, 2, 9, 1200), (1, 3, 1, 1300), (1, 8, 0, 900), (2, 1, 3, 600), (2, 2, 2, 500))
+    for frame, row, column, length in lows:
+        sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+        _, record = sim.record_at(frame, row, column)
+        start = record.token_cycle - 60
+        stop = start + length
+        rec_ready = rec_ready.with_low(start, stop).with_high(stop, stop + 1)
+        rec_ready = rec_ready.with_low(stop + 1, stop + 11).with_high(stop + 11, stop + 12)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+
+    # every hold fills the queue and keeps a token back until the first take after it
+    takes = {r.take_cycle for r in sim.result.records if r.take_cycle is not None}
+    credit_held = [token for token in sim.result.tokens if token - 1 in takes and token - 2 not in takes]
+    assert len(credit_held) >= len(lows), "the output holds left the queue short"
+    assert sum(1 for token in credit_held if token + 10 in takes) >= len(lows), "no write with a take"
+
+    # Each frame's values are written with the request held, and STATUS is read straight after
+    # them, while the first copy is still in flight, and again once the copies are done.
+    starts = sim.result.frame_starts
+    for k in range(1, len(configs)):
+        cycle = starts[k - 1] + 150
+        finish = case.writes(0, cycle, config_writes(configs[k]), deadline=starts[k], held=True, chained=True)
+        frames_done = sim.frames_done(cycle)
+        case.read(0, cycle, STATUS, status_value(frames_done, True, True), 0xFF03)
+        assert not any(cycle - STATUS_SETTLE <= end <= finish + STATUS_SETTLE for end in sim.frame_ends())
+        case.settled_status(0, sim, finish + 150, count=2, move=False)
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
+
+
+def tie_frame(case, columns):
+    """A frame of background ties. Five blocks of block row 1 have two slots of three strong records
+    each with equal error sums, or a center slot one above, with the later slot opened at positions 5,
+    6, 4, 0 and 2 of the neighborhood order. The search fills the other columns."""
+    rng = case.rng
+    config = Config(columns, 3, 6, 500, 200, 48)
+    layers = random_scene(case, columns, 3, reach=16)
+    alphabet = [(int(rng.integers(-24, 25)), int(rng.integers(-16, 17))) for _ in range(6)]
+    center, other = (2, -3), (-5, 4)
+    spare = [(7, 1), (-1, -6), (3, 8)]
+    patterns = [((0, 1, 2), (5, 6, 7), (1015, 1016, 1015)), ((0, 1, 2), (6, 7, 8), (1015, 1016, 1015)),
+                ((0, 1, 2), (4, 7, 8), (1015, 1016, 1015)), ((0, 1, 2), (5, 6, 7), (1016, 1016, 1015)),
+                ((0, 1, 3), (2, 6, 8), (1015, 1016, 1015))]
+    fixed = {}
+    for block, (first, second, center_errors) in enumerate(patterns):
+        column = 3 * block + 1
+        other_errors = iter((1023, 1000, 1023))
+        for position, (dr, dc) in enumerate(NEIGHBOR_ORDER):
+            index = (1 + dr) * columns + column + dc
+            if position in first:
+                fixed[index] = (center, center_errors[first.index(position)], 0)
+            elif position in second:
+                fixed[index] = (other, next(other_errors), 0)
+            else:
+                fixed[index] = (spare[position % 3], 500, 1)
+    vectors, fields, covered = tie_fields(rng, columns, 3, alphabet, 5000, fixed)
+    reachable = {(position, bit) for position in range(9) for bit in range(12)
+                 if bit < 10 or (bit < 12 - int(position >= 7) - int(position == 8))}
+    assert reachable <= covered, f"ties miss {sorted(reachable - covered)}"
+    pairs = sum(1 for hit in covered if len(hit) == 3)
+    assert pairs >= 30, f"only {pairs} pairs of tied records"
+    return case.frame(config, layers, vectors, fields=fields)
 
 
 def build_neighbors(case):
-    """Neighboring blocks with different background vectors, candidate sets and texture."""
+    """Neighboring blocks with different background vectors, candidate sets and texture, then a frame
+    of background ties and frames whose texture sits at a threshold step."""
     rng = case.rng
     configs = [Config(8, 3, 8, 400, 150, 120), Config(8, 3, 4, 250, 80, 60)]
     frames = []
@@ -887,13 +1312,17 @@ def build_neighbors(case):
         vectors[2][1] = (-3, 11)
         vectors[1][6] = (-12, 4)
         frames.append(case.frame(config, layers, vectors, weak=0.0, error=(0, 200)))
-    fill, vec = case.program(frames)
+    frames.append(tie_frame(case, 32))
+    frames.extend(texture_frames(case))
+    tail = case.tail_frame(Config(5, 2, 9, 600, 200, 30))
+    configs = [frame.config for frame in frames + [tail]]
+    fill, vec = case.program(frames, tail)
     case.start(configs[0])
-    sim = case.complete(configs, fill, vec)
-    case.config_writes_for(0, sim, 1, configs[1])
-    ends = sim.frame_ends()
-    case.status(0, ends[-1] + 80, len(configs), True)
-    case.add(sim, max(last_take(sim) + 30, ends[-1] + 80 + op_cycles(1) + 10))
+    sim = case.complete(configs, fill, vec, tail=True)
+    for k in range(1, len(configs)):
+        case.config_writes_for(0, sim, k, configs[k])
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
 
 
 RUNS = {
@@ -907,6 +1336,8 @@ RUNS = {
     "midframe_writes": (build_midframe_writes, None),
     "frame_edges": (build_frame_edges, None),
     "neighbors": (build_neighbors, None),
+    "long_frames": (build_long_frames, None),
+    "back_pressure": (build_back_pressure, None),
 }
 
 
