@@ -344,7 +344,9 @@ are not touched, and register accesses go on during the core reset.
 A **configuration reset** alone (``cfg_rst_n`` low) returns the registers
 to their reset values, clears ``copy pending``, and holds ``csr_ack`` low
 until two ``cfg_clk`` cycles after the release. A request held across the
-release is acknowledged after that. The core is not touched: it goes on with
+release is acknowledged after that. ``STATUS`` reads 0 from a configuration
+reset until the next status copy arrives, and no status copy arrives while
+the core is in reset. The core is not touched: it goes on with
 the shadow values it holds until a later write completes a copy. A copy that
 was in flight completes with the values loaded before the reset or does not
 happen; the shadow registers are never a mix of old and new values.
@@ -366,7 +368,7 @@ record write and neighborhood read, vector macro  The same: a read waits until t
                                                   least one cycle earlier.
 register write and copy in flight                 The write completes at once; a second copy follows.
 register read during a core reset                 Acknowledged as usual; ``STATUS`` shows the last values
-                                                  that crossed.
+                                                  that crossed (0 if a configuration reset came since).
 register access during a configuration reset      Not acknowledged until two cycles after the release.
 write to a rw register in the middle of a frame   Takes effect at the next frame start.
 enable cleared and set again before the copy      Only the value in the holding register at the copy edge
