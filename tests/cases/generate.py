@@ -858,6 +858,22 @@ def build_core_reset(case):
         case.event(segment, 20 + delay, EV_CORE_RESET, 0, 0b10)
         case.add(idle, 20 + delay, end=20 + delay + 600, kind=1)
 
+    # Configuration reset inside a long core reset. STATUS must read 0 from there until the core is
+    # released, even after the writes that restore the values and enable for the next run, because
+    # no status copy can arrive while the core is in reset.
+    hold = 240
+    reset_at = 100
+    idle = case.simulate([after], quiet, [], cycles=reset_at + 10)
+    segment = len(case.segments)
+    case.event(segment, reset_at, EV_CORE_RESET, hold, 0b10)
+    case.status(segment, reset_at + 4, 0, True)
+    case.event(segment, reset_at + 20, EV_CFG_RESET, NO_WRITE, 0, 0, 4, PROBE_NONE)
+    case.status(segment, reset_at + 60, 0, False, count=3)
+    finish = case.writes(segment, reset_at + 100, config_writes(after) + [(CONTROL, 1)])
+    case.read(segment, finish, STATUS, 0, 0xFF02)
+    assert finish + op_cycles(1) + 20 < reset_at + hold
+    case.add(idle, reset_at, end=reset_at + hold + 600, kind=1)
+
     tail = case.tail_frame(Config(4, 3, 2, 800, 100, 60))
     rest_fill, rest_vec = case.program(frames[6:], tail)
     fill = {name: case.skip(fill[name], sim.accepted(name, reset)) + rest_fill[name] for name in STREAMS}
