@@ -32,9 +32,13 @@ The figures below come from commit bc47e23 unless the table says otherwise.
 | 46% starting utilization | 36.7%, listed miss (DR13) | [r06](runs/r06_back_half_stages.rst) |
 | outline aspect at most 1.4:1 | die 2059.42 x 1471.52 um, 1.400 | [r06](runs/r06_back_half_stages.rst) |
 | throughput: at most 14,843 cycles per full-width block row | `row_cycles` 13,774 (testbench workload) | bench `+test=workload` |
-| at least 90% of flops behind clock gates | 96.8% (89.7% below the root gate) | synthesis report |
+| at least 90% of flops behind clock gates | 96.8% (89.7% below the root gate) | `make check_gating` |
+| scan shift through every chain | all eight chains shift through their lengths on the placed netlist | `make scan_shift` |
 | full scan, eight chains balanced within 5% | 8 chains of 852 to 853 flops after placement | [r06](runs/r06_back_half_stages.rst) |
 | record within 11 cycles of its last row address | exactly 11 cycles, asserted in every bench run | bench |
+| testbench against the reference model, every port every cycle | 12 runs pass in about 4 s | `make signoff-function` (commit a13fb5f) |
+| mutants: 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 and 18 of 20 | `make signoff-function` (commit a13fb5f) |
+| no control output unknown after reset (four-state) | none on the RTL; on the placed netlist `scan_out` is unknown in functional mode, because each chain ends on a flop without reset (open) | `make xcheck`, `make xcheck_placed` |
 | pin edges: fill north, vectors west, output east, register port south | held by the layout check in CI | `make check_layout` |
 | signal layers met1 to met5, power on met4 and met5 | held by the layout check in CI | `make check_layout` |
 | static IR drop at most 3% per rail | not measured yet (open) | |
