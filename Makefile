@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place equivalence check_layout check_layout_case early_place \
-  signoff-function ci place_image congestion readme_image
+  signoff-function ci place_image congestion readme_image cts global_route route final gds signoff
 all: place
 
 # Digest of a stage's inputs: rewritten only when their content or the
@@ -40,9 +40,23 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_DIR)/place_check.passed
 
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+global_route: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FLOW_RESULTS)/6_final.def
+
+gds: $(FINAL_GDS)
+
 # Landing checks, each of which fails on its own
 ci:
 	python3 scripts/ci.py
+
+# Every check of the sign-off on the final layout, about 25 minutes
+signoff: $(FINAL_GDS) $(FLOW_RESULTS)/6_final.def
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out build/signoff_full
 
 signoff-function:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff_function
@@ -105,3 +119,6 @@ check_gating_case:
 	grep -q '^FAIL clock_gating 60.00% ' $(GATING_BAD)/check.log
 	grep -q '^clock_gating: 40.00% behind a gate below the root gate' $(GATING_BAD)/check.log
 	@echo "gating check failed on the bad netlist, as it must"
+
+# Own checks on the final layout
+-include scripts/checks.mk

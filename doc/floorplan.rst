@@ -196,13 +196,106 @@ tree. A density of 0.60 or lower let the cells spread into the strips above
 and below the two central macros, which the read data of the banks beside
 them must cross.
 
+The next frame's 64-bit beat must cross both macro rows to reach the south
+row. Left alone, global placement put all 64 beat registers near the middle
+of the three banks that they feed, so both words went down channel 1-2, and
+that channel overflowed by about 800 tracks below the central band while
+channel 2-3 stayed nearly empty. Each word's registers are therefore kept in
+a region of the south band, 160 um wide, below its own channel
+(``flow/place_regions.tcl``): the low word below channel 1-2 and the high
+word below channel 2-3. The wire from a pin to its register then runs down
+that channel, and the register feeds the three write registers along the
+south band.
+
+Clock tree
+----------
+
+``core_clk`` enters the block on the south edge, near the middle. The root
+gate ``u_root_gate`` and the ``core_active`` register that drives its enable
+are placed beside the pin before the tree is built, so that the ungated
+clock is a short stub and the gated trunk starts at the port. Global
+placement had pulled the gate 500 um away, towards the centre of its 565
+loads. The leaf gates stay where global placement put them, beside the
+registers that they clock.
+
+The tree builder balances the leaf-gated branches against the rest of the
+tree, but it puts the 20 SRAM clock pins on a tree of their own, which would
+clock the macros long before the registers that drive their address and
+data. The pins are therefore taken off the gated clock before the tree is
+built (``flow/clock_tree.tcl``) and joined to it afterwards
+(``flow/clock_tree_repair.tcl``). Each pin hangs on the nearest net of the
+tree below the root gate that leaves room for delay, behind a
+``clkbuf_16`` next to that net's driver, and ``clkbuf_4`` cells are added
+just outside the halo, one at a time, until the pin's arrival at the slow
+corner is within 0.1 ns of the mean arrival at the registers on its port
+(those that drive its address, data and selects, or take its read data).
+That takes one to eight buffers a pin, 74 in all.
+
+The configuration registers sit behind the scan clock mux
+``u_cfg_clock_mux``. The tree builder reaches them through the mux's
+``core_clk`` input and builds their branch as part of the ``core_clk`` tree,
+so ``cfg_clk`` uses the same buffers from the mux on.
+
+The port budgets count from the mean clock arrival at the registers, so the
+hook after the tree reads the SDC again with ``clock_tree_built`` set, and
+only then repairs setup and hold, at both corners, with margins of 0.05 ns
+for setup and 0.15 ns for hold.
+
+The figures below are those of the current layout, from the tree builder's
+estimate and from the sign-off timing with extracted parasitics:
+
+==========================================  =================================
+Clock tree (first route)                    Value
+==========================================  =================================
+clock buffers and inverters                 864, 16 levels
+register latency, slow corner, estimate     3.16 to 3.29 ns (128 ps skew)
+mean register clock arrival, sign-off       3.45 ns slow, 1.23 ns fast
+port registers, furthest from the mean      0.32 ns slow (limit 0.5 ns)
+largest register clock slew                 196 ps slow, 155 ps typical
+SRAM clock pins, slow corner                3.32 to 3.75 ns, each within
+                                            0.1 ns of its port registers
+SRAM clock pins, fast corner                1.13 to 1.25 ns
+mean ``cfg_clk`` register arrival           1.20 ns slow, 0.45 ns fast
+==========================================  =================================
+
+Routing
+-------
+
+Global routing keeps a share of each layer's tracks in reserve for the
+detailed router. Among the dense cells of the three bands that is 20% on
+met1 and met2, the platform's own value, and 10% on the layers above. The
+halos, the die margins and the channel rows hold no logic (the channel rows
+carry only taps and repair buffers, 4 to 18% of their area), so they keep
+10% on every layer (``flow/global_route.tcl``). These are also the
+places where every net that crosses a macro row must run. The bands get
+their extra reserve on met1 and met2 as region cuts on top of the layers'
+own.
+
+After the repair that follows the tree, the placement is improved once more
+for wire length and room for routes. The global route then runs up to 100
+rounds, and the repair on its parasitics aims 30% below the slew limit and
+10% below the capacitance limits, since the detailed routes of long wires
+came out up to 46% slower than the estimate. Antennas are repaired on the global routes with a margin of 30%
+below the ratios of the rules, and again after detailed routing.
+Decoupling cells go in before detailed routing, so that they never come
+near a finished wire: 50 pF of gate capacitance where the grid analysis
+finds the largest drop (a ``decap_12`` carries about 56 fF, from the 6.7 um2
+of gate of its two devices). Filler cells take the rest of the rows after
+detailed routing.
+
+The merged GDS has the block's pin shapes on datatype 16 only.
+``flow/gds_pins.py`` copies the top cell's pin shapes onto the drawing
+datatype 20 of their metal, so that the checks see the wires reach them
+(``build/occ/flow/occ.gds``).
+
 Congestion
 ----------
 
 Congestion is judged by a global route of the placed design before the clock
-tree (``make congestion``), with the layer adjustments that routing uses
-(0.45 on met1, 0.35 on met2, 0.1 above). The floorplan was worked out on the
-netlist of commit cdd81d4 and checked again on that of commit 38ef5d9:
+tree (``make congestion``), with the layer adjustments that routing uses.
+The floorplan was worked out on the netlist of commit cdd81d4 and checked
+again on that of commit 38ef5d9, with a reserve of 45% on met1, 35% on met2
+and 10% above everywhere, before the reserves of the Routing section:
 
 ==============================  ====================  ====================
 Figure                          First floorplan       This floorplan
@@ -225,3 +318,11 @@ and at the east die margin beside the south row's eastern macro. The figures
 are estimates from placement wires and ideal clocks. The record in ``runs/``
 gives the causes, the steps between the two columns and what was tried and
 dropped.
+
+After the clock tree and repair, with the reserves of the Routing section
+and the beat registers under their own channels, the global route ends
+about 500 tracks over the reserve (0.06% of the tracks), every one on an
+edge with free tracks. They lie in the strips between the macro rows and the
+central macros, and where channel 2-3 meets the central band beside the
+ninth macro. The detailed router clears them in nine rounds
+(``runs/r07_first_route.rst``).

@@ -65,12 +65,30 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export OCC_SCAN_CHAINS = 8
 export OCC_SCAN_REPORT = $(OCC_BUILD)/scan_chains.rpt
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
+# The port budgets follow the tree, so timing is repaired in the hook after
+# the SDC has been read again, at both corners.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
+# Repair on the global routes aims 30% below the slew limit and 10% below
+# the capacitance limits. Without the first, the detailed routes of the long
+# write-address wires along the east die margin reached 0.73 ns against the
+# 0.5 ns of the SDC at the slow corner. Without the second, an SRAM output
+# ended 0.4% over its limit once extracted.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
+export OCC_DECAP_PF = 50

@@ -2,8 +2,63 @@
 # Set here and not at the floorplan, because the placer reads the same
 # adjustments and would inflate the cells.
 source [file join [file dirname [info script]] padding.tcl]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_global_routing_layer_adjustment met5 0.1
+
+# The reserve on met1 and met2 is for pin access and vias among dense
+# cells. Halos and die margins hold no rows, and the channel rows only taps
+# and repair buffers (4 to 18% of their area after the clock tree), while
+# every net that crosses a macro row runs there. So they keep the reserve
+# of the upper layers, and the three bands get the rest of theirs as region
+# cuts, which come on top of the layer's own.
+set open_reserve 0.1
+set row_reserve {met1 0.2 met2 0.2}
+foreach layer {met1 met2 met3 met4 met5} {
+  set_global_routing_layer_adjustment $layer $open_reserve
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set halo $::env(OCC_MACRO_HALO)
+
+# Macro rows by their place in the core
+set south {}
+set north {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  if {[lindex $edges 1] - $core_bottom < $core_top - [lindex $edges 3]} {
+    set near_edge [expr {[lindex $edges 1] - $core_bottom}]
+    set row south
+  } else {
+    set near_edge [expr {$core_top - [lindex $edges 3]}]
+    set row north
+  }
+  if {$near_edge < 2 * $::env(OCC_OUTER_BAND)} {
+    lappend $row $edges
+  }
+}
+set south [lsort -real -index 0 $south]
+set north [lsort -real -index 0 $north]
+set south_bottom [lindex $south 0 1]
+set south_top [lindex $south 0 3]
+set north_bottom [lindex $north 0 1]
+set north_top [lindex $north 0 3]
+
+# Bands
+set regions [list \
+  [list $core_left $core_bottom $core_right [expr {$south_bottom - $halo}]] \
+  [list $core_left [expr {$south_top + $halo}] $core_right [expr {$north_bottom - $halo}]] \
+  [list $core_left [expr {$north_top + $halo}] $core_right $core_top]]
+
+foreach {layer reserve} $row_reserve {
+  set cut [expr {1.0 - (1.0 - $reserve) / (1.0 - $open_reserve)}]
+  foreach region $regions {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $cut
+  }
+}

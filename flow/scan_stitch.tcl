@@ -130,8 +130,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
-# A port's net, followed through the port buffer that placement put on it
-proc chain_start {block port} {
+# A port's net, followed through the port buffer that placement put on it.
+# A scan input that reaches nothing before the stitch has no port buffer,
+# so it gets one here.
+proc chain_start {block port chain} {
   set net [$port getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block [$port getName]]
@@ -141,8 +143,18 @@ proc chain_start {block port} {
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[string match *__buf_* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm X] getNet]
+      return [[$inst findITerm X] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_in_buffer_$chain]
+    set output [odb::dbNet_create $block scan_in_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    return $output
   }
   return $net
 }
@@ -188,7 +200,7 @@ proc remove_unloaded {inst} {
 
 set report [open $::env(OCC_SCAN_REPORT) w]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [chain_start $block [$block findBTerm scan_in\[$chain\]]]
+  set net [chain_start $block [$block findBTerm scan_in\[$chain\]] $chain]
   set wire 0
   set previous ""
   foreach flop $order($chain) {

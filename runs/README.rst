@@ -65,7 +65,17 @@ figure on a path through a macro is an estimate.
      - 4,294
      - n/a
      - 303,509 (346,272 with scan)
+   * - :doc:`r07_first_route`
+     - b7597c4
+     - GDS, whole sign-off
+     - +0.79
+     - 0.0
+     - +0.10
+     - 477
+     - 0
+     - 441,916 with scan, tree and repairs
 
 Overflow is the number of global-route tracks over capacity in a trial
-global route of the placed design. DRC counts are given once the design is
-routed.
+global route of the placed design, and from r07 on in the flow's own global
+route after the clock tree, with the reserves of ``doc/floorplan.rst``
+(Routing). DRC counts are the detailed router's, once the design is routed.

@@ -1,10 +1,13 @@
 include = "signoff/occ.limits.toml"
 design = "design.json"
 
+# A whole run reads a 3 mm2 die at two corners and through both decks
+patience = 2
+
 [files]
 synth = "build/occ/synth/occ.v"
 def = "build/occ/flow/results/sky130hd/occ/base/6_final.def"
-gds = "build/occ/flow/results/sky130hd/occ/base/6_final.gds"
+gds = "build/occ/flow/occ.gds"
 
 # The run-time LEF copies give every input pin an antenna gate area, which the
 # kit's LEF lacks (flow/sram_views.py).
@@ -64,3 +67,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and scan flops are swapped in after the floorplan"
+
+# Ports that the interface defines as fixed or ignored
+[[allow]]
+what = "constant_output"
+names = [
+    "csr_rdata[16]", "csr_rdata[17]", "csr_rdata[18]", "csr_rdata[19]",
+    "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[24]", "csr_rdata[25]",
+    "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]",
+    "rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]",
+    "rec_data[125]", "rec_data[126]", "rec_data[127]"
+]
+reason = "read-data bits that are zero in every register of the map, and the output record's reserved bits 127:121, which the interface defines as zero"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "csr_addr[0]", "csr_addr[1]", "csr_wdata[15]", "csr_wdata[16]",
+    "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]",
+    "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
+    "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]",
+    "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"
+]
+reason = "the register port ignores address bits 1:0 and every write-data bit above the widest field (GEOMETRY, bits 14:0)"

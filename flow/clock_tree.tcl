@@ -1,0 +1,77 @@
+# Clock structure of occ ahead of the tree builder
+
+source [file join [file dirname [info script]] padding.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc clock_gate_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Root gate
+# Global placement pulls the root gate towards the centre of its 565 loads.
+# It goes next to the core_clk pin instead, with the register of its enable,
+# so that the ungated clock stays a short stub and the gated trunk starts at
+# the port.
+set clock_port [$block findBTerm core_clk]
+set root_gate [clock_gate_on [$clock_port getNet]]
+if {$root_gate eq ""} {
+  error "no clock gate on core_clk"
+}
+set pin_box [$clock_port getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + 3 * [ord::microns_to_dbu 2.72]}]
+$root_gate setLocation $root_x $root_y
+$root_gate setPlacementStatus PLACED
+
+# The enable comes from its register through repair buffers, which follow
+set enable_net [[$root_gate findITerm GATE] getNet]
+set step [ord::microns_to_dbu 8]
+set enable_x [expr {$root_x - $step}]
+while {$enable_net ne "NULL"} {
+  set driver ""
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    break
+  }
+  $driver setLocation $enable_x $root_y
+  $driver setPlacementStatus PLACED
+  puts "clock tree: [$driver getName] moved beside [$root_gate getName]"
+  set enable_x [expr {$enable_x - $step}]
+  set input [$driver findITerm A]
+  if {[$driver findITerm CLK] ne "NULL" || $input eq "NULL"} {
+    break
+  }
+  set enable_net [$input getNet]
+}
+
+# SRAM clock pins
+# The tree builder puts macro clock pins on a tree of their own, which comes
+# out far earlier than the leaf-gated registers that drive the SRAMs' address
+# and data. The pins are taken off the gated clock here and joined to the
+# register tree after it is built, with delay to match those registers.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"

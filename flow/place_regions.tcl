@@ -1,0 +1,46 @@
+# Placement regions of occ
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $::env(OCC_MACRO_HALO)]
+
+# South row, west to east
+set south_row {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
+    lappend south_row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set south_row [lsort -integer -index 0 $south_row]
+if {[llength $south_row] != 4} {
+  error "expected four macros in the south row, found [llength $south_row]"
+}
+
+# Next-frame beat registers
+# The next frame's beats cross the die from the north pins to the banks of
+# the south row, the low word over channel 1-2 and the high word over
+# channel 2-3. Global placement pulls both halves towards the middle of
+# their three banks, so that both crossed in channel 1-2, which then
+# overflowed at global route. Each half is kept in the south band below its
+# own channel instead, so that the wire from its pins runs down that channel.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_window_next\.beat_data\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    lappend beat_registers([expr {$bit / 32}]) $inst
+  }
+}
+set width [ord::microns_to_dbu 160]
+set band_top [expr {[lindex $south_row 0 1] - $halo}]
+foreach half {0 1} channel {2 3} name {next_beat_low next_beat_high} {
+  if {![info exists beat_registers($half)] || [llength $beat_registers($half)] != 32} {
+    error "$name: expected 32 beat registers"
+  }
+  set middle [expr {([lindex $south_row $channel-1 2] + [lindex $south_row $channel 0]) / 2}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$middle - $width / 2}] [$core yMin] [expr {$middle + $width / 2}] $band_top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $beat_registers($half) {
+    $group addInst $inst
+  }
+}
