@@ -66,3 +66,23 @@ scan_shift_case: $(PLACED_NETLIST)
 	  $(SCAN_VERDICT) --status $$? $(SCAN_BAD_DIR)/scan.log; test $$? -eq 1
 	test $$(grep -c '^scan: chain [0-7] ' $(SCAN_BAD_DIR)/scan.log) -eq 8
 	@echo "scan shift failed on the swapped chain, as it must"
+
+# Activity of the final netlist for the idle power check (scripts/checks.mk):
+# the testbench's workload run from the start of its segment, and the idle
+# run from the start of its window. Both write the activity of every net.
+POWER_SIM = $(CHECK_SIM) $(CHECK_SIM_CELLS) -DUNIT_DELAY= -nospecify --seed 1 --threads 2
+WORKLOAD_FROM_PS = 1380000
+IDLE_FROM_NS = 20000
+IDLE_CYCLES = 20000
+
+.PHONY: power_activity
+power_activity:
+	$(POWER_SIM) --top occ_tb $(POWER_SIM_DIR)/occ_final.v $(CHECK_SIM_MACROS) tb/occ_tb.sv +test=workload \
+	  --activity $(POWER_SIM_DIR)/workload.saif --activity-scope occ_tb.dut --activity-from $(WORKLOAD_FROM_PS) \
+	  > $(POWER_SIM_DIR)/workload_sim.log 2>&1; \
+	  python3 scripts/sim_verdict.py --tag BENCH --prefix FIGURE --status $$? $(POWER_SIM_DIR)/workload_sim.log
+	$(POWER_SIM) --top occ_idle_tb $(POWER_SIM_DIR)/occ_final.v $(CHECK_SIM_MACROS) tb/occ_idle_tb.sv \
+	  +idle_from_ns=$(IDLE_FROM_NS) +idle_cycles=$(IDLE_CYCLES) \
+	  --activity $(POWER_SIM_DIR)/idle.saif --activity-scope occ_idle_tb.dut --activity-from $(IDLE_FROM_NS)000 \
+	  > $(POWER_SIM_DIR)/idle_sim.log 2>&1; \
+	  python3 scripts/sim_verdict.py --tag IDLE --prefix idle: --status $$? $(POWER_SIM_DIR)/idle_sim.log

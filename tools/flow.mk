@@ -36,8 +36,15 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(SRAM_KIT_VIEWS) \
   flow/sram_views.py flow/outline.tcl flow/floorplan.tcl flow/scan_insert.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
-  flow/scan_stitch.tcl flow/padding.tcl
+  flow/place_regions.tcl flow/scan_stitch.tcl flow/padding.tcl
 CHECK_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/check_place.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_SETTINGS) \
+  flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/padding.tcl
+GLOBAL_ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
+  flow/global_route.tcl flow/antennas.tcl flow/padding.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS) flow/decap.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS)
+GDS_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_SETTINGS) $(SRAM_KIT_VIEWS) flow/gds_pins.py
 
 # Each stage is redone when the digest of its inputs changes (Makefile)
 FLOW_SETTINGS_LINE = threads $(NUM_CORES) outline $(OCC_OUTLINE_RULE)
@@ -50,6 +57,21 @@ $(FLOW_DIR)/place.digest: FORCE $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_DIR)/check.digest: FORCE $(FLOW_RESULTS)/3_place.odb
 	$(call digest,$(CHECK_INPUTS),$(FLOW_SETTINGS_LINE))
+
+$(FLOW_DIR)/cts.digest: FORCE $(FLOW_RESULTS)/3_place.odb
+	$(call digest,$(CTS_INPUTS),$(FLOW_SETTINGS_LINE))
+
+$(FLOW_DIR)/global_route.digest: FORCE $(FLOW_RESULTS)/4_cts.odb
+	$(call digest,$(GLOBAL_ROUTE_INPUTS),$(FLOW_SETTINGS_LINE))
+
+$(FLOW_DIR)/route.digest: FORCE $(FLOW_RESULTS)/5_1_grt.odb
+	$(call digest,$(ROUTE_INPUTS),$(FLOW_SETTINGS_LINE))
+
+$(FLOW_DIR)/final.digest: FORCE $(FLOW_RESULTS)/5_route.odb
+	$(call digest,$(FINAL_INPUTS),$(FLOW_SETTINGS_LINE))
+
+$(FLOW_DIR)/gds.digest: FORCE $(FLOW_RESULTS)/6_final.def
+	$(call digest,$(GDS_INPUTS),$(FLOW_SETTINGS_LINE))
 
 $(FLOW_DIR)/def.digest: FORCE $(FLOW_RESULTS)/3_place.odb
 	$(call digest,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.tcl,$(FLOW_SETTINGS_LINE))
@@ -67,6 +89,29 @@ $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc &: $(FLOW_DIR)/f
 # Placement: global placement, scan stitch, repair and detailed placement
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_DIR)/place.digest
 	$(ORFS) do-place
+
+# Clock tree, with the SRAM clocks, the port budgets and the repair in
+# its hooks
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_DIR)/cts.digest
+	$(ORFS) do-cts
+
+# Global route with the repairs on its parasitics and the antenna repair
+$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc &: $(FLOW_DIR)/global_route.digest
+	$(ORFS) do-5_1_grt
+
+# Detailed route and filler cells
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_DIR)/route.digest
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and netlist, extraction and reports
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_DIR)/final.digest
+	$(ORFS) do-finish
+
+# Merged GDS, with the block's pins on the drawing datatype as well
+FINAL_GDS = $(FLOW_DIR)/$(DESIGN).gds
+$(FINAL_GDS): $(FLOW_DIR)/gds.digest
+	$(ORFS) do-gds
+	python3 flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $@
 
 # The placed design as DEF and netlist, for sign-off's early run, the
 # equivalence proof, the layout check and the pictures, and the floorplan as
