@@ -59,7 +59,7 @@ signoff: $(FINAL_GDS) $(FLOW_RESULTS)/6_final.def
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out build/signoff_full
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 # The placed netlist, chains stitched, against the RTL with scan held off
 equivalence: $(PLACED_NETLIST)
