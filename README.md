@@ -48,6 +48,15 @@ The figures below come from commit bc47e23 unless the table says otherwise.
 Open items stand in `signoff/pending` (the project's own checks, with keys
 without a colon) and in the README of each run record.
 
+## RTL freeze
+
+The RTL is frozen at commit e9028ca. Since then an RTL change needs a reason
+from a report, a review or a failing test. The outline is fixed with it:
+die 2059.42 x 1471.52 um (3.030 mm2, aspect 1.400), core 2039.18 x 1449.76
+um, from the frozen scan netlist's 346,272 um2 of cells. At 46% those cells
+would ask for a 1.50:1 die, so the core is sized by the macro rows at 1.4:1
+and the starting utilization (36.7%) is a listed miss (DR13).
+
 ## Test command
 
     bash .ci/run
