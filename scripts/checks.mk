@@ -1,0 +1,120 @@
+# Own checks on the final layout, for inclusion by the Makefile
+
+.PHONY: idle_power idle_power_case loop_slack loop_slack_case clock_report clock_report_case
+
+# Inputs
+# The flow and the sign-off run may be redone while a check runs, so every
+# check first copies the final netlist and the parasitics that it reads into
+# its own folder. The parasitics are the sign-off run's extraction per corner.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+PARASITICS = build/signoff_full/parasitics
+CHECK_KIT = $(PDK_ROOT)/sky130A/libs.ref
+CHECK_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT)/sky130_sram_macros/lef/$(sram).lef)
+SRAM_TYPICAL_LIBS = $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+corner_libs = $(CHECK_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_TYPICAL_LIBS)
+
+# $(call check_openroad,SCRIPT,CORNER,NETLIST,SPEF,LOG[,ACTIVITY])
+define check_openroad
+	OCC_LEFS="$(CHECK_LEFS)" OCC_LIBS="$(call corner_libs,$(2))" OCC_NETLIST=$(3) OCC_SPEF=$(4) \
+	  OCC_ACTIVITY=$(6) openroad -no_init -no_splash -threads 2 -exit $(1) > $(5) 2>&1
+endef
+
+# Idle power
+# Standard-cell power at the typical corner, as sign-off measures the
+# workload's, with enable low against the workload of the testbench. Both
+# activities come from simulations of the final netlist (tools/checks.mk).
+POWER_CORNER = tt_025C_1v80
+IDLE_POWER_LIMIT = 15
+POWER_DIR = build/checks_idle_power
+
+define idle_power_run
+	python3 scripts/net_activity.py --scope occ_tb/dut $(1)/workload.saif $(1)/workload.act
+	python3 scripts/net_activity.py --scope occ_idle_tb/dut $(1)/idle.saif $(1)/idle.act
+	$(call check_openroad,scripts/power.tcl,$(POWER_CORNER),$(1)/occ_final.v,$(1)/occ_final.spef,$(1)/power_workload.log,$(1)/workload.act)
+	$(call check_openroad,scripts/power.tcl,$(POWER_CORNER),$(1)/occ_final.v,$(1)/occ_final.spef,$(1)/power_idle.log,$(1)/idle.act)
+	python3 scripts/check_report.py idle_power $(1)/power_workload.log $(1)/power_idle.log --limit $(IDLE_POWER_LIMIT) \
+	  | tee $(1)/idle_power.rpt
+endef
+
+idle_power:
+	mkdir -p $(POWER_DIR)
+	cp $(FINAL_NETLIST) $(POWER_DIR)/occ_final.v
+	cp $(PARASITICS)/$(POWER_CORNER).spef $(POWER_DIR)/occ_final.spef
+	$(MAKE) --no-print-directory power_activity POWER_SIM_DIR=$(POWER_DIR)
+	$(call idle_power_run,$(POWER_DIR))
+
+# The check must fail on a copy of the netlist whose root clock gate is held
+# open by its test enable, so the memories and the tree below it clock on
+POWER_BAD_DIR = build/checks_idle_power_root_open
+idle_power_case:
+	mkdir -p $(POWER_BAD_DIR)
+	python3 tests/cases/idle_root_open/make_case.py $(FINAL_NETLIST) $(POWER_BAD_DIR)/occ_final.v
+	cp $(PARASITICS)/$(POWER_CORNER).spef $(POWER_BAD_DIR)/occ_final.spef
+	$(MAKE) --no-print-directory power_activity POWER_SIM_DIR=$(POWER_BAD_DIR)
+	$(call idle_power_run,$(POWER_BAD_DIR)); test $$? -eq 1
+	grep -q '^FAIL idle_power ' $(POWER_BAD_DIR)/idle_power.rpt
+	@echo "idle power check failed on the open root gate, as it must"
+
+# Hold-or-advance loop
+# Setup slack at the slow corner from the registers that the step decision
+# is made from to the registers and gate enables that it steps
+LOOP_CORNER = ss_100C_1v60
+LOOP_LIMIT = 1.0
+LOOP_DIR = build/checks_loop_slack
+
+define loop_slack_run
+	$(call check_openroad,scripts/loop_slack.tcl,$(LOOP_CORNER),$(1)/occ_final.v,$(1)/occ_final.spef,$(1)/loop_slack.log)
+	python3 scripts/check_report.py loop_slack $(1)/loop_slack.log --limit $(LOOP_LIMIT) | tee $(1)/loop_slack.rpt
+endef
+
+loop_slack:
+	mkdir -p $(LOOP_DIR)
+	cp $(FINAL_NETLIST) $(LOOP_DIR)/occ_final.v
+	cp $(PARASITICS)/$(LOOP_CORNER).spef $(LOOP_DIR)/occ_final.spef
+	$(call loop_slack_run,$(LOOP_DIR))
+
+# The check must fail on a copy with ten delay cells before the enable of
+# the sequencer's stepping gate
+LOOP_BAD_DIR = build/checks_loop_slack_delayed
+loop_slack_case:
+	mkdir -p $(LOOP_BAD_DIR)
+	python3 tests/cases/loop_delayed/make_case.py $(FINAL_NETLIST) $(LOOP_BAD_DIR)/occ_final.v
+	cp $(PARASITICS)/$(LOOP_CORNER).spef $(LOOP_BAD_DIR)/occ_final.spef
+	$(call loop_slack_run,$(LOOP_BAD_DIR)); test $$? -eq 1
+	grep -q '^FAIL loop_slack ' $(LOOP_BAD_DIR)/loop_slack.rpt
+	grep -q '^loop: sequencer_gates .* at u_sequencer.u_stepping_gate' $(LOOP_BAD_DIR)/loop_slack.log
+	@echo "loop slack check failed on the delayed stepping enable, as it must"
+
+# Clock tree
+# Insertion delay and skew at the registers and the memories' clock pins,
+# at the slow and the fast corner. No limit applies, but a missing tree fails.
+CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CLOCK_DIR = build/checks_clock_report
+
+define clock_report_run
+	$(call check_openroad,scripts/clock_report.tcl,ss_100C_1v60,$(1)/occ_final.v,$(1)/ss_100C_1v60.spef,$(1)/clock_ss_100C_1v60.log)
+	$(call check_openroad,scripts/clock_report.tcl,ff_n40C_1v95,$(1)/occ_final.v,$(1)/ff_n40C_1v95.spef,$(1)/clock_ff_n40C_1v95.log)
+	python3 scripts/check_report.py clock_report $(foreach corner,$(CLOCK_CORNERS),$(1)/clock_$(corner).log) \
+	  | tee $(1)/clock_report.rpt
+endef
+
+clock_report:
+	mkdir -p $(CLOCK_DIR)
+	cp $(FINAL_NETLIST) $(CLOCK_DIR)/occ_final.v
+	cp $(foreach corner,$(CLOCK_CORNERS),$(PARASITICS)/$(corner).spef) $(CLOCK_DIR)
+	$(call clock_report_run,$(CLOCK_DIR))
+
+# The report must fail on a copy of the netlist with every buffer and
+# inverter of the clock trees taken out
+CLOCK_BAD_DIR = build/checks_clock_report_no_tree
+clock_report_case:
+	mkdir -p $(CLOCK_BAD_DIR)
+	python3 tests/cases/clock_no_tree/make_case.py $(FINAL_NETLIST) $(CLOCK_BAD_DIR)/occ_final.v
+	cp $(foreach corner,$(CLOCK_CORNERS),$(PARASITICS)/$(corner).spef) $(CLOCK_BAD_DIR)
+	$(call clock_report_run,$(CLOCK_BAD_DIR)); test $$? -eq 1
+	grep -q '^FAIL clock_report ' $(CLOCK_BAD_DIR)/clock_report.rpt
+	grep -q '^clock: [0-9]* registers without a latency' $(CLOCK_BAD_DIR)/clock_$(firstword $(CLOCK_CORNERS)).log
+	@echo "clock report failed on the netlist without a tree, as it must"
