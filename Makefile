@@ -33,6 +33,7 @@ FORCE:
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+-include tools/handoff.mk
 
 synth: $(NETLIST)
 
@@ -54,9 +55,16 @@ gds: $(FINAL_GDS)
 ci:
 	python3 scripts/ci.py
 
-# Every check of the sign-off on the final layout, about 25 minutes
-signoff: $(FINAL_GDS) $(FLOW_RESULTS)/6_final.def
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out build/signoff_full
+# Every check of the sign-off on the final layout, about 25 minutes, after
+# the hand-off views. The own checks, those of scripts/checks.mk among them,
+# run even where the sign-off fails, and either failure fails the target.
+# The sign-off's verdict waits in a file, since a recipe line that holds
+# $(MAKE) runs even under make -n.
+signoff: $(FINAL_GDS) $(FLOW_RESULTS)/6_final.def handoff
+	rm -f build/signoff_full.failed
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out build/signoff_full || touch build/signoff_full.failed
+	$(MAKE) --no-print-directory -k own_checks $(if $(wildcard scripts/checks.mk),$(shell sed -n 's/^\.PHONY: *//p' scripts/checks.mk))
+	test ! -e build/signoff_full.failed
 
 signoff-function:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function
