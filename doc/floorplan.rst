@@ -229,7 +229,15 @@ tree below the root gate that leaves room for delay, behind a
 just outside the halo, one at a time, until the pin's arrival at the slow
 corner is within 0.1 ns of the mean arrival at the registers on its port
 (those that drive its address, data and selects, or take its read data).
-That takes one to eight buffers a pin, 74 in all.
+That takes two to eight buffers a pin, 92 in all.
+
+Sign-off limits the clock slew at register pins to 150 ps at the typical
+corner, while the tree builder works at the slow corner, where the same edge
+is about 1.29 times as slow. The hook before the tree therefore sets a
+clock-path transition limit of 0.22 ns on ``core_clk``, so that the leaves
+aim at 169 ps at the slow corner (about 131 ps typical). With the libraries'
+own limits they reached 196 ps, and tighter limits cost more clock buffers
+and more global-route overflow (``runs/r08_antenna_clock_slew.rst``).
 
 The configuration registers sit behind the scan clock mux
 ``u_cfg_clock_mux``. The tree builder reaches them through the mux's
@@ -245,17 +253,18 @@ The figures below are those of the current layout, from the tree builder's
 estimate and from the sign-off timing with extracted parasitics:
 
 ==========================================  =================================
-Clock tree (first route)                    Value
+Clock tree (r08 layout)                     Value
 ==========================================  =================================
-clock buffers and inverters                 864, 16 levels
-register latency, slow corner, estimate     3.16 to 3.29 ns (128 ps skew)
-mean register clock arrival, sign-off       3.45 ns slow, 1.23 ns fast
-port registers, furthest from the mean      0.32 ns slow (limit 0.5 ns)
-largest register clock slew                 196 ps slow, 155 ps typical
-SRAM clock pins, slow corner                3.32 to 3.75 ns, each within
+clock buffers and inverters                 1,042, 18 levels
+register latency, slow corner, estimate     3.06 to 3.25 ns (191 ps skew)
+mean register clock arrival, sign-off       3.43 ns slow, 1.24 ns fast
+port registers, furthest from the mean      0.27 ns slow (limit 0.5 ns)
+largest register clock slew                 173 ps slow (estimate), 120 ps
+                                            typical
+SRAM clock pins, slow corner                3.15 to 3.49 ns, each within
                                             0.1 ns of its port registers
-SRAM clock pins, fast corner                1.13 to 1.25 ns
-mean ``cfg_clk`` register arrival           1.20 ns slow, 0.45 ns fast
+SRAM clock pins, fast corner                1.05 to 1.21 ns
+mean ``cfg_clk`` register arrival           1.32 ns slow, 0.50 ns fast
 ==========================================  =================================
 
 Routing
@@ -275,8 +284,19 @@ After the repair that follows the tree, the placement is improved once more
 for wire length and room for routes. The global route then runs up to 100
 rounds, and the repair on its parasitics aims 30% below the slew limit and
 10% below the capacitance limits, since the detailed routes of long wires
-came out up to 46% slower than the estimate. Antennas are repaired on the global routes with a margin of 30%
-below the ratios of the rules, and again after detailed routing.
+came out up to 46% slower than the estimate. The timing repair that
+follows adds inverter pairs on long paths without that margin, so the
+design repair runs once more after it, in an incremental global route
+(``flow/antennas.tcl``). Antennas are then repaired on the
+global routes with a margin of 30% below the ratios of the rules, and again
+after detailed routing.
+
+The SRAM views give an input pin so little gate area that a single via4 cut
+breaks the antenna rule, and the halo leaves no row near a pin for a diode.
+Every net that ends on an SRAM input (571 nets, clock pins included) is
+therefore kept to met1 to met4, by a per-net layer range set before global
+routing (``flow/global_route.tcl``). Buffers added on such a net later take
+the range over.
 Decoupling cells go in before detailed routing, so that they never come
 near a finished wire: 50 pF of gate capacitance where the grid analysis
 finds the largest drop (a ``decap_12`` carries about 56 fF, from the 6.7 um2
@@ -321,8 +341,10 @@ dropped.
 
 After the clock tree and repair, with the reserves of the Routing section
 and the beat registers under their own channels, the global route ends
-about 500 tracks over the reserve (0.06% of the tracks), every one on an
-edge with free tracks. They lie in the strips between the macro rows and the
+about 500 to 700 tracks over the reserve (under 0.1% of the tracks), every
+one on an edge with free tracks. The larger tree of
+``runs/r08_antenna_clock_slew.rst`` and the repair after the timing repair
+account for the upper end. They lie in the strips between the macro rows and the
 central macros, and where channel 2-3 meets the central band beside the
-ninth macro. The detailed router clears them in nine rounds
+ninth macro. The detailed router clears them in six to nine rounds
 (``runs/r07_first_route.rst``).

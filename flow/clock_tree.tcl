@@ -5,6 +5,14 @@ source [file join [file dirname [info script]] padding.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# Clock slew aim
+# Sign-off limits register clock slew to 150 ps at the typical corner, and
+# the tree builder works at the slow corner, where the same edge is about
+# 1.29 times as slow. With the libraries' own aim the leaves reached 196 ps
+# there. A clock-path limit of 0.22 ns has them aim at 169 ps. Lower limits
+# cost more clock buffers and more global-route overflow.
+set_max_transition -clock_path 0.22 [get_clocks core_clk]
+
 proc clock_gate_on {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] ne "NULL"} {

@@ -62,3 +62,26 @@ foreach {layer reserve} $row_reserve {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $cut
   }
 }
+
+# SRAM inputs below met5
+# A single via4 cut on a net into an SRAM input already breaks the antenna
+# rule (10.67 times the gate area that the macro view gives the pin), and
+# the halo leaves no row near the pin for a diode. Such nets are therefore
+# kept to met1 to met4, with the router's own per-net command in
+# OCC_ROUTER_TCL.
+set sram_input_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getIoType] eq "INPUT" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set sram_input_nets [$net getName] 1
+    }
+  }
+}
+set sram_input_nets [get_nets [dict keys $sram_input_nets]]
+set sram_input_layers met1-met4
+source $::env(OCC_ROUTER_TCL)
+puts "global route: [llength $sram_input_nets] nets into SRAM inputs kept to $sram_input_layers"

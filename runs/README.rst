@@ -74,6 +74,15 @@ figure on a path through a macro is an estimate.
      - 477
      - 0
      - 441,916 with scan, tree and repairs
+   * - :doc:`r08_antenna_clock_slew`
+     - 8691bad
+     - GDS, sign-off checks of the layout
+     - +0.91
+     - 0.0
+     - +0.11
+     - 564
+     - 0
+     - not measured
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
