@@ -17,6 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OCC_PLACE_REPORT=$(abspath $(FLOW_DIR))/place_check.rpt \
   OCC_PLACE_TIMING=$(abspath $(FLOW_DIR))/place_timing.rpt \
   OCC_OUTLINE_RULE=$(OCC_OUTLINE_RULE) \
+  OCC_ROUTER_TCL=$(CURDIR)/tools/router_nets.tcl \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(NUM_CORES)
 
@@ -41,7 +42,7 @@ CHECK_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/che
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_SETTINGS) \
   flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/padding.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
-  flow/global_route.tcl flow/antennas.tcl flow/padding.tcl
+  flow/global_route.tcl tools/router_nets.tcl flow/antennas.tcl flow/padding.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS) flow/decap.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS)
 GDS_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_SETTINGS) $(SRAM_KIT_VIEWS) flow/gds_pins.py
@@ -146,6 +147,7 @@ $(FLOW_DIR)/place.png: $(PLACED_DEF) flow/layout_image.tcl
 	$(call draw_layout,$(PLACED_DEF),$@,1500,$(FLOW_DIR)/place_image.log,$(FLOW_DIR)/place_rudy.png)
 
 # Trial global route of the placed design, for its congestion
-$(FLOW_DIR)/place_congestion.rpt: $(FLOW_RESULTS)/3_place.odb flow/congestion.tcl flow/global_route.tcl
+$(FLOW_DIR)/place_congestion.rpt: $(FLOW_RESULTS)/3_place.odb flow/congestion.tcl flow/global_route.tcl \
+  tools/router_nets.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_8_congestion \
 	  OCC_CONGESTION=$(abspath $@)
