@@ -75,7 +75,7 @@ figure on a path through a macro is an estimate.
      - 0
      - 441,916 with scan, tree and repairs
    * - :doc:`r08_antenna_clock_slew`
-     - 8691bad
+     - 9055df1
      - GDS, sign-off checks of the layout
      - +0.91
      - 0.0
