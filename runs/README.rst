@@ -83,8 +83,28 @@ figure on a path through a macro is an estimate.
      - 564
      - 0
      - not measured
+   * - :doc:`r09_whole_signoff`
+     - 9055df1
+     - GDS, whole sign-off (recorded)
+     - slack passes
+     - 0.0
+     - slack passes
+     - 564
+     - 1 (m4.7, kit deck)
+     - as r08
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
 route after the clock tree, with the reserves of ``doc/floorplan.rst``
 (Routing). DRC counts are the detailed router's, once the design is routed.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit e9028ca, the last change to ``rtl/``, after the
+placed timing of r06 met the clock with margin and the whole sign-off of r07
+passed the bench, coverage, mutants, gate simulation and equivalence on it.
+The outline was fixed with it: die 2059.42 x 1471.52 um (3.030 mm2), core
+2039.18 x 1449.76 um, from the frozen scan netlist's 346,272 um2 of cells
+(DR13). Since then an RTL change needs a reason from a report, a review or a
+failing test.
