@@ -108,6 +108,12 @@ readme_image: $(PLACED_DEF) flow/layout_image.tcl
 	$(call draw_layout,$(PLACED_DEF),doc/images/$(DESIGN)_placed.png,770,$(FLOW_DIR)/readme_image.log)
 	@echo "doc/images/$(DESIGN)_placed.png generated from $(PLACED_DEF)"
 
+# The routed layout for the README, generated like the placed one
+routed_image: $(FLOW_RESULTS)/6_final.def flow/layout_image.tcl
+	mkdir -p doc/images
+	$(call draw_layout,$(FLOW_RESULTS)/6_final.def,doc/images/$(DESIGN)_routed.png,770,$(FLOW_DIR)/routed_image.log)
+	@echo "doc/images/$(DESIGN)_routed.png generated from $(FLOW_RESULTS)/6_final.def"
+
 # Own checks beside sign-off, each with the bad case that it must fail on.
 # They run outside CI: make -k own_checks
 OWN_CHECKS := xcheck xcheck_case check_gating check_gating_case scan_shift scan_shift_case

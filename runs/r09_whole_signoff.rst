@@ -61,3 +61,7 @@ reports, which read the slow and fast extractions, did not. The cause is not
 found yet. Until it is, the loop's 2.414 ns and the earlier 4.31 ns of the
 layout of 02:26 are not confirmed figures, and both checks stand in
 ``signoff/pending``.
+
+The routed and filled layout is drawn in ``doc/images/occ_routed.png``
+(``make routed_image``); with filler in every free site it shows the same
+floorplan as the placed picture of the README.
