@@ -153,8 +153,10 @@ revision and 2 in the revision that skips candidates outside the window.
 undefined records but never stop the handshakes.
 
 ``frame count`` counts, modulo 256, the frames whose last block has issued
-its end-of-block token since the core reset. ``core active`` is the core's
-clock-gate enable. Both arrive through the status crossing, so they lag the
+its end-of-block token since the core reset. ``core active`` is the enable
+of the core's root clock gate: the shadow ``enable``, or a row or token still
+in the pipeline. A record that waits in the output queue does not hold it
+high. Both arrive through the status crossing, so they lag the
 core by a few ``cfg_clk`` cycles and a read may see either side of a change.
 
 Configuration crossing
@@ -188,10 +190,9 @@ Activation and frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core is active when the shadow ``enable`` is 1. The first cycle in which
-it is active is **cycle 0** of a run: every ready output is high in that
-cycle, and all cycle numbers on this page and in the reference model count
-from it. A run ends when the core leaves the active state (enable cleared or
-core reset).
+it is active is **cycle 0** of a run, and all cycle numbers on this page and
+in the reference model count from it. A run ends when the core leaves the
+active state (enable cleared or core reset).
 
 Cycle 0 is the first frame start. After it, a frame start is the first
 cycle that comes after the token of the frame's last block and in which every
@@ -203,15 +204,36 @@ and thresholds into its working registers, and the frame's ``columns``
 (``W``) and ``rows`` (``H``) apply to all four input streams and the
 sequencer.
 
-From cycle 0 each input stream waits for its first-of-frame marker. While
-waiting, it has ready high and accepts and drops every transfer whose
-``first`` bit is 0. The transfer that carries ``first = 1`` is the frame's
-first beat or record. After that the ``first`` bit is not examined again in
-the run: each stream counts its transfers to find frame and row ends, and
-the first transfer after a frame's last one belongs to the next frame.
+Marker wait
+~~~~~~~~~~~
 
-A stream that has accepted a whole frame holds ready low until the next
-frame start, so no stream accepts data of a frame before that frame starts.
+At every frame start, cycle 0 included, each of the four input streams
+starts to wait for its first-of-frame marker, and the four markers are
+taken in one cycle. A core reset or a cleared enable can then never leave
+one stream a frame ahead of the others: either every stream has taken the
+new frame's marker or none has, and after the next run's marker wait all
+four are on the same frame again. A waiting stream has ready high in cycle
+``t`` in two cases:
+
+- In cycle ``t-1`` it was offered a transfer with ``first = 0`` while its
+  ready was low. It accepts that transfer in cycle ``t`` and drops it.
+- All four streams were waiting in cycle ``t-1``, and each was offered a
+  transfer with ``first = 1`` in cycle ``t-2`` while its ready was low.
+
+In the second case every source still holds its marker, because a source
+holds an offered transfer until it is taken, so the four markers are
+accepted together in cycle ``t``. Each is its frame's first beat or record,
+and the streams stop waiting. A waiting stream therefore drops at most one
+transfer every two cycles, and its first cycle with ready high comes no
+earlier than the second cycle after the frame start. A testbench that holds
+a transfer with ``first = 0`` on every stream before the run sees every ready
+output high in cycle 0.
+
+After its marker a stream does not examine the ``first`` bit again in the
+frame. It counts its transfers to find row and frame ends, and the first
+transfer after a frame's last one is expected to carry the next marker. A
+stream that has accepted a whole frame holds ready low until the next frame
+start, so no stream accepts data of a frame before that frame starts.
 
 Vector stream
 ~~~~~~~~~~~~~
@@ -296,10 +318,25 @@ issued in that block row before cycle t. A stream that is not waiting for its
 marker has ``fill_*_ready`` high in cycle t if the core is active, the stream
 has accepted fewer than ``H B`` beats of the frame, and the next beat, the
 frame's beat ``L = R B + 48 s + w``, has either ``R`` below the sequencer's
-row, or ``R`` equal to it and ``s < 8 + done(t)``. A stream never enters the
-next block row while the current row's last block can still read. The strip for block ``c + 1`` therefore enters
-once block ``c`` has issued its token, and a new block row's first eight
-strips once the previous row's last block has.
+row, or ``R`` equal to it and ``s < 8 + done(t) + free_f(t)``.
+
+``free_f(t)`` lets the strip of block ``c + 1`` in early. It is 1 when, in
+cycle ``t-2``, the sequencer was in the row cycles of its current block
+``(r, c)`` and issued no token, it issued no token in cycle ``t-1`` either,
+and none of the block's candidates, from the one whose row was next in cycle
+``t-2`` to the last, reads window columns 0 to 7 of frame ``f`` (``x_f < 8``
+after clamping). The new strip ``c + 8`` then takes the window places of
+strip ``c``, which the rest of the block no longer reads. Otherwise
+``free_f(t)`` is 0. In a steady pan whose reads reach the newest strip of a
+frame (20 pixels or more to the right), no candidate reads the oldest strip
+of that frame, so the strip for the next block fills while the current one
+is tested and the next block does not wait for it.
+
+The strip for block ``c + 1`` therefore enters once block ``c`` no longer
+reads its oldest strip, and at the latest once block ``c`` has issued its
+token. A stream never enters the next block row while the current row's
+last block can still read, so a new block row's first eight strips enter
+once the previous row's last block has issued its token.
 
 The three streams are independent: back-pressure or a gap on one never
 affects another's ready, except through the sequencer's progress.
@@ -319,13 +356,21 @@ Enable cleared
 
 When the shadow ``enable`` falls, no further row or token is issued and the
 block in progress produces no record. Rows already issued drain through the
-pipeline. Records whose token was issued are still delivered through the
-queue, under ``rec_ready``. The input streams, fill and vector pointers,
-fetch and sequencer return to their start state, every ready output is low
-from the first cycle with ``enable`` at 0, and the root clock gate closes
-once the pipeline and the queue are empty. The block is then idle however
-the reader and estimator behave. Setting ``enable`` again starts a new run
-(cycle 0) with every stream waiting for its marker.
+pipeline. The input streams, fill and vector pointers, fetch and sequencer
+return to their start state, every ready output is low from the first cycle
+with ``enable`` at 0, and the root clock gate closes once the row pipeline
+is empty. The block is then idle however the reader, the estimator and the
+interpolator behave.
+
+Records whose token was issued are still delivered, each exactly once. They
+stay in the queue, with ``rec_valid`` high, until ``rec_ready`` takes them,
+however long that takes (an interpolator that is bypassed in game mode may
+hold ``rec_ready`` low for good). The queue, its handshake and the output
+credit run on a clock gate of their own, which is open only while a record
+is on its way to the queue or in it, so a waiting record keeps no more than
+a few flops clocked. Setting ``enable`` again starts a new run (cycle 0)
+with every stream waiting for its marker. Records still in the queue then
+leave first, and the credit rule counts them.
 
 Resets
 ------
@@ -377,4 +422,10 @@ back-pressure on several streams at once          Each stream waits on its own r
                                                   streams resume is free, and the records are the same.
 a stream offers data while the core is inactive   Not accepted; ready is low.
 ``first`` set in the middle of a frame            Ignored; the stream keeps counting.
+markers offered in different cycles               All four are taken in one cycle, two cycles after the last
+                                                  of them is offered (marker wait).
+core reset or enable cleared at a frame start     Either all four streams have taken the new frame's marker
+                                                  or none has; the next run starts all four on one frame.
+enable cleared with a record waiting              The record stays offered until taken, exactly once; the
+                                                  root gate closes once the row pipeline is empty.
 ================================================  ==========================================================

@@ -140,9 +140,12 @@ Clock gating
 ------------
 
 ``core_clk`` enters a root gate (``u_root_gate``) whose enable is the
-registered ``core_active``: the shadow ``enable``, or any row, token or
-record still in the pipeline or queue. The enable synchronizer, the core
-side of the configuration crossing and the ``core_active`` register run on
-the ungated clock. Below the root, leaf gates take the stage valid bits, and
+registered ``core_active``: the shadow ``enable``, or any row or token still
+in the pipeline. The core side of the configuration crossing and the
+``core_active`` register run on the ungated clock. The output queue, the
+register of the record handshake and the sequencer's output credit run
+behind a second gate on the ungated clock (``u_queue_gate``), open while
+``core_active`` is or the queue holds a record, so that a record that waits
+for ``rec_ready`` after enable is cleared keeps the root gate shut. Below the root, leaf gates take the stage valid bits, and
 the gates of the sequencer's stepping registers and the lanes' entry stage
 take the step decision. The gate's test enable is ``scan_en``.

@@ -167,10 +167,18 @@ cycles a row counted the whole prefill. The workload run of the testbench measur
 figure ``row_cycles`` on full-width rows.
 
 A read that reaches the newest strip of the window (a displacement of 20
-pixels or more to the right) can stall on the fill. With the reader
-supplying a beat every cycle the strip for block ``c + 1`` starts as soon as
-block ``c`` has issued its token, and it is complete 48 cycles later, so
-such reads stall only for the first candidates of a block.
+pixels or more to the right) needs that strip before its block starts. The
+strip for block ``c + 1`` takes the window places of block ``c``'s oldest
+strip, so it enters as soon as none of block ``c``'s remaining candidates
+reads that oldest strip in the frame (interface, "Fill streams"). In a
+steady pan of 16 pixels a frame at phase 8, in either direction, no
+candidate reads both edges of one frame's window, the new strip fills while
+the block before is tested, and an interior 170-block row takes 13,914
+cycles in the reference model. Without that early release the pan to the
+left, which reads the previous frame 24 pixels to the right, would wait
+about 13 cycles in every block, and a row would take about 16,200 cycles.
+Only a neighborhood whose candidates read both edges of one frame's window
+still waits, for the first candidates of the next block.
 
 Clocks and resets
 -----------------
@@ -178,10 +186,14 @@ Clocks and resets
 ``core_clk`` (85.5 MHz, 11.695 ns) drives all core logic and the 20 clock
 pins of the ten memories. It first enters the root gate ``u_root_gate``,
 placed near the clock port, whose enable is the registered ``core_active``
-(the shadow ``enable``, or anything still in the pipeline or the output
-queue). The enable synchronizer, the core side of the configuration
-crossing and the ``core_active`` register run on the ungated clock, so the
-block can wake up. Leaf gates below the root take the stage valid bits, and
+(the shadow ``enable``, or a row or token still in the pipeline). The core
+side of the configuration crossing and the ``core_active`` register run on
+the ungated clock, so the block can wake up. The output queue, its
+handshake register and the output credit hang from a second gate on the
+ungated clock, ``u_queue_gate``, whose registered enable ``queue_active``
+is ``core_active`` or a record in the queue. A record that the interpolator
+does not take after enable is cleared then keeps only those few flops
+clocked, and the root gate closes as soon as the row pipeline has drained. Leaf gates below the root take the stage valid bits, and
 the gates of the sequencer and of the lanes' entry stage take the step
 decision. The gate cell is ``sky130_fd_sc_hd__sdlclkp_4``, whose test enable
 is driven by ``scan_en``, so every flop shifts in scan mode.

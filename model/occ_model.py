@@ -13,6 +13,7 @@ FRAMES = ("prev", "cur", "next")
 STREAMS = FRAMES + ("vec",)
 
 STRIP_BEATS = 48
+STRIP_PIXELS = 8
 PREFILL_STRIPS = 8
 RING_ENTRIES = 512
 SETUP_CYCLES = 8
@@ -389,11 +390,11 @@ class Result:
 
 
 class Source:
-    def __init__(self, transfers, offer):
+    def __init__(self, transfers, offer, held=False):
         self.transfers = transfers
         self.offer = offer
         self.index = 0
-        self.held = False
+        self.held = held and bool(transfers)
 
     def valid(self, cycle):
         if self.index >= len(self.transfers):
@@ -406,10 +407,15 @@ class Source:
             self.index += 1
         self.held = valid and not accepted
 
+    def first(self, cycle, marker):
+        """first bit of the transfer offered in this cycle"""
+        if not self.valid(cycle):
+            return False
+        return bool(marker(self.transfers[self.index]))
+
 
 class FillStream:
     def __init__(self):
-        self.synced = False
         self.count = 0        # beats of the frame accepted before this cycle
         self.lagged = 0       # beats of the frame accepted two cycles back
         self.beats = []
@@ -423,15 +429,33 @@ class Occ:
         self.revision = revision
 
     def run(self, configs, fill, vec, offer=None, rec_ready=None, cycles=100000,
-            disable_cycle=None):
+            disable_cycle=None, held=True):
+        """held: every source has offered its first transfer since before cycle 0,
+        with ready low."""
         offer = offer or {}
         rec_ready = rec_ready or []
-        sources = {name: Source(fill[name], offer.get(name, [])) for name in FRAMES}
-        sources["vec"] = Source(vec, offer.get("vec", []))
+        sources = {name: Source(fill[name], offer.get(name, []), held) for name in FRAMES}
+        sources["vec"] = Source(vec, offer.get("vec", []), held)
 
         streams = {name: FillStream() for name in FRAMES}
-        vec_synced = False
         vec_records = []
+
+        # marker wait: every stream waits from each frame start until the cycle
+        # in which all four take their markers together
+        waiting = {name: True for name in STREAMS}
+        was_waiting = {name: False for name in STREAMS}
+        markers = {name: (lambda item: item[1]) for name in FRAMES}
+        markers["vec"] = record_first
+        offered_plain = {}
+        offered_marker = {}
+        for name in STREAMS:
+            first = bool(sources[name].held and markers[name](sources[name].transfers[0]))
+            offered_plain[name] = sources[name].held and not first
+            offered_marker[name] = first
+        marker_before = dict(offered_marker)
+
+        # oldest-strip release: the sequencer's state two cycles back
+        sequencer_history = [None, None]
 
         frame = 0
         config = configs[0]
@@ -480,6 +504,8 @@ class Occ:
                         streams[name].lagged = 0
                         streams[name].beats = []
                     vec_records = []
+                    for name in STREAMS:
+                        waiting[name] = True
                     position = (0, 0)
                     state = "wait"
                     fetch_target = (0, 0)
@@ -499,25 +525,27 @@ class Occ:
                 sequencer_row, done = config.rows, 0
             else:
                 sequencer_row, done = position
+            free = self.oldest_strip_free(sequencer_history)
+            release = all(was_waiting[name] and marker_before[name] for name in STREAMS)
             ready = {}
             for name in FRAMES:
                 stream = streams[name]
                 if not active:
                     ready[name] = 0
-                elif not stream.synced:
-                    ready[name] = 1
+                elif waiting[name]:
+                    ready[name] = int(offered_plain[name] or release)
                 elif stream.count >= config.frame_beats:
                     ready[name] = 0
                 else:
                     beat_row = stream.count // config.row_beats
                     strip = (stream.count % config.row_beats) // STRIP_BEATS
                     same_row = beat_row == sequencer_row
-                    ready[name] = int(beat_row < sequencer_row
-                                      or (same_row and strip < PREFILL_STRIPS + done))
+                    limit = PREFILL_STRIPS + done + free[FRAMES.index(name)]
+                    ready[name] = int(beat_row < sequencer_row or (same_row and strip < limit))
             if not active:
                 ready["vec"] = 0
-            elif not vec_synced:
-                ready["vec"] = 1
+            elif waiting["vec"]:
+                ready["vec"] = int(offered_plain["vec"] or release)
             else:
                 if fetch_target[0] == 0:
                     oldest = 0
@@ -528,6 +556,7 @@ class Occ:
 
             # transfers
             valid = {name: sources[name].valid(t) for name in STREAMS}
+            first = {name: sources[name].first(t, markers[name]) for name in STREAMS}
             accept = {name: int(valid[name] and ready[name]) for name in STREAMS}
             for name in STREAMS:
                 ready_trace[name].append(ready[name])
@@ -577,8 +606,12 @@ class Occ:
             elif active and state == "setup" and t >= rows_from:
                 state = "rows"
 
-            if active and state == "rows":
-                token = False
+            in_rows = active and state == "rows"
+            next_candidate = None
+            token = False
+            if in_rows and plan_index < len(block.row_plan):
+                next_candidate = block.row_plan[plan_index][0]
+            if in_rows:
                 if not block.row_plan:
                     token = credit > 0
                 else:
@@ -611,6 +644,8 @@ class Occ:
                         position = (row, column)
                         state = "wait"
             rows_trace.append(issued)
+            sequencer_history = [sequencer_history[1],
+                                 (in_rows, token, in_rows and block, next_candidate)]
 
             # state updates at the end of the cycle
             if taken:
@@ -618,25 +653,27 @@ class Occ:
                 head.take_cycle = t
                 records_taken += 1
 
+            # a waiting stream drops what it takes until its marker
+            for name in STREAMS:
+                marker_before[name] = offered_marker[name]
+                offered_marker[name] = valid[name] and not ready[name] and first[name]
+                offered_plain[name] = valid[name] and not ready[name] and not first[name]
+                was_waiting[name] = waiting[name]
+            kept = {}
+            for name in STREAMS:
+                kept[name] = accept[name] and (not waiting[name] or first[name])
+                if accept[name] and waiting[name] and first[name]:
+                    waiting[name] = False
+
             for name in FRAMES:
                 stream = streams[name]
                 stream.lagged = stream.count
-                if accept[name]:
-                    data, first = sources[name].transfers[sources[name].index]
-                    if stream.synced:
-                        stream.beats.append(data)
-                        stream.count += 1
-                    elif first:
-                        stream.synced = True
-                        stream.beats.append(data)
-                        stream.count += 1
-            if accept["vec"]:
-                data = sources["vec"].transfers[sources["vec"].index]
-                if vec_synced:
-                    vec_records.append(data)
-                elif record_first(data):
-                    vec_synced = True
-                    vec_records.append(data)
+                if kept[name]:
+                    data, _ = sources[name].transfers[sources[name].index]
+                    stream.beats.append(data)
+                    stream.count += 1
+            if kept["vec"]:
+                vec_records.append(sources["vec"].transfers[sources["vec"].index])
             for name in STREAMS:
                 sources[name].step(valid[name], accept[name])
 
@@ -648,9 +685,24 @@ class Occ:
         return Result(ready_trace, valid_trace, accept_trace, rec_valid_trace,
                       rec_data_trace, records, frame_starts, tokens, rows_trace)
 
+    @staticmethod
+    def oldest_strip_free(history):
+        """Per frame, whether the strip of block c + 8 may enter: two cycles back the
+        block was in its row cycles, no token has gone out since, and no candidate
+        from the one whose row was next then reads window columns 0 to 7."""
+        before, last = history
+        if before is None or last is None:
+            return [0, 0, 0]
+        in_rows, token, block, next_candidate = before
+        if not in_rows or token or last[1]:
+            return [0, 0, 0]
+        remaining = block.candidates[next_candidate:] if next_candidate is not None else []
+        return [int(all(candidate.positions[f][0] >= STRIP_PIXELS for candidate in remaining))
+                for f in range(3)]
+
 
 def run(candidates=8, revision=1, configs=None, fill=None, vec=None, offer=None,
-        rec_ready=None, cycles=100000, disable_cycle=None):
+        rec_ready=None, cycles=100000, disable_cycle=None, held=True):
     configs = configs or [Config()]
     return Occ(candidates, revision).run(configs, fill, vec, offer, rec_ready, cycles,
-                                         disable_cycle)
+                                         disable_cycle, held)
