@@ -23,8 +23,8 @@ Port                    Dir    Width   Clock     Meaning
 ``fill_prev_first``     in     1       core_clk  beat is the first of a frame
 ``fill_prev_data``      in     64      core_clk  eight pixels
 ``fill_prev_ready``     out    1       core_clk  beat accepted when valid and ready
-``fill_cur_*``          (same four ports for the current frame)
-``fill_next_*``         (same four ports for the next frame)
+``fill_cur_*``                                   the same four ports, current frame
+``fill_next_*``                                  the same four ports, next frame
 ``vec_valid``           in     1       core_clk  vector record offered
 ``vec_data``            in     32      core_clk  vector record
 ``vec_ready``           out    1       core_clk  record accepted when valid and ready

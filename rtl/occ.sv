@@ -3,7 +3,9 @@
 // the row bus, and the back half (three lanes, match error, classifier and
 // the output queue) turns each block's rows into one record. The core runs
 // behind a root clock gate that stays open while the block is enabled or
-// anything is still in the pipeline or the queue.
+// anything is still in the row pipeline. The output queue has a gate of its
+// own on the ungated clock, so a record that waits for the interpolator
+// after enable is cleared keeps only the queue clocked.
 module occ #(
   parameter int CANDIDATES = 8
 ) (
@@ -51,6 +53,7 @@ module occ #(
   logic cfg_reset_n;
   logic core_reset_n;
   logic gated_clk;
+  logic queue_clk;
 
   // Configuration crossing
   logic [52:0] config_word;
@@ -66,8 +69,10 @@ module occ #(
   logic [11:0] shadow_margin;
   logic [7:0]  shadow_gain;
 
-  // Root gate enable
+  // Root and queue gate enables
   logic core_active;
+  logic core_active_next;
+  logic queue_active;
   logic sequencer_busy;
   logic match_busy;
   logic classifier_busy;
@@ -92,9 +97,15 @@ module occ #(
   logic             frame_done;
   logic             token_next_row;
   logic             token_last;
+  logic [2:0]       oldest_free;
   logic [2:0][20:0] fill_count;
   logic [2:0]       fill_store;
   logic [2:0]       fill_complete;
+
+  // Marker wait
+  logic [2:0]       fill_marker_held;
+  logic             vec_marker_held;
+  logic             markers_ready;
 
   // Neighborhood and candidate table
   logic                            neighborhood_complete;
@@ -217,14 +228,16 @@ module occ #(
 
   // Root clock gate. The sequencer's run flag follows the shadow enable one
   // gated edge later, so it is kept in the enable to let that edge through
-  // when the block is disabled with nothing in flight. The gate stays open
+  // when the block is disabled with nothing in flight. Both gates stay open
   // in reset, so that the core's flops also see their reset on clock edges
   // in a two-state simulation, where a reset held from time 0 has no edge.
+  assign core_active_next = shadow_enable | active | sequencer_busy | match_busy | classifier_busy;
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_active <= 1'b1;
     end else begin
-      core_active <= shadow_enable | active | sequencer_busy | match_busy | classifier_busy | record_busy;
+      core_active <= core_active_next;
     end
   end
 
@@ -235,11 +248,32 @@ module occ #(
     .gated_clk   (gated_clk)
   );
 
+  // Queue gate: open with the root gate, and while a record is written,
+  // waits or has just been taken, so that the credit counts the take
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      queue_active <= 1'b1;
+    end else begin
+      queue_active <= core_active_next | record_write | record_busy | record_taken;
+    end
+  end
+
+  occ_clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (queue_active),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  // All four streams hold their markers
+  assign markers_ready = (&fill_marker_held) & vec_marker_held;
+
   // Front half
   occ_sequencer #(
     .CANDIDATES (CANDIDATES)
   ) u_sequencer (
     .clk                   (gated_clk),
+    .queue_clk             (queue_clk),
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
     .shadow_enable         (shadow_enable),
@@ -265,6 +299,7 @@ module occ #(
     .frame_done            (frame_done),
     .token_next_row        (token_next_row),
     .token_last            (token_last),
+    .oldest_free           (oldest_free),
     .fill_count            (fill_count),
     .fill_store            (fill_store),
     .fill_complete         (fill_complete),
@@ -318,6 +353,8 @@ module occ #(
     .vec_valid             (vec_valid),
     .vec_data              (vec_data),
     .vec_ready             (vec_ready),
+    .marker_held           (vec_marker_held),
+    .markers_ready         (markers_ready),
     .token_issue           (token_issue),
     .take                  (take),
     .neighborhood_complete (neighborhood_complete),
@@ -357,12 +394,15 @@ module occ #(
     .fill_first           (fill_prev_first),
     .fill_data            (fill_prev_data),
     .fill_ready           (fill_prev_ready),
+    .marker_held          (fill_marker_held[0]),
+    .markers_ready        (markers_ready),
     .token_issue          (token_issue),
     .block_row            (block_row),
     .block_col            (block_col),
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
+    .oldest_free          (oldest_free[0]),
     .fill_count           (fill_count[0]),
     .fill_store           (fill_store[0]),
     .fill_complete        (fill_complete[0]),
@@ -394,12 +434,15 @@ module occ #(
     .fill_first           (fill_cur_first),
     .fill_data            (fill_cur_data),
     .fill_ready           (fill_cur_ready),
+    .marker_held          (fill_marker_held[1]),
+    .markers_ready        (markers_ready),
     .token_issue          (token_issue),
     .block_row            (block_row),
     .block_col            (block_col),
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
+    .oldest_free          (oldest_free[1]),
     .fill_count           (fill_count[1]),
     .fill_store           (fill_store[1]),
     .fill_complete        (fill_complete[1]),
@@ -431,12 +474,15 @@ module occ #(
     .fill_first           (fill_next_first),
     .fill_data            (fill_next_data),
     .fill_ready           (fill_next_ready),
+    .marker_held          (fill_marker_held[2]),
+    .markers_ready        (markers_ready),
     .token_issue          (token_issue),
     .block_row            (block_row),
     .block_col            (block_col),
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
+    .oldest_free          (oldest_free[2]),
     .fill_count           (fill_count[2]),
     .fill_store           (fill_store[2]),
     .fill_complete        (fill_complete[2]),
@@ -545,7 +591,7 @@ module occ #(
   );
 
   occ_record_out u_record_out (
-    .clk          (gated_clk),
+    .clk          (queue_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .record_write (record_write),
@@ -557,7 +603,7 @@ module occ #(
   );
 
   // Record handshake, registered at the east pins for the sequencer's credit
-  always_ff @(posedge gated_clk or negedge core_reset_n) begin
+  always_ff @(posedge queue_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       record_taken <= 1'b0;
     end else begin

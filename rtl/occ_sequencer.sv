@@ -10,6 +10,7 @@ module occ_sequencer #(
   parameter int CANDIDATES = 8
 ) (
   input  logic                            clk,
+  input  logic                            queue_clk,
   input  logic                            rst_n,
   input  logic                            scan_en,
 
@@ -41,6 +42,7 @@ module occ_sequencer #(
   output logic                            frame_done,
   output logic                            token_next_row,
   output logic                            token_last,
+  output logic [2:0]                      oldest_free,
   input  logic [2:0][20:0]                fill_count,
   input  logic [2:0]                      fill_store,
   input  logic [2:0]                      fill_complete,
@@ -120,6 +122,7 @@ module occ_sequencer #(
   logic            stepping_clk;
   logic            stepping_enable;
   logic            cand_has_next;
+  logic [2:0]      cand_slot;
   logic [3:0]      cand_row;
   logic            cand_first;
   logic [19:0]     cand_vector;
@@ -170,6 +173,11 @@ module occ_sequencer #(
   logic             fills_hold;
   logic             fills_step;
   logic             step_last;
+
+  // Oldest strip, per slot and frame, and the slots still to be tested
+  logic [CANDIDATES-1:0][2:0] reads_oldest;
+  logic [CANDIDATES-1:0]      remaining;
+  logic [2:0]                 oldest_read;
 
   // Decision
   logic        in_rows;
@@ -450,6 +458,7 @@ module occ_sequencer #(
   always_ff @(posedge stepping_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_has_next <= 1'b0;
+      cand_slot <= '0;
       cand_row <= '0;
       row_end <= 1'b0;
       last_row <= 1'b0;
@@ -467,6 +476,7 @@ module occ_sequencer #(
       frac_y <= '0;
     end else if (load_candidate) begin
       cand_has_next <= load_has_next;
+      cand_slot <= load_slot;
       cand_row <= '0;
       row_end <= 1'b0;
       last_row <= 1'b0;
@@ -537,6 +547,35 @@ module occ_sequencer #(
     end
   end
 
+  // Oldest strip released. Once no slot from the current one on reads
+  // window columns 0 to 7 of a frame, the strip for the next block may take
+  // their places there. The flag is registered and cleared by a token, so a
+  // window sees it one cycle late and only for the block that set it.
+  always_comb begin
+    for (int slot = 0; slot < CANDIDATES; slot++) begin
+      remaining[slot] = (3'(slot) >= cand_slot) & (4'(slot) < slot_total);
+      for (int frame = 0; frame < 3; frame++) begin
+        reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
+      end
+    end
+    for (int frame = 0; frame < 3; frame++) begin
+      oldest_read[frame] = 1'b0;
+      for (int slot = 0; slot < CANDIDATES; slot++) begin
+        oldest_read[frame] = oldest_read[frame] | (remaining[slot] & reads_oldest[slot][frame]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_free <= '0;
+    end else begin
+      for (int frame = 0; frame < 3; frame++) begin
+        oldest_free[frame] <= in_rows & ~token_issue & ~oldest_read[frame];
+      end
+    end
+  end
+
   // Reads go to the windows in the decision cycle
   assign read_row_third = row_third;
   assign read_word = word;
@@ -546,16 +585,22 @@ module occ_sequencer #(
   assign read_frac_y = frac_y;
 
   // Output credit and frame count run on across runs, because records whose
-  // token has gone out are still delivered after enable falls.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // token has gone out are still delivered after enable falls. The credit
+  // runs on the queue's clock, which stays on while a record waits after the
+  // root gate has closed.
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= 2'd2;
-      frame_count <= '0;
     end else begin
       credit <= credit - 2'(token_issue) + 2'(record_taken);
-      if (token_issue & last_block) begin
-        frame_count <= frame_count + 8'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (token_issue & last_block) begin
+      frame_count <= frame_count + 8'd1;
     end
   end
 

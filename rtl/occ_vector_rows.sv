@@ -22,6 +22,10 @@ module occ_vector_rows (
   input  logic [31:0]      vec_data,
   output logic             vec_ready,
 
+  // Marker wait: this stream holds its marker, and all four streams do
+  output logic             marker_held,
+  input  logic             markers_ready,
+
   input  logic             token_issue,
   input  logic             take,
   output logic             neighborhood_complete,
@@ -55,7 +59,8 @@ module occ_vector_rows (
   logic        room_accept;
   logic        records_hold;
   logic        records_accept;
-  logic        ready_forced;
+  logic        wait_mode;
+  logic        marker_offered;
   logic        ready_hold;
   logic        ready_accept;
 
@@ -124,18 +129,30 @@ module occ_vector_rows (
     record <= vec_data;
   end
 
-  // A transfer is kept once the stream has seen its marker. count holds the
-  // records kept before the pin register's, and count_now adds that one,
+  // A transfer is kept once the stream has taken its marker. count holds
+  // the records kept before the pin register's, and count_now adds that one,
   // which gives the records accepted before this cycle.
   assign store = taken & (~waiting | record[30]);
   assign waiting_now = waiting & ~store;
+
+  // Marker wait, as in the windows: a record without first is dropped only
+  // once it was seen offered in the cycle before, and the marker waits for
+  // the three fill streams' markers.
+  assign marker_held = waiting_now & marker_offered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_offered <= 1'b0;
+    end else begin
+      marker_offered <= vec_valid & ~vec_ready & vec_data[30];
+    end
+  end
   assign count_now = store ? count_plus : count;
   assign count_after = store ? count_plus + 14'd1 : count_plus;
 
   // Room in the ring, for both outcomes of this cycle's transfer and of a
   // take, which moves the limit on by one within a row and to the new row's
-  // limit at a row change. The stream is ready in the frame's first two
-  // cycles whatever they give.
+  // limit at a row change.
   assign limit_step = take & ~last_col & (target_row != '0);
   assign limit_row = take & last_col;
 
@@ -162,13 +179,13 @@ module occ_vector_rows (
   assign last_now = store ? count_second_last : count_last;
   assign records_hold = ~full_now;
   assign records_accept = ~(full_now | last_now);
-  assign ready_forced = frame_start_now | (token_issue & frame_start_on_token) | frame_begin | waiting_now;
-  assign ready_hold = ready_forced | (records_hold & room_hold);
-  assign ready_accept = ready_forced | (records_accept & room_accept);
+  assign wait_mode = frame_start_now | (token_issue & frame_start_on_token) | waiting_now;
+  assign ready_hold = wait_mode ? ((vec_valid & ~vec_data[30]) | markers_ready) : (records_hold & room_hold);
+  assign ready_accept = wait_mode ? markers_ready : (records_accept & room_accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= 1'b1;
+      waiting <= 1'b0;
       count <= '0;
       count_plus <= 14'd1;
       count_row <= '0;
@@ -176,7 +193,7 @@ module occ_vector_rows (
       full <= 1'b0;
       vec_ready <= 1'b0;
     end else if (!active_next) begin
-      waiting <= 1'b1;
+      waiting <= 1'b0;
       count <= '0;
       count_plus <= 14'd1;
       count_row <= '0;
@@ -184,7 +201,7 @@ module occ_vector_rows (
       full <= 1'b0;
       vec_ready <= 1'b0;
     end else begin
-      waiting <= waiting_now;
+      waiting <= (frame_start_now | (token_issue & frame_start_on_token)) | waiting_now;
       if (frame_begin) begin
         count <= '0;
         count_plus <= 14'd1;

@@ -22,6 +22,10 @@ module occ_window (
   input  logic [63:0] fill_data,
   output logic        fill_ready,
 
+  // Marker wait: this stream holds its marker, and all four streams do
+  output logic        marker_held,
+  input  logic        markers_ready,
+
   // Sequencer position, and where a token in this cycle moves it
   input  logic        token_issue,
   input  logic [6:0]  block_row,
@@ -29,6 +33,7 @@ module occ_window (
   input  logic        frame_done,
   input  logic        token_next_row,
   input  logic        token_last,
+  input  logic        oldest_free,
 
   // Fill position {block row, strip, window row} of the beats counted so
   // far, the beat still being counted, and the whole frame accepted
@@ -64,6 +69,11 @@ module occ_window (
   logic        store;
   logic        waiting;
   logic        waiting_now;
+  logic        wait_quiet;
+  logic        wait_token;
+  logic        marker_offered;
+  logic        ready_wait_hold;
+  logic        ready_wait_accept;
   logic [6:0]  fill_row;
   logic [7:0]  fill_strip;
   logic [5:0]  fill_line;
@@ -105,8 +115,6 @@ module occ_window (
   logic        open_cross;
   logic        cross_hold;
   logic        cross_accept;
-  logic        forced_quiet;
-  logic        forced_token;
   logic        hold_quiet;
   logic        hold_token;
   logic        accept_quiet;
@@ -161,9 +169,35 @@ module occ_window (
     beat_data <= fill_data;
   end
 
-  // A transfer is kept once the stream has seen its marker
+  // Marker wait. From each frame start the stream drops a transfer only
+  // when it was offered without first in the cycle before, and the four
+  // streams take their markers in one cycle once every one of them has held
+  // its marker for a cycle, so that a reset never splits them across frames.
   assign store = taken & (~waiting | beat_first);
   assign waiting_now = waiting & ~store;
+  assign marker_held = waiting_now & marker_offered;
+  assign ready_wait_hold = (fill_valid & ~fill_first) | markers_ready;
+  assign ready_wait_accept = markers_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_offered <= 1'b0;
+    end else begin
+      marker_offered <= fill_valid & ~fill_ready & fill_first;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else if (!active_next) begin
+      waiting <= 1'b0;
+    end else if (frame_start_now | (token_issue & frame_start_on_token)) begin
+      waiting <= 1'b1;
+    end else begin
+      waiting <= waiting_now;
+    end
+  end
   assign last_beat = at_last_row & at_last_strip & last_line;
 
   // Position after the beat
@@ -207,7 +241,6 @@ module occ_window (
   // frame was accepted two cycles earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= 1'b1;
       fill_row <= '0;
       fill_strip <= '0;
       fill_line <= '0;
@@ -220,7 +253,6 @@ module occ_window (
       at_last_row <= 1'b0;
       complete <= 1'b0;
     end else if (!active_next) begin
-      waiting <= 1'b1;
       fill_row <= '0;
       fill_strip <= '0;
       fill_line <= '0;
@@ -233,7 +265,6 @@ module occ_window (
       at_last_row <= 1'b0;
       complete <= 1'b0;
     end else if (frame_begin) begin
-      waiting <= waiting_now;
       fill_row <= '0;
       fill_strip <= '0;
       fill_line <= '0;
@@ -246,7 +277,6 @@ module occ_window (
       at_last_row <= 1'b0;
       complete <= 1'b0;
     end else begin
-      waiting <= waiting_now;
       if (store) begin
         fill_row <= row_step;
         fill_strip <= strip_step;
@@ -269,7 +299,9 @@ module occ_window (
 
   // Ready of the next cycle. Beats of earlier block rows always enter, and
   // in the sequencer's block row the strip of block c + 1 enters once block
-  // c has sent its token. After the frame's last token every beat enters.
+  // c has sent its token, or earlier once none of its remaining candidates
+  // reads its oldest strip here. After the frame's last token every beat
+  // enters.
   // Beats of a later block row wait, because its first strips take the
   // window places that the row's last block still reads. A token only widens
   // the rule: by strip c + 8 within the row, and by the rest of the row and
@@ -287,14 +319,14 @@ module occ_window (
   assign strip_first_next = (fill_strip < 8'd7);
 
   // Next beat in the counted strip
-  assign allow_same = frame_done | row_below | (row_here & strip_open);
+  assign allow_same = frame_done | row_below | (row_here & (strip_open | (strip_edge & oldest_free)));
   assign widen_same = token_last | (token_next_row ? (row_here | (row_after & strip_first)) : (row_here & strip_edge));
   assign open_same = ~complete;
 
   // Next beat in the strip after it, or in the next block row
   always_comb begin
     if (!at_last_strip) begin
-      allow_cross = frame_done | row_below | (row_here & strip_open_next);
+      allow_cross = frame_done | row_below | (row_here & (strip_open_next | (strip_edge_next & oldest_free)));
       widen_cross = token_last | (token_next_row ? (row_here | (row_after & strip_first_next)) : (row_here & strip_edge_next));
     end else begin
       allow_cross = frame_done | row_two_below | row_before;
@@ -311,12 +343,12 @@ module occ_window (
   // and then the valid input only select one.
   assign cross_hold = store & last_line;
   assign cross_accept = last_line | (store & line_before_last);
-  assign forced_quiet = frame_start_now | frame_begin | waiting_now;
-  assign forced_token = forced_quiet | frame_start_on_token;
-  assign hold_quiet = forced_quiet | (cross_hold ? (open_cross & allow_cross) : (open_same & allow_same));
-  assign hold_token = forced_token | (cross_hold ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
-  assign accept_quiet = forced_quiet | (cross_accept ? (open_cross & allow_cross) : (open_same & allow_same));
-  assign accept_token = forced_token | (cross_accept ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
+  assign wait_quiet = frame_start_now | waiting_now;
+  assign wait_token = wait_quiet | frame_start_on_token;
+  assign hold_quiet = wait_quiet ? ready_wait_hold : (cross_hold ? (open_cross & allow_cross) : (open_same & allow_same));
+  assign hold_token = wait_token ? ready_wait_hold : (cross_hold ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
+  assign accept_quiet = wait_quiet ? ready_wait_accept : (cross_accept ? (open_cross & allow_cross) : (open_same & allow_same));
+  assign accept_token = wait_token ? ready_wait_accept : (cross_accept ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
   assign ready_hold = token_issue ? hold_token : hold_quiet;
   assign ready_accept = token_issue ? accept_token : accept_quiet;
 
