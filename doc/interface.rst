@@ -392,7 +392,9 @@ until two ``cfg_clk`` cycles after the release. A request held across the
 release is acknowledged after that. ``STATUS`` reads 0 from a configuration
 reset until the next status copy arrives, and no status copy arrives while
 the core is in reset. The core is not touched: it goes on with
-the shadow values it holds until a later write completes a copy. A copy that
+the shadow values it holds, ``enable`` among them, until a later write
+completes a copy. The end of the reset starts no copy of the reset values,
+so a core that was running keeps running, and one that was idle stays idle. A copy that
 was in flight completes with the values loaded before the reset or does not
 happen; the shadow registers are never a mix of old and new values.
 

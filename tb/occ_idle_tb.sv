@@ -1,4 +1,6 @@
-// Idle run of occ for power: enable set and cleared, then both clocks run
+// Idle run of occ for power, as in game mode: a small frame runs until a
+// record waits for an interpolator that holds rec_ready low, enable is
+// cleared, and both clocks run with the record still waiting
 `timescale 1ns/1ps
 
 module occ_idle_tb;
@@ -10,7 +12,13 @@ module occ_idle_tb;
   localparam int DRAIN_CYCLES = 200;
 
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
+  localparam logic [7:0] ADDR_GEOMETRY = 8'h08;
   localparam logic [7:0] ADDR_STATUS = 8'h18;
+
+  // Frames of 2 x 2 blocks: (2 + 7) strips of 48 beats a block row
+  localparam int FRAME_BEATS = 2 * 9 * 48;
+  localparam int FRAME_RECORDS = 4;
+  localparam int RECORD_CYCLES = 4000;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -29,7 +37,7 @@ module occ_idle_tb;
   logic [63:0]  fill_data [3] = '{64'h0, 64'h0, 64'h0};
   logic         vec_valid = 1'b0;
   logic [31:0]  vec_data = '0;
-  logic         rec_ready = 1'b1;
+  logic         rec_ready = 1'b0;
   logic         csr_req = 1'b0;
   logic         csr_we = 1'b0;
   logic [7:0]   csr_addr = '0;
@@ -86,6 +94,29 @@ module occ_idle_tb;
 
   int faults = 0;
 
+  // Sources. Transfer 0 of each stream has no first bit and is dropped at
+  // cycle 0; after it every frame begins with its marker. Each source holds
+  // what it offers until it is taken.
+  int fill_index [3] = '{0, 0, 0};
+  int vec_index = 0;
+  bit sources_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    for (int stream = 0; stream < 3; stream++)
+      if (fill_valid[stream] && ready[stream]) fill_index[stream]++;
+    if (vec_valid && vec_ready) vec_index++;
+  end
+
+  always @(negedge core_clk) begin
+    for (int stream = 0; stream < 3; stream++) begin
+      fill_valid[stream] <= sources_on;
+      fill_first[stream] <= fill_index[stream] > 0 && (fill_index[stream] - 1) % FRAME_BEATS == 0;
+      fill_data[stream] <= {32'(fill_index[stream] * 2654435761), 32'(fill_index[stream] * 40503 + stream)};
+    end
+    vec_valid <= sources_on;
+    vec_data <= {1'b0, vec_index > 0 && (vec_index - 1) % FRAME_RECORDS == 0, 10'd100, 10'(vec_index % 3), 10'(vec_index % 5)};
+  end
+
   // Register access: request at a falling edge, drop it in the acknowledge cycle
   task automatic csr_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
@@ -131,7 +162,10 @@ module occ_idle_tb;
     cfg_rst_n = 1'b1;
     repeat (20) @(negedge core_clk);
 
-    // Enable until the core runs, then clear it and let it drain
+    // Enable until the core runs and a record waits, then clear it and let
+    // the pipeline drain with the record still offered
+    sources_on = 1'b1;
+    csr_access(1'b1, ADDR_GEOMETRY, 32'h0202, read_data);
     csr_access(1'b1, ADDR_CONTROL, 32'h1, read_data);
     waited = 0;
     while (ready !== 4'b1111 && waited < START_CYCLES) begin
@@ -142,7 +176,15 @@ module occ_idle_tb;
       $display("idle: the core did not start after enable");
       faults++;
     end
-    repeat (50) @(negedge core_clk);
+    waited = 0;
+    while (rec_valid !== 1'b1 && waited < RECORD_CYCLES) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= RECORD_CYCLES) begin
+      $display("idle: no record came out");
+      faults++;
+    end
     csr_access(1'b1, ADDR_CONTROL, 32'h0, read_data);
     repeat (DRAIN_CYCLES) @(negedge core_clk);
     csr_access(1'b0, ADDR_STATUS, 32'h0, read_data);
@@ -160,8 +202,21 @@ module occ_idle_tb;
     #(idle_from_ns * 1ns - $realtime);
     $display("idle: window from %0.1f ns for %0d core cycles", $realtime / 1ns, idle_cycles);
     repeat (idle_cycles) @(negedge core_clk);
-    if (ready !== 4'b0000 || rec_valid !== 1'b0) begin
-      $display("idle: ready %b and rec_valid %b at the end of the window", ready, rec_valid);
+    if (ready !== 4'b0000 || rec_valid !== 1'b1) begin
+      $display("idle: ready %b and rec_valid %b at the end of the window, with a record waiting", ready, rec_valid);
+      faults++;
+    end
+
+    // The waiting records leave once each, and the queue is then empty
+    rec_ready <= 1'b1;
+    waited = 0;
+    repeat (8) begin
+      @(posedge core_clk);
+      if (rec_valid === 1'b1) waited++;
+    end
+    @(negedge core_clk);
+    if (waited < 1 || waited > 2 || rec_valid !== 1'b0) begin
+      $display("idle: %0d records taken after the window, rec_valid %b", waited, rec_valid);
       faults++;
     end
 

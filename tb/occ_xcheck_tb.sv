@@ -162,7 +162,9 @@ module occ_xcheck_tb;
   endtask
 
   // Streams: every ready comes from a register, so the value seen at the
-  // falling edge is the one that the next rising edge takes
+  // falling edge is the one that the next rising edge takes. Transfer 0 of
+  // each stream has no first bit and is dropped in the run's first cycle;
+  // the frame follows it, marker first.
   bit streaming = 1'b0;
   bit fill_hold [3] = '{0, 0, 0};
   int fill_sent [3] = '{0, 0, 0};
@@ -181,9 +183,9 @@ module occ_xcheck_tb;
 
       for (int f = 0; f < 3; f++) begin
         if (!fill_hold[f]) begin
-          if (fill_sent[f] < BEATS && ($urandom % 4 != 0)) begin
+          if (fill_sent[f] <= BEATS && (fill_sent[f] == 0 || $urandom % 4 != 0)) begin
             fill_valid[f] = 1'b1;
-            fill_first[f] = (fill_sent[f] == 0);
+            fill_first[f] = (fill_sent[f] == 1);
             fill_data[f] = {$urandom, $urandom};
           end else begin
             fill_valid[f] = 1'b0;
@@ -199,9 +201,9 @@ module occ_xcheck_tb;
         end
       end
 
-      if (vec_sent < RECORDS) begin
+      if (vec_sent <= RECORDS) begin
         vec_valid = 1'b1;
-        vec_data = {1'b0, vec_sent == 0, 10'd100, 10'(4 * vec_sent), 10'(-2 * vec_sent)};
+        vec_data = {1'b0, vec_sent == 1, 10'd100, 10'(4 * vec_sent), 10'(-2 * vec_sent)};
       end else begin
         vec_valid = 1'b0;
         vec_data = 32'hxxxxxxxx;
@@ -251,10 +253,11 @@ module occ_xcheck_tb;
     csr_access(1'b0, ADDR_IDENTITY, 32'h0, read_data);
     $display("xcheck: IDENTITY 0x%08h", read_data);
     csr_access(1'b1, ADDR_GEOMETRY, 32'((ROWS << 8) | COLUMNS), read_data);
+    streaming = 1'b1;
     csr_access(1'b1, ADDR_CONTROL, 32'h1, read_data);
 
     waited = 0;
-    while (!(fill_ready === 3'b111 && vec_ready === 1'b1) && waited < 400) begin
+    while (!(fill_sent[0] > 0 && fill_sent[1] > 0 && fill_sent[2] > 0 && vec_sent > 0) && waited < 400) begin
       @(negedge core_clk);
       waited++;
     end
@@ -262,10 +265,9 @@ module occ_xcheck_tb;
       $display("xcheck: the core did not start after enable");
       run_faults++;
     end
-    streaming = 1'b1;
 
     waited = 0;
-    while ((records_taken < RECORDS || fill_sent.sum() < 3 * BEATS) && waited < TIMEOUT_CYCLES) begin
+    while ((records_taken < RECORDS || fill_sent.sum() < 3 * (BEATS + 1)) && waited < TIMEOUT_CYCLES) begin
       @(negedge core_clk);
       waited++;
     end
@@ -285,8 +287,21 @@ module occ_xcheck_tb;
     repeat (RESET_CYCLES) @(negedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
-    repeat (100) @(negedge core_clk);
-    if (!(fill_ready === 3'b111 && vec_ready === 1'b1)) begin
+
+    // A transfer without first on every stream: the new run drops them
+    fill_valid = 3'b111;
+    fill_first = 3'b000;
+    vec_valid = 1'b1;
+    vec_data = 32'h0000_0001;
+    waited = 0;
+    while (!(fill_ready === 3'b111 && vec_ready === 1'b1) && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    #0.1;
+    fill_valid = 3'b000;
+    vec_valid = 1'b0;
+    if (waited >= 100) begin
       $display("xcheck: the core did not restart after its reset");
       run_faults++;
     end
