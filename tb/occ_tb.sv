@@ -15,8 +15,10 @@ module occ_tb;
   localparam int PROBE_HELD = 1;
   localparam int PROBE_AFTER = 2;
   localparam int CHUNK_RAW = 2;
-  localparam int SEGMENT_WORDS = 16;
-  localparam int MANIFEST_HEADER = 16;
+  localparam int SEGMENT_WORDS = 20;
+  localparam logic [31:0] NOT_COUNTED = 32'hFFFF_FFFF;
+  localparam int MANIFEST_HEADER = 24;
+  localparam int PAN_FIGURES = 4;
 
   localparam int PICTURE_DEPTH = 1 << 16;
   localparam int RAW_DEPTH = 1 << 12;
@@ -25,7 +27,7 @@ module occ_tb;
   localparam int CYCLE_DEPTH = 1 << 17;
   localparam int RECORD_DEPTH = 1 << 12;
   localparam int EVENT_DEPTH = 1 << 9;
-  localparam int MANIFEST_DEPTH = 1024;
+  localparam int MANIFEST_DEPTH = 2048;
   localparam int FRAME_IDS = 8192;
 
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
@@ -139,6 +141,8 @@ module occ_tb;
 
   // Run state
   int errors = 0;
+  int segment_errors = 0;
+  bit keep_going = 1'b0;
   int segment = -1;
   int cycle = 0;
   bit armed = 1'b0;
@@ -167,6 +171,10 @@ module occ_tb;
   int figure_first_take;
   int figure_last_take;
   int figure_frame_take;
+  int pan_first_take [PAN_FIGURES];
+  int pan_last_take [PAN_FIGURES];
+  string pan_names [PAN_FIGURES] = '{"row_cycles_pan_right", "row_cycles_pan_left", "row_cycles_pan_3",
+                                     "row_cycles_pan_4"};
   bit frame_seen [FRAME_IDS];
   bit frame_new [FRAME_IDS];
   bit frame_old [FRAME_IDS];
@@ -200,8 +208,9 @@ module occ_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= ERROR_LIMIT) $display("MISMATCH segment %0d cycle %0d: %s", segment, cycle, message);
-    if (errors == ERROR_LIMIT) $display("further mismatches are not printed");
+    segment_errors++;
+    if (errors <= ERROR_LIMIT || keep_going) $display("MISMATCH segment %0d cycle %0d: %s", segment, cycle, message);
+    if (errors == ERROR_LIMIT && !keep_going) $display("further mismatches are not printed");
   endtask
 
   function automatic int clamp(input int value, input int low, input int high);
@@ -245,6 +254,15 @@ module occ_tb;
   function automatic logic [64:0] source_data(input int stream);
     if (stream == 3) return {33'd0, vector_memory[vector_base + source_index[3]]};
     return chunk_beat(chunk_now[stream], chunk_offset[stream]);
+  endfunction
+
+  // The transfer that a segment's source offers first, without first set
+  function automatic logic [64:0] lead_data(input int index, input int stream);
+    logic [31:0] span;
+    if (index >= segment_count) return 65'h0;
+    if (stream == 3) return {33'd0, vector_memory[segment_word(index, 7)]};
+    span = segment_word(index, 9 + stream);
+    return chunk_beat(int'(span[31:16]), 0);
   endfunction
 
   // Case loading
@@ -321,8 +339,11 @@ module occ_tb;
       for (int chunk = chunk_now[stream]; chunk < chunk_end[stream]; chunk++)
         source_total[stream] += int'(chunk_memory[chunk][31:0]);
     end
-    for (int stream = 0; stream < 4; stream++) source_index[stream] = 0;
-    previous_valid = 4'b0;
+    // Each source has held its first transfer since before cycle 0
+    for (int stream = 0; stream < 4; stream++) begin
+      source_index[stream] = 0;
+      previous_valid[stream] = source_total[stream] > 0;
+    end
     previous_ready = 4'b0;
     record_next = record_base;
     head_offered = 1'b0;
@@ -424,11 +445,10 @@ module occ_tb;
     if (segment >= 0 && !armed && cycle > segment_end && segment + 1 < segment_count)
       fail("no new run started before the end of the segment");
 
-    // A reader and an estimator that keep offering: nothing may be taken.
+    // A reader and an estimator that hold the next run's first transfers, which have no first
+    // bit. Nothing may be taken, and in the new run's cycle 0 every stream drops its own.
     source_valid = 4'b1111;
-    for (int stream = 0; stream < 3; stream++)
-      source_word[stream] = {1'b1, $urandom(), $urandom()};
-    source_word[3] = {33'h0, $urandom() | 32'h4000_0000};
+    for (int stream = 0; stream < 4; stream++) source_word[stream] = lead_data(segment + 1, stream);
     rec_ready_drive = 1'b1;
   endtask
 
@@ -495,8 +515,11 @@ module occ_tb;
         // the queue rule: 11 cycles after the token, or once the record ahead has gone
         bound = int'(head[223:192]) + RECORD_LATENCY;
         if (previous_take + 1 > bound) bound = previous_take + 1;
-        assert (cycle <= bound)
-        else $error("record %0d offered in cycle %0d, later than cycle %0d", record_next - record_base, cycle, bound);
+        if (keep_going && cycle > bound)
+          fail($sformatf("record %0d offered in cycle %0d, later than cycle %0d", record_next - record_base, cycle, bound));
+        else
+          assert (cycle <= bound)
+          else $error("record %0d offered in cycle %0d, later than cycle %0d", record_next - record_base, cycle, bound);
         head_offered = 1'b1;
       end
       frame_seen[frame_id] = 1'b1;
@@ -512,6 +535,10 @@ module occ_tb;
         if (record_next == manifest[9]) figure_first_take = cycle;
         if (record_next == manifest[10]) figure_last_take = cycle;
         if (record_next == manifest[13]) figure_frame_take = cycle;
+        for (int pan = 0; pan < PAN_FIGURES; pan++) begin
+          if (record_next == manifest[16 + 2 * pan]) pan_first_take[pan] = cycle;
+          if (record_next == manifest[17 + 2 * pan]) pan_last_take[pan] = cycle;
+        end
         records_compared++;
         record_next++;
         head_offered = 1'b0;
@@ -535,13 +562,24 @@ module occ_tb;
 
   task automatic end_segment();
     int delivered;
+    int handed;
+    logic [31:0] expected;
     delivered = record_next - record_base;
+
+    // the next segment's sources take up where these stopped
+    for (int stream = 0; stream < 4; stream++) begin
+      expected = segment_word(segment, 16 + stream);
+      handed = source_index[stream] + int'(previous_valid[stream] & previous_ready[stream]);
+      if (expected != NOT_COUNTED && handed != int'(expected))
+        fail($sformatf("stream %0d took %0d transfers in the segment, model %0d", stream, handed, expected));
+    end
     if (delivered < minimum_records)
       fail($sformatf("%0d records delivered, at least %0d expected", delivered, minimum_records));
     if (segment_exact == segment_cycles && delivered != taken_records)
       fail($sformatf("%0d records delivered, model %0d", delivered, taken_records));
-    $display("segment %0d: %0d of %0d records taken by cycle %0d", segment, delivered, taken_records,
-             segment_cycles);
+    $display("segment %0d: %0d of %0d records taken by cycle %0d, %0d mismatches", segment, delivered,
+             taken_records, segment_cycles, segment_errors);
+    segment_errors = 0;
   endtask
 
   // Main sequence
@@ -554,12 +592,19 @@ module occ_tb;
     figure_first_take = -1;
     figure_last_take = -1;
     figure_frame_take = -1;
+    for (int pan = 0; pan < PAN_FIGURES; pan++) begin
+      pan_first_take[pan] = -1;
+      pan_last_take[pan] = -1;
+    end
     for (int id = 0; id < FRAME_IDS; id++) begin
       frame_seen[id] = 1'b0;
       frame_new[id] = 1'b1;
       frame_old[id] = 1'b1;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Diagnosis only: carry on past the mismatch limit, so that every segment and figure is seen
+    keep_going = $test$plusargs("keep_going");
 
     // Reset twice from an unknown start. The second assertion gives the synchronized resets a
     // falling edge, which flops with an asynchronous reset need when a start left them low.
@@ -595,7 +640,7 @@ module occ_tb;
         active_cycle();
         if (cycle == segment_cycles - 1) end_segment();
       end
-      if (errors >= ERROR_LIMIT) break;
+      if (errors >= ERROR_LIMIT && !keep_going) break;
       limit_cycles--;
       if (limit_cycles == 0) begin
         fail("watchdog: the run took longer than its case allows");
@@ -616,6 +661,7 @@ module occ_tb;
 
   task automatic finish_run();
     int frames_checked;
+    int row_cycles;
     frames_checked = 0;
     for (int id = 0; id < FRAME_IDS; id++) begin
       if (!frame_seen[id]) continue;
@@ -626,9 +672,21 @@ module occ_tb;
       else if (frame_new[id] != frame_old[id])
         $display("frame %0d used the %s values", id, frame_new[id] ? "new" : "old");
     end
-    if (has_figure && errors == 0) begin
-      $display("FIGURE row_cycles %0d", (figure_last_take - figure_first_take) / manifest[11]);
+    if (has_figure && (errors == 0 || keep_going)) begin
+      row_cycles = (figure_last_take - figure_first_take) / manifest[11];
+      $display("FIGURE row_cycles %0d", row_cycles);
       $display("FIGURE cycles %0d", figure_frame_take + 1);
+      if (row_cycles > int'(manifest[14])) fail($sformatf("a row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
+
+      // steady pans, one block row each, against the same budget
+      for (int pan = 0; pan < int'(manifest[15]); pan++) begin
+        row_cycles = pan_last_take[pan] - pan_first_take[pan];
+        $display("FIGURE %s %0d", pan_names[pan], row_cycles);
+        if (pan_first_take[pan] < 0 || pan_last_take[pan] < 0)
+          fail($sformatf("no takes for %s", pan_names[pan]));
+        else if (row_cycles > int'(manifest[14]))
+          fail($sformatf("a pan row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
+      end
     end
     $display("compared %0d cycles and %0d records in %0d frames", cycles_compared, records_compared,
              frames_checked);

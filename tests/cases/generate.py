@@ -55,8 +55,10 @@ PROBE_AFTER = 2
 CHUNK_PICTURE = 1
 CHUNK_RAW = 2
 FRAME_IDS = 8192
-SEGMENT_WORDS = 16
-MANIFEST_HEADER = 16
+SEGMENT_WORDS = 20
+NOT_COUNTED = 0xFFFFFFFF
+MANIFEST_HEADER = 24
+PAN_FIGURES = 4
 LIMITS = {
     "pictures": 1 << 16,
     "raw": 1 << 12,
@@ -65,7 +67,7 @@ LIMITS = {
     "cycles": 1 << 17,
     "records": 1 << 12,
     "events": 1 << 9,
-    "manifest": 1024,
+    "manifest": 2048,
 }
 
 MARGIN_PX = 160
@@ -73,6 +75,11 @@ PREFILL_STRIPS = 8
 
 # core cycles kept between a STATUS read and a change of the frame count, either way
 STATUS_SETTLE = 80
+
+# a full-width row within 1/60 s over 96 rows, and the pans of the workload run (16 pixels a frame)
+ROW_BUDGET = 14843
+PAN_SPEED = 64
+PAN_SPEEDS = (PAN_SPEED, -PAN_SPEED)
 
 
 # Scenes
@@ -255,7 +262,8 @@ class Sim:
         return sum(1 for end in self.frame_ends() if end < cycle)
 
     def accepted(self, name, before):
-        return sum(self.result.accept[name][:before])
+        """Transfers of the program taken before a cycle, the lead transfer not counted."""
+        return max(0, sum(self.result.accept[name][:before]) - 1)
 
     def record_at(self, frame, row, column):
         for index, record in enumerate(self.result.records):
@@ -275,6 +283,7 @@ class Segment:
     taken: int
     kind: int
     alternates: dict = field(default_factory=dict)
+    handed: list = field(default_factory=list)
 
 
 class Case:
@@ -287,7 +296,16 @@ class Case:
         self.segments = []
         self.events = []
         self.figure = None
+        self.figure_rows = 0
+        self.figure_frame_last = 0
         self.test_mode = False
+
+        # Every source holds one transfer without first from before cycle 0, which each stream
+        # drops in cycle 0. A separate generator keeps the scenes of the runs as they were.
+        lead_rng = np.random.default_rng(seed + 1)
+        self.lead = {name: (int(lead_rng.integers(0, 1 << 63)) * 2 + 1, 0) for name in STREAMS}
+        self.lead["vec"] = vector_record(int(lead_rng.integers(-100, 100)), int(lead_rng.integers(-60, 60)),
+                                         int(lead_rng.integers(0, 1024)), 0, 1)
 
     # pictures and programs
 
@@ -407,9 +425,13 @@ class Case:
             cycles = 2000 + sum(4 * c.rows * (400 + 80 * c.columns) for c in configs)
         offer_bits = {name: offer.get(name, ALWAYS)(cycles) for name in ALL_STREAMS}
         ready_bits = rec_ready(cycles)
+        fill = {name: [("raw", [self.lead[name]])] + fill[name] for name in STREAMS}
+        vec = [self.lead["vec"]] + vec
         result = run(candidates=CANDIDATES, revision=self.revision, configs=configs,
                      fill={name: self.expand(fill[name]) for name in STREAMS}, vec=vec,
-                     offer=offer_bits, rec_ready=ready_bits, cycles=cycles)
+                     offer=offer_bits, rec_ready=ready_bits, cycles=cycles, held=True)
+        for name in ALL_STREAMS:
+            assert result.accept[name][0] == 1, f"{self.name}: the lead transfer of {name} is not dropped in cycle 0"
         return Sim(configs, fill, vec, offer_bits, ready_bits, result, cycles)
 
     def complete(self, configs, fill, vec, offer=None, rec_ready=ALWAYS, frames=None, tail=False):
@@ -492,7 +514,14 @@ class Case:
         taken = sum(1 for r in records if r.take_cycle is not None and r.take_cycle < cycles)
         if minimum is None:
             minimum = taken
-        self.segments.append(Segment(sim, cycles, exact, end, records, minimum, taken, kind, alternates or {}))
+        # Transfers that each source has handed over by the end of the segment, which the next
+        # segment's programs take up from. Not counted where the model takes more after a clear.
+        handed = []
+        for name in ALL_STREAMS:
+            accept = sim.result.accept[name]
+            handed.append(sum(accept[:exact]) if sum(accept[exact:cycles]) == 0 else NOT_COUNTED)
+        self.segments.append(Segment(sim, cycles, exact, end, records, minimum, taken, kind, alternates or {},
+                                     handed))
         return len(self.segments) - 1
 
 
@@ -706,31 +735,147 @@ def texture_frames(case):
     return frames
 
 
+# Runs that stop near a frame start
+
+# Frames of the smallest size, so that the rest of a frame that a new run drops is short
+MARKER_CONFIG = Config(columns=2, rows=2, phase=9, match_threshold=800, occlusion_margin=150, texture_gain=50)
+
+# (cycle of the reset from the frame start, late sources, cycles late, reset length). The markers
+# are taken together 2 cycles after the last of them is offered, so resets fall before, at and after
+# that cycle. A length of 0 is a pulse of 2 ns.
+RESET_POINTS = [
+    (-3, ("cur",), 10, 3), (0, ("vec",), 10, 0), (1, (), 0, 2), (2, (), 0, 0), (1, ("prev", "next"), 10, 2),
+    (2, ("cur",), 10, 1), (5, ("next", "vec"), 12, 0), (9, ("prev",), 8, 4), (11, ("cur", "vec"), 10, 2),
+    (12, ("cur",), 10, 0), (13, ("vec",), 10, 3), (20, ("prev", "next"), 6, 1), (30, ("next",), 40, 2),
+]
+
+# (cycle of the write that clears enable from the frame start, late sources). The late markers come
+# after the core has stopped, so no transfer happens while the clear crosses. The fill streams take
+# their frame's last beats up to 2 cycles before the frame start.
+CLEAR_POINTS = [(-1, ("cur",)), (0, ("prev", "next")), (1, ("next",)), (2, ("cur", "vec")), (3, ("vec",)),
+                (4, ("prev",)), (10, ("vec",)), (30, ("next", "vec"))]
+CLEAR_SPAN = 160
+
+# cycles that the output is held off with a cleared enable and two records queued
+QUEUE_WAIT = 5000
+
+
+def stop_near_frame_starts(case, restart, restore):
+    """Runs of MARKER_CONFIG frames, each stopped by a core reset or a cleared enable at a cycle near
+    its second frame start, with one or two sources late with their markers. The reader and the
+    estimator take up where they stopped, so the next run must start all four streams on one frame.
+    The last stop loads the restore values for the run after. Returns the frames done."""
+    config = MARKER_CONFIG
+    points = RESET_POINTS if restart == "reset" else CLEAR_POINTS
+    frames = []
+    for _ in range(2 * len(points) + 2):
+        layers = random_scene(case, config.columns, config.rows)
+        frames.append(case.frame(config, layers, scene_vectors(layers, config.columns, config.rows)))
+    remaining_fill, remaining_vec = case.program(frames)
+    frames_done = 0
+    for index, point in enumerate(points):
+        last = index == len(points) - 1
+        segment = len(case.segments)
+
+        # The next few frames, which a run of a few thousand cycles cannot pass. Before the last
+        # reset the restore values are written in time for the frame start near it, because the
+        # values that the core asks for after a reset are the ones held when the reset began.
+        fill = {name: remaining_fill[name][:4] for name in STREAMS}
+        vec = remaining_vec[:4 * config.frame_records]
+        configs = [config, restore] if last and restart == "reset" else [config]
+        probe = case.simulate(configs, fill, vec, cycles=8000)
+        starts = probe.result.frame_starts
+        assert len(starts) > 1, f"{case.name}: no second frame start"
+        boundary = starts[1]
+
+        # late sources offer nothing from their frame's last transfer until the marker is late
+        if restart == "reset":
+            delta, late, lateness, hold = point
+        else:
+            delta, late = point
+            lateness = delta + CLEAR_SPAN + 90
+        offer = {}
+        for name in late:
+            final = max(t for t in range(boundary) if probe.result.accept[name][t])
+            offer[name] = ALWAYS.with_low(final + 1, boundary + lateness)
+        sim = case.simulate(configs, fill, vec, offer, cycles=8000)
+        assert sim.result.frame_starts[1] == boundary
+        take = next(t for t in range(boundary, sim.cycles) if all(sim.result.accept[name][t] for name in ALL_STREAMS))
+        assert take == boundary + (lateness + 2 if late else 1), f"{case.name}: markers taken at {take - boundary}"
+        stop = boundary + delta
+
+        if restart == "reset":
+            if last:
+                case.writes(segment, boundary - 300, config_writes(restore), deadline=boundary)
+            case.event(segment, stop, EV_CORE_RESET, hold, 0b10)
+            case.add(sim, stop, end=stop + hold + 600, kind=1)
+        else:
+            cycles = stop + CLEAR_SPAN
+            for name in ALL_STREAMS:
+                assert sum(sim.result.accept[name][stop:cycles]) == 0, f"{case.name}: {name} moves after the clear"
+            case.event(segment, stop, EV_WRITE, CONTROL, 0)
+            values = config_writes(restore) if last else []
+            finish = case.writes(segment, cycles + 40, values + [(CONTROL, 1)])
+            case.event(segment, cycles + 40, EV_ARM)
+            minimum = sum(1 for r in sim.result.records if r.token_cycle < stop)
+            case.add(sim, cycles, exact=stop, end=finish + 600, minimum=minimum, kind=2)
+            frames_done += sim.frames_done(stop)
+
+        remaining_fill = {name: case.skip(remaining_fill[name], sim.accepted(name, stop)) for name in STREAMS}
+        remaining_vec = remaining_vec[sim.accepted("vec", stop):]
+    return frames_done
+
+
 # Runs
 
+def pan_frame(case, config, speed):
+    """A steady horizontal pan, with the spread that gives interior blocks eight candidates."""
+    layers = [make_layer(case.rng, config.columns, config.rows, (speed, 0), "busy")]
+    vectors = spread_vectors(scene_vectors(layers, config.columns, config.rows), SPREAD)
+    return case.frame(config, layers, vectors, weak=0.05)
+
+
 def build_workload(case):
-    """Sustained workload over full-width rows, every input offered and the output always ready."""
+    """Sustained workload over full-width rows, every input offered and the output always ready,
+    then a steady pan of 16 pixels a frame to the right and one to the left."""
     rng = case.rng
     config = Config(columns=170, rows=3, phase=8, match_threshold=600, occlusion_margin=300, texture_gain=32)
     layers = [make_layer(rng, 170, 3, (6, -2), "smooth")]
     for x0 in range(60, 1300, 230):
         layers.append(make_layer(rng, 170, 3, (-14, 4), "busy", rectangle(x0, -4, 90, 18)))
     vectors = spread_vectors(scene_vectors(layers, 170, 3), SPREAD)
-    frame = case.frame(config, layers, vectors, weak=0.05)
+    frames = [case.frame(config, layers, vectors, weak=0.05)]
+
+    # The left pan reads the previous frame 24 pixels to the right, on its newest strip, and the
+    # right pan reads 24 pixels to the left, on its oldest.
+    for speed in PAN_SPEEDS:
+        frames.append(pan_frame(case, config, speed))
+    left = [window_positions((-PAN_SPEED + dx, dy), config.phase)[0][0] for dx, dy in SPREAD]
+    right = [window_positions((PAN_SPEED + dx, dy), config.phase)[0][0] for dx, dy in SPREAD]
+    assert min(left) >= 48 and max(right) < 8
+
     case.start(config)
-    fill, vec = case.program([frame])
+    fill, vec = case.program(frames)
     sim = case.complete([config], fill, vec)
 
     stop = last_take(sim) + 40
     case.event(0, stop, EV_WRITE, CONTROL, 0)
     cycles = stop + 100
-    case.status(0, cycles + 20, 1, False, count=8)
+    case.status(0, cycles + 20, len(frames), False, count=8)
     case.add(sim, cycles, exact=stop, end=cycles + 120, kind=2)
 
-    first, _ = sim.record_at(0, 0, 169)
-    last, _ = sim.record_at(0, config.rows - 2, 169)
+    # take of the last record of block rows 0 and 1 in each frame
+    case.figure = []
+    for frame in range(len(frames)):
+        first, _ = sim.record_at(frame, 0, 169)
+        last, _ = sim.record_at(frame, config.rows - 2, 169)
+        case.figure.append((first, last))
     frame_last, _ = sim.record_at(0, config.rows - 1, 169)
-    case.figure = (first, last, config.rows - 2, frame_last)
+    case.figure_rows = config.rows - 2
+    case.figure_frame_last = frame_last
+    for first, last in case.figure[1:]:
+        row = sim.result.records[last].take_cycle - sim.result.records[first].take_cycle
+        assert row <= ROW_BUDGET, f"the model takes {row} cycles for a pan row"
 
 
 def build_stalls(case, seed):
@@ -869,10 +1014,13 @@ def build_core_reset(case):
     case.status(segment, reset_at + 4, 0, True)
     case.event(segment, reset_at + 20, EV_CFG_RESET, NO_WRITE, 0, 0, 4, PROBE_NONE)
     case.status(segment, reset_at + 60, 0, False, count=3)
-    finish = case.writes(segment, reset_at + 100, config_writes(after) + [(CONTROL, 1)])
+    finish = case.writes(segment, reset_at + 100, config_writes(MARKER_CONFIG) + [(CONTROL, 1)])
     case.read(segment, finish, STATUS, 0, 0xFF02)
     assert finish + op_cycles(1) + 20 < reset_at + hold
     case.add(idle, reset_at, end=reset_at + hold + 600, kind=1)
+
+    # resets near frame starts with late markers; the last one restores the values
+    stop_near_frame_starts(case, "reset", after)
 
     tail = case.tail_frame(Config(4, 3, 2, 800, 100, 60))
     rest_fill, rest_vec = case.program(frames[6:], tail)
@@ -1018,11 +1166,40 @@ def build_enable(case):
     done += sim.frames_done(clear)
     case.status(1, cycles + 40, done, False)
 
-    # new values while idle, then enable again with fresh frames
+    # new values while idle, enable cleared and set again near frame starts, then fresh frames
     after = Config(columns=4, rows=3, phase=2, match_threshold=400, occlusion_margin=90, texture_gain=150)
-    finish = case.writes(1, cycles + 100, config_writes(after) + [(CONTROL, 1)])
+    finish = case.writes(1, cycles + 100, config_writes(MARKER_CONFIG) + [(CONTROL, 1)])
     case.event(1, cycles + 100, EV_ARM)
     case.add(sim, cycles, exact=clear, end=finish + 600, minimum=minimum, kind=2)
+    done += stop_near_frame_starts(case, "enable", after)
+
+    # Enable cleared with two records queued and the output held off for 5,000 cycles. Both must
+    # stay offered and leave once each when rec_ready rises, and STATUS must show the core idle
+    # meanwhile, because the root gate closes once the row pipeline is empty.
+    frames = []
+    for _ in range(2):
+        layers = random_scene(case, 4, 3)
+        frames.append(case.frame(after, layers, scene_vectors(layers, 4, 3)))
+    fill, vec = case.program(frames)
+    probe = case.complete([after], fill, vec)
+    _, record = probe.record_at(0, 1, 1)
+    held = case.simulate([after], fill, vec, rec_ready=ALWAYS.with_low(record.token_cycle - 30, 1 << 30))
+    blocked = [r.token_cycle for r in held.result.records if r.take_cycle is None]
+    clear = blocked[1] + 40
+    release = clear + QUEUE_WAIT
+    rec_ready = ALWAYS.with_low(record.token_cycle - 30, release)
+    sim = case.simulate([after], fill, vec, rec_ready=rec_ready, cycles=release + 400)
+    queued = [r for r in sim.result.records if r.token_cycle < clear]
+    assert [r.take_cycle for r in queued[-2:]] == [release, release + 1], "the queue is not full at the clear"
+    segment = len(case.segments)
+    case.event(segment, clear, EV_WRITE, CONTROL, 0)
+    done += sim.frames_done(clear)
+    for wait in (300, 2000, QUEUE_WAIT - 200):
+        case.status(segment, clear + wait, done, False)
+    cycles = release + 100
+    finish = case.writes(segment, cycles + 40, [(CONTROL, 1)])
+    case.event(segment, cycles + 40, EV_ARM)
+    case.add(sim, cycles, exact=clear, end=finish + 600, minimum=len(queued), kind=2)
 
     frames = []
     for _ in range(2):
@@ -1032,8 +1209,9 @@ def build_enable(case):
     fill, vec = case.program(frames, tail)
     configs = [after, after, tail.config]
     sim = case.complete(configs, fill, vec, tail=True)
-    case.config_writes_for(2, sim, 2, tail.config)
-    check = case.settled_status(2, sim, sim.frame_ends()[-1] + STATUS_SETTLE, base=done)
+    segment = len(case.segments)
+    case.config_writes_for(segment, sim, 2, tail.config)
+    check = case.settled_status(segment, sim, sim.frame_ends()[-1] + STATUS_SETTLE, base=done)
     case.add(sim, max(last_take(sim) + 30, check))
 
 
@@ -1146,6 +1324,21 @@ def build_frame_edges(case):
     plans.append((config, layers, vectors))
     skip_frame = len(plans) - 1
 
+    # Block (1, 1) issues its last row and the previous frame's reader pauses. Block (1, 2) never
+    # waits (small vectors, or in the second revision nothing inside the window), and block (1, 3)
+    # then reads the previous frame 12 pixels to the right (x = 40, fx = 1), whose ninth pixel lies
+    # in strip 9, the newest strip of block (1, 2). That read must wait for the strip.
+    config = Config(6, 3, 8, 600, 200, 40)
+    layers = [make_layer(rng, 6, 3, (4, -4), "busy")]
+    if case.revision == 1:
+        columns = [(4, -4), (6, 0), (2, 2), (0, -3), (-33, 0), (-33, 0)]
+    else:
+        columns = [(4, -4), (80, 0), (84, 0), (80, 4), (-33, 0), (-33, 0)]
+    vectors = [list(columns) for _ in range(3)]
+    plans.append((config, layers, vectors))
+    strip_frame = len(plans) - 1
+    assert window_positions((-33, 0), 8)[0] == (40, 20)
+
     frames = [case.frame(config, layers, vectors) for config, layers, vectors in plans]
     tail = case.tail_frame(Config(3, 2, 4, 800, 300, 16))
     configs = [frame.config for frame in frames + [tail]]
@@ -1161,6 +1354,30 @@ def build_frame_edges(case):
     _, record = probe.record_at(skip_frame, 1, 3)
     offer = {"cur": ALWAYS.with_low(record.token_cycle - 40, record.token_cycle + 1500)}
     sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+
+    # The output is held with the records of blocks (0, 5) and (1, 0) queued, so the last row of
+    # block (1, 1) waits for credit and the fill streams catch up with the sequencer. The previous
+    # frame's reader pauses before strip 9 of block row 1 until 100 cycles after the token of
+    # block (1, 1).
+    config = configs[strip_frame]
+    _, block = sim.record_at(strip_frame, 0, 5)
+    rec_ready = rec_ready.with_high(block.token_cycle - 40, block.token_cycle + 5)
+    rec_ready = rec_ready.with_low(block.token_cycle + 5, block.token_cycle + 705)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+    _, block = sim.record_at(strip_frame, 1, 1)
+    before = 1 + sum(configs[k].frame_beats for k in range(strip_frame)) + config.row_beats + 48 * 9
+    taken = np.cumsum(sim.result.accept["prev"])
+    pause = int(np.argmax(taken >= before)) + 1
+    assert pause <= block.token_cycle + 100
+    offer["prev"] = ALWAYS.with_low(pause, block.token_cycle + 100)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+    _, middle = sim.record_at(strip_frame, 1, 2)
+    _, reader = sim.record_at(strip_frame, 1, 3)
+    tested = (reader.data >> 117) & 0xF
+    rows = sim.result.rows_issued
+    assert ((middle.data >> 117) & 0xF == 0) == (case.revision == 2)
+    assert sum(rows[middle.token_cycle + 1:reader.token_cycle + 1]) == 9 * tested
+    assert reader.token_cycle - middle.token_cycle > 8 + 9 * tested + 20, "block (1, 3) did not wait for strip 9"
     for k in range(1, len(configs)):
         case.config_writes_for(0, sim, k, configs[k], offset=30)
     check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
@@ -1434,6 +1651,7 @@ def render_case(case):
 
         words = [cycle_base, segment.cycles, segment.exact, segment.end, record_base, len(segment.records),
                  segment.minimum, vector_base, len(sim.vec)] + chunk_words + [segment.kind, segment.taken, 0, 0]
+        words += segment.handed
         assert len(words) == SEGMENT_WORDS
         manifest_segments.extend(words)
 
@@ -1446,10 +1664,13 @@ def render_case(case):
         events.append(line)
 
     total = sum(segment.end for segment in case.segments) + 2000 * len(case.segments)
-    figure = case.figure or (0, 0, 0, 0)
+    figures = case.figure or [(0, 0)]
+    pans = [word for pair in figures[1:] for word in pair]
+    pans += [0] * (2 * PAN_FIGURES - len(pans))
     header = [FORMAT_TAG, 0, CANDIDATES, case.revision, len(case.segments), len(events), len(records),
               len(cycles), int(has_alternates) | (int(case.figure is not None) << 1) | (int(case.test_mode) << 2),
-              figure[0], figure[1], figure[2], total, figure[3], 0, 0]
+              figures[0][0], figures[0][1], case.figure_rows, total, case.figure_frame_last, ROW_BUDGET,
+              len(figures) - 1] + pans
     assert len(header) == MANIFEST_HEADER
     manifest = header + manifest_segments
 
