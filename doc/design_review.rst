@@ -161,3 +161,89 @@ Findings after the first synthesis
        added to reach a size.
      - ``doc/floorplan.rst``; the layout check reports the utilization as a
        listed miss
+
+Findings of the second review
+-----------------------------
+
+The second review worked the plan's stream start, fill and idle rules
+through. Its first, third and fourth cases changed the interface
+("Marker wait", "Fill streams", "Enable cleared"). The last column names the
+testbench run that now covers each case, and the fix column says whether the
+design before that change failed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR14
+     - A core reset or a cleared enable comes after two streams have taken
+       the new frame's marker and before the other two, for example while
+       the reader is late with the current frame's marker. Each stream had
+       locked onto its own marker, so after the restart two streams dropped
+       a whole frame and the four worked on different frames from then on.
+     - serious
+     - Every stream waits at each frame start, and the four markers are
+       taken in one cycle once all four are held (interface, "Marker
+       wait"). The design before the change failed it: with each stream
+       releasing its own marker, 11 of the 13 new reset runs and all 8
+       enable runs fail.
+     - ``core_reset`` (13 resets from 3 cycles before to 30 after a frame
+       start, with one or two markers late); ``enable`` (8 clears and sets
+       near a frame start); the transfer count at every segment end
+   * - DR15
+     - Block ``c`` issues its last row and the reader pauses the previous
+       frame for 100 cycles. Block ``c+1`` has small vectors (or skips every
+       candidate in the second revision) and never waits. Block ``c+2``
+       reads the previous frame 12 pixels to the right, and the ninth pixel
+       of that read lies in strip ``c+8``, the newest strip of block
+       ``c+1``, which is not yet written. A rule that holds only reads of 20
+       pixels or more would read stale pixels there.
+     - serious
+     - None needed. Every read compares its own highest strip with the
+       written count (DR1), so the read waits. The design before the change
+       passed it, and a read whose highest strip is taken one short fails
+       the new frame.
+     - ``frame_edges`` (strip 9 of block row 1 in a 6 x 3 frame, both
+       revisions; the second revision's cases wait for that revision)
+   * - DR16
+     - A steady pan of 16 pixels a frame to the left at phase 8 reads the
+       previous frame 24 pixels to the right, on the newest strip. Every
+       block waited about 13 cycles for the strip of the next block, and a
+       170-block row took about 16,200 cycles against 14,843.
+     - serious
+     - The strip of block ``c+1`` enters once none of block ``c``'s
+       remaining candidates reads its oldest strip in that frame
+       (interface, "Fill streams"). The design before the change failed it.
+     - ``workload`` (pans to the right and left, ``row_cycles_pan_right``
+       13,818 and ``row_cycles_pan_left`` 13,912; the run fails above
+       14,843)
+   * - DR17
+     - Enable cleared while a record waits and the interpolator, bypassed in
+       game mode, holds ``rec_ready`` low. The root gate stayed open for the
+       queue, so the whole core stayed clocked and ``STATUS`` showed it
+       active.
+     - serious
+     - The queue, its handshake and the output credit run behind a gate of
+       their own, and the root gate closes once the row pipeline is empty.
+       The design before the change failed it (``STATUS`` reads core active
+       1 during the wait).
+     - ``enable`` (two records held for 5,000 cycles after the clear,
+       ``STATUS`` read three times, each record taken exactly once)
+   * - DR18
+     - A configuration reset alone in the middle of a frame with enable set.
+       Had the end of the reset started a copy of the reset values, enable
+       would have fallen and the frame would have been dropped.
+     - serious
+     - None needed. The reset clears ``copy pending`` and only a later
+       write starts a copy, so the core goes on with its shadow values. The
+       design before the change passed it, and the existing run already
+       showed every part of the case: a copy started at the end of the reset
+       fails it 25 cycles after the reset.
+     - ``config_reset`` (reset 300 cycles into the first frame, reset
+       values read back, next frame on the shadow values, compared cycle
+       by cycle)
