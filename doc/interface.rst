@@ -380,11 +380,19 @@ queue, streams, fetch, sequencer, shadow registers (to the reset values in
 the register table) and the status crossing. Every ready output and
 ``rec_valid`` are low from the assertion until the core is active again, and
 no transfer is accepted in between, including in the first cycles after the
-reset is released. A record that was offered but not taken is lost. After
-the release the core asks the register side to send its values again; when
-that copy arrives with ``enable`` set, a new run starts as after enabling,
-with every stream waiting for its marker. The register side and its values
-are not touched, and register accesses go on during the core reset.
+reset is released. A record that was offered but not taken is lost. The
+register side and its values are not touched, and register accesses go on
+during the core reset.
+
+From the reset on, the core asks the register side to send its values
+again. The first copy that reaches the core after the release is answered
+without being taken, because its holding register may have been loaded
+before or during the reset. The request stays up, so the register side
+sends its values once more, loaded after the release, and when that copy
+arrives with ``enable`` set a new run starts as after enabling, with every
+stream waiting for its marker. A write acknowledged during the core reset
+is therefore seen from the new run's first frame. The extra copy costs
+about 20 ``core_clk`` cycles between the release and cycle 0.
 
 A **configuration reset** alone (``cfg_rst_n`` low) returns the registers
 to their reset values, clears ``copy pending``, and holds ``csr_ack`` low

@@ -33,6 +33,7 @@ module occ_config_sync (
   logic config_acknowledge;
   logic config_acknowledge_cfg;
   logic config_load;
+  logic config_armed;
   logic [52:0] shadow;
   logic resend_request;
 
@@ -75,8 +76,19 @@ module occ_config_sync (
       .q    (config_request_core)
   );
 
-  // Shadow copy, core side
-  assign config_load = config_request_core && !config_acknowledge;
+  // Shadow copy, core side. The first copy after a core reset is answered
+  // without being taken, because its holding register may have been loaded
+  // before or during the reset; the resend request stays up, so the register
+  // side sends its values again, loaded after the release.
+  assign config_load = config_request_core && !config_acknowledge && config_armed;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      config_armed <= 1'b0;
+    end else if (config_request_core) begin
+      config_armed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
