@@ -216,7 +216,10 @@ are placed beside the pin before the tree is built, so that the ungated
 clock is a short stub and the gated trunk starts at the port. Global
 placement had pulled the gate 500 um away, towards the centre of its 565
 loads. The leaf gates stay where global placement put them, beside the
-registers that they clock.
+registers that they clock. The output queue's gate ``u_queue_gate`` also
+hangs from the ungated clock, because it must run while the root gate is
+shut, and it stays in the east strip beside the queue, so the ungated net
+has two long branches: the stub to the root gate and the run to the queue.
 
 The tree builder balances the leaf-gated branches against the rest of the
 tree, but it puts the 20 SRAM clock pins on a tree of their own, which would

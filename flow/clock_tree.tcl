@@ -13,10 +13,12 @@ set core [$block getCoreArea]
 # cost more clock buffers and more global-route overflow.
 set_max_transition -clock_path 0.22 [get_clocks core_clk]
 
-proc clock_gate_on {net} {
+proc clock_gate_on {net pattern} {
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      return [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL"
+        && [string match $pattern [$inst getName]]} {
+      return $inst
     }
   }
   return ""
@@ -26,11 +28,11 @@ proc clock_gate_on {net} {
 # Global placement pulls the root gate towards the centre of its 565 loads.
 # It goes next to the core_clk pin instead, with the register of its enable,
 # so that the ungated clock stays a short stub and the gated trunk starts at
-# the port.
+# the port. The queue's gate hangs from the same net and stays by the queue.
 set clock_port [$block findBTerm core_clk]
-set root_gate [clock_gate_on [$clock_port getNet]]
+set root_gate [clock_gate_on [$clock_port getNet] u_root_gate.*]
 if {$root_gate eq ""} {
-  error "no clock gate on core_clk"
+  error "no root clock gate on core_clk"
 }
 set pin_box [$clock_port getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
