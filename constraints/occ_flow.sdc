@@ -99,4 +99,8 @@ if {$scan_free} {
     # paths are cut against core_clk.
     set_false_path -from [get_ports {csr_req csr_we csr_addr* csr_wdata*}] -to [get_clocks core_clk]
     set_false_path -from [get_clocks core_clk] -to [get_ports {csr_ack csr_rdata*}]
+
+    # scan_mode only gates the last flop of each chain onto scan_out. It
+    # holds still in every mode of use, so its own path to scan_out is cut.
+    set_false_path -from [get_ports scan_mode] -to [get_ports scan_out*]
 }

@@ -198,6 +198,16 @@ proc remove_unloaded {inst} {
   }
 }
 
+# Test mode select, behind its port buffer where placement gave it one
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set mode_loads [$scan_mode getITerms]
+if {[llength $mode_loads] == 1} {
+  set mode_buffer [[lindex $mode_loads 0] getInst]
+  if {[string match *__buf_* [[$mode_buffer getMaster] getName]]} {
+    set scan_mode [[$mode_buffer findITerm X] getNet]
+  }
+}
+
 set report [open $::env(OCC_SCAN_REPORT) w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [chain_start $block [$block findBTerm scan_in\[$chain\]] $chain]
@@ -223,7 +233,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $flop
   }
 
-  # The port's tie-off gives way to a buffer from the last flop
+  # The port's tie-off gives way to the last flop
   set port [$block findBTerm scan_out\[$chain\]]
   set port_net [$port getNet]
   set tie_drivers {}
@@ -237,10 +247,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach driver $tie_drivers {
     remove_unloaded $driver
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  # The last flop has no reset, so it is gated with scan_mode: scan_out is
+  # then low in functional use, as the interface defines it, from the
+  # first cycle on.
   set box [$previous getBBox]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm X] connect $gated
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $port_net
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
 

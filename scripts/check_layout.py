@@ -30,6 +30,7 @@ DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                     "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
+AND2 = re.compile(r"__and2_\d+$")
 
 
 def read_lef_sizes(paths):
@@ -324,8 +325,21 @@ def check_chains(check, design, report):
     scan_flops = {name for name, component in components.items()
                   if re.search(r"__s(e)?df\w+_\d+$", component["master"])}
 
+    # scan_mode and its buffered copies, which gate the chain ends
+    mode_nets = set()
+    pending = [design["pins"].get("scan_mode", {}).get("net")]
+    while pending:
+        net = pending.pop()
+        if net is None or net in mode_nets:
+            continue
+        mode_nets.add(net)
+        for inst, pin in design["nets"].get(net, []):
+            if inst in components and pin == "A" and BUFFER.search(components[inst]["master"]):
+                pending.append(net_of.get((inst, "X")))
+
     def reached(net, pin_name, seen):
-        # Pins of that name and ports reached from a net, through buffers and inverters
+        # Pins of that name and ports reached from a net, through buffers,
+        # inverters and the AND gates that scan_mode holds open
         found = []
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN":
@@ -333,7 +347,8 @@ def check_chains(check, design, report):
             elif pin == pin_name and inst in scan_flops:
                 found.append(("flop", inst))
             elif inst in components and pin == "A" and (
-                    BUFFER.search(components[inst]["master"]) or INVERTER.search(components[inst]["master"])):
+                    BUFFER.search(components[inst]["master"]) or INVERTER.search(components[inst]["master"])
+                    or (AND2.search(components[inst]["master"]) and net_of.get((inst, "B")) in mode_nets)):
                 output = net_of.get((inst, "X")) or net_of.get((inst, "Y"))
                 if output and output not in seen:
                     seen.add(output)
