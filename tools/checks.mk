@@ -5,7 +5,7 @@ CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CHECK_SIM_CELLS = -DFUNCTIONAL -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 CHECK_SIM_MACROS = tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-.PHONY: xcheck xcheck_case xcheck_placed scan_shift scan_shift_case
+.PHONY: xcheck xcheck_case xcheck_placed xcheck_final scan_shift scan_shift_case
 
 # Four-state run from an unknown start: the RTL, as design.json lists it
 XCHECK_DIR = build/checks_xcheck
@@ -38,6 +38,16 @@ xcheck_placed: $(PLACED_NETLIST)
 	$(XCHECK_SIM) -nospecify $(XCHECK_PLACED_DIR)/occ_placed.v $(CHECK_SIM_MACROS) tb/occ_xcheck_tb.sv \
 	  > $(XCHECK_PLACED_DIR)/xcheck.log 2>&1; \
 	  $(XCHECK_VERDICT) --status $$? $(XCHECK_PLACED_DIR)/xcheck.log
+
+# The final netlist from an unknown start, scan held off. It is the one that
+# sign-off wrote from the routed database (FINAL_NETLIST, scripts/checks.mk).
+XCHECK_FINAL_DIR = build/checks_xcheck_final
+xcheck_final:
+	mkdir -p $(XCHECK_FINAL_DIR)
+	cp $(FINAL_NETLIST) $(XCHECK_FINAL_DIR)/occ_final.v
+	$(XCHECK_SIM) -nospecify $(XCHECK_FINAL_DIR)/occ_final.v $(CHECK_SIM_MACROS) tb/occ_xcheck_tb.sv \
+	  > $(XCHECK_FINAL_DIR)/xcheck.log 2>&1; \
+	  $(XCHECK_VERDICT) --status $$? $(XCHECK_FINAL_DIR)/xcheck.log
 
 # Scan shift through the eight chains of the placed netlist. The flip-flop
 # models get a unit delay, because with none a flip-flop behind more

@@ -45,7 +45,7 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW
   flow/global_route.tcl tools/router_nets.tcl flow/antennas.tcl flow/padding.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS) flow/decap.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS)
-GDS_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_SETTINGS) $(SRAM_KIT_VIEWS) flow/gds_pins.py
+GDS_INPUTS = $(FLOW_RESULTS)/6_final.def $(FLOW_SETTINGS) $(SRAM_KIT_VIEWS) flow/gds_pins.py flow/gds_holes.py
 
 # Each stage is redone when the digest of its inputs changes (Makefile)
 FLOW_SETTINGS_LINE = threads $(NUM_CORES) outline $(OCC_OUTLINE_RULE)
@@ -108,11 +108,13 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_DIR)/route.dig
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_DIR)/final.digest
 	$(ORFS) do-finish
 
-# Merged GDS, with the block's pins on the drawing datatype as well
+# Merged GDS, with the block's pins on the drawing datatype as well and the
+# router's small metal holes filled
 FINAL_GDS = $(FLOW_DIR)/$(DESIGN).gds
 $(FINAL_GDS): $(FLOW_DIR)/gds.digest
 	$(ORFS) do-gds
-	python3 flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $@
+	python3 flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/$(DESIGN)_pins.gds
+	python3 flow/gds_holes.py $(FLOW_DIR)/$(DESIGN)_pins.gds $@
 
 # The placed design as DEF and netlist, for sign-off's early run, the
 # equivalence proof, the layout check and the pictures, and the floorplan as
