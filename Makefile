@@ -6,7 +6,9 @@ FLOW_DIR := $(BUILD_DIR)/flow
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 PLACED_DEF = $(FLOW_DIR)/$(DESIGN)_placed.def
-PLACED_NETLIST = $(FLOW_DIR)/$(DESIGN)_placed.v
+# Fixed, because a netlist named on the command line would become a target
+# of the rule that writes the placed netlist, and be overwritten by it
+override PLACED_NETLIST = $(FLOW_DIR)/$(DESIGN)_placed.v
 NUM_CORES := 8
 OCC_OUTLINE_RULE := aspect
 
@@ -116,7 +118,7 @@ routed_image: $(FLOW_RESULTS)/6_final.def flow/layout_image.tcl
 
 # Own checks beside sign-off, each with the bad case that it must fail on.
 # They run outside CI: make -k own_checks
-OWN_CHECKS := xcheck xcheck_case check_gating check_gating_case scan_shift scan_shift_case
+OWN_CHECKS := xcheck xcheck_case xcheck_placed xcheck_final check_gating check_gating_case scan_shift scan_shift_case
 .PHONY: own_checks check_gating check_gating_case
 own_checks: $(OWN_CHECKS)
 

@@ -3,11 +3,16 @@
 .PHONY: idle_power idle_power_case loop_slack loop_slack_case clock_report clock_report_case
 
 # Inputs
-# The flow and the sign-off run may be redone while a check runs, so every
-# check first copies the final netlist and the parasitics that it reads into
-# its own folder. The parasitics are the sign-off run's extraction per corner.
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-PARASITICS = build/signoff_full/parasitics
+# The netlist and the parasitics both come from the sign-off run: its
+# extraction per corner, and the netlist that it wrote from the same
+# database. The flow's 6_final.v is not used, since any target that writes
+# a netlist of the flow can replace it with another layout's (a placed
+# netlist there left 2,732 drivers without parasitics). The flow and the
+# sign-off run may be redone while a check runs, so every check first copies
+# both into its own folder.
+SIGNOFF_RUN = build/signoff_full
+FINAL_NETLIST = $(SIGNOFF_RUN)/layout/final.v
+PARASITICS = $(SIGNOFF_RUN)/parasitics
 CHECK_KIT = $(PDK_ROOT)/sky130A/libs.ref
 CHECK_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
