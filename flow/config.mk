@@ -78,13 +78,14 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
-# Repair on the global routes aims 30% below the slew limit and 10% below
+# Repair on the global routes aims 30% below the slew limit and 20% below
 # the capacitance limits. Without the first, the detailed routes of the long
 # write-address wires along the east die margin reached 0.73 ns against the
-# 0.5 ns of the SDC at the slow corner. Without the second, an SRAM output
-# ended 0.4% over its limit once extracted.
+# 0.5 ns of the SDC at the slow corner. The second covers the slow corner's
+# maximum RC, which the estimate does not use: with 10%, an SRAM output
+# (dout1[22] of the vector macro) ended at 29.3 fF against 27.56 fF.
 export SLEW_MARGIN = 30
-export CAP_MARGIN = 10
+export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
