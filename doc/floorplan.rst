@@ -121,6 +121,14 @@ channel get a soft placement blockage, so that global placement leaves them
 to repair buffers. The channels are 40.02 um wide, which leaves rows of
 20 um between the halos, each with its own tap.
 
+Channels 0-1 and 2-3 end on the two central macros, so every wire that
+leaves them turns along the strip between its row and that macro until it
+reaches the open middle of the central band. These four turns (from the
+channel to the inner edge of the vector macro, and from the inner edge of
+the ninth macro to the channel) get the same soft blockage as the channels.
+With logic in them, global routing overflowed there by about 450 tracks,
+mostly on met1 and met3.
+
 Pins
 ----
 
@@ -182,8 +190,11 @@ enable on ``scan_en``. After global placement the core is cut into eight
 stripes of equal flop count, and each chain walks four columns of its stripe
 up, down, up and down, from ``scan_in[i]`` to ``scan_out[i]``. A
 synchronizer's first stage is always followed directly by its second stage,
-so that no chain ends on it and its output reaches nothing else. The netlist
-of commit 38ef5d9 has chains of 772 and 773 flops.
+so that no chain ends on it and its output reaches nothing else. The last
+flop of a chain has no reset, so it reaches ``scan_out[i]`` through an AND
+gate with ``scan_mode`` and the port buffer. The port is then low in
+functional use, from the first cycle on. The netlist of commit 38ef5d9 has
+chains of 772 and 773 flops, the frozen one 852 and 853.
 
 Placement
 ---------
@@ -215,7 +226,8 @@ gate ``u_root_gate`` and the ``core_active`` register that drives its enable
 are placed beside the pin before the tree is built, so that the ungated
 clock is a short stub and the gated trunk starts at the port. Global
 placement had pulled the gate 500 um away, towards the centre of its 565
-loads. The leaf gates stay where global placement put them, beside the
+loads, and the placement improvement after the repair did the same again,
+so the gate is fixed on its site next to the pin. The leaf gates stay where global placement put them, beside the
 registers that they clock.
 
 The tree builder balances the leaf-gated branches against the rest of the
@@ -272,24 +284,27 @@ Routing
 
 Global routing keeps a share of each layer's tracks in reserve for the
 detailed router. Among the dense cells of the three bands that is 20% on
-met1 and met2, the platform's own value, and 10% on the layers above. The
+met1 and met2, the platform's own value, and 10% on met3 and met4. The
 halos, the die margins and the channel rows hold no logic (the channel rows
-carry only taps and repair buffers, 4 to 18% of their area), so they keep
-10% on every layer (``flow/global_route.tcl``). These are also the
-places where every net that crosses a macro row must run. The bands get
-their extra reserve on met1 and met2 as region cuts on top of the layers'
-own.
+carry only taps and repair buffers, 4 to 18% of their area), and every net
+that crosses a macro row runs there on met2 and met4. They keep 10% on met1
+and met3, 5% on met2 and none on met4 (``flow/global_route.tcl``). The bands
+get the rest of their reserve as region cuts on top of the layers' own.
+met5 keeps none anywhere: a gcell edge holds only two met5 tracks, so a 10%
+reserve took a third of the layer, and no pin lies on met5.
 
 After the repair that follows the tree, the placement is improved once more
 for wire length and room for routes. The global route then runs up to 100
 rounds, and the repair on its parasitics aims 30% below the slew limit and
 10% below the capacitance limits, since the detailed routes of long wires
 came out up to 46% slower than the estimate. The timing repair that
-follows adds inverter pairs on long paths without that margin, so the
-design repair runs once more after it, in an incremental global route
-(``flow/antennas.tcl``). Antennas are then repaired on the
-global routes with a margin of 30% below the ratios of the rules, and again
-after detailed routing.
+follows adds inverter pairs on long paths without that margin. Antennas are
+then repaired on the global routes with a margin of 30% below the ratios of
+the rules, which adds diodes and repeaters on long nets. The design and hold
+repairs therefore run once more after both, in an incremental global route
+(``flow/antennas.tcl``), with a capacitance margin of 20%, which also covers
+the slow corner's maximum RC. The detailed router cures what antennas are
+left.
 
 The SRAM views give an input pin so little gate area that a single via4 cut
 breaks the antenna rule, and the halo leaves no row near a pin for a diode.
@@ -305,8 +320,12 @@ detailed routing.
 
 The merged GDS has the block's pin shapes on datatype 16 only.
 ``flow/gds_pins.py`` copies the top cell's pin shapes onto the drawing
-datatype 20 of their metal, so that the checks see the wires reach them
-(``build/occ/flow/occ.gds``).
+datatype 20 of their metal, so that the checks see the wires reach them.
+``flow/gds_holes.py`` then fills every metal hole below the kit's least hole
+area (0.14 um2 on met1, met2 and met5, 0.2 um2 on met3 and met4). The router
+does not check these rules, and a net that doubles back beside its own via
+landing can enclose such a hole. A hole lies inside one net's metal, so the
+fill joins nothing (``build/occ/flow/occ.gds``).
 
 Congestion
 ----------
@@ -339,12 +358,15 @@ are estimates from placement wires and ideal clocks. The record in ``runs/``
 gives the causes, the steps between the two columns and what was tried and
 dropped.
 
-After the clock tree and repair, with the reserves of the Routing section
-and the beat registers under their own channels, the global route ends
-about 500 to 700 tracks over the reserve (under 0.1% of the tracks), every
-one on an edge with free tracks. The larger tree of
+Before the turns into the central band were kept for wires and the reserves
+of the Routing section were set by region, the global route after the
+clock tree and repair ended about 500 to 700 tracks over the reserve
+(under 0.1% of the tracks), every one on an edge with free tracks. The larger tree of
 ``runs/r08_antenna_clock_slew.rst`` and the repair after the timing repair
 account for the upper end. They lie in the strips between the macro rows and the
 central macros, and where channel 2-3 meets the central band beside the
 ninth macro. The detailed router clears them in six to nine rounds
-(``runs/r07_first_route.rst``).
+(``runs/r07_first_route.rst``). With both changes the global route ends
+59 tracks over (``runs/r12_congestion_reserves.rst``), at the corner where
+channel 0-1 of the south row opens below the vector macro and in the south
+band below channel 1-2.

@@ -35,8 +35,20 @@ if {$root_gate eq ""} {
 set pin_box [$clock_port getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMin] + 3 * [ord::microns_to_dbu 2.72]}]
+
+# The gate is fixed on a legal site of its row, because the placement
+# improvement after the repair pulled it 450 um back into the central band,
+# and the ungated stub then ran up channel 1-2 on met1 at 0.67 ns of slew.
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] == $root_y && [$row_box xMin] <= $root_x && $root_x < [$row_box xMax]} {
+    set site_width [[$row getSite] getWidth]
+    set root_x [expr {[$row_box xMin] + (($root_x - [$row_box xMin]) / $site_width) * $site_width}]
+    $root_gate setOrient [$row getOrient]
+  }
+}
 $root_gate setLocation $root_x $root_y
-$root_gate setPlacementStatus PLACED
+$root_gate setPlacementStatus FIRM
 
 # The enable comes from its register through repair buffers, which follow
 set enable_net [[$root_gate findITerm GATE] getNet]
