@@ -187,7 +187,7 @@ def check_model(check, corner, rtl_ports, exempt, listing, liberty):
         if model["ports"].get(name) != direction:
             problems.append(f"{name} is {model['ports'].get(name, 'missing')}, the RTL has {direction}")
         elif name not in model["arcs"]:
-            if name in exempt:
+            if name in exempt or name.split("[")[0] in exempt:
                 exempted.append(name)
             else:
                 problems.append(f"{name} has no arc or check")
