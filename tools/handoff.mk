@@ -70,7 +70,9 @@ $(HANDOFF_DIR)/README.rst: doc/handoff.rst
 
 # Checks: the abstract read by openroad, each model read by sta, and every
 # view against the ports of the RTL
-HANDOFF_HELD = scan_en scan_mode
+# Held in functional use: the scan controls, and the scan outputs, which
+# scan_mode holds low
+HANDOFF_HELD = scan_en scan_mode scan_out
 HANDOFF_CHECK = python3 scripts/check_handoff.py --rtl rtl/$(DESIGN).sv --config signoff/$(DESIGN).toml
 
 handoff: $(HANDOFF_VIEWS)
