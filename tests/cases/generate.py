@@ -742,11 +742,13 @@ MARKER_CONFIG = Config(columns=2, rows=2, phase=9, match_threshold=800, occlusio
 
 # (cycle of the reset from the frame start, late sources, cycles late, reset length). The markers
 # are taken together 2 cycles after the last of them is offered, so resets fall before, at and after
-# that cycle. A length of 0 is a pulse of 2 ns.
+# that cycle. A length of 0 is a pulse of 2 ns. The last reset is long enough for the next run's
+# values to be written during it.
 RESET_POINTS = [
     (-3, ("cur",), 10, 3), (0, ("vec",), 10, 0), (1, (), 0, 2), (2, (), 0, 0), (1, ("prev", "next"), 10, 2),
     (2, ("cur",), 10, 1), (5, ("next", "vec"), 12, 0), (9, ("prev",), 8, 4), (11, ("cur", "vec"), 10, 2),
     (12, ("cur",), 10, 0), (13, ("vec",), 10, 3), (20, ("prev", "next"), 6, 1), (30, ("next",), 40, 2),
+    (7, ("prev",), 10, 150),
 ]
 
 # (cycle of the write that clears enable from the frame start, late sources). The late markers come
@@ -777,12 +779,10 @@ def stop_near_frame_starts(case, restart, restore):
         last = index == len(points) - 1
         segment = len(case.segments)
 
-        # The next few frames, which a run of a few thousand cycles cannot pass. Before the last
-        # reset the restore values are written in time for the frame start near it, because the
-        # values that the core asks for after a reset are the ones held when the reset began.
+        # the next few frames, which a run of a few thousand cycles cannot pass
         fill = {name: remaining_fill[name][:4] for name in STREAMS}
         vec = remaining_vec[:4 * config.frame_records]
-        configs = [config, restore] if last and restart == "reset" else [config]
+        configs = [config]
         probe = case.simulate(configs, fill, vec, cycles=8000)
         starts = probe.result.frame_starts
         assert len(starts) > 1, f"{case.name}: no second frame start"
@@ -806,8 +806,9 @@ def stop_near_frame_starts(case, restart, restore):
 
         if restart == "reset":
             if last:
-                case.writes(segment, boundary - 300, config_writes(restore), deadline=boundary)
-            case.event(segment, stop, EV_CORE_RESET, hold, 0b10)
+                restore_during_reset(case, segment, stop, hold, restore)
+            else:
+                case.event(segment, stop, EV_CORE_RESET, hold, 0b10)
             case.add(sim, stop, end=stop + hold + 600, kind=1)
         else:
             cycles = stop + CLEAR_SPAN
@@ -824,6 +825,19 @@ def stop_near_frame_starts(case, restart, restore):
         remaining_fill = {name: case.skip(remaining_fill[name], sim.accepted(name, stop)) for name in STREAMS}
         remaining_vec = remaining_vec[sim.accepted("vec", stop):]
     return frames_done
+
+
+def restore_during_reset(case, segment, stop, hold, restore):
+    """A long core reset with enable left set, during which the next run's values are written. Most
+    writes are acknowledged more than 60 cycles before the new run's cycle 0 and the last one a few
+    cycles before the release, and CONTROL is read in the first configuration cycle after it. The
+    new run's first frame must use the written values."""
+    values = config_writes(restore)
+    case.event(segment, stop, EV_CORE_RESET, hold, 0b11, 1)
+    finish = case.writes(segment, stop + 8, values[:-1])
+    late = stop + hold - 14
+    assert finish + 60 < late
+    case.writes(segment, late, values[-1:])
 
 
 # Runs
