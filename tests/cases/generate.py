@@ -758,6 +758,16 @@ CLEAR_POINTS = [(-1, ("cur",)), (0, ("prev", "next")), (1, ("next",)), (2, ("cur
                 (4, ("prev",)), (10, ("vec",)), (30, ("next", "vec"))]
 CLEAR_SPAN = 160
 
+# (cycle of the write that clears enable from the cycle in which the four markers were taken, late
+# sources, cycles late, sources that pause after their marker). The other streams are transferring
+# while the clear crosses, and a paused stream keeps its ready high.
+CLEAR_AFTER_MARKERS = [(1, (), 0, ()), (2, ("next",), 8, ("vec",)), (3, ("cur", "vec"), 5, ()),
+                       (6, ("prev",), 12, ("vec", "cur")), (15, (), 0, ("vec",))]
+
+# Enable is cleared in the first cycle from these cycles after the frame start in which every fill
+# stream takes a beat.
+CLEAR_MID_FRAME = [240, 470, 650]
+
 # cycles that the output is held off with a cleared enable and two records queued
 QUEUE_WAIT = 5000
 
@@ -766,9 +776,15 @@ def stop_near_frame_starts(case, restart, restore):
     """Runs of MARKER_CONFIG frames, each stopped by a core reset or a cleared enable at a cycle near
     its second frame start, with one or two sources late with their markers. The reader and the
     estimator take up where they stopped, so the next run must start all four streams on one frame.
-    The last stop loads the restore values for the run after. Returns the frames done."""
+    A cleared enable may also come shortly after the markers were taken, or in mid-frame. The last
+    stop loads the restore values for the run after. Returns the frames done."""
     config = MARKER_CONFIG
-    points = RESET_POINTS if restart == "reset" else CLEAR_POINTS
+    if restart == "reset":
+        points = RESET_POINTS
+    else:
+        points = ([("start", delta, late, None, ()) for delta, late in CLEAR_POINTS]
+                  + [("markers",) + point for point in CLEAR_AFTER_MARKERS]
+                  + [("frame", delta, (), 0, ()) for delta in CLEAR_MID_FRAME])
     frames = []
     for _ in range(2 * len(points) + 2):
         layers = random_scene(case, config.columns, config.rows)
@@ -791,9 +807,12 @@ def stop_near_frame_starts(case, restart, restore):
         # late sources offer nothing from their frame's last transfer until the marker is late
         if restart == "reset":
             delta, late, lateness, hold = point
+            anchor = "start"
+            paused = ()
         else:
-            delta, late = point
-            lateness = delta + CLEAR_SPAN + 90
+            anchor, delta, late, lateness, paused = point
+            if lateness is None:
+                lateness = delta + CLEAR_SPAN + 90
         offer = {}
         for name in late:
             final = max(t for t in range(boundary) if probe.result.accept[name][t])
@@ -802,7 +821,17 @@ def stop_near_frame_starts(case, restart, restore):
         assert sim.result.frame_starts[1] == boundary
         take = next(t for t in range(boundary, sim.cycles) if all(sim.result.accept[name][t] for name in ALL_STREAMS))
         assert take == boundary + (lateness + 2 if late else 1), f"{case.name}: markers taken at {take - boundary}"
-        stop = boundary + delta
+        if paused:
+            for name in paused:
+                offer[name] = offer.get(name, ALWAYS).with_low(take + 1, take + CLEAR_SPAN)
+            sim = case.simulate(configs, fill, vec, offer, cycles=8000)
+        if anchor == "start":
+            stop = boundary + delta
+        elif anchor == "markers":
+            stop = take + delta
+        else:
+            stop = next(t for t in range(boundary + delta, sim.cycles)
+                        if all(sim.result.accept[name][t] for name in STREAMS))
 
         if restart == "reset":
             if last:
@@ -812,8 +841,14 @@ def stop_near_frame_starts(case, restart, restore):
             case.add(sim, stop, end=stop + hold + 600, kind=1)
         else:
             cycles = stop + CLEAR_SPAN
-            for name in ALL_STREAMS:
-                assert sum(sim.result.accept[name][stop:cycles]) == 0, f"{case.name}: {name} moves after the clear"
+            if anchor == "start":
+                for name in ALL_STREAMS:
+                    assert sum(sim.result.accept[name][stop:cycles]) == 0, f"{case.name}: {name} moves after the clear"
+            else:
+                moved = sum(sum(sim.result.accept[name][stop:stop + 8]) for name in STREAMS)
+                assert moved > 0, f"{case.name}: no transfer after the clear at {stop - boundary}"
+            assert not any(stop <= end < stop + 60 for end in sim.frame_ends()), \
+                f"{case.name}: a frame ends while the clear at {stop - boundary} crosses"
             case.event(segment, stop, EV_WRITE, CONTROL, 0)
             values = config_writes(restore) if last else []
             finish = case.writes(segment, cycles + 40, values + [(CONTROL, 1)])
