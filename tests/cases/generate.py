@@ -1540,7 +1540,96 @@ def build_back_pressure(case):
         assert not any(cycle - STATUS_SETTLE <= end <= finish + STATUS_SETTLE for end in sim.frame_ends())
         case.settled_status(0, sim, finish + 150, count=2, move=False)
     check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
-    case.add(sim, max(last_take(sim) + 30, check))
+
+    # enable cleared and set again for the stops just past a row's need
+    stop = max(last_take(sim) + 30, check)
+    case.event(0, stop, EV_WRITE, CONTROL, 0)
+    cycles = stop + 100
+    finish = case.writes(0, cycles + 40, config_writes(PAST_NEED_CONFIG) + [(CONTROL, 1)])
+    case.event(0, cycles + 40, EV_ARM)
+    case.add(sim, cycles, exact=stop, end=finish + 600, kind=2)
+    stops_past_need(case)
+
+
+# Frames of one vector each, so that every block tests one candidate and reads window rows y to y + 8
+# of each frame, with the previous frame's last row on a window row whose count past it by 1 or 2
+# has bit 1 set.
+PAST_NEED_CONFIG = Config(3, 3, 8, 700, 250, 40)
+PAST_NEED_VECTORS = [(0, 0), (8, 8), (16, -16), (0, -12), (24, 4), (-16, 20)]
+PAST_NEED_PAUSE = 250
+LIMIT_PAUSE = 40
+
+
+def accept_cycle(sim, name, index):
+    """Cycle in which a source's transfer of the given program index was taken. The lead transfer,
+    which every stream drops in cycle 0, comes before index 0."""
+    seen = -2
+    for cycle, accepted in enumerate(sim.result.accept[name]):
+        seen += accepted
+        if accepted and seen == index:
+            return cycle
+    raise RuntimeError(f"transfer {index} of {name} is never taken")
+
+
+def stops_past_need(case):
+    """At the start of every block row, the previous frame's stream stops one or two beats past
+    the need of the first block's last row while the current or the next frame's stream, or the
+    output credit, holds that row. The hold ends long before the previous frame's stream goes on,
+    so the row issues on a count that stands just past its need with no beat arriving."""
+    config = PAST_NEED_CONFIG
+    frames = []
+    for vector in PAST_NEED_VECTORS:
+        layers = [make_layer(case.rng, config.columns, config.rows, vector, "busy")]
+        frames.append(case.frame(config, layers, [[vector] * config.columns for _ in range(config.rows)]))
+    tail = case.tail_frame(Config(4, 2, 5, 600, 200, 64))
+    fill, vec = case.program(frames, tail)
+    configs = [config] * len(frames) + [tail.config]
+    offer = {name: ALWAYS for name in ALL_STREAMS}
+    rec_ready = ALWAYS
+    roles = ("cur", "next", "credit")
+
+    # each stop is placed in a run with the earlier ones, simulated a little beyond it
+    horizon = 0
+    stops = []
+    for k, vector in enumerate(PAST_NEED_VECTORS):
+        base = k * config.frame_beats
+        positions = window_positions(vector, config.phase)
+        needs = [48 * (((x // 4) + 2) // 2) + y + 8 for x, y in positions]
+        past = next(d for d in (2, 1) if (needs[0] + d) % 48 & 2)
+        for r in range(config.rows):
+            row = r * config.row_beats
+            sim = case.simulate(configs, fill, vec, offer, rec_ready, cycles=horizon + 3000)
+            count = base + row + needs[0] + past
+            stops.append((k, r, count))
+            start = accept_cycle(sim, "prev", count - 1) + 1
+            offer["prev"] = offer["prev"].with_low(start, start + PAST_NEED_PAUSE)
+            horizon = start
+            role = roles[(k + r) % 3] if r > 0 else roles[k % 2]
+            sim = case.simulate(configs, fill, vec, offer, rec_ready, cycles=horizon + 3000)
+            if role == "credit":
+                # the queue holds the records of the row above's last two blocks
+                _, record = sim.record_at(k, r - 1, config.columns - 2)
+                passed = max(accept_cycle(sim, name, base + row + needs[f])
+                             for f, name in enumerate(STREAMS))
+                rec_ready = rec_ready.with_low(record.token_cycle, max(start, passed) + LIMIT_PAUSE)
+            else:
+                f = STREAMS.index(role)
+                limit = accept_cycle(sim, role, base + row + needs[f] - 1) + 1
+                offer[role] = offer[role].with_low(limit, max(limit, start) + LIMIT_PAUSE)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+
+    # The last row of each block row's first block issues after a hold, with the count of the
+    # previous frame's stream standing just past its need and no beat of it in the pin register.
+    for k, r, count in stops:
+        _, record = sim.record_at(k, r, 0)
+        token = record.token_cycle
+        assert sim.result.rows_issued[token - 1] == 0, f"row {r} of frame {k} issues without a hold"
+        assert sim.accepted("prev", token - 1) == count and sim.result.accept["prev"][token - 2] == 0, \
+            f"the previous frame's stream moves at row {r} of frame {k}"
+
+    segment = len(case.segments)
+    case.config_writes_for(segment, sim, len(frames), tail.config)
+    case.add(sim, last_take(sim) + 30)
 
 
 def tie_frame(case, columns):
