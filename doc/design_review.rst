@@ -192,9 +192,10 @@ design before that change failed it.
        wait"). The design before the change failed it: with each stream
        releasing its own marker, 11 of the 13 new reset runs and all 8
        enable runs fail.
-     - ``core_reset`` (13 resets from 3 cycles before to 30 after a frame
+     - ``core_reset`` (14 resets from 3 cycles before to 30 after a frame
        start, with one or two markers late); ``enable`` (8 clears and sets
-       near a frame start); the transfer count at every segment end
+       near a frame start with markers late, 5 just after the markers were
+       taken and 3 in mid-frame); the transfer count at every segment end
    * - DR15
      - Block ``c`` issues its last row and the reader pauses the previous
        frame for 100 cycles. Block ``c+1`` has small vectors (or skips every
