@@ -742,11 +742,13 @@ MARKER_CONFIG = Config(columns=2, rows=2, phase=9, match_threshold=800, occlusio
 
 # (cycle of the reset from the frame start, late sources, cycles late, reset length). The markers
 # are taken together 2 cycles after the last of them is offered, so resets fall before, at and after
-# that cycle. A length of 0 is a pulse of 2 ns.
+# that cycle. A length of 0 is a pulse of 2 ns. The last reset is long enough for the next run's
+# values to be written during it.
 RESET_POINTS = [
     (-3, ("cur",), 10, 3), (0, ("vec",), 10, 0), (1, (), 0, 2), (2, (), 0, 0), (1, ("prev", "next"), 10, 2),
     (2, ("cur",), 10, 1), (5, ("next", "vec"), 12, 0), (9, ("prev",), 8, 4), (11, ("cur", "vec"), 10, 2),
     (12, ("cur",), 10, 0), (13, ("vec",), 10, 3), (20, ("prev", "next"), 6, 1), (30, ("next",), 40, 2),
+    (7, ("prev",), 10, 150),
 ]
 
 # (cycle of the write that clears enable from the frame start, late sources). The late markers come
@@ -756,6 +758,16 @@ CLEAR_POINTS = [(-1, ("cur",)), (0, ("prev", "next")), (1, ("next",)), (2, ("cur
                 (4, ("prev",)), (10, ("vec",)), (30, ("next", "vec"))]
 CLEAR_SPAN = 160
 
+# (cycle of the write that clears enable from the cycle in which the four markers were taken, late
+# sources, cycles late, sources that pause after their marker). The other streams are transferring
+# while the clear crosses, and a paused stream keeps its ready high.
+CLEAR_AFTER_MARKERS = [(1, (), 0, ()), (2, ("next",), 8, ("vec",)), (3, ("cur", "vec"), 5, ()),
+                       (6, ("prev",), 12, ("vec", "cur")), (15, (), 0, ("vec",))]
+
+# Enable is cleared in the first cycle from these cycles after the frame start in which every fill
+# stream takes a beat.
+CLEAR_MID_FRAME = [240, 470, 650]
+
 # cycles that the output is held off with a cleared enable and two records queued
 QUEUE_WAIT = 5000
 
@@ -764,9 +776,15 @@ def stop_near_frame_starts(case, restart, restore):
     """Runs of MARKER_CONFIG frames, each stopped by a core reset or a cleared enable at a cycle near
     its second frame start, with one or two sources late with their markers. The reader and the
     estimator take up where they stopped, so the next run must start all four streams on one frame.
-    The last stop loads the restore values for the run after. Returns the frames done."""
+    A cleared enable may also come shortly after the markers were taken, or in mid-frame. The last
+    stop loads the restore values for the run after. Returns the frames done."""
     config = MARKER_CONFIG
-    points = RESET_POINTS if restart == "reset" else CLEAR_POINTS
+    if restart == "reset":
+        points = RESET_POINTS
+    else:
+        points = ([("start", delta, late, None, ()) for delta, late in CLEAR_POINTS]
+                  + [("markers",) + point for point in CLEAR_AFTER_MARKERS]
+                  + [("frame", delta, (), 0, ()) for delta in CLEAR_MID_FRAME])
     frames = []
     for _ in range(2 * len(points) + 2):
         layers = random_scene(case, config.columns, config.rows)
@@ -777,12 +795,10 @@ def stop_near_frame_starts(case, restart, restore):
         last = index == len(points) - 1
         segment = len(case.segments)
 
-        # The next few frames, which a run of a few thousand cycles cannot pass. Before the last
-        # reset the restore values are written in time for the frame start near it, because the
-        # values that the core asks for after a reset are the ones held when the reset began.
+        # the next few frames, which a run of a few thousand cycles cannot pass
         fill = {name: remaining_fill[name][:4] for name in STREAMS}
         vec = remaining_vec[:4 * config.frame_records]
-        configs = [config, restore] if last and restart == "reset" else [config]
+        configs = [config]
         probe = case.simulate(configs, fill, vec, cycles=8000)
         starts = probe.result.frame_starts
         assert len(starts) > 1, f"{case.name}: no second frame start"
@@ -791,9 +807,12 @@ def stop_near_frame_starts(case, restart, restore):
         # late sources offer nothing from their frame's last transfer until the marker is late
         if restart == "reset":
             delta, late, lateness, hold = point
+            anchor = "start"
+            paused = ()
         else:
-            delta, late = point
-            lateness = delta + CLEAR_SPAN + 90
+            anchor, delta, late, lateness, paused = point
+            if lateness is None:
+                lateness = delta + CLEAR_SPAN + 90
         offer = {}
         for name in late:
             final = max(t for t in range(boundary) if probe.result.accept[name][t])
@@ -802,17 +821,34 @@ def stop_near_frame_starts(case, restart, restore):
         assert sim.result.frame_starts[1] == boundary
         take = next(t for t in range(boundary, sim.cycles) if all(sim.result.accept[name][t] for name in ALL_STREAMS))
         assert take == boundary + (lateness + 2 if late else 1), f"{case.name}: markers taken at {take - boundary}"
-        stop = boundary + delta
+        if paused:
+            for name in paused:
+                offer[name] = offer.get(name, ALWAYS).with_low(take + 1, take + CLEAR_SPAN)
+            sim = case.simulate(configs, fill, vec, offer, cycles=8000)
+        if anchor == "start":
+            stop = boundary + delta
+        elif anchor == "markers":
+            stop = take + delta
+        else:
+            stop = next(t for t in range(boundary + delta, sim.cycles)
+                        if all(sim.result.accept[name][t] for name in STREAMS))
 
         if restart == "reset":
             if last:
-                case.writes(segment, boundary - 300, config_writes(restore), deadline=boundary)
-            case.event(segment, stop, EV_CORE_RESET, hold, 0b10)
+                restore_during_reset(case, segment, stop, hold, restore)
+            else:
+                case.event(segment, stop, EV_CORE_RESET, hold, 0b10)
             case.add(sim, stop, end=stop + hold + 600, kind=1)
         else:
             cycles = stop + CLEAR_SPAN
-            for name in ALL_STREAMS:
-                assert sum(sim.result.accept[name][stop:cycles]) == 0, f"{case.name}: {name} moves after the clear"
+            if anchor == "start":
+                for name in ALL_STREAMS:
+                    assert sum(sim.result.accept[name][stop:cycles]) == 0, f"{case.name}: {name} moves after the clear"
+            else:
+                moved = sum(sum(sim.result.accept[name][stop:stop + 8]) for name in STREAMS)
+                assert moved > 0, f"{case.name}: no transfer after the clear at {stop - boundary}"
+            assert not any(stop <= end < stop + 60 for end in sim.frame_ends()), \
+                f"{case.name}: a frame ends while the clear at {stop - boundary} crosses"
             case.event(segment, stop, EV_WRITE, CONTROL, 0)
             values = config_writes(restore) if last else []
             finish = case.writes(segment, cycles + 40, values + [(CONTROL, 1)])
@@ -824,6 +860,19 @@ def stop_near_frame_starts(case, restart, restore):
         remaining_fill = {name: case.skip(remaining_fill[name], sim.accepted(name, stop)) for name in STREAMS}
         remaining_vec = remaining_vec[sim.accepted("vec", stop):]
     return frames_done
+
+
+def restore_during_reset(case, segment, stop, hold, restore):
+    """A long core reset with enable left set, during which the next run's values are written. Most
+    writes are acknowledged more than 60 cycles before the new run's cycle 0 and the last one a few
+    cycles before the release, and CONTROL is read in the first configuration cycle after it. The
+    new run's first frame must use the written values."""
+    values = config_writes(restore)
+    case.event(segment, stop, EV_CORE_RESET, hold, 0b11, 1)
+    finish = case.writes(segment, stop + 8, values[:-1])
+    late = stop + hold - 14
+    assert finish + 60 < late
+    case.writes(segment, late, values[-1:])
 
 
 # Runs
@@ -1491,7 +1540,96 @@ def build_back_pressure(case):
         assert not any(cycle - STATUS_SETTLE <= end <= finish + STATUS_SETTLE for end in sim.frame_ends())
         case.settled_status(0, sim, finish + 150, count=2, move=False)
     check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
-    case.add(sim, max(last_take(sim) + 30, check))
+
+    # enable cleared and set again for the stops just past a row's need
+    stop = max(last_take(sim) + 30, check)
+    case.event(0, stop, EV_WRITE, CONTROL, 0)
+    cycles = stop + 100
+    finish = case.writes(0, cycles + 40, config_writes(PAST_NEED_CONFIG) + [(CONTROL, 1)])
+    case.event(0, cycles + 40, EV_ARM)
+    case.add(sim, cycles, exact=stop, end=finish + 600, kind=2)
+    stops_past_need(case)
+
+
+# Frames of one vector each, so that every block tests one candidate and reads window rows y to y + 8
+# of each frame, with the previous frame's last row on a window row whose count past it by 1 or 2
+# has bit 1 set.
+PAST_NEED_CONFIG = Config(3, 3, 8, 700, 250, 40)
+PAST_NEED_VECTORS = [(0, 0), (8, 8), (16, -16), (0, -12), (24, 4), (-16, 20)]
+PAST_NEED_PAUSE = 250
+LIMIT_PAUSE = 40
+
+
+def accept_cycle(sim, name, index):
+    """Cycle in which a source's transfer of the given program index was taken. The lead transfer,
+    which every stream drops in cycle 0, comes before index 0."""
+    seen = -2
+    for cycle, accepted in enumerate(sim.result.accept[name]):
+        seen += accepted
+        if accepted and seen == index:
+            return cycle
+    raise RuntimeError(f"transfer {index} of {name} is never taken")
+
+
+def stops_past_need(case):
+    """At the start of every block row, the previous frame's stream stops one or two beats past
+    the need of the first block's last row while the current or the next frame's stream, or the
+    output credit, holds that row. The hold ends long before the previous frame's stream goes on,
+    so the row issues on a count that stands just past its need with no beat arriving."""
+    config = PAST_NEED_CONFIG
+    frames = []
+    for vector in PAST_NEED_VECTORS:
+        layers = [make_layer(case.rng, config.columns, config.rows, vector, "busy")]
+        frames.append(case.frame(config, layers, [[vector] * config.columns for _ in range(config.rows)]))
+    tail = case.tail_frame(Config(4, 2, 5, 600, 200, 64))
+    fill, vec = case.program(frames, tail)
+    configs = [config] * len(frames) + [tail.config]
+    offer = {name: ALWAYS for name in ALL_STREAMS}
+    rec_ready = ALWAYS
+    roles = ("cur", "next", "credit")
+
+    # each stop is placed in a run with the earlier ones, simulated a little beyond it
+    horizon = 0
+    stops = []
+    for k, vector in enumerate(PAST_NEED_VECTORS):
+        base = k * config.frame_beats
+        positions = window_positions(vector, config.phase)
+        needs = [48 * (((x // 4) + 2) // 2) + y + 8 for x, y in positions]
+        past = next(d for d in (2, 1) if (needs[0] + d) % 48 & 2)
+        for r in range(config.rows):
+            row = r * config.row_beats
+            sim = case.simulate(configs, fill, vec, offer, rec_ready, cycles=horizon + 3000)
+            count = base + row + needs[0] + past
+            stops.append((k, r, count))
+            start = accept_cycle(sim, "prev", count - 1) + 1
+            offer["prev"] = offer["prev"].with_low(start, start + PAST_NEED_PAUSE)
+            horizon = start
+            role = roles[(k + r) % 3] if r > 0 else roles[k % 2]
+            sim = case.simulate(configs, fill, vec, offer, rec_ready, cycles=horizon + 3000)
+            if role == "credit":
+                # the queue holds the records of the row above's last two blocks
+                _, record = sim.record_at(k, r - 1, config.columns - 2)
+                passed = max(accept_cycle(sim, name, base + row + needs[f])
+                             for f, name in enumerate(STREAMS))
+                rec_ready = rec_ready.with_low(record.token_cycle, max(start, passed) + LIMIT_PAUSE)
+            else:
+                f = STREAMS.index(role)
+                limit = accept_cycle(sim, role, base + row + needs[f] - 1) + 1
+                offer[role] = offer[role].with_low(limit, max(limit, start) + LIMIT_PAUSE)
+    sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
+
+    # The last row of each block row's first block issues after a hold, with the count of the
+    # previous frame's stream standing just past its need and no beat of it in the pin register.
+    for k, r, count in stops:
+        _, record = sim.record_at(k, r, 0)
+        token = record.token_cycle
+        assert sim.result.rows_issued[token - 1] == 0, f"row {r} of frame {k} issues without a hold"
+        assert sim.accepted("prev", token - 1) == count and sim.result.accept["prev"][token - 2] == 0, \
+            f"the previous frame's stream moves at row {r} of frame {k}"
+
+    segment = len(case.segments)
+    case.config_writes_for(segment, sim, len(frames), tail.config)
+    case.add(sim, last_take(sim) + 30)
 
 
 def tie_frame(case, columns):
