@@ -234,7 +234,8 @@ design before that change failed it.
        The design before the change failed it (``STATUS`` reads core active
        1 during the wait).
      - ``enable`` (two records held for 5,000 cycles after the clear,
-       ``STATUS`` read three times, each record taken exactly once)
+       ``STATUS`` read three times, each record taken exactly once);
+       ``make idle_power``, whose idle window now has a record waiting
    * - DR18
      - A configuration reset alone in the middle of a frame with enable set.
        Had the end of the reset started a copy of the reset values, enable
