@@ -8,7 +8,7 @@ at their causes, in the specification and the reference model first
 handled. A sixth fault, in the register copy after a core reset, was found
 by the new reset tests and fixed too (commit d64dd1b). Each case has a
 directed test that was seen to fail on a scratch copy of the RTL with the
-old behaviour (``tb/README.rst``, "Old behaviours").
+old behaviour (testbench README, "Checks seen to fail").
 
 Streams locked to different frames (DR14)
 -----------------------------------------
