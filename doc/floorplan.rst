@@ -121,14 +121,6 @@ channel get a soft placement blockage, so that global placement leaves them
 to repair buffers. The channels are 40.02 um wide, which leaves rows of
 20 um between the halos, each with its own tap.
 
-Channels 0-1 and 2-3 end on the two central macros, so every wire that
-leaves them turns along the strip between its row and that macro until it
-reaches the open middle of the central band. These four turns (from the
-channel to the inner edge of the vector macro, and from the inner edge of
-the ninth macro to the channel) get the same soft blockage as the channels.
-With logic in them, global routing overflowed there by about 450 tracks,
-mostly on met1 and met3.
-
 Pins
 ----
 
@@ -284,14 +276,13 @@ Routing
 
 Global routing keeps a share of each layer's tracks in reserve for the
 detailed router. Among the dense cells of the three bands that is 20% on
-met1 and met2, the platform's own value, and 10% on met3 and met4. The
+met1 and met2, the platform's own value, and 10% on the layers above. The
 halos, the die margins and the channel rows hold no logic (the channel rows
-carry only taps and repair buffers, 4 to 18% of their area), and every net
-that crosses a macro row runs there on met2 and met4. They keep 10% on met1
-and met3, 5% on met2 and none on met4 (``flow/global_route.tcl``). The bands
-get the rest of their reserve as region cuts on top of the layers' own.
-met5 keeps none anywhere: a gcell edge holds only two met5 tracks, so a 10%
-reserve took a third of the layer, and no pin lies on met5.
+carry only taps and repair buffers, 4 to 18% of their area), so they keep
+10% on every layer (``flow/global_route.tcl``). These are also the
+places where every net that crosses a macro row must run. The bands get
+their extra reserve on met1 and met2 as region cuts on top of the layers'
+own.
 
 After the repair that follows the tree, the placement is improved once more
 for wire length and room for routes. The global route then runs up to 100
@@ -304,7 +295,7 @@ the rules, which adds diodes and repeaters on long nets. The design and hold
 repairs therefore run once more after both, in an incremental global route
 (``flow/antennas.tcl``), with a capacitance margin of 20%, which also covers
 the slow corner's maximum RC. The detailed router cures what antennas are
-left.
+left, with cells of its own where bridges do not serve.
 
 The SRAM views give an input pin so little gate area that a single via4 cut
 breaks the antenna rule, and the halo leaves no row near a pin for a diode.
@@ -358,15 +349,16 @@ are estimates from placement wires and ideal clocks. The record in ``runs/``
 gives the causes, the steps between the two columns and what was tried and
 dropped.
 
-Before the turns into the central band were kept for wires and the reserves
-of the Routing section were set by region, the global route after the
-clock tree and repair ended about 500 to 700 tracks over the reserve
-(under 0.1% of the tracks), every one on an edge with free tracks. The larger tree of
+After the clock tree and repair, with the reserves of the Routing section
+and the beat registers under their own channels, the global route ends
+about 500 to 700 tracks over the reserve (under 0.1% of the tracks), every
+one on an edge with free tracks. The larger tree of
 ``runs/r08_antenna_clock_slew.rst`` and the repair after the timing repair
 account for the upper end. They lie in the strips between the macro rows and the
 central macros, and where channel 2-3 meets the central band beside the
 ninth macro. The detailed router clears them in six to nine rounds
-(``runs/r07_first_route.rst``). With both changes the global route ends
-59 tracks over (``runs/r12_congestion_reserves.rst``), at the corner where
-channel 0-1 of the south row opens below the vector macro and in the south
-band below channel 1-2.
+(``runs/r07_first_route.rst``). Keeping the channel mouths free of logic
+and lowering the reserves in the channels took the overflow to 59 tracks,
+but the detailed routes then detoured, and 13 to 21 pins broke the slew
+limit at the slow corner, so the reserves stay as above
+(``runs/r13_reserves_and_slew.rst``).

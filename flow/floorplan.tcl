@@ -91,38 +91,6 @@ foreach y [list $south_y $north_y] {
   }
 }
 
-# Channel mouths under the central macros
-# Channels 0-1 and 2-3 end on the vector macro and the ninth macro, so every
-# wire that leaves them turns along the strip between its row and that macro
-# towards the open middle of the band. Global placement had filled these
-# turns with logic, and global routing overflowed there. They take only
-# repair buffers, like the channels.
-set halo $::env(OCC_MACRO_HALO)
-set south_top [expr {$south_y + $window_height}]
-foreach macro [list $vector $window(cur,2)] {
-  set box [$macro getBBox]
-  set macro_left [ord::dbu_to_microns [$box xMin]]
-  set macro_right [ord::dbu_to_microns [$box xMax]]
-  set macro_bottom [ord::dbu_to_microns [$box yMin]]
-  set macro_top [ord::dbu_to_microns [$box yMax]]
-  set inner_east [expr {$macro_left + $macro_right < $core_left + $core_right}]
-  for {set column 0} {$column < 3} {incr column} {
-    set x0 [expr {$column_x($column) + $window_width}]
-    set x1 $column_x([expr {$column + 1}])
-    if {$x0 < $macro_left || $x1 > $macro_right} {
-      continue
-    }
-    if {$inner_east} {
-      set x1 [expr {$macro_right + $halo}]
-    } else {
-      set x0 [expr {$macro_left - $halo}]
-    }
-    create_blockage -region [list $x0 $south_top $x1 $macro_bottom] -soft
-    create_blockage -region [list $x0 $macro_top $x1 $north_y] -soft
-    puts [format "floorplan: channel mouth %.2f to %.2f um kept for wires" $x0 $x1]
-  }
-}
-
 # Pins
 # Each group is spread evenly along its share of one edge. place_pin moves
 # a pin to the nearest free track, so close targets never collide.

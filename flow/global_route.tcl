@@ -4,23 +4,15 @@
 source [file join [file dirname [info script]] padding.tcl]
 
 # The reserve on met1 and met2 is for pin access and vias among dense
-# cells, and 10% on met3 and met4 for the detailed router's detours. Halos
-# and die margins hold no rows, and the channel rows only taps and repair
-# buffers (4 to 18% of their area after the clock tree), while every net
-# that crosses a macro row runs there, on met2 and met4. These open regions
-# therefore keep 5% on met2, for the vias down to those few cells, and none
-# on met4, and the three bands get the rest of their reserves as region
-# cuts, which come on top of the layer's own. With 10% on both layers
-# everywhere, channel 2-3 of the north row and channel 1-2 of the south row
-# overflowed by one track in nearly every gcell of their length.
-#
-# met5 keeps no reserve at all. A gcell edge holds only two met5 tracks, so
-# 10% cost a third of the layer (63,855 of 96,822 tracks), and no cell or
-# macro pin lies on met5.
-array set open_reserve {met1 0.1 met2 0.05 met3 0.1 met4 0.0 met5 0.0}
-set row_reserve {met1 0.2 met2 0.2 met4 0.1}
+# cells. Halos and die margins hold no rows, and the channel rows only taps
+# and repair buffers (4 to 18% of their area after the clock tree), while
+# every net that crosses a macro row runs there. So they keep the reserve
+# of the upper layers, and the three bands get the rest of theirs as region
+# cuts, which come on top of the layer's own.
+set open_reserve 0.1
+set row_reserve {met1 0.2 met2 0.2}
 foreach layer {met1 met2 met3 met4 met5} {
-  set_global_routing_layer_adjustment $layer $open_reserve($layer)
+  set_global_routing_layer_adjustment $layer $open_reserve
 }
 
 set block [ord::get_db_block]
@@ -65,7 +57,7 @@ set regions [list \
   [list $core_left [expr {$north_top + $halo}] $core_right $core_top]]
 
 foreach {layer reserve} $row_reserve {
-  set cut [expr {1.0 - (1.0 - $reserve) / (1.0 - $open_reserve($layer))}]
+  set cut [expr {1.0 - (1.0 - $reserve) / (1.0 - $open_reserve)}]
   foreach region $regions {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $cut
   }
