@@ -93,6 +93,52 @@ figure on a path through a macro is an estimate.
      - 1 (m4.7, kit deck)
      - as r08
 
+   * - :doc:`r10_final_netlist_parasitics`
+     - 9055df1
+     - GDS of r09, extraction only
+     - as r09
+     - 0.0
+     - as r09
+     - 564
+     - 1 (m4.7, filled by the new GDS step)
+     - as r08
+   * - :doc:`r11_channel_mouths`
+     - 165d9ea, root gate not fixed
+     - GDS, electrical and timing checks
+     - +0.56
+     - 0.0
+     - +0.09
+     - 152
+     - 0
+     - not measured
+   * - :doc:`r12_placement_trials`
+     - trials on 165d9ea
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 718, 3,577 and 1,472
+     - n/a
+     - not measured
+   * - :doc:`r13_reserves_and_slew`
+     - 165d9ea and trials
+     - GDS, electrical and timing checks
+     - +0.55 (+0.18 to +0.69 in the trials)
+     - 0.0
+     - +0.02
+     - 59 (59 to 566 in the trials)
+     - 0
+     - not measured
+   * - :doc:`r14_whole_signoff`
+     - 15ac8eb
+     - GDS, whole sign-off
+     - +0.21
+     - 0.0
+     - +0.05
+     - 566
+     - 2 (ct.1_b, kit deck)
+     - 444,830
+
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
 route after the clock tree, with the reserves of ``doc/floorplan.rst``
