@@ -51,9 +51,28 @@ setup slack come with the tree that is now built from the root gate next
 to the pin. With the gate in the central band (r11) the typical clock slew
 was 126 ps and the setup slack 0.56 ns, but that placement also held the
 channel mouths free, so the two are not yet separated. The two ct.1_b
-markers (an mcon over 0.17 um long at x = 578.57 um) have not been traced.
+markers are one contact: the router dropped an li1-to-met1 via at
+(578.63, 477.19) um so that its cut overlaps the cell's own mcon of an
+``sdfstp_4`` by 0.045 um, and the two cuts merge into one 0.295 um long.
+The router's checker sees a cell shape and a via, each of legal size.
 Scan chains of 852 and 853 flops pass the layout check, and the placed
 netlist is proved equal to the RTL (``make equivalence``).
 
-Not run here: the layout check's bad case and ``runs/signoff.csv`` was not
+The own checks of ``make signoff`` on the same run:
+
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+``xcheck``             no control output unknown after reset, RTL              PASS
+``xcheck_placed``      0 unknown control outputs in 1,440 core cycles          PASS
+``xcheck_final``       0 unknown control outputs in 1,440 core cycles, final   PASS
+                       netlist as sign-off wrote it
+``check_gating``       96.77% of flops behind a clock gate (6,599 of 6,819)    PASS
+``scan_shift``         8 of 8 chains shift through 852 to 853 flops            PASS
+``loop_slack``         4.695 ns (limit 1.0 ns), 465 drivers without            PASS
+                       parasitics
+``clock_report``       macros against registers -0.023 ns (ss), -0.007 ns (ff) PASS
+=====================  ======================================================  ======
+
+Each bad case (``*_case``) failed as it must. ``runs/signoff.csv`` was not
 recorded again, since the run failed.
