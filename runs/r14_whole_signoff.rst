@@ -67,6 +67,8 @@ Check                  Figure                                                  R
 ``xcheck_placed``      0 unknown control outputs in 1,440 core cycles          PASS
 ``xcheck_final``       0 unknown control outputs in 1,440 core cycles, final   PASS
                        netlist as sign-off wrote it
+``idle_power``         0.958 of 35.372 mW of standard-cell power, 2.71%        PASS
+                       (limit 15%), typical corner, sign-off's netlist
 ``check_gating``       96.77% of flops behind a clock gate (6,599 of 6,819)    PASS
 ``scan_shift``         8 of 8 chains shift through 852 to 853 flops            PASS
 ``loop_slack``         4.695 ns (limit 1.0 ns), 465 drivers without            PASS
