@@ -16,6 +16,14 @@ check_placement -verbose
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The hold repair's delay cells are weak, and one that lands on a long net
+# left three pins at 0.57 ns against 0.5 ns (runs r14). The design repair
+# runs again after it, and then the hold repair once more for the few short
+# paths that its resizing made faster (three register-file paths missed
+# hold by up to 33 ps at the fast corner without it).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
