@@ -138,6 +138,24 @@ figure on a path through a macro is an estimate.
      - 566
      - 2 (ct.1_b, kit deck)
      - 444,830
+   * - :doc:`r15_review_cases`
+     - 4234a67, d64dd1b
+     - RTL, bench and reference model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,170 cells and 6,831 registers after synthesis (26,112 and 6,819 at the freeze)
+   * - :doc:`r16_whole_signoff`
+     - bfafd1b
+     - GDS, whole sign-off (recorded)
+     - +0.556
+     - 0.0
+     - +0.108
+     - 1,096 (final congestion table)
+     - 0 (kit deck)
+     - 453,411
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
@@ -154,3 +172,8 @@ The outline was fixed with it: die 2059.42 x 1471.52 um (3.030 mm2), core
 2039.18 x 1449.76 um, from the frozen scan netlist's 346,272 um2 of cells
 (DR13). Since then an RTL change needs a reason from a report, a review or a
 failing test.
+
+Two changes followed, both with the outline kept. Commit 4234a67 fixed three
+cases of a second review of the plan (marker wait, early strip release,
+output queue gate), and commit d64dd1b the register copy after a core reset
+that its new tests found (``r15_review_cases``).
