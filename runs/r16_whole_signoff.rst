@@ -74,3 +74,30 @@ Global routing again ended over its reserve before detailed routing, with
 on the worst horizontal and 5 on the worst vertical gcell edge), and
 detailed routing ended clean. The rule of starting detailed routing only at
 zero overflow stays broken, as in r14.
+
+The project's own checks on the same run (``make -k own_checks`` and the
+checks of ``scripts/checks.mk``, reading the netlist and the extraction
+that sign-off wrote):
+
+=====================  ======================================================  ======
+Check                  Figure                                                  Result
+=====================  ======================================================  ======
+``xcheck``             no control output unknown after reset, RTL              PASS
+``xcheck_placed``      0 unknown control outputs, placed netlist               PASS
+``xcheck_final``       0 unknown control outputs, final netlist                PASS
+``idle_power``         1.514 of 37.164 mW of standard-cell power, 4.07%        PASS
+                       (limit 15%), typical corner, a record waiting for
+                       ``rec_ready`` through the idle window
+``check_gating``       96.75% of flops behind a clock gate (6,609 of 6,831)    PASS
+``scan_shift``         8 of 8 chains shift through 853 to 854 flops            PASS
+``loop_slack``         2.141 ns (limit 1.0 ns)                                 PASS
+``clock_report``       macros against registers -0.013 ns (ss), +0.000 ns      PASS
+                       (ff)
+=====================  ======================================================  ======
+
+Each bad case failed as it must. The idle figure is higher than r14's
+2.71% because the idle window now holds a waiting record, which keeps the
+queue's gate open, and the workload run now holds the two pan frames. The
+loop slack is lower than r14's 4.695 ns, since the marker wait and the
+strip release add a few gates after the step decision; it keeps more than
+twice the 1.0 ns that the second revision needs.
