@@ -98,6 +98,9 @@ Check                  Figure                                                  R
 Each bad case failed as it must. The idle figure is higher than r14's
 2.71% because the idle window now holds a waiting record, which keeps the
 queue's gate open, and the workload run now holds the two pan frames. The
-loop slack is lower than r14's 4.695 ns, since the marker wait and the
-strip release add a few gates after the step decision; it keeps more than
-twice the 1.0 ns that the second revision needs.
+loop slack is lower than r14's 4.695 ns. Its worst end is now the frame
+counter, which the step decision enables at a frame's last token
+(``u_sequencer.frame_count[7]``); the window ready registers keep 3.80 ns
+and the sequencer's clock gates 3.67 ns. The cause of the drop was not
+traced. The loop keeps more than twice the 1.0 ns that the second revision
+needs.
