@@ -22,9 +22,11 @@ its east end.
 The full design has been taken from RTL to a routed, filled GDS with scan
 and a clock tree, and through the whole sign-off on the layout of commit
 bfafd1b ([r16](runs/r16_whole_signoff.rst)). The design is **not signed
-off**. With `signoff/pending` as it now stands, that run's results give
-`SIGNOFF OPEN`: every check passes except three pins, each listed with its
-figure, and the project's own checks pass except the starting utilization.
+off**. The run ended `SIGNOFF FAIL`, but only on two rows of
+`signoff/pending` that nothing failed under any more (both since removed);
+every other check passed except three pins, each listed with its figure.
+The project's own checks pass except the starting utilization. The run was
+not repeated with the new pending list.
 
 - Closed since r09: the met4 hole, the antenna-repair slew and SRAM-load
   misses, the unknown `scan_out` of the final netlist, and the loop and
