@@ -186,6 +186,38 @@ foreach line $sram_report {
   puts "sram clock: $line"
 }
 
+# Weak clock leaves
+# Sign-off limits the clock slew at register pins to 150 ps at the typical
+# corner. A leaf that the tree builder drove with a size-1 cell reached
+# 153.8 ps there on two registers (runs r16), so every size-1 driver of
+# register clock pins takes the size-2 cell of its kind.
+set weak_leaves 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv))_1$} [[$inst getMaster] getName] -> kind]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} {
+    continue
+  }
+  set clocks_registers 0
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
+      set clocks_registers 1
+    }
+  }
+  if {$clocks_registers} {
+    replace_cell [$inst getName] ${kind}_2
+    incr weak_leaves
+  }
+}
+puts "clock tree: $weak_leaves size-1 leaf drivers of register clocks take size 2"
+
 # Port budgets
 # The SDC counts the port delays from the mean clock arrival at the
 # registers once the tree is built, so it is read again here.
