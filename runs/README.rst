@@ -156,6 +156,15 @@ figure on a path through a macro is an estimate.
      - 1,096 (final congestion table)
      - 0 (kit deck)
      - 453,411
+   * - :doc:`r17_clock_leaves`
+     - f0da05a
+     - GDS, whole sign-off (recorded)
+     - +0.703
+     - 0.0
+     - +0.109
+     - 991 (final congestion table)
+     - 0 (kit deck)
+     - 453,185
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
