@@ -300,12 +300,10 @@ foreach point $points {
 puts "ECO: [llength $points] pins moved to the new cones"
 
 # Clock
-# A new flop hangs on a leaf net below its clock gate, the one whose
-# registers lie nearest, and goes among those registers. A leaf net is one
-# that clocks rising-edge registers already, so its polarity is right
-# whatever the tree did on the way. Each leaf takes two new flops at most:
-# eight on one leaf, placed by their data pins, left its registers at 201 ps
-# of clock slew against the 150 ps that sign-off allows.
+# A new flop hangs on the leaf net below its clock gate whose driver is
+# nearest. A leaf net is one that clocks rising-edge registers already, so
+# its polarity is right whatever the tree did on the way. The timing round
+# after the route chooses the leaves once more, from where the flops ended.
 proc leaf_nets {gate} {
   set leaves {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -334,20 +332,6 @@ proc leaf_nets {gate} {
   return [dict values $leaves]
 }
 
-proc sink_centre {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [centre [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  return [list [median $xs] [median $ys]]
-}
-
-set flops_on_leaf {}
 dict for {flop gate_name} $new_flops {
   set gate [$block findInst [db_name $gate_name]]
   if {$gate eq "NULL"} {
@@ -356,10 +340,7 @@ dict for {flop gate_name} $new_flops {
   lassign [dict get $place $flop] x y
   set best ""
   foreach net [leaf_nets $gate] {
-    if {[dict exists $flops_on_leaf [$net getName]] && [dict get $flops_on_leaf [$net getName]] >= 2} {
-      continue
-    }
-    lassign [sink_centre $net] u v
+    lassign [net_source $net] u v
     set distance [expr {abs($u - $x) + abs($v - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -367,11 +348,9 @@ dict for {flop gate_name} $new_flops {
     }
   }
   if {$best eq ""} {
-    error "ECO: no leaf net below $gate_name with room for [$flop getName]"
+    error "ECO: no leaf net below $gate_name"
   }
   join_net [$flop findITerm CLK] $best
-  dict incr flops_on_leaf [$best getName]
-  dict set place $flop [sink_centre $best]
   puts "ECO: [$flop getName] on leaf [$best getName] of $gate_name"
 }
 
@@ -510,10 +489,11 @@ proc hold_base {} {
   return [list $cells $nets]
 }
 
+# The base cells stay locked until the route is done, so that the antenna
+# repair's diodes do not shift them either
 proc release {held} {
   lassign $held cells nets
   foreach inst $cells {
-    $inst setPlacementStatus PLACED
     $inst setDoNotTouch 0
   }
   foreach net $nets {
@@ -644,11 +624,11 @@ repair_antennas
 
 # The router stops a call once its count of violations falls too slowly to
 # reach none within its time limit, and a further call with another seed
-# goes on from its wires. A limit of an hour stopped one call after 460 s
-# at 2,348 violations, so the first call gets three. A third call, with a
-# third seed, took a route of 83 violations back to 1,452, so there are two.
+# goes on from its wires. Here a first call of an hour left 47 violations
+# and the second none. A third call, with a third seed, once took a route of
+# 83 violations back to 1,452, so there are two.
 set drc_report $::env(REPORTS_DIR)/5_eco_route_drc.rpt
-foreach {seed seconds} {0 10800 1 3600} {
+foreach {seed seconds} {0 3600 1 1800} {
   detailed_route -output_drc $drc_report -verbose 1 -or_seed $seed -droute_time_limit $seconds
   set stream [open $drc_report]
   set violations [regexp -all -line {^violation type} [read $stream]]
@@ -697,6 +677,9 @@ foreach {label value} [list cells_added $added cells_removed $removed cells_move
 }
 close $counts
 
+foreach inst [lindex $held 0] {
+  $inst setPlacementStatus PLACED
+}
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 write_sdc $::env(RESULTS_DIR)/5_route.sdc

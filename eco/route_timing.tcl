@@ -75,6 +75,120 @@ foreach net [$block getNets] {
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# Clock leaves of the new flops
+# Each new flop moves to the leaf net below its clock gate whose registers
+# lie nearest to it, two new flops a leaf at most. On the leaves that the
+# ECO stage chose by their drivers, eight flops on one leaf left 22 register
+# clock pins at up to 201 ps against the 150 ps that sign-off allows.
+proc repeater {inst} {
+  return [regexp {__(buf\w*|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc clock_gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return $driver
+    }
+    if {![repeater $driver]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc leaf_nets {gate} {
+  set leaves {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+        if {[$master findMTerm CLK_N] eq "NULL"} {
+          dict set leaves [$net getName] $net
+        }
+      } elseif {[repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc sink_centre {net skip} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $skip} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
+}
+
+set changed_nets {}
+set flops_on_leaf {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $new_cells [$inst getName]] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gate [clock_gate_above $clock]
+  if {$gate eq ""} {
+    error "route timing: no clock gate above [$inst getName]"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach net [leaf_nets $gate] {
+    if {[dict exists $flops_on_leaf [$net getName]] && [dict get $flops_on_leaf [$net getName]] >= 2} {
+      continue
+    }
+    lassign [sink_centre $net $inst] u v
+    if {$u eq ""} {
+      continue
+    }
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  dict incr flops_on_leaf [$best getName]
+  if {$best ne $clock} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $best
+    dict set changed_nets [$clock getName] $clock
+    dict set changed_nets [$best getName] $best
+  }
+  puts "route timing: [$inst getName] on leaf [$best getName] of [$gate getName]"
+}
+
 # The repairs lock some of the cells that they add
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
@@ -82,8 +196,10 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# The base cells stay locked until the route is done, so that the antenna
+# repair's diodes do not shift them either
 foreach inst $held_cells {
-  $inst setPlacementStatus PLACED
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
@@ -93,7 +209,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # Nets whose pins changed or moved are routed again
-set rerouted {}
+set rerouted $changed_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -131,6 +247,9 @@ foreach {seed seconds} {0 10800 1 3600} {
   }
 }
 
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(OCC_TIMED_ODB)
