@@ -45,12 +45,14 @@ rev2_equivalence: $(REV2_ECO)/patched.v $(REV2_DIR)/rtl.patched $(REV2_DESIGN)
 
 # Timing repair of the new cells on sign-off's parasitics of the ECO route
 $(REV2_RESULTS)/5_timing.odb $(REV2_RESULTS)/5_timing.def &: $(REV2_RESULTS)/5_route.odb $(REV2_ROUTED_SPEF_FILES) \
-  $(REV2_ECO)/new_cells.txt $(FLOW_SDC) eco/route_timing.tcl
+  $(REV2_ECO)/new_cells.txt $(FLOW_SDC) eco/route_timing.tcl eco/route_close.tcl
 	$(ORFS_REV2) run RUN_SCRIPT=$(CURDIR)/eco/route_timing.tcl RUN_LOG_NAME_STEM=5_3_route_timing \
 	  OCC_ROUTED_ODB=$(abspath $(REV2_RESULTS))/5_route.odb OCC_ROUTED_SPEF="$(REV2_ROUTED_SPEF)" \
 	  OCC_NEW_CELLS=$(abspath $(REV2_ECO))/new_cells.txt OCC_FLOW_DIR=$(CURDIR)/flow \
 	  OCC_TIMED_ODB=$(abspath $(REV2_RESULTS))/5_timing.odb
-	test -s $(REV2_RESULTS)/5_timing.odb
+	$(ORFS_REV2) run RUN_SCRIPT=$(CURDIR)/eco/route_close.tcl RUN_LOG_NAME_STEM=5_4_route_close \
+	  OCC_FILLED_ODB=$(abspath $(REV2_RESULTS))/5_timing.odb
+	test -s $(REV2_RESULTS)/5_timing.def
 
 # Repair on sign-off's parasitics of the timed route (eco/rev2.mk), detailed
 # routing taken on until it is clean, then the final database, DEF, netlist
