@@ -54,13 +54,14 @@ $(REV2_RESULTS)/5_timing.odb $(REV2_RESULTS)/5_timing.def &: $(REV2_RESULTS)/5_r
 	  OCC_FILLED_ODB=$(abspath $(REV2_RESULTS))/5_timing.odb
 	test -s $(REV2_RESULTS)/5_timing.def
 
-# Repair on sign-off's parasitics of the timed route (eco/rev2.mk), detailed
+# Repair on sign-off's parasitics of the route that REV2_REPAIR_FROM names
+# (eco/rev2.mk), detailed
 # routing taken on until it is clean, then the final database, DEF, netlist
 # and SPEF as the base flow writes them
-$(REV2_RESULTS)/6_final.odb $(REV2_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.v &: $(REV2_RESULTS)/5_timing.odb \
-  $(REV2_TIMED_SPEF_FILES) $(FLOW_SDC) flow/route_repair.tcl eco/route_close.tcl
+$(REV2_RESULTS)/6_final.odb $(REV2_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.v &: \
+  $(REV2_RESULTS)/$(REV2_REPAIR_FROM).odb $(REV2_REPAIR_SPEF_FILES) $(FLOW_SDC) flow/route_repair.tcl eco/route_close.tcl
 	$(ORFS_REV2) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair \
-	  OCC_ROUTED_ODB=$(abspath $(REV2_RESULTS))/5_timing.odb OCC_ROUTED_SPEF="$(REV2_TIMED_SPEF)"
+	  OCC_ROUTED_ODB=$(abspath $(REV2_RESULTS))/$(REV2_REPAIR_FROM).odb OCC_ROUTED_SPEF="$(REV2_REPAIR_SPEF)"
 	$(ORFS_REV2) run RUN_SCRIPT=$(CURDIR)/eco/route_close.tcl RUN_LOG_NAME_STEM=6_0_route_close \
 	  OCC_FILLED_ODB=$(abspath $(REV2_RESULTS))/6_1_fill.odb
 	$(ORFS_REV2) do-6_report
