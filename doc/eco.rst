@@ -254,20 +254,24 @@ Steps
    called with a time limit of an hour, and once more with another seed
    while violations are left.
 
-Three rounds on the routed database follow, each on parasitics that
-sign-off extracts from the round before:
+The repair of slew and capacitance on the routed layout
+(``flow/route_repair.tcl``, as for the base) then runs on sign-off's
+parasitics of that route, adds fill and joins the supplies. Its single call
+of the router can leave a few violations among the new cells, so
+``eco/route_close.tcl`` calls the router again while any are left. The
+flow's final step writes the database, DEF, netlist and SPEF, and the GDS
+gets the same pin copy and hole fill as the base.
 
-#. ``eco/route_timing.tcl`` repairs setup and hold on the new cells, with the
-   base held as before, and routes their nets again. Placement estimates
-   read the block-start path 1.6 ns better than the extraction of its route.
-#. The repair of slew and capacitance on the routed layout
-   (``flow/route_repair.tcl``, as for the base) adds fill and joins the
-   supplies.
-#. ``eco/route_close.tcl`` calls the router again while violations are left,
-   since the repair's single call can leave a few among the new cells.
-
-The flow's final step then writes the database, DEF, netlist and SPEF, and
-the GDS gets the same pin copy and hole fill as the base.
+A timing round can run between the ECO route and the repair
+(``make rev2_final REV2_REPAIR_FROM=5_timing``). ``eco/route_timing.tcl``
+repairs setup and hold on the new cells on sign-off's parasitics of the
+route, with the base held as before, moves each new flop to the leaf whose
+registers lie nearest (two a leaf), and routes the changed nets again. The
+placement estimate reads the block-start path about 1.6 ns better than the
+extraction of its route, and the round took the worst setup slack from
+-0.93 to -0.61 ns by that extraction. Its route did not close on this
+layout (10 violations after the close step), so the delivered layout is
+repaired from the ECO route and keeps the misses of ``signoff/pending``.
 
 =============================================  ===============  ==========================================
 New flop                                       Cell             Clock
@@ -297,4 +301,27 @@ The logic, its placement and the netlist change by design, so they are not
 kept. The cells of the base that moved or changed size are counted by
 sign-off and bounded by the goal ``eco_cells_changed`` (``cells_moved +
 cells_resized``, at most 300). ``make rev2_counts`` counts the same against
-the base DEF.
+the base DEF, fill left out.
+
+Counts
+~~~~~~
+
+On the layout of the revision, against the final layout of the base:
+
+======================================  ======================================
+Count                                   Value
+======================================  ======================================
+cells added                             3,900: 1,815 copied, 9 flops, 1,984
+                                        buffers of the repairs, the rest hold
+                                        cells, antenna diodes and routed-repair
+                                        buffers
+cells removed                           1,832, swept with their diodes
+base cells moved                        1 (an antenna diode whose name the
+                                        antenna repair took up elsewhere)
+base cells resized                      1 (by the routed repair)
+flops added                             9
+nets routed again in the ECO stage      3,270
+scan chains                             854, 854, 854, 855, 862, 854, 854 and
+                                        853 flops, 0.8% from their mean at most
+======================================  ======================================
+
