@@ -165,6 +165,15 @@ figure on a path through a macro is an estimate.
      - 991 (final congestion table)
      - 0 (kit deck)
      - 453,185
+   * - :doc:`r21_eco_revision2`
+     - db90b52, ECO on the repaired base of f0da05a
+     - GDS of the second revision, whole sign-off (recorded, open)
+     - -0.938
+     - -12.53
+     - +0.088
+     - not measured
+     - 0 (kit deck)
+     - 465,577
    * - :doc:`r20_rows_at_46`
      - 8f978b5, with the band-by-band scan stitch of r20
      - global route (failed)
