@@ -165,15 +165,15 @@ figure on a path through a macro is an estimate.
      - 991 (final congestion table)
      - 0 (kit deck)
      - 453,185
-   * - :doc:`r21_eco_revision2`
-     - db90b52, ECO on the repaired base of f0da05a
-     - GDS of the second revision, whole sign-off (recorded, open)
-     - -0.938
-     - -12.53
-     - +0.088
-     - not measured
+   * - :doc:`r18_route_repair`
+     - af7a4ff
+     - GDS after the repair on the routed layout; sign-off timing, electrical and layout checks
+     - +0.703
+     - 0.0
+     - +0.109
+     - 991 (final congestion table)
      - 0 (kit deck)
-     - 465,577
+     - 453,212
    * - :doc:`r20_rows_at_46`
      - 8f978b5, with the band-by-band scan stitch of r20
      - global route (failed)
@@ -183,6 +183,15 @@ figure on a path through a macro is an estimate.
      - 89,889
      - n/a
      - n/a
+   * - :doc:`r21_eco_revision2`
+     - db90b52, ECO on the repaired base of f0da05a
+     - GDS of the second revision, whole sign-off (recorded, open)
+     - -0.938
+     - -12.53
+     - +0.088
+     - not measured
+     - 0 (kit deck)
+     - 465,577
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
