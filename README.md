@@ -54,8 +54,12 @@ the whole sign-off has not been run on it.
   RTL patch in `eco/` that make applies to a copy ([doc/eco.rst](doc/eco.rst)).
   Its twelve bench runs pass on the patched copy, with coverage and mutants
   measured, and it synthesizes to 26,655 cells and 6,840 registers. Its
-  layout, an ECO on the frozen database, is not started, so that revision
-  is not signed off either.
+  layout is an ECO on the repaired base database, with 9 flops added and
+  2 base cells moved or resized. Its sign-off ends `SIGNOFF OPEN` with 26
+  checks passed: setup misses by 0.938 ns on the block-start path, 22
+  register clock pins reach 201 ps and 25 pins miss the slew limit, all
+  listed in `signoff/pending`; its own checks pass
+  ([r21](runs/r21_eco_revision2.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -138,6 +142,7 @@ The project needs these installed tools:
 | `make signoff-function` | sign-off's function checks (bench, coverage and mutants) |
 | `make rev2_rtl` | the second revision's RTL: a copy of `rtl/` with `eco/occ_rev2.patch` applied, in `build/occ_rev2/rtl` |
 | `make rev2_synth`, `make rev2_function`, `make rev2_coverage` | its synthesis, its lock, design and bench checks, and its mutants and coverage |
+| `make rev2_gds`, `make rev2_signoff`, `make rev2_checks` | its layout as an ECO on the base layout, in `build/occ_rev2`, its sign-off and its own checks (`doc/eco.rst`, "Layout") |
 | `make -k own_checks` | the project's own checks and their bad cases |
 | `make idle_power`, `make loop_slack`, `make clock_report` | own checks on the final layout |
 | `make readme_image` | the picture above |
