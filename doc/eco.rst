@@ -408,8 +408,9 @@ repairs setup and hold on the new cells on sign-off's parasitics of the
 route, with the base held as before, moves each new flop to the leaf whose
 registers lie nearest (two a leaf), and routes the changed nets again. The
 placement estimate reads the block-start path about 1.6 ns better than the
-extraction of its route, and the round took the worst setup slack from
--0.93 to -0.61 ns by that extraction. Its route did not close on this
+extraction of its route. The round started at -0.93 ns on that extraction
+and ended at -0.61 ns by its own timing, before any new extraction. Its
+route did not close on this
 layout (10 violations after the close step), so the delivered layout is
 repaired from the ECO route and keeps the misses of ``signoff/pending``.
 

@@ -90,12 +90,12 @@ from eight new flops on one leaf net, chosen by its driver; the timing
 round now moves each new flop to the leaf whose registers lie nearest, two
 a leaf. The die area is the base's listed miss (DR13).
 
-The timing round took the worst setup slack from -0.93 to -0.61 ns by
-sign-off's extraction, with 55 cells sized up and 204 hold cells, but its
-route ended at 1,946 and then 97 violations with two nets open, and at 10
-after the close step. With no time left for a further round, the delivered
-layout is repaired from the ECO route, as in the first run, and the timing
-round stays available (``REV2_REPAIR_FROM=5_timing``).
+The timing round started at -0.93 ns on sign-off's extraction and ended at
+-0.61 ns by its own timing, with 55 cells sized up and 204 hold cells, but
+its route ended at 1,946 and then 97 violations with two nets open, and at
+10 after the close step. The delivered layout is therefore repaired from
+the ECO route, as in the first run, and the timing round stays available
+(``REV2_REPAIR_FROM=5_timing``).
 
 Delivered layout
 ----------------
