@@ -39,7 +39,7 @@ rev2_equivalence``, exit 0).
 Layout
 ------
 
-The first trials showed where an ECO of this size hurts. laypnr's repairs
+The first trials showed where an ECO of this size hurts. The router's repairs
 moved 1,617 base cells to make room for their buffers although the base
 cells were marked ``dont_touch``, so the base cells are now locked through
 every repair and route. The repairs also buffered the whole design against
