@@ -192,6 +192,15 @@ figure on a path through a macro is an estimate.
      - 89,889
      - n/a
      - n/a
+   * - :doc:`r21_eco_revision2`
+     - db90b52, ECO on the repaired base of f0da05a
+     - GDS of the second revision, whole sign-off (recorded, open)
+     - -0.938
+     - -12.53
+     - +0.088
+     - not measured
+     - 0 (kit deck)
+     - 465,577
    * - :doc:`r22_present_congestion`
      - 291ac81
      - GDS after the repair on the routed layout, whole sign-off
