@@ -2,43 +2,45 @@ Second revision of occ: a candidate whose read leaves the window is skipped
 
 --- a/rtl/occ.sv
 +++ b/rtl/occ.sv
-@@ -116,6 +116,12 @@
+@@ -116,6 +116,13 @@
    logic [CANDIDATES-1:0][2:0][5:0] slot_y;
    logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x;
    logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y;
 +  logic [CANDIDATES-1:0]           slot_inside;
-+  logic [CANDIDATES-1:0][2:0][5:0] slot_x_next;
-+  logic [CANDIDATES-1:0][2:0][5:0] slot_y_next;
-+  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x_next;
-+  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y_next;
-+  logic [CANDIDATES-1:0]           slot_inside_next;
++  logic [(CANDIDATES+1)/2-1:0]     place_step;
++  logic [1:0]                      place_ok;
++  logic [1:0][2:0][5:0]            place_x;
++  logic [1:0][2:0][5:0]            place_y;
++  logic [1:0][2:0][1:0]            place_frac_x;
++  logic [1:0][2:0][1:0]            place_frac_y;
    logic [3:0]                      slot_total;
    logic [2:0]                      background_slot;
    logic [19:0]                     background_vector;
-@@ -310,7 +316,12 @@
+@@ -310,6 +317,13 @@
      .slot_y                (slot_y),
      .slot_frac_x           (slot_frac_x),
      .slot_frac_y           (slot_frac_y),
--    .slot_total            (slot_total),
 +    .slot_inside           (slot_inside),
-+    .slot_x_next           (slot_x_next),
-+    .slot_y_next           (slot_y_next),
-+    .slot_frac_x_next      (slot_frac_x_next),
-+    .slot_frac_y_next      (slot_frac_y_next),
-+    .slot_inside_next      (slot_inside_next),
++    .place_step            (place_step),
++    .place_ok              (place_ok),
++    .place_x               (place_x),
++    .place_y               (place_y),
++    .place_frac_x          (place_frac_x),
++    .place_frac_y          (place_frac_y),
+     .slot_total            (slot_total),
      .background_slot       (background_slot),
      .background_vector     (background_vector),
-     .record_taken          (record_taken),
-@@ -375,6 +386,12 @@
+@@ -375,6 +389,13 @@
      .slot_y            (slot_y),
      .slot_frac_x       (slot_frac_x),
      .slot_frac_y       (slot_frac_y),
 +    .slot_inside       (slot_inside),
-+    .slot_x_next       (slot_x_next),
-+    .slot_y_next       (slot_y_next),
-+    .slot_frac_x_next  (slot_frac_x_next),
-+    .slot_frac_y_next  (slot_frac_y_next),
-+    .slot_inside_next  (slot_inside_next),
++    .place_step        (place_step),
++    .place_ok          (place_ok),
++    .place_x           (place_x),
++    .place_y           (place_y),
++    .place_frac_x      (place_frac_x),
++    .place_frac_y      (place_frac_y),
      .slot_total        (slot_total),
      .background_slot   (background_slot),
      .background_vector (background_vector)
@@ -56,87 +58,78 @@ Second revision of occ: a candidate whose read leaves the window is skipped
  module occ_candidates #(
    parameter int CANDIDATES = 8
  ) (
-@@ -21,6 +22,12 @@
+@@ -21,6 +22,13 @@
    output logic [CANDIDATES-1:0][2:0][5:0] slot_y,
    output logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x,
    output logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y,
 +  output logic [CANDIDATES-1:0]           slot_inside,
-+  output logic [CANDIDATES-1:0][2:0][5:0] slot_x_next,
-+  output logic [CANDIDATES-1:0][2:0][5:0] slot_y_next,
-+  output logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x_next,
-+  output logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y_next,
-+  output logic [CANDIDATES-1:0]           slot_inside_next,
++  output logic [(CANDIDATES+1)/2-1:0]     place_step,
++  output logic [1:0]                      place_ok,
++  output logic [1:0][2:0][5:0]            place_x,
++  output logic [1:0][2:0][5:0]            place_y,
++  output logic [1:0][2:0][1:0]            place_frac_x,
++  output logic [1:0][2:0][1:0]            place_frac_y,
    output logic [3:0]                      slot_total,
    output logic [2:0]                      background_slot,
    output logic [19:0]                     background_vector
-@@ -88,20 +95,11 @@
+@@ -104,6 +112,13 @@
      return result;
    endfunction
  
--  // Window position clamped to 0..limit, and the fraction: {position, fraction}
--  function automatic logic [7:0] place(input logic [11:0] offset, input logic [5:0] limit);
 +  // A read that would leave the window
 +  function automatic logic outside(input logic [11:0] offset, input logic [5:0] limit);
-     logic signed [9:0] position;
--    logic [7:0]        result;
-     position = $signed(offset[11:2]);
--    if (position < 10'sd0) begin
--      result[7:2] = '0;
--    end else if (position > $signed({4'b0, limit})) begin
--      result[7:2] = limit;
--    end else begin
--      result[7:2] = position[5:0];
--    end
--    result[1:0] = offset[1:0];
--    return result;
++    logic signed [9:0] position;
++    position = $signed(offset[11:2]);
 +    return position < 10'sd0 || position > $signed({4'b0, limit});
-   endfunction
- 
++  endfunction
++
    // step[n] is high in setup cycle n
-@@ -492,14 +490,27 @@
-     .gated_clk   (projection_clk)
-   );
+   logic [PAIRS + 3:1] step;
  
--  always_ff @(posedge projection_clk) begin
-+  // Placement, with the position and fraction as they fall, since a slot
-+  // outside the window is never read. The table's inputs go to the
-+  // sequencer as well, which takes a block's first candidate from them when
-+  // its slot is placed in setup cycle 7.
-+  always_comb begin
-+    slot_x_next = slot_x;
-+    slot_y_next = slot_y;
-+    slot_frac_x_next = slot_frac_x;
-+    slot_frac_y_next = slot_frac_y;
-+    slot_inside_next = slot_inside;
-     for (int pair = 0; pair < PAIRS; pair++) begin
-       if (place_step[pair]) begin
-         for (int unit = 0; unit < 2; unit++) begin
-           if (2 * pair + unit < CANDIDATES) begin
-+            slot_inside_next[2 * pair + unit] = (4'(2 * pair + unit) < slot_total);
-             for (int frame = 0; frame < 3; frame++) begin
--              {slot_x[2 * pair + unit][frame], slot_frac_x[2 * pair + unit][frame]} <= place(offset_x[unit][frame * 12 +: 12], 6'd55);
--              {slot_y[2 * pair + unit][frame], slot_frac_y[2 * pair + unit][frame]} <= place(offset_y[unit][frame * 12 +: 12], 6'd39);
-+              {slot_x_next[2 * pair + unit][frame], slot_frac_x_next[2 * pair + unit][frame]} = offset_x[unit][frame * 12 +: 8];
-+              {slot_y_next[2 * pair + unit][frame], slot_frac_y_next[2 * pair + unit][frame]} = offset_y[unit][frame * 12 +: 8];
-+              if (outside(offset_x[unit][frame * 12 +: 12], 6'd55) || outside(offset_y[unit][frame * 12 +: 12], 6'd39)) begin
-+                slot_inside_next[2 * pair + unit] = 1'b0;
-+              end
-             end
+@@ -175,7 +190,6 @@
+   logic                 offset_clk;
+   logic [1:0][35:0]     offset_x;
+   logic [1:0][35:0]     offset_y;
+-  logic [PAIRS-1:0]     place_step;
+   logic                 projection_clk;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -504,6 +518,35 @@
            end
          end
-@@ -507,4 +518,12 @@
+       end
++    end
++  end
++
++  // Each unit's placement as it falls, and whether its reads stay in the
++  // window, for the sequencer, which takes a block's first candidate from
++  // them when its slot is placed in setup cycle 7. Inside the window the
++  // clamp changes nothing, so these carry the offsets unclamped.
++  always_comb begin
++    for (int unit = 0; unit < 2; unit++) begin
++      place_ok[unit] = 1'b1;
++      for (int frame = 0; frame < 3; frame++) begin
++        {place_x[unit][frame], place_frac_x[unit][frame]} = offset_x[unit][frame * 12 +: 8];
++        {place_y[unit][frame], place_frac_y[unit][frame]} = offset_y[unit][frame * 12 +: 8];
++        if (outside(offset_x[unit][frame * 12 +: 12], 6'd55) || outside(offset_y[unit][frame * 12 +: 12], 6'd39)) begin
++          place_ok[unit] = 1'b0;
++        end
++      end
++    end
++  end
++
++  always_ff @(posedge projection_clk) begin
++    for (int pair = 0; pair < PAIRS; pair++) begin
++      if (place_step[pair]) begin
++        for (int unit = 0; unit < 2; unit++) begin
++          if (2 * pair + unit < CANDIDATES) begin
++            slot_inside[2 * pair + unit] <= place_ok[unit] & (4'(2 * pair + unit) < slot_total);
++          end
++        end
++      end
      end
    end
  
-+  always_ff @(posedge projection_clk) begin
-+    slot_x <= slot_x_next;
-+    slot_y <= slot_y_next;
-+    slot_frac_x <= slot_frac_x_next;
-+    slot_frac_y <= slot_frac_y_next;
-+    slot_inside <= slot_inside_next;
-+  end
-+
- endmodule
 --- a/rtl/occ_registers.sv
 +++ b/rtl/occ_registers.sv
 @@ -5,7 +5,7 @@
@@ -161,21 +154,21 @@ Second revision of occ: a candidate whose read leaves the window is skipped
  module occ_sequencer #(
    parameter int CANDIDATES = 8
  ) (
-@@ -57,7 +59,12 @@
+@@ -57,6 +59,13 @@
    input  logic [CANDIDATES-1:0][2:0][5:0] slot_y,
    input  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x,
    input  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y,
--  input  logic [3:0]                      slot_total,
 +  input  logic [CANDIDATES-1:0]           slot_inside,
-+  input  logic [CANDIDATES-1:0][2:0][5:0] slot_x_next,
-+  input  logic [CANDIDATES-1:0][2:0][5:0] slot_y_next,
-+  input  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x_next,
-+  input  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y_next,
-+  input  logic [CANDIDATES-1:0]           slot_inside_next,
++  input  logic [(CANDIDATES+1)/2-1:0]     place_step,
++  input  logic [1:0]                      place_ok,
++  input  logic [1:0][2:0][5:0]            place_x,
++  input  logic [1:0][2:0][5:0]            place_y,
++  input  logic [1:0][2:0][1:0]            place_frac_x,
++  input  logic [1:0][2:0][1:0]            place_frac_y,
+   input  logic [3:0]                      slot_total,
    input  logic [2:0]                      background_slot,
    input  logic [19:0]                     background_vector,
- 
-@@ -98,10 +105,37 @@
+@@ -98,10 +107,37 @@
    localparam logic [1:0] SETUP = 2'd2;
    localparam logic [1:0] ROWS = 2'd3;
  
@@ -213,75 +206,52 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    // Frame and block
    logic [1:0]  state;
    logic [2:0]  setup_count;
-@@ -137,6 +171,15 @@
+@@ -137,6 +173,44 @@
    logic [2:0][1:0] frac_x;
    logic [2:0][1:0] frac_y;
  
 +  // Slots inside the window
 +  logic [3:0]      tested_count;
-+  logic [2:0]      first_slot;
-+  logic            early_inside;
++  logic [CANDIDATES-1:0] inside_next;
++  logic [CANDIDATES-1:0] inside_first;
++  logic [1:0]      late_inside;
++  logic            late_unit;
 +  logic [2:0]      late_slot;
-+  logic            none_inside;
++  logic            early_inside;
++  logic            none_first;
 +  logic            rows_read;
 +  logic            token_alone;
++
++  // The table entry of the slot to prepare, which the select stage takes
++  // and a block's first candidate reads as well; kept as one net each, so
++  // that both share one set of selects
++  (* keep *) logic [19:0]     table_vector;
++  (* keep *) logic [2:0][5:0] table_x;
++  (* keep *) logic [2:0][5:0] table_y;
++  (* keep *) logic [2:0][1:0] table_frac_x;
++  (* keep *) logic [2:0][1:0] table_frac_y;
++
++  // A block's first candidate, taken in setup cycle 7 past the load stage
++  logic [2:0]      first_slot;
++  logic            first_has_next;
++  logic [19:0]     first_vector;
++  logic [2:0][5:0] first_x;
++  logic [2:0][5:0] first_y;
++  logic [2:0][1:0] first_frac_x;
++  logic [2:0][1:0] first_frac_y;
++  logic [2:0][7:0] first_strip;
++  logic [2:0][3:0] first_third;
++  logic [2:0][1:0] first_mod3;
++  logic [2:0][1:0] first_bank;
++  logic [2:0][3:0] first_word;
++  logic [2:0][13:0] need_first;
++  logic [2:0]      fill_first;
++  logic            fills_first;
 +
    // Candidate to load, prepared ahead
    logic            load_first;
    logic            load_candidate;
-@@ -150,6 +193,20 @@
-   logic [2:0][5:0] select_y;
-   logic [2:0][1:0] select_frac_x;
-   logic [2:0][1:0] select_frac_y;
-+  logic [2:0]      choice_slot;
-+  logic            choice_has_next;
-+  logic [19:0]     choice_vector;
-+  logic [2:0][5:0] choice_x;
-+  logic [2:0][5:0] choice_y;
-+  logic [2:0][1:0] choice_frac_x;
-+  logic [2:0][1:0] choice_frac_y;
-+  logic [2:0]      source_slot;
-+  logic            source_has_next;
-+  logic [19:0]     source_vector;
-+  logic [2:0][5:0] source_x;
-+  logic [2:0][5:0] source_y;
-+  logic [2:0][1:0] source_frac_x;
-+  logic [2:0][1:0] source_frac_y;
-   logic            prepare_enable;
-   logic            prepare_clk;
-   logic [2:0]      load_slot;
-@@ -164,6 +221,30 @@
-   logic [2:0][1:0] load_byte;
-   logic [2:0][1:0] load_frac_x;
-   logic [2:0][1:0] load_frac_y;
-+  logic [2:0]      prepared_slot;
-+  logic            prepared_has_next;
-+  logic [19:0]     prepared_vector;
-+  logic [2:0][7:0] prepared_strip;
-+  logic [2:0][5:0] prepared_row;
-+  logic [2:0][3:0] prepared_third;
-+  logic [2:0][1:0] prepared_mod3;
-+  logic [2:0][1:0] prepared_bank;
-+  logic [2:0][3:0] prepared_word;
-+  logic [2:0][1:0] prepared_byte;
-+  logic [2:0][1:0] prepared_frac_x;
-+  logic [2:0][1:0] prepared_frac_y;
-+  logic [2:0]      loaded_slot;
-+  logic            loaded_has_next;
-+  logic [19:0]     loaded_vector;
-+  logic [2:0][7:0] loaded_strip;
-+  logic [2:0][5:0] loaded_row;
-+  logic [2:0][3:0] loaded_third;
-+  logic [2:0][1:0] loaded_mod3;
-+  logic [2:0][1:0] loaded_bank;
-+  logic [2:0][3:0] loaded_word;
-+  logic [2:0][1:0] loaded_byte;
-+  logic [2:0][1:0] loaded_frac_x;
-+  logic [2:0][1:0] loaded_frac_y;
- 
-   // Fill comparisons for the next cycle, for a hold and for a step
-   logic [2:0][13:0] need_hold;
-@@ -236,7 +317,7 @@
+@@ -236,7 +310,7 @@
    // before the decision, which has to reach the windows' ready registers at
    // the north pins in the same cycle.
    assign credit_ok = (credit != 2'd0) | record_taken;
@@ -290,7 +260,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign token_ready = in_rows & last_row & credit_ok;
    assign fills_ok = step_last ? fills_step : fills_hold;
    assign read_issue = fills_ok & issue_ready;
-@@ -270,6 +351,7 @@
+@@ -270,6 +344,7 @@
        active <= 1'b0;
        state <= FRAME_END;
        in_rows <= 1'b0;
@@ -298,7 +268,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        block_row <= '0;
        block_col <= '0;
        col_mod3 <= '0;
-@@ -280,6 +362,7 @@
+@@ -280,6 +355,7 @@
        if (!shadow_enable) begin
          state <= FRAME_END;
          in_rows <= 1'b0;
@@ -306,7 +276,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -288,6 +371,7 @@
+@@ -288,6 +364,7 @@
        end else if (frame_start) begin
          state <= BLOCK_WAIT;
          in_rows <= 1'b0;
@@ -314,11 +284,11 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -299,9 +383,11 @@
+@@ -299,9 +376,11 @@
          if (setup_count == 3'd7) begin
            state <= ROWS;
            in_rows <= 1'b1;
-+          rows_read <= ~none_inside;
++          rows_read <= ~none_first;
          end
        end else if (token_issue) begin
          in_rows <= 1'b0;
@@ -326,236 +296,191 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          if (last_block) begin
            state <= FRAME_END;
            block_row <= '0;
-@@ -370,10 +456,29 @@
+@@ -370,10 +449,44 @@
      end
    end
  
 +  // Slots inside the window. A slot's flag comes with its table entry, and
-+  // the flag on the table's input counts from the cycle in which the slot is
-+  // placed.
++  // the flags as the table holds them after this cycle count a slot from the
++  // cycle in which it is placed.
 +  always_comb begin
 +    tested_count = '0;
 +    for (int slot = 0; slot < CANDIDATES; slot++) begin
 +      tested_count = tested_count + 4'(slot_inside[slot]);
++      inside_next[slot] = place_step[slot / 2] ? (place_ok[slot % 2] & (4'(slot) < slot_total)) : slot_inside[slot];
 +    end
 +  end
 +
-+  assign first_slot = next_slot(slot_inside_next, 4'd0);
++  // In setup cycle 7 the slots before the last pair are in the table, and the
++  // last pair's placement stands on the projection's output registers, which
++  // hold it from the cycle before to the next take. The flags of a block's
++  // first candidate are taken from there, apart from the placement's step.
++  always_comb begin
++    inside_first = slot_inside;
++    for (int unit = 0; unit < 2; unit++) begin
++      late_inside[unit] = 1'b0;
++      if (LAST_PAIR + unit < CANDIDATES) begin
++        late_inside[unit] = place_ok[unit] & (4'(LAST_PAIR + unit) < slot_total);
++        inside_first[LAST_PAIR + unit] = late_inside[unit];
++      end
++    end
++  end
++
 +  assign early_inside = |slot_inside[LAST_PAIR - 1:0];
-+  assign late_slot = slot_inside_next[LAST_PAIR] ? 3'(LAST_PAIR) : 3'(CANDIDATES - 1);
-+  assign none_inside = ~|slot_inside_next;
++  assign late_slot = late_inside[0] ? 3'(LAST_PAIR) : 3'(CANDIDATES - 1);
++  assign late_unit = ~late_inside[0] & (LAST_PAIR + 1 < CANDIDATES);
++  assign none_first = ~early_inside & ~|late_inside;
 +
    // Candidate to load next, prepared ahead in two steps (the slot's table
 -  // entry, then its read position): slot 0 during setup, else the slot
 -  // after the current one. Strip c + ((x / 4) + 2) / 2 is the highest strip
 -  // that a read at window column x touches.
-+  // entry, then its read position) during the rows of the one before. In
-+  // setup the select stage follows the first slot inside the window as the
-+  // slots are placed. The last pair is placed only in setup cycle 7, so a
-+  // block whose first slot inside is one of them takes it straight from the
-+  // table's inputs, and the block's first candidate passes the load stage in
-+  // that cycle. Strip c + ((x / 4) + 2) / 2 is the highest strip that a read
-+  // at window column x touches.
++  // entry, then its read position): the slot inside after the current one.
++  // In setup the slot to prepare follows the first slot inside as the slots
++  // are placed. A block's first candidate passes the load stage in setup
++  // cycle 7: from the table if its slot was placed before, else from the
++  // projection's placement of the last pair. Strip c + ((x / 4) + 2) / 2 is
++  // the highest strip that a read at window column x touches.
    assign load_first = setup_last;
    assign load_candidate = load_first | row_end;
    assign select_enable = (state == SETUP) | (cand_row == 4'd0);
-@@ -385,10 +490,18 @@
+@@ -385,7 +498,9 @@
      end else if (take) begin
        prepare_slot <= '0;
      end else if (stepping_enable & load_candidate) begin
 -      prepare_slot <= load_slot + 3'd1;
-+      prepare_slot <= next_slot(slot_inside_next, {1'b0, loaded_slot} + 4'd1);
++      prepare_slot <= next_slot(inside_next, {1'b0, load_first ? first_slot : load_slot} + 4'd1);
++    end else if (state == SETUP) begin
++      prepare_slot <= next_slot(inside_next, 4'd0);
      end
    end
  
-+  assign choice_slot = (state == SETUP) ? first_slot : prepare_slot;
-+  assign choice_has_next = any_above(slot_inside_next, choice_slot);
-+  assign choice_vector = slot_vector[choice_slot];
-+  assign choice_x = slot_x_next[choice_slot];
-+  assign choice_y = slot_y_next[choice_slot];
-+  assign choice_frac_x = slot_frac_x_next[choice_slot];
-+  assign choice_frac_y = slot_frac_y_next[choice_slot];
-+
-   occ_clock_gate u_select_gate (
-     .clk         (clk),
-     .enable      (select_enable),
-@@ -397,13 +510,51 @@
+@@ -396,14 +511,20 @@
+     .gated_clk   (select_clk)
    );
  
++  assign table_vector = slot_vector[prepare_slot];
++  assign table_x = slot_x[prepare_slot];
++  assign table_y = slot_y[prepare_slot];
++  assign table_frac_x = slot_frac_x[prepare_slot];
++  assign table_frac_y = slot_frac_y[prepare_slot];
++
    always_ff @(posedge select_clk) begin
--    select_slot <= prepare_slot;
+     select_slot <= prepare_slot;
 -    select_has_next <= ({1'b0, prepare_slot} + 4'd1 < slot_total);
 -    select_vector <= slot_vector[prepare_slot];
 -    select_x <= slot_x[prepare_slot];
 -    select_y <= slot_y[prepare_slot];
 -    select_frac_x <= slot_frac_x[prepare_slot];
 -    select_frac_y <= slot_frac_y[prepare_slot];
-+    select_slot <= choice_slot;
-+    select_has_next <= choice_has_next;
-+    select_vector <= choice_vector;
-+    select_x <= choice_x;
-+    select_y <= choice_y;
-+    select_frac_x <= choice_frac_x;
-+    select_frac_y <= choice_frac_y;
-+  end
-+
-+  always_comb begin
-+    source_slot = select_slot;
-+    source_has_next = select_has_next;
-+    source_vector = select_vector;
-+    source_x = select_x;
-+    source_y = select_y;
-+    source_frac_x = select_frac_x;
-+    source_frac_y = select_frac_y;
-+    if (load_first) begin
-+      if (!early_inside) begin
-+        source_slot = late_slot;
-+        source_vector = slot_vector[late_slot];
-+        source_x = slot_x_next[late_slot];
-+        source_y = slot_y_next[late_slot];
-+        source_frac_x = slot_frac_x_next[late_slot];
-+        source_frac_y = slot_frac_y_next[late_slot];
-+      end
-+      source_has_next = any_above(slot_inside_next, source_slot);
-+    end
-+  end
-+
-+  always_comb begin
-+    prepared_slot = source_slot;
-+    prepared_has_next = source_has_next;
-+    prepared_vector = source_vector;
-+    prepared_frac_x = source_frac_x;
-+    prepared_frac_y = source_frac_y;
-+    for (int frame = 0; frame < 3; frame++) begin
-+      prepared_strip[frame] = block_col + 8'(source_x[frame][5:3]) + 8'd1;
-+      prepared_row[frame] = source_y[frame];
-+      prepared_third[frame] = 4'(source_y[frame] / 6'd3);
-+      prepared_mod3[frame] = mod3(source_y[frame]);
-+      prepared_word[frame] = {block_col[2:0], 1'b0} + source_x[frame][5:2];
-+      prepared_bank[frame] = mod3(6'(col_mod3) + 6'(mod3(6'(source_x[frame][5:2]))) + 6'(mod3(source_y[frame])));
-+      prepared_byte[frame] = source_x[frame][1:0];
-+    end
++    select_has_next <= any_above(slot_inside, prepare_slot);
++    select_vector <= table_vector;
++    select_x <= table_x;
++    select_y <= table_y;
++    select_frac_x <= table_frac_x;
++    select_frac_y <= table_frac_y;
    end
  
    occ_clock_gate u_prepare_gate (
-@@ -428,20 +579,50 @@
-       load_frac_x <= '0;
-       load_frac_y <= '0;
-     end else begin
--      load_slot <= select_slot;
--      load_has_next <= select_has_next;
--      load_vector <= select_vector;
--      load_frac_x <= select_frac_x;
--      load_frac_y <= select_frac_y;
--      for (int frame = 0; frame < 3; frame++) begin
--        load_strip[frame] <= block_col + 8'(select_x[frame][5:3]) + 8'd1;
--        load_row[frame] <= select_y[frame];
--        load_third[frame] <= 4'(select_y[frame] / 6'd3);
--        load_mod3[frame] <= mod3(select_y[frame]);
--        load_word[frame] <= {block_col[2:0], 1'b0} + select_x[frame][5:2];
--        load_bank[frame] <= mod3(6'(col_mod3) + 6'(mod3(6'(select_x[frame][5:2]))) + 6'(mod3(select_y[frame])));
--        load_byte[frame] <= select_x[frame][1:0];
--      end
-+      load_slot <= prepared_slot;
-+      load_has_next <= prepared_has_next;
-+      load_vector <= prepared_vector;
-+      load_strip <= prepared_strip;
-+      load_row <= prepared_row;
-+      load_third <= prepared_third;
-+      load_mod3 <= prepared_mod3;
-+      load_bank <= prepared_bank;
-+      load_word <= prepared_word;
-+      load_byte <= prepared_byte;
-+      load_frac_x <= prepared_frac_x;
-+      load_frac_y <= prepared_frac_y;
+@@ -445,6 +566,34 @@
+     end
+   end
+ 
++  // A block's first candidate, prepared as the load stage prepares the
++  // others
++  always_comb begin
++    if (early_inside) begin
++      first_slot = prepare_slot;
++      first_vector = table_vector;
++      first_x = table_x;
++      first_y = table_y;
++      first_frac_x = table_frac_x;
++      first_frac_y = table_frac_y;
++    end else begin
++      first_slot = late_slot;
++      first_vector = slot_vector[late_slot];
++      first_x = place_x[late_unit];
++      first_y = place_y[late_unit];
++      first_frac_x = place_frac_x[late_unit];
++      first_frac_y = place_frac_y[late_unit];
++    end
++    first_has_next = any_above(inside_first, first_slot);
++    for (int frame = 0; frame < 3; frame++) begin
++      first_strip[frame] = block_col + 8'(first_x[frame][5:3]) + 8'd1;
++      first_third[frame] = 4'(first_y[frame] / 6'd3);
++      first_mod3[frame] = mod3(first_y[frame]);
++      first_word[frame] = {block_col[2:0], 1'b0} + first_x[frame][5:2];
++      first_bank[frame] = mod3(6'(col_mod3) + 6'(mod3(6'(first_x[frame][5:2]))) + 6'(mod3(first_y[frame])));
 +    end
 +  end
 +
-+  // A block's first candidate is loaded from the prepared position, every
-+  // later one from the load registers
-+  always_comb begin
-+    if (load_first) begin
-+      loaded_slot = prepared_slot;
-+      loaded_has_next = prepared_has_next;
-+      loaded_vector = prepared_vector;
-+      loaded_strip = prepared_strip;
-+      loaded_row = prepared_row;
-+      loaded_third = prepared_third;
-+      loaded_mod3 = prepared_mod3;
-+      loaded_bank = prepared_bank;
-+      loaded_word = prepared_word;
-+      loaded_byte = prepared_byte;
-+      loaded_frac_x = prepared_frac_x;
-+      loaded_frac_y = prepared_frac_y;
-+    end else begin
-+      loaded_slot = load_slot;
-+      loaded_has_next = load_has_next;
-+      loaded_vector = load_vector;
-+      loaded_strip = load_strip;
-+      loaded_row = load_row;
-+      loaded_third = load_third;
-+      loaded_mod3 = load_mod3;
-+      loaded_bank = load_bank;
-+      loaded_word = load_word;
-+      loaded_byte = load_byte;
-+      loaded_frac_x = load_frac_x;
-+      loaded_frac_y = load_frac_y;
-     end
-   end
+   // Stepping registers change only on a step or a load
+   assign stepping_enable = read_issue | load_first;
  
-@@ -475,23 +656,23 @@
+@@ -474,13 +623,33 @@
+       byte_offset <= '0;
        frac_x <= '0;
        frac_y <= '0;
++    end else if (load_first) begin
++      cand_has_next <= first_has_next;
++      cand_slot <= first_slot;
++      cand_row <= '0;
++      row_end <= 1'b0;
++      last_row <= none_first;
++      cand_first <= 1'b1;
++      cand_vector <= first_vector;
++      cand_background <= (first_slot == background_slot);
++      need_strip <= first_strip;
++      need_row <= first_y;
++      row_third <= first_third;
++      row_mod3 <= first_mod3;
++      bank <= first_bank;
++      word <= first_word;
++      for (int frame = 0; frame < 3; frame++) begin
++        byte_offset[frame] <= first_x[frame][1:0];
++      end
++      frac_x <= first_frac_x;
++      frac_y <= first_frac_y;
      end else if (load_candidate) begin
--      cand_has_next <= load_has_next;
--      cand_slot <= load_slot;
-+      cand_has_next <= loaded_has_next;
-+      cand_slot <= loaded_slot;
+       cand_has_next <= load_has_next;
+       cand_slot <= load_slot;
        cand_row <= '0;
        row_end <= 1'b0;
--      last_row <= 1'b0;
-+      last_row <= load_first & none_inside;
-       cand_first <= load_first;
--      cand_vector <= load_vector;
--      cand_background <= (load_slot == background_slot);
--      need_strip <= load_strip;
--      need_row <= load_row;
--      row_third <= load_third;
--      row_mod3 <= load_mod3;
--      bank <= load_bank;
--      word <= load_word;
--      byte_offset <= load_byte;
--      frac_x <= load_frac_x;
--      frac_y <= load_frac_y;
-+      cand_vector <= loaded_vector;
-+      cand_background <= (loaded_slot == background_slot);
-+      need_strip <= loaded_strip;
-+      need_row <= loaded_row;
-+      row_third <= loaded_third;
-+      row_mod3 <= loaded_mod3;
-+      bank <= loaded_bank;
-+      word <= loaded_word;
-+      byte_offset <= loaded_byte;
-+      frac_x <= loaded_frac_x;
-+      frac_y <= loaded_frac_y;
-     end else begin
-       cand_row <= cand_row + 4'd1;
-       row_end <= (cand_row == 4'd7);
-@@ -516,7 +697,7 @@
+       last_row <= 1'b0;
+-      cand_first <= load_first;
++      cand_first <= 1'b0;
+       cand_vector <= load_vector;
+       cand_background <= (load_slot == background_slot);
+       need_strip <= load_strip;
+@@ -515,11 +684,7 @@
+   // it), so both outcomes can be compared now.
    always_comb begin
      for (int frame = 0; frame < 3; frame++) begin
-       if (load_first) begin
+-      if (load_first) begin
 -        need_hold[frame] = {load_strip[frame], load_row[frame]};
-+        need_hold[frame] = {prepared_strip[frame], prepared_row[frame]};
+-      end else begin
+-        need_hold[frame] = {need_strip[frame], need_row[frame]};
+-      end
++      need_hold[frame] = {need_strip[frame], need_row[frame]};
+       if (row_end) begin
+         need_step[frame] = {load_strip[frame], load_row[frame]};
        end else begin
-         need_hold[frame] = {need_strip[frame], need_row[frame]};
-       end
-@@ -535,25 +716,29 @@
+@@ -535,25 +700,39 @@
      end
    end
  
++  // A block's first candidate is compared as it passes the load stage
++  always_comb begin
++    for (int frame = 0; frame < 3; frame++) begin
++      need_first[frame] = {first_strip[frame], first_y[frame]};
++      fill_first[frame] = fill_store[frame] ? (fill_count[frame] >= {block_row, need_first[frame]}) : (fill_count[frame] > {block_row, need_first[frame]});
++    end
++  end
++
++  assign fills_first = &fill_first;
++
 +  // A block without a slot inside the window has no read to wait for
-+  assign token_alone = load_first ? none_inside : (in_rows & ~rows_read);
++  assign token_alone = load_first ? none_first : (in_rows & ~rows_read);
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -564,7 +489,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        step_last <= 1'b0;
      end else begin
 -      fills_hold <= &fill_hold;
-+      fills_hold <= (&fill_hold) | token_alone;
++      fills_hold <= (load_first ? fills_first : &fill_hold) | token_alone;
        fills_step <= &fill_step;
        step_last <= read_issue;
      end
@@ -586,7 +511,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        for (int frame = 0; frame < 3; frame++) begin
          reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
        end
-@@ -624,7 +809,7 @@
+@@ -624,7 +803,7 @@
      end else begin
        block_background <= background_vector;
        block_slot0 <= slot_vector[0];
