@@ -86,34 +86,66 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    // step[n] is high in setup cycle n
    logic [PAIRS + 3:1] step;
  
-@@ -175,7 +190,6 @@
+@@ -174,8 +189,10 @@
+   logic                 offset_enable;
    logic                 offset_clk;
    logic [1:0][35:0]     offset_x;
++  logic [1:0][35:0]     offset_x_next;
++  logic [1:0][35:0]     offset_y_next;
++  logic [1:0]           place_ok_next;
    logic [1:0][35:0]     offset_y;
 -  logic [PAIRS-1:0]     place_step;
    logic                 projection_clk;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -504,6 +518,35 @@
+@@ -474,13 +491,28 @@
+     .gated_clk   (offset_clk)
+   );
+ 
+-  always_ff @(posedge offset_clk) begin
++  // Whether a unit's reads stay in the window is registered with its
++  // offsets, so that the sequencer's choice of a block's first candidate in
++  // setup cycle 7 starts from registers
++  always_comb begin
+     for (int unit = 0; unit < 2; unit++) begin
+-      offset_x[unit] <= offsets(scaled_vector[unit][9:0], scaled_x[unit], 6'd28);
+-      offset_y[unit] <= offsets(scaled_vector[unit][19:10], scaled_y[unit], 6'd20);
++      offset_x_next[unit] = offsets(scaled_vector[unit][9:0], scaled_x[unit], 6'd28);
++      offset_y_next[unit] = offsets(scaled_vector[unit][19:10], scaled_y[unit], 6'd20);
++      place_ok_next[unit] = 1'b1;
++      for (int frame = 0; frame < 3; frame++) begin
++        if (outside(offset_x_next[unit][frame * 12 +: 12], 6'd55) || outside(offset_y_next[unit][frame * 12 +: 12], 6'd39)) begin
++          place_ok_next[unit] = 1'b0;
++        end
++      end
+     end
+   end
+ 
++  always_ff @(posedge offset_clk) begin
++    offset_x <= offset_x_next;
++    offset_y <= offset_y_next;
++    place_ok <= place_ok_next;
++  end
++
+   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_place_step
+     assign place_step[pair] = step[4 + pair];
+   end
+@@ -504,6 +536,31 @@
            end
          end
        end
 +    end
 +  end
 +
-+  // Each unit's placement as it falls, and whether its reads stay in the
-+  // window, for the sequencer, which takes a block's first candidate from
-+  // them when its slot is placed in setup cycle 7. Inside the window the
-+  // clamp changes nothing, so these carry the offsets unclamped.
++  // Each unit's placement as it falls, for the sequencer, which takes a
++  // block's first candidate from it when its slot is placed in setup cycle
++  // 7. Inside the window the clamp changes nothing, so these carry the
++  // offsets unclamped.
 +  always_comb begin
 +    for (int unit = 0; unit < 2; unit++) begin
-+      place_ok[unit] = 1'b1;
 +      for (int frame = 0; frame < 3; frame++) begin
 +        {place_x[unit][frame], place_frac_x[unit][frame]} = offset_x[unit][frame * 12 +: 8];
 +        {place_y[unit][frame], place_frac_y[unit][frame]} = offset_y[unit][frame * 12 +: 8];
-+        if (outside(offset_x[unit][frame * 12 +: 12], 6'd55) || outside(offset_y[unit][frame * 12 +: 12], 6'd39)) begin
-+          place_ok[unit] = 1'b0;
-+        end
 +      end
 +    end
 +  end
@@ -168,12 +200,14 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    input  logic [3:0]                      slot_total,
    input  logic [2:0]                      background_slot,
    input  logic [19:0]                     background_vector,
-@@ -98,10 +107,37 @@
+@@ -98,10 +107,39 @@
    localparam logic [1:0] SETUP = 2'd2;
    localparam logic [1:0] ROWS = 2'd3;
  
-+  // First slot of the pair that the projection places last
-+  localparam int LAST_PAIR = 2 * ((CANDIDATES + 1) / 2 - 1);
++  // Slots 0 to 3 are placed by the end of setup cycle 5, slots 4 and 5 at
++  // the end of cycle 6, and slots 6 and 7 at the end of cycle 7
++  localparam int MID_SLOT = 4;
++  localparam int LATE_SLOT = 6;
 +
    function automatic logic [1:0] mod3(input logic [5:0] value);
      return 2'(value % 6'd3);
@@ -206,7 +240,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    // Frame and block
    logic [1:0]  state;
    logic [2:0]  setup_count;
-@@ -137,6 +173,44 @@
+@@ -137,6 +175,46 @@
    logic [2:0][1:0] frac_x;
    logic [2:0][1:0] frac_y;
  
@@ -215,23 +249,25 @@ Second revision of occ: a candidate whose read leaves the window is skipped
 +  logic [CANDIDATES-1:0] inside_next;
 +  logic [CANDIDATES-1:0] inside_first;
 +  logic [1:0]      late_inside;
-+  logic            late_unit;
-+  logic [2:0]      late_slot;
-+  logic            early_inside;
 +  logic            none_first;
 +  logic            rows_read;
 +  logic            token_alone;
 +
-+  // The table entry of the slot to prepare, which the select stage takes
-+  // and a block's first candidate reads as well; kept as one net each, so
-+  // that both share one set of selects
-+  (* keep *) logic [19:0]     table_vector;
-+  (* keep *) logic [2:0][5:0] table_x;
-+  (* keep *) logic [2:0][5:0] table_y;
-+  (* keep *) logic [2:0][1:0] table_frac_x;
-+  (* keep *) logic [2:0][1:0] table_frac_y;
-+
 +  // A block's first candidate, taken in setup cycle 7 past the load stage
++  logic [1:0]      first_way;
++  logic [1:0]      way_next;
++  logic [2:0]      first_pick;
++  logic [4:0][2:0] way_slot;
++  logic [4:0][19:0] way_vector;
++  logic [4:0][2:0][5:0] way_x;
++  logic [4:0][2:0][5:0] way_y;
++  logic [4:0][2:0][1:0] way_frac_x;
++  logic [4:0][2:0][1:0] way_frac_y;
++  logic [4:0][2:0][7:0] way_strip;
++  logic [4:0][2:0][3:0] way_third;
++  logic [4:0][2:0][1:0] way_mod3;
++  logic [4:0][2:0][1:0] way_bank;
++  logic [4:0][2:0][3:0] way_word;
 +  logic [2:0]      first_slot;
 +  logic            first_has_next;
 +  logic [19:0]     first_vector;
@@ -251,7 +287,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    // Candidate to load, prepared ahead
    logic            load_first;
    logic            load_candidate;
-@@ -236,7 +310,7 @@
+@@ -236,7 +314,7 @@
    // before the decision, which has to reach the windows' ready registers at
    // the north pins in the same cycle.
    assign credit_ok = (credit != 2'd0) | record_taken;
@@ -260,7 +296,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign token_ready = in_rows & last_row & credit_ok;
    assign fills_ok = step_last ? fills_step : fills_hold;
    assign read_issue = fills_ok & issue_ready;
-@@ -270,6 +344,7 @@
+@@ -270,6 +348,7 @@
        active <= 1'b0;
        state <= FRAME_END;
        in_rows <= 1'b0;
@@ -268,7 +304,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        block_row <= '0;
        block_col <= '0;
        col_mod3 <= '0;
-@@ -280,6 +355,7 @@
+@@ -280,6 +359,7 @@
        if (!shadow_enable) begin
          state <= FRAME_END;
          in_rows <= 1'b0;
@@ -276,7 +312,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -288,6 +364,7 @@
+@@ -288,6 +368,7 @@
        end else if (frame_start) begin
          state <= BLOCK_WAIT;
          in_rows <= 1'b0;
@@ -284,7 +320,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -299,9 +376,11 @@
+@@ -299,9 +380,11 @@
          if (setup_count == 3'd7) begin
            state <= ROWS;
            in_rows <= 1'b1;
@@ -296,7 +332,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          if (last_block) begin
            state <= FRAME_END;
            block_row <= '0;
-@@ -370,10 +449,44 @@
+@@ -370,10 +453,41 @@
      end
    end
  
@@ -311,25 +347,22 @@ Second revision of occ: a candidate whose read leaves the window is skipped
 +    end
 +  end
 +
-+  // In setup cycle 7 the slots before the last pair are in the table, and the
-+  // last pair's placement stands on the projection's output registers, which
-+  // hold it from the cycle before to the next take. The flags of a block's
-+  // first candidate are taken from there, apart from the placement's step.
++  // In setup cycle 7 slots 0 to 5 are in the table, and slots 6 and 7 stand
++  // on the projection's output registers, which hold their placement until
++  // the next take. Their flags are taken from there, apart from the
++  // placement's step.
 +  always_comb begin
 +    inside_first = slot_inside;
 +    for (int unit = 0; unit < 2; unit++) begin
 +      late_inside[unit] = 1'b0;
-+      if (LAST_PAIR + unit < CANDIDATES) begin
-+        late_inside[unit] = place_ok[unit] & (4'(LAST_PAIR + unit) < slot_total);
-+        inside_first[LAST_PAIR + unit] = late_inside[unit];
++      if (LATE_SLOT + unit < CANDIDATES) begin
++        late_inside[unit] = place_ok[unit] & (4'(LATE_SLOT + unit) < slot_total);
++        inside_first[LATE_SLOT + unit] = late_inside[unit];
 +      end
 +    end
 +  end
 +
-+  assign early_inside = |slot_inside[LAST_PAIR - 1:0];
-+  assign late_slot = late_inside[0] ? 3'(LAST_PAIR) : 3'(CANDIDATES - 1);
-+  assign late_unit = ~late_inside[0] & (LAST_PAIR + 1 < CANDIDATES);
-+  assign none_first = ~early_inside & ~|late_inside;
++  assign none_first = ~|inside_first;
 +
    // Candidate to load next, prepared ahead in two steps (the slot's table
 -  // entry, then its read position): slot 0 during setup, else the slot
@@ -344,7 +377,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign load_first = setup_last;
    assign load_candidate = load_first | row_end;
    assign select_enable = (state == SETUP) | (cand_row == 4'd0);
-@@ -385,7 +498,9 @@
+@@ -385,7 +499,9 @@
      end else if (take) begin
        prepare_slot <= '0;
      end else if (stepping_enable & load_candidate) begin
@@ -355,69 +388,104 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
-@@ -396,14 +511,20 @@
-     .gated_clk   (select_clk)
-   );
+@@ -398,7 +514,7 @@
  
-+  assign table_vector = slot_vector[prepare_slot];
-+  assign table_x = slot_x[prepare_slot];
-+  assign table_y = slot_y[prepare_slot];
-+  assign table_frac_x = slot_frac_x[prepare_slot];
-+  assign table_frac_y = slot_frac_y[prepare_slot];
-+
    always_ff @(posedge select_clk) begin
      select_slot <= prepare_slot;
 -    select_has_next <= ({1'b0, prepare_slot} + 4'd1 < slot_total);
--    select_vector <= slot_vector[prepare_slot];
--    select_x <= slot_x[prepare_slot];
--    select_y <= slot_y[prepare_slot];
--    select_frac_x <= slot_frac_x[prepare_slot];
--    select_frac_y <= slot_frac_y[prepare_slot];
 +    select_has_next <= any_above(slot_inside, prepare_slot);
-+    select_vector <= table_vector;
-+    select_x <= table_x;
-+    select_y <= table_y;
-+    select_frac_x <= table_frac_x;
-+    select_frac_y <= table_frac_y;
-   end
- 
-   occ_clock_gate u_prepare_gate (
-@@ -445,6 +566,34 @@
+     select_vector <= slot_vector[prepare_slot];
+     select_x <= slot_x[prepare_slot];
+     select_y <= slot_y[prepare_slot];
+@@ -445,6 +561,87 @@
      end
    end
  
 +  // A block's first candidate, prepared as the load stage prepares the
-+  // others
++  // others, for each place that it can come from, and the flags choose among
++  // the results, so that the arithmetic starts from registers and the flags
++  // reach only the last selects: the select stage, which took a first slot
++  // among slots 0 to 3 at the end of setup cycle 6; slots 4 and 5 from the
++  // table; and slots 6 and 7 from the projection's placement.
 +  always_comb begin
-+    if (early_inside) begin
-+      first_slot = prepare_slot;
-+      first_vector = table_vector;
-+      first_x = table_x;
-+      first_y = table_y;
-+      first_frac_x = table_frac_x;
-+      first_frac_y = table_frac_y;
-+    end else begin
-+      first_slot = late_slot;
-+      first_vector = slot_vector[late_slot];
-+      first_x = place_x[late_unit];
-+      first_y = place_y[late_unit];
-+      first_frac_x = place_frac_x[late_unit];
-+      first_frac_y = place_frac_y[late_unit];
++    way_slot[0] = select_slot;
++    way_vector[0] = select_vector;
++    way_x[0] = select_x;
++    way_y[0] = select_y;
++    way_frac_x[0] = select_frac_x;
++    way_frac_y[0] = select_frac_y;
++    for (int unit = 0; unit < 2; unit++) begin
++      way_slot[1 + unit] = 3'(MID_SLOT + unit);
++      way_vector[1 + unit] = slot_vector[MID_SLOT + unit];
++      way_x[1 + unit] = slot_x[MID_SLOT + unit];
++      way_y[1 + unit] = slot_y[MID_SLOT + unit];
++      way_frac_x[1 + unit] = slot_frac_x[MID_SLOT + unit];
++      way_frac_y[1 + unit] = slot_frac_y[MID_SLOT + unit];
 +    end
-+    first_has_next = any_above(inside_first, first_slot);
-+    for (int frame = 0; frame < 3; frame++) begin
-+      first_strip[frame] = block_col + 8'(first_x[frame][5:3]) + 8'd1;
-+      first_third[frame] = 4'(first_y[frame] / 6'd3);
-+      first_mod3[frame] = mod3(first_y[frame]);
-+      first_word[frame] = {block_col[2:0], 1'b0} + first_x[frame][5:2];
-+      first_bank[frame] = mod3(6'(col_mod3) + 6'(mod3(6'(first_x[frame][5:2]))) + 6'(mod3(first_y[frame])));
++    // Slot 6, and slot 7 or the last slot when no slot is inside, whose
++    // entry is never read
++    way_slot[3] = 3'(CANDIDATES - 1 < LATE_SLOT ? CANDIDATES - 1 : LATE_SLOT);
++    way_vector[3] = slot_vector[CANDIDATES - 1 < LATE_SLOT ? CANDIDATES - 1 : LATE_SLOT];
++    way_x[3] = place_x[0];
++    way_y[3] = place_y[0];
++    way_frac_x[3] = place_frac_x[0];
++    way_frac_y[3] = place_frac_y[0];
++    way_slot[4] = 3'(CANDIDATES - 1);
++    way_vector[4] = slot_vector[CANDIDATES - 1];
++    way_x[4] = place_x[LATE_SLOT + 1 < CANDIDATES];
++    way_y[4] = place_y[LATE_SLOT + 1 < CANDIDATES];
++    way_frac_x[4] = place_frac_x[LATE_SLOT + 1 < CANDIDATES];
++    way_frac_y[4] = place_frac_y[LATE_SLOT + 1 < CANDIDATES];
++    for (int way = 0; way < 5; way++) begin
++      for (int frame = 0; frame < 3; frame++) begin
++        way_strip[way][frame] = block_col + 8'(way_x[way][frame][5:3]) + 8'd1;
++        way_third[way][frame] = 4'(way_y[way][frame] / 6'd3);
++        way_mod3[way][frame] = mod3(way_y[way][frame]);
++        way_word[way][frame] = {block_col[2:0], 1'b0} + way_x[way][frame][5:2];
++        way_bank[way][frame] = mod3(6'(col_mod3) + 6'(mod3(6'(way_x[way][frame][5:2]))) + 6'(mod3(way_y[way][frame])));
++      end
 +    end
 +  end
++
++  // The way is chosen a cycle ahead, in setup cycle 6, from the flags as the
++  // table holds them after that cycle, and between slots 6 and 7 by the
++  // projection's registered window test, so that every select of setup
++  // cycle 7 comes from a register
++  always_comb begin
++    if (|inside_next[MID_SLOT - 1:0]) begin
++      way_next = 2'd0;
++    end else if (inside_next[MID_SLOT]) begin
++      way_next = 2'd1;
++    end else if (inside_next[MID_SLOT + 1]) begin
++      way_next = 2'd2;
++    end else begin
++      way_next = 2'd3;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    first_way <= way_next;
++  end
++
++  assign first_pick = (first_way == 2'd3) ? (late_inside[0] ? 3'd3 : 3'd4) : {1'b0, first_way};
++
++  assign first_slot = way_slot[first_pick];
++  assign first_vector = way_vector[first_pick];
++  assign first_y = way_y[first_pick];
++  assign first_x = way_x[first_pick];
++  assign first_frac_x = way_frac_x[first_pick];
++  assign first_frac_y = way_frac_y[first_pick];
++  assign first_strip = way_strip[first_pick];
++  assign first_third = way_third[first_pick];
++  assign first_mod3 = way_mod3[first_pick];
++  assign first_word = way_word[first_pick];
++  assign first_bank = way_bank[first_pick];
++  assign first_has_next = any_above(inside_first, first_slot);
 +
    // Stepping registers change only on a step or a load
    assign stepping_enable = read_issue | load_first;
  
-@@ -474,13 +623,33 @@
+@@ -474,13 +671,33 @@
        byte_offset <= '0;
        frac_x <= '0;
        frac_y <= '0;
@@ -452,7 +520,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        cand_vector <= load_vector;
        cand_background <= (load_slot == background_slot);
        need_strip <= load_strip;
-@@ -515,11 +684,7 @@
+@@ -515,11 +732,7 @@
    // it), so both outcomes can be compared now.
    always_comb begin
      for (int frame = 0; frame < 3; frame++) begin
@@ -465,7 +533,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        if (row_end) begin
          need_step[frame] = {load_strip[frame], load_row[frame]};
        end else begin
-@@ -535,25 +700,39 @@
+@@ -535,25 +748,39 @@
      end
    end
  
@@ -511,7 +579,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        for (int frame = 0; frame < 3; frame++) begin
          reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
        end
-@@ -624,7 +803,7 @@
+@@ -624,7 +851,7 @@
      end else begin
        block_background <= background_vector;
        block_slot0 <= slot_vector[0];
