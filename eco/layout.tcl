@@ -61,9 +61,24 @@ proc join_net {iterm net} {
 }
 
 # Room and routes for the edits
+# Every signal net is routed again on the frozen placement; the clock tree
+# keeps its wires, but for the leaves that take a new flop. The incremental
+# route, which rerouted only the nets that the patch touched, did not close
+# on this floorplan: the new cones' nets and the repairs' buffers met the
+# base wiring at the corner of the ninth macro, and the router left 29,356
+# violations in the release run of v1.0 and 7,365 after five passes in a
+# later trial, where the whole signal route closed in one call.
 remove_fillers
 source [file join $::env(OCC_FLOW_DIR) global_route.tcl]
-global_route -start_incremental
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr signal_nets
+  }
+}
 
 set ::before {}
 foreach inst [$block getInsts] {
@@ -270,6 +285,35 @@ foreach round {1 2 3} {
   }
 }
 
+# A place inside a macro, where the median of a cell's pins may fall when
+# they lie on both sides of it, goes to the nearest point beside the macro
+# and its halo. Left there, the legalizer took such cells up to 376 um away.
+set halo [ord::microns_to_dbu [expr {$::env(OCC_MACRO_HALO) + 2.0}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set snapped 0
+dict for {inst xy} $place {
+  lassign $xy x y
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set choices [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+      dict set place $inst [list $x $y]
+      incr snapped
+      break
+    }
+  }
+}
+puts "ECO: $snapped new cells placed beside a macro instead of inside it"
+
 # Connections of the new cells
 dict for {inst connections} $new_cells {
   lassign [dict get $place $inst] x y
@@ -332,27 +376,89 @@ proc leaf_nets {gate} {
   return [dict values $leaves]
 }
 
-dict for {flop gate_name} $new_flops {
-  set gate [$block findInst [db_name $gate_name]]
-  if {$gate eq "NULL"} {
-    error "ECO: no clock gate $gate_name in the layout"
-  }
-  lassign [dict get $place $flop] x y
-  set best ""
-  foreach net [leaf_nets $gate] {
-    lassign [net_source $net] u v
-    set distance [expr {abs($u - $x) + abs($v - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# A leaf takes at most two new flops: eight on one leaf once drove its
+# clock slew to 201 ps (runs r21). Among the leaves whose registers lie
+# within 150 um of the flop, the one with the fewest registers is taken,
+# since the base tree leaves its leaves within 10 ps of the slew limit, and
+# once the flops are legal each moves beside the registers of its leaf. The
+# nearest leaf is taken where none lies that close.
+proc leaf_sinks {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if {$best eq ""} {
-    error "ECO: no leaf net below $gate_name"
+  if {![llength $xs]} {
+    return ""
   }
-  join_net [$flop findITerm CLK] $best
-  puts "ECO: [$flop getName] on leaf [$best getName] of $gate_name"
+  return [list [llength $xs] [median $xs] [median $ys]]
 }
+
+proc hang_flops {where} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 150.0]
+  set leaf_load {}
+  dict for {flop gate_name} $::new_flops {
+    set gate [$block findInst [db_name $gate_name]]
+    if {$gate eq "NULL"} {
+      error "ECO: no clock gate $gate_name in the layout"
+    }
+    if {$where eq "planned"} {
+      lassign [dict get $::place $flop] x y
+    } else {
+      lassign [centre $flop] x y
+    }
+    set best ""
+    set nearest ""
+    foreach net [leaf_nets $gate] {
+      set added [expr {[dict exists $leaf_load [$net getName]] ? [dict get $leaf_load [$net getName]] : 0}]
+      if {$added >= 2} {
+        continue
+      }
+      set sinks [leaf_sinks $net]
+      if {$sinks eq ""} {
+        continue
+      }
+      lassign $sinks count u v
+      if {[$flop findITerm CLK] in [$net getITerms]} {
+        incr count -1
+      }
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+      if {$distance <= $reach && ($best eq "" || $count + $added < $best_count
+          || ($count + $added == $best_count && $distance < $best_distance))} {
+        set best $net
+        set best_count [expr {$count + $added}]
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best $nearest
+    }
+    if {$best eq ""} {
+      error "ECO: no leaf net below $gate_name"
+    }
+    set clock [$flop findITerm CLK]
+    if {[$clock getNet] ne $best} {
+      join_net $clock $best
+    }
+    dict incr leaf_load [$best getName]
+    if {$where eq "placed"} {
+      lassign [leaf_sinks $best] count u v
+      set master [$flop getMaster]
+      $flop setLocation [expr {$u - [$master getWidth] / 2}] [expr {$v - [$master getHeight] / 2}]
+    }
+    puts "ECO: [$flop getName] on leaf [$best getName] of $gate_name ($where)"
+  }
+}
+hang_flops planned
 
 # Scan
 # A new flop goes into the chain just ahead of the nearest rising-edge scan
@@ -501,13 +607,106 @@ proc release {held} {
   }
 }
 
+# Decoupling cells give way to the new cells, as in the repair on the
+# routed layout: they hold no signal, and they take every free site of the
+# base layout near the sequencer. Without this the legalizer moved new cells
+# up to 208 um from their places. The core is cut into squares of 20 um; in
+# each square where the new cells' area, with half as much again for the
+# buffers of the repairs, exceeds the free area, decaps go, nearest to the
+# new cells first, until it does not.
+proc is_decap {inst} {
+  return [string match *__decap_* [[$inst getMaster] getName]]
+}
+
+proc clear_decaps {cells} {
+  set block [ord::get_db_block]
+  set bin [ord::microns_to_dbu 20.0]
+  set demand {}
+  set spots {}
+  set own {}
+  foreach inst $cells {
+    dict set own $inst 1
+    lassign [centre $inst] x y
+    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+    set master [$inst getMaster]
+    dict incr demand $key [expr {3 * [$master getWidth] * [$master getHeight] / 2}]
+    dict lappend spots $key [list $x $y]
+  }
+  set free {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set key_y [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin + 1) * $bin}]} {
+      set end [expr {min(($x / $bin + 1) * $bin, [$box xMax])}]
+      dict incr free [list [expr {$x / $bin}] $key_y] [expr {($end - $x) * ([$box yMax] - [$box yMin])}]
+    }
+  }
+  set decaps {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $own $inst]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+    dict incr free $key [expr {-[$master getWidth] * [$master getHeight]}]
+    if {[is_decap $inst] && [dict exists $demand $key]} {
+      dict lappend decaps $key $inst
+    }
+  }
+  set removed 0
+  dict for {key need} $demand {
+    set have [expr {[dict exists $free $key] ? [dict get $free $key] : 0}]
+    if {$have >= $need || ![dict exists $decaps $key]} {
+      continue
+    }
+    set ranked {}
+    foreach inst [dict get $decaps $key] {
+      lassign [centre $inst] u v
+      set nearest ""
+      foreach spot [dict get $spots $key] {
+        set distance [expr {abs([lindex $spot 0] - $u) + abs([lindex $spot 1] - $v)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend ranked [list $nearest $inst]
+    }
+    foreach entry [lsort -integer -index 0 $ranked] {
+      if {$have >= $need} {
+        break
+      }
+      set inst [lindex $entry 1]
+      set master [$inst getMaster]
+      incr have [expr {[$master getWidth] * [$master getHeight]}]
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "ECO: $removed decoupling cells removed for [llength $cells] cells"
+  return $removed
+}
+
 foreach inst [dict keys $new_cells] {
   lassign [dict get $place $inst] x y
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+clear_decaps [dict keys $new_cells]
 set held [hold_base]
+
+# The new cells are spread from those places by the timing-driven global
+# placer, with every base cell locked, and then legalized. Legalized from
+# the medians alone, the cells of a chain of new logic sat wherever their
+# neighbours pulled them: the placement estimate read -10.8 ns before the
+# repairs, the repairs added 2,500 buffers, and global routing ended 12,928
+# tracks over. Spread by timing, the estimate read -1.07 ns, the design
+# repair added 154 buffers, and 1,408 tracks were over.
+set ::clock_tree_built 1
+read_sdc $::env(OCC_SDC)
+set_propagated_clock [all_clocks]
+global_placement -incremental -timing_driven
 detailed_placement
 
 # Timing repair of the new cells
@@ -518,9 +717,6 @@ detailed_placement
 # the base cells. The estimate reads the block-start path about 1.6 ns
 # better than the extraction of its route, so setup is repaired once more
 # after the route (eco/route_timing.tcl).
-set ::clock_tree_built 1
-read_sdc $::env(OCC_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -529,12 +725,24 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # The repairs lock some of the cells that they add
+set repair_cells {}
 foreach inst [$block getInsts] {
+  if {![dict exists $::before [$inst getName]] && ![dict exists $new_cells $inst]} {
+    lappend repair_cells $inst
+  }
   if {![dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-
+# Decaps give way to the repairs' cells too, so the base is released for
+# that and held again without the decaps that went
+release $held
+foreach inst [lindex $held 0] {
+  $inst setPlacementStatus PLACED
+}
+clear_decaps $repair_cells
+hang_flops placed
+set held [hold_base]
 detailed_placement
 release $held
 
@@ -606,27 +814,27 @@ foreach library [$db getLibs] {
 }
 write_verilog -remove_cells $physical $::env(OCC_PATCHED_NETLIST)
 
-# Routes of the changed nets
+# Routes: every signal net, and the clock nets whose pins changed
 set rerouted 0
-foreach name [dict keys $::touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    incr rerouted
+  } elseif {[$net getSigType] eq "CLOCK" && [dict exists $::touched [$net getName]]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
-global_route -end_incremental
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -verbose -allow_congestion
 repair_antennas
 
 # The router stops a call once its count of violations falls too slowly to
 # reach none within its time limit, and a further call with another seed
-# goes on from its wires. Here a first call of an hour left 47 violations
-# and the second none. A third call, with a third seed, once took a route of
-# 83 violations back to 1,452, so there are two.
+# goes on from its wires. The whole signal route closed in one call of
+# under three minutes. A third call, with a third seed, once took a route
+# of 83 violations back to 1,452, so there are two.
 set drc_report $::env(REPORTS_DIR)/5_eco_route_drc.rpt
 foreach {seed seconds} {0 3600 1 1800} {
   detailed_route -output_drc $drc_report -verbose 1 -or_seed $seed -droute_time_limit $seconds

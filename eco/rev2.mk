@@ -79,10 +79,9 @@ REV2_TIMED_SPEF = slow $(abspath $(REV2_TIMED_SIGNOFF))/parasitics/ss_100C_1v60.
 REV2_TIMED_SPEF_FILES = $(filter %.spef,$(REV2_TIMED_SPEF))
 REV2_STAGE_DEF = $(REV2_DIR)/flow/results/sky130hd/$(DESIGN)/rev2
 
-# The routed repair starts from the ECO route (5_route), or from the timing
-# round on its parasitics (5_timing), whose route did not close on this
-# layout (runs r21)
-REV2_REPAIR_FROM ?= 5_route
+# The routed repair starts from the timing round on the ECO route's
+# parasitics (5_timing), or from the ECO route itself (5_route)
+REV2_REPAIR_FROM ?= 5_timing
 REV2_REPAIR_SPEF = $(if $(filter 5_timing,$(REV2_REPAIR_FROM)),$(REV2_TIMED_SPEF),$(REV2_ROUTED_SPEF))
 REV2_REPAIR_SPEF_FILES = $(filter %.spef,$(REV2_REPAIR_SPEF))
 

@@ -72,6 +72,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+repair_design -slew_margin $::env(OCC_ROUTED_SLEW_MARGIN) -cap_margin $::env(OCC_ROUTED_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
