@@ -276,9 +276,11 @@ change leaves out.
        that needs it. The specification's estimate of about 80 gates
        covers the next-slot logic alone.
      - serious
-     - The rule stays. In setup cycle 7 the block's first slot inside is
-       taken from the table's inputs and passes the load stage's arithmetic
-       in the same cycle. The ECO grows to about 485 cells and 9 flops.
+     - The rule stays. In setup cycle 7 the block's first slot inside
+       passes the load stage's arithmetic in the same cycle: from the
+       select stage for slots 0 to 3, from the table for slots 4 and 5, and
+       from the projection's output registers for slots 6 and 7 (Second
+       revision, "The block's first candidate").
      - ``frame_edges``, second revision (the late-start frame); it fails
        on a patch without that path, which passes the second revision's
        earlier cases
@@ -307,9 +309,10 @@ not change.
        sends the token after slot 0's ninth row, 9 cycles early, or reads
        slot 7.
      - serious
-     - None needed. Setup cycle 7 reads the flags from the table's inputs
-       and passes the load registers by. The patch passes the cases, and a
-       copy that reads the registered flags fails them.
+     - None needed. Setup cycle 7 reads the flags of slots 6 and 7 from the
+       projection's output registers and passes the load registers by. The
+       patch passes the cases; a copy of the patch's first form that read
+       the registered flags failed them.
      - ``frame_edges``, second revision (the pair frame, blocks (1, 2),
        (1, 6), (1, 10) and (1, 14))
    * - DR21

@@ -20,10 +20,13 @@ Skipping a slot
 registers a flag, ``slot_inside``, which is set when the slot is below
 ``slot_total`` and all six window positions of its read lie inside the
 window: ``x`` in 0 to 55 and ``y`` in 0 to 39 in each frame. That is the test
-that decides a clamp in the base revision, made on the same offset
-registers. The flags sit with the slot table behind ``u_projection_gate``.
-A slot outside the window is never read, so the table keeps its positions
-as they fall, and the clamp multiplexers of the base revision go away.
+that decides a clamp in the base revision; the projection makes it on the
+same offsets as it registers them and keeps the result beside them
+(``place_ok``, one flag a projection unit). The flags sit with the slot
+table behind ``u_projection_gate``. The table keeps the base
+revision's clamp: inside the window it changes nothing, and a slot outside
+is never read, so the 288 position registers of the table and their logic
+stay as the frozen netlist has them.
 
 The sequencer prepares each candidate during the rows of the one before, in
 two register stages: the select stage takes the slot's table entry and the
@@ -31,8 +34,9 @@ load stage its read position. In the base revision ``prepare_slot`` is the
 loaded slot plus one. It now becomes the lowest slot above the loaded one
 with ``slot_inside`` set, and ``select_has_next`` says whether another such
 slot follows. When the ninth row of a candidate issues, the stepping
-registers take the prepared candidate at the same edge as before. A skipped
-slot therefore costs no row and no cycle, and ``cand_has_next`` ends the
+registers take the prepared candidate at the same edge as before. The select
+and load stages read the table and compute as in the base revision. A
+skipped slot therefore costs no row and no cycle, and ``cand_has_next`` ends the
 block after its last slot inside. The decision itself does not change:
 ``read_issue`` and ``token_issue`` keep their gates, and the new terms only
 reach the inputs of registers that the decision steps.
@@ -50,40 +54,53 @@ first slot inside may be any slot, and slots 6 and 7 are placed only at the
 end of setup cycle 7. Taken through both stages, slot 6 would issue its first
 row three cycles late. Two changes keep the rule:
 
-- During setup the select stage follows the first slot inside among those
-  placed so far, read from the table's inputs (``slot_x_next`` and the
-  others, which equal the table outside the placement cycles). At the end of
-  setup cycle 6 it holds the first slot inside among slots 0 to 5, if there
-  is one.
-- In setup cycle 7 (``load_first``) the load stage's arithmetic works on the
-  select stage, or, when none of slots 0 to 5 is inside, on slot 6 or 7
-  straight from the table's inputs. The stepping registers and
-  ``fills_hold`` take the result of that arithmetic in the same cycle, in
-  place of the load registers.
+- During setup, ``prepare_slot`` follows the first slot inside among those
+  placed so far, by the flags as the table holds them after the cycle
+  (``inside_next``), and the select stage takes that slot's entry as in the
+  base revision. At the end of setup cycle 6 the select stage therefore holds
+  the first slot inside among slots 0 to 3, if there is one.
+- In setup cycle 7 (``load_first``) the stepping registers and ``fills_hold``
+  take the block's first candidate past the load registers. Each place that
+  it can come from gets its own copy of the load stage's arithmetic: the
+  select stage when one of slots 0 to 3 is inside, the table's registers of
+  slot 4 and of slot 5, and the projection's output registers for slot 6 and
+  for slot 7 (``place_x``, ``place_y`` and their fractions, unclamped, since
+  a slot inside needs no clamp). A register, ``first_way``, written in
+  setup cycle 6 from the flags as the table holds them after that cycle,
+  chooses among the select stage, slot 4, slot 5 and the last pair, and the
+  last pair's window test chooses between slots 6 and 7. The projection now
+  registers that test with its offsets (``place_ok``), and forms it beside
+  their sums: a read lies below the window where the offset is negative,
+  and beyond it where the offset less 4 (limit + 1), a second sum of the
+  same operands, is not. So every path of setup cycle 7 starts at a
+  register and meets its selects only at the end.
 
 Every later candidate of the block comes through both stages as in the base
-revision. The specification's estimate of about 80 gates leaves this path
-out (design review, DR19).
+revision, and the select and load registers keep the base revision's logic.
+The specification's estimate of about 80 gates leaves this path out (design
+review, DR19).
 
 Note that the flags of slots 6 and 7 are registered at the edge that ends
 setup cycle 7, which is also the edge that loads the block's first
 candidate. In that cycle ``slot_inside[7:6]`` still holds the flags of the
-block before, so everything that setup cycle 7 decides reads the table's
-inputs (``slot_inside_next``) instead: ``none_inside``, the choice between
-slot 6 and 7, whether the first candidate has a next one
-(``cand_has_next``) and the slot that the select stage takes next
-(``prepare_slot``). The load registers are passed by in that cycle, so
-whatever they took in setup cycles 5 and 6 is never loaded. For example, a
-block whose slots 0 and 6 are inside the window, after a block whose slot 7
-was inside and slot 6 was not, tests slot 0 and then slot 6, 18 rows in 26
-cycles without a stall. Read from the registers, the flags would send slot 7
-instead, or with slot 7 outside in both blocks end the block after slot 0,
-9 cycles early (DR20).
+block before, so setup cycle 7 reads the flags of slots 6 and 7 from the
+projection's registers, which hold that pair's window test and placement
+until the next take (``place_ok`` with the ``slot_total`` test):
+``none_first`` and whether the first candidate has a next one
+(``cand_has_next``), and the choice between slots 6 and 7. ``prepare_slot`` takes the next slot inside by
+``inside_next``, in which the step of the last pair's placement selects the
+same flags. The load registers are passed by in that cycle, so whatever
+they took in setup is never loaded. For example, a block whose slots 0 and
+6 are inside the window, after a block whose slot 7 was inside and slot 6
+was not, tests slot 0 and then slot 6, 18 rows in 26 cycles without a
+stall. Read from the registers, the flags would send slot 7 instead, or
+with slot 7 outside in both blocks end the block after slot 0, 9 cycles
+early (DR20).
 
 A block with no slot inside
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When no slot is inside (``none_inside`` in setup cycle 7), the stepping
+When no slot is inside (``none_first`` in setup cycle 7), the stepping
 registers are loaded with ``last_row`` set, and ``rows_read``, a copy of
 ``in_rows``, stays low for the block. ``issue_ready`` reads ``rows_read`` in
 place of ``in_rows``, so no row issues, while ``token_ready`` still reads
@@ -129,12 +146,18 @@ Changes
 Module              Signal                              Change
 ==================  ==================================  ==================================================
 ``occ_candidates``  ``slot_inside``                     new, one flag a slot, with the table
-``occ_candidates``  ``slot_x``, ``slot_y``              positions kept without the clamp
-``occ_candidates``  ``slot_*_next``                     the table's inputs, new outputs
-``occ_sequencer``   ``prepare_slot``                    next slot inside after the loaded one
-``occ_sequencer``   ``select_*``                        in setup, the first slot inside placed so far
-``occ_sequencer``   load stage input                    in setup cycle 7, the select stage or slot 6 or 7
-``occ_sequencer``   stepping registers, ``fills_hold``  in setup cycle 7, from the load stage's arithmetic
+``occ_candidates``  ``place_ok``                        new, the window test of each unit, registered
+                                                        with its offsets
+``occ_candidates``  ``place_*``, ``place_step``         the projection's output registers and the
+                                                        placement's step, new outputs
+``occ_sequencer``   ``prepare_slot``                    next slot inside after the loaded one; in
+                                                        setup, the first slot inside placed so far
+``occ_sequencer``   ``select_has_next``                 another slot inside follows
+``occ_sequencer``   ``first_way``                       new, where the block's first candidate comes
+                                                        from
+``occ_sequencer``   stepping registers, ``fills_hold``  in setup cycle 7, the block's first candidate
+                                                        from the select stage, slot 4 or 5, or slot 6
+                                                        or 7
 ``occ_sequencer``   ``rows_read``                       new, ``in_rows`` of a block with a slot inside
 ``occ_sequencer``   ``last_row``, ``fills_hold``        set for a block with no slot inside
 ``occ_sequencer``   ``remaining``, ``block_tested``     slots with ``slot_inside``, and their count
@@ -152,81 +175,33 @@ scan chain by location.
 Flop                             Bits   Clock
 ===============================  =====  ==========================================
 ``u_candidates.slot_inside``     8      ``u_projection_gate``, as the slot table
+``u_candidates.place_ok``        2      ``u_offset_gate``, as the offsets
+``u_sequencer.first_way``        2      root gate
 ``u_sequencer.rows_read``        1      root gate, as ``in_rows``
 ===============================  =====  ==========================================
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
-``make rev2_synth`` gives 485 cells and 9 flops more than the base revision
-(26,655 cells and 6,840 flops against 26,170 and 6,831, macros included).
-The netlist is flat, so that figure cannot be split by module, and it is
-not the sum of the modules' changes either, because synthesis draws much of
-the unchanged logic anew after any change of the text. ``make
-rev2_modules`` builds both revisions once more with the three changed
-modules kept in place, each built where it stands with the timing of the
-whole design, and counts them:
+``make rev2_synth`` gives 28,151 cells and 6,844 flops against the base
+revision's 26,170 and 6,831 (macros included): 13 flops and about 1,980
+cells more. Most of the cells are the five copies of the load stage's
+arithmetic for the block's first candidate, which buy timing: with one copy
+behind a five-way choice, the block-start path ended 2.2 ns short after
+routing, and its worst end was a stepping register that the choice reached
+through a fan-out of a hundred multiplexers. The flat netlist is drawn anew
+by synthesis after any change of the text, so figures by module are not
+kept for this form of the patch. The patch's first form, which dropped the
+table's clamp and grew by about 485 cells, was measured by module with the
+changed modules kept in place (DR23).
 
-==================  ======  ===============  ======
-Module              Base    Second revision  Change
-==================  ======  ===============  ======
-``occ_sequencer``   2,152   2,599            +447
-``occ_candidates``  9,746   9,800            +54
-``occ_registers``   234     230              -4
-the rest            14,413  14,248           -165
-whole design        26,545  26,877           +332
-==================  ======  ===============  ======
-
-The rest changes nothing but the connections in ``occ``, so its 165 cells,
-about 1%, show how far a new draw moves logic that did not change, and the
-flat figure of 485 holds noise of that size. The sequencer grew in every
-such build we made, by 363 to 457 cells. The candidate table came out
-anywhere from 395 cells smaller (on a scratch build with each module on its
-own ports) to 54 larger, because the clamps that go away and the flags and
-table outputs that come in are of about the same size. The plan's trial
-figures (+457 and -46, which add up to 411) were one such draw. The
-revision therefore costs about 450 cells in the sequencer, no more than the
-noise elsewhere, and 9 flops.
-
-The block-start path runs in setup cycle 7 from the offset registers of the
-last pair through the inside test of slots 6 and 7, the choice between the
-select stage and slot 6 or 7, the strip add of the load stage's
-arithmetic, the multiplexer of the hold need and the 21-bit compare with
-the fill count into ``fills_hold``, and through the same choice and the bank
-arithmetic into the stepping registers. Both are registers of the loop:
-the decision reads ``fills_hold`` in the next cycle. The synthesis timing
-report of the revision (``build/occ_rev2/synth/occ.paths.txt``, wires by
-fan-out and ideal clocks, so pessimistic on large nets) gives:
-
-=======================  ======  =========  ==========  ===============
-Endpoint                 Cells   Arrival    Required    Slack
-=======================  ======  =========  ==========  ===============
-``fills_hold``           25      11.38 ns   11.01 ns    -0.37 ns
-``bank[4]``              24      11.56 ns   11.03 ns    -0.53 ns
-=======================  ======  =========  ==========  ===============
-
-Both start at ``u_candidates.offset_x[23]``, and ``bank[4]`` is the worst
-endpoint of the netlist, against -0.51 ns for the base revision's worst. In
-the base revision ``fills_hold`` starts at ``setup_last`` with +2.48 ns. The
-first five cells after the flop, to 2.78 ns, are the inside test of slot 6
-or 7, and a cell with a fan-out of 21 then drives the choice's
-multiplexers. Synthesis' estimate of the layout, with buffering, meets the
-clock by +0.10 ns over the whole netlist and places its worst path in the
-error units. The routed figure comes from the revision's layout, which is
-not built yet.
-
-Registering the flags a stage earlier would not shorten the path by much.
-We tried it on a scratch copy: pair ``p`` gets its flags at the offset stage
-in setup cycle ``3 + p``, on ``u_offset_gate``, so all eight are registers by
-the end of setup cycle 6, and setup cycle 7 reads them for ``none_inside``,
-the choice, ``cand_has_next`` and ``prepare_slot``. That copy passes all
-twelve runs. The inside test leaves the path, but the priority choice over
-the eight flags stays in front of the multiplexers, so the path to
-``fills_hold`` starts at ``slot_inside[3]`` and has 27 cells and -0.01 ns,
-and the worst endpoint becomes ``bank[2]`` at -0.42 ns. It would also drop 48
-offset flops whose upper bits only the inside test reads. Since the patch
-passes the cases of DR20, it stays as it is, and the routed timing will
-decide whether the path needs that change or another.
+The block-start path of the base revision runs through the select and load
+stages in three cycles. In the second revision its last cycle, setup cycle
+7, starts at registers only: the select stage, the table's slots 4 and 5 and
+the projection's offsets and window test, and ``first_way``. The paths end
+at the stepping registers and at ``fills_hold``, which the decision reads
+in the next cycle, so they are paths of the loop. Their routed slack is in
+the results below.
 
 Build and tests
 ~~~~~~~~~~~~~~~
@@ -458,56 +433,60 @@ Steps
 
 ``eco/layout.tcl`` runs in one session of the flow (variant ``rev2``):
 
-#. The fillers are removed and global routing starts in incremental mode.
+#. The fillers are removed, and every signal net loses its wires.
 #. The copied cells and the new flops are created, and the changed pins move
    to their new cones.
 #. Each new flop is the scan twin of the revised netlist's flop. It hangs on
-   a leaf net below the clock gate that the revised netlist gives it, the one
-   whose registers lie nearest, and is placed among those registers. A leaf
-   net is one that clocks rising-edge registers already, and takes two new
-   flops at most. The flop enters the scan chain just ahead of the nearest
-   rising-edge scan flop, which is never the second stage of a
-   synchronizer.
+   a leaf net below the clock gate that the revised netlist gives it: among
+   the leaves whose registers lie within 150 um, the one with the fewest
+   registers, two new flops a leaf at most. The flop enters the scan chain
+   just ahead of the nearest rising-edge scan flop, which is never the
+   second stage of a synchronizer.
 #. Gates left driving nothing are swept, with their antenna diodes, and then
    whatever drove only them.
-#. Each new cell goes to the median of the places of what it connects to,
-   and is legalized with every base cell locked.
+#. Each new cell starts at the median of the places of what it connects to,
+   or beside a macro where that median falls inside one. Decap cells give
+   way where the new cells need room. With every base cell locked, the
+   timing-driven global placer spreads the new cells, and they are
+   legalized.
 #. The design, setup and hold repairs run on the new cells alone: the base
    cells stay locked and the nets that the patch left alone are held. The
    design repair aims at the margins of the routed repair (10%), since that
-   repair follows on extracted parasitics.
+   repair follows on extracted parasitics. Each new flop then takes its leaf
+   again from where it stands and moves beside that leaf's registers.
 #. The chains are traced from each ``scan_in`` and must stay within 5% of
    their mean, and the patched netlist is written for the equivalence proof
    (``make rev2_equivalence``).
-#. Every net whose pins changed loses its wires, global routing routes them,
-   and the antenna repair and the detailed router follow. The router is
-   called with a time limit of an hour, and once more with another seed
-   while violations are left.
+#. Global routing routes every signal net, and the leaves that took a new
+   flop; the rest of the clock tree keeps its wires. The antenna repair and
+   the detailed router follow, with a time limit of an hour and once more
+   with another seed while violations are left.
 
-The repair of slew and capacitance on the routed layout
-(``flow/route_repair.tcl``, as for the base) then runs on sign-off's
-parasitics of that route, adds fill and joins the supplies. Its single call
-of the router can leave a few violations among the new cells, so
-``eco/route_close.tcl`` calls the router again while any are left. The
-flow's final step writes the database, DEF, netlist and SPEF, and the GDS
-gets the same pin copy and hole fill as the base.
+Every signal net is routed again because the incremental route, which took
+only the nets that the patch touched, did not close on the final base
+floorplan: the release run of v1.0 ended it at 29,356 violations, and a
+later trial at 7,365 after five passes, where the whole signal route of the
+same placement closed in one call of under three minutes. Macros, pins, the
+power grid and the clock tree's cells, places and sinks stay as they were
+([frozen] below); the signal wires of the base change.
 
-A timing round can run between the ECO route and the repair
-(``make rev2_final REV2_REPAIR_FROM=5_timing``). ``eco/route_timing.tcl``
-repairs setup and hold on the new cells on sign-off's parasitics of the
-route, with the base held as before, moves each new flop to the leaf whose
-registers lie nearest (two a leaf), and routes the changed nets again. The
-placement estimate reads the block-start path about 1.6 ns better than the
-extraction of its route. The round started at -0.93 ns on that extraction
-and ended at -0.61 ns by its own timing, before any new extraction. Its
-route did not close on this
-layout (10 violations after the close step), so the delivered layout is
-repaired from the ECO route and keeps the misses of ``signoff/pending``.
+A timing round then runs on sign-off's parasitics of that route
+(``eco/route_timing.tcl``): setup and hold repair on the new cells, the base
+held as before, each new flop on the leaf whose registers lie nearest, and
+an incremental route of the nets that changed. The repair of slew and
+capacitance on the routed layout (``flow/route_repair.tcl``, as for the
+base) follows on sign-off's parasitics of the timed route, adds fill and
+joins the supplies. Its single call of the router can leave a few violations
+among the new cells, so ``eco/route_close.tcl`` calls the router again while
+any are left. The flow's final step writes the database, DEF, netlist and
+SPEF, and the GDS gets the same pin copy and hole fill as the base.
 
 =============================================  ===============  ==========================================
 New flop                                       Cell             Clock
 =============================================  ===============  ==========================================
 ``u_candidates.slot_inside[7:0]``              ``sdfxtp``       leaves of ``u_candidates.u_projection_gate``
+``u_candidates.place_ok[1:0]``                 ``sdfxtp``       leaves of ``u_candidates.u_offset_gate``
+``u_sequencer.first_way[1:0]``                 ``sdfxtp``       leaves of ``u_root_gate``
 ``u_sequencer.rows_read``                      ``sdfrtp``       a leaf of ``u_root_gate``
 =============================================  ===============  ==========================================
 
