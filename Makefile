@@ -25,7 +25,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place equivalence check_layout check_layout_case early_place \
-  signoff-function ci place_image congestion readme_image cts global_route route final route_repair gds signoff
+  signoff-function ci place_image congestion readme_image routed_image_rev2 cts global_route route final route_repair gds signoff
 all: place
 
 # Digest of a stage's inputs: rewritten only when their content or the
@@ -155,6 +155,13 @@ routed_image: $(REPAIR_RESULTS)/6_final.def flow/layout_image.tcl
 	mkdir -p doc/images
 	$(call draw_layout,$(REPAIR_RESULTS)/6_final.def,doc/images/$(DESIGN)_routed.png,770,$(FLOW_DIR)/routed_image.log)
 	@echo "doc/images/$(DESIGN)_routed.png generated from $(REPAIR_RESULTS)/6_final.def"
+
+# The second revision's routed layout, generated the same way
+REV2_FINAL_DEF = $(REV2_DIR)/flow/results/sky130hd/$(DESIGN)/rev2/6_final.def
+routed_image_rev2: $(REV2_FINAL_DEF) flow/layout_image.tcl
+	mkdir -p doc/images
+	$(call draw_layout,$(REV2_FINAL_DEF),doc/images/$(DESIGN)_rev2_routed.png,770,$(REV2_DIR)/routed_image.log)
+	@echo "doc/images/$(DESIGN)_rev2_routed.png generated from $(REV2_FINAL_DEF)"
 
 # Own checks beside sign-off, each with the bad case that it must fail on.
 # They run outside CI: make -k own_checks
