@@ -211,7 +211,7 @@ figure on a path through a macro is an estimate.
      - 0 (kit deck)
      - 456,350
    * - :doc:`r23_release_1_0`
-     - 09a8109 (v1.0)
+     - 09a8109 (v1.0-rc1)
      - both revisions from a clean checkout; first revision whole sign-off (recorded), second revision's ECO route failed
      - +0.322
      - 0.0
@@ -219,6 +219,24 @@ figure on a path through a macro is an estimate.
      - 455 (final congestion table)
      - 0 (kit deck)
      - 456,346
+   * - :doc:`r24_eco_final_base`
+     - b9bf9b0 to f98bb33
+     - second revision's ECO on the final base, trials A to M (K is delivered)
+     - -0.237 (trial K)
+     - -0.68
+     - n/a
+     - 1,379 over 115% (trial K, whole signal route)
+     - n/a
+     - n/a
+   * - :doc:`r25_release_1_0`
+     - f98bb33 (v1.0)
+     - both revisions from a clean checkout, whole sign-off of each (recorded), hand-off views, own checks
+     - +0.322; second revision -0.237
+     - 0.0; -0.68
+     - +0.063; +0.079
+     - 455 (first revision)
+     - 0 (kit deck), both
+     - 456,346; 481,727
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

@@ -23,14 +23,14 @@ r09    9055df1  final                   2.414 ns   not trusted                  
                                                                                     2,732 drivers without parasitics;
                                                                                     the check failed
 r10    9055df1  final                   3.558 ns   ``frame_count[7]``, from         the netlist and extraction of
-                                                    ``record_taken``                 sign-off's own run
+                                                   ``record_taken``                 sign-off's own run
 r14    15ac8eb  final                   4.695 ns   not recorded                     not traced; the flow changes of
                                                                                     r11 to r13 came between
 r16    bfafd1b  final                   2.141 ns   ``frame_count[7]``               RTL for the second review: the
                                                                                     output queue and ``record_taken``
                                                                                     on a gate of their own
 r17    f0da05a  final                   1.915 ns   ``frame_count[6]``, from         size-2 clock leaves; the queue's
-                                                    ``record_taken``                 branch reaches ``record_taken``
+                                                   ``record_taken``                 branch reaches ``record_taken``
                                                                                     0.43 ns after the root gate's tree
                                                                                     reaches the sequencer
 r18    af7a4ff  final, repaired         1.915 ns   as r17                           the repair on the routed layout
@@ -40,8 +40,18 @@ r18    af7a4ff  final, repaired         1.915 ns   as r17                       
 r19    4045a04  turned macros,          0.652 ns   not recorded                     read at global route, against
                 global route                                                        1.668 ns for the present floorplan
                                                                                     at the same stage
+r21    db90b52  second revision, ECO    1.466 ns   ``frame_count[6]``               the ECO on the layout before the
+                on the layout of r18                                                final floorplan: its new cones and
+                                                                                    buffers among the sequencer's cells
 r22    291ac81  final, repaired         1.630 ns   ``frame_count[7]``, from         channel widths, ninth macro inset
-                                                    ``record_taken``                 and free channel mouths
+                                                   ``record_taken``                 and free channel mouths
+r25    f98bb33  first revision, final   1.630 ns   as r22                           release 1.0; the first revision is
+                                                                                    the layout of r22
+r25    f98bb33  second revision, ECO    1.490 ns   ``frame_count[7]``, from         the ECO's new cells among the
+                on the final base                  ``record_taken``                 sequencer's, and every signal net
+                                                                                    routed again: 0.140 ns of the
+                                                                                    0.630 ns of margin above the plan's
+                                                                                    1.0 ns
 =====  =======  ======================  =========  ===============================  =======================================
 
 The slack of r04 is an estimate before the clock tree. From r10 on, every
@@ -53,12 +63,13 @@ the east pins, about 1,100 um from the sequencer, and has sat behind the
 queue's own clock gate since commit 4234a67, whose branch of the tree
 arrives later than the sequencer's leaves.
 
-
-
-The second revision was not measured. Its ECO layout of the release run
-did not close its detailed route (r23), and the earlier routed layout of
-the stage was judged by sign-off only: its worst setup path, -0.938 ns at
-the slow corner, runs from ``u_candidates.step[7]`` to
-``u_sequencer.fills_hold``, a start register of the loop, so the block-start
-path that the ECO adds (DR21) takes more than the 1.0 ns that the plan kept
-for it, and the loop's own ends were not read.
+The second revision changes the loop in one term: ``issue_ready`` reads
+``rows_read`` in place of ``in_rows``, both registers, so the decision's
+depth stays. Its block-start logic ends at ``fills_hold`` and the stepping
+registers, which the loop starts from. The loop lost
+0.140 ns in the ECO (1.630 to 1.490 ns), on the same worst end, because the
+whole signal route and the new cells in the sequencer's area lengthened
+its wires; it keeps 0.490 ns above the plan's 1.0 ns. The revision's own
+setup miss (-0.237 ns, r25) lies on the window test that is registered
+with the offsets in setup cycle 6 (``place_ok``) and on block-start paths
+into the loop's start registers (DR21), not on the loop.

@@ -1,5 +1,9 @@
-r23: release 1.0 run
-=====================
+r23: first release 1.0 run
+===========================
+
+Commit 09a8109 was first tagged ``v1.0``. The second revision had no layout
+in this run, so the tag moved to the commit of r25, and 09a8109 carries
+``v1.0-rc1``.
 
 ``make -j 2 signoff NUM_CORES=8`` ran from a clean checkout of commit
 09a8109, with ``build/`` a link to an empty folder. It rebuilt synthesis,
