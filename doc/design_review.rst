@@ -289,8 +289,8 @@ Findings of the ECO review
 --------------------------
 
 A review of the ECO plan worked its cases through the patched RTL. The
-first case got a testbench frame, which the patch passes, so the patch did
-not change.
+first case got a testbench frame, which the patch passes. The patch
+changed later for the timing of DR21, and passes that frame in every form.
 
 .. list-table::
    :header-rows: 1
@@ -321,12 +321,16 @@ not change.
        compare into ``fills_hold``, a register of the loop, is about 25
        levels long.
      - moderate
-     - Reported: 25 cells and -0.37 ns by the fan-out model, +0.10 ns or
-       more by the layout estimate (Second revision, "Size and timing").
-       Flags registered a stage earlier gain only 0.36 ns, so the routed
-       timing decides.
-     - ``make rev2_synth`` (``occ.paths.txt``); the revision's layout, not
-       built yet
+     - The path was shortened in three steps (runs r24): the table keeps
+       its clamp, so only the first candidate passes the load stage in
+       setup cycle 7; each place it can come from gets its own arithmetic;
+       and registers choose among them (``first_way``, and the window test
+       registered with the offsets). Routed: -0.938 ns on the layout of
+       r21, -0.44 to -2.22 ns in the other forms, and in the release the
+       worst of the revision's 6 failing ends is the window test at
+       -0.237 ns, listed open.
+     - sign-off ``slack`` on the revision's layout (r25); loop slack
+       1.490 ns (``make rev2_checks``)
    * - DR22
      - The plan did not say how new cases reach the second revision and
        leave the first revision's files as they are.
@@ -339,6 +343,7 @@ not change.
        the 485 of the flat netlist.
      - minor
      - Counts by module with the changed modules kept in place, and the
-       flat figure's noise explained (Second revision, "Size and
-       timing").
-     - ``make rev2_modules``
+       flat figure's noise explained, for the patch's first form. The final
+       form adds about 1,980 cells, most of them the five copies of the
+       first candidate's arithmetic (Second revision, "Size and timing").
+     - ``make rev2_modules`` (first form), ``make rev2_synth``

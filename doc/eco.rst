@@ -237,15 +237,13 @@ folder that both revisions share is the same, byte for byte.
 Verification
 ------------
 
-The figures below come from the patch of commit 6643566, which the cases
-of DR20 left as it was. With the pair frame in ``frame_edges`` we ran
-sign-off's function checks once more (``signoff run signoff/occ_eco.toml
---only lock,design,bench,coverage,mutants``, three cores, 3.6 minutes), the
-twelve runs of the base revision in the simulator, ``make rev2_synth`` and
-``make rev2_modules``. Coverage and sign-off's own mutant draw gave the same
-figures as before the pair frame. The three more draws of mutants
-(``signoff run signoff/occ_eco.toml --only mutants --seed N``, N from 1 to
-3) and the whole ``make ci`` come from before it.
+The patch changed form twice after the review (runs r24). The figures of
+the final form come from the release run (r25), which ran the whole
+sign-off on it: bench, coverage, mutants, gate simulation, equivalence and
+RTL checks. The testbench table below and the checks seen to fail come from
+the patch's first form (commit 6643566); every form passes the same twelve
+runs with the same cycles and records, since every run compares each port
+in every cycle with the reference model.
 
 Testbench
 ~~~~~~~~~
@@ -294,92 +292,60 @@ check was also seen to fail, on scratch copies:
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's coverage of the patched copy is 99.70% of lines (1,334 of 1,338)
-and 99.47% of branches (373 of 375). The points left are the two clamps of
-an unsupported geometry in ``occ_sequencer`` (columns above 170, rows above
-96), which no run writes, as in the base revision. By module, from the same
-run's counts:
+Sign-off's coverage of the patched copy in the release run is 99.71% of
+lines and 99.48% of branches. The points left are the two clamps of an
+unsupported geometry in ``occ_sequencer`` (columns above 170, rows above
+96), which no run writes, as in the base revision. Sign-off's own mutant
+draw catches 27 of 30 mutants over all modules and 19 of 20 in control
+logic. The survivors are the four of the base revision (testbench README,
+"Mutants"): the tail load enable of ``occ_record_out``, the rounding
+constant of the phase product, ``last_block`` in the ``last_col`` logic
+and ``block_row`` loading 16 at a frame's last token. No mutant fell on a
+line of the patch in that draw.
 
-==================  ==========  ===========
-Module              Lines       Branches
-==================  ==========  ===========
-``occ_sequencer``   52 of 52    70 of 72
-``occ_candidates``  48 of 48    41 of 41
-``occ_registers``   24 of 24    8 of 8
-``occ``             3 of 3      6 of 6
-==================  ==========  ===========
-
-One more branch of ``occ_candidates``, the slot pair that an odd
-``CANDIDATES`` leaves half empty, is switched off by the parameter and not
-counted.
-
-=====================  ===============  ===============
-Draw                   All modules      Control logic
-=====================  ===============  ===============
-sign-off's own         29 of 30         19 of 20
-``--seed 1``           30 of 30         18 of 20
-``--seed 2``           27 of 30         18 of 20
-``--seed 3``           28 of 30         17 of 20
-=====================  ===============  ===============
-
-Across the four draws, 11 mutants fell on lines of the patch and all were
-caught. Of the 54 on unchanged lines of the four changed modules, two
-carry-save survivors of the error sums in ``occ_candidates`` (seeds 2 and
-3) got two new tie blocks in ``neighbors``, which catch both now. Four
-survivors remain in ``occ_sequencer``:
-
-- ``block_row`` loading 16 at a frame's last token, a survivor of the base
-  revision (testbench README, "Mutants");
-- the ``state == SETUP`` term of ``prepare_enable`` inverted. The block's
-  first candidate no longer comes from the load registers, so loading them
-  during setup changes nothing that a port shows. The term now only costs
-  their clock in setup, and it stays, because the frozen netlist has it;
-- ``row_end`` without its reset. The flag is written at every load before
-  it is read;
-- bit 6 of ``frame_count`` stuck at 0, which would take 64 frames in one run.
-
-The extra draws also left survivors in modules that the revision does not
-touch (``occ_record_out``, ``occ_match_error``, ``occ_classifier``,
-``occ_config_sync``, ``occ_window``, ``occ_vector_rows``, ``occ_lane``,
-``occ_sram_512x32`` and the configuration clock mux in scan mode). They
-were not analyzed here.
+The patch's first form also had three more draws (``--seed 1`` to ``3``):
+29, 30, 27 and 28 of 30 over all modules, and 11 mutants on lines of the
+patch, all caught. Two carry-save survivors of the error sums in
+``occ_candidates`` got two new tie blocks in ``neighbors`` then. Those
+draws were not repeated on the final form.
 
 Synthesis
 ~~~~~~~~~
 
-``make rev2_synth`` gives the netlist ``build/occ_rev2/synth/occ.v``:
+``make rev2_synth`` gives the netlist ``build/occ_rev2/synth/occ.v``
+(release run r25; synthesis' own counts, macros included):
 
 ===================================  ===============  ===============
 Figure                               Base revision    Second revision
 ===================================  ===============  ===============
-cells, macros included               26,170           26,655
-registers                            6,831            6,840
-standard-cell area (um2)             303,466          306,034
-the same after the scan swap (um2)   346,307          348,927
-flops behind a clock gate            96.75%           96.75%
-worst slack, fan-out estimate (ns)   -0.513           -0.531
-slack by the layout estimate (ns)    +0.07            +0.10
+cells                                26,170           28,151
+registers                            6,831            6,844
+area by synthesis' count (um2)       2,304,417        2,316,558
+slack by the layout estimate (ns)    +0.07            +0.27
+flops behind a clock gate, final     96.75%           96.76%
 ===================================  ===============  ===============
 
-The nine new flops are ``u_candidates.slot_inside[0]`` to ``[7]``, behind
-``u_candidates.u_projection_gate``, and ``u_sequencer.rows_read``, on the
-root gate beside ``in_rows``. No flop of the base revision goes away, and
-the base netlist built after the change of the synthesis script is the same
-file, byte for byte. The worst path by the fan-out estimate is now the
-block-start path, from ``u_candidates.offset_x`` to ``u_sequencer.bank``.
+The 13 new flops are ``u_candidates.slot_inside[0]`` to ``[7]``, behind
+``u_candidates.u_projection_gate``, ``u_candidates.place_ok[1:0]``, behind
+``u_candidates.u_offset_gate`` with the offsets, and
+``u_sequencer.first_way[1:0]`` and ``u_sequencer.rows_read``, on the root
+gate. No flop of the base revision goes away. Synthesis' latest path is in
+the error units in both revisions.
 
 CI
 ~~
 
-``make ci`` passed its seven steps in 5.3 minutes on three cores: the base
-revision's function checks 3.7, the second revision's 0.3, placement 0.4,
-equivalence 0.1 and sign-off's early run 0.7 minutes.
+``make ci`` passed its seven steps in 3.7 minutes on the commit before the
+release's records (4b7e4aa): the second revision's lock, design and bench
+checks took 0.3 minutes of it.
 
 Not run
 ~~~~~~~
 
-The three extra mutant draws and ``make ci`` were not repeated with the
-pair frame. The layout's results are under "Layout" below.
+The three extra mutant draws and the scratch copies that each check was
+seen to fail on were not repeated on the patch's final form. Nothing else
+of the revision's checks was left out.
+
 Layout
 ------
 
@@ -417,16 +383,23 @@ layout step takes the copy whose driver is nearest to the new cell.
 =========================================  ==========================
 Patch of the base layout                   Count
 =========================================  ==========================
-changed points                             638
-  register data pins, new flops included   633
+changed points                             163
+  register data pins, new flops included   158
   clock gate enables                       5 (``u_s1_gate``,
                                            ``u_stepping_gate`` and the
                                            three ``u_address_gate``)
-pins moved to new cones                    628
-cells copied from the revised netlist      1,815
-nets of the base layout taken, proved      1,186
-nets matched by words but refused by z3    2
+points that read a new register            158 (``cones.rpt``)
+points that the checker found different    2 (``read_data[9:8]``, the
+                                           revision byte)
+pins moved to new cones                    149
+cells copied from the revised netlist      2,293
+flops added                                13
+nets of the base layout taken, proved      986
+nets matched by words but refused by z3    1
 =========================================  ==========================
+
+The patch's first form, which dropped the table's clamp, changed 638 points
+and copied 1,815 cells (runs r21).
 
 Steps
 ~~~~~
@@ -464,7 +437,7 @@ Steps
 
 Every signal net is routed again because the incremental route, which took
 only the nets that the patch touched, did not close on the final base
-floorplan: the release run of v1.0 ended it at 29,356 violations, and a
+floorplan: the first release run (r23) ended it at 29,356 violations, and a
 later trial at 7,365 after five passes, where the whole signal route of the
 same placement closed in one call of under three minutes. Macros, pins, the
 power grid and the clock tree's cells, places and sinks stay as they were
@@ -503,7 +476,7 @@ final DEF:
 ``pins``           the pin shapes
 ``pin_order``      the edge and order of the pins
 ``outline``        die and core
-``clock_tree``     the tree's cells, places and sinks; the nine new flops
+``clock_tree``     the tree's cells, places and sinks; the 13 new flops
                    are excepted by name, each being a new sink
 =================  =====================================================
 
@@ -516,39 +489,65 @@ the base DEF, fill left out.
 Results
 ~~~~~~~
 
-The stage has not produced a layout that passes sign-off. On the base
-layout before the channel changes of ``runs/r22_present_congestion.rst``
-it routed clean without the timing round, and the whole sign-off passed
-``frozen`` (two base cells moved or resized), equivalence with the
-revision's netlist and RTL, the bench, gate simulation, DRC and LVS, but
-failed setup at the slow corner by 0.938 ns on the block-start path of
-DR21 (``u_candidates.step[7]`` to ``u_sequencer.fills_hold``), register
-clock slew on 22 pins of the new flops' leaf, and slew on 25 pins of the
-new cones. In the release run on the final base layout, the detailed route
-after the timing round left 27,380 violations, and the revision's views,
-sign-off and own checks did not run (``runs/r23_release_1_0.rst``). The
-block-start path is the open point: registering the slot flags a stage
-earlier shortens it by only 0.36 ns, and the interface leaves it one
-cycle, so its logic itself must become shorter.
+The release run (``runs/r25_release_1_0.rst``) built the revision's layout
+from a clean checkout and judged it: ``SIGNOFF OPEN``, 27 checks passed,
+among them equivalence with the revision's netlist and RTL, the bench,
+gate simulation, ``frozen``, clocks, routing, antennas, DRC, LVS, IR drop
+and power. Three rows are open, each in ``signoff/pending`` with its
+attempts:
+
+- setup at the slow corner, -0.237 ns on 6 of 14,158 endpoints (0.68 ns in
+  all): the window test registered with the offsets in setup cycle 6
+  (``scaled_vector`` to ``place_ok[0]``, and -0.112 ns into ``place_ok[1]``),
+  a base path into ``background_vector[7]`` (-0.146 ns) that the whole
+  signal route made longer, and block-start paths into ``fills_hold``
+  (-0.095 ns) and ``bank[3]`` (-0.065 ns). The block-start path itself,
+  -0.938 ns on the layout of r21 and -0.44 to -2.22 ns in other forms of
+  the patch (r24), now starts at registers only;
+- slew, 21 pins over 0.5 ns at the slow corner (worst 0.884 ns) and one at
+  the typical corner, on long nets that the whole signal route leads round
+  the corner of the ninth macro, where the repair on the routed layout
+  finds no free site along the wire;
+- the die area of the frozen outline, as for the base (DR13).
+
+Every own check of the revision passes: no unknown control output after
+reset, all eight chains shift, 96.76% of flops behind a clock gate, idle
+power 4.02% of the workload's standard-cell power, loop slack 1.490 ns
+(1.630 ns before the ECO), and the SRAM clock pins within 0.052 ns of their
+registers' mean latency. Its hand-off views were built and checked as the
+base revision's are.
 
 Counts
 ~~~~~~
 
-On the earlier layout of the stage (base before r22), against that base:
+Sign-off's ``frozen`` figures against the base revision's final layout
+(release run r25):
 
 ======================================  ======================================
 Count                                   Value
 ======================================  ======================================
-cells added                             3,900: 1,815 copied, 9 flops, 1,984
-                                        buffers of the repairs, the rest hold
-                                        cells, antenna diodes and routed-repair
-                                        buffers
-cells removed                           1,832, swept with their diodes
-base cells moved                        1 (an antenna diode whose name the
-                                        antenna repair took up elsewhere)
-base cells resized                      1 (by the routed repair)
-flops added                             9
-nets routed again in the ECO stage      3,270
-scan chains                             854, 854, 854, 855, 862, 854, 854 and
-                                        853 flops, 0.8% from their mean at most
+cells added                             4,536: 2,293 copied, 13 flops, and the
+                                        repairs' buffers, hold cells and
+                                        antenna diodes
+cells removed                           526, swept with their diodes, and
+                                        decaps that gave way
+base cells moved                        2
+base cells resized                      4
+``eco_cells_changed``                   6, against at most 300
+flops added                             13
+nets whose wiring changed               28,210; the stage routes every signal
+                                        net again (46,149)
+scan chains                             854, 854, 854, 857, 854, 864, 854 and
+                                        853 flops, 1.0% from their mean at most
 ======================================  ======================================
+
+The layout of r21, on the base before the final floorplan, had 3,900 cells
+added, 1,832 removed, one base cell moved, one resized and 9 flops added.
+
+.. image:: images/occ_rev2_routed.png
+   :alt: Routed layout of the second revision
+
+The picture is the second revision's routed layout from the release run
+(generated by ``make routed_image_rev2``). At this scale it looks like the
+first revision's: the ECO's cells sit in the central band among the
+sequencer's.

@@ -7,7 +7,9 @@ revision, all written from its final routed layout: ``make handoff``
 writes those of the first revision to ``build/occ/handoff``, and
 ``make handoff_rev2`` those of the second, the ECO that skips candidates
 outside the window, to ``build/occ_rev2/handoff``. Both have the same
-outline, pins, supplies and clock tree, and the same file names. The
+outline, pins, supplies and clock tree, and the same file names; their
+netlists, parasitics, timing models and scan chain lengths differ
+(``doc/integration.rst``, "Two revisions"). The
 Liberty models and the SPEF files cover the three corners of the cell
 library, and the SDC files cover the two modes. The final layout of each
 revision is the one after the repair on the routed database, which reads
