@@ -55,15 +55,26 @@ $(REV2_RESULTS)/5_timing.odb $(REV2_RESULTS)/5_timing.def &: $(REV2_RESULTS)/5_r
 	test -s $(REV2_RESULTS)/5_timing.def
 
 # Repair on sign-off's parasitics of the route that REV2_REPAIR_FROM names
-# (eco/rev2.mk), detailed
-# routing taken on until it is clean, then the final database, DEF, netlist
-# and SPEF as the base flow writes them
+# (eco/rev2.mk), detailed routing taken on until it is clean, two rounds of
+# the last repair (eco/route_finish.tcl), each on sign-off's parasitics of
+# the layout that the round before left, then the final database, DEF,
+# netlist and SPEF as the base flow writes them
+REV2_FINISH_SIGNOFF = build/signoff_eco_finish
 $(REV2_RESULTS)/6_final.odb $(REV2_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.v &: \
-  $(REV2_RESULTS)/$(REV2_REPAIR_FROM).odb $(REV2_REPAIR_SPEF_FILES) $(FLOW_SDC) flow/route_repair.tcl eco/route_close.tcl
+  $(REV2_RESULTS)/$(REV2_REPAIR_FROM).odb $(REV2_REPAIR_SPEF_FILES) $(FLOW_SDC) flow/route_repair.tcl eco/route_close.tcl \
+  eco/route_finish.tcl signoff/$(DESIGN)_eco.toml
 	$(ORFS_REV2) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair \
 	  OCC_ROUTED_ODB=$(abspath $(REV2_RESULTS))/$(REV2_REPAIR_FROM).odb OCC_ROUTED_SPEF="$(REV2_REPAIR_SPEF)"
 	$(ORFS_REV2) run RUN_SCRIPT=$(CURDIR)/eco/route_close.tcl RUN_LOG_NAME_STEM=6_0_route_close \
 	  OCC_FILLED_ODB=$(abspath $(REV2_RESULTS))/6_1_fill.odb
+	for round in 1 2; do \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) --only parasitics -D stage=6_1_fill \
+	    --out $(REV2_FINISH_SIGNOFF)$$round || exit 1; \
+	  $(ORFS_REV2) run RUN_SCRIPT=$(CURDIR)/eco/route_finish.tcl RUN_LOG_NAME_STEM=6_0_route_finish$$round \
+	    OCC_FILLED_ODB=$(abspath $(REV2_RESULTS))/6_1_fill.odb OCC_FLOW_DIR=$(CURDIR)/flow \
+	    OCC_ROUTED_SPEF="slow $(abspath $(REV2_FINISH_SIGNOFF))$$round/parasitics/ss_100C_1v60.spef fast $(abspath $(REV2_FINISH_SIGNOFF))$$round/parasitics/ff_n40C_1v95.spef" \
+	    || exit 1; \
+	done
 	$(ORFS_REV2) do-6_report
 	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc
 
