@@ -81,7 +81,10 @@ ci:
 # Every check of the sign-off on both revisions' final layouts, with the
 # hand-off views first, and the own checks of each. The second revision's
 # layout is an ECO on the first one's (tools/eco.mk), so with make -j 2 its
-# layout and sign-off run beside the first one's sign-off. The own checks
+# layout and sign-off run beside the first one's sign-off. Its hand-off
+# views are a make of their own after its layout: in one call with it, the
+# views' make started beside the layout and built the ECO stage a second
+# time (runs r25). The own checks
 # run even where a sign-off fails, and any failure fails the target at the
 # end. The verdicts wait in files, since a recipe line that holds $(MAKE)
 # runs even under make -n. The figures of each run are recorded
@@ -103,7 +106,8 @@ signoff_base: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def handoff
 signoff_rev2: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def
 	rm -f build/signoff_eco.failed build/checks_eco.failed
 	$(MAKE) --no-print-directory rev2_synth
-	$(MAKE) --no-print-directory rev2_gds rev2_final handoff_rev2
+	$(MAKE) --no-print-directory rev2_gds rev2_final
+	$(MAKE) --no-print-directory handoff_rev2
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
 	  || touch build/signoff_eco.failed
 	$(MAKE) --no-print-directory -k rev2_checks || touch build/checks_eco.failed
