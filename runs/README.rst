@@ -221,7 +221,7 @@ figure on a path through a macro is an estimate.
      - 456,346
    * - :doc:`r24_eco_final_base`
      - b9bf9b0 to f98bb33
-     - second revision's ECO on the final base, trials A to M (K is delivered)
+     - second revision's ECO on the final base, trials A to M (K, with the last repair of K4, is delivered)
      - -0.237 (trial K)
      - -0.68
      - n/a
@@ -229,7 +229,7 @@ figure on a path through a macro is an estimate.
      - n/a
      - n/a
    * - :doc:`r25_release_1_0`
-     - f98bb33 (v1.0)
+     - f98bb33 (v1.0-rc2)
      - both revisions from a clean checkout, whole sign-off of each (recorded), hand-off views, own checks
      - +0.322; second revision -0.237
      - 0.0; -0.68
@@ -237,6 +237,15 @@ figure on a path through a macro is an estimate.
      - 455 (first revision)
      - 0 (kit deck), both
      - 456,346; 481,727
+   * - :doc:`r26_release_1_0`
+     - 26c8eb3 (v1.0)
+     - both revisions from a clean checkout, with the second revision's last repair; whole sign-off of each (recorded), hand-off views, own checks
+     - +0.322; second revision +0.006
+     - 0.0; 0.0
+     - +0.063; +0.079
+     - 455 (first revision)
+     - 0 (kit deck), both
+     - 456,346; 481,770
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

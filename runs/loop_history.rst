@@ -52,6 +52,9 @@ r25    f98bb33  second revision, ECO    1.490 ns   ``frame_count[7]``, from     
                                                                                     routed again: 0.140 ns of the
                                                                                     0.630 ns of margin above the plan's
                                                                                     1.0 ns
+r26    26c8eb3  second revision, with   1.494 ns   as r25                           release 1.0: the last repair's 16
+                the last repair                                                     larger cells, none of them on the
+                                                                                    loop
 =====  =======  ======================  =========  ===============================  =======================================
 
 The slack of r04 is an estimate before the clock tree. From r10 on, every
@@ -67,9 +70,10 @@ The second revision changes the loop in one term: ``issue_ready`` reads
 ``rows_read`` in place of ``in_rows``, both registers, so the decision's
 depth stays. Its block-start logic ends at ``fills_hold`` and the stepping
 registers, which the loop starts from. The loop lost
-0.140 ns in the ECO (1.630 to 1.490 ns), on the same worst end, because the
-whole signal route and the new cells in the sequencer's area lengthened
-its wires; it keeps 0.490 ns above the plan's 1.0 ns. The revision's own
-setup miss (-0.237 ns, r25) lies on the window test that is registered
-with the offsets in setup cycle 6 (``place_ok``) and on block-start paths
-into the loop's start registers (DR21), not on the loop.
+0.136 ns in the ECO (1.630 to 1.494 ns in release 1.0, r26), on the same
+worst end, because the whole signal route and the new cells in the
+sequencer's area lengthened its wires; it keeps 0.494 ns above the plan's
+1.0 ns. The revision's setup miss before its last repair (-0.237 ns, r25)
+lay on the window test registered with the offsets in setup cycle 6
+(``place_ok``) and on block-start paths into the loop's start registers
+(DR21), not on the loop; release 1.0 meets setup with +0.006 ns.

@@ -79,13 +79,19 @@ K2     as K                                         as H, and a sizing pass on t
 K3     as K                                         as H, the timing round with time weighed    -0.36 ns by the round's own timing; the
                                                     at 30% of area a percent of period          repair still found further steps not worth
                                                                                                 their cost (RSZ-9933); not kept
+K4     as K                                         as H, and two rounds of the last repair     setup passes (-0.032 ns on one base end after
+                                                    on the routed database: larger sizes that   the first round, on a copy of release run
+                                                    fit beside the cell, on failing paths and   r25's layout; passes after the second); 21
+                                                    slew drivers                                slew pins remain
 =====  ===========================================  ==========================================  =================================================
+
+Trial K4 is the stage that the final release run (r26) rebuilds.
 
 The same patch and stage give the same layout at the same thread count,
 but a small change of the patch moves the whole placement of the new cells,
 and with it the worst ends: trials H, I and L differ by less than one
 arithmetic copy or one register and their worst slack spans 1.8 ns. The
-patch of K and its stage are committed, and the release run rebuilds them.
+patch of K is committed, with the stage of K4.
 
 Trial K in figures
 ------------------
