@@ -326,11 +326,11 @@ changed later for the timing of DR21, and passes that frame in every form.
        setup cycle 7; each place it can come from gets its own arithmetic;
        and registers choose among them (``first_way``, and the window test
        registered with the offsets). Routed: -0.938 ns on the layout of
-       r21, -0.44 to -2.22 ns in the other forms, and in the release the
-       worst of the revision's 6 failing ends is the window test at
-       -0.237 ns, listed open.
-     - sign-off ``slack`` on the revision's layout (r25); loop slack
-       1.490 ns (``make rev2_checks``)
+       r21, -0.44 to -2.22 ns in the other forms, -0.237 ns on 6 ends
+       in r25, and met (+0.006 ns) after the last repair on the routed
+       database (r26).
+     - sign-off ``slack`` on the revision's layout (r26); loop slack
+       1.494 ns (``make rev2_checks``)
    * - DR22
      - The plan did not say how new cases reach the second revision and
        leave the first revision's files as they are.

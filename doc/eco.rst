@@ -238,7 +238,7 @@ Verification
 ------------
 
 The patch changed form twice after the review (runs r24). The figures of
-the final form come from the release run (r25), which ran the whole
+the final form come from the release run (r26), which ran the whole
 sign-off on it: bench, coverage, mutants, gate simulation, equivalence and
 RTL checks. The testbench table below and the checks seen to fail come from
 the patch's first form (commit 6643566); every form passes the same twelve
@@ -297,11 +297,16 @@ lines and 99.48% of branches. The points left are the two clamps of an
 unsupported geometry in ``occ_sequencer`` (columns above 170, rows above
 96), which no run writes, as in the base revision. Sign-off's own mutant
 draw catches 27 of 30 mutants over all modules and 19 of 20 in control
-logic. The survivors are the four of the base revision (testbench README,
+logic. Three survivors are the base revision's (testbench README,
 "Mutants"): the tail load enable of ``occ_record_out``, the rounding
-constant of the phase product, ``last_block`` in the ``last_col`` logic
-and ``block_row`` loading 16 at a frame's last token. No mutant fell on a
-line of the patch in that draw.
+constant of the phase product and ``block_row`` loading 16 at a frame's
+last token. The fourth lies on a line of the patch: bit 7 of
+``offset_y_next`` stuck at 0 in the window test's ``position < 0``. The
+sign bit alone decides that compare, so the mutant changes nothing that a
+port can show, and no test can catch it. A probe that cleared that bit in
+both of the test's compares, so that rows 40 to 47 read as rows 8 to 15,
+failed ``frame_edges`` and two ``stalls`` runs, so the test's other compare
+is covered.
 
 The patch's first form also had three more draws (``--seed 1`` to ``3``):
 29, 30, 27 and 28 of 30 over all modules, and 11 mutants on lines of the
@@ -313,7 +318,7 @@ Synthesis
 ~~~~~~~~~
 
 ``make rev2_synth`` gives the netlist ``build/occ_rev2/synth/occ.v``
-(release run r25; synthesis' own counts, macros included):
+(release run r26; synthesis' own counts, macros included):
 
 ===================================  ===============  ===============
 Figure                               Base revision    Second revision
@@ -451,8 +456,16 @@ capacitance on the routed layout (``flow/route_repair.tcl``, as for the
 base) follows on sign-off's parasitics of the timed route, adds fill and
 joins the supplies. Its single call of the router can leave a few violations
 among the new cells, so ``eco/route_close.tcl`` calls the router again while
-any are left. The flow's final step writes the database, DEF, netlist and
-SPEF, and the GDS gets the same pin copy and hole fill as the base.
+any are left. Two rounds of the last repair follow (``eco/route_finish.tcl``),
+each on sign-off's parasitics of the layout that the round before left: the
+cells of the paths that still miss setup, and the drivers of the pins that
+still miss slew, take the next larger size of the same function where that
+gains, leaves hold as it was and fits into the room beside the cell; they
+are legalized with every other cell locked but their row neighbours within
+10 um, a size that legalization would still carry off is taken back, and
+their nets are routed again. Resized and shifted base cells count against
+the 300. The flow's final step writes the database, DEF, netlist and SPEF,
+and the GDS gets the same pin copy and hole fill as the base.
 
 =============================================  ===============  ==========================================
 New flop                                       Cell             Clock
@@ -489,30 +502,30 @@ the base DEF, fill left out.
 Results
 ~~~~~~~
 
-The release run (``runs/r25_release_1_0.rst``) built the revision's layout
-from a clean checkout and judged it: ``SIGNOFF OPEN``, 27 checks passed,
-among them equivalence with the revision's netlist and RTL, the bench,
-gate simulation, ``frozen``, clocks, routing, antennas, DRC, LVS, IR drop
-and power. Three rows are open, each in ``signoff/pending`` with its
-attempts:
+The release run (``runs/r26_release_1_0.rst``) built the revision's layout
+from a clean checkout and judged it: ``SIGNOFF OPEN``, 28 checks passed,
+among them setup (+0.006 ns) and hold at every corner and mode,
+equivalence with the revision's netlist and RTL, the bench, gate
+simulation, ``frozen``, clocks, routing, antennas, DRC, LVS, IR drop and
+power. Two rows are open, each in ``signoff/pending`` with its attempts:
 
-- setup at the slow corner, -0.237 ns on 6 of 14,158 endpoints (0.68 ns in
-  all): the window test registered with the offsets in setup cycle 6
-  (``scaled_vector`` to ``place_ok[0]``, and -0.112 ns into ``place_ok[1]``),
-  a base path into ``background_vector[7]`` (-0.146 ns) that the whole
-  signal route made longer, and block-start paths into ``fills_hold``
-  (-0.095 ns) and ``bank[3]`` (-0.065 ns). The block-start path itself,
-  -0.938 ns on the layout of r21 and -0.44 to -2.22 ns in other forms of
-  the patch (r24), now starts at registers only;
 - slew, 21 pins over 0.5 ns at the slow corner (worst 0.884 ns) and one at
-  the typical corner, on long nets that the whole signal route leads round
-  the corner of the ninth macro, where the repair on the routed layout
-  finds no free site along the wire;
+  the typical corner (0.552 ns), on long nets that the whole signal route
+  leads round the corner of the ninth macro. The repair on the routed
+  layout finds no free site along their wires, and the last repair finds
+  no room beside their drivers for a larger size;
 - the die area of the frozen outline, as for the base (DR13).
+
+Setup passes with 6 ps to spare. Before the last repair it missed by
+0.237 ns on 6 ends (r25): the window test registered with the offsets in
+setup cycle 6, a base path that the whole signal route made longer, and
+block-start paths into ``fills_hold`` and ``bank[3]``. The block-start path
+itself, -0.938 ns on the layout of r21 and -0.44 to -2.22 ns in other
+forms of the patch (r24), now starts at registers only.
 
 Every own check of the revision passes: no unknown control output after
 reset, all eight chains shift, 96.76% of flops behind a clock gate, idle
-power 4.02% of the workload's standard-cell power, loop slack 1.490 ns
+power 4.03% of the workload's standard-cell power, loop slack 1.494 ns
 (1.630 ns before the ECO), and the SRAM clock pins within 0.052 ns of their
 registers' mean latency. Its hand-off views were built and checked as the
 base revision's are.
@@ -521,7 +534,7 @@ Counts
 ~~~~~~
 
 Sign-off's ``frozen`` figures against the base revision's final layout
-(release run r25):
+(release run r26):
 
 ======================================  ======================================
 Count                                   Value
@@ -531,11 +544,11 @@ cells added                             4,536: 2,293 copied, 13 flops, and the
                                         antenna diodes
 cells removed                           526, swept with their diodes, and
                                         decaps that gave way
-base cells moved                        2
-base cells resized                      4
-``eco_cells_changed``                   6, against at most 300
+base cells moved                        6
+base cells resized                      13
+``eco_cells_changed``                   19, against at most 300
 flops added                             13
-nets whose wiring changed               28,210; the stage routes every signal
+nets whose wiring changed               28,226; the stage routes every signal
                                         net again (46,149)
 scan chains                             854, 854, 854, 857, 854, 864, 854 and
                                         853 flops, 1.0% from their mean at most

@@ -23,11 +23,11 @@ change.
 What the top sees of the difference is small. The mean ``core_clk``
 arrival at the registers is 3.409 ns at the slow corner and 1.220 ns at
 the fast corner in the first revision, and 3.467 ns and 1.238 ns in the
-second (release run r25); each revision's timing models carry its own. The
+second (release run r26); each revision's timing models carry its own. The
 second revision's 13 new flops sit in the same eight scan chains, which
 then hold 853 to 864 flops (853 and 854 in the first), so a test program
 takes each chain's length from that revision's netlist; the release record
-(``runs/r25_release_1_0.rst``) lists them. Neither
+(``runs/r26_release_1_0.rst``) lists them. Neither
 revision is signed off; the README's release section lists the open rows
 of each.
 

@@ -20,10 +20,10 @@ macro closes, is 20 um wide, and the two channels that cross the die are
 
 ## Status
 
-Release 1.0 is commit f98bb33 (tag `v1.0`), the commit of one
+Release 1.0 is commit 26c8eb3 (tag `v1.0`), the commit of one
 `make -j 2 signoff NUM_CORES=8` from a clean checkout, which rebuilt both
 revisions, their hand-off views, their whole sign-off and every own check
-([r25](runs/r25_release_1_0.rst)). The figures below come from that run.
+([r26](runs/r26_release_1_0.rst)). The figures below come from that run.
 **Neither revision is signed off:** both end `SIGNOFF OPEN`.
 
 - First revision: every check passes but the goal on the die area, which
@@ -34,45 +34,47 @@ revisions, their hand-off views, their whole sign-off and every own check
   present floorplan (3.030 mm2, 36.25%) stays
   ([r22](runs/r22_present_congestion.rst)). Every own check passes, and
   the layout check in CI reports the starting utilization as open.
-- Second revision (the ECO that skips candidates outside the window): 27
-  checks pass, among them equivalence, the bench, gate simulation,
-  `frozen` (6 base cells moved or resized, 13 flops added), clocks, DRC
-  and LVS, and every own check passes. Open: setup -0.237 ns on 6 ends
-  (the window test registered in setup cycle 6 and block-start paths),
-  21 slew pins at the slow corner (worst 0.884 ns), and the die area of
-  the frozen outline. The stage and the patch went through trials A to M
-  ([r24](runs/r24_eco_final_base.rst)); the block-start path was
-  -0.938 ns on the earlier layout of [r21](runs/r21_eco_revision2.rst).
+- Second revision (the ECO that skips candidates outside the window): 28
+  checks pass, among them setup (+0.006 ns) and hold at every corner,
+  equivalence, the bench, gate simulation, `frozen` (19 base cells moved or
+  resized, 13 flops added), clocks, DRC and LVS, and every own check
+  passes. Open: 21 slew pins at the slow corner (worst 0.884 ns) and one
+  at the typical corner, and the die area of the frozen outline. The stage
+  and the patch went through trials A to M and the last repair of K4
+  ([r24](runs/r24_eco_final_base.rst)).
 - Open outside sign-off: global routing of the first revision still ends
   455 tracks over its reserve before detailed routing, in the strips beside
   the central macros; detailed routing ends clean. The second revision's
-  whole signal route starts 1,379 tracks over 115% and ends clean.
+  whole signal route starts 1,379 tracks over 115% and ends clean. The
+  second revision's setup margin is 6 ps.
 - Closed in this round: the second revision's route on the final floorplan
   (29,356 violations in [r23](runs/r23_release_1_0.rst), now clean in one
-  call), its register clock slew, and its hand-off views.
+  call), its setup (-0.938 ns in [r21](runs/r21_eco_revision2.rst),
+  -0.237 ns in [r25](runs/r25_release_1_0.rst), now met), its register
+  clock slew, and its hand-off views.
 
 | Target (specification) | First revision | Second revision | Run |
 |---|---|---|---|
-| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.322 ns | **-0.237 ns**, 6 of 14,158 ends, listed | [r25](runs/r25_release_1_0.rst) |
-| hold at ff and ss, 50 ps uncertainty | passes, worst +0.063 ns | passes, worst +0.079 ns | [r25](runs/r25_release_1_0.rst) |
-| hold-or-advance loop keeps 1.0 ns of setup slack | 1.630 ns | 1.490 ns | `make loop_slack`, [loop history](runs/loop_history.rst) |
-| about 33,000 cells, `CANDIDATES` 6 to 8 | 26,160 cells after synthesis (sign-off's count), 6,831 registers; 456,346 um2 on the final layout | 28,141 cells, 6,844 registers; 481,727 um2 | [r25](runs/r25_release_1_0.rst) |
+| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.322 ns | passes, worst +0.006 ns | [r26](runs/r26_release_1_0.rst) |
+| hold at ff and ss, 50 ps uncertainty | passes, worst +0.063 ns | passes, worst +0.079 ns | [r26](runs/r26_release_1_0.rst) |
+| hold-or-advance loop keeps 1.0 ns of setup slack | 1.630 ns | 1.494 ns | `make loop_slack`, [loop history](runs/loop_history.rst) |
+| about 33,000 cells, `CANDIDATES` 6 to 8 | 26,160 cells after synthesis (sign-off's count), 6,831 registers; 456,346 um2 on the final layout | 28,141 cells, 6,844 registers; 481,770 um2 | [r26](runs/r26_release_1_0.rst) |
 | 46% starting utilization | 36.25%, listed miss | the same outline | [r22](runs/r22_present_congestion.rst) |
 | outline at 46%: die at most 2,830,000 um2 | 3,030,478 um2, listed miss after three outlines ([r19](runs/r19_turned_macros.rst), [r20](runs/r20_rows_at_46.rst), [r22](runs/r22_present_congestion.rst)) | the same outline, listed | sign-off `goals` |
 | outline aspect at most 1.4:1 | 1.3995 | the same | sign-off `goals` |
 | throughput: at most 14,843 cycles per full-width block row | 13,770; pans 13,818 and 13,912 | 13,770; 13,818 and 13,912 (no vector of the workload leaves the window) | bench `+test=workload` |
-| static IR drop at most 3% per rail | 0.041% | 0.041% | [r25](runs/r25_release_1_0.rst) |
-| idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.11% | 4.02% | `make idle_power` |
+| static IR drop at most 3% per rail | 0.041% | 0.041% | [r26](runs/r26_release_1_0.rst) |
+| idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.11% | 4.03% | `make idle_power` |
 | at least 90% of flops behind clock gates | 96.75% (6,609 of 6,831) | 96.76% (6,622 of 6,844) | `make check_gating` |
 | full scan, eight chains within 5% | 8 chains of 853 and 854, all shift | 8 chains of 853 to 864, all shift | `make scan_shift` |
 | record within 11 cycles of its last row address | asserted in every bench run | asserted in every bench run | bench |
 | port budgets, skew at port registers | pass (skew 0.213 ns of 0.5) | pass (0.228 ns) | sign-off `sdc`, `clocks` |
-| slew, capacitance, fanout; register clock slew | pass (worst slew 0.373 ns, clock slew 141 ps) | **21 slew pins over** (worst 0.884 ns), listed; clock slew 146 ps passes | [r25](runs/r25_release_1_0.rst) |
-| DRC, LVS, antennas, routing | pass | pass | [r25](runs/r25_release_1_0.rst) |
+| slew, capacitance, fanout; register clock slew | pass (worst slew 0.373 ns, clock slew 141 ps) | **21 slew pins over** (worst 0.884 ns) and one at the typical corner, listed; clock slew 146 ps passes | [r26](runs/r26_release_1_0.rst) |
+| DRC, LVS, antennas, routing | pass | pass | [r26](runs/r26_release_1_0.rst) |
 | testbench, every port every cycle; gate-level runs | 12 runs and gate simulation pass | 12 runs and gate simulation pass | sign-off `bench`, `gatesim` |
-| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | 99.71% and 99.48%; 27 of 30 and 19 of 20 | [r25](runs/r25_release_1_0.rst) |
+| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | 99.71% and 99.48%; 27 of 30 and 19 of 20 | [r26](runs/r26_release_1_0.rst) |
 | no control output unknown after reset (four-state) | none on the RTL, placed and final netlists | none on the final netlist | `make xcheck_final` |
-| ECO: macros, pins, grid and clock tree frozen; at most 300 cells moved or resized; new flops on existing leaves and chains | n/a | `frozen` passes; 2 moved and 4 resized; 13 flops on existing leaves and chains | sign-off `frozen`, `goals` |
+| ECO: macros, pins, grid and clock tree frozen; at most 300 cells moved or resized; new flops on existing leaves and chains | n/a | `frozen` passes; 6 moved and 13 resized; 13 flops on existing leaves and chains | sign-off `frozen`, `goals` |
 | pin edges, layers met1 to met5, power on met4 and met5 | held by the layout check in CI | the same | `make check_layout` |
 
 The sign-off figures of both revisions are recorded in `runs/signoff.csv`.
@@ -85,25 +87,26 @@ sequencer's.
 
 ## Release 1.0
 
-Release 1.0 is commit f98bb33, tagged `v1.0`. It is the commit of one
+Release 1.0 is commit 26c8eb3, tagged `v1.0`. It is the commit of one
 `make -j 2 signoff NUM_CORES=8` from a clean checkout, which ended with
-exit status 0 after 39 minutes ([r25](runs/r25_release_1_0.rst)):
+exit status 0 after 38 minutes ([r26](runs/r26_release_1_0.rst)):
 
 | Revision | Verdict | Open rows (`signoff/pending`) |
 |---|---|---|
 | first (clamps out-of-window candidates) | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `occ:goals:die_area_um2`, 3,030,478 um2 against 2,830,000; `starting_utilization`, 36.25% against 46% |
-| second (skips them, ECO) | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `occ_eco:slack`, -0.237 ns; `occ_eco:electrical`, 21 slew pins (0.884 ns) at the slow corner and one (0.552 ns) at the typical corner; `occ_eco:goals:die_area_um2`, as the first |
+| second (skips them, ECO) | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `occ_eco:electrical`, 21 slew pins (worst 0.884 ns) at the slow corner and one (0.552 ns) at the typical corner; `occ_eco:goals:die_area_um2`, as the first |
 
 Hand-off views of both revisions were built and checked:
 `build/occ/handoff` and `build/occ_rev2/handoff`, each with the GDS, LEF
 abstract, netlist, Liberty and SPEF at the three sign-off corners, the
 three SDC files and the README (`doc/handoff.rst`). The ECO's counts:
-4,536 cells added, 526 removed, 2 moved, 4 resized, 13 flops added. Loop
-slack: 1.630 ns before the ECO, 1.490 ns after.
+4,536 cells added, 526 removed, 6 moved, 13 resized, 13 flops added. Loop
+slack: 1.630 ns before the ECO, 1.494 ns after.
 
-Commit 09a8109 (tag `v1.0-rc1`) was the first release run
-([r23](runs/r23_release_1_0.rst)), in which the second revision had no
-layout.
+Earlier runs of the release: commit 09a8109 (tag `v1.0-rc1`,
+[r23](runs/r23_release_1_0.rst)), in which the second revision had no
+layout, and commit f98bb33 (tag `v1.0-rc2`,
+[r25](runs/r25_release_1_0.rst)), in which its setup missed by 0.237 ns.
 
 ## RTL freeze
 
