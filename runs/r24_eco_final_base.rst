@@ -83,6 +83,10 @@ K4     as K                                         as H, and two rounds of the 
                                                     on the routed database: larger sizes that   the first round, on a copy of release run
                                                     fit beside the cell, on failing paths and   r25's layout; passes after the second); 21
                                                     slew drivers                                slew pins remain
+K5     as K                                         one more round of the last repair on        slew pins from 21 to 11 (worst 0.872 ns),
+                                                    release 1.0's layout, with room counted     setup -0.022 ns on one end; not kept, since
+                                                    within 20 um and neighbours free to shift   it needs a release run of its own
+                                                    as far
 =====  ===========================================  ==========================================  =================================================
 
 Trial K4 is the stage that the final release run (r26) rebuilds.
