@@ -55,7 +55,7 @@ REV2_ECO := $(REV2_DIR)/eco
 REV2_BASE = $(REPAIR_RESULTS)
 REV2_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: rev2_patch rev2_routed_parasitics rev2_signoff rev2_counts rev2_checks
+.PHONY: rev2_patch rev2_routed_parasitics rev2_signoff rev2_counts rev2_checks check_frozen
 
 rev2_patch: $(REV2_ECO)/patch.tcl
 
@@ -114,4 +114,5 @@ REV2_CHECKS = SIGNOFF_RUN=$(REV2_SIGNOFF_RUN) GATING_NETLIST=$(REV2_SIGNOFF_RUN)
   POWER_DIR=build/checks_eco_idle_power LOOP_DIR=build/checks_eco_loop_slack CLOCK_DIR=build/checks_eco_clock_report
 
 rev2_checks:
-	$(MAKE) --no-print-directory -k xcheck_final scan_shift check_gating idle_power loop_slack clock_report $(REV2_CHECKS)
+	$(MAKE) --no-print-directory -k xcheck_final scan_shift check_gating idle_power loop_slack clock_report check_frozen \
+	  $(REV2_CHECKS)

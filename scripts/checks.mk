@@ -1,6 +1,6 @@
 # Own checks on the final layout, for inclusion by the Makefile
 
-.PHONY: idle_power idle_power_case loop_slack loop_slack_case clock_report clock_report_case
+.PHONY: idle_power idle_power_case loop_slack loop_slack_case clock_report clock_report_case check_frozen_case
 
 # Inputs
 # The netlist and the parasitics both come from the sign-off run: its
@@ -123,3 +123,34 @@ clock_report_case:
 	grep -q '^FAIL clock_report ' $(CLOCK_BAD_DIR)/clock_report.rpt
 	grep -q '^clock: [0-9]* registers without a latency' $(CLOCK_BAD_DIR)/clock_$(firstword $(CLOCK_CORNERS)).log
 	@echo "clock report failed on the netlist without a tree, as it must"
+
+# Frozen macros and power grid
+# The second revision's final DEF against the base's. Sign-off's [frozen]
+# table holds the ports, pins, outline and clock tree. check_frozen is left
+# out of the list above, which the base's sign-off runs beside the second
+# revision's layout, and runs with the revision's checks (eco/rev2.mk).
+FROZEN_BASE ?= $(REPAIR_RESULTS)/6_final.def
+FROZEN_REVISION ?= $(REV2_DIR)/flow/results/sky130hd/$(DESIGN)/rev2/6_final.def
+FROZEN_DIR = build/checks_frozen
+
+# Macros are the masters of CLASS BLOCK in the SRAM LEF files. The standard
+# cell LEF is not read, because it marks sky130_ef_sc_hd__decap_12 as a block.
+FROZEN_LEFS = $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT)/sky130_sram_macros/lef/$(sram).lef)
+FROZEN_CHECK = python3 scripts/check_frozen.py --lef $(FROZEN_LEFS)
+
+check_frozen:
+	mkdir -p $(FROZEN_DIR)
+	$(FROZEN_CHECK) -- $(FROZEN_BASE) $(FROZEN_REVISION) | tee $(FROZEN_DIR)/frozen.rpt
+
+# The check must fail on a copy of the base with one macro moved by a site,
+# and on one with a via of the ground net's grid taken out
+FROZEN_BAD_DIR = build/checks_frozen_bad
+check_frozen_case:
+	python3 tests/cases/frozen_bad/make_case.py $(FROZEN_BASE) $(FROZEN_BAD_DIR)
+	$(FROZEN_CHECK) -- $(FROZEN_BASE) $(FROZEN_BAD_DIR)/macro_moved.def > $(FROZEN_BAD_DIR)/macro_moved.log; test $$? -eq 1
+	grep '^FAIL frozen_macros ' $(FROZEN_BAD_DIR)/macro_moved.log
+	grep '^PASS frozen_grid ' $(FROZEN_BAD_DIR)/macro_moved.log
+	$(FROZEN_CHECK) -- $(FROZEN_BASE) $(FROZEN_BAD_DIR)/via_removed.def > $(FROZEN_BAD_DIR)/via_removed.log; test $$? -eq 1
+	grep '^FAIL frozen_grid ' $(FROZEN_BAD_DIR)/via_removed.log
+	grep '^PASS frozen_macros ' $(FROZEN_BAD_DIR)/via_removed.log
+	@echo "frozen check failed on the moved macro and on the missing via, as it must"
