@@ -20,96 +20,77 @@ Skipping a slot
 registers a flag, ``slot_inside``, which is set when the slot is below
 ``slot_total`` and all six window positions of its read lie inside the
 window: ``x`` in 0 to 55 and ``y`` in 0 to 39 in each frame. That is the test
-that decides a clamp in the base revision; the projection makes it on the
-same offsets as it registers them and keeps the result beside them
-(``place_ok``, one flag a projection unit). The flags sit with the slot
-table behind ``u_projection_gate``. The table keeps the base
-revision's clamp: inside the window it changes nothing, and a slot outside
-is never read, so the 288 position registers of the table and their logic
-stay as the frozen netlist has them.
+that decides a clamp in the base revision, made on the same offset
+registers. The flags sit with the slot table behind ``u_projection_gate``,
+and ``inside_next`` gives them as the table will hold them after the
+current cycle, so a pair's flags can be read in the cycle that places it.
+The table keeps the base revision's clamp: inside the window it changes
+nothing, and a slot outside is never read, so the position registers of
+the table and their logic stay as the frozen netlist has them.
 
 The sequencer prepares each candidate during the rows of the one before, in
 two register stages: the select stage takes the slot's table entry and the
 load stage its read position. In the base revision ``prepare_slot`` is the
 loaded slot plus one. It now becomes the lowest slot above the loaded one
-with ``slot_inside`` set, and ``select_has_next`` says whether another such
-slot follows. When the ninth row of a candidate issues, the stepping
-registers take the prepared candidate at the same edge as before. The select
-and load stages read the table and compute as in the base revision. A
-skipped slot therefore costs no row and no cycle, and ``cand_has_next`` ends the
-block after its last slot inside. The decision itself does not change:
-``read_issue`` and ``token_issue`` keep their gates, and the new terms only
-reach the inputs of registers that the decision steps.
+with its flag set, and ``select_has_next`` says whether another such slot
+follows. When the ninth row of a candidate issues, the stepping registers
+take the prepared candidate at the same edge as before. The select and load
+stages read the table and compute as in the base revision. A skipped slot
+therefore costs no row and no cycle, and ``cand_has_next`` ends the block
+after its last slot inside. The decision itself does not change:
+``read_issue`` and ``token_issue`` keep their gates, and the new terms reach
+only their registered inputs and the registers that the decision steps.
 
 The block's first candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface lets a block's first row issue in the cycle after setup
-cycle 7, whichever slot it belongs to. The base revision loads slot 0
-through both stages during setup: the table holds it from the end of setup
-cycle 4, the select stage from the end of cycle 5, the load stage from the
-end of cycle 6, and the stepping registers and the hold comparison
-(``fills_hold``) take it at the end of cycle 7. In the second revision the
-first slot inside may be any slot, and slots 6 and 7 are placed only at the
-end of setup cycle 7. Taken through both stages, slot 6 would issue its first
-row three cycles late. Two changes keep the rule:
+The base revision loads slot 0 through both stages during setup: the table
+holds it from the end of setup cycle 4, the select stage from the end of
+cycle 5, the load stage from the end of cycle 6, and the stepping registers
+and the hold comparison (``fills_hold``) take it at the end of cycle 7,
+which ``setup_last`` marks. The second revision takes the block's first
+slot inside the same way, through both stages, and waits for it:
 
-- During setup, ``prepare_slot`` follows the first slot inside among those
-  placed so far, by the flags as the table holds them after the cycle
-  (``inside_next``), and the select stage takes that slot's entry as in the
-  base revision. At the end of setup cycle 6 the select stage therefore holds
-  the first slot inside among slots 0 to 3, if there is one.
-- In setup cycle 7 (``load_first``) the stepping registers and ``fills_hold``
-  take the block's first candidate past the load registers. Each place that
-  it can come from gets its own copy of the load stage's arithmetic: the
-  select stage when one of slots 0 to 3 is inside, the table's registers of
-  slot 4 and of slot 5, and the projection's output registers for slot 6 and
-  for slot 7 (``place_x``, ``place_y`` and their fractions, unclamped, since
-  a slot inside needs no clamp). A register, ``first_way``, written in
-  setup cycle 6 from the flags as the table holds them after that cycle,
-  chooses among the select stage, slot 4, slot 5 and the last pair, and the
-  last pair's window test chooses between slots 6 and 7. The projection now
-  registers that test with its offsets (``place_ok``), and forms it beside
-  their sums: a read lies below the window where the offset is negative,
-  and beyond it where the offset less 4 (limit + 1), a second sum of the
-  same operands, is not. So every path of setup cycle 7 starts at a
-  register and meets its selects only at the end.
+- In setup, ``prepare_slot`` is the lowest slot with its flag set among the
+  slots placed so far, read from ``inside_next``. Slots are placed in
+  ascending pairs, so once a slot inside is found no later one can come
+  before it, and ``prepare_slot`` stays on it.
+- The first slot inside, ``2k`` or ``2k + 1``, is placed in setup cycle
+  ``4 + k``. The select stage holds it from the end of cycle ``5 + k`` and
+  the load stage from the end of cycle ``6 + k``. ``setup_last`` is set for
+  cycle ``7 + k`` when the select stage in cycle ``6 + k`` holds a slot of
+  pair ``setup_count - 6`` whose flag is set. A slot that the select stage
+  holds before then comes from a pair placed later, or is slot 0 with its
+  flag clear, so it cannot set ``setup_last`` early.
+- The block stays in setup until ``setup_last``, which loads the stepping
+  registers as in the base revision. ``setup_count`` grows to four bits,
+  since setup now ends in cycle 7, 8, 9 or 10, and the row cycles begin in
+  the cycle after. ``cand_has_next`` of the first candidate is taken from
+  ``inside_next`` at that load, because the last pair's flags are still on
+  their way to the table in setup cycle 7.
 
-Every later candidate of the block comes through both stages as in the base
-revision, and the select and load registers keep the base revision's logic.
-The specification's estimate of about 80 gates leaves this path out (design
-review, DR19).
-
-Note that the flags of slots 6 and 7 are registered at the edge that ends
-setup cycle 7, which is also the edge that loads the block's first
-candidate. In that cycle ``slot_inside[7:6]`` still holds the flags of the
-block before, so setup cycle 7 reads the flags of slots 6 and 7 from the
-projection's registers, which hold that pair's window test and placement
-until the next take (``place_ok`` with the ``slot_total`` test):
-``none_first`` and whether the first candidate has a next one
-(``cand_has_next``), and the choice between slots 6 and 7. ``prepare_slot`` takes the next slot inside by
-``inside_next``, in which the step of the last pair's placement selects the
-same flags. The load registers are passed by in that cycle, so whatever
-they took in setup is never loaded. For example, a block whose slots 0 and
-6 are inside the window, after a block whose slot 7 was inside and slot 6
-was not, tests slot 0 and then slot 6, 18 rows in 26 cycles without a
-stall. Read from the registers, the flags would send slot 7 instead, or
-with slot 7 outside in both blocks end the block after slot 0, 9 cycles
-early (DR20).
+A block whose first slot inside is slot 6 thus starts its rows three cycles
+later than the base revision would, and saves 54 cycles on the six slots
+that it skips. Every candidate of the block comes through the select and
+load stages, and the stepping registers and the load stage's arithmetic
+keep the base revision's logic. The interface states the rule, with the
+first row cycle for each first slot (interface, "Sequencer").
 
 A block with no slot inside
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When no slot is inside (``none_first`` in setup cycle 7), the stepping
-registers are loaded with ``last_row`` set, and ``rows_read``, a copy of
-``in_rows``, stays low for the block. ``issue_ready`` reads ``rows_read`` in
-place of ``in_rows``, so no row issues, while ``token_ready`` still reads
-``in_rows`` and ``last_row``. ``fills_hold`` is held at 1 while such a block
-waits. The token then goes out alone in the first cycle after setup cycle 7
-that has a credit, which is what the reference model does. The back half
-already handles a token without rows: with ``block_tested`` at 0 the
-classifier keeps slot 0's vector and labels every sub-block normal with a
-bidirectional fetch, and the record carries the background slot's vector.
+When no slot is inside (``none_inside`` in setup cycle 7, from
+``inside_next``), setup ends in cycle 7 without a load, and ``rows_read``,
+a copy of ``in_rows`` for a block with a first candidate, stays low for the
+block. ``issue_ready`` reads ``rows_read`` in place of ``in_rows``, so no
+row issues, and ``token_ready`` takes ``~rows_read`` in place of
+``last_row``. ``fills_hold`` is held at 1 while such a block waits
+(``token_alone``). The token then goes out alone in the first cycle after
+setup cycle 7 that has a credit, which is what the reference model does.
+The back half already handles a token without rows: with ``block_tested``
+at 0 the classifier keeps slot 0's vector and labels every sub-block normal
+with a bidirectional fetch, and the record carries the background slot's
+vector.
 
 Errors and the record
 ~~~~~~~~~~~~~~~~~~~~~
@@ -142,28 +123,26 @@ its own highest strip with the stream's count, so it waits for the strip.
 Changes
 ~~~~~~~
 
-==================  ==================================  ==================================================
-Module              Signal                              Change
-==================  ==================================  ==================================================
-``occ_candidates``  ``slot_inside``                     new, one flag a slot, with the table
-``occ_candidates``  ``place_ok``                        new, the window test of each unit, registered
-                                                        with its offsets
-``occ_candidates``  ``place_*``, ``place_step``         the projection's output registers and the
-                                                        placement's step, new outputs
-``occ_sequencer``   ``prepare_slot``                    next slot inside after the loaded one; in
-                                                        setup, the first slot inside placed so far
-``occ_sequencer``   ``select_has_next``                 another slot inside follows
-``occ_sequencer``   ``first_way``                       new, where the block's first candidate comes
-                                                        from
-``occ_sequencer``   stepping registers, ``fills_hold``  in setup cycle 7, the block's first candidate
-                                                        from the select stage, slot 4 or 5, or slot 6
-                                                        or 7
-``occ_sequencer``   ``rows_read``                       new, ``in_rows`` of a block with a slot inside
-``occ_sequencer``   ``last_row``, ``fills_hold``        set for a block with no slot inside
-``occ_sequencer``   ``remaining``, ``block_tested``     slots with ``slot_inside``, and their count
-``occ_registers``   ``REVISION``                        2
-``occ``                                                 the new connections
-==================  ==================================  ==================================================
+==================  ======================================  ==============================================
+Module              Signal                                  Change
+==================  ======================================  ==============================================
+``occ_candidates``  ``slot_inside``                         new, one flag a slot, with the table
+``occ_candidates``  ``inside_next``                         the flags after this cycle, a new output
+``occ_sequencer``   ``prepare_slot``                        next slot inside after the loaded one; in
+                                                            setup, the first slot inside placed so far
+``occ_sequencer``   ``select_has_next``                     another slot inside follows
+``occ_sequencer``   ``cand_has_next``                       for the first candidate, from ``inside_next``
+``occ_sequencer``   ``setup_count``, ``setup_last``         four bits; set once the first slot inside
+                                                            reaches the load stage
+``occ_sequencer``   ``state``, ``in_rows``                  setup ends at ``setup_last``, or in cycle 7
+                                                            with no slot inside
+``occ_sequencer``   ``rows_read``                           new, ``in_rows`` of a block with a slot inside
+``occ_sequencer``   ``issue_ready``, ``token_ready``,       no row and a lone token for a block with no
+                    ``fills_hold``                          slot inside
+``occ_sequencer``   ``remaining``, ``block_tested``         slots with ``slot_inside``, and their count
+``occ_registers``   ``REVISION``                            2
+``occ``                                                     the new connections
+==================  ======================================  ==============================================
 
 New flops
 ~~~~~~~~~
@@ -175,33 +154,33 @@ scan chain by location.
 Flop                             Bits   Clock
 ===============================  =====  ==========================================
 ``u_candidates.slot_inside``     8      ``u_projection_gate``, as the slot table
-``u_candidates.place_ok``        2      ``u_offset_gate``, as the offsets
-``u_sequencer.first_way``        2      root gate
+``u_sequencer.setup_count[3]``   1      root gate, as ``setup_count``
 ``u_sequencer.rows_read``        1      root gate, as ``in_rows``
 ===============================  =====  ==========================================
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
-``make rev2_synth`` gives 28,151 cells and 6,844 flops against the base
-revision's 26,170 and 6,831 (macros included): 13 flops and about 1,980
-cells more. Most of the cells are the five copies of the load stage's
-arithmetic for the block's first candidate, which buy timing: with one copy
-behind a five-way choice, the block-start path ended 2.2 ns short after
-routing, and its worst end was a stepping register that the choice reached
-through a fan-out of a hundred multiplexers. The flat netlist is drawn anew
-by synthesis after any change of the text, so figures by module are not
-kept for this form of the patch. The patch's first form, which dropped the
-table's clamp and grew by about 485 cells, was measured by module with the
-changed modules kept in place (DR23).
+``make rev2_synth`` gives 26,341 cells and 6,841 registers against the base
+revision's 26,170 and 6,831 (synthesis' counts, macros included): 10 flops
+and 171 cells more. The specification's estimate is about 80 gates and 8
+flops. The patch of the base layout (below) changes 85 compare points and
+copies 361 cells, because a point whose cone reads a new register counts as
+changed: ``read_issue`` and ``token_issue`` now read ``rows_read``, so every
+register that they step takes a new copy of its cone's top.
 
 The block-start path of the base revision runs through the select and load
-stages in three cycles. In the second revision its last cycle, setup cycle
-7, starts at registers only: the select stage, the table's slots 4 and 5 and
-the projection's offsets and window test, and ``first_way``. The paths end
-at the stepping registers and at ``fills_hold``, which the decision reads
-in the next cycle, so they are paths of the loop. Their routed slack is in
-the results below.
+stages in three cycles, and it still does. No path of setup cycle 7 is new
+but the flag test of the last pair (``inside_next``) into ``prepare_slot``,
+``cand_has_next``, ``state`` and ``fills_hold``, which starts at the
+projection's offset registers. ``setup_last`` is formed a cycle ahead from
+registers, as in the base revision.
+
+The patch's earlier form, of release 1.0, passed the block's first
+candidate past the load stage in setup cycle 7 with five copies of its
+arithmetic (DR19). It changed 163 points, copied 2,293 cells and added 13
+flops, and its layout added 4,536 cells. It is kept in the history of
+``eco/occ_rev2.patch``.
 
 Build and tests
 ~~~~~~~~~~~~~~~
@@ -211,16 +190,14 @@ patch does not apply exactly. ``eco/design.json`` is ``design.json`` with
 the patched copies in place of ``rtl/``, and ``signoff/occ_eco.toml`` points
 sign-off at it. The testbench does not change. The second revision's cases
 of ``frame_edges`` and ``stalls`` have skipped slots, blocks that skip every
-slot and the DR15 case, but in none of their blocks does the first row of a
-first slot inside beyond slot 1 issue right after setup. ``frame_edges``
-therefore gets one more frame in its second-revision cases, in which the
-first slot inside takes each of slots 1 to 7 with the fill streams ahead,
-and the generator checks in the model's trace that those rows issue in the
-cycle after setup cycle 7. A patch without the block-start path must fail
-that frame, and the base RTL with its revision byte set to 2 must fail every
-run whose cases differ by revision. A pair frame follows it, with blocks
-whose slots 0 and 6 or 4 and 6 are inside, after blocks whose slot 6 and 7
-flags differ (DR20, and "The block's first candidate" above).
+slot and the DR15 case. ``frame_edges`` has one more frame in its
+second-revision cases, in which the first slot inside takes each of slots 1
+to 7 with the fill streams ahead, and the generator checks in the model's
+trace that each such block's first row issues in the first row cycle that
+the interface allows for its first slot (interface, "Sequencer"). A pair
+frame follows it, with blocks whose slots 0 and 6 or 4 and 6 are inside,
+after blocks whose slot 6 and 7 flags differ (DR20), which must run their 18
+rows in 26 cycles from the token before, or 28 where slot 4 comes first.
 
 Changes of the cases reach the second revision through the case files
 alone. Where the two revisions expect different outputs, a run's folder in

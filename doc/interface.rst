@@ -271,8 +271,8 @@ the fetch waits for the next frame start.
 Sequencer
 ~~~~~~~~~
 
-The sequencer handles one block at a time in raster order. A block has eight
-**setup cycles** followed by its **row cycles**.
+The sequencer handles one block at a time in raster order. A block has at
+least eight **setup cycles** followed by its **row cycles**.
 
 Setup cycle 0 of a block is the first cycle t in which the block's
 neighborhood is complete and which comes after the previous block's token
@@ -283,8 +283,25 @@ sequencer takes the neighborhood. The candidate table (specification,
 A block tests ``n`` candidates, nine rows each: row ``i = 0`` to ``8`` of
 candidate 0, then of candidate 1, and so on. In the revision that skips
 candidates outside the window, those candidates are left out of the order.
-From the cycle after setup cycle 7 the sequencer, in every cycle, either
-**issues** the next row or **holds**. It issues row ``i`` of candidate ``k``
+
+In the base revision the row cycles begin in the cycle after setup cycle 7.
+In the revision that skips, they begin ``k`` cycles later, where the block's
+first candidate inside the window is slot ``2k`` or ``2k + 1`` of the table
+(specification, "Candidates"), as below. Setup cycles 8 to 10 are such late
+starts, and in them the sequencer issues nothing. A block that tests no
+candidate has no late start.
+
+======================  =======================================
+First slot inside       First row cycle
+======================  =======================================
+0 or 1                  the cycle after setup cycle 7
+2 or 3                  the cycle after setup cycle 8
+4 or 5                  the cycle after setup cycle 9
+6 or 7                  the cycle after setup cycle 10
+======================  =======================================
+
+In every row cycle the sequencer either **issues** the next row or
+**holds**. It issues row ``i`` of candidate ``k``
 in cycle t when, for each frame ``f`` (previous, current, next):
 
 - the read's beat has been written: with ``(x_f, y_f)`` the candidate's
@@ -304,7 +321,7 @@ token alone in a cycle of its own, in the first cycle after setup cycle 7
 with ``credit(t) > 0``. The next block's setup cycle 0 can be the cycle
 right after the token.
 
-With no stall, a block therefore takes ``8 + 9 n`` cycles, 80 at eight
+With no stall, a block therefore takes ``8 + k + 9 n`` cycles, 80 at eight
 candidates.
 
 Fill streams

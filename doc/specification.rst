@@ -79,6 +79,8 @@ its three frames is outside.
   39, the fractions are kept, and every candidate is tested.
 - Revision 2: a candidate that is outside is skipped. It issues no row, and
   its errors read as saturated (4095 for every sub-block and both errors).
+  A block whose first candidate inside is not slot 0 or 1 starts its rows
+  one to three cycles late (interface, "Sequencer").
 
 For vectors of ordinary size every frame stays inside: at any phase the
 previous frame sees at most twice the vector, and the window reaches 27
@@ -150,7 +152,10 @@ Throughput
 ----------
 
 A block takes ``8 + 9 n`` cycles when nothing stalls: eight setup cycles
-and nine row reads for each of its ``n`` candidates. In a frame of ordinary
+and nine row reads for each of its ``n`` candidates. In revision 2 ``n``
+counts the candidates inside the window, and the block takes ``k`` cycles
+more when its first candidate inside is slot ``2k`` or ``2k + 1``, so a
+block that skips slots 0 to 5 takes 3 cycles more and saves 54. In a frame of ordinary
 motion the interior blocks have eight distinct vectors in their
 neighborhood, so ``n = 8`` and a block takes 80 cycles. Blocks on the top and
 bottom block rows see a clamped neighborhood with at most six distinct

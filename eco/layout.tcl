@@ -61,24 +61,11 @@ proc join_net {iterm net} {
 }
 
 # Room and routes for the edits
-# Every signal net is routed again on the frozen placement; the clock tree
-# keeps its wires, but for the leaves that take a new flop. The incremental
-# route, which rerouted only the nets that the patch touched, did not close
-# on this floorplan: the new cones' nets and the repairs' buffers met the
-# base wiring at the corner of the ninth macro, and the router left 29,356
-# violations in the release run of v1.0 and 7,365 after five passes in a
-# later trial, where the whole signal route closed in one call.
+# Only the nets that the patch and its repairs touch are routed again, and
+# every other wire of the base stays.
 remove_fillers
 source [file join $::env(OCC_FLOW_DIR) global_route.tcl]
-set signal_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr signal_nets
-  }
-}
+global_route -start_incremental
 
 set ::before {}
 foreach inst [$block getInsts] {
@@ -814,27 +801,40 @@ foreach library [$db getLibs] {
 }
 write_verilog -remove_cells $physical $::env(OCC_PATCHED_NETLIST)
 
-# Routes: every signal net, and the clock nets whose pins changed
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
-    incr rerouted
-  } elseif {[$net getSigType] eq "CLOCK" && [dict exists $::touched [$net getName]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Routes of the nets whose pins changed, and of every net of a new, moved or
+# resized cell
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::before $name]
+      && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set ::touched [[$iterm getNet] getName] 1
     }
-    incr rerouted
   }
 }
-global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -verbose -allow_congestion
+set rerouted 0
+foreach name [dict keys $::touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental
 repair_antennas
 
 # The router stops a call once its count of violations falls too slowly to
 # reach none within its time limit, and a further call with another seed
-# goes on from its wires. The whole signal route closed in one call of
-# under three minutes. A third call, with a third seed, once took a route
-# of 83 violations back to 1,452, so there are two.
+# goes on from its wires. A third call, with a third seed, once took a
+# route of 83 violations back to 1,452, so there are two.
 set drc_report $::env(REPORTS_DIR)/5_eco_route_drc.rpt
 foreach {seed seconds} {0 3600 1 1800} {
   detailed_route -output_drc $drc_report -verbose 1 -or_seed $seed -droute_time_limit $seconds

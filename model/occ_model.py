@@ -272,6 +272,7 @@ class Block:
     background: int
     candidates: list  # the tested candidates, in test order
     setup_cycle: int
+    first_slot: int = 0  # slot of the first tested candidate
     row_plan: list = field(default_factory=list)  # (candidate index, row)
 
 
@@ -328,13 +329,17 @@ def block_record(block, beats):
 def plan_block(frame, row, column, config, neighborhood, limit, revision, setup_cycle):
     slots, background = build_candidates(neighborhood, limit)
     candidates = []
-    for vector in slots:
+    first_slot = None
+    for slot, vector in enumerate(slots):
         positions = project(vector, config.phase)
         inside = all(position[4] for position in positions)
         candidate = Candidate(vector, [clamp_position(p) for p in positions], inside)
         if revision == 1 or inside:
             candidates.append(candidate)
-    block = Block(frame, row, column, config, slots, background, candidates, setup_cycle)
+            if first_slot is None:
+                first_slot = slot
+    block = Block(frame, row, column, config, slots, background, candidates, setup_cycle,
+                  first_slot or 0)
     for index in range(len(candidates)):
         for i in range(ROWS_PER_CANDIDATE):
             block.row_plan.append((index, i))
@@ -587,7 +592,7 @@ class Occ:
                 block = plan_block(frame, row, column, config, neighborhood,
                                    self.limit, self.revision, t)
                 plan_index = 0
-                rows_from = t + SETUP_CYCLES
+                rows_from = t + SETUP_CYCLES + self.late_start(block)
                 state = "setup"
                 last = (row == config.rows - 1 and column == config.columns - 1)
                 if last:
@@ -684,6 +689,16 @@ class Occ:
 
         return Result(ready_trace, valid_trace, accept_trace, rec_valid_trace,
                       rec_data_trace, records, frame_starts, tokens, rows_trace)
+
+    def late_start(self, block):
+        """Cycles by which a block's first row follows setup cycle 7. In the
+        second revision the first slot inside takes both prepare stages after
+        its pair is placed, slots 2k and 2k + 1 in setup cycle 4 + k, so its
+        first row can go out k cycles late. A block with no slot inside sends
+        its token from the cycle after setup cycle 7."""
+        if self.revision == 1 or not block.candidates:
+            return 0
+        return block.first_slot // 2
 
     @staticmethod
     def oldest_strip_free(history):

@@ -190,9 +190,15 @@ def first_inside(records, config, row, column):
 LATE_SLOTS = range(1, CANDIDATES)
 
 
+def late_start(first):
+    """Cycles by which a block whose first slot inside is the given one starts after setup: that
+    slot's pair is placed in setup cycle 4 + first // 2, and the slot then takes both prepare stages."""
+    return first // 2
+
+
 def prompt_starts(records, config, result, index=0):
-    """First slots inside the window of the blocks of one frame whose first row issues in the cycle
-    after their setup, nine cycles after the token before."""
+    """First slots inside the window of the blocks of one frame whose first row issues as early as
+    the block-start rule allows, nine cycles after the token before and late_start cycles more."""
     prompt = set()
     for position, record in enumerate(result.records):
         if record.frame != index or position == 0:
@@ -202,14 +208,15 @@ def prompt_starts(records, config, result, index=0):
             continue
         start = result.records[position - 1].token_cycle
         issued = [t for t in range(start + 1, record.token_cycle + 1) if result.rows_issued[t]]
-        if issued[0] == start + 1 + SETUP:
+        if issued[0] == start + 1 + SETUP + late_start(first):
             prompt.add(first)
     return prompt
 
 
 def late_first_field(config):
     """Distinct vectors, most of them beyond the window's reach, such that some block's first slot
-    inside the window is each of slots 1 to 7 and issues its first row right after setup. The fill
+    inside the window is each of slots 1 to 7 and issues its first row as early as the block-start
+    rule allows. The fill
     streams bring one strip in 48 cycles, so a block that follows quick ones can wait for its strip:
     the timing is taken from a run of the model on the frame alone, with every input offered and the
     output always ready. Fields are drawn from fixed seeds until one does."""
@@ -239,13 +246,13 @@ def late_first_field(config):
                      vec=[vector_record(0, 0)] + records, cycles=400 * config.rows * (config.columns + 7))
         if set(LATE_SLOTS) <= prompt_starts(records, config, result):
             return vectors
-    raise RuntimeError("no field starts a block right after setup at every late slot")
+    raise RuntimeError("no field starts a block at its earliest cycle at every late slot")
 
 
 def check_late_first(case, sim, frame, index):
     """The same starts in the run, and some block that tests candidates skips its background slot."""
     missing = set(LATE_SLOTS) - prompt_starts(frame.vectors, frame.config, sim.result, index)
-    assert not missing, f"{case.name}: no block starts right after setup with first slot inside {sorted(missing)}"
+    assert not missing, f"{case.name}: no block starts at its earliest cycle with first slot inside {sorted(missing)}"
     skipped = [first_inside(frame.vectors, frame.config, record.row, record.column)
                for record in sim.result.records if record.frame == index]
     assert any(first is not None and background for first, background in skipped), \
@@ -283,7 +290,8 @@ def pair_field(config):
     """Distinct vectors that give the blocks of PAIR_CASES their slots inside and the blocks before them
     their flags of slots 6 and 7, the other cells inside the window with a chance of 0.8. The fill
     streams bring one strip in 48 cycles, so the fields are drawn from fixed seeds until every case
-    block runs its 18 rows straight after setup in a run of the model on the frame alone."""
+    block runs its 18 rows without a stall from its earliest start in a run of the model on the frame
+    alone."""
     for seed in range(1000):
         rng = np.random.default_rng(seed)
         used = {PAIR_MOTION} | set(PAIR_NEIGHBORHOOD)
@@ -324,18 +332,20 @@ def pair_field(config):
         result = run(candidates=CANDIDATES, revision=2, configs=[config], fill=fill,
                      vec=[vector_record(0, 0)] + records, cycles=100 * config.rows * (config.columns + 7))
         spans = pair_spans(config, result)
-        if len(spans) == len(PAIR_CASES) and all(span == (SETUP + 18, 18) for span in spans.values()):
+        if len(spans) == len(PAIR_CASES) and all(spans[column] == (SETUP + late_start(own[0]) + 18, 18)
+                                                 for column, own, _ in PAIR_CASES if column in spans):
             return vectors
-    raise RuntimeError("no field runs every pair case straight after setup")
+    raise RuntimeError("no field runs every pair case without a stall")
 
 
 def check_pairs(case, sim, frame, index):
-    """In the run: two candidates, 18 rows and 26 cycles from the token before, and the second slot's
-    vector on every sub-block with a normal label."""
+    """In the run: two candidates, 18 rows in 26 cycles from the token before (28 where slot 4 is the
+    first inside), and the second slot's vector on every sub-block with a normal label."""
     spans = pair_spans(frame.config, sim.result, index)
     assert len(spans) == len(PAIR_CASES)
     for column, own, before in PAIR_CASES:
-        assert spans[column] == (SETUP + 18, 18), f"{case.name}: block (1, {column}) takes {spans[column]}"
+        assert spans[column] == (SETUP + late_start(own[0]) + 18, 18), \
+            f"{case.name}: block (1, {column}) takes {spans[column]}"
         _, record = sim.record_at(index, 1, column)
         fields = unpack_record(record.data)
         assert fields["tested"] == 2
