@@ -29,6 +29,8 @@ def main():
     parser.add_argument("base", help="final DEF of the base revision")
     parser.add_argument("revision", help="final DEF of the revision")
     parser.add_argument("--new-cells", help="file for the names of the added cells, one a line")
+    parser.add_argument("--changed-cells",
+                        help="file for the added, moved and resized cells, one a line: kind and name")
     args = parser.parse_args()
     base = components(args.base)
     revision = components(args.revision)
@@ -42,6 +44,10 @@ def main():
     if args.new_cells:
         with open(args.new_cells, "w") as names:
             names.write("".join(name + "\n" for name in added))
+    if args.changed_cells:
+        with open(args.changed_cells, "w") as names:
+            for kind, group in (("added", added), ("moved", moved), ("resized", resized)):
+                names.write("".join(f"{kind} {name}\n" for name in group))
     counts = [("cells_added", len(added)), ("cells_removed", len(removed)), ("cells_moved", len(moved)),
               ("cells_resized", len(resized)), ("flops_added", len(flops))]
     for label, value in counts:
