@@ -151,20 +151,20 @@ congestion: $(FLOW_DIR)/place_congestion.rpt
 # this target and committed for the README. Redraw it, never edit it.
 readme_image: $(PLACED_DEF) flow/layout_image.tcl
 	mkdir -p doc/images
-	$(call draw_layout,$(PLACED_DEF),doc/images/$(DESIGN)_placed.png,770,$(FLOW_DIR)/readme_image.log)
+	$(call draw_layout,$(PLACED_DEF),doc/images/$(DESIGN)_placed.png,1500,$(FLOW_DIR)/readme_image.log)
 	@echo "doc/images/$(DESIGN)_placed.png generated from $(PLACED_DEF)"
 
 # The routed layout for the README, generated like the placed one
 routed_image: $(REPAIR_RESULTS)/6_final.def flow/layout_image.tcl
 	mkdir -p doc/images
-	$(call draw_layout,$(REPAIR_RESULTS)/6_final.def,doc/images/$(DESIGN)_routed.png,770,$(FLOW_DIR)/routed_image.log)
+	$(call draw_layout,$(REPAIR_RESULTS)/6_final.def,doc/images/$(DESIGN)_routed.png,1500,$(FLOW_DIR)/routed_image.log)
 	@echo "doc/images/$(DESIGN)_routed.png generated from $(REPAIR_RESULTS)/6_final.def"
 
 # The second revision's routed layout, generated the same way
 REV2_FINAL_DEF = $(REV2_DIR)/flow/results/sky130hd/$(DESIGN)/rev2/6_final.def
 routed_image_rev2: $(REV2_FINAL_DEF) flow/layout_image.tcl
 	mkdir -p doc/images
-	$(call draw_layout,$(REV2_FINAL_DEF),doc/images/$(DESIGN)_rev2_routed.png,770,$(REV2_DIR)/routed_image.log)
+	$(call draw_layout,$(REV2_FINAL_DEF),doc/images/$(DESIGN)_rev2_routed.png,1500,$(REV2_DIR)/routed_image.log)
 	@echo "doc/images/$(DESIGN)_rev2_routed.png generated from $(REV2_FINAL_DEF)"
 
 # Own checks beside sign-off, each with the bad case that it must fail on.
