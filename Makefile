@@ -160,9 +160,17 @@ routed_image: $(REPAIR_RESULTS)/6_final.def flow/layout_image.tcl
 	$(call draw_layout,$(REPAIR_RESULTS)/6_final.def,doc/images/$(DESIGN)_routed.png,1500,$(FLOW_DIR)/routed_image.log)
 	@echo "doc/images/$(DESIGN)_routed.png generated from $(REPAIR_RESULTS)/6_final.def"
 
-# The second revision's routed layout, generated the same way
+# The second revision's routed layout, generated the same way, with the cells
+# that the ECO added, moved or resized against the base marked in color
 REV2_FINAL_DEF = $(REV2_DIR)/flow/results/sky130hd/$(DESIGN)/rev2/6_final.def
-routed_image_rev2: $(REV2_FINAL_DEF) flow/layout_image.tcl
+REV2_MARKED_CELLS = $(REV2_ECO)/changed_cells.txt
+
+$(REV2_MARKED_CELLS): $(REV2_FINAL_DEF) $(REV2_BASE)/6_final.def eco/counts.py
+	mkdir -p $(@D)
+	python3 eco/counts.py $(REV2_BASE)/6_final.def $(REV2_FINAL_DEF) --changed-cells $@ > $(REV2_ECO)/counts_image.txt
+
+routed_image_rev2: private export OCC_MARKED_CELLS = $(abspath $(REV2_MARKED_CELLS))
+routed_image_rev2: $(REV2_FINAL_DEF) $(REV2_MARKED_CELLS) flow/layout_image.tcl
 	mkdir -p doc/images
 	$(call draw_layout,$(REV2_FINAL_DEF),doc/images/$(DESIGN)_rev2_routed.png,1500,$(REV2_DIR)/routed_image.log)
 	@echo "doc/images/$(DESIGN)_rev2_routed.png generated from $(REV2_FINAL_DEF)"

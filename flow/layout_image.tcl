@@ -1,5 +1,6 @@
-# Pictures of a placed or routed DEF: standard cells and macros, and the
-# wiring demand where OCC_RUDY_IMAGE names a file for it
+# Pictures of a placed or routed DEF: standard cells and macros, the cells
+# that OCC_MARKED_CELLS lists in color, and the wiring demand where
+# OCC_RUDY_IMAGE names a file for it
 
 # save_image draws only in a GUI session, so the design is read first and the
 # same file is sourced again inside an offscreen one.
@@ -30,6 +31,48 @@ if {![gui::enabled]} {
   # evenly. Physical cells (filler, taps, decaps, diodes) are left out, so
   # only the logic shows.
   gui::set_display_controls "Instances/Physical/*" visible false
+
+  # Marked cells: added ones in magenta, moved or resized ones in cyan. Each
+  # gets a mark of a fixed size in pixels as well, because most cells are a
+  # pixel or two at this scale and would be lost where the picture is shown
+  # smaller.
+  if {[info exists ::env(OCC_MARKED_CELLS)]} {
+    set marked [open $::env(OCC_MARKED_CELLS)]
+    set missing 0
+    while {[gets $marked line] >= 0} {
+      # Split with regexp, since a Tcl list would drop the escapes in names
+      # such as place_ok\[0\]
+      regexp {^(\S+) (\S+)$} $line -> kind name
+      set inst [$block findInst $name]
+      if {$inst == "NULL"} {
+        incr missing
+        continue
+      }
+      set box [$inst getBBox]
+      set center [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      if {$kind eq "added"} {
+        gui::highlight_inst $name 3
+        add_label -position $center -anchor center -color magenta -size 7 "+"
+      } else {
+        gui::highlight_inst $name 2
+        add_label -position $center -anchor center -color cyan -size 22 "o"
+      }
+    }
+    close $marked
+    if {$missing > 0} {
+      error "$missing marked cells are not in [file tail $::env(OCC_DEF)]"
+    }
+
+    # Legend above the die
+    set die [$block getDieArea]
+    set legend_x [ord::dbu_to_microns [$die xMin]]
+    set legend_y [expr {[ord::dbu_to_microns [$die yMax]] + 14 * $resolution}]
+    add_label -position [list $legend_x $legend_y] -anchor "bottom left" -color magenta -size 18 \
+      "+ cells added by the ECO"
+    add_label -position [list [expr {$legend_x + 360 * $resolution}] $legend_y] -anchor "bottom left" \
+      -color cyan -size 18 "o base cells moved or resized"
+  }
 
   save_image -resolution $resolution $::env(OCC_IMAGE)
 
