@@ -1,4 +1,5 @@
-# Pictures of a placed DEF: cells and macros, and the wiring demand where
+# Pictures of a placed or routed DEF: standard cells and macros, the cells
+# that OCC_MARKED_CELLS lists in color, and the wiring demand where
 # OCC_RUDY_IMAGE names a file for it
 
 # save_image draws only in a GUI session, so the design is read first and the
@@ -10,10 +11,14 @@ if {![gui::enabled]} {
   read_def $::env(OCC_DEF)
   gui::show "source [file normalize [info script]]" false
 } else {
-  # The viewer leaves out cells less than a pixel high, so a row (2.72 um)
-  # must stay at least one pixel.
-  set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  set resolution [expr {min($die_width / $::env(OCC_IMAGE_WIDTH), 2.7)}]
+  set block [ord::get_db_block]
+
+  # At one pixel a row nearly every pixel of the logic band holds a cell
+  # outline, and the band reads as one flat gray. Two pixels a row keep the
+  # gaps between cells and rows dark, so its density can be read.
+  set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+  set resolution [expr {min($die_width / $::env(OCC_IMAGE_WIDTH), $row_height / 2)}]
 
   gui::fit
   gui::set_display_controls "Nets/*" visible false
@@ -21,6 +26,54 @@ if {![gui::enabled]} {
   gui::set_display_controls "Layers/met5" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
+
+  # A routed layout has filler in every free site, which covers the band
+  # evenly. Physical cells (filler, taps, decaps, diodes) are left out, so
+  # only the logic shows.
+  gui::set_display_controls "Instances/Physical/*" visible false
+
+  # Marked cells: added ones in magenta, moved or resized ones in cyan. Each
+  # gets a mark of a fixed size in pixels as well, because most cells are a
+  # pixel or two at this scale and would be lost where the picture is shown
+  # smaller.
+  if {[info exists ::env(OCC_MARKED_CELLS)]} {
+    set marked [open $::env(OCC_MARKED_CELLS)]
+    set missing 0
+    while {[gets $marked line] >= 0} {
+      # Split with regexp, since a Tcl list would drop the escapes in names
+      # such as place_ok\[0\]
+      regexp {^(\S+) (\S+)$} $line -> kind name
+      set inst [$block findInst $name]
+      if {$inst == "NULL"} {
+        incr missing
+        continue
+      }
+      set box [$inst getBBox]
+      set center [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      if {$kind eq "added"} {
+        gui::highlight_inst $name 3
+        add_label -position $center -anchor center -color magenta -size 7 "+"
+      } else {
+        gui::highlight_inst $name 2
+        add_label -position $center -anchor center -color cyan -size 22 "o"
+      }
+    }
+    close $marked
+    if {$missing > 0} {
+      error "$missing marked cells are not in [file tail $::env(OCC_DEF)]"
+    }
+
+    # Legend above the die
+    set die [$block getDieArea]
+    set legend_x [ord::dbu_to_microns [$die xMin]]
+    set legend_y [expr {[ord::dbu_to_microns [$die yMax]] + 14 * $resolution}]
+    add_label -position [list $legend_x $legend_y] -anchor "bottom left" -color magenta -size 18 \
+      "+ cells added by the ECO"
+    add_label -position [list [expr {$legend_x + 360 * $resolution}] $legend_y] -anchor "bottom left" \
+      -color cyan -size 18 "o base cells moved or resized"
+  }
+
   save_image -resolution $resolution $::env(OCC_IMAGE)
 
   if {[info exists ::env(OCC_RUDY_IMAGE)]} {
