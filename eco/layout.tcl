@@ -153,22 +153,44 @@ foreach point $points {
   }
 }
 
+# A copy behind a hold cell is taken only where no other copy is left. Hold
+# cells are weak delay cells placed for one scan path, and a new load on
+# one, 64 um off among packed base cells, drew repair buffers 214 um away
+# and left its wire 0.45 ns over the slew limit at sign-off.
+proc behind_hold {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set inst [$driver getInst]
+  return [expr {[string match hold* [$inst getName]]
+                || [regexp {__(dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]}]
+}
+
 proc nearest_net {names x y} {
   set best ""
   set others [expr {[llength $names] > 1}]
-  foreach name $names {
-    set net [[ord::get_db_block] findNet [db_name $name]]
-    if {$net eq "NULL" || ($others && [llength [$net getBTerms]])} {
-      continue
+  foreach pass {plain any} {
+    foreach name $names {
+      set net [[ord::get_db_block] findNet [db_name $name]]
+      if {$net eq "NULL" || ($others && [llength [$net getBTerms]])} {
+        continue
+      }
+      if {$pass eq "plain" && [behind_hold $net]} {
+        continue
+      }
+      set source [net_source $net]
+      if {$source eq ""} {
+        continue
+      }
+      set distance [expr {abs([lindex $source 0] - $x) + abs([lindex $source 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    set source [net_source $net]
-    if {$source eq ""} {
-      continue
-    }
-    set distance [expr {abs([lindex $source 0] - $x) + abs([lindex $source 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
