@@ -30,10 +30,7 @@ except = [
     "u_candidates.slot_inside[5]$_DFF_P_",
     "u_candidates.slot_inside[6]$_DFF_P_",
     "u_candidates.slot_inside[7]$_DFF_P_",
-    "u_candidates.place_ok[0]$_DFF_P_",
-    "u_candidates.place_ok[1]$_DFF_P_",
-    "u_sequencer.first_way[0]$_DFF_P_",
-    "u_sequencer.first_way[1]$_DFF_P_",
+    "u_sequencer.setup_count[3]$_DFF_PN0_",
     "u_sequencer.rows_read$_DFFE_PN0P_",
 ]
 reason = "flops that the revision adds, each on a leaf of the clock tree below the clock gate that its register has in the revised RTL"
