@@ -285,8 +285,8 @@ candidate 0, then of candidate 1, and so on. In the revision that skips
 candidates outside the window, those candidates are left out of the order.
 
 In the base revision the row cycles begin in the cycle after setup cycle 7.
-In the revision that skips, they begin ``k`` cycles later, where the block's
-first candidate inside the window is slot ``2k`` or ``2k + 1`` of the table
+In the revision that skips, they begin ``d`` cycles later, where the block's
+first candidate inside the window is slot ``2d`` or ``2d + 1`` of the table
 (specification, "Candidates"), as below. Setup cycles 8 to 10 are such late
 starts, and in them the sequencer issues nothing. A block that tests no
 candidate has no late start.
@@ -321,8 +321,8 @@ token alone in a cycle of its own, in the first cycle after setup cycle 7
 with ``credit(t) > 0``. The next block's setup cycle 0 can be the cycle
 right after the token.
 
-With no stall, a block therefore takes ``8 + k + 9 n`` cycles, 80 at eight
-candidates.
+With no stall, a block therefore takes ``8 + d + 9 n`` cycles, 80 at eight
+candidates, and a block that tests no candidate takes 9.
 
 Fill streams
 ~~~~~~~~~~~~
@@ -342,7 +342,8 @@ cycle ``t-2``, the sequencer was in the row cycles of its current block
 ``(r, c)`` and issued no token, it issued no token in cycle ``t-1`` either,
 and none of the block's candidates, from the one whose row was next in cycle
 ``t-2`` to the last, reads window columns 0 to 7 of frame ``f`` (``x_f < 8``
-after clamping). The new strip ``c + 8`` then takes the window places of
+after clamping). A block that tests no candidate has none to read them, so
+``free_f(t)`` is 1 in its row cycles before the token. The new strip ``c + 8`` then takes the window places of
 strip ``c``, which the rest of the block no longer reads. Otherwise
 ``free_f(t)`` is 0. In a steady pan whose reads reach the newest strip of a
 frame (20 pixels or more to the right), no candidate reads the oldest strip

@@ -153,9 +153,10 @@ Throughput
 
 A block takes ``8 + 9 n`` cycles when nothing stalls: eight setup cycles
 and nine row reads for each of its ``n`` candidates. In revision 2 ``n``
-counts the candidates inside the window, and the block takes ``k`` cycles
-more when its first candidate inside is slot ``2k`` or ``2k + 1``, so a
-block that skips slots 0 to 5 takes 3 cycles more and saves 54. In a frame of ordinary
+counts the candidates inside the window, and the block takes ``d`` cycles
+more when its first candidate inside is slot ``2d`` or ``2d + 1``, so a
+block that skips slots 0 to 5 takes 3 cycles more and saves 54. A block
+that tests none takes 9 cycles (interface, "Sequencer"). In a frame of ordinary
 motion the interior blocks have eight distinct vectors in their
 neighborhood, so ``n = 8`` and a block takes 80 cycles. Blocks on the top and
 bottom block rows see a clamped neighborhood with at most six distinct

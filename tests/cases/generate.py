@@ -259,6 +259,15 @@ def check_late_first(case, sim, frame, index):
         f"{case.name}: no block skips its background slot"
 
 
+def check_lone_tokens(case, sim, index):
+    """A block that tests no candidate sends its token 9 cycles after the token before, where its
+    neighborhood is complete at once and the output has room, and never sooner."""
+    records = [record for record in sim.result.records if record.frame == index]
+    spans = [record.token_cycle - before.token_cycle for before, record in zip(records, records[1:])
+             if (record.data >> 117) & 0xF == 0]
+    assert spans and min(spans) == 9, f"{case.name}: blocks without a candidate take {sorted(set(spans))[:4]} cycles"
+
+
 # Blocks with two slots inside the window, the second of them in the last pair: (column in block row 1,
 # slots inside, flags of slots 6 and 7 in the block before). The block before flags slot 6 otherwise,
 # so flags left over from it change the block's candidates. The second slot's vector is the picture's
@@ -1627,6 +1636,7 @@ def build_frame_edges(case):
         rec_ready = rec_ready.with_high(sim.result.frame_starts[late_frame], late_end)
         sim = case.complete(configs, fill, vec, offer, rec_ready, tail=True)
         check_late_first(case, sim, frames[late_frame], late_frame)
+        check_lone_tokens(case, sim, late_frame)
         check_pairs(case, sim, frames[pair_frame], pair_frame)
     for k in range(1, len(configs)):
         case.config_writes_for(0, sim, k, configs[k], offset=30)
