@@ -276,14 +276,14 @@ change leaves out.
        that needs it. The specification's estimate of about 80 gates
        covers the next-slot logic alone.
      - serious
-     - The rule stays. In setup cycle 7 the block's first slot inside
-       passes the load stage's arithmetic in the same cycle: from the
-       select stage for slots 0 to 3, from the table for slots 4 and 5, and
-       from the projection's output registers for slots 6 and 7 (Second
-       revision, "The block's first candidate").
-     - ``frame_edges``, second revision (the late-start frame); it fails
-       on a patch without that path, which passes the second revision's
-       earlier cases
+     - Release 1.0 kept the rule and passed the first slot inside by the
+       load stage in setup cycle 7, with five copies of its arithmetic.
+       Release 1.1 changes the rule instead: the first slot inside takes
+       both prepare stages like every later candidate, and the block's
+       first row waits 0 to 3 cycles by the pair of that slot (interface,
+       "Sequencer"; Second revision, "The block's first candidate").
+     - ``frame_edges``, second revision (the late-start frame, now with the
+       late start of each first slot); it fails on release 1.0's patch
 
 Findings of the ECO review
 --------------------------
@@ -309,10 +309,12 @@ changed later for the timing of DR21, and passes that frame in every form.
        sends the token after slot 0's ninth row, 9 cycles early, or reads
        slot 7.
      - serious
-     - None needed. Setup cycle 7 reads the flags of slots 6 and 7 from the
-       projection's output registers and passes the load registers by. The
-       patch passes the cases; a copy of the patch's first form that read
-       the registered flags failed them.
+     - None needed. In release 1.0, setup cycle 7 read the flags of slots 6
+       and 7 from the projection's output registers. In release 1.1, the
+       first candidate's ``cand_has_next`` is taken from ``inside_next``,
+       the flags as the table holds them after setup cycle 7. A copy that
+       takes it from the select stage fails, as does one that takes it from
+       the registered flags.
      - ``frame_edges``, second revision (the pair frame, blocks (1, 2),
        (1, 6), (1, 10) and (1, 14))
    * - DR21
@@ -330,7 +332,8 @@ changed later for the timing of DR21, and passes that frame in every form.
        in r25, and met (+0.006 ns) after the last repair on the routed
        database (r26).
      - sign-off ``slack`` on the revision's layout (r26); loop slack
-       1.494 ns (``make rev2_checks``)
+       1.494 ns (``make rev2_checks``). Release 1.1's block start has no
+       such path (DR19)
    * - DR22
      - The plan did not say how new cases reach the second revision and
        leave the first revision's files as they are.
@@ -347,3 +350,72 @@ changed later for the timing of DR21, and passes that frame in every form.
        form adds about 1,980 cells, most of them the five copies of the
        first candidate's arithmetic (Second revision, "Size and timing").
      - ``make rev2_modules`` (first form), ``make rev2_synth``
+
+Findings of the review of release 1.1's block start
+----------------------------------------------------
+
+Release 1.1 changed the second revision's architecture: a block's first
+slot inside now takes both prepare stages, and its rows start up to three
+cycles late (DR19). That change was reviewed the same way, from the
+requirements, the specification, the interface and the ECO plan alone. The
+review worked the hold term, the decision's timing, resets and stalls in
+the late setup cycles, blocks with no slot, only slot 7 or slots 6 and 7
+inside, stale flags of slots not yet placed, and the DR15 and DR20 cases
+through the plan, and found no fault in the architecture. It found the
+faults below in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR24
+     - The ECO plan's testbench table, mutant survivors and checks seen to
+       fail were those of release 1.0's patch. A block whose first slot
+       inside is slot 6 now sends its token 3 cycles later, so the claim
+       that every form passes with the same cycles no longer holds.
+     - serious
+     - The bench, coverage, mutants and the second revision's whole
+       sign-off were run on release 1.1's patch and recorded (runs r27),
+       and the checks seen to fail were repeated on it: release 1.0's patch,
+       ``setup_last`` without its flag term, ``setup_last`` without its pair
+       term, ``prepare_slot`` in setup from the registered flags, and the
+       first candidate's ``cand_has_next`` from the select stage or from
+       the registered flags
+     - sign-off ``bench`` on the revision (r27); each copy fails
+       ``frame_edges`` or other runs (Second revision, "Testbench")
+   * - DR25
+     - The plan's ``[frozen]`` table, layout counts, synthesis figures,
+       setup and loop slack were release 1.0's. Its clock-tree exceptions
+       named ``place_ok`` and ``first_way``, which release 1.1 does not
+       have, and missed ``setup_count[3]``, a new sink.
+     - serious
+     - The exceptions follow the new-flop table, and the layout, its counts
+       and the loop slack come from release 1.1's own runs
+     - sign-off ``frozen``, ``slack`` and ``goals`` on the revision (r27);
+       ``make rev2_checks``
+   * - DR26
+     - A block that tests no candidate takes 9 cycles from its setup cycle
+       0 to the next block's, since its token needs a cycle of its own.
+       The interface's ``8 + d + 9 n`` gave 8.
+     - moderate
+     - The interface and the specification state 9 cycles for such a
+       block, and the interface says that ``free_f`` is 1 in its row cycles
+       before the token
+     - the generator's check of ``frame_edges`` (second revision): every
+       block without a candidate in the late-start frame comes 9 cycles or
+       more after the token before, and at least one exactly 9; a model
+       that sent its token a cycle later failed it
+   * - DR27
+     - The interface used ``k`` both for the late start and for the
+       candidate index; the plan's wording of ``token_ready`` and of the
+       lone token's gate could be read as leaving no token.
+     - minor
+     - The late start is ``d``; the plan gives ``token_ready`` as
+       ``last_row | ~rows_read`` and states that the lone token keeps its
+       fill gate, which ``token_alone`` holds open
+     - review of the text

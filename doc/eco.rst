@@ -37,9 +37,10 @@ follows. When the ninth row of a candidate issues, the stepping registers
 take the prepared candidate at the same edge as before. The select and load
 stages read the table and compute as in the base revision. A skipped slot
 therefore costs no row and no cycle, and ``cand_has_next`` ends the block
-after its last slot inside. The decision itself does not change:
-``read_issue`` and ``token_issue`` keep their gates, and the new terms reach
-only their registered inputs and the registers that the decision steps.
+after its last slot inside. The decision keeps its form: ``read_issue``
+and ``token_issue`` are still the fill select and a ready term, and the new
+terms (``rows_read`` in the ready terms, ``token_alone`` into
+``fills_hold``) come from registers or reach only registers.
 
 The block's first candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,9 +84,10 @@ When no slot is inside (``none_inside`` in setup cycle 7, from
 ``inside_next``), setup ends in cycle 7 without a load, and ``rows_read``,
 a copy of ``in_rows`` for a block with a first candidate, stays low for the
 block. ``issue_ready`` reads ``rows_read`` in place of ``in_rows``, so no
-row issues, and ``token_ready`` takes ``~rows_read`` in place of
-``last_row``. ``fills_hold`` is held at 1 while such a block waits
-(``token_alone``). The token then goes out alone in the first cycle after
+row issues, and ``token_ready`` takes ``last_row | ~rows_read`` in place of
+``last_row``. The token keeps its gate by the fill test, and ``fills_hold``
+is forced to 1 while such a block waits (``token_alone``), so the test
+passes. The token then goes out alone in the first cycle after
 setup cycle 7 that has a credit, which is what the reference model does.
 The back half already handles a token without rows: with ``block_tested``
 at 0 the classifier keeps slot 0's vector and labels every sub-block normal
@@ -214,13 +216,11 @@ folder that both revisions share is the same, byte for byte.
 Verification
 ------------
 
-The patch changed form twice after the review (runs r24). The figures of
-the final form come from the release run (r26), which ran the whole
-sign-off on it: bench, coverage, mutants, gate simulation, equivalence and
-RTL checks. The testbench table below and the checks seen to fail come from
-the patch's first form (commit 6643566); every form passes the same twelve
-runs with the same cycles and records, since every run compares each port
-in every cycle with the reference model.
+The figures below are those of release 1.1's patch, from the second
+revision's whole sign-off on it (runs r27) and from the release run
+(r28): bench, coverage, mutants, gate simulation, equivalence and RTL
+checks. Release 1.0's forms of the patch passed the same runs with the
+cases of their own rule, and their figures are in runs r24 to r26.
 
 Testbench
 ~~~~~~~~~
@@ -248,85 +248,106 @@ Run                  Second revision        Base revision
 ``back_pressure``    pass, 42,943, 163      pass, 42,943, 163
 ===================  =====================  =====================
 
-The workload figures are the base revision's (``row_cycles`` 13,770, pans
-13,818 and 13,912), because no vector of that run leaves the window. Each
-check was also seen to fail, on scratch copies:
+A run compares a fixed span of cycles, so the late start moves cycles and
+records within ``frame_edges`` and the second seed of ``stalls`` (whose
+case files changed with it) but not these totals. The workload figures are
+the base revision's (``row_cycles`` 13,770, pans 13,818 and 13,912),
+because no vector of that run leaves the window.
 
-- the base RTL with its revision byte set to 2 fails ``frame_edges`` and the
-  three ``stalls`` runs, and passes the eight others;
-- the patch without the late path of setup cycle 7 fails ``frame_edges`` in
-  its late-start frame and passes every other run, and the second
-  revision's cases from before that frame;
-- the patch with ``cand_has_next`` and ``prepare_slot`` taken from the
-  registered flags in setup cycle 7 fails ``frame_edges`` in its late-start
-  frame, and on a scratch case that holds the pair frame alone it fails at
-  block (1, 2), which reads slot 7 in place of slot 6 (Testbench, "Checks
-  seen to fail");
-- ``make rev2_rtl`` stops when a line is added at the top of
-  ``rtl/occ_sequencer.sv`` (every hunk lands one line off) and when a line
-  under a hunk is changed.
+Each check was also seen to fail, on scratch copies of the patched RTL with
+the bench of sign-off:
+
+=====================================================  ==========================================
+Copy                                                   Runs that fail
+=====================================================  ==========================================
+release 1.0's patch (first row right after setup       ``frame_edges`` (record offered early in
+cycle 7, whichever slot)                               the late-start frame), ``stalls`` seed 2
+the base RTL with its revision byte set to 2           ``frame_edges`` and the three ``stalls``
+``prepare_slot`` in setup from the registered flags    ``frame_edges`` and the three ``stalls``
+``setup_last`` without its flag term                   ``frame_edges``
+``setup_last`` without its pair term (from setup       11 of the 12 runs
+cycle 6 on)
+the first candidate's ``cand_has_next`` from the       ``frame_edges``, ``stalls`` seed 3,
+select stage                                           ``core_reset`` and four more
+the first candidate's ``cand_has_next`` from the       ``frame_edges`` (the pair frame)
+registered flags
+=====================================================  ==========================================
+
+``make rev2_rtl`` stops when a line is added at the top of
+``rtl/occ_sequencer.sv`` (every hunk lands one line off) and when a line
+under a hunk is changed. The generator checks in the model's trace that
+every block of the late-start frame starts at the cycle of its first slot,
+that the pair frame's blocks run their 18 rows without a stall, and that a
+block without a candidate takes 9 cycles; a model that sent the lone token
+a cycle later failed the last.
+
+Cycles per block row
+~~~~~~~~~~~~~~~~~~~~
+
+``model/row_cycles.py`` runs the reference model on a full-width frame of
+four block rows, every input offered and the output always ready, with a
+share of the vectors beyond the window's reach, and measures the middle two
+rows. The testbench compares the RTL with the same model in every cycle,
+on the workload and on ``frame_edges``, whose late-start frame has such
+vectors.
+
+=====================  ==============  ===============  ===================================
+Vectors outside        First revision  Second revision  Blocks late by 0, 1, 2, 3 cycles,
+                                                        and with no slot inside
+=====================  ==============  ===============  ===================================
+none                   13,810          13,810           340, 0, 0, 0, 0
+30%                    14,061          9,606            298, 37, 5, 0, 0
+70%                    14,618          8,528            192, 82, 31, 15, 20
+=====================  ==============  ===============  ===================================
+
+Every row stays within the ``row_cycles`` goal of 14,843. A block starts
+``d`` cycles late only when it skips at least ``2d`` slots, which saves
+``18d`` cycles, so the second revision never takes longer than the first.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's coverage of the patched copy in the release run is 99.71% of
-lines and 99.48% of branches. The points left are the two clamps of an
-unsupported geometry in ``occ_sequencer`` (columns above 170, rows above
-96), which no run writes, as in the base revision. Sign-off's own mutant
-draw catches 27 of 30 mutants over all modules and 19 of 20 in control
-logic. Three survivors are the base revision's (testbench README,
-"Mutants"): the tail load enable of ``occ_record_out``, the rounding
-constant of the phase product and ``block_row`` loading 16 at a frame's
-last token. The fourth lies on a line of the patch: bit 7 of
-``offset_y_next`` stuck at 0 in the window test's ``position < 0``. The
-sign bit alone decides that compare, so the mutant changes nothing that a
-port can show, and no test can catch it. A probe that cleared that bit in
-both of the test's compares, so that rows 40 to 47 read as rows 8 to 15,
-failed ``frame_edges`` and two ``stalls`` runs, so the test's other compare
-is covered.
+Sign-off's coverage of the patched copy is 99.69% of lines and 99.46% of
+branches (r27). The points left are the two clamps of an unsupported
+geometry in ``occ_sequencer`` (columns above 170, rows above 96), which no
+run writes, as in the base revision. Sign-off's own mutant draw catches 27
+of 30 mutants over all modules and 19 of 20 in control logic. Every
+survivor is one of the base revision's (testbench README, "Mutants"): the
+tail load enable of ``occ_record_out``, the rounding constant of the phase
+product, a constant bit of the classifier's product and ``block_row``
+loading 16 at a frame's last token. None lies on a line of the patch.
 
-The patch's first form also had three more draws (``--seed 1`` to ``3``):
-29, 30, 27 and 28 of 30 over all modules, and 11 mutants on lines of the
-patch, all caught. Two carry-save survivors of the error sums in
-``occ_candidates`` got two new tie blocks in ``neighbors`` then. Those
-draws were not repeated on the final form.
+Three review draws on release 1.1's patched copy (``--seed 1`` to ``3``)
+caught 30, 27 and 27 of 30 mutants over all modules and 19, 19 and 17 of 20
+in control logic. None of their 11 survivors lies on a line of the patch.
+They are on lines of the base RTL and are listed in the testbench README
+("Mutants") as possible gaps of the bench, not yet analyzed to the end.
 
 Synthesis
 ~~~~~~~~~
 
 ``make rev2_synth`` gives the netlist ``build/occ_rev2/synth/occ.v``
-(release run r26; synthesis' own counts, macros included):
+(synthesis' own counts, macros included):
 
 ===================================  ===============  ===============
 Figure                               Base revision    Second revision
 ===================================  ===============  ===============
-cells                                26,170           28,151
-registers                            6,831            6,844
-area by synthesis' count (um2)       2,304,417        2,316,558
-slack by the layout estimate (ns)    +0.07            +0.27
-flops behind a clock gate, final     96.75%           96.76%
+cells                                26,170           26,341
+registers                            6,831            6,841
+area by synthesis' count (um2)       2,304,417        2,305,320
+slack by the layout estimate (ns)    +0.07            +0.13
 ===================================  ===============  ===============
 
-The 13 new flops are ``u_candidates.slot_inside[0]`` to ``[7]``, behind
-``u_candidates.u_projection_gate``, ``u_candidates.place_ok[1:0]``, behind
-``u_candidates.u_offset_gate`` with the offsets, and
-``u_sequencer.first_way[1:0]`` and ``u_sequencer.rows_read``, on the root
-gate. No flop of the base revision goes away. Synthesis' latest path is in
-the error units in both revisions.
-
-CI
-~~
-
-``make ci`` passed its seven steps in 3.7 minutes on the commit before the
-release's records (4b7e4aa): the second revision's lock, design and bench
-checks took 0.3 minutes of it.
+The 10 new flops are ``u_candidates.slot_inside[0]`` to ``[7]``, behind
+``u_candidates.u_projection_gate``, and ``u_sequencer.setup_count[3]`` and
+``u_sequencer.rows_read``, on the root gate. No flop of the base revision
+goes away. Synthesis' latest path is in the error units in both revisions.
 
 Not run
 ~~~~~~~
 
-The three extra mutant draws and the scratch copies that each check was
-seen to fail on were not repeated on the patch's final form. Nothing else
-of the revision's checks was left out.
+Nothing of the revision's checks was left out. The survivors of the review
+draws are not analyzed to the end.
 
 Layout
 ------
@@ -360,35 +381,42 @@ that carries the same random words, and takes it once z3 has proved the two
 equal over the same registers, ports and macro outputs. Otherwise it copies
 the driver under a new name (``rev2_`` and the synthesized name) and goes on
 with the driver's inputs. Where a net has buffered copies in the layout, the
-layout step takes the copy whose driver is nearest to the new cell.
+layout step takes the copy whose driver is nearest to the new cell, among
+those that no hold cell drives where there are any. A hold cell is a weak
+delay cell placed for one scan path, and two of them that fed new loads
+left 4 slew pins at up to 0.950 ns (runs r27).
 
 =========================================  ==========================
 Patch of the base layout                   Count
 =========================================  ==========================
-changed points                             163
-  register data pins, new flops included   158
-  clock gate enables                       5 (``u_s1_gate``,
-                                           ``u_stepping_gate`` and the
+changed points                             85
+  register data pins, new flops included   78
+  clock gate enables                       7 (``u_block_gate``,
+                                           ``u_s1_gate``,
+                                           ``u_stepping_gate``,
+                                           ``u_working_gate`` and the
                                            three ``u_address_gate``)
-points that read a new register            158 (``cones.rpt``)
+points that read a new register            81 (``cones.rpt``)
 points that the checker found different    2 (``read_data[9:8]``, the
                                            revision byte)
-pins moved to new cones                    149
-cells copied from the revised netlist      2,293
-flops added                                13
-nets of the base layout taken, proved      986
-nets matched by words but refused by z3    1
+pins moved to new cones                    73
+cells copied from the revised netlist      361
+flops added                                10
+nets of the base layout taken, proved      354
+nets matched by words but refused by z3    3
 =========================================  ==========================
 
-The patch's first form, which dropped the table's clamp, changed 638 points
-and copied 1,815 cells (runs r21).
+Release 1.0's form of the patch, with five copies of the load stage,
+changed 163 points, copied 2,293 cells and added 13 flops. The first form,
+which dropped the table's clamp, changed 638 points and copied 1,815 cells
+(runs r21).
 
 Steps
 ~~~~~
 
 ``eco/layout.tcl`` runs in one session of the flow (variant ``rev2``):
 
-#. The fillers are removed, and every signal net loses its wires.
+#. The fillers are removed, and the incremental global route starts.
 #. The copied cells and the new flops are created, and the changed pins move
    to their new cones.
 #. Each new flop is the scan twin of the revised netlist's flop. It hangs on
@@ -412,18 +440,19 @@ Steps
 #. The chains are traced from each ``scan_in`` and must stay within 5% of
    their mean, and the patched netlist is written for the equivalence proof
    (``make rev2_equivalence``).
-#. Global routing routes every signal net, and the leaves that took a new
-   flop; the rest of the clock tree keeps its wires. The antenna repair and
-   the detailed router follow, with a time limit of an hour and once more
-   with another seed while violations are left.
+#. The nets whose pins changed, and every net of a new, moved or resized
+   cell, lose their wires, and the incremental global route ends with them.
+   Every other wire of the base stays. The antenna repair and the detailed
+   router follow, with a time limit of an hour and once more with another
+   seed while violations are left.
 
-Every signal net is routed again because the incremental route, which took
-only the nets that the patch touched, did not close on the final base
-floorplan: the first release run (r23) ended it at 29,356 violations, and a
-later trial at 7,365 after five passes, where the whole signal route of the
-same placement closed in one call of under three minutes. Macros, pins, the
-power grid and the clock tree's cells, places and sinks stay as they were
-([frozen] below); the signal wires of the base change.
+On the final base floorplan this routes 1,125 nets again, and the detailed
+router closed them in one call. Release 1.0's patch, with 4,536 cells
+added, did not close that way (29,356 violations in r23, 7,365 after five
+passes in a later trial), so its stage routed every signal net again. With
+the smaller patch that is no longer needed. Macros, pins, the power grid
+and the clock tree's cells, places and sinks stay as they were ([frozen]
+and the macro and grid check below).
 
 A timing round then runs on sign-off's parasitics of that route
 (``eco/route_timing.tcl``): setup and hold repair on the new cells, the base
@@ -448,8 +477,7 @@ and the GDS gets the same pin copy and hole fill as the base.
 New flop                                       Cell             Clock
 =============================================  ===============  ==========================================
 ``u_candidates.slot_inside[7:0]``              ``sdfxtp``       leaves of ``u_candidates.u_projection_gate``
-``u_candidates.place_ok[1:0]``                 ``sdfxtp``       leaves of ``u_candidates.u_offset_gate``
-``u_sequencer.first_way[1:0]``                 ``sdfxtp``       leaves of ``u_root_gate``
+``u_sequencer.setup_count[3]``                 ``sdfrtp``       a leaf of ``u_root_gate``
 ``u_sequencer.rows_read``                      ``sdfrtp``       a leaf of ``u_root_gate``
 =============================================  ===============  ==========================================
 
@@ -466,7 +494,7 @@ final DEF:
 ``pins``           the pin shapes
 ``pin_order``      the edge and order of the pins
 ``outline``        die and core
-``clock_tree``     the tree's cells, places and sinks; the 13 new flops
+``clock_tree``     the tree's cells, places and sinks; the 10 new flops
                    are excepted by name, each being a new sink
 =================  =====================================================
 
@@ -476,68 +504,88 @@ sign-off and bounded by the goal ``eco_cells_changed`` (``cells_moved +
 cells_resized``, at most 300). ``make rev2_counts`` counts the same against
 the base DEF, fill left out.
 
+Frozen macros and grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``[frozen]`` table does not look at the macros or the power
+grid, so ``make check_frozen`` (``scripts/check_frozen.py``) compares them
+in the two final DEF files. A macro is an instance of a master that the
+SRAM LEF files mark ``CLASS BLOCK``, and each must keep its master, status,
+place and orientation, with none missing or added. For the nets with ``USE
+POWER`` or ``USE GROUND`` the check compares every wire and via of the
+special wiring with its layer, width, shape and position, in any order, and
+the definitions of the vias used. The nets' connection lists (``( * VPWR
+)`` and the like) are left out, because the cells that the ECO adds change
+them while the grid stays. An unreadable file or line, or a base without
+macros or supply shapes, fails the check. It runs with ``make
+rev2_checks``, and ``make check_frozen_case`` shows it failing on copies of
+the base with one macro moved by a site and with one ground via removed.
+
+Release 1.0's layout passes it: the ten macros are unchanged, and VDD
+(11,542 wires, 17,520 vias) and VSS (11,143 wires, 16,833 vias) are the
+base's, wire for wire, although its stage routed every signal net again and
+removed decaps. Release 1.1's layout passes it as well (r28).
+
 Results
 ~~~~~~~
 
-The release run (``runs/r26_release_1_0.rst``) built the revision's layout
-from a clean checkout and judged it: ``SIGNOFF OPEN``, 28 checks passed,
-among them setup (+0.006 ns) and hold at every corner and mode,
-equivalence with the revision's netlist and RTL, the bench, gate
-simulation, ``frozen``, clocks, routing, antennas, DRC, LVS, IR drop and
-power. Two rows are open, each in ``signoff/pending`` with its attempts:
-
-- slew, 21 pins over 0.5 ns at the slow corner (worst 0.884 ns) and one at
-  the typical corner (0.552 ns), on long nets that the whole signal route
-  leads round the corner of the ninth macro. The repair on the routed
-  layout finds no free site along their wires, and the last repair finds
-  no room beside their drivers for a larger size;
-- the die area of the frozen outline, as for the base (DR13).
-
-Setup passes with 6 ps to spare. Before the last repair it missed by
-0.237 ns on 6 ends (r25): the window test registered with the offsets in
-setup cycle 6, a base path that the whole signal route made longer, and
-block-start paths into ``fills_hold`` and ``bank[3]``. The block-start path
-itself, -0.938 ns on the layout of r21 and -0.44 to -2.22 ns in other
-forms of the patch (r24), now starts at registers only.
+The release run of release 1.1 (``runs/r28_release_1_1.rst``) built the
+revision's layout from a clean checkout and judged it: ``SIGNOFF OPEN``, 29
+checks passed, among them setup (+0.119 ns) and hold (+0.069 ns) at every
+corner and mode, slew, capacitance and fanout (worst slew 0.373 ns, an SRAM
+address pin), equivalence with the revision's netlist and RTL, the bench,
+gate simulation, ``frozen``, clocks, routing, antennas, DRC, LVS, IR drop
+and power. The one open row is the die area of the frozen outline, as for
+the base (DR13).
 
 Every own check of the revision passes: no unknown control output after
-reset, all eight chains shift, 96.76% of flops behind a clock gate, idle
-power 4.03% of the workload's standard-cell power, loop slack 1.494 ns
-(1.630 ns before the ECO), and the SRAM clock pins within 0.052 ns of their
-registers' mean latency. Its hand-off views were built and checked as the
-base revision's are.
+reset, all eight chains shift, 96.75% of flops behind a clock gate, idle
+power 4.10% of the workload's standard-cell power, loop slack 1.475 ns
+(1.630 ns before the ECO), the SRAM clock pins within 0.041 ns of their
+registers' mean latency, and the macros and the power grid as the base has
+them. Its hand-off views were built and checked as the base revision's are.
+
+Release 1.0's form of the patch, with its whole signal route, ended open on
+21 slew pins at the slow corner (worst 0.884 ns) with 6 ps of setup to
+spare (r26). The trials between the two are in ``runs/r27_eco_block_start.rst``.
 
 Counts
 ~~~~~~
 
 Sign-off's ``frozen`` figures against the base revision's final layout
-(release run r26):
+(release run r28):
 
 ======================================  ======================================
 Count                                   Value
 ======================================  ======================================
-cells added                             4,536: 2,293 copied, 13 flops, and the
+cells added                             762: 361 copied, 10 flops, and the
                                         repairs' buffers, hold cells and
                                         antenna diodes
-cells removed                           526, swept with their diodes, and
-                                        decaps that gave way
-base cells moved                        6
-base cells resized                      13
-``eco_cells_changed``                   19, against at most 300
-flops added                             13
-nets whose wiring changed               28,226; the stage routes every signal
-                                        net again (46,149)
-scan chains                             854, 854, 854, 857, 854, 864, 854 and
-                                        853 flops, 1.0% from their mean at most
+cells removed                           278, swept with their diodes
+base cells moved                        0
+base cells resized                      0
+``eco_cells_changed``                   0, against at most 300
+flops added                             10
+nets whose wiring changed               3,115; the stage itself routes
+                                        1,137 again, and the timing round
+                                        and the repairs route what they
+                                        change
+scan chains                             854, 854, 855, 855, 854, 862, 854 and
+                                        853 flops, 0.8% from their mean at
+                                        most
 ======================================  ======================================
 
-The layout of r21, on the base before the final floorplan, had 3,900 cells
-added, 1,832 removed, one base cell moved, one resized and 9 flops added.
+Release 1.0's layout had 4,536 cells added, 526 removed, 6 moved, 13
+resized and 28,226 nets with changed wiring (r26).
 
 .. image:: images/occ_rev2_routed.png
    :alt: Routed layout of the second revision
 
-The picture is the second revision's routed layout from the release run
-(generated by ``make routed_image_rev2``). At this scale it looks like the
-first revision's: the ECO's cells sit in the central band among the
-sequencer's.
+The picture is the second revision's routed layout from release 1.1's run
+(generated by ``make routed_image_rev2``), drawn like the first revision's
+with the fill, tap, decap and diode cells left out. Cells that the ECO
+added are magenta, each with a small cross, and base cells that it moved or
+resized would be circled in cyan (there are none). The list comes from the
+two final DEF files (``eco/counts.py --changed-cells``). The added cells sit
+in the central band around the sequencer and the candidate logic, with a
+few repair buffers and hold cells near the macros' edges.

@@ -21,15 +21,16 @@ of ``IDENTITY`` (bits 15:8), which reads 1 or 2, and needs no other
 change.
 
 What the top sees of the difference is small. The mean ``core_clk``
-arrival at the registers is 3.409 ns at the slow corner and 1.220 ns at
-the fast corner in the first revision, and 3.467 ns and 1.238 ns in the
-second (release run r26); each revision's timing models carry its own. The
-second revision's 13 new flops sit in the same eight scan chains, which
-then hold 853 to 864 flops (853 and 854 in the first), so a test program
-takes each chain's length from that revision's netlist; the release record
-(``runs/r26_release_1_0.rst``) lists them. Neither
-revision is signed off; the README's release section lists the open rows
-of each.
+arrival at the registers is 3.409 ns at the slow corner in the first
+revision and 3.418 ns in the second (release run r28); each revision's
+timing models carry its own. The second revision's 10 new flops sit in the
+same eight scan chains, which then hold 853 to 862 flops (853 and 854 in
+the first), so a test program takes each chain's length from that
+revision's netlist; the release record (``runs/r28_release_1_1.rst``) lists
+them. In the second revision a block whose first candidate inside the
+window is a later slot starts its rows up to three cycles late (interface,
+"Sequencer"), which only the sequencer's timing shows. Neither revision is
+signed off; the README's release section lists the open rows of each.
 
 Placement in the chip
 ---------------------
