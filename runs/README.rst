@@ -211,7 +211,7 @@ figure on a path through a macro is an estimate.
      - 0 (kit deck)
      - 456,350
    * - :doc:`r23_release_1_0`
-     - 09a8109 (v1.0-rc1)
+     - 09a8109
      - both revisions from a clean checkout; first revision whole sign-off (recorded), second revision's ECO route failed
      - +0.322
      - 0.0
@@ -229,7 +229,7 @@ figure on a path through a macro is an estimate.
      - n/a
      - n/a
    * - :doc:`r25_release_1_0`
-     - f98bb33 (v1.0-rc2)
+     - f98bb33
      - both revisions from a clean checkout, whole sign-off of each (recorded), hand-off views, own checks
      - +0.322; second revision -0.237
      - 0.0; -0.68
@@ -238,7 +238,7 @@ figure on a path through a macro is an estimate.
      - 0 (kit deck), both
      - 456,346; 481,727
    * - :doc:`r26_release_1_0`
-     - 26c8eb3 (v1.0)
+     - 26c8eb3 (release 1.0)
      - both revisions from a clean checkout, with the second revision's last repair; whole sign-off of each (recorded), hand-off views, own checks
      - +0.322; second revision +0.006
      - 0.0; 0.0
@@ -246,6 +246,24 @@ figure on a path through a macro is an estimate.
      - 455 (first revision)
      - 0 (kit deck), both
      - 456,346; 481,770
+   * - :doc:`r27_eco_block_start`
+     - 95ddc39, a16e1af
+     - second revision: redesigned block start, incremental ECO route, trials 1 to 3, sign-off of trial 1 (whole) and trial 3 (partial)
+     - second revision +0.124 (trial 1)
+     - 0.0
+     - +0.069 (trial 1)
+     - 453 after the ECO's first global pass, cleared
+     - 0, 0
+     - 459,231 (trial 1)
+   * - :doc:`r28_release_1_1`
+     - 869706f (release 1.1)
+     - both revisions from a clean checkout; whole sign-off of each (recorded), hand-off views, own checks
+     - +0.322; second revision +0.119
+     - 0.0; 0.0
+     - +0.063; +0.069
+     - 455 (first revision)
+     - 0 (kit deck), both
+     - 456,346; 459,197
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

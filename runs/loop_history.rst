@@ -55,6 +55,12 @@ r25    f98bb33  second revision, ECO    1.490 ns   ``frame_count[7]``, from     
 r26    26c8eb3  second revision, with   1.494 ns   as r25                           release 1.0: the last repair's 16
                 the last repair                                                     larger cells, none of them on the
                                                                                     loop
+r28    869706f  second revision,        1.475 ns   ``frame_count[7]``, from         release 1.1: the first slot inside
+                release 1.1                        ``record_taken``                 through both prepare stages, and
+                                                                                    ``read_issue`` and ``token_issue``
+                                                                                    reading ``rows_read``; 0.155 ns
+                                                                                    below the first revision, 0.475 ns
+                                                                                    above the plan's 1.0 ns
 =====  =======  ======================  =========  ===============================  =======================================
 
 The slack of r04 is an estimate before the clock tree. From r10 on, every

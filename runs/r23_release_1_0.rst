@@ -1,9 +1,9 @@
 r23: first release 1.0 run
 ===========================
 
-Commit 09a8109 was first tagged ``v1.0``. The second revision had no layout
-in this run, so the tag moved to the commit of r25, and 09a8109 carries
-``v1.0-rc1``.
+Commit 09a8109 was first named release 1.0. The second revision had no
+layout in this run, so release 1.0 became the commit of r26, and 09a8109 is
+its first candidate.
 
 ``make -j 2 signoff NUM_CORES=8`` ran from a clean checkout of commit
 09a8109, with ``build/`` a link to an empty folder. It rebuilt synthesis,

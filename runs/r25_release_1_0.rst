@@ -1,10 +1,10 @@
 r25: second release 1.0 run
 ============================
 
-Commit f98bb33 (tag ``v1.0-rc2``). This run's second revision missed setup
-by 0.237 ns; the last repair on the routed database (``eco/route_finish.tcl``,
-trial K4 of r24) closed it, and the release run r26 rebuilt both revisions
-with it.
+Commit f98bb33, release 1.0's second candidate. This run's second
+revision missed setup by 0.237 ns; the last repair on the routed database
+(``eco/route_finish.tcl``, trial K4 of r24) closed it, and the release run
+r26 rebuilt both revisions with it.
 
 ``make -j 2 signoff NUM_CORES=8`` ran from a clean checkout of commit
 f98bb33, with ``build/`` a link to an empty folder. It rebuilt synthesis,
@@ -13,8 +13,8 @@ the second revision's patch, synthesis and ECO layout, the hand-off views
 of both revisions, and then the whole sign-off (recorded) and the own
 checks of each. It ended with exit status 0 after 39 minutes; both
 sign-offs ended ``SIGNOFF OPEN``, whose open rows stood in
-``signoff/pending``. Release run r23, at commit 09a8109 (tag
-``v1.0-rc1``), had left the second revision without a layout.
+``signoff/pending``. Release run r23, at commit 09a8109, had left the
+second revision without a layout.
 
 The second revision's ECO stage ran twice in this run: with ``make -j 2``,
 the hand-off views' recursive make started beside the layout in the same

@@ -8,8 +8,8 @@ the second revision's patch, synthesis and ECO layout with its last repair
 on the routed database, the hand-off views of both revisions, and then the
 whole sign-off (recorded) and the own checks of each. It ended with exit
 status 0 after 38 minutes, and the ECO stage ran once. Commit 26c8eb3 is
-release 1.0 (tag ``v1.0``). The runs before it are r23 (``v1.0-rc1``, the
-second revision without a layout) and r25 (``v1.0-rc2``, its setup 0.237 ns
+release 1.0. The runs before it are r23 (commit 09a8109, the second
+revision without a layout) and r25 (commit f98bb33, its setup 0.237 ns
 short).
 
 Verdicts
