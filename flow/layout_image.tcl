@@ -41,7 +41,7 @@ if {![gui::enabled]} {
     set missing 0
     while {[gets $marked line] >= 0} {
       # Split with regexp, since a Tcl list would drop the escapes in names
-      # such as place_ok\[0\]
+      # such as slot_inside\[0\]
       regexp {^(\S+) (\S+)$} $line -> kind name
       set inst [$block findInst $name]
       if {$inst == "NULL"} {
