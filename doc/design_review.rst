@@ -396,8 +396,10 @@ faults below in the documents.
      - serious
      - The exceptions follow the new-flop table, and the layout, its counts
        and the loop slack come from release 1.1's own runs
-     - sign-off ``frozen``, ``slack`` and ``goals`` on the revision (r27);
-       ``make rev2_checks``
+     - sign-off ``frozen``, ``slack`` and ``goals`` on the revision (r27,
+       r28); ``make rev2_checks``. With release 1.0's exception list,
+       ``frozen`` fails on release 1.1's layout: ``setup_count[3]`` is a
+       change that no name covers, and four names match no change
    * - DR26
      - A block that tests no candidate takes 9 cycles from its setup cycle
        0 to the next block's, since its token needs a cycle of its own.
