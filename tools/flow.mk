@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(SRAM_KIT_VIEWS) \
   flow/sram_views.py flow/outline.tcl flow/floorplan.tcl flow/scan_insert.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
-  flow/place_regions.tcl flow/scan_stitch.tcl flow/padding.tcl
+  flow/place_regions.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/padding.tcl
 CHECK_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_SETTINGS) flow/check_place.tcl
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_SETTINGS) \
   flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/padding.tcl
