@@ -390,6 +390,59 @@ the inverter that writes ``din0[0]`` of current-frame bank 1. A ``buf_16``
 in channel 2-3, halfway along, brought that pin to 0.235 ns
 (``runs/r18_route_repair.rst``).
 
+Spare cells
+-----------
+
+A fix that comes after the base layers are made must be done in metal, so
+the first revision carries spare cells. They are placed by a rule that
+knows nothing of any fix (``flow/spare_cells.tcl``), right after global
+placement and before the chains are stitched. Each cluster holds thirteen
+cells and a tie cell:
+
+========================  ======  =======================
+Cell                      Count   Use
+========================  ======  =======================
+``inv_2``                 2       inversion, hold delay
+``buf_4``                 1       repeater, slew repair
+``nand2_2``, ``nor2_2``   1 each  two-input logic
+``and2_2``, ``or2_2``     1 each  two-input logic
+``a21oi_2``, ``o21ai_2``  1 each  and-or and or-and terms
+``mux2_2``                1       select
+``xor2_2``                1       compare, parity
+``sdfxtp_1``              1       scan flop
+``sdfrtp_1``              1       scan flop with reset
+``conb_1``                1       ties every spare input
+========================  ======  =======================
+
+A cluster takes about 146 um2. The core is cut into tiles of 200 um. Every
+tile with 250 or more logic cells gets a cluster, and then, from the fullest
+tile down, every tile with 40 or more that has no cluster within 300 um
+(counted between tile centres). The first part covers the central band, the
+second the north and south bands, whose fill write logic and register port
+would otherwise be 400 um from the nearest spare. A cluster is put on the
+logic cell nearest the centre of mass of its tile's cells, so it always
+stands among logic and outside the macro halos, and detailed placement
+legalizes it with everything else.
+
+Every spare input is tied low by the cluster's ``conb_1``, except the reset
+of the ``sdfrtp``, which is tied high. Outputs are left open. The gates are
+marked do-not-touch, so no repair resizes or removes them. The flops are not
+marked, because the clock tree builder refuses fixed sinks. Each spare flop
+is hung on the gated leaf of ``core_clk`` whose flops lie nearest the
+cluster, and its scan enable is ``scan_en``. The tree builder then balances
+it with the other flops of that leaf, and the stitch puts it into the chain
+of its stripe like any other flop. The stitch counts flops into stripes, so
+chain balance is kept the same way as before, within 5% of the mean.
+
+The spares show in the checks as follows. The RTL and the synthesized
+netlist have none, since they are added in the layout. Equivalence sees
+gates that drive nothing and flops whose outputs reach only the next scan
+data input, which is not selected while ``scan_en`` is held low. The logic
+check of sign-off sees tied inputs and open outputs. In the four-state run a
+spare flop stays unknown until its leaf clocks it, but it reaches no control
+output, because the last flop of each chain is gated with ``scan_mode``.
+The scan shift run shifts through the spare flops like any other.
+
 Congestion
 ----------
 

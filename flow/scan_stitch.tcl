@@ -1,4 +1,7 @@
-# Scan chains stitched by location after global placement
+# Scan chains stitched by location after global placement, spare flops
+# included
+
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set block [ord::get_db_block]
 set chains $::env(OCC_SCAN_CHAINS)

@@ -31,6 +31,12 @@ DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
 AND2 = re.compile(r"__and2_\d+$")
+# Spare clusters (doc floorplan, "Spare cells"): the mix of one cluster,
+# and the share of the logic cells that the spares may take
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SPARE_TIE = re.compile(r"^spare_(\d+)_tie$")
+SPARE_MIX = sorted("inv_2 inv_2 buf_4 nand2_2 nor2_2 and2_2 or2_2 mux2_2 xor2_2 a21oi_2 o21ai_2 sdfxtp_1 sdfrtp_1".split())
+SPARE_SHARE = (0.005, 0.02)
 
 
 def read_lef_sizes(paths):
@@ -213,7 +219,12 @@ def check_outline(check, design, start, sizes, classes, core, limits, report):
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = cell_area(start, sizes, classes, lambda master, kind: kind.startswith("BLOCK"))
-    logic = cell_area(start, sizes, classes, is_logic)
+    # The spares join the netlist after global placement, so they are taken
+    # from the placed design
+    spares = cell_area({"components": {name: component for name, component in design["components"].items()
+                                       if SPARE.match(name) or SPARE_TIE.match(name)}},
+                       sizes, classes, is_logic)
+    logic = cell_area(start, sizes, classes, is_logic) + spares
     utilization = 100 * logic / (core_area - macro_area)
     check.require(abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"starting utilization {utilization:.2f}% is not the target {START_UTILIZATION:g}%",
@@ -221,7 +232,8 @@ def check_outline(check, design, start, sizes, classes, core, limits, report):
     placed = cell_area(design, sizes, classes, is_logic)
     report.append(f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}")
     report.append(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, macros {macro_area / 1e6:.4f} mm2")
-    report.append(f"utilization: starting {utilization:.2f}%, placed {100 * placed / (core_area - macro_area):.2f}%")
+    report.append(f"utilization: starting {utilization:.2f}% ({100 * spares / (core_area - macro_area):.2f}% of it spares),"
+                  f" placed {100 * placed / (core_area - macro_area):.2f}%")
 
 
 def check_macros(check, design, sizes, core, halo, report, floorplan="default", halo_y=None):
@@ -504,6 +516,50 @@ def band_densities(design, sizes, classes, core, macros, report):
             report.append(f"{area}: {100 * used / free:.1f}% of {free / 1e6:.4f} mm2 of rows")
 
 
+def check_spares(check, design, report):
+    check.target = "spare_cells"
+    components = design["components"]
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+    clusters = defaultdict(list)
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if match:
+            clusters[match.group(1)].append((name, component["master"]))
+    logic = sum(1 for name, component in components.items()
+                if component["master"].startswith("sky130_fd_sc_hd__") and is_logic(component["master"], "CORE"))
+    count = sum(len(members) for members in clusters.values())
+    if not check.require(count > 0, "no spare cells"):
+        return
+    share = count / logic
+    check.require(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                  f"{count} spare cells are {100 * share:.2f}% of {logic} logic cells")
+
+    # Clock gate outputs, which are the leaves that spare flops may use
+    leaves = {net for (inst, pin), net in net_of.items() if pin == "GCLK"}
+    for cluster, members in sorted(clusters.items(), key=lambda item: int(item[0])):
+        mix = sorted(re.sub(r"^sky130_fd_sc_hd__", "", master) for _, master in members)
+        check.require(mix == SPARE_MIX, f"spare cluster {cluster} holds {' '.join(mix)}")
+        tie = f"spare_{cluster}_tie"
+        tie_nets = {net_of.get((tie, "LO")), net_of.get((tie, "HI"))} - {None}
+        check.require(bool(tie_nets), f"spare cluster {cluster} has no tie cell")
+        for name, master in members:
+            for (inst, pin), net in ((key, value) for key, value in net_of.items() if key[0] == name):
+                if pin in ("X", "Y", "Q", "Q_N"):
+                    continue
+                if pin == "CLK":
+                    check.require(net in leaves, f"spare flop {name} is clocked by {net}, which no clock gate drives")
+                elif pin not in ("SCD", "SCE"):
+                    check.require(net in tie_nets, f"spare {name} pin {pin} is on {net}, not on its cluster's tie")
+            gate_outputs = [pin for (inst, pin) in net_of if inst == name and pin in ("X", "Y")]
+            check.require(not gate_outputs, f"spare {name} drives a net")
+            if re.search(r"__s(e)?df", master):
+                check.require((name, "CLK") in net_of, f"spare flop {name} has no clock")
+    report.append(f"spares: {len(clusters)} clusters, {count} cells, {100 * share:.2f}% of {logic} logic cells")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -537,6 +593,7 @@ def main():
                           float(settings.get("OCC_MACRO_HALO_Y", halo)))
     check_pins(check, design)
     check_chains(check, design, report)
+    check_spares(check, design, report)
     check_layers(check, design, settings, limits, report)
     if len(macros) == 10 and args.floorplan != "columns":
         band_densities(design, sizes, classes, core, macros, report)

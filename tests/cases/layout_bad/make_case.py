@@ -5,8 +5,9 @@
 
 writes placed.def, floorplan.def and outline.mk there. The check must fail
 on them: a macro turned the wrong way, a port on the wrong edge, a cell in a
-halo, channels without soft blockages, one short scan chain, no power grid
-and a utilization far from the target.
+halo, channels without soft blockages, one short scan chain, no power grid,
+a utilization far from the target and a spare cluster of two cells, one
+with an input off its tie and one flop on the ungated clock.
 """
 
 import sys
@@ -46,6 +47,10 @@ def main():
     # In the halo below the north row
     components.append(("u_window_prev.beat_reg", "sky130_fd_sc_hd__sdfxtp_1", "PLACED", 200.0, 998.56, "N"))
 
+    # A spare cluster without its mix or tie cell
+    components.append(("spare_0_0_inv_2", "sky130_fd_sc_hd__inv_2", "PLACED", 840.0, 700.0, "N"))
+    components.append(("spare_0_1_sdfxtp_1", "sky130_fd_sc_hd__sdfxtp_1", "PLACED", 860.0, 700.0, "N"))
+
     pins = [("fill_prev_valid", "INPUT", "met2", 100.0, die[1]),
             ("fill_next_valid", "INPUT", "met2", 300.0, 0.0),
             ("vec_valid", "INPUT", "met3", 0.0, 700.0),
@@ -56,7 +61,9 @@ def main():
     nets = [("scan_in[0]", [("PIN", "scan_in[0]"), ("u_seq.state_reg", "SCD")]),
             ("state", [("u_seq.state_reg", "Q"), ("u_seq.count_reg", "SCD")]),
             ("count", [("u_seq.count_reg", "Q"), ("PIN", "scan_out[0]")]),
-            ("beat", [("u_window_prev.beat_reg", "Q")])]
+            ("beat", [("u_window_prev.beat_reg", "Q")]),
+            ("core_clk", [("PIN", "core_clk"), ("spare_0_1_sdfxtp_1", "CLK")]),
+            ("spare_input", [("u_seq.state_reg", "Q"), ("spare_0_0_inv_2", "A")])]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN occ ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(die[0])} {dbu(die[1])} ) ;",
