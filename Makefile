@@ -144,7 +144,7 @@ check_layout_case:
 	test $$(grep -c '^FAIL' $(LAYOUT_BAD)/check.log) -ge 10
 	grep -q '^OPEN starting_utilization' $(LAYOUT_BAD)/check.log
 	grep -q '^FAIL spare_cells: spare cluster 0 holds ' $(LAYOUT_BAD)/check.log
-	grep -q '^FAIL spare_cells: spare flop spare_0_1_sdfxtp_1 is clocked by core_clk' $(LAYOUT_BAD)/check.log
+	grep -q '^FAIL spare_cells: no spare flop on a configuration clock leaf' $(LAYOUT_BAD)/check.log
 	grep -q '^FAIL spare_cells: spare spare_0_0_inv_2 pin A is on spare_input' $(LAYOUT_BAD)/check.log
 	touch $(LAYOUT_BAD)/nothing_pending
 	$(LAYOUT_BAD_CHECK) --pending $(LAYOUT_BAD)/nothing_pending > $(LAYOUT_BAD)/check_unlisted.log; test $$? -eq 1

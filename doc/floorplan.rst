@@ -414,25 +414,31 @@ Cell                      Count   Use
 ``conb_1``                1       ties every spare input
 ========================  ======  =======================
 
-A cluster takes about 146 um2. The core is cut into tiles of 200 um. Every
-tile with 250 or more logic cells gets a cluster, and then, from the fullest
-tile down, every tile with 40 or more that has no cluster within 300 um
-(counted between tile centres). The first part covers the central band, the
-second the north and south bands, whose fill write logic and register port
-would otherwise be 400 um from the nearest spare. A cluster is put on the
-logic cell nearest the centre of mass of its tile's cells, so it always
-stands among logic and outside the macro halos, and detailed placement
-legalizes it with everything else.
+A cluster takes about 148 um2. The core is cut into tiles of 200 um, and
+every tile with 250 or more logic cells gets a cluster, which covers the
+central band. Then, as long as some tile still has 10 or more logic cells
+that are more than 300 um from every cluster, the tile with the most such
+cells gets one among them. This brings spares to the write registers of
+the bands, to the register port and to the channels, which hold too little
+logic for the first rule. A cluster is put on the logic cell nearest the
+centre of mass of the cells it was placed for, so it always stands among
+logic and outside the macro halos, and detailed placement legalizes it
+with everything else.
 
 Every spare input is tied low by the cluster's ``conb_1``, except the reset
 of the ``sdfrtp``, which is tied high. Outputs are left open. The gates are
 marked do-not-touch, so no repair resizes or removes them. The flops are not
-marked, because the clock tree builder refuses fixed sinks. Each spare flop
-is hung on the gated leaf of ``core_clk`` whose flops lie nearest the
-cluster, and its scan enable is ``scan_en``. The tree builder then balances
-it with the other flops of that leaf, and the stitch puts it into the chain
-of its stripe like any other flop. The stitch counts flops into stripes, so
-chain balance is kept the same way as before, within 5% of the mean.
+marked, because the clock tree builder refuses fixed sinks. The ``sdfxtp``
+of a cluster is hung on the gated leaf of ``core_clk`` that has a flop
+nearest the cluster, and the ``sdfrtp`` on the nearest clock that runs
+whenever the block is enabled or always: the root gate's own net (the
+sequencer and its loop), the ungated ``core_clk`` or ``cfg_clk``. A late
+fix in the hold-or-advance loop or in the register file then finds a flop
+on its own clock. Their scan enable is ``scan_en``. The tree builder
+balances each spare flop with the other flops of its leaf, and the stitch
+puts it into the chain of its stripe like any other flop. The stitch
+counts flops into stripes, so chain balance is kept the same way as before,
+within 5% of the mean.
 
 The spares show in the checks as follows. The RTL and the synthesized
 netlist have none, since they are added in the layout. Equivalence sees

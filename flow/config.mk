@@ -66,12 +66,12 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # Spare clusters in 200 um tiles: every tile with 250 logic cells or more,
-# and every tile with 40 or more that has no cluster within 300 um (doc
-# floorplan, "Spare cells")
+# then one in each tile that still has 10 or more logic cells beyond 300 um
+# of every cluster (doc floorplan, "Spare cells")
 export OCC_SPARE_TILE = 200
 export OCC_SPARE_DENSE_CELLS = 250
-export OCC_SPARE_LEAST_CELLS = 40
 export OCC_SPARE_REACH = 300
+export OCC_SPARE_LEAST_CELLS = 10
 export OCC_SPARE_REPORT = $(OCC_BUILD)/spare_cells.rpt
 export OCC_SCAN_CHAINS = 8
 export OCC_SCAN_REPORT = $(OCC_BUILD)/scan_chains.rpt

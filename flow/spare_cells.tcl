@@ -19,118 +19,152 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Logic cells of the global placement, by tile
-array set members {}
+# Logic cells of the global placement
+set points {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
-  lassign [centre $inst] x y
-  set column [expr {($x - [$core xMin]) / $tile}]
-  set row [expr {($y - [$core yMin]) / $tile}]
-  lappend members($column,$row) [list $x $y]
+  lappend points [centre $inst]
 }
 
-# Tiles that get a cluster: every tile with much logic, then, from the
-# fullest down, each tile with some logic and no cluster within reach, so
-# that the bands beside the macro rows get spares too
-set chosen {}
-set others {}
-foreach key [array names members] {
-  set count [llength $members($key)]
-  if {$count >= $::env(OCC_SPARE_DENSE_CELLS)} {
-    lappend chosen [split $key ,]
-  } elseif {$count >= $::env(OCC_SPARE_LEAST_CELLS)} {
-    lappend others [list $count {*}[split $key ,]]
-  }
-}
-set reach [expr {$::env(OCC_SPARE_REACH) / double($::env(OCC_SPARE_TILE))}]
-foreach entry [lsort -integer -decreasing -index 0 $others] {
-  lassign $entry count column row
-  set near 0
-  foreach tile_key $chosen {
-    if {abs([lindex $tile_key 0] - $column) + abs([lindex $tile_key 1] - $row) <= $reach} {
-      set near 1
-    }
-  }
-  if {!$near} {
-    lappend chosen [list $column $row]
-  }
+proc tile_of {point core tile} {
+  return "[expr {([lindex $point 0] - [$core xMin]) / $tile}],[expr {([lindex $point 1] - [$core yMin]) / $tile}]"
 }
 
-# A cluster stands at the cell nearest its tile's centre of mass, so that
-# it is among the logic and never in a macro's halo
-set anchors {}
-foreach tile_key [lsort -integer -index 0 [lsort -integer -index 1 $chosen]] {
-  set points $members([join $tile_key ,])
+# The cell nearest the centre of mass of some cells, so that a cluster
+# stands among logic and never in a macro's halo
+proc anchor_of {cells} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach point $points {
+  foreach point $cells {
     set sum_x [expr {$sum_x + [lindex $point 0]}]
     set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
-  set mean_x [expr {$sum_x / [llength $points]}]
-  set mean_y [expr {$sum_y / [llength $points]}]
+  set mean_x [expr {$sum_x / [llength $cells]}]
+  set mean_y [expr {$sum_y / [llength $cells]}]
   set nearest ""
   set best 1e30
-  foreach point $points {
+  foreach point $cells {
     set distance [expr {abs([lindex $point 0] - $mean_x) + abs([lindex $point 1] - $mean_y)}]
     if {$distance < $best} {
       set best $distance
       set nearest $point
     }
   }
-  lappend anchors $nearest
-}
-if {[llength $anchors] == 0} {
-  error "no tile holds enough logic for a spare cluster"
+  return $nearest
 }
 
-# Leaves of the core clock: clock gate outputs below the root that drive
-# flops and no further gate
-proc gate_outputs {net} {
-  set outputs {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend outputs $output
+# Every tile with much logic gets a cluster
+array set members {}
+foreach point $points {
+  lappend members([tile_of $point $core $tile]) $point
+}
+set anchors {}
+foreach key [lsort [array names members]] {
+  if {[llength $members($key)] >= $::env(OCC_SPARE_DENSE_CELLS)} {
+    lappend anchors [anchor_of $members($key)]
+  }
+}
+
+# Then, while some tile holds enough logic cells with no cluster within
+# reach, the tile with the most of them gets one among those cells. This
+# brings spares to the write registers in the bands and to the channels.
+set reach [ord::microns_to_dbu $::env(OCC_SPARE_REACH)]
+set distances [lrepeat [llength $points] 1e30]
+set counted 0
+while {1} {
+  foreach anchor [lrange $anchors $counted end] {
+    lassign $anchor anchor_x anchor_y
+    set index 0
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $anchor_x) + abs([lindex $point 1] - $anchor_y)}]
+      if {$distance < [lindex $distances $index]} {
+        lset distances $index $distance
       }
+      incr index
     }
   }
-  return $outputs
+  set counted [llength $anchors]
+  array unset outside
+  foreach point $points distance $distances {
+    if {$distance > $reach} {
+      lappend outside([tile_of $point $core $tile]) $point
+    }
+  }
+  set fullest ""
+  foreach key [lsort [array names outside]] {
+    if {$fullest eq "" || [llength $outside($key)] > [llength $outside($fullest)]} {
+      set fullest $key
+    }
+  }
+  if {$fullest eq "" || [llength $outside($fullest)] < $::env(OCC_SPARE_LEAST_CELLS)} {
+    break
+  }
+  lappend anchors [anchor_of $outside($fullest)]
 }
-set leaves {}
-set pending [gate_outputs [[$block findBTerm core_clk] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set below [gate_outputs $net]
-  if {[llength $below] > 0} {
-    lappend pending {*}$below
+set farthest [tcl::mathfunc::max {*}$distances]
+set beyond 0
+foreach distance $distances {
+  if {$distance > $reach} {
+    incr beyond
+  }
+}
+
+# Clock nets that drive flops, by kind: gated leaves, and the clocks that
+# run while the block is enabled or always (the root gate's own flops, the
+# ungated core clock and the configuration clock)
+set root_gate ""
+foreach inst [$block getInsts] {
+  if {[string match u_root_gate.* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+    set root_gate $inst
+  }
+}
+if {$root_gate eq ""} {
+  error "no root clock gate"
+}
+set gated_leaves {}
+set running_leaves {}
+foreach net [$block getNets] {
+  set sinks {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL" && [$master findMTerm Q] ne "NULL"} {
+      lappend sinks [centre [$iterm getInst]]
+    }
+  }
+  if {[llength $sinks] == 0} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lassign [centre [$iterm getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr sinks
+  if {$driver ne "" && [[$driver getMTerm] getName] eq "GCLK" && [$driver getInst] ne $root_gate} {
+    lappend gated_leaves [list $net $sinks]
+  } else {
+    lappend running_leaves [list $net $sinks]
+  }
+}
+if {[llength $gated_leaves] == 0 || [llength $running_leaves] == 0} {
+  error "no gated or no running clock leaf"
+}
+
+# The leaf with a flop nearest a point
+proc nearest_leaf {leaves x y} {
+  set nearest ""
+  set best 1e30
+  foreach entry $leaves {
+    lassign $entry net sinks
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $net
       }
     }
   }
-  if {$sinks > 0} {
-    lappend leaves [list $net [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
-  }
-}
-if {[llength $leaves] == 0} {
-  error "no gated leaf on core_clk"
+  return $nearest
 }
 
 # Scan enable, as the swapped flops have it
@@ -161,17 +195,10 @@ foreach anchor $anchors {
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
 
-  # The leaf whose flops lie nearest
-  set leaf ""
-  set best 1e30
-  foreach entry $leaves {
-    lassign $entry net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set leaf $net
-    }
-  }
+  # The flop without reset on the nearest gated leaf, the one with reset on
+  # the nearest running clock
+  set leaf(sdfxtp_1) [nearest_leaf $gated_leaves $x $y]
+  set leaf(sdfrtp_1) [nearest_leaf $running_leaves $x $y]
 
   set index 0
   foreach type $spare_mix {
@@ -186,7 +213,7 @@ foreach anchor $anchors {
         continue
       }
       switch -- $pin {
-        CLK { $iterm connect $leaf }
+        CLK { $iterm connect $leaf($type) }
         SCE { $iterm connect $scan_enable }
         SCD { }
         RESET_B { $iterm connect $high }
@@ -201,13 +228,15 @@ foreach anchor $anchors {
     }
     incr index
   }
-  puts $report [format "cluster %2d at %8.2f %8.2f um, leaf %s" $cluster \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$leaf getName]]
+  puts $report [format "cluster %2d at %8.2f %8.2f um, leaves %s and %s" $cluster \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$leaf(sdfxtp_1) getName] [$leaf(sdfrtp_1) getName]]
   incr cluster
 }
 close $report
 puts "spare cells: $cluster clusters of [llength $spare_mix] cells and a tie cell"
+puts [format "spare cells: %d logic cells beyond %.0f um of a cluster, the farthest at %.0f um" $beyond \
+  [ord::dbu_to_microns $reach] [ord::dbu_to_microns $farthest]]
 global_connect
 
 # The stitch runs in the same scope
-unset members
+unset members leaf

@@ -537,8 +537,23 @@ def check_spares(check, design, report):
     check.require(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
                   f"{count} spare cells are {100 * share:.2f}% of {logic} logic cells")
 
-    # Clock gate outputs, which are the leaves that spare flops may use
-    leaves = {net for (inst, pin), net in net_of.items() if pin == "GCLK"}
+    # Leaves that spare flops may use, by kind: a clock gate's output, the
+    # root gate's output, the core clock port and the configuration clock
+    # behind its scan mux
+    def leaf_kind(net):
+        connections = design["nets"].get(net, [])
+        for inst, pin in connections:
+            if pin == "GCLK":
+                return "root" if inst.startswith("u_root_gate.") else "gated"
+            if inst == "PIN" and pin == "core_clk":
+                return "ungated"
+        for inst, pin in connections:
+            if inst in components and pin in ("X", "Y"):
+                inputs = [net_of.get((inst, name)) for name in ("A0", "A1", "A", "B")]
+                if any(("PIN", "cfg_clk") in design["nets"].get(source, []) for source in inputs if source):
+                    return "configuration"
+        return None
+    kinds = defaultdict(int)
     for cluster, members in sorted(clusters.items(), key=lambda item: int(item[0])):
         mix = sorted(re.sub(r"^sky130_fd_sc_hd__", "", master) for _, master in members)
         check.require(mix == SPARE_MIX, f"spare cluster {cluster} holds {' '.join(mix)}")
@@ -550,14 +565,20 @@ def check_spares(check, design, report):
                 if pin in ("X", "Y", "Q", "Q_N"):
                     continue
                 if pin == "CLK":
-                    check.require(net in leaves, f"spare flop {name} is clocked by {net}, which no clock gate drives")
+                    kind = leaf_kind(net)
+                    kinds[kind] += 1
+                    check.require(kind is not None, f"spare flop {name} is clocked by {net}, which is no clock leaf")
                 elif pin not in ("SCD", "SCE"):
                     check.require(net in tie_nets, f"spare {name} pin {pin} is on {net}, not on its cluster's tie")
             gate_outputs = [pin for (inst, pin) in net_of if inst == name and pin in ("X", "Y")]
             check.require(not gate_outputs, f"spare {name} drives a net")
             if re.search(r"__s(e)?df", master):
                 check.require((name, "CLK") in net_of, f"spare flop {name} has no clock")
+    for kind in ("gated", "root", "ungated", "configuration"):
+        check.require(kinds[kind] > 0, f"no spare flop on a {kind} clock leaf")
     report.append(f"spares: {len(clusters)} clusters, {count} cells, {100 * share:.2f}% of {logic} logic cells")
+    report.append("spare flops: " + ", ".join(f"{kinds[kind]} on {kind} leaves"
+                                             for kind in ("gated", "root", "ungated", "configuration")))
 
 
 def main():
