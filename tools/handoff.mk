@@ -94,3 +94,9 @@ handoff: $(HANDOFF_VIEWS)
 handoff_rev2:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(REV2_DIR)/handoff HANDOFF_WORK=build/handoff_work_rev2 \
 	  HANDOFF_LAYOUT=$(REV2_DIR)/flow/results/sky130hd/$(DESIGN)/rev2/6_final.odb HANDOFF_GDS=$(REV2_DIR)/flow/$(DESIGN).gds
+
+# The third revision's views, from its metal layout (tools/metal.mk)
+.PHONY: handoff_rev3
+handoff_rev3:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(METAL_DIR)/handoff HANDOFF_WORK=build/handoff_work_rev3 \
+	  HANDOFF_LAYOUT=$(METAL_RESULTS)/6_final.odb HANDOFF_GDS=$(METAL_GDS)
