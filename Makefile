@@ -47,7 +47,9 @@ include tools/flow.mk
 include tools/checks.mk
 -include tools/handoff.mk
 include eco/rev2.mk
+include eco/rev3.mk
 include tools/eco.mk
+include tools/metal.mk
 
 synth: $(NETLIST)
 
@@ -92,11 +94,12 @@ ci:
 # runs even under make -n. The figures of each run are recorded
 # (runs/signoff.csv).
 SIGNOFF_RECORD ?= --record
-SIGNOFF_FAILED = build/signoff_full.failed build/checks_full.failed build/signoff_eco.failed build/checks_eco.failed
-.PHONY: signoff_base signoff_rev2
-signoff: signoff_base signoff_rev2
+SIGNOFF_FAILED = build/signoff_full.failed build/checks_full.failed build/signoff_eco.failed build/checks_eco.failed \
+  build/signoff_metal.failed build/checks_metal.failed
+.PHONY: signoff_base signoff_rev2 signoff_rev3
+signoff: signoff_base signoff_rev2 signoff_rev3
 	@for failed in $(SIGNOFF_FAILED); do test ! -e $$failed || echo "signoff: $$failed"; done
-	test ! -e build/signoff_full.failed -a ! -e build/checks_full.failed -a ! -e build/signoff_eco.failed -a ! -e build/checks_eco.failed
+	@for failed in $(SIGNOFF_FAILED); do test ! -e $$failed || exit 1; done
 
 signoff_base: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def handoff
 	rm -f build/signoff_full.failed build/checks_full.failed
@@ -113,6 +116,32 @@ signoff_rev2: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
 	  || touch build/signoff_eco.failed
 	$(MAKE) --no-print-directory -k rev2_checks || touch build/checks_eco.failed
+
+# The third revision is a metal fix on the base's final layout, so its
+# layout and sign-off wait for the base's layout only, and run beside the
+# base's sign-off and the second revision
+signoff_rev3: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def
+	rm -f build/signoff_metal.failed build/checks_metal.failed
+	$(MAKE) --no-print-directory rev3_synth
+	$(MAKE) --no-print-directory rev3_gds rev3_final
+	$(MAKE) --no-print-directory handoff_rev3
+	signoff run signoff/$(DESIGN)_metal.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_metal \
+	  || touch build/signoff_metal.failed
+	$(MAKE) --no-print-directory -k rev3_checks || touch build/checks_metal.failed
+
+# The project's own checks on the third revision's final netlist, as for
+# the second, and its counts against the base
+REV3_SIGNOFF_RUN = build/signoff_metal
+REV3_CHECKS = SIGNOFF_RUN=$(REV3_SIGNOFF_RUN) GATING_NETLIST=$(REV3_SIGNOFF_RUN)/layout/final.v \
+  SCAN_NETLIST=$(REV3_SIGNOFF_RUN)/layout/final.v SCAN_REPORT=$(FLOW_DIR)/scan_chains.rpt \
+  XCHECK_FINAL_DIR=build/checks_metal_xcheck_final SCAN_DIR=build/checks_metal_scan \
+  POWER_DIR=build/checks_metal_idle_power LOOP_DIR=build/checks_metal_loop_slack CLOCK_DIR=build/checks_metal_clock_report \
+  FROZEN_REVISION=$(METAL_RESULTS)/6_final.def FROZEN_DIR=build/checks_metal_frozen
+
+.PHONY: rev3_checks
+rev3_checks:
+	$(MAKE) --no-print-directory -k xcheck_final scan_shift check_gating idle_power loop_slack clock_report check_frozen \
+	  rev3_counts $(REV3_CHECKS)
 
 signoff-function:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function

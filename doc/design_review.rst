@@ -505,3 +505,94 @@ below, and agreed with the conclusion that the outline does not route at
      - Corrected: 67 nets a stream, densities of 17%, 38% and 27% at the
        committed widths, and the cause in the result
      - review of the text
+
+Findings of the review of the spare cells and the third revision
+----------------------------------------------------------------
+
+The spare-cell rule (``doc/floorplan.rst``, "Spare cells") and the plan of
+the third revision (``doc/eco.rst``, "Third revision") were reviewed from the
+requirements, the specification, the plan, their scripts and a placement
+and final layout of the first revision with the spares of the first rule (30
+clusters). The review found the patch equal to the patched RTL for all 16
+values of the tested count and for every register address, the best vector
+equal to the background with one candidate in the third revision (at frame
+edges, with weak records and after abandoned blocks), the spare flops within
+their leaves' latency, the chains balanced and no check broken by tied
+inputs or open outputs. It did not route the patch or run the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR33
+     - The plan takes the spare nearest to each gate's load. The decision
+       gate stands 1,000 um west of the ``context_tested`` flops, so the
+       spares went there and three ``sdfxtp`` outputs drove about 1,250 um
+       each: 0.23 pF against limits of 0.10 and 0.19 pF, slews of 1.8 to
+       3.3 ns against 0.5 ns, and no buffer may be added.
+     - serious
+     - A spare gate is the one with the least wire to its inputs' drivers,
+       and to its load where that is within 300 um. A further load is
+       reached through spare ``buf_4`` cells, and a weak driver that would
+       drive a long new wire is rebuilt by a spare of its type. The new
+       count enters the repeater chain that serves the decision gate alone.
+       The stage stops on any slew, setup or hold miss of a changed net or
+       a rise in the design's electrical misses.
+     - ``make rev3_layout_case`` (a patch at the decision gate stops with
+       the flops at 3.3 ns of slew); the third revision's sign-off
+       (electrical and slack) and ``make rev3_counts``
+   * - DR34
+     - Every spare flop hung on a gated leaf. The root gate's own flops
+       (486, the sequencer's loop among them), the 77 on the ungated clock
+       and the 145 on ``cfg_clk`` had none, so a fix in the loop or the
+       register file that needs a flop would have to move a clock pin, which
+       ``[frozen]`` ``clock_tree`` fails.
+     - moderate
+     - The ``sdfrtp`` of each cluster goes on the nearest clock that runs
+       while the block is enabled or always: the root gate's net, the
+       ungated ``core_clk`` or ``cfg_clk``
+     - layout check: 34 spare flops on gated leaves, 30 on the root gate, 2
+       on the ungated clock and 2 on ``cfg_clk``; it fails when a kind has
+       none (``make check_layout_case``)
+   * - DR35
+     - The first rule left 143 south-band and 137 north-band cells more
+       than 300 um from a cluster, up to 533 um (the write registers of the
+       south row's eastern bank), and 32 in channel 2-3 of the north row.
+       Tiles there held fewer than the 40 cells that the rule asked for.
+     - moderate
+     - After the full tiles, clusters go wherever a tile still has 10 or
+       more cells beyond 300 um of every cluster: 34 clusters
+     - the spare step's report: 25 logic cells beyond 300 um, the farthest
+       at 389 um
+   * - DR36
+     - The plan named an ``and2b`` and an ``inv_8`` that the repairs of the
+       layout had turned into other gates, so a search by type finds
+       nothing.
+     - minor
+     - The plan describes the meeting gate by what it reads, as the script
+       finds it
+     - review of the text
+   * - DR37
+     - "With one candidate the best vector is the background" fails under
+       the second revision's count, where a skipped slot can be the
+       background of a block that tests one other slot.
+     - minor
+     - The sentence is limited to the third and the base revision, which
+       have no skipped slots
+     - review of the text; the second revision does not take the rule
+   * - DR38
+     - The register table gave ``IDENTITY`` as ``0x0CC001nn`` in every
+       revision, and the third reads ``0x0CC003nn``.
+     - minor
+     - Given as ``0x0CC0rrnn``, with the revision byte ``rr``
+     - review of the text
+   * - DR39
+     - A cluster was given as about 160 um2. The LEF sizes give 147.64 um2.
+     - minor
+     - Corrected to 148 um2
+     - review of the text

@@ -1,5 +1,5 @@
-Second revision
-===============
+ECO revisions
+=============
 
 The second revision skips a candidate whose read would leave the window in
 any of the three frames, where the base revision clamps the read to the
@@ -589,3 +589,107 @@ resized would be circled in cyan (there are none). The list comes from the
 two final DEF files (``eco/counts.py --changed-cells``). The added cells sit
 in the central band around the sequencer and the candidate logic, with a
 few repair buffers and hold cells near the macros' edges.
+
+Third revision
+--------------
+
+The third revision is the first revision with one late fix, made in metal
+only on the spare cells of its final layout (floorplan, "Spare cells"). A
+block that tests fewer than two candidates labels every sub-block normal,
+with bidirectional fetch and its best vector (specification, "Decision").
+The patch ``eco/occ_rev3.patch`` changes the tested-count term of
+``background_usable`` in ``occ_classifier`` from ``!= 0`` to ``> 1`` and
+sets the revision byte to 3, and make applies it to a copy in
+``build/occ_rev3/rtl``. The second revision does not take the fix, because
+it is a full-layer revision that would take it as RTL.
+
+Registers and records
+~~~~~~~~~~~~~~~~~~~~~
+
+``IDENTITY`` reads ``0x0CC00308``, and no other register changes. A record
+differs from the first revision's only for a block that tested exactly one
+candidate and whose sub-block the first revision labels covering or
+uncovering. Its label and fetch mode fields then read normal and
+bidirectional. The vector field does not change, because with one candidate
+the best vector is the background vector. Records leave on the same cycles,
+so throughput, latency and back-pressure are those of the first revision.
+The interpolator sees bidirectional fetch on such blocks, which are mostly
+found on uniform pans, where all nine records of a neighborhood carry one
+vector.
+
+Patch in gates
+~~~~~~~~~~~~~~
+
+In the first revision's netlist the test ``context_tested != 0`` is an
+``or4`` of the four ``context_tested`` flops, which stand at the east end of
+the central band. Its inverse, ``nothing_tested``, selects slot 0's vector
+there, and a chain of repeaters carries it about 1,000 um west to the gate
+where it meets ``background_tested`` and becomes ``background_usable``.
+Synthesis made that gate an ``and2b``, and the repairs of the layout made it
+an inverter and a ``nor2b`` in one layout and an ``or2_4`` in another, so the
+script finds it by what it reads and not by its type. The patch replaces
+the count at the start of the repeater chain that serves that gate alone
+(a ``buf_6`` 640 um west of the flops in the final layout) with
+``!(t1 | t2 | t3)``, from a spare ``or2`` and a spare ``nor2`` beside the
+flops. ``nothing_tested`` stays as it is for the vector select. A
+two-input spare can't drive 640 um, so four spare ``buf_4`` carry the new
+signal west, the first beside the ``nor2`` and each next one the spare
+buffer that gets nearest the load within 300 um of the last.
+
+The revision byte changes bit 9 of ``IDENTITY`` from 0 to 1. No other
+register drives bit 9 of the read data during an ``IDENTITY`` read, so a
+spare ``or2`` adds the IDENTITY read select to the data input of
+``read_data[9]``. The select is a ``nor2_2`` that already drives two loads,
+and the 90 um to the nearest cluster took its slew to 0.74 ns, so a spare
+``nor2`` rebuilds it beside the ``or2`` from the same two inputs, which
+``bufbuf_8`` cells drive. The fix takes eight spares: two ``or2_2``, two
+``nor2_2`` and four ``buf_4``.
+
+The second revision's cone copy is not used here. The registers whose next
+state changes are the label, fetch and vector bits of the output queue, and
+their cones hold the decision and the vector select of all four
+sub-blocks, so the copy would need far more gates than the spares near
+them. Equivalence of the final netlist with the synthesized patched RTL is
+what shows the hand-mapped patch to be right.
+
+Steps
+~~~~~
+
+``eco/metal.tcl`` runs in one session of the flow (variant ``rev3``) on
+the first revision's final database
+(``build/occ/flow/results/sky130hd/occ/repair/6_final.odb``):
+
+#. Each point of the patch is found by query from registers that keep
+   their RTL names: the ``or4`` of ``context_tested``, the gate input where
+   its signal (through buffers and inverters, in either polarity) meets
+   ``background_tested``, the first repeater of the chain that serves that
+   input alone, and the data inputs of ``read_data[9]`` and
+   ``identity_read``. Each must be found exactly once.
+#. For every gate of the patch the unused spare of its type with the least
+   wire to the drivers of its inputs is taken, counting the wire to its
+   load too where the load is within 300 um. A load further away is reached
+   through spare buffers. A weak existing driver that would drive a long
+   new wire is rebuilt by a spare of its own type from its inputs.
+#. The incremental global route starts, the spare's inputs leave the tie
+   net and join the patch nets, and the changed load pins move to the new
+   outputs.
+#. Every net whose pins changed loses its wires, the incremental global
+   route ends, and detailed routing routes them, with antenna faults cured
+   by metal bridges only. Filler cells stay, since no cell moves.
+#. The stage stops if any cell was added, removed, moved or resized, if a
+   pin of a changed net is over the slew limit, if a path through one
+   misses setup or hold, or if the design's count of slew, capacitance or
+   fanout misses grows (``make rev3_layout_case`` shows it stopping on a
+   patch that enters at the decision gate, where the flops would drive the
+   width of the band at 3.3 ns of slew).
+#. The database is written as the variant's ``6_1_fill`` stage, and the
+   flow's final report and GDS steps follow.
+
+``make rev3_counts`` compares the final layout with the first revision's:
+cells added, removed, moved and resized must all be zero, and the spares
+whose connections changed are listed by type. Sign-off's ``[frozen]`` table
+holds ``base_layers``, ports, pins, pin order, outline and clock tree
+against the same start. A setup, hold, slew or antenna problem of the
+changed nets may only be fixed with further spares or by layer changes,
+since no diode or buffer can be added.
+

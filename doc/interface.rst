@@ -142,13 +142,14 @@ Address   Name                    Access  Reset        Fields
 0x10      ``OCCLUSION_MARGIN``    rw      0x0000012C   11:0: base margin between one-sided errors
 0x14      ``TEXTURE_GAIN``        rw      0x00000020   7:0: scaling of both by the block's texture
 0x18      ``STATUS``              ro                   0: copy pending; 1: core active; 15:8: frame count
-0x1C      ``IDENTITY``            ro      0x0CC001nn   31:16: 0x0CC0; 15:8: revision; 7:0: ``CANDIDATES``
+0x1C      ``IDENTITY``            ro      0x0CC0rrnn   31:16: 0x0CC0; 15:8: revision; 7:0: ``CANDIDATES``
 ========  ======================  ======  ===========  ====================================================
 
 Bits outside the fields read as zero and ignore writes. Unmapped addresses
 read as zero and ignore writes; writes to ``STATUS`` and ``IDENTITY`` are
 ignored. Every access is acknowledged. The revision byte is 1 in the base
-revision and 2 in the revision that skips candidates outside the window.
+revision, 2 in the revision that skips candidates outside the window, and 3
+in the revision that labels a block with fewer than two candidates normal.
 ``columns`` must be 2 to 170 and ``rows`` 2 to 96; other values give
 undefined records but never stop the handshakes.
 

@@ -144,6 +144,19 @@ background vector but is hidden in the next, so the interpolator fetches it
 from the current frame only. An uncovering area appears in the next frame,
 which is then the only source.
 
+Revision 3 adds one rule ahead of the table: a block that tests fewer than
+two candidates (``n`` of 0 or 1) labels every sub-block normal, with
+bidirectional fetch and its best vector. In revision 3, as in the base
+revision, a block with a single candidate has that candidate as its
+background, so a covering or uncovering label there only says that the two
+errors differ by more than the margin, which film grain on a uniform pan
+does. The interpolator would then fetch such a block from
+one frame only, and the pan flickers. In revision 3 the record of such a
+block keeps its vectors, which are the best and the background vector
+alike, and only its labels and fetch modes change to normal and
+bidirectional. A block with ``n = 0`` is labeled normal in every revision.
+The base revision and revision 2 do not have the rule.
+
 The record holds the four sub-block vectors, labels and fetch modes, the
 background slot's vector, the first-of-frame bit for block (0, 0) and the
 number of candidates tested (``n``, or the in-window count in revision 2).

@@ -32,32 +32,41 @@ if {![gui::enabled]} {
   # only the logic shows.
   gui::set_display_controls "Instances/Physical/*" visible false
 
-  # Marked cells: added ones in magenta, moved or resized ones in cyan. Each
-  # gets a mark of a fixed size in pixels as well, because most cells are a
-  # pixel or two at this scale and would be lost where the picture is shown
-  # smaller.
+  # Marked cells: added ones in magenta, moved or resized ones in cyan,
+  # spares that a metal fix uses in magenta and unused spares in yellow.
+  # Each gets a mark of a fixed size in pixels as well, because most cells
+  # are a pixel or two at this scale and would be lost where the picture is
+  # shown smaller.
+  set legends {
+    added {magenta 7 "+" 3 "+ cells added by the ECO"}
+    moved {cyan 22 "o" 2 "o base cells moved or resized"}
+    resized {cyan 22 "o" 2 "o base cells moved or resized"}
+    used {magenta 22 "o" 3 "o spare cells used by the fix"}
+    spare {yellow 7 "+" 4 "+ unused spare cells"}
+  }
   if {[info exists ::env(OCC_MARKED_CELLS)]} {
     set marked [open $::env(OCC_MARKED_CELLS)]
     set missing 0
+    set shown {}
     while {[gets $marked line] >= 0} {
       # Split with regexp, since a Tcl list would drop the escapes in names
       # such as slot_inside\[0\]
       regexp {^(\S+) (\S+)$} $line -> kind name
+      if {![dict exists $legends $kind]} {
+        error "unknown mark $kind"
+      }
       set inst [$block findInst $name]
       if {$inst == "NULL"} {
         incr missing
         continue
       }
+      lassign [dict get $legends $kind] color size mark group text
       set box [$inst getBBox]
       set center [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      if {$kind eq "added"} {
-        gui::highlight_inst $name 3
-        add_label -position $center -anchor center -color magenta -size 7 "+"
-      } else {
-        gui::highlight_inst $name 2
-        add_label -position $center -anchor center -color cyan -size 22 "o"
-      }
+      gui::highlight_inst $name $group
+      add_label -position $center -anchor center -color $color -size $size $mark
+      dict set shown $text $color
     }
     close $marked
     if {$missing > 0} {
@@ -68,10 +77,10 @@ if {![gui::enabled]} {
     set die [$block getDieArea]
     set legend_x [ord::dbu_to_microns [$die xMin]]
     set legend_y [expr {[ord::dbu_to_microns [$die yMax]] + 14 * $resolution}]
-    add_label -position [list $legend_x $legend_y] -anchor "bottom left" -color magenta -size 18 \
-      "+ cells added by the ECO"
-    add_label -position [list [expr {$legend_x + 360 * $resolution}] $legend_y] -anchor "bottom left" \
-      -color cyan -size 18 "o base cells moved or resized"
+    foreach text [dict keys $shown] {
+      add_label -position [list $legend_x $legend_y] -anchor "bottom left" -color [dict get $shown $text] -size 18 $text
+      set legend_x [expr {$legend_x + 360 * $resolution}]
+    }
   }
 
   save_image -resolution $resolution $::env(OCC_IMAGE)

@@ -4,7 +4,7 @@ design = "eco/design.json"
 # A whole run reads a 3 mm2 die at two corners and through both decks
 patience = 2
 
-# The revision is an ECO on the final layout of the base (doc/eco.rst,
+# The revision is an ECO on the final layout of the base (ECO revisions,
 # "Layout"). The Makefile extracts its route before the repair with
 # -D stage=5_route.
 [vars]

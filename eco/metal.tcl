@@ -1,0 +1,519 @@
+# Third revision in metal only: the patch on spare cells of the final base layout
+
+# Design
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(OCC_BASE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(OCC_SDC)
+set_propagated_clock [all_clocks]
+
+proc electrical_counts {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Slew, capacitance and fanout misses of the base on placement estimates,
+# which the patch may not add to
+estimate_parasitics -placement
+set before_counts [electrical_counts]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]
+}
+
+# A register by its RTL name, whatever suffix synthesis gave it. The
+# database keeps the brackets of a bus bit escaped.
+proc register {name} {
+  set prefix "[string map {[ \\[ ] \\]} $name]\$"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal ECO: [llength $found] registers named $name"
+  }
+  return [lindex $found 0]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Loads of a net, through the buffers that repair put on it
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_buffer [$iterm getInst]]} {
+      lappend loads {*}[loads_of [output_net [$iterm getInst]]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The cell that drives a net, looking back through buffers
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        return [driver_of [[$inst findITerm A] getNet]]
+      }
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc master_type {inst} {
+  regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} type
+  regsub {_\d+$} $type {} type
+  return $type
+}
+
+# Nets that carry a signal or its inverse, through buffers and inverters,
+# with the polarity of each (1 where inverted)
+proc polarities {net} {
+  set found [dict create [$net getName] 0]
+  set pending [list [list $net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set type [master_type $inst]
+      if {[is_buffer $inst]} {
+        set next $inverted
+      } elseif {$type in {inv clkinv}} {
+        set next [expr {!$inverted}]
+      } else {
+        continue
+      }
+      set output [output_net $inst]
+      if {$output ne "NULL" && ![dict exists $found [$output getName]]} {
+        dict set found [$output getName] $next
+        lappend pending [list $output $next]
+      }
+    }
+  }
+  return $found
+}
+
+# Patch points
+# context_tested != 0 is an or4 of the four flops. Where it meets
+# background_tested, whatever gate the repairs made of that, the or4's
+# signal is replaced by the same test on bits 3:1. Elsewhere it still
+# selects slot 0's vector.
+set tested {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend tested [[[register "u_classifier.context_tested\[$bit\]"] findITerm Q] getNet]
+}
+set any_tested ""
+foreach iterm [loads_of [lindex $tested 0]] {
+  if {[master_type [$iterm getInst]] eq "or4"} {
+    set candidate [$iterm getInst]
+    set inputs [lmap pin {A B C D} {driver_of [[$candidate findITerm $pin] getNet]}]
+    set registers [lmap bit {0 1 2 3} {register "u_classifier.context_tested\[$bit\]"}]
+    if {[lsort $inputs] eq [lsort $registers]} {
+      set any_tested $candidate
+    }
+  }
+}
+if {$any_tested eq ""} {
+  error "metal ECO: no or4 of context_tested"
+}
+set count_nets [polarities [output_net $any_tested]]
+set flag_nets [polarities [[[register u_classifier.background_tested] findITerm Q] getNet]]
+set meeting {}
+foreach name [dict keys $flag_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_buffer $inst] || [master_type $inst] in {inv clkinv}} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL" && [dict exists $count_nets [[$other getNet] getName]]} {
+        lappend meeting $other
+      }
+    }
+  }
+}
+if {[llength $meeting] != 1} {
+  error "metal ECO: the tested count meets background_tested at [llength $meeting] pins"
+}
+set usable_pin [lindex $meeting 0]
+set usable_gate [$usable_pin getInst]
+puts "metal ECO: tested count enters [$usable_gate getName] ([[$usable_gate getMaster] getName]) at\
+  [[$usable_pin getMTerm] getName]"
+
+# The new signal enters as far back towards the or4 as the repeaters that
+# carry the count serve that pin alone, so that it rides their wire across
+# the band. The or4 stands by its flops, far from the decision. Entered at
+# the decision itself (OCC_METAL_AT_LOAD, the bad case of the timing guard
+# below), the flops drove 1,250 um of wire at 3.3 ns of slew.
+set patch_pin $usable_pin
+while {![info exists ::env(OCC_METAL_AT_LOAD)]} {
+  set net [$patch_pin getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  set driver [driver_of $net]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+    break
+  }
+  set repeater ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set repeater [$iterm getInst]
+    }
+  }
+  if {!([is_buffer $repeater] || [master_type $repeater] in {inv clkinv})} {
+    break
+  }
+  set patch_pin [$repeater findITerm A]
+}
+set patch_gate [$patch_pin getInst]
+set count_inverted [dict get $count_nets [[$patch_pin getNet] getName]]
+puts "metal ECO: the new count enters [$patch_gate getName] ([[$patch_gate getMaster] getName]) at\
+  [[$patch_pin getMTerm] getName], inverted $count_inverted"
+
+# IDENTITY's bit 9 joins the read data where identity_read is loaded
+set read_data_pin [[register "u_registers.read_data\[9\]"] findITerm D]
+set identity_select [[[register u_registers.identity_read] findITerm D] getNet]
+
+# Spares, unused while every input is on the cluster's tie net
+proc unused_spares {type} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_\d+_} [$inst getName] -> cluster] || [master_type $inst] ne $type} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [[$iterm getNet] getName] ne "spare_${cluster}_low"} {
+        set free 0
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
+# The unused spare of a type with the least wire to the points it joins
+proc nearest_spare {type points} {
+  set best ""
+  set best_wire 1e30
+  foreach inst [unused_spares $type] {
+    lassign [centre $inst] spare_x spare_y
+    set wire 0
+    foreach point $points {
+      incr wire [expr {abs($spare_x - [lindex $point 0]) + abs($spare_y - [lindex $point 1])}]
+    }
+    if {$wire < $best_wire} {
+      set best $inst
+      set best_wire $wire
+    }
+  }
+  if {$best eq ""} {
+    error "metal ECO: no unused spare $type"
+  }
+  puts [format "metal ECO: spare %s joins its pins with %.1f um of wire" [$best getName] [ord::dbu_to_microns $best_wire]]
+  return $best
+}
+
+# Base state, for the counts
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+source [file join $::env(OCC_FLOW_DIR) global_route.tcl]
+global_route -start_incremental
+
+# A spare is do-not-touch, which also holds its connections, so the mark
+# is lifted for the edit and set again
+set ::touched {}
+proc join_net {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    dict set ::touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+  $inst setDoNotTouch $held
+}
+
+set ::used {}
+
+# Where a net's own driver stands
+proc source_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  error "metal ECO: net [$net getName] has no driver"
+}
+
+# A spare gate is the one with the least wire to its inputs' drivers and,
+# where that is within a span, to its load. A load further away is reached
+# through spare buffers: the one nearest the gate, then each the one that
+# gets nearest the load within a span of the last, so that no register or
+# two-input gate drives a long new wire.
+proc carry {driver load_pin name} {
+  # A buf_4 drives 300 um of met2 and met3 well inside the slew limit
+  set span [ord::microns_to_dbu 300]
+  lassign [centre [$load_pin getInst]] load_x load_y
+  set current $driver
+  set index 0
+  while {1} {
+    lassign [centre $current] x y
+    set left [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$left <= $span} {
+      break
+    }
+    set best ""
+    set best_left $left
+    set best_step 1e30
+    foreach buffer [unused_spares buf] {
+      lassign [centre $buffer] buffer_x buffer_y
+      set step [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      set buffer_left [expr {abs($load_x - $buffer_x) + abs($load_y - $buffer_y)}]
+      if {$index == 0} {
+        # A two-input spare is weak, so its first buffer is the nearest one
+        if {$step < $best_step} {
+          set best $buffer
+          set best_step $step
+          set best_left $buffer_left
+        }
+      } elseif {$step <= $span && $buffer_left < $best_left} {
+        set best $buffer
+        set best_left $buffer_left
+      }
+    }
+    if {$best eq ""} {
+      error "metal ECO: no spare buffer within a span of [$current getName] towards [[$load_pin getInst] getName]"
+    }
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_$index]
+    join_net [output_pin $current] $net
+    join_net [$best findITerm A] $net
+    lappend ::used $best
+    puts [format "metal ECO: spare %s repeats %s, %.1f um from its load" [$best getName] $name \
+      [ord::dbu_to_microns $best_left]]
+    set current $best
+    incr index
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  join_net [output_pin $current] $net
+  join_net $load_pin $net
+}
+
+proc within_span {points load} {
+  set span [ord::microns_to_dbu 300]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  if {abs($x - [lindex $load 0]) + abs($y - [lindex $load 1]) <= $span} {
+    return [concat $points [list $load]]
+  }
+  return $points
+}
+
+# Bits 3:1 of the tested count, in the polarity of the pin they replace:
+# or2 then or2 or nor2
+set upper_gate [nearest_spare or2 [list [source_of [lindex $tested 1]] [source_of [lindex $tested 2]]]]
+set upper_tested [odb::dbNet_create $block rev3_upper_tested]
+join_net [$upper_gate findITerm A] [lindex $tested 1]
+join_net [$upper_gate findITerm B] [lindex $tested 2]
+join_net [$upper_gate findITerm X] $upper_tested
+set points [within_span [list [centre $upper_gate] [source_of [lindex $tested 3]]] [centre $patch_gate]]
+set last_gate [nearest_spare [expr {$count_inverted ? "nor2" : "or2"}] $points]
+join_net [$last_gate findITerm A] $upper_tested
+join_net [$last_gate findITerm B] [lindex $tested 3]
+lappend ::used $upper_gate $last_gate
+carry $last_gate $patch_pin rev3_two_or_more
+
+# Revision byte 3: bit 9 of IDENTITY
+# The IDENTITY read select is a two-input gate that already drives two
+# loads, and 90 um more of wire took its slew to 0.74 ns. A spare of its
+# type rebuilds it beside the or2 from its own inputs, whose drivers are
+# strong.
+set read_data_old [$read_data_pin getNet]
+set select_gate [driver_of $identity_select]
+set select_pins {}
+foreach iterm [$select_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend select_pins [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+}
+set points [list [source_of $read_data_old] [centre [$read_data_pin getInst]]]
+foreach {pin net} $select_pins {
+  lappend points [source_of $net]
+}
+set revision_gate [nearest_spare or2 $points]
+set points [list [centre $revision_gate]]
+foreach {pin net} $select_pins {
+  lappend points [source_of $net]
+}
+set select_copy [nearest_spare [master_type $select_gate] $points]
+foreach {pin net} $select_pins {
+  join_net [$select_copy findITerm $pin] $net
+}
+set identity_copy [odb::dbNet_create $block rev3_identity_select]
+join_net [output_pin $select_copy] $identity_copy
+join_net [$revision_gate findITerm A] $read_data_old
+join_net [$revision_gate findITerm B] $identity_copy
+lappend ::used $revision_gate $select_copy
+carry $revision_gate $read_data_pin rev3_read_data_9
+
+# Routes of the nets whose pins changed; every other wire stays
+set rerouted 0
+foreach name [dict keys $::touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "metal ECO: $rerouted nets to route again"
+global_route -end_incremental
+
+# The router cures antenna violations with diodes and load gates unless it
+# is held to metal bridges, and no cell may be added here
+set drc_report $::env(REPORTS_DIR)/5_metal_route_drc.rpt
+foreach {seed seconds} {0 3600 1 1800} {
+  detailed_route -output_drc $drc_report -verbose 1 -or_seed $seed -droute_time_limit $seconds -bridge_antennas
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  puts "metal ECO: detailed route with seed $seed leaves $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
+
+# No cell may be added, removed, moved or resized
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "metal ECO: cell $name is new or changed"
+    incr changed
+  }
+}
+if {$changed > 0 || [llength [$block getInsts]] != [dict size $before]} {
+  error "metal ECO: $changed cells changed and [expr {[dict size $before] - [llength [$block getInsts]]}] removed"
+}
+
+set stream [open $::env(OCC_SPARES_USED) w]
+foreach inst $::used {
+  puts $stream "[$inst getName] [[$inst getMaster] getName]"
+}
+close $stream
+
+# Paths through the changed logic, on the router's estimate
+estimate_parasitics -global_routing
+set usable_output [sta::db_to_sta_pin [output_pin $usable_gate]]
+set read_data_input [sta::db_to_sta_pin $read_data_pin]
+report_checks -path_delay max -through $usable_output -format full_clock_expanded -digits 3
+report_checks -path_delay min -through $usable_output -format full_clock_expanded -digits 3
+report_checks -path_delay max -to $read_data_input -digits 3
+report_checks -path_delay min -to $read_data_input -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Timing of the changed nets, on the router's estimate: every pin within
+# the slew limit, and no path through a changed net short of setup or hold,
+# since nothing but another spare or a layer change could mend it. The
+# design's counts of misses are compared on placement estimates, as at the
+# start.
+set slew_limit ""
+regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read [set stream [open $::env(OCC_SDC)]]] -> slew_limit
+close $stream
+if {$slew_limit eq ""} {
+  error "metal ECO: no design slew limit in $::env(OCC_SDC)"
+}
+set misses 0
+foreach name [dict keys $::touched] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_limit} {
+      puts "metal ECO: slew $slew ns at [get_full_name $pin]"
+      incr misses
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach property {slack_max slack_min} {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && $slack < 0} {
+          puts "metal ECO: $property $slack ns at [get_full_name $pin]"
+          incr misses
+        }
+      }
+    }
+  }
+}
+if {$misses > 0} {
+  error "metal ECO: $misses timing or slew misses on the changed nets"
+}
+estimate_parasitics -placement
+set after [electrical_counts]
+if {[lindex $after 0] > [lindex $before_counts 0] || [lindex $after 1] > [lindex $before_counts 1]
+    || [lindex $after 2] > [lindex $before_counts 2]} {
+  error "metal ECO: slew, capacitance and fanout misses went from $before_counts to $after"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
