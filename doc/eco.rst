@@ -617,6 +617,31 @@ The interpolator sees bidirectional fetch on such blocks, which are mostly
 found on uniform pans, where all nine records of a neighborhood carry one
 vector.
 
+Build and tests
+~~~~~~~~~~~~~~~
+
+``make rev3_rtl`` applies the patch to a copy as for the second revision,
+``eco/design_rev3.json`` points sign-off at the copy, and the reference model
+takes the revision (``revision=3``), which projects, clamps and times as the
+first one. The cases of every run with a record that differs hold ``rev1``,
+``rev2`` and ``rev3`` folders, and the testbench takes the folder that the
+revision byte names. The ``neighbors`` run carries two frames of grain pans
+of 8 x 3 blocks: every record holds one vector, (24, 0) at phase 8 on a
+smooth picture and (26, -6) at phase 5 on a fine one, and each frame gets
+its own noise of standard deviation 8 with a match threshold of 300, a
+margin of 40 and a gain of 32. The first and second revisions label 12
+sub-blocks covering and 25 uncovering, in 18 of the 48 blocks, and the
+third labels all 192 normal. The generator fails if the first revisions
+show no one-sided label there or the third shows any. The texture frames
+test one candidate a block too, so in the third revision block (0, 1) holds
+a second vector and every block tests two, which keeps their labels those
+of the first revision and keeps the texture in use.
+
+``make rev3_bench_case`` runs the testbench on the frozen RTL with the third
+revision's records in place of the first one's, and passes only when
+``neighbors`` reports a mismatch of ``rec_data``. With the first revision's
+records (``REV3_CASE_RECORDS=rev1``) every run passes and the target fails.
+
 Patch in gates
 ~~~~~~~~~~~~~~
 

@@ -196,9 +196,10 @@ def thresholds(texture_value, config):
     return match, margin
 
 
-def decide(tested, background_errors, texture_value, config, slot0, background):
+def decide(tested, background_errors, texture_value, config, slot0, background, one_sided=True):
     """tested: list of (vector, sad_pc[4], sad_cn[4]) in test order.
-    Returns (vectors, labels, modes) for the four sub-blocks."""
+    Returns (vectors, labels, modes) for the four sub-blocks. Without
+    one_sided every sub-block is normal."""
     match, margin = thresholds(texture_value, config)
     vectors = []
     labels = []
@@ -213,7 +214,7 @@ def decide(tested, background_errors, texture_value, config, slot0, background):
                 best_vector = vector
         a = background_errors[0][sub]
         b = background_errors[1][sub]
-        if best_cost <= match:
+        if best_cost <= match or not one_sided:
             choice = (best_vector, LABEL_NORMAL, FETCH_BIDIRECTIONAL)
         elif a + margin < b:
             choice = (background, LABEL_COVERING, FETCH_BACKWARD)
@@ -301,7 +302,7 @@ def window_pixels(beats, config, row, column, x, y):
     return rows
 
 
-def block_record(block, beats):
+def block_record(block, beats, revision=1):
     tested = []
     background_errors = ([SATURATED_SAD] * 4, [SATURATED_SAD] * 4)
     texture_value = 0
@@ -319,8 +320,11 @@ def block_record(block, beats):
         if candidate.vector == background_vector:
             background_errors = (sad_pc, sad_cn)
         tested.append((candidate.vector, sad_pc, sad_cn))
+    # The third revision labels a block of fewer than two tested candidates
+    # normal, because its background vector is then its best one.
+    one_sided = revision != 3 or len(tested) >= 2
     vectors, labels, modes = decide(tested, background_errors, texture_value,
-                                    block.config, block.slots[0], background_vector)
+                                    block.config, block.slots[0], background_vector, one_sided)
     frame_first = int(block.row == 0 and block.column == 0)
     return pack_record(vectors, labels, modes, background_vector, frame_first,
                        len(block.candidates))
@@ -334,7 +338,7 @@ def plan_block(frame, row, column, config, neighborhood, limit, revision, setup_
         positions = project(vector, config.phase)
         inside = all(position[4] for position in positions)
         candidate = Candidate(vector, [clamp_position(p) for p in positions], inside)
-        if revision == 1 or inside:
+        if revision != 2 or inside:
             candidates.append(candidate)
             if first_slot is None:
                 first_slot = slot
@@ -429,7 +433,7 @@ class FillStream:
 class Occ:
     def __init__(self, candidates=8, revision=1):
         assert 6 <= candidates <= 8
-        assert revision in (1, 2)
+        assert revision in (1, 2, 3)
         self.limit = candidates
         self.revision = revision
 
@@ -634,7 +638,7 @@ class Occ:
                     tokens_issued += 1
                     tokens.append(t)
                     beats = {name: streams[name].beats for name in FRAMES}
-                    record = Record(block_record(block, beats), block.frame, block.row,
+                    record = Record(block_record(block, beats, self.revision), block.frame, block.row,
                                     block.column, t)
                     in_flight.append(record)
                     records.append(record)
@@ -696,7 +700,7 @@ class Occ:
         its pair is placed, slots 2k and 2k + 1 in setup cycle 4 + k, so its
         first row can go out k cycles late. A block with no slot inside sends
         its token from the cycle after setup cycle 7."""
-        if self.revision == 1 or not block.candidates:
+        if self.revision != 2 or not block.candidates:
             return 0
         return block.first_slot // 2
 

@@ -9,6 +9,7 @@ import time
 STEPS = [
     ("function", "signoff-function"),
     ("function of the second revision", "rev2_function"),
+    ("function of the third revision", "rev3_function"),
     ("place", "place"),
     ("equivalence", "equivalence"),
     ("early sign-off", "early_place"),

@@ -25,7 +25,7 @@ module occ_tb;
   localparam int CHUNK_DEPTH = 1 << 10;
   localparam int VECTOR_DEPTH = 1 << 14;
   localparam int CYCLE_DEPTH = 1 << 17;
-  localparam int RECORD_DEPTH = 1 << 12;
+  localparam int RECORD_DEPTH = 1 << 14;
   localparam int EVENT_DEPTH = 1 << 9;
   localparam int MANIFEST_DEPTH = 2048;
   localparam int FRAME_IDS = 8192;
@@ -53,10 +53,12 @@ module occ_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The configuration clock starts at an odd phase to the core clock.
+  // The configuration clock starts at an odd phase to the core clock. Test mode stops it.
+  bit cfg_clock_on = 1'b1;
+
   initial begin
     #(7.123);
-    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+    forever #(cfg_period_ns / 2.0) cfg_clk = cfg_clock_on ? ~cfg_clk : 1'b0;
   end
 
   // Ports
@@ -150,6 +152,8 @@ module occ_tb;
   bit finished = 1'b0;
   bit checks_on = 1'b0;
   bit loaded = 1'b0;
+  realtime deadline;
+  int frames_checked = 0;
   int next_event = 0;
   int reset_hold = 0;
   logic [31:0] reset_flags;
@@ -266,7 +270,7 @@ module occ_tb;
   endfunction
 
   // Case loading
-  task automatic load_case();
+  task automatic load_case(input string folder);
     logic [31:0] identity;
     bit ok;
     string base_dir;
@@ -275,8 +279,7 @@ module occ_tb;
     candidates = int'(identity[7:0]);
     if (identity[31:16] !== 16'h0CC0) fail($sformatf("IDENTITY reads %h", identity));
 
-    base_dir = $sformatf("tests/cases/%s", test_name);
-    if ($value$plusargs("seed=%d", seed)) base_dir = $sformatf("%s_seed%0d", base_dir, seed);
+    base_dir = $sformatf("tests/cases/%s", folder);
     case_dir = base_dir;
     manifest[0] = 32'h0;
     $readmemh({case_dir, "/run.hex"}, manifest);
@@ -313,7 +316,21 @@ module occ_tb;
     if (has_alternates) $readmemh({case_dir, "/alternates.hex"}, alternate_memory);
     $display("run %s, revision %0d, %0d candidates, %0d segments, %0d events, cases in %s",
              test_name, revision, candidates, segment_count, event_count, case_dir);
+    deadline = $realtime + (real'(manifest[12]) + 20000.0) * core_period_ns * 1.2 * 1ns;
   endtask
+
+  // Cases that a run plays after its own, each from a reset of both domains
+  function automatic string further_case(input string test, input int index);
+    case (test)
+      "neighbors": if (index == 0) return "margins";
+      "long_frames": begin
+        if (index == 0) return "frame_count";
+        if (index == 1) return "ring_limit";
+      end
+      default: ;
+    endcase
+    return "";
+  endfunction
 
   // Segment start at cycle 0
   task automatic start_segment();
@@ -582,38 +599,13 @@ module occ_tb;
     segment_errors = 0;
   endtask
 
-  // Main sequence
-  initial begin : main
-    int limit_cycles;
-    bit started;
-    source_valid = 4'b0;
-    for (int stream = 0; stream < 4; stream++) source_word[stream] = 65'h0;
-    rec_ready_drive = 1'b0;
-    figure_first_take = -1;
-    figure_last_take = -1;
-    figure_frame_take = -1;
-    for (int pan = 0; pan < PAN_FIGURES; pan++) begin
-      pan_first_take[pan] = -1;
-      pan_last_take[pan] = -1;
-    end
-    for (int id = 0; id < FRAME_IDS; id++) begin
-      frame_seen[id] = 1'b0;
-      frame_new[id] = 1'b1;
-      frame_old[id] = 1'b1;
-    end
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-
-    // Diagnosis only: carry on past the mismatch limit, so that every segment and figure is seen
-    keep_going = $test$plusargs("keep_going");
-
-    // Reset twice from an unknown start. The second assertion gives the synchronized resets a
-    // falling edge, which flops with an asynchronous reset need when a start left them low.
-    #1;
-    for (int pulse = 0; pulse < 2; pulse++) begin
+  // Both resets together, then the core reset alone for 8 more core cycles
+  task automatic reset_both(input int pulses);
+    for (int pulse = 0; pulse < pulses; pulse++) begin
       core_rst_n = 1'b0;
       cfg_rst_n = 1'b0;
       repeat (4) @(negedge cfg_clk);
-      if (pulse == 0) begin
+      if (pulse < pulses - 1) begin
         cfg_rst_n = 1'b1;
         core_rst_n = 1'b1;
         repeat (4) @(negedge cfg_clk);
@@ -624,7 +616,23 @@ module occ_tb;
     repeat (8) @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (4) @(negedge cfg_clk);
-    load_case();
+  endtask
+
+  // One case folder, from its first event to its last segment's end
+  task automatic play_case(input string folder);
+    int limit_cycles;
+    bit started;
+    segment = -1;
+    cycle = 0;
+    armed = 1'b0;
+    next_event = 0;
+    reset_hold = 0;
+    for (int id = 0; id < FRAME_IDS; id++) begin
+      frame_seen[id] = 1'b0;
+      frame_new[id] = 1'b1;
+      frame_old[id] = 1'b1;
+    end
+    load_case(folder);
     loaded = 1'b1;
     limit_cycles = manifest[12];
 
@@ -655,14 +663,49 @@ module occ_tb;
     if (csr_queue.size() != 0 || csr_busy) fail("register accesses left over");
     if (next_event != event_count && errors < ERROR_LIMIT)
       fail($sformatf("%0d events never fired", event_count - next_event));
+    check_frames();
+    source_valid = 4'b0;
+    for (int stream = 0; stream < 4; stream++) source_word[stream] = 65'h0;
+  endtask
+
+  // Main sequence
+  initial begin : main
+    string folder;
+    source_valid = 4'b0;
+    for (int stream = 0; stream < 4; stream++) source_word[stream] = 65'h0;
+    rec_ready_drive = 1'b0;
+    figure_first_take = -1;
+    figure_last_take = -1;
+    figure_frame_take = -1;
+    for (int pan = 0; pan < PAN_FIGURES; pan++) begin
+      pan_first_take[pan] = -1;
+      pan_last_take[pan] = -1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Diagnosis only: carry on past the mismatch limit, so that every segment and figure is seen
+    keep_going = $test$plusargs("keep_going");
+
+    // Reset twice from an unknown start. The second assertion gives the synchronized resets a
+    // falling edge, which flops with an asynchronous reset need when a start left them low.
+    #1;
+    reset_both(2);
+    folder = test_name;
+    if ($value$plusargs("seed=%d", seed)) folder = $sformatf("%s_seed%0d", folder, seed);
+    play_case(folder);
     if (has_test_mode && errors == 0) test_mode();
+    if (has_figure && (errors == 0 || keep_going)) report_figures();
+
+    for (int index = 0; further_case(test_name, index) != ""; index++) begin
+      if (errors >= ERROR_LIMIT && !keep_going) break;
+      reset_both(1);
+      play_case(further_case(test_name, index));
+    end
     finish_run();
   end
 
-  task automatic finish_run();
-    int frames_checked;
-    int row_cycles;
-    frames_checked = 0;
+  // Frames that may see either register set must match one of them whole
+  task automatic check_frames();
     for (int id = 0; id < FRAME_IDS; id++) begin
       if (!frame_seen[id]) continue;
       frames_checked++;
@@ -672,22 +715,27 @@ module occ_tb;
       else if (frame_new[id] != frame_old[id])
         $display("frame %0d used the %s values", id, frame_new[id] ? "new" : "old");
     end
-    if (has_figure && (errors == 0 || keep_going)) begin
-      row_cycles = (figure_last_take - figure_first_take) / manifest[11];
-      $display("FIGURE row_cycles %0d", row_cycles);
-      $display("FIGURE cycles %0d", figure_frame_take + 1);
-      if (row_cycles > int'(manifest[14])) fail($sformatf("a row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
+  endtask
 
-      // steady pans, one block row each, against the same budget
-      for (int pan = 0; pan < int'(manifest[15]); pan++) begin
-        row_cycles = pan_last_take[pan] - pan_first_take[pan];
-        $display("FIGURE %s %0d", pan_names[pan], row_cycles);
-        if (pan_first_take[pan] < 0 || pan_last_take[pan] < 0)
-          fail($sformatf("no takes for %s", pan_names[pan]));
-        else if (row_cycles > int'(manifest[14]))
-          fail($sformatf("a pan row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
-      end
+  task automatic report_figures();
+    int row_cycles;
+    row_cycles = (figure_last_take - figure_first_take) / manifest[11];
+    $display("FIGURE row_cycles %0d", row_cycles);
+    $display("FIGURE cycles %0d", figure_frame_take + 1);
+    if (row_cycles > int'(manifest[14])) fail($sformatf("a row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
+
+    // steady pans, one block row each, against the same budget
+    for (int pan = 0; pan < int'(manifest[15]); pan++) begin
+      row_cycles = pan_last_take[pan] - pan_first_take[pan];
+      $display("FIGURE %s %0d", pan_names[pan], row_cycles);
+      if (pan_first_take[pan] < 0 || pan_last_take[pan] < 0)
+        fail($sformatf("no takes for %s", pan_names[pan]));
+      else if (row_cycles > int'(manifest[14]))
+        fail($sformatf("a pan row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
     end
+  endtask
+
+  task automatic finish_run();
     $display("compared %0d cycles and %0d records in %0d frames", cycles_compared, records_compared,
              frames_checked);
     finished = 1'b1;
@@ -714,9 +762,21 @@ module occ_tb;
       if (ready !== 4'b0000 || rec_valid !== 1'b0 || csr_ack !== 1'b0)
         fail("a port is active in test mode during both resets");
     end
-    scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'h00;
+
+    // The register side must now run on core_clk, so it answers with cfg_clk stopped
+    cfg_clock_on = 1'b0;
+    repeat (4) @(negedge core_clk);
+    cfg_rst_n = 1'b1;
+    repeat (2) @(negedge core_clk);
+    test_mode_access(1'b0, ADDR_IDENTITY, 32'h0, {16'h0CC0, 8'(revision), 8'(candidates)});
+    test_mode_access(1'b1, ADDR_PHASE, 32'h5, 32'h0);
+    test_mode_access(1'b0, ADDR_PHASE, 32'h0, 32'h5);
+    cfg_rst_n = 1'b0;
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    cfg_clock_on = 1'b1;
     repeat (4) @(negedge core_clk);
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -725,7 +785,23 @@ module occ_tb;
       #0.1;
       if (ready !== 4'b0000 || rec_valid !== 1'b0) fail("the core started without enable after test mode");
     end
-    $display("test mode with both resets asserted: ports quiet");
+    $display("test mode: ports quiet in both resets, register port on core_clk");
+  endtask
+
+  // One access in test mode, on core_clk: acknowledged in the next cycle and for that cycle only
+  task automatic test_mode_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                  input logic [31:0] expected);
+    csr_req = 1'b1;
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = data;
+    @(negedge core_clk);
+    if (csr_ack !== 1'b1) fail($sformatf("no acknowledge on core_clk in test mode for address %h", address));
+    else if (csr_rdata !== expected)
+      fail($sformatf("address %h reads %h in test mode, expected %h", address, csr_rdata, expected));
+    csr_release();
+    @(negedge core_clk);
+    if (csr_ack !== 1'b0) fail("csr_ack longer than one cycle in test mode");
   endtask
 
   // Register port driver
@@ -869,7 +945,7 @@ module occ_tb;
   // Watchdog on simulated time, in case the core clock loop itself stops
   initial begin : watchdog
     wait (loaded);
-    #((real'(manifest[12]) + 20000.0) * core_period_ns * 1.2 * 1ns);
+    while (!finished && $realtime < deadline) #(1us);
     if (!finished) begin
       $display("BENCH FAIL: watchdog at %0t", $time);
       $fatal(1, "watchdog");

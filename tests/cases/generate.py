@@ -17,7 +17,7 @@ from model.occ_model import (NEIGHBOR_ORDER, Config, block_neighborhood, build_c
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CANDIDATES = 8
-REVISIONS = (1, 2)
+REVISIONS = (1, 2, 3)
 
 CORE_NS = 11.695
 CFG_NS = 37.037
@@ -66,7 +66,7 @@ LIMITS = {
     "chunks": 1 << 10,
     "vectors": 1 << 14,
     "cycles": 1 << 17,
-    "records": 1 << 12,
+    "records": 1 << 14,
     "events": 1 << 9,
     "manifest": 2048,
 }
@@ -897,17 +897,26 @@ def ramp_block(rng, residue, odd):
             return block
 
 
+# (texture residue, odd steps, falling, threshold just below the cost) of each frame
+TEXTURE_PLANS = [(28, True, False, True), (4, False, False, False), (2, True, False, False),
+                 (28, True, True, True), (2, False, True, False), (30, True, False, True)]
+
+
 def texture_frames(case):
     """Frames in which every block holds one ramp and tests the vector (0, 0) alone. The previous
     frame equals the current one and the next is 20 brighter, so each sub-block costs 320 and is
     covering once that exceeds the match threshold. With a gain of 64 the threshold rises by T >> 5,
     and MATCH_THRESHOLD is set so that a texture one unit of 32 higher (for T just below a multiple
-    of 32) or lower (just above one) turns every label."""
+    of 32) or lower (just above one) turns every label.
+
+    The third revision labels a block of one candidate normal whatever its cost, so there block
+    (0, 1) holds a second vector, 8 pixels across at phase 0, and every block tests two. Inside the
+    picture its reads see the same ramps and it costs 320 as well. Where the picture's side clamps a
+    read of the next frame, that read repeats the ramp's highest column, so the next error alone
+    reaches 320 and the first candidate tested stays the best."""
     rng = case.rng
     frames = []
-    plans = [(28, True, False, True), (4, False, False, False), (2, True, False, False),
-             (28, True, True, True), (2, False, True, False), (30, True, False, True)]
-    for residue, odd, falling, below in plans:
+    for residue, odd, falling, below in TEXTURE_PLANS:
         block = ramp_block(rng, residue, odd)
         if falling:
             block = 255 - block
@@ -917,8 +926,24 @@ def texture_frames(case):
         current = np.tile(block, (config.rows, config.columns)).astype(np.uint8)
         images = (current, current, (current + 20).astype(np.uint8))
         vectors = [[(0, 0)] * config.columns for _ in range(config.rows)]
+        if case.revision == 3:
+            # the clamped side must be the ramp's highest column, which the next frame reads
+            config.phase = 0
+            vectors[0][1] = (-32, 0) if falling else (32, 0)
         frames.append(case.frame(config, None, vectors, weak=0.0, images=images))
     return frames
+
+
+def check_texture_steps(case, sim, first):
+    """Each frame of texture_frames labels every sub-block covering where the threshold lies just
+    below the cost and normal otherwise, in every revision."""
+    for k, (_, _, _, below) in enumerate(TEXTURE_PLANS):
+        records = [unpack_record(r.data) for r in sim.result.records if r.frame == first + k]
+        assert len(records) == sim.configs[first + k].frame_records
+        labels = {label for fields in records for label in fields["labels"]}
+        assert labels == {1 if below else 0}, f"{case.name}: texture frame {k} labels {sorted(labels)}"
+        tested = {fields["tested"] for fields in records}
+        assert tested == {2 if case.revision == 3 else 1}, f"{case.name}: texture frame {k} tests {tested}"
 
 
 # Runs that stop near a frame start
@@ -1565,7 +1590,7 @@ def build_frame_edges(case):
     # in strip 9, the newest strip of block (1, 2). That read must wait for the strip.
     config = Config(6, 3, 8, 600, 200, 40)
     layers = [make_layer(rng, 6, 3, (4, -4), "busy")]
-    if case.revision == 1:
+    if case.revision != 2:
         columns = [(4, -4), (6, 0), (2, 2), (0, -3), (-33, 0), (-33, 0)]
     else:
         columns = [(4, -4), (80, 0), (84, 0), (80, 4), (-33, 0), (-33, 0)]
@@ -1900,9 +1925,69 @@ def tie_frame(case, columns):
     return case.frame(config, layers, vectors, fields=fields)
 
 
+# Uniform pans over film grain
+
+# (picture, vector, phase) of each frame, and the grain's standard deviation in grey levels
+GRAIN_PANS = [("smooth", (24, 0), 8), ("fine", (26, -6), 5)]
+GRAIN_SIGMA = 8.0
+
+
+def grain_pan_frames(case):
+    """Frames in which every record holds the same vector, so each block tests that one candidate, and
+    each picture carries grain of its own. The grain keeps most sub-block costs above MATCH_THRESHOLD,
+    and with a small OCCLUSION_MARGIN the difference of the two errors then turns some sub-blocks
+    covering or uncovering at random in the first revision. A generator of their own keeps the draws
+    of the frames around them."""
+    rng = np.random.default_rng(hash_seed("uniform_pan"))
+    frames = []
+    for style, vector, phase in GRAIN_PANS:
+        config = Config(8, 3, phase, 300, 40, 32)
+        layer = make_layer(rng, config.columns, config.rows, vector, style)
+        images = []
+        for tau in (-1, 0, 1):
+            picture = render([layer], config.columns, config.rows, tau)
+            grain = rng.normal(0.0, GRAIN_SIGMA, picture.shape)
+            images.append(np.clip(np.rint(picture + grain), 0, 255).astype(np.uint8))
+        vectors = [[vector] * config.columns for _ in range(config.rows)]
+        fields = [(int(rng.integers(0, 1024)), 0) for _ in range(config.frame_records)]
+        frames.append(case.frame(config, None, vectors, fields=fields, images=images))
+    return frames
+
+
+def check_grain_pans(case, sim, first):
+    """Every block of the pans tests one candidate. The first and second revisions label some
+    sub-blocks covering or uncovering, and the third labels every one normal with the pan's vector
+    and a bidirectional fetch."""
+    counts = [0, 0, 0]
+    blocks = 0
+    one_sided = 0
+    for k, (_, vector, _) in enumerate(GRAIN_PANS):
+        for record in sim.result.records:
+            if record.frame != first + k:
+                continue
+            fields = unpack_record(record.data)
+            assert fields["tested"] == 1, f"{case.name}: pan block ({record.row}, {record.column}) tests more"
+            for label in fields["labels"]:
+                counts[label] += 1
+            blocks += 1
+            one_sided += int(any(fields["labels"]))
+            if case.revision == 3:
+                assert fields["vectors"] == [vector] * 4 and fields["modes"] == [0] * 4
+    total = sum(counts)
+    expected = sum(sim.configs[first + k].frame_records for k in range(len(GRAIN_PANS)))
+    assert blocks == expected, f"{case.name}: {blocks} grain pan records, {expected} expected"
+    print(f"{case.name}, revision {case.revision}: the grain pans label {counts[1]} sub-blocks covering and "
+          f"{counts[2]} uncovering, of {total}, in {one_sided} of {blocks} blocks")
+    if case.revision == 3:
+        assert counts[0] == total, f"{case.name}: one-sided labels on the grain pans in the third revision"
+    else:
+        assert counts[1] + counts[2] > 0, f"{case.name}: no one-sided label on the grain pans"
+
+
 def build_neighbors(case):
     """Neighboring blocks with different background vectors, candidate sets and texture, then a frame
-    of background ties and frames whose texture sits at a threshold step."""
+    of background ties, uniform pans over film grain and frames whose texture sits at a threshold
+    step."""
     rng = case.rng
     configs = [Config(8, 3, 8, 400, 150, 120), Config(8, 3, 4, 250, 80, 60)]
     frames = []
@@ -1918,16 +2003,220 @@ def build_neighbors(case):
         vectors[1][6] = (-12, 4)
         frames.append(case.frame(config, layers, vectors, weak=0.0, error=(0, 200)))
     frames.append(tie_frame(case, 38))
+    pans = len(frames)
+    frames.extend(grain_pan_frames(case))
+    textures = len(frames)
     frames.extend(texture_frames(case))
     tail = case.tail_frame(Config(5, 2, 9, 600, 200, 30))
     configs = [frame.config for frame in frames + [tail]]
     fill, vec = case.program(frames, tail)
     case.start(configs[0])
     sim = case.complete(configs, fill, vec, tail=True)
+    check_grain_pans(case, sim, pans)
+    check_texture_steps(case, sim, textures)
     for k in range(1, len(configs)):
         case.config_writes_for(0, sim, k, configs[k])
     check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
     case.add(sim, max(last_take(sim) + 30, check))
+
+
+# Texture at the occlusion margin
+
+# The vector that opens a second slot next to (0, 0), on one weak block of each margin frame
+MARGIN_SIDE_VECTOR = (0, 8)
+
+
+def partial_product_carry(value, gain):
+    """Carry word of value * gain when its eight partial products are reduced three at a time, the
+    way a multiplier tree sums them, with the sum and carry words ending apart."""
+    def reduce(a, b, c):
+        return a ^ b ^ c, (((a & b) | (a & c) | (b & c)) & 0x1FFFF) << 1
+    terms = [(value << i) if gain >> i & 1 else 0 for i in range(8)]
+    first = reduce(*terms[0:3])
+    second = reduce(*terms[3:6])
+    third = reduce(first[0], first[1], second[0])
+    fourth = reduce(second[1], terms[6], terms[7])
+    fifth = reduce(third[0], third[1], fourth[0])
+    total = reduce(fifth[0], fifth[1], fourth[1])
+    assert total[0] + total[1] == value * gain
+    return total[1]
+
+
+def margin_frames(case):
+    """Pairs of frames in which every block holds one ramp and the center vector (0, 0) costs 320 on
+    one side and 0 on the other, with MATCH_THRESHOLD at 0. The margin with its texture term is
+    exactly 320 in the first frame of a pair, so every label stays normal, and 319 in the second,
+    so every label turns one-sided. Each gain makes T >> 5 times the gain carry into bit 8 of a
+    partial-product tree, so a term of the margin that lost that carry would turn the first frame."""
+    rng = case.rng
+    frames = []
+    for brighter in ("next", "prev"):
+        while True:
+            odd = bool(rng.integers(0, 2))
+            block = ramp_block(rng, 2 * int(rng.integers(0, 16)), odd)
+            value = block_texture(block) >> 5
+            gains = [gain for gain in range(1, 256) if partial_product_carry(value, gain) >> 8 & 1]
+            if gains:
+                break
+        gain = int(rng.choice(gains))
+        phase = int(rng.integers(0, 16))
+        current = np.tile(block, (2, 3)).astype(np.uint8)
+        raised = (current + 20).astype(np.uint8)
+        images = (raised, current, current) if brighter == "prev" else (current, current, raised)
+        vectors = [[(0, 0)] * 3 for _ in range(2)]
+        vectors[0][1] = MARGIN_SIDE_VECTOR
+        fields = [(int(rng.integers(0, 1024)), int(index == 1)) for index in range(6)]
+        for below in (0, 1):
+            margin = 320 - ((value * gain) >> 7) - below
+            frames.append(case.frame(Config(3, 2, phase, 0, margin, gain), None, vectors, images=images,
+                                     fields=fields))
+    return frames
+
+
+def check_margins(case, sim, count):
+    """Blocks centered on (0, 0) stay normal at the margin and turn one-sided one below it."""
+    for record in sim.result.records:
+        if record.frame >= count or (record.row, record.column) == (0, 1):
+            continue
+        fields = unpack_record(record.data)
+        below = record.frame % 2
+        side = 1 if record.frame < 2 else 2
+        expected = [side] * 4 if below else [0] * 4
+        assert fields["tested"] == 2, f"{case.name}: block ({record.row}, {record.column}) tests {fields['tested']}"
+        assert fields["labels"] == expected, \
+            f"{case.name}: frame {record.frame} block ({record.row}, {record.column}) labels {fields['labels']}"
+
+
+def build_margins(case):
+    """Frames whose one-sided errors sit exactly at the occlusion margin and one above it."""
+    frames = margin_frames(case)
+    tail = case.tail_frame(Config(4, 2, 7, 500, 200, 40))
+    configs = [frame.config for frame in frames + [tail]]
+    fill, vec = case.program(frames, tail)
+    case.start(configs[0])
+    sim = case.complete(configs, fill, vec, tail=True)
+    check_margins(case, sim, len(frames))
+    for k in range(1, len(configs)):
+        case.config_writes_for(0, sim, k, configs[k])
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
+
+
+# Many frames in one run
+
+# Frames of 2 x 2 blocks after the first, enough for the frame count to pass 64
+SMALL_FRAMES = 68
+
+# At phase 0 the last block's first candidate reads the newest strip of the next frame, so its token
+# comes after the fill streams have the whole frame
+SMALL_REACH = 88
+
+# Block (0, 0) of the first frame has a vector of its own, and every other record the background's
+RING_CORNER = (8, 4)
+RING_BACKGROUND = (0, 0)
+
+
+def with_junk(case, fill, vec, frames, tail):
+    """A few transfers without first before the marker of every frame after the first, on every
+    stream. They are offered once the frame before has been taken, so they wait through its last
+    token."""
+    counts = [frame.config.frame_records for frame in frames + [tail]]
+    fill = {name: [chunks[0]] + [part for chunk in chunks[1:]
+                                 for part in (case.junk(int(case.rng.integers(1, 4))), chunk)]
+            for name, chunks in fill.items()}
+    records = []
+    start = 0
+    for index, count in enumerate(counts):
+        if index:
+            records.extend(case.vector_junk(int(case.rng.integers(1, 4))))
+        records.extend(vec[start:start + count])
+        start += count
+    return fill, records
+
+
+def build_frame_count(case):
+    """A frame that fills the vector ring in block row 0 with a record (0, 0) of its own, then many
+    small frames with stray transfers before their markers, so that the frame count passes 64."""
+    rng = case.rng
+    ring = Config(104, 5, 8, 600, 250, 32)
+    layers = [make_layer(rng, ring.columns, ring.rows, (0, 0), "busy")]
+    vectors = [[RING_BACKGROUND] * ring.columns for _ in range(ring.rows)]
+    vectors[0][0] = RING_CORNER
+    frames = [case.frame(ring, layers, vectors, weak=0.0)]
+    small = Config(2, 2, 0, 700, 200, 48)
+    for _ in range(SMALL_FRAMES):
+        layers = random_scene(case, small.columns, small.rows, reach=12)
+        vectors = [[tuple(int(v) for v in rng.integers(-12, 13, 2)) for _ in range(2)] for _ in range(2)]
+        vectors[1][1] = (SMALL_REACH, int(rng.integers(-8, 9)))
+        frames.append(case.frame(small, layers, vectors))
+    tail = case.tail_frame(Config(3, 2, 11, 500, 180, 40))
+    configs = [frame.config for frame in frames + [tail]]
+    fill, vec = case.program(frames, tail)
+    fill, vec = with_junk(case, fill, vec, frames, tail)
+    case.start(configs[0])
+    sim = case.complete(configs, fill, vec, tail=True)
+
+    # The ring holds 512 records while block row 0 is tested, and block (1, 0) still reads (0, 0)
+    _, block = sim.record_at(0, 1, 0)
+    assert unpack_record(block.data)["tested"] == 2
+    vec_ready = sim.result.ready["vec"]
+    assert min(vec_ready[600:block.token_cycle - 100]) == 0, f"{case.name}: the ring never filled"
+
+    # Frames that start in the cycle after their last token, with the next frame's stream dropping a
+    # stray transfer in that cycle
+    ends = sim.frame_ends()
+    starts = sim.result.frame_starts
+    on_token = [start for start in starts[2:] if start - 1 in ends and sim.result.ready["next"][start]]
+    assert len(on_token) >= SMALL_FRAMES - 2, f"{case.name}: {len(on_token)} frames start on their token"
+
+    case.config_writes_for(0, sim, 1, small)
+    case.config_writes_for(0, sim, len(configs) - 1, tail.config)
+    for done in (63, 64, 65, 66):
+        case.settled_status(0, sim, ends[done - 1] + 300)
+    check = case.settled_status(0, sim, ends[-1] + STATUS_SETTLE)
+
+    # The case files number a segment's frames modulo 64, which the bench only uses to group records
+    # by register set
+    for record in sim.result.records:
+        record.frame %= 64
+    case.add(sim, max(last_take(sim) + 30, check))
+
+
+# A frame past the ring's first 8192 records
+
+# Every candidate of this pan is outside the window at phase 8, so in the revision that skips them
+# a block takes 9 cycles and waits for no fill beat
+RING_PAN = (80, 0)
+RING_LIMIT_CONFIG = Config(170, 50, 8, 600, 300, 32)
+
+
+def build_ring_limit(case):
+    """A frame of 170 x 50 blocks that puts every candidate outside the window. In the revision that
+    skips them the sequencer passes its blocks without a read, so the fetch target passes block row
+    46, where the room limit passes 8192, and the run ends early in block row 47. The fill streams
+    send block row 0's first strip alone. In the other revisions every block waits for the fill, and
+    the run is short."""
+    config = RING_LIMIT_CONFIG
+    assert not inside(RING_PAN, config.phase)
+    vec = [vector_record(*RING_PAN, int(case.rng.integers(0, 1024)), int(index == 0), 0)
+           for index in range(config.frame_records)]
+    fill = {}
+    for name in STREAMS:
+        beats = case.junk(48)[1]
+        fill[name] = [("raw", [(beats[0][0], 1)] + beats[1:])]
+    case.start(config)
+    if case.revision != 2:
+        sim = case.simulate([config], fill, vec, cycles=3000)
+        case.add(sim, sim.cycles)
+        return
+    sim = case.simulate([config], fill, vec, cycles=80000)
+    _, record = sim.record_at(0, 47, 0)
+    cycles = record.token_cycle + 200
+    # The room rule paces the stream, so a count past 8192 has the room limit past it too
+    accepted = sim.accepted("vec", cycles)
+    assert 8192 + 100 < accepted < config.frame_records, f"{case.name}: {accepted} records by cycle {cycles}"
+    sim = case.simulate([config], fill, vec, cycles=cycles)
+    case.add(sim, cycles)
 
 
 RUNS = {
@@ -1943,6 +2232,9 @@ RUNS = {
     "neighbors": (build_neighbors, None),
     "long_frames": (build_long_frames, None),
     "back_pressure": (build_back_pressure, None),
+    "margins": (build_margins, None),
+    "frame_count": (build_frame_count, None),
+    "ring_limit": (build_ring_limit, None),
 }
 
 
@@ -2124,7 +2416,7 @@ def write_run(name):
             with open(os.path.join(place, filename), "w") as handle:
                 handle.write(text)
             size += len(text)
-    split = "split by revision" if len(places) > 1 else "same for both revisions"
+    split = "split by revision" if len(places) > 1 else "same for every revision"
     print(f"{name}: {size / 1024:.0f} KiB, {split}")
 
 
