@@ -554,10 +554,12 @@ inputs or open outputs. It did not route the patch or run the sign-off.
        ``[frozen]`` ``clock_tree`` fails.
      - moderate
      - The ``sdfrtp`` of each cluster goes on the nearest clock that runs
-       while the block is enabled or always: the root gate's net, the
-       ungated ``core_clk`` or ``cfg_clk``
-     - layout check: 34 spare flops on gated leaves, 30 on the root gate, 2
-       on the ungated clock and 2 on ``cfg_clk``; it fails when a kind has
+       while the block is enabled or always (the root gate's net, the
+       ungated ``core_clk`` or ``cfg_clk``) where one of that clock's flops
+       lies within 50 um. Hung further off, two of them drew branches of the
+       ungated tree across the band, whose buffers missed the slew limit.
+     - layout check: 57 spare flops on gated leaves, 9 on the root gate, 1
+       on the ungated clock and 1 on ``cfg_clk``; it fails when a kind has
        none (``make check_layout_case``)
    * - DR35
      - The first rule left 143 south-band and 137 north-band cells more

@@ -431,10 +431,12 @@ marked do-not-touch, so no repair resizes or removes them. The flops are not
 marked, because the clock tree builder refuses fixed sinks. The ``sdfxtp``
 of a cluster is hung on the gated leaf of ``core_clk`` that has a flop
 nearest the cluster, and the ``sdfrtp`` on the nearest clock that runs
-whenever the block is enabled or always: the root gate's own net (the
-sequencer and its loop), the ungated ``core_clk`` or ``cfg_clk``. A late
-fix in the hold-or-advance loop or in the register file then finds a flop
-on its own clock. Their scan enable is ``scan_en``. The tree builder
+whenever the block is enabled or always (the root gate's own net with the
+sequencer and its loop, the ungated ``core_clk`` or ``cfg_clk``) where a
+flop of that clock lies within 50 um, and otherwise on the same gated leaf.
+A late fix in the hold-or-advance loop or in the register file then finds a
+flop on its own clock, and no spare flop draws a clock branch across the
+band, as two did at first, whose buffers then missed the slew limit. Their scan enable is ``scan_en``. The tree builder
 balances each spare flop with the other flops of its leaf, and the stitch
 puts it into the chain of its stripe like any other flop. The stitch
 counts flops into stripes, so chain balance is kept the same way as before,

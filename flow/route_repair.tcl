@@ -219,7 +219,7 @@ proc room_beside {box width} {
 # the driver (its box) to a load, traded against the detour to free sites,
 # and the loads that the buffer then drives. The wire's shapes are joined
 # where they overlap on a layer, and the path runs between their centres.
-proc split_spot {net driver_box load share width} {
+proc split_spot {net driver_box load share width {room 1}} {
   set shapes {}
   set iterator [odb::dbWireShapeItr]
   set shape [odb::dbShape]
@@ -304,10 +304,10 @@ proc split_spot {net driver_box load share width} {
   # the weak driver then sees only that stub.
   set best ""
   set step [ord::microns_to_dbu 4]
-  set reach [ord::microns_to_dbu 60]
-  set detour [expr {max(2 * $::row_height, $total / 10.0)}]
+  set reach [expr {$room * [ord::microns_to_dbu 60]}]
+  set detour [expr {$room * max(2 * $::row_height, $total / 10.0)}]
   if {$share == 0} {
-    set detour [expr {max(6 * $::row_height, $total / 4.0)}]
+    set detour [expr {$room * max(6 * $::row_height, $total / 4.0)}]
   }
   for {set index 1} {$index < [llength $path]} {incr index} {
     set from [lindex $path [expr {$index - 1}]]
@@ -501,7 +501,14 @@ foreach net [dict values $nets] {
     puts "route repair: $name drives ports alone, left as it is"
     continue
   }
-  set split [split_spot $net $driver_box $target $share [[[ord::get_db] findMaster $repeater] getWidth]]
+  # Where the dense rows beside the wire are full, the buffer may stand
+  # twice as far off. The spare clusters took such sites by the register
+  # port, and one net there found none within the first reach.
+  set width [[[ord::get_db] findMaster $repeater] getWidth]
+  set split [split_spot $net $driver_box $target $share $width]
+  if {$split eq "" || ![llength [lindex $split 1]]} {
+    set split [split_spot $net $driver_box $target $share $width 2]
+  }
   if {$split eq "" || ![llength [lindex $split 1]]} {
     puts "route repair: $name has no free sites along its wire to [pin_name $target], left as it is"
     continue
@@ -573,12 +580,111 @@ foreach net [dict values $rerouted] {
 puts "route repair: [llength $changed] cells new or changed, [dict size $rerouted] nets routed again"
 global_route -end_incremental
 
-# Antennas and detailed route
+# Antennas
 # No margin here. With the 30% of the first global route (flow/antennas.tcl)
 # the repair also bridged some 330 routed nets that pass the rules, and each
 # of them was routed again.
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_antennas
 detailed_route -output_drc $::env(REPORTS_DIR)/6_route_repair_drc.rpt -verbose 1
+
+# The router's own cure comes after the last look at the limits, and a diode
+# and a load gate that it put on one net took that net's slew from under the
+# limit to 0.54 ns. So the driver of every net that the cure loads takes the
+# next stronger cell of its family where the sites beside it are free, and
+# the router may then only bridge, which adds no load.
+set loaded {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set loaded [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+free_space
+set resized {}
+foreach net [dict values $loaded] {
+  set driver [driver_of $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set original [[$inst getMaster] getName]
+  set cells [family_cells $original]
+  set stronger [lindex $cells [expr {[lsearch $cells $original] + 1}]]
+  if {[lsearch $cells $original] < 0 || $stronger eq ""} {
+    puts "route repair: [$net getName] has an antenna cell and its driver [$inst getName] is the strongest of its family"
+    continue
+  }
+  set box [$inst getBBox]
+  set spot [room_beside [list [$box xMin] [$box yMin] [$box xMax]] [[[ord::get_db] findMaster $stronger] getWidth]]
+  if {$spot ne ""} {
+    replace_cell [$inst getName] $stronger
+    place_cell $inst $spot
+    lappend resized $inst
+    puts "route repair: [$net getName] has an antenna cell, driver [$inst getName] $original to $stronger"
+    continue
+  }
+
+  # With no room beside the driver, a buffer of the driver's size halfway
+  # to the farthest load takes the far half of the wire and the new cells
+  set far ""
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load_box [$iterm getBBox]
+    set distance [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}]
+    if {$distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  set repeater [expr {[lsearch $buffers $original] >= 0 ? $original : [lindex $buffers end]}]
+  set split [split_spot $net [$driver getBBox] $far 0.5 [[[ord::get_db] findMaster $repeater] getWidth] 2]
+  if {$split eq "" || ![llength [lindex $split 1]]} {
+    puts "route repair: [$net getName] has an antenna cell, no room beside its driver and none along its wire"
+    continue
+  }
+  lassign $split spot behind
+  set buffer [insert_buffer -load_pins [get_pins $behind] -buffer_cell $repeater \
+    -location [lmap value $spot {ord::dbu_to_microns $value}] -buffer_name route_repair -net_name route_repair]
+  set new [$block findInst [get_full_name $buffer]]
+  place_cell $new $spot
+  lappend resized $new $inst
+  puts "route repair: [$net getName] has an antenna cell, buffer [$new getName] $repeater before [llength $behind] of its loads"
+}
+if {[llength $resized]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_route_repair_drc.rpt -verbose 1 -bridge_antennas
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

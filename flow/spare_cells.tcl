@@ -150,7 +150,7 @@ if {[llength $gated_leaves] == 0 || [llength $running_leaves] == 0} {
   error "no gated or no running clock leaf"
 }
 
-# The leaf with a flop nearest a point
+# The leaf with a flop nearest a point, and that flop's distance
 proc nearest_leaf {leaves x y} {
   set nearest ""
   set best 1e30
@@ -164,7 +164,7 @@ proc nearest_leaf {leaves x y} {
       }
     }
   }
-  return $nearest
+  return [list $nearest $best]
 }
 
 # Scan enable, as the swapped flops have it
@@ -196,9 +196,17 @@ foreach anchor $anchors {
   $tie setDoNotTouch 1
 
   # The flop without reset on the nearest gated leaf, the one with reset on
-  # the nearest running clock
-  set leaf(sdfxtp_1) [nearest_leaf $gated_leaves $x $y]
-  set leaf(sdfrtp_1) [nearest_leaf $running_leaves $x $y]
+  # the nearest running clock where a flop of it lies within 50 um, and
+  # otherwise on the nearest gated leaf too. A spare flop further from its
+  # clock's flops drew a branch of the ungated tree across the band, whose
+  # buffers then missed the slew limit.
+  set leaf(sdfxtp_1) [lindex [nearest_leaf $gated_leaves $x $y] 0]
+  lassign [nearest_leaf $running_leaves $x $y] running distance
+  if {$distance <= [ord::microns_to_dbu 50]} {
+    set leaf(sdfrtp_1) $running
+  } else {
+    set leaf(sdfrtp_1) $leaf(sdfxtp_1)
+  }
 
   set index 0
   foreach type $spare_mix {
