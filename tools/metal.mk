@@ -54,7 +54,7 @@ METAL_MARKED_CELLS = $(METAL_ECO)/marked_cells.txt
 $(METAL_MARKED_CELLS): $(METAL_RESULTS)/6_final.def eco/counts.py
 	python3 eco/counts.py $(REPAIR_RESULTS)/6_final.def $< --spares > $(METAL_ECO)/counts_image.txt
 	{ sed -n 's/^spare \([^ ]*\) .*/used \1/p' $(METAL_ECO)/counts_image.txt; \
-	  grep -o '^ *- spare_[0-9]*_[0-9]*_[^ ]*' $< | sed 's/^ *- /spare /' \
+	  sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $< | grep -o '^ *- spare_[0-9]*_[0-9]*_[^ ]*' | sed 's/^ *- /spare /' \
 	    | grep -v -F -x -f <(sed -n 's/^spare \([^ ]*\) .*/spare \1/p' $(METAL_ECO)/counts_image.txt); } > $@
 
 routed_image_rev3: private export OCC_MARKED_CELLS = $(abspath $(METAL_MARKED_CELLS))
