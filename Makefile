@@ -32,11 +32,12 @@ all: place
 
 # Digest of a stage's inputs: rewritten only when their content or the
 # settings change, so that a stage is redone for a changed input and never
-# for a file's date alone
+# for a file's date alone. Two makes may check one digest at once, so each
+# writes its own temporary file.
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -108,26 +109,32 @@ signoff_base: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def handoff
 	$(MAKE) --no-print-directory -k own_checks $(if $(wildcard scripts/checks.mk),$(shell sed -n 's/^\.PHONY: *//p' scripts/checks.mk)) \
 	  || touch build/checks_full.failed
 
+# The revisions' makes take the base as built: two of them run at once
+# under -j 2, and each would otherwise check the base's stage digests,
+# which the other rewrites at the same moment
+BASE_BUILT = -o $(NETLIST) -o $(REPAIR_RESULTS)/6_final.odb -o $(REPAIR_RESULTS)/6_final.def \
+  -o $(REPAIR_RESULTS)/6_final.v -o $(FINAL_GDS)
+
 signoff_rev2: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def
 	rm -f build/signoff_eco.failed build/checks_eco.failed
-	$(MAKE) --no-print-directory rev2_synth
-	$(MAKE) --no-print-directory rev2_gds rev2_final
-	$(MAKE) --no-print-directory handoff_rev2
+	$(MAKE) --no-print-directory rev2_synth $(BASE_BUILT)
+	$(MAKE) --no-print-directory rev2_gds rev2_final $(BASE_BUILT)
+	$(MAKE) --no-print-directory handoff_rev2 $(BASE_BUILT)
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
 	  || touch build/signoff_eco.failed
-	$(MAKE) --no-print-directory -k rev2_checks || touch build/checks_eco.failed
+	$(MAKE) --no-print-directory -k rev2_checks $(BASE_BUILT) || touch build/checks_eco.failed
 
 # The third revision is a metal fix on the base's final layout, so its
 # layout and sign-off wait for the base's layout only, and run beside the
 # base's sign-off and the second revision
 signoff_rev3: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def
 	rm -f build/signoff_metal.failed build/checks_metal.failed
-	$(MAKE) --no-print-directory rev3_synth
-	$(MAKE) --no-print-directory rev3_gds rev3_final
-	$(MAKE) --no-print-directory handoff_rev3
+	$(MAKE) --no-print-directory rev3_synth $(BASE_BUILT)
+	$(MAKE) --no-print-directory rev3_gds rev3_final $(BASE_BUILT)
+	$(MAKE) --no-print-directory handoff_rev3 $(BASE_BUILT)
 	signoff run signoff/$(DESIGN)_metal.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_metal \
 	  || touch build/signoff_metal.failed
-	$(MAKE) --no-print-directory -k rev3_checks || touch build/checks_metal.failed
+	$(MAKE) --no-print-directory -k rev3_checks $(BASE_BUILT) || touch build/checks_metal.failed
 
 # The project's own checks on the third revision's final netlist, as for
 # the second, and its counts against the base
