@@ -167,10 +167,24 @@ proc behind_hold {net} {
                 || [regexp {__(dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]}]
 }
 
+# Among copies whose drivers stand within 20 um of the nearest one, the
+# strongest driver wins. A buf_1 copy beside its register (sdfrtp_4) was
+# taken for new loads 200 um away and drove them at 1.2 ns, with no room to
+# resize it afterwards.
+proc drive_size {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> size]} {
+    return 0
+  }
+  return $size
+}
+
 proc nearest_net {names x y} {
   set best ""
   set others [expr {[llength $names] > 1}]
+  set close [ord::microns_to_dbu 20]
   foreach pass {plain any} {
+    set found {}
     foreach name $names {
       set net [[ord::get_db_block] findNet [db_name $name]]
       if {$net eq "NULL" || ($others && [llength [$net getBTerms]])} {
@@ -183,13 +197,22 @@ proc nearest_net {names x y} {
       if {$source eq ""} {
         continue
       }
-      set distance [expr {abs([lindex $source 0] - $x) + abs([lindex $source 1] - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+      lappend found [list $net [expr {abs([lindex $source 0] - $x) + abs([lindex $source 1] - $y)}]]
     }
-    if {$best ne ""} {
+    if {[llength $found]} {
+      set nearest [lindex [lsort -integer -index 1 $found] 0 1]
+      foreach entry $found {
+        lassign $entry net distance
+        if {$distance > $nearest + $close} {
+          continue
+        }
+        set size [drive_size $net]
+        if {$best eq "" || $size > $best_size || ($size == $best_size && $distance < $best_distance)} {
+          set best $net
+          set best_size $size
+          set best_distance $distance
+        }
+      }
       break
     }
   }
