@@ -320,8 +320,11 @@ loading 16 at a frame's last token. None lies on a line of the patch.
 Three review draws on release 1.1's patched copy (``--seed 1`` to ``3``)
 caught 30, 27 and 27 of 30 mutants over all modules and 19, 19 and 17 of 20
 in control logic. None of their 11 survivors lies on a line of the patch.
-They are on lines of the base RTL and are listed in the testbench README
-("Mutants") as possible gaps of the bench, not yet analyzed to the end.
+For release 1.2 seven of them got tests that catch them (the ``margins``,
+``frame_count`` and ``ring_limit`` cases and the register port in test
+mode), and the other four are argued unobservable in the testbench README
+("Mutants"). The same draws then caught 30, 30 and 29 of 30 and 19, 19 and
+19 of 20.
 
 Synthesis
 ~~~~~~~~~
@@ -718,3 +721,40 @@ against the same start. A setup, hold, slew or antenna problem of the
 changed nets may only be fixed with further spares or by layer changes,
 since no diode or buffer can be added.
 
+
+Results
+~~~~~~~
+
+In the release 1.2 run (``runs/r30_release_1_2.rst``) the stage found the
+count entering a ``nor2b_1`` of the decision logic and the new signal
+entering a ``buf_4`` of its repeater chain beside the flops, and it used
+these spares:
+
+====================  ===========  =================================================
+Spare                 Cell         Use
+====================  ===========  =================================================
+``spare_23_6``        ``or2_2``    ``t1 | t2``, beside the ``context_tested`` flops
+``spare_23_4``        ``nor2_2``   ``!(t1 | t2 | t3)``
+``spare_23_2``        ``buf_4``    first buffer, beside the ``nor2``
+``spare_22_2``        ``buf_4``    buffer, 547 um from the load
+``spare_21_2``        ``buf_4``    buffer, 351 um from the load
+``spare_19_2``        ``buf_4``    buffer, 109 um from the load
+``spare_5_4``         ``nor2_2``   the IDENTITY read select, rebuilt
+``spare_5_6``         ``or2_2``    bit 9 of the read data
+====================  ===========  =================================================
+
+Sign-off's ``frozen`` check, with ``base_layers``, ports, pins, pin order,
+outline and clock tree held against the first revision's final layout,
+passes: no cell is added, removed, moved or resized, and 334 nets changed
+their wiring, 20 of them routed by the stage and the rest moved by the
+router. Equivalence of the final netlist with the synthesized patched RTL
+passes, as do the bench, gate simulation, coverage (99.68% of lines and
+99.44% of branches) and sign-off's mutants (27 of 30 and 19 of 20). Setup
+is +0.372 ns and hold +0.053 ns, as in the first revision, and the loop
+keeps 1.670 ns. Two pins of the base net ``_01637_`` by the register port
+end at 0.5014 ns of slew against 0.5 ns: the router moved that net, at
+0.469 ns in the first revision, while it routed the read-data net of
+``read_data[9]`` to its spare ``or2``. The miss is listed in
+``signoff/pending``. The stage's guard looks only at the nets that it
+changed, and the flow's own extraction reads base nets up to 4% above
+sign-off, too far apart for a check on all nets to settle a 1.4 ps miss.

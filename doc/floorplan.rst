@@ -442,6 +442,16 @@ puts it into the chain of its stripe like any other flop. The stitch
 counts flops into stripes, so chain balance is kept the same way as before,
 within 5% of the mean.
 
+On the first revision's placement the rule gives 34 clusters: 442 spare
+cells and 34 tie cells, 1.29% of the 34,222 logic cells there. 25 logic
+cells stay more than 300 um from a cluster, the farthest at 389 um, in
+tiles of fewer than 10 such cells. The spares add 0.53 points to the
+starting utilization (36.25% to 36.78% of the core less the macros, and
+37.23% by the layout check, which counts tie cells) and 0.47 points to the
+placed one. The chains grow from 853 and 854 flops to 862 and 863. Of the
+68 spare flops, 57 hang on gated leaves, 9 on the root gate's net, one on
+the ungated clock and one on ``cfg_clk``.
+
 The spares show in the checks as follows. The RTL and the synthesized
 netlist have none, since they are added in the layout. Equivalence sees
 gates that drive nothing and flops whose outputs reach only the next scan

@@ -2,14 +2,16 @@ Hand-off views
 ==============
 
 The block ``occ`` is handed to chip integration as a hard macro of
-2059.42 x 1471.52 um, in two revisions. This folder holds the views of one
-revision, all written from its final routed layout: ``make handoff``
-writes those of the first revision to ``build/occ/handoff``, and
+2059.42 x 1471.52 um, in three revisions. This folder holds the views of
+one revision, all written from its final routed layout: ``make handoff``
+writes those of the first revision to ``build/occ/handoff``,
 ``make handoff_rev2`` those of the second, the ECO that skips candidates
-outside the window, to ``build/occ_rev2/handoff``. Both have the same
-outline, pins, supplies and clock tree, and the same file names; their
-netlists, parasitics, timing models and scan chain lengths differ
-(``doc/integration.rst``, "Two revisions"). The
+outside the window, to ``build/occ_rev2/handoff``, and ``make handoff_rev3``
+those of the third, the first one with a fix in metal on its spare cells,
+to ``build/occ_rev3/handoff``. All have the same outline, pins, supplies and
+clock tree, and the same file names; their netlists, parasitics, timing
+models and scan chain lengths differ (``doc/integration.rst``, "Revisions").
+The
 Liberty models and the SPEF files cover the three corners of the cell
 library, and the SDC files cover the two modes. The final layout of each
 revision is the one after the repair on the routed database, which reads

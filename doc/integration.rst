@@ -5,32 +5,36 @@ Integration notes
 level shifters and runs from one supply pair (``vccd1`` and ``vssd1``, which
 the macros share). Its outline, pin sides and grid are fixed at RTL freeze.
 
-Two revisions
--------------
+Revisions
+---------
 
-The block is delivered in two revisions with the same outline, pins, power
-grid, macros and clock tree. They differ in one rule: where a candidate
-vector would read outside the window, the first revision clamps the read
-to the window edge and the second skips that candidate, so a block then
-takes 9 cycles less per skipped candidate and its record counts only the
-candidates tested. The second revision is an ECO on the first one's
-routed layout (``doc/eco.rst``). The chip selects a revision by taking
-that revision's hand-off views; both are built by ``make handoff`` and
-``make handoff_rev2``. Software can tell them apart by the revision byte
-of ``IDENTITY`` (bits 15:8), which reads 1 or 2, and needs no other
-change.
+The block is delivered in three revisions with the same outline, pins,
+power grid, macros and clock tree. The second and third each differ from
+the first in one rule. Where a candidate vector would read outside the
+window, the first revision clamps the read to the window edge and the
+second skips that candidate, so a block then takes 9 cycles less per
+skipped candidate and its record counts only the candidates tested. The
+third labels every sub-block of a block that tests fewer than two
+candidates normal, with bidirectional fetch. The second revision is an ECO
+on the first one's routed layout, and the third a change of its metal
+alone, made on the spare cells that the first revision carries
+(``doc/eco.rst``). The chip selects a revision by taking that revision's
+hand-off views, built by ``make handoff``, ``make handoff_rev2`` and ``make
+handoff_rev3``. Software can tell them apart by the revision byte of
+``IDENTITY`` (bits 15:8), which reads 1, 2 or 3, and needs no other change.
 
 What the top sees of the difference is small. The mean ``core_clk``
-arrival at the registers is 3.409 ns at the slow corner in the first
-revision and 3.418 ns in the second (release run r28); each revision's
-timing models carry its own. The second revision's 10 new flops sit in the
-same eight scan chains, which then hold 853 to 862 flops (853 and 854 in
-the first), so a test program takes each chain's length from that
-revision's netlist; the release record (``runs/r28_release_1_1.rst``) lists
-them. In the second revision a block whose first candidate inside the
-window is a later slot starts its rows up to three cycles late (interface,
-"Sequencer"), which only the sequencer's timing shows. Neither revision is
-signed off; the README's release section lists the open rows of each.
+arrival at the registers is 3.569 ns at the slow corner in the first
+revision, 3.580 ns in the second and 3.570 ns in the third (release run
+r30); each revision's timing models carry its own. The first and third
+revisions have eight scan chains of 862 and 863 flops, 68 of them spare
+flops. The second revision's 10 new flops sit in the same chains, which
+then hold 862 to 871 flops, so a test program takes each chain's length from
+that revision's netlist. In the second revision a block whose first
+candidate inside the window is a later slot starts its rows up to three
+cycles late (interface, "Sequencer"), which only the sequencer's timing
+shows. No revision is signed off; the README's release section lists the
+open rows of each.
 
 Placement in the chip
 ---------------------

@@ -273,14 +273,23 @@ figure on a path through a macro is an estimate.
      - 11,023; 9,374; 23,279; 19,229
      - n/a
      - 414,723 with taps after the tree (plan)
+   * - :doc:`r30_release_1_2`
+     - b5011a9 (release 1.2)
+     - all three revisions from a clean checkout; whole sign-off of each (recorded), hand-off views, own checks
+     - +0.372; second revision +0.139; third +0.372
+     - 0.0; 0.0; 0.0
+     - +0.053; +0.053; +0.053
+     - 887 (first revision); 224 (second, ECO route); 2 (third, metal route)
+     - 0 (kit deck), all three
+     - 466,137; 468,956; 466,137
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
 route after the clock tree, with the reserves of ``doc/floorplan.rst``
 (Routing). DRC counts are the detailed router's, once the design is routed.
 
-The hold-or-advance loop's slack over all of these runs, for both
-revisions, is kept in :doc:`loop_history`.
+The hold-or-advance loop's slack over all of these runs, for every
+revision, is kept in :doc:`loop_history`.
 
 RTL freeze
 ----------

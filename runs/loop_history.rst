@@ -11,7 +11,7 @@ corner for the second revision. ``make loop_slack`` measures it on the
 netlist and slow-corner extraction of a sign-off run, and fails on a copy
 with a delayed stepping enable.
 
-Every decisive run of both revisions:
+Every decisive run of the revisions:
 
 =====  =======  ======================  =========  ===============================  =======================================
 Run    Commit   Layout                  Slack      Worst end                        What moved it
@@ -61,6 +61,13 @@ r28    869706f  second revision,        1.475 ns   ``frame_count[7]``, from     
                                                                                     reading ``rows_read``; 0.155 ns
                                                                                     below the first revision, 0.475 ns
                                                                                     above the plan's 1.0 ns
+r30    b5011a9  first revision,         1.670 ns   ``frame_count[7]``, from         release 1.2: 442 spare cells in the
+                release 1.2                        ``record_taken``                 base; 0.040 ns above release 1.1
+r30    b5011a9  second revision,        2.747 ns   ``rows_read``                    release 1.2: the ECO on the base with
+                release 1.2                                                         spares; the frame counter's path from
+                                                                                    ``record_taken`` no longer the worst
+r30    b5011a9  third revision,         1.670 ns   ``frame_count[7]``, from         release 1.2: the metal fix on spares
+                release 1.2                        ``record_taken``                 touches no net of the loop
 =====  =======  ======================  =========  ===============================  =======================================
 
 The slack of r04 is an estimate before the clock tree. From r10 on, every
