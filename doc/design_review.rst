@@ -543,8 +543,8 @@ inputs or open outputs. It did not route the patch or run the sign-off.
        count enters the repeater chain that serves the decision gate alone.
        The stage stops on any slew, setup or hold miss of a changed net or
        a rise in the design's electrical misses.
-     - ``make rev3_layout_case`` (a patch at the decision gate stops with
-       the flops at 3.3 ns of slew); the third revision's sign-off
+     - ``make rev3_layout_case`` (the patch without its spare buffers stops
+       with the ``nor2`` at 2.97 ns of slew); the third revision's sign-off
        (electrical and slack) and ``make rev3_counts``
    * - DR34
      - Every spare flop hung on a gated leaf. The root gate's own flops

@@ -707,9 +707,9 @@ the first revision's final database
 #. The stage stops if any cell was added, removed, moved or resized, if a
    pin of a changed net is over the slew limit, if a path through one
    misses setup or hold, or if the design's count of slew, capacitance or
-   fanout misses grows (``make rev3_layout_case`` shows it stopping on a
-   patch that enters at the decision gate, where the flops would drive the
-   width of the band at 3.3 ns of slew).
+   fanout misses grows (``make rev3_layout_case`` shows it stopping on the
+   patch without its spare buffers, where the ``nor2`` drives the width of
+   the band at 2.97 ns of slew).
 #. The database is written as the variant's ``6_1_fill`` stage, and the
    flow's final report and GDS steps follow.
 

@@ -182,11 +182,9 @@ puts "metal ECO: tested count enters [$usable_gate getName] ([[$usable_gate getM
 
 # The new signal enters as far back towards the or4 as the repeaters that
 # carry the count serve that pin alone, so that it rides their wire across
-# the band. The or4 stands by its flops, far from the decision. Entered at
-# the decision itself (OCC_METAL_AT_LOAD, the bad case of the timing guard
-# below), the flops drove 1,250 um of wire at 3.3 ns of slew.
+# the band. The or4 stands by its flops, far from the decision.
 set patch_pin $usable_pin
-while {![info exists ::env(OCC_METAL_AT_LOAD)]} {
+while {1} {
   set net [$patch_pin getNet]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -307,8 +305,13 @@ proc source_of {net} {
 # gets nearest the load within a span of the last, so that no register or
 # two-input gate drives a long new wire.
 proc carry {driver load_pin name} {
-  # A buf_4 drives 300 um of met2 and met3 well inside the slew limit
+  # A buf_4 drives 300 um of met2 and met3 well inside the slew limit.
+  # OCC_METAL_NO_BUFFERS, the bad case of the timing guard below, leaves
+  # the buffers out.
   set span [ord::microns_to_dbu 300]
+  if {[info exists ::env(OCC_METAL_NO_BUFFERS)]} {
+    set span [expr {1 << 40}]
+  }
   lassign [centre [$load_pin getInst]] load_x load_y
   set current $driver
   set index 0

@@ -199,7 +199,7 @@ The project needs these installed tools:
 | `make rev3_rtl`, `make rev3_synth`, `make rev3_function`, `make rev3_coverage` | the third revision's patched RTL (`eco/occ_rev3.patch`), its synthesis, its lock, design and bench checks, and its mutants and coverage |
 | `make rev3_bench_case` | the bench on the first revision's RTL with the third revision's records, which must fail |
 | `make rev3_gds`, `make rev3_counts`, `make rev3_checks` | the third revision's metal stage on spares and its GDS, its counts against the base (all zero) with the spares used, and its own checks (`doc/eco.rst`, "Third revision") |
-| `make rev3_layout_case` | the metal stage on a patch at the decision gate, which its timing guard must stop |
+| `make rev3_layout_case` | the metal stage without its spare buffers, which its timing guard must stop |
 | `make -k own_checks` | the project's own checks and their bad cases |
 | `make idle_power`, `make loop_slack`, `make clock_report` | own checks on the final layout |
 | `make loop_slack_tree` | the hold-or-advance loop's slack after the clock tree, with placement parasitics, to judge a floorplan before routing |
