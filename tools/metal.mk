@@ -63,18 +63,18 @@ routed_image_rev3: $(METAL_RESULTS)/6_final.def $(METAL_MARKED_CELLS) flow/layou
 	$(call draw_layout,$(METAL_RESULTS)/6_final.def,doc/images/$(DESIGN)_rev3_routed.png,1500,$(METAL_DIR)/routed_image.log)
 	@echo "doc/images/$(DESIGN)_rev3_routed.png generated from $(METAL_RESULTS)/6_final.def"
 
-# The timing guard of eco/metal.tcl must stop a patch that enters at the
-# decision gate, whose flops then drive the width of the band
+# The timing guard of eco/metal.tcl must stop a patch whose nor2 drives
+# the width of the band without the spare buffers
 METAL_CASE_FLOW = build/$(DESIGN)_rev3_case/flow
 .PHONY: rev3_layout_case
 rev3_layout_case: $(REPAIR_RESULTS)/6_final.odb
 	rm -rf $(METAL_CASE_FLOW)
 	mkdir -p $(METAL_CASE_FLOW)
 	$(ORFS) WORK_HOME=$(abspath $(METAL_CASE_FLOW)) FLOW_VARIANT=rev3_case run RUN_SCRIPT=$(CURDIR)/eco/metal.tcl \
-	  RUN_LOG_NAME_STEM=5_0_metal OCC_METAL_AT_LOAD=1 \
+	  RUN_LOG_NAME_STEM=5_0_metal OCC_METAL_NO_BUFFERS=1 \
 	  OCC_BASE_ODB=$(abspath $(REPAIR_RESULTS))/6_final.odb OCC_FLOW_DIR=$(CURDIR)/flow \
 	  OCC_SPARES_USED=$(abspath $(METAL_CASE_FLOW))/spares_used.txt > $(METAL_CASE_FLOW)/case.log 2>&1; test $$? -ne 0
 	grep '^metal ECO: slew ' $(METAL_CASE_FLOW)/case.log | head -n 3
 	grep -q '^Error: .*metal ECO: [0-9]* timing or slew misses on the changed nets' $(METAL_CASE_FLOW)/case.log
 	test ! -e $(METAL_CASE_FLOW)/results/sky130hd/$(DESIGN)/rev3_case/6_1_fill.odb
-	@echo "the metal ECO stopped on the patch at the decision gate, as it must"
+	@echo "the metal ECO stopped on the patch without buffers, as it must"
