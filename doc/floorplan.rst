@@ -450,7 +450,12 @@ starting utilization (36.25% to 36.78% of the core less the macros, and
 37.23% by the layout check, which counts tie cells) and 0.47 points to the
 placed one. The chains grow from 853 and 854 flops to 862 and 863. Of the
 68 spare flops, 57 hang on gated leaves, 9 on the root gate's net, one on
-the ungated clock and one on ``cfg_clk``.
+the ungated clock and one on ``cfg_clk``. Since 66 of the 68 spare flops
+are behind clock gates, the share of flops behind a gate stays at 96.75%
+(6,675 of 6,899 on the final netlist, against 6,609 of 6,831 without
+spares). Their inputs are tied, so they switch only with the clock of their
+leaf, and idle power reads 4.16% of the workload's standard-cell power,
+against 4.11% at release 1.1 (r30 and r28).
 
 The spares show in the checks as follows. The RTL and the synthesized
 netlist have none, since they are added in the layout. Equivalence sees
