@@ -657,10 +657,10 @@ Synthesis made that gate an ``and2b``, and the repairs of the layout made it
 an inverter and a ``nor2b`` in one layout and an ``or2_4`` in another, so the
 script finds it by what it reads and not by its type. The patch replaces
 the count at the start of the repeater chain that serves that gate alone
-(a ``buf_6`` 640 um west of the flops in the final layout) with
+(a ``buf_4`` about 680 um west of the flops in the release layout) with
 ``!(t1 | t2 | t3)``, from a spare ``or2`` and a spare ``nor2`` beside the
 flops. ``nothing_tested`` stays as it is for the vector select. A
-two-input spare can't drive 640 um, so four spare ``buf_4`` carry the new
+two-input spare can't drive 680 um, so four spare ``buf_4`` carry the new
 signal west, the first beside the ``nor2`` and each next one the spare
 buffer that gets nearest the load within 300 um of the last.
 
@@ -727,8 +727,8 @@ Results
 
 In the release 1.2 run (``runs/r30_release_1_2.rst``) the stage found the
 count entering a ``nor2b_1`` of the decision logic and the new signal
-entering a ``buf_4`` of its repeater chain beside the flops, and it used
-these spares:
+entering a ``buf_4`` of its repeater chain, about 680 um west of the flops,
+and it used these spares:
 
 ====================  ===========  =================================================
 Spare                 Cell         Use
