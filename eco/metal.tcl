@@ -268,9 +268,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-source [file join $::env(OCC_FLOW_DIR) global_route.tcl]
-global_route -start_incremental
-
 # A spare is do-not-touch, which also holds its connections, so the mark
 # is lifted for the edit and set again
 set ::touched {}
@@ -387,11 +384,49 @@ join_net [$last_gate findITerm B] [lindex $tested 3]
 lappend ::used $upper_gate $last_gate
 carry $last_gate $patch_pin rev3_two_or_more
 
+# Of a net and the nets before the buffers that drive it, the one with the
+# strongest driver, by the drive number of its cell. A repair buffer that
+# already drives many loads (one select has 15, on a buf_6) rose from 0.39
+# to 0.57 ns of slew with one more pin 100 um away; the net before it, on a
+# buf_12, takes that pin where it passes the buffer.
+proc drive {inst} {
+  if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> number]} {
+    return 0
+  }
+  return $number
+}
+proc strongest_copy {net} {
+  set original $net
+  set best $net
+  set best_drive -1
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[drive $driver] > $best_drive} {
+      set best $net
+      set best_drive [drive $driver]
+    }
+    if {![is_buffer $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  puts "metal ECO: [$best getName] carries the signal of [$original getName] to the copy"
+  return $best
+}
+
 # Revision byte 3: bit 9 of IDENTITY
 # The IDENTITY read select is a two-input gate that already drives two
 # loads, and 90 um more of wire took its slew to 0.74 ns. A spare of its
-# type rebuilds it beside the or2 from its own inputs, whose drivers are
-# strong.
+# type rebuilds it beside the or2 from its own inputs, each taken from the
+# net with the strongest driver ahead of its buffers.
 set read_data_old [$read_data_pin getNet]
 set select_gate [driver_of $identity_select]
 set select_pins {}
@@ -411,7 +446,7 @@ foreach {pin net} $select_pins {
 }
 set select_copy [nearest_spare [master_type $select_gate] $points]
 foreach {pin net} $select_pins {
-  join_net [$select_copy findITerm $pin] $net
+  join_net [$select_copy findITerm $pin] [strongest_copy $net]
 }
 set identity_copy [odb::dbNet_create $block rev3_identity_select]
 join_net [output_pin $select_copy] $identity_copy
@@ -420,46 +455,38 @@ join_net [$revision_gate findITerm B] $identity_copy
 lappend ::used $revision_gate $select_copy
 carry $revision_gate $read_data_pin rev3_read_data_9
 
-# Routes of the nets whose pins changed; every other wire stays
-set rerouted 0
-foreach name [dict keys $::touched] {
+# The nets whose pins changed lose their wires, so that each is routed
+# anew as one tree and no wire is left on a pin that went to another net.
+# Every other wire is held while they are routed in eco/metal_route.tcl,
+# since the router moves wires of a loaded design to make way: in release
+# 1.2 it lengthened a base net by the register port to 0.5014 ns of slew.
+set stream [open $::env(OCC_METAL_NETS) w]
+foreach name [lsort [dict keys $::touched]] {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  puts $stream $name
 }
-puts "metal ECO: $rerouted nets to route again"
-global_route -end_incremental
+close $stream
+puts "metal ECO: [dict size $::touched] nets to route anew"
 
-# The router cures antenna violations with diodes and load gates unless it
-# is held to metal bridges, and no cell may be added here
-set drc_report $::env(REPORTS_DIR)/5_metal_route_drc.rpt
-foreach {seed seconds} {0 3600 1 1800} {
-  detailed_route -output_drc $drc_report -verbose 1 -or_seed $seed -droute_time_limit $seconds -bridge_antennas
-  set stream [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  puts "metal ECO: detailed route with seed $seed leaves $violations violations"
-  if {$violations == 0} {
-    break
-  }
+# The cells as they were, for the check after routing that none was
+# added, removed, moved or resized
+set stream [open $::env(OCC_METAL_CELLS) w]
+foreach name [lsort [dict keys $before]] {
+  puts $stream [list $name [dict get $before $name]]
 }
+close $stream
 
-# No cell may be added, removed, moved or resized
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    puts "metal ECO: cell $name is new or changed"
-    incr changed
-  }
-}
-if {$changed > 0 || [llength [$block getInsts]] != [dict size $before]} {
-  error "metal ECO: $changed cells changed and [expr {[dict size $before] - [llength [$block getInsts]]}] removed"
-}
+# The base's slew, capacitance and fanout misses on placement estimates,
+# and the pins through which the changed paths are reported
+set stream [open $::env(OCC_METAL_STATE) w]
+puts $stream [list counts $before_counts \
+  usable_output [get_full_name [sta::db_to_sta_pin [output_pin $usable_gate]]] \
+  read_data_input [get_full_name [sta::db_to_sta_pin $read_data_pin]]]
+close $stream
 
 set stream [open $::env(OCC_SPARES_USED) w]
 foreach inst $::used {
@@ -467,56 +494,4 @@ foreach inst $::used {
 }
 close $stream
 
-# Paths through the changed logic, on the router's estimate
-estimate_parasitics -global_routing
-set usable_output [sta::db_to_sta_pin [output_pin $usable_gate]]
-set read_data_input [sta::db_to_sta_pin $read_data_pin]
-report_checks -path_delay max -through $usable_output -format full_clock_expanded -digits 3
-report_checks -path_delay min -through $usable_output -format full_clock_expanded -digits 3
-report_checks -path_delay max -to $read_data_input -digits 3
-report_checks -path_delay min -to $read_data_input -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Timing of the changed nets, on the router's estimate: every pin within
-# the slew limit, and no path through a changed net short of setup or hold,
-# since nothing but another spare or a layer change could mend it. The
-# design's counts of misses are compared on placement estimates, as at the
-# start.
-set slew_limit ""
-regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read [set stream [open $::env(OCC_SDC)]]] -> slew_limit
-close $stream
-if {$slew_limit eq ""} {
-  error "metal ECO: no design slew limit in $::env(OCC_SDC)"
-}
-set misses 0
-foreach name [dict keys $::touched] {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    set pin [sta::db_to_sta_pin $iterm]
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $slew_limit} {
-      puts "metal ECO: slew $slew ns at [get_full_name $pin]"
-      incr misses
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach property {slack_max slack_min} {
-        set slack [get_property $pin $property]
-        if {[string is double -strict $slack] && $slack < 0} {
-          puts "metal ECO: $property $slack ns at [get_full_name $pin]"
-          incr misses
-        }
-      }
-    }
-  }
-}
-if {$misses > 0} {
-  error "metal ECO: $misses timing or slew misses on the changed nets"
-}
-estimate_parasitics -placement
-set after [electrical_counts]
-if {[lindex $after 0] > [lindex $before_counts 0] || [lindex $after 1] > [lindex $before_counts 1]
-    || [lindex $after 2] > [lindex $before_counts 2]} {
-  error "metal ECO: slew, capacitance and fanout misses went from $before_counts to $after"
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_def $::env(OCC_METAL_EDIT_DEF)
