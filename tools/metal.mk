@@ -19,13 +19,46 @@ rev3_final: $(METAL_RESULTS)/6_final.def
 
 rev3_gds: $(METAL_GDS)
 
-# The patch mapped onto spares, and the changed nets routed again
-$(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc $(METAL_ECO)/spares_used.txt &: \
-  $(REPAIR_RESULTS)/6_final.odb $(FLOW_SDC) eco/metal.tcl flow/global_route.tcl flow/padding.tcl $(FLOW_SETTINGS)
+# The patch mapped onto spares in the base's final database: the patched
+# DEF without wires on the changed nets, their list, the cells as they were,
+# the base's miss counts and the spares used
+METAL_EDIT = $(METAL_ECO)/edit.def $(METAL_ECO)/nets.txt $(METAL_ECO)/cells.txt $(METAL_ECO)/state.txt $(METAL_ECO)/spares_used.txt
+METAL_FILES = OCC_METAL_EDIT_DEF=$(abspath $(1))/edit.def OCC_METAL_NETS=$(abspath $(1))/nets.txt \
+  OCC_METAL_CELLS=$(abspath $(1))/cells.txt OCC_METAL_STATE=$(abspath $(1))/state.txt \
+  OCC_SPARES_USED=$(abspath $(1))/spares_used.txt OCC_METAL_ROUTED_DEF=$(abspath $(1))/routed.def \
+  OCC_METAL_SPLICED_DEF=$(abspath $(1))/spliced.def OCC_METAL_SPLICE_NETS=$(abspath $(1))/splice_nets.txt
+
+$(METAL_EDIT) &: $(REPAIR_RESULTS)/6_final.odb $(FLOW_SDC) eco/metal.tcl $(FLOW_SETTINGS)
 	mkdir -p $(METAL_FLOW) $(METAL_ECO)
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/eco/metal.tcl RUN_LOG_NAME_STEM=5_0_metal \
-	  OCC_BASE_ODB=$(abspath $(REPAIR_RESULTS))/6_final.odb OCC_FLOW_DIR=$(CURDIR)/flow \
-	  OCC_SPARES_USED=$(abspath $(METAL_ECO))/spares_used.txt
+	  OCC_BASE_ODB=$(abspath $(REPAIR_RESULTS))/6_final.odb $(call METAL_FILES,$(METAL_ECO))
+	test -s $(METAL_ECO)/edit.def
+
+# The changed nets routed in a session where every other net is held, in
+# rounds that each let go the held nets within a wider margin of the last
+# round's violations
+METAL_MARGINS = 0 1 3 6
+define METAL_ROUTE
+rm -f $(1)/release.txt $(1)/routed.def; cp $(1)/edit.def $(1)/route_input.def; \
+for margin in $(METAL_MARGINS); do \
+  $(ORFS) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/eco/metal_route.tcl \
+    RUN_LOG_NAME_STEM=5_1_metal_route_$$margin OCC_METAL_MARGIN=$$margin \
+    OCC_METAL_LAST_ROUND=$$(test $$margin = $(lastword $(METAL_MARGINS)) && echo 1 || echo 0) \
+    OCC_METAL_RELEASE=$(abspath $(1))/release.txt OCC_METAL_ROUTE_INPUT=$(abspath $(1))/route_input.def \
+    OCC_METAL_ROUND_DEF=$(abspath $(1))/round.def $(call METAL_FILES,$(1)) || exit 1; \
+  test -s $(1)/routed.def && break; \
+  python3 eco/splice_nets.py $(1)/edit.def $(1)/round.def $(1)/splice_nets.txt $(1)/route_input.def || exit 1; \
+done; test -s $(1)/routed.def
+endef
+
+$(METAL_ECO)/routed.def $(METAL_ECO)/splice_nets.txt &: $(METAL_EDIT) eco/metal_route.tcl $(FLOW_SETTINGS)
+	$(call METAL_ROUTE,$(METAL_ECO),$(METAL_FLOW),rev3)
+
+# Their wires taken into the patched DEF, which is checked and saved
+$(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc &: $(METAL_ECO)/routed.def $(METAL_ECO)/splice_nets.txt eco/splice_nets.py eco/metal_check.tcl
+	python3 eco/splice_nets.py $(METAL_ECO)/edit.def $< $(METAL_ECO)/splice_nets.txt $(METAL_ECO)/spliced.def
+	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/eco/metal_check.tcl RUN_LOG_NAME_STEM=5_2_metal_check \
+	  $(call METAL_FILES,$(METAL_ECO))
 	test -s $(METAL_RESULTS)/6_1_fill.odb
 
 # Final database, DEF, netlist and SPEF as the base flow writes them
@@ -69,11 +102,16 @@ METAL_CASE_FLOW = build/$(DESIGN)_rev3_case/flow
 .PHONY: rev3_layout_case
 rev3_layout_case: $(REPAIR_RESULTS)/6_final.odb
 	rm -rf $(METAL_CASE_FLOW)
-	mkdir -p $(METAL_CASE_FLOW)
-	$(ORFS) WORK_HOME=$(abspath $(METAL_CASE_FLOW)) FLOW_VARIANT=rev3_case run RUN_SCRIPT=$(CURDIR)/eco/metal.tcl \
-	  RUN_LOG_NAME_STEM=5_0_metal OCC_METAL_NO_BUFFERS=1 \
-	  OCC_BASE_ODB=$(abspath $(REPAIR_RESULTS))/6_final.odb OCC_FLOW_DIR=$(CURDIR)/flow \
-	  OCC_SPARES_USED=$(abspath $(METAL_CASE_FLOW))/spares_used.txt > $(METAL_CASE_FLOW)/case.log 2>&1; test $$? -ne 0
+	mkdir -p $(METAL_CASE_FLOW)/eco
+	{ $(ORFS) WORK_HOME=$(abspath $(METAL_CASE_FLOW)) FLOW_VARIANT=rev3_case run RUN_SCRIPT=$(CURDIR)/eco/metal.tcl \
+	    RUN_LOG_NAME_STEM=5_0_metal OCC_METAL_NO_BUFFERS=1 \
+	    OCC_BASE_ODB=$(abspath $(REPAIR_RESULTS))/6_final.odb $(call METAL_FILES,$(METAL_CASE_FLOW)/eco) \
+	  && { $(call METAL_ROUTE,$(METAL_CASE_FLOW)/eco,$(METAL_CASE_FLOW),rev3_case); } \
+	  && python3 eco/splice_nets.py $(METAL_CASE_FLOW)/eco/edit.def $(METAL_CASE_FLOW)/eco/routed.def \
+	    $(METAL_CASE_FLOW)/eco/splice_nets.txt $(METAL_CASE_FLOW)/eco/spliced.def \
+	  && $(ORFS) WORK_HOME=$(abspath $(METAL_CASE_FLOW)) FLOW_VARIANT=rev3_case run RUN_SCRIPT=$(CURDIR)/eco/metal_check.tcl \
+	    RUN_LOG_NAME_STEM=5_2_metal_check $(call METAL_FILES,$(METAL_CASE_FLOW)/eco); \
+	} > $(METAL_CASE_FLOW)/case.log 2>&1; test $$? -ne 0
 	grep '^metal ECO: slew ' $(METAL_CASE_FLOW)/case.log | head -n 3
 	grep -q '^Error: .*metal ECO: [0-9]* timing or slew misses on the changed nets' $(METAL_CASE_FLOW)/case.log
 	test ! -e $(METAL_CASE_FLOW)/results/sky130hd/$(DESIGN)/rev3_case/6_1_fill.odb
