@@ -669,9 +669,13 @@ register drives bit 9 of the read data during an ``IDENTITY`` read, so a
 spare ``or2`` adds the IDENTITY read select to the data input of
 ``read_data[9]``. The select is a ``nor2_2`` that already drives two loads,
 and the 90 um to the nearest cluster took its slew to 0.74 ns, so a spare
-``nor2`` rebuilds it beside the ``or2`` from the same two inputs, which
-``bufbuf_8`` cells drive. The fix takes eight spares: two ``or2_2``, two
-``nor2_2`` and four ``buf_4``.
+``nor2`` rebuilds it beside the ``or2`` from the same two inputs. Each input
+is taken from the net with the strongest driver ahead of its buffers: one
+from its own ``bufbuf_8`` net, the other from the ``buf_12`` net ahead of a
+``buf_6`` that drives the select to 15 register read gates, where the
+copy's pin took that ``buf_6`` from 0.39 to 0.57 ns of slew by the flow's
+extraction. The fix takes eight spares: two ``or2_2``, two ``nor2_2`` and
+four ``buf_4``.
 
 The second revision's cone copy is not used here. The registers whose next
 state changes are the label, fetch and vector bits of the output queue, and
@@ -683,33 +687,47 @@ what shows the hand-mapped patch to be right.
 Steps
 ~~~~~
 
-``eco/metal.tcl`` runs in one session of the flow (variant ``rev3``) on
-the first revision's final database
+The stage runs in sessions of the flow (variant ``rev3``) on the first
+revision's final database
 (``build/occ/flow/results/sky130hd/occ/repair/6_final.odb``):
 
-#. Each point of the patch is found by query from registers that keep
-   their RTL names: the ``or4`` of ``context_tested``, the gate input where
-   its signal (through buffers and inverters, in either polarity) meets
-   ``background_tested``, the first repeater of the chain that serves that
-   input alone, and the data inputs of ``read_data[9]`` and
-   ``identity_read``. Each must be found exactly once.
-#. For every gate of the patch the unused spare of its type with the least
-   wire to the drivers of its inputs is taken, counting the wire to its
+#. ``eco/metal.tcl`` finds each point of the patch by query from registers
+   that keep their RTL names: the ``or4`` of ``context_tested``, the gate
+   input where its signal (through buffers and inverters, in either
+   polarity) meets ``background_tested``, the first repeater of the chain
+   that serves that input alone, and the data inputs of ``read_data[9]``
+   and ``identity_read``. Each must be found exactly once.
+#. For every gate of the patch it takes the unused spare of its type with
+   the least wire to the drivers of its inputs, counting the wire to its
    load too where the load is within 300 um. A load further away is reached
    through spare buffers. A weak existing driver that would drive a long
    new wire is rebuilt by a spare of its own type from its inputs.
-#. The incremental global route starts, the spare's inputs leave the tie
-   net and join the patch nets, and the changed load pins move to the new
-   outputs.
-#. Every net whose pins changed loses its wires, the incremental global
-   route ends, and detailed routing routes them, with antenna faults cured
-   by metal bridges only. Filler cells stay, since no cell moves.
-#. The stage stops if any cell was added, removed, moved or resized, if a
-   pin of a changed net is over the slew limit, if a path through one
-   misses setup or hold, or if the design's count of slew, capacitance or
-   fanout misses grows (``make rev3_layout_case`` shows it stopping on the
-   patch without its spare buffers, where the ``nor2`` drives the width of
-   the band at 2.97 ns of slew).
+#. The spares' inputs leave the tie net and join the patch nets, and the
+   changed load pins move to the new outputs. Every net whose pins changed
+   loses its wires, and the patched design is written as a DEF with the
+   list of those nets and of the cells as they were.
+#. ``eco/metal_route.tcl`` reads that DEF in a session of its own, turns
+   every other net into a special net with special wires of the same
+   shapes, and routes the changed nets among them, with antenna faults
+   cured by metal bridges only. The router moves the wires of a loaded
+   design to make way, which in release 1.2 lengthened the base net
+   ``_01637_`` by the register port to 0.5014 ns of slew; held as special
+   wires, they can't move.
+#. Where the route leaves violations, the held nets named in them or with
+   wire within a margin of them (0, 1, 3 and then 6 um) are let go, and the
+   next round routes them too, from their own wires and the last round's
+   wires of the others. The stage stops if the last round leaves any.
+#. ``eco/splice_nets.py`` puts the wires of the routed nets into the
+   patched DEF, in place of their entries; every other net keeps the
+   first revision's wires.
+#. ``eco/metal_check.tcl`` reads the spliced DEF and extracts it. It stops
+   if any cell was added, removed, moved or resized, if a pin of a routed
+   net is over the slew limit, if a path through one misses setup or hold,
+   or if the design's count of slew, capacitance or fanout misses on
+   placement estimates grows (``make rev3_layout_case`` shows it stopping
+   on the patch without its spare buffers, where the ``nor2`` drives the
+   width of the band at 4.03 ns of slew). Filler cells stay, since no cell
+   moves.
 #. The database is written as the variant's ``6_1_fill`` stage, and the
    flow's final report and GDS steps follow.
 
