@@ -743,7 +743,7 @@ since no diode or buffer can be added.
 Results
 ~~~~~~~
 
-In the release 1.2 run (``runs/r30_release_1_2.rst``) the stage found the
+In the release 1.2 run (``runs/r31_release_1_2.rst``) the stage found the
 count entering a ``nor2b_1`` of the decision logic and the new signal
 entering a ``buf_4`` of its repeater chain, about 680 um west of the flops,
 and it used these spares:
@@ -761,18 +761,30 @@ Spare                 Cell         Use
 ``spare_5_6``         ``or2_2``    bit 9 of the read data
 ====================  ===========  =================================================
 
+The route took three rounds. The first, with every other net held, left
+10 violations where the new nets reach the spares' pins by the register
+port (``more nets than tracks``); 24 held nets named in them or touching
+them were let go, and the second round left 2; 8 more within 1 um were let
+go, and the third round was clean. So 52 nets were routed: the 20 changed
+ones and 32 neighbours let go. The global route of the first round ended 3
+tracks over on the 20 nets.
+
 Sign-off's ``frozen`` check, with ``base_layers``, ports, pins, pin order,
 outline and clock tree held against the first revision's final layout,
-passes: no cell is added, removed, moved or resized, and 334 nets changed
-their wiring, 20 of them routed by the stage and the rest moved by the
-router. Equivalence of the final netlist with the synthesized patched RTL
-passes, as do the bench, gate simulation, coverage (99.68% of lines and
+passes: no cell is added, removed, moved or resized, and 34 nets changed
+their wiring. Equivalence of the final netlist with the synthesized patched
+RTL passes, as do the bench, gate simulation, coverage (99.68% of lines and
 99.44% of branches) and sign-off's mutants (27 of 30 and 19 of 20). Setup
-is +0.372 ns and hold +0.053 ns, as in the first revision, and the loop
-keeps 1.670 ns. Two pins of the base net ``_01637_`` by the register port
-end at 0.5014 ns of slew against 0.5 ns: the router moved that net, at
-0.469 ns in the first revision, while it routed the read-data net of
-``read_data[9]`` to its spare ``or2``. The miss is listed in
-``signoff/pending``. The stage's guard looks only at the nets that it
-changed, and the flow's own extraction reads base nets up to 4% above
-sign-off, too far apart for a check on all nets to settle a 1.4 ps miss.
+is +0.378 ns and hold +0.053 ns, the worst slew is the first revision's
+SRAM address pin at 0.383 ns, and the loop keeps 1.669 ns. Every check but
+the die area passes.
+
+Release 1.2's first run (``runs/r30_release_1_2.rst``) routed the changed
+nets in the loaded design, where sign-off counted 334 nets with changed
+wiring against the stage's 20: the router moved base nets to make way. One
+of them, ``_01637_`` by the register port, went from 0.469 ns of slew in
+the first revision to 0.5014 ns, 1.4 ps over the limit. With the other
+wires held, that net keeps the first revision's wires and slew. The flow's
+extraction reads it at 0.504 ns in both revisions, against sign-off's
+0.469, so the stage judges only the nets that it routed by that extraction,
+and sign-off judges the rest.

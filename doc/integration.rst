@@ -25,8 +25,8 @@ handoff_rev3``. Software can tell them apart by the revision byte of
 
 What the top sees of the difference is small. The mean ``core_clk``
 arrival at the registers is 3.569 ns at the slow corner in the first
-revision, 3.580 ns in the second and 3.570 ns in the third (release run
-r30); each revision's timing models carry its own. The first and third
+revision, 3.580 ns in the second and 3.571 ns in the third (release run
+r31); each revision's timing models carry its own. The first and third
 revisions have eight scan chains of 862 and 863 flops, 68 of them spare
 flops. The second revision's 10 new flops sit in the same chains, which
 then hold 862 to 871 flops, so a test program takes each chain's length from

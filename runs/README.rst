@@ -274,12 +274,21 @@ figure on a path through a macro is an estimate.
      - n/a
      - 414,723 with taps after the tree (plan)
    * - :doc:`r30_release_1_2`
-     - b5011a9 (release 1.2)
+     - b5011a9 (release 1.2-rc1)
      - all three revisions from a clean checkout; whole sign-off of each (recorded), hand-off views, own checks
      - +0.372; second revision +0.139; third +0.372
      - 0.0; 0.0; 0.0
      - +0.053; +0.053; +0.053
      - 887 (first revision); 224 (second, ECO route); 2 (third, metal route)
+     - 0 (kit deck), all three
+     - 466,137; 468,956; 466,137
+   * - :doc:`r31_release_1_2`
+     - 060edc4 (release 1.2)
+     - all three revisions from a clean checkout, the third with its changed nets routed among held wires; whole sign-off of each (recorded), hand-off views, own checks
+     - +0.372; second revision +0.139; third +0.378
+     - 0.0; 0.0; 0.0
+     - +0.053; +0.053; +0.053
+     - 887 (first revision); 224 (second, ECO route); 3 (third, first metal route round)
      - 0 (kit deck), all three
      - 466,137; 468,956; 466,137
 

@@ -62,12 +62,16 @@ r28    869706f  second revision,        1.475 ns   ``frame_count[7]``, from     
                                                                                     below the first revision, 0.475 ns
                                                                                     above the plan's 1.0 ns
 r30    b5011a9  first revision,         1.670 ns   ``frame_count[7]``, from         release 1.2: 442 spare cells in the
-                release 1.2                        ``record_taken``                 base; 0.040 ns above release 1.1
+                release 1.2-rc1                    ``record_taken``                 base; 0.040 ns above release 1.1
 r30    b5011a9  second revision,        2.747 ns   ``rows_read``                    release 1.2: the ECO on the base with
-                release 1.2                                                         spares; the frame counter's path from
+                release 1.2-rc1                                                     spares; the frame counter's path from
                                                                                     ``record_taken`` no longer the worst
 r30    b5011a9  third revision,         1.670 ns   ``frame_count[7]``, from         release 1.2: the metal fix on spares
-                release 1.2                        ``record_taken``                 touches no net of the loop
+                release 1.2-rc1                    ``record_taken``                 touches no net of the loop
+r31    060edc4  third revision,         1.669 ns   ``frame_count[7]``, from         release 1.2: the metal fix routed
+                release 1.2                        ``record_taken``                 among held wires; 1 ps below r30,
+                                                                                    not traced; the first and second
+                                                                                    revisions repeat r30's figures
 =====  =======  ======================  =========  ===============================  =======================================
 
 The slack of r04 is an estimate before the clock tree. From r10 on, every

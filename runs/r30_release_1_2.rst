@@ -8,7 +8,8 @@ routed database, the second revision's patch, synthesis and ECO layout on
 that base, the third revision's patch, synthesis and metal stage on spares,
 the hand-off views of all three, and then the whole sign-off (recorded) and
 the own checks of each. It ended with exit status 0 after 45 minutes.
-Commit b5011a9 is release 1.2. The checkout has no ``../shared``, so the
+Commit b5011a9 was release 1.2 until r31, which closed the third
+revision's slew row; it is now release 1.2-rc1. The checkout has no ``../shared``, so the
 lock check had nothing to compare and reads not applicable; ``signoff
 lock`` in the repository passes.
 

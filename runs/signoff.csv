@@ -46,11 +46,11 @@ occ_metal,die_area_um2,3.03048e+06
 occ_metal,die_aspect,1.39952
 occ_metal,excepted_endpoints,232
 occ_metal,exceptions,9
-occ_metal,hold_slack_ns,0.052866
+occ_metal,hold_slack_ns,0.052649
 occ_metal,max_delays_ns,11.695
 occ_metal,period_ns,11.695
-occ_metal,power_mw,121.665
-occ_metal,setup_slack_ns,0.371957
+occ_metal,power_mw,121.662
+occ_metal,setup_slack_ns,0.377566
 occ_metal,synth_cells,26200
 occ_metal,timed_endpoints,30095
-occ_metal,wire_length_um,2.38911e+06
+occ_metal,wire_length_um,2.38982e+06

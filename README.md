@@ -22,13 +22,17 @@ are 50 um wide.
 
 ## Status
 
-Release 1.2 is commit b5011a9, the commit of one `make -j 2 signoff
+Release 1.2 is commit 060edc4, the commit of one `make -j 2 signoff
 NUM_CORES=8` from a clean checkout, which rebuilt all three revisions, their
 hand-off views, their whole sign-off and every own check
-([r30](runs/r30_release_1_2.rst)). The figures below come from that run.
-**No revision is signed off:** all three end `SIGNOFF OPEN`. The first and
-second revisions are open only on the die area; the third also on two pins
-of one base net that are 1.4 ps over the slew limit, which stays listed.
+([r31](runs/r31_release_1_2.rst)). The figures below come from that run.
+**No revision is signed off:** all three end `SIGNOFF OPEN`, each open only
+on the die area. The first run of release 1.2 (commit b5011a9,
+[r30](runs/r30_release_1_2.rst)) left the third revision also open on two
+pins of one base net at 0.5014 ns of slew; the metal stage now routes the
+changed nets with every other wire held, and that row is closed. Commits
+after 060edc4 change only records, documents, the README and the text of
+two pending rows.
 
 - First revision, now with 442 spare cells in 34 clusters
   (`doc/floorplan.rst`, "Spare cells"): every check passes but the goal on
@@ -43,12 +47,12 @@ of one base net that are 1.4 ps over the slew limit, which stays listed.
 - Third revision (a block that tests fewer than two candidates is labeled
   normal), made in metal only on the first revision's final layout: the
   patch takes eight spares (two `or2`, two `nor2` and four `buf_4`), and no
-  cell is added, removed, moved or resized. Setup +0.372 ns, hold +0.053 ns,
-  `frozen` with `base_layers` passes (0 cells added, removed, moved or
-  resized; 334 nets routed again), equivalence with the patched RTL passes,
-  and every own check passes (loop slack 1.670 ns). Open: two pins of base
-  net `_01637_` at 0.5014 ns of slew against 0.5 ns, moved by the router
-  beside the patch ([r30](runs/r30_release_1_2.rst)).
+  cell is added, removed, moved or resized. The stage routes the changed
+  nets with every other wire held, so only 34 nets change their wiring
+  (334 in r30). Every check passes but the die area: setup +0.378 ns, hold
+  +0.053 ns, worst slew 0.383 ns (an SRAM pin, as in the first revision),
+  `frozen` with `base_layers`, equivalence with the patched RTL, DRC and
+  LVS; every own check passes (loop slack 1.669 ns).
 - Mutant survivors: seven of the second revision's eleven got tests that
   catch them and four are argued unobservable (`tb/README.rst`, "Mutants");
   no mutant of the third revision's draws lies on a line of its patch.
@@ -61,26 +65,26 @@ of one base net that are 1.4 ps over the slew limit, which stays listed.
 
 | Target (specification) | First revision | Second revision | Third revision | Run |
 |---|---|---|---|---|
-| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.372 ns | passes, worst +0.139 ns | passes, worst +0.372 ns | [r30](runs/r30_release_1_2.rst) |
-| hold at ff and ss, 50 ps uncertainty | passes, worst +0.053 ns | passes, worst +0.053 ns | passes, worst +0.053 ns | [r30](runs/r30_release_1_2.rst) |
-| hold-or-advance loop keeps 1.0 ns of setup slack | 1.670 ns | 2.747 ns | 1.670 ns | `make loop_slack`, [loop history](runs/loop_history.rst) |
-| about 33,000 cells, `CANDIDATES` 6 to 8 | 26,160 cells after synthesis (sign-off's count), 6,831 registers; 466,137 um2 on the final layout with 442 spares | 26,331 cells, 6,841 registers; 468,956 um2 | 26,200 cells, 6,831 registers; 466,137 um2 (the first revision's cells) | [r30](runs/r30_release_1_2.rst) |
+| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.372 ns | passes, worst +0.139 ns | passes, worst +0.378 ns | [r31](runs/r31_release_1_2.rst) |
+| hold at ff and ss, 50 ps uncertainty | passes, worst +0.053 ns | passes, worst +0.053 ns | passes, worst +0.053 ns | [r31](runs/r31_release_1_2.rst) |
+| hold-or-advance loop keeps 1.0 ns of setup slack | 1.670 ns | 2.747 ns | 1.669 ns | `make loop_slack`, [loop history](runs/loop_history.rst) |
+| about 33,000 cells, `CANDIDATES` 6 to 8 | 26,160 cells after synthesis (sign-off's count), 6,831 registers; 466,137 um2 on the final layout with 442 spares | 26,331 cells, 6,841 registers; 468,956 um2 | 26,200 cells, 6,831 registers; 466,137 um2 (the first revision's cells) | [r31](runs/r31_release_1_2.rst) |
 | 46% starting utilization | 36.78% with the spares (36.25% without), listed miss | the same outline | the same outline | `make check_layout` |
 | outline at 46%: die at most 2,830,000 um2 | 3,030,478 um2, listed miss after four outlines ([r19](runs/r19_turned_macros.rst), [r20](runs/r20_rows_at_46.rst), [r29](runs/r29_columns.rst), [r22](runs/r22_present_congestion.rst)) | the same outline, listed | the same outline, listed | sign-off `goals` |
 | outline aspect at most 1.4:1 | 1.3995 | the same | the same | sign-off `goals` |
 | throughput: at most 14,843 cycles per full-width block row | 13,770; pans 13,818 and 13,912 | 13,770; 9,606 and 8,528 with 30% and 70% of the vectors out of reach | 13,770, as the first | bench `+test=workload`, `model/row_cycles.py` |
-| static IR drop at most 3% per rail | 0.041% | 0.041% | 0.041% | [r30](runs/r30_release_1_2.rst) |
+| static IR drop at most 3% per rail | 0.041% | 0.041% | 0.041% | [r31](runs/r31_release_1_2.rst) |
 | idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.16% | 4.16% | 4.16% | `make idle_power` |
 | at least 90% of flops behind clock gates | 96.75% (6,609 of 6,831, synthesized netlist) | 96.76% (6,685 of 6,909, with spares) | 96.75% (6,675 of 6,899, with spares) | `make check_gating` |
 | full scan, eight chains within 5% | 8 chains of 862 and 863, all shift | 8 chains of 862 to 871, all shift | as the first, all shift | `make scan_shift` |
 | record within 11 cycles of its last row address | asserted in every bench run | asserted in every bench run | asserted in every bench run | bench |
 | port budgets, skew at port registers | pass (skew 0.196 ns of 0.5) | pass (0.202 ns) | pass (0.195 ns) | sign-off `sdc`, `clocks` |
-| slew, capacitance, fanout; register clock slew | pass (worst slew 0.383 ns, clock slew 139 ps) | pass (worst slew 0.387 ns, clock slew 142 ps) | 2 pins at 0.5014 ns, listed (clock slew 142 ps) | [r30](runs/r30_release_1_2.rst) |
-| DRC, LVS, antennas, routing | pass | pass | pass | [r30](runs/r30_release_1_2.rst) |
+| slew, capacitance, fanout; register clock slew | pass (worst slew 0.383 ns, clock slew 139 ps) | pass (worst slew 0.387 ns, clock slew 142 ps) | pass (worst slew 0.383 ns, clock slew 140 ps) | [r31](runs/r31_release_1_2.rst) |
+| DRC, LVS, antennas, routing | pass | pass | pass | [r31](runs/r31_release_1_2.rst) |
 | testbench, every port every cycle; gate-level runs | 12 runs and gate simulation pass | 12 runs and gate simulation pass | 12 runs and gate simulation pass | sign-off `bench`, `gatesim` |
-| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | 99.69% and 99.46%; 27 of 30 and 19 of 20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | [r30](runs/r30_release_1_2.rst) |
+| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | 99.69% and 99.46%; 27 of 30 and 19 of 20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | [r31](runs/r31_release_1_2.rst) |
 | no control output unknown after reset (four-state) | none on the RTL, placed and final netlists | none on the final netlist | none on the final netlist | `make xcheck_final` |
-| ECO: pins and clock tree frozen; at most 300 cells moved or resized; new flops on existing leaves and chains | n/a | `frozen` passes; 0 moved and 0 resized; 10 flops on existing leaves and chains | `frozen` with `base_layers` passes: no cell added, removed, moved or resized | sign-off `frozen`, `goals` |
+| ECO: pins and clock tree frozen; at most 300 cells moved or resized; new flops on existing leaves and chains | n/a | `frozen` passes; 0 moved and 0 resized; 10 flops on existing leaves and chains | `frozen` with `base_layers` passes: no cell added, removed, moved or resized; 34 nets rerouted | sign-off `frozen`, `goals` |
 | ECO: macros and power grid frozen | n/a | passes | passes | `make check_frozen` |
 | pin edges, layers met1 to met5, power on met4 and met5; spare clusters | held by the layout check in CI | the same | the same | `make check_layout` |
 
@@ -110,7 +114,8 @@ which sign-off counts as one cell removed and one added.
 
 | Release | Commit | Run | First revision | Second revision | Third revision | Open rows (`signoff/pending`) |
 |---|---|---|---|---|---|---|
-| 1.2 | b5011a9 | [r30](runs/r30_release_1_2.rst), 45 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:electrical`, 2 pins at 0.5014 ns (third) |
+| 1.2 | 060edc4 | [r31](runs/r31_release_1_2.rst), 52 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
+| 1.2-rc1 | b5011a9 | [r30](runs/r30_release_1_2.rst), 45 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:electrical`, 2 pins at 0.5014 ns (third) |
 | 1.1 | 869706f | [r28](runs/r28_release_1_1.rst), 36 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 29 checks pass; every own check passes | none | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second) |
 | 1.0 | 26c8eb3 | [r26](runs/r26_release_1_0.rst), 38 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | none | as 1.1, and `occ_eco:electrical`, 21 slew pins (worst 0.884 ns) at the slow corner and one at the typical corner |
 
@@ -119,11 +124,16 @@ clean checkout. Release 1.2 rebuilt and checked the hand-off views of all
 three revisions: `build/occ/handoff`, `build/occ_rev2/handoff` and
 `build/occ_rev3/handoff`, each with the GDS, LEF abstract, netlist, Liberty
 and SPEF at the three sign-off corners, the three SDC files and the README
-(`doc/handoff.rst`). Its counts, by sign-off: the second revision 730 cells added, 295 removed, none moved or resized, 10 flops added and 3,508 nets with changed wiring; the third revision no cell added, removed, moved or resized, 334 nets with changed wiring and 8 spares used (two `or2_2`, two `nor2_2`, four `buf_4`). Loop slack: 1.670 ns in the first and third revisions, 2.747 ns in the second. Release 1.1 had 762 cells added, 278
+(`doc/handoff.rst`). Its counts, by sign-off: the second revision 730 cells added, 295 removed, none moved or resized, 10 flops added and 3,508 nets with changed wiring; the third revision no cell added, removed, moved or resized, 34 nets with changed wiring and 8 spares used (two `or2_2`, two `nor2_2`, four `buf_4`). Loop slack: 1.670 ns in the first revision, 2.747 ns in the second and 1.669 ns in the third. Release 1.1 had 762 cells added, 278
 removed, none moved or resized and 3,115 nets routed again in the second
 revision, and loop slack 1.630 ns and 1.475 ns. Release 1.0 had 4,536
 cells added, 526 removed, 6 moved, 13 resized and 13 flops added, and loop
 slack 1.494 ns.
+
+Release 1.2's first run, 1.2-rc1 (commit b5011a9, [r30](runs/r30_release_1_2.rst)),
+left the third revision open on two pins at 0.5014 ns of slew, and counted
+334 nets with changed wiring in it and setup +0.372 ns; the first and
+second revisions' figures are those of release 1.2.
 
 Earlier runs of release 1.0: commit 09a8109 ([r23](runs/r23_release_1_0.rst)),
 in which the second revision had no layout, and commit f98bb33
