@@ -115,3 +115,8 @@ max = 1.4
 [[goal]]
 figure = "die_area_um2"
 max = 2830000
+
+# sustained workload at the typical corner, the macro allowance above included
+[[goal]]
+figure = "power_mw"
+max = 105.0
