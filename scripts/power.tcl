@@ -1,16 +1,28 @@
-# Power of the final netlist for one activity file (openroad)
+# Power of a netlist for one activity file (openroad)
 
 foreach lef $::env(OCC_LEFS) { read_lef $lef }
 foreach lib $::env(OCC_LIBS) { read_liberty $lib }
-read_verilog $::env(OCC_NETLIST)
-link_design occ
-read_spef $::env(OCC_SPEF)
+
+# A layout before routing is read as DEF, with wires estimated from the
+# placement
+if {[info exists ::env(OCC_DEF)] && $::env(OCC_DEF) ne ""} {
+    read_def $::env(OCC_DEF)
+} else {
+    read_verilog $::env(OCC_NETLIST)
+    link_design occ
+    read_spef $::env(OCC_SPEF)
+}
 
 set scan_held 1
 source constraints/occ_func.sdc
 set_propagated_clock [all_clocks]
 
-report_parasitic_annotation
+if {[info exists ::env(OCC_DEF)] && $::env(OCC_DEF) ne ""} {
+    source $::env(OCC_WIRE_RC)
+    estimate_parasitics -placement
+} else {
+    report_parasitic_annotation
+}
 
 # Activity of every leaf pin from the simulated activity of its net. The
 # simulator gives nets only, and read_saif wants pins and finds no instance
@@ -51,3 +63,16 @@ puts [format "power: total_mw %.4f" [expr {$total * 1e3}]]
 puts [format "power: macro_mw %.4f" [expr {$macro * 1e3}]]
 puts [format "power: cells_mw %.4f" [expr {($total - $macro - $pad) * 1e3}]]
 puts [format "power: clock_mw %.4f" [expr {[lindex $groups 15] * 1e3}]]
+
+# Each instance's power, for the breakdown
+if {[info exists ::env(OCC_INSTANCES)] && $::env(OCC_INSTANCES) ne ""} {
+    set file [open $::env(OCC_INSTANCES) w]
+    puts $file "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [get_cells *] {
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} continue
+        lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+        puts $file [join [list [get_full_name $inst] [get_name $cell] $internal $switching $leakage $total] "\t"]
+    }
+    close $file
+}
