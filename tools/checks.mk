@@ -98,3 +98,26 @@ power_activity:
 	  --activity $(POWER_SIM_DIR)/idle.saif --activity-scope occ_idle_tb.dut --activity-from $(IDLE_FROM_NS)000 \
 	  > $(POWER_SIM_DIR)/idle_sim.log 2>&1; \
 	  python3 scripts/sim_verdict.py --tag IDLE --prefix idle: --status $$? $(POWER_SIM_DIR)/idle_sim.log
+
+# Power after the clock tree, for judging a change before routing: the
+# tree's netlist runs the workload, and its power is taken with wires
+# estimated from the placement (make power_tree)
+POWER_TREE_DIR = $(FLOW_DIR)/power_tree
+
+.PHONY: power_tree
+power_tree: $(FLOW_RESULTS)/4_cts.odb
+	mkdir -p $(POWER_TREE_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_3_def \
+	  OCC_ODB=$(abspath $(FLOW_RESULTS))/4_cts.odb OCC_DEF=$(abspath $(POWER_TREE_DIR))/occ_cts.def \
+	  OCC_VERILOG=$(abspath $(POWER_TREE_DIR))/occ_cts.v
+	$(POWER_SIM) --top occ_tb $(POWER_TREE_DIR)/occ_cts.v $(CHECK_SIM_MACROS) tb/occ_tb.sv +test=workload \
+	  --activity $(POWER_TREE_DIR)/workload.saif --activity-scope occ_tb.dut --activity-from $(WORKLOAD_FROM_PS) \
+	  > $(POWER_TREE_DIR)/workload_sim.log 2>&1; \
+	  python3 scripts/sim_verdict.py --tag BENCH --prefix FIGURE --status $$? $(POWER_TREE_DIR)/workload_sim.log
+	python3 scripts/net_activity.py --scope occ_tb/dut $(POWER_TREE_DIR)/workload.saif $(POWER_TREE_DIR)/workload.act
+	OCC_DEF=$(abspath $(POWER_TREE_DIR))/occ_cts.def OCC_WIRE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  OCC_INSTANCES=$(POWER_TREE_DIR)/instances.tsv \
+	  $(call check_openroad,scripts/power.tcl,$(POWER_CORNER),,,$(POWER_TREE_DIR)/power.log,$(POWER_TREE_DIR)/workload.act)
+	grep '^power: ' $(POWER_TREE_DIR)/power.log
+	python3 scripts/power_breakdown.py $(POWER_TREE_DIR)/instances.tsv $(POWER_TREE_DIR)/occ_cts.v \
+	  --activity $(POWER_TREE_DIR)/workload.act | tee $(POWER_TREE_DIR)/breakdown.rpt
