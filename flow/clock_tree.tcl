@@ -94,8 +94,9 @@ while {$enable_net ne "NULL"} {
 # SRAM clock pins
 # The tree builder puts macro clock pins on a tree of their own, which comes
 # out far earlier than the leaf-gated registers that drive the SRAMs' address
-# and data. The pins are taken off the gated clock here and joined to the
-# register tree after it is built, with delay to match those registers.
+# and data. A pin on the tree's own nets is taken off here and joined to the
+# register tree after it is built, with delay to match those registers. A pin
+# behind its port's clock gate stays on the gate, and gets its delay there.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -106,8 +107,16 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![string match clk* [[$iterm getMTerm] getName]]} {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set gated 0
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal] && [[$source getMTerm] getName] eq "GCLK"} {
+        set gated 1
+      }
+    }
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] $gated]
+    if {!$gated} {
+      $iterm disconnect
+    }
   }
 }
-puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins, [llength [lsearch -all -index 3 $::sram_clock_pins 1]] behind port gates"

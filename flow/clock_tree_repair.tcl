@@ -113,7 +113,7 @@ proc add_buffer {master name source x y} {
 set sram_report {}
 set index 0
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name net_name gated
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   set port [string index $pin_name end]
@@ -127,33 +127,36 @@ foreach entry $::sram_clock_pins {
   }
   set target [expr {$total / [llength $registers]}]
 
-  # Nearest tree net whose driver leaves room for the buffers
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set earliest ""
-  foreach net [tree_nets [$block findNet $net_name]] {
-    set driver [driver_of $net]
-    set driver_arrival [arrival [$driver getName]]
-    lassign [centre [$driver getInst]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$driver_arrival <= $target - 0.5 && ($best eq "" || $distance < $best_distance)} {
-      set best $net
-      set best_distance $distance
-    }
-    if {$earliest eq "" || $driver_arrival < $earliest_arrival} {
-      set earliest $net
-      set earliest_arrival $driver_arrival
-    }
-  }
-  if {$best eq ""} {
-    set best $earliest
-  }
 
-  lassign [centre [[driver_of $best] getInst]] source_x source_y
-  set net [add_buffer $trunk_master sram_clock_${index}_0 $best $source_x $source_y]
-  $iterm connect $net
+  if {!$gated} {
+    # Nearest tree net whose driver leaves room for the buffers
+    set best ""
+    set earliest ""
+    foreach net [tree_nets [$block findNet $net_name]] {
+      set driver [driver_of $net]
+      set driver_arrival [arrival [$driver getName]]
+      lassign [centre [$driver getInst]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$driver_arrival <= $target - 0.5 && ($best eq "" || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+      }
+      if {$earliest eq "" || $driver_arrival < $earliest_arrival} {
+        set earliest $net
+        set earliest_arrival $driver_arrival
+      }
+    }
+    if {$best eq ""} {
+      set best $earliest
+    }
+
+    lassign [centre [[driver_of $best] getInst]] source_x source_y
+    set net [add_buffer $trunk_master sram_clock_${index}_0 $best $source_x $source_y]
+    $iterm connect $net
+  }
 
   # Delay buffers stand just outside the macro halo, across the edge that
   # holds the pin, and legalization moves them onto the nearest row.
@@ -166,7 +169,7 @@ foreach entry $::sram_clock_pins {
     [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $halo}] $pin_y]
   lassign [lindex [lsort -integer -index 0 [lmap {distance x y} $edges {list $distance $x $y}]] 0] -> place_x place_y
 
-  set buffers 1
+  set buffers [expr {!$gated}]
   estimate_parasitics -placement
   set pin_arrival [arrival $inst_name/$pin_name]
   while {$pin_arrival < $target - 0.1 && $buffers < 8} {

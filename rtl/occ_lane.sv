@@ -68,6 +68,7 @@ module occ_lane (
   logic [63:0] above_row;
   logic [63:0] tap_once;
   logic [63:0] tap_twice;
+  logic [1:0]  across_frac_y;
   logic across_valid;
   logic across_output;
 
@@ -124,13 +125,17 @@ module occ_lane (
       .gated_clk  (across_clk)
   );
 
+  // Each vertical tap is the new row or the row before, so only the
+  // fraction is kept and the taps are picked after the registers.
   always_ff @(posedge across_clk) begin
     across_row <= across;
     above_row <= across_row;
-    tap_once <= select_frac_y[0] ? across : across_row;
-    tap_twice <= select_frac_y[1] ? across : across_row;
+    across_frac_y <= select_frac_y;
     across_output <= select_output;
   end
+
+  assign tap_once = across_frac_y[0] ? across_row : above_row;
+  assign tap_twice = across_frac_y[1] ? across_row : above_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

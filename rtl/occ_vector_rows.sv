@@ -42,6 +42,8 @@ module occ_vector_rows (
   logic        store;
   logic        waiting;
   logic        waiting_now;
+  logic        count_enable;
+  logic        count_clk;
   logic [13:0] count;
   logic [13:0] count_plus;
   logic [13:0] count_now;
@@ -66,6 +68,8 @@ module occ_vector_rows (
 
   // Fetch target and the records that its reads need
   logic            fetch_on;
+  logic            target_enable;
+  logic            target_clk;
   logic [6:0]      target_row;
   logic [7:0]      target_col;
   logic            last_col;
@@ -186,53 +190,66 @@ module occ_vector_rows (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
-      count <= '0;
-      count_plus <= 14'd1;
-      count_row <= '0;
-      count_col <= '0;
-      full <= 1'b0;
       vec_ready <= 1'b0;
     end else if (!active_next) begin
       waiting <= 1'b0;
-      count <= '0;
-      count_plus <= 14'd1;
-      count_row <= '0;
-      count_col <= '0;
-      full <= 1'b0;
       vec_ready <= 1'b0;
     end else begin
       waiting <= (frame_start_now | (token_issue & frame_start_on_token)) | waiting_now;
-      if (frame_begin) begin
-        count <= '0;
-        count_plus <= 14'd1;
-        count_row <= '0;
-        count_col <= '0;
-        full <= 1'b0;
-      end else if (store) begin
-        count <= count_plus;
-        count_plus <= count_plus + 14'd1;
-        if (count_col == columns_last) begin
-          count_row <= count_row + 7'd1;
-          count_col <= '0;
-        end else begin
-          count_col <= count_col + 8'd1;
-        end
-        full <= full | count_last;
-      end
       vec_ready <= accept ? ready_accept : ready_hold;
     end
   end
 
+  // Record count, clocked only when it can change
+  assign count_enable = ~active_next | frame_begin | store;
+
+  occ_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      count_plus <= 14'd1;
+      count_row <= '0;
+      count_col <= '0;
+      full <= 1'b0;
+    end else if (!active_next || frame_begin) begin
+      count <= '0;
+      count_plus <= 14'd1;
+      count_row <= '0;
+      count_col <= '0;
+      full <= 1'b0;
+    end else if (store) begin
+      count <= count_plus;
+      count_plus <= count_plus + 14'd1;
+      if (count_col == columns_last) begin
+        count_row <= count_row + 7'd1;
+        count_col <= '0;
+      end else begin
+        count_col <= count_col + 8'd1;
+      end
+      full <= full | count_last;
+    end
+  end
+
   // Ring write, in the cycle after the transfer, straight from the pin
-  // register
+  // register. The write select is not a register, so the port clock runs
+  // in every cycle after a transfer (taken), which covers every store.
   occ_sram_512x32 u_ring (
-    .clk           (clk),
-    .write_enable  (store),
-    .write_address (count[8:0]),
-    .write_data    (record),
-    .read_enable   (read_valid1),
-    .read_address  (read_address),
-    .read_data     (read_data)
+    .clk                (clk),
+    .test_enable        (scan_en),
+    .write_clock_enable (taken),
+    .write_enable       (store),
+    .write_address      (count[8:0]),
+    .write_data         (record),
+    .read_clock_enable  (read_valid1),
+    .read_enable        (read_valid1),
+    .read_address       (read_address),
+    .read_data          (read_data)
   );
 
   // Fetch order: rows r - 1, r and r + 1 of column 0 and then of column 1
@@ -285,6 +302,42 @@ module occ_vector_rows (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_on <= 1'b0;
+      read_index <= '0;
+      read_record <= '0;
+    end else if (!active_next) begin
+      fetch_on <= 1'b0;
+      read_index <= '0;
+    end else if (frame_begin) begin
+      fetch_on <= 1'b1;
+      read_index <= '0;
+      read_record <= '0;
+    end else if (take) begin
+      read_index <= '0;
+      if (!last_col) begin
+        read_record <= column_stepped[0];
+      end else if (!last_row) begin
+        read_record <= base_cur;
+      end else begin
+        fetch_on <= 1'b0;
+      end
+    end else if (read_issue) begin
+      read_index <= read_index + 3'd1;
+      read_record <= record_after_read;
+    end
+  end
+
+  // Fetch target, clocked only at a frame start or a take
+  assign target_enable = active_next & (frame_begin | take);
+
+  occ_clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (target_enable),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
+    if (!rst_n) begin
       target_row <= '0;
       target_col <= '0;
       last_col <= 1'b0;
@@ -296,13 +349,7 @@ module occ_vector_rows (
       room_limit <= 15'd512;
       row_limit <= 15'd512;
       read_pair <= 1'b1;
-      read_index <= '0;
-      read_record <= '0;
-    end else if (!active_next) begin
-      fetch_on <= 1'b0;
-      read_index <= '0;
     end else if (frame_begin) begin
-      fetch_on <= 1'b1;
       target_row <= '0;
       target_col <= '0;
       last_col <= 1'b0;
@@ -316,41 +363,29 @@ module occ_vector_rows (
       room_limit <= 15'd512;
       row_limit <= 15'd512;
       read_pair <= 1'b1;
-      read_index <= '0;
-      read_record <= '0;
-    end else if (take) begin
-      read_index <= '0;
-      if (!last_col) begin
-        target_col <= target_col + 8'd1;
-        read_pair <= 1'b0;
-        if (target_row != '0) begin
-          room_limit <= room_limit + 15'd1;
-        end
-        last_col <= next_last_col;
-        next_last_col <= (target_col + 8'd2 == columns_last);
-        column_record <= column_stepped;
-        read_record <= column_stepped[0];
-      end else if (!last_row) begin
-        target_row <= target_row + 7'd1;
-        target_col <= '0;
-        read_pair <= 1'b1;
-        last_col <= 1'b0;
-        last_row <= (target_row + 7'd1 == rows_last);
-        next_last_col <= (columns_last == 8'd1);
-        base_cur <= base_next;
-        base_next <= base_after_q;
-        column_record[0] <= base_cur;
-        column_record[1] <= base_next;
-        column_record[2] <= base_after_q;
-        room_limit <= row_limit;
-        row_limit <= {1'b0, base_next} + 15'd512;
-        read_record <= base_cur;
-      end else begin
-        fetch_on <= 1'b0;
+    end else if (!last_col) begin
+      target_col <= target_col + 8'd1;
+      read_pair <= 1'b0;
+      if (target_row != '0) begin
+        room_limit <= room_limit + 15'd1;
       end
-    end else if (read_issue) begin
-      read_index <= read_index + 3'd1;
-      read_record <= record_after_read;
+      last_col <= next_last_col;
+      next_last_col <= (target_col + 8'd2 == columns_last);
+      column_record <= column_stepped;
+    end else if (!last_row) begin
+      target_row <= target_row + 7'd1;
+      target_col <= '0;
+      read_pair <= 1'b1;
+      last_col <= 1'b0;
+      last_row <= (target_row + 7'd1 == rows_last);
+      next_last_col <= (columns_last == 8'd1);
+      base_cur <= base_next;
+      base_next <= base_after_q;
+      column_record[0] <= base_cur;
+      column_record[1] <= base_next;
+      column_record[2] <= base_after_q;
+      room_limit <= row_limit;
+      row_limit <= {1'b0, base_next} + 15'd512;
     end
   end
 

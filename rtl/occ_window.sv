@@ -428,33 +428,42 @@ module occ_window (
   end
 
   occ_sram_256x32 u_bank0 (
-    .clk           (clk),
-    .write_enable  (write_enable[0]),
-    .write_address (write_address[0]),
-    .write_data    (write_data[0]),
-    .read_enable   (read_enable),
-    .read_address  (read_address[0]),
-    .read_data     (read_data[0])
+    .clk                (clk),
+    .test_enable        (scan_en),
+    .write_clock_enable (write_enable[0]),
+    .write_enable       (write_enable[0]),
+    .write_address      (write_address[0]),
+    .write_data         (write_data[0]),
+    .read_clock_enable  (read_enable),
+    .read_enable        (read_enable),
+    .read_address       (read_address[0]),
+    .read_data          (read_data[0])
   );
 
   occ_sram_256x32 u_bank1 (
-    .clk           (clk),
-    .write_enable  (write_enable[1]),
-    .write_address (write_address[1]),
-    .write_data    (write_data[1]),
-    .read_enable   (read_enable),
-    .read_address  (read_address[1]),
-    .read_data     (read_data[1])
+    .clk                (clk),
+    .test_enable        (scan_en),
+    .write_clock_enable (write_enable[1]),
+    .write_enable       (write_enable[1]),
+    .write_address      (write_address[1]),
+    .write_data         (write_data[1]),
+    .read_clock_enable  (read_enable),
+    .read_enable        (read_enable),
+    .read_address       (read_address[1]),
+    .read_data          (read_data[1])
   );
 
   occ_sram_256x32 u_bank2 (
-    .clk           (clk),
-    .write_enable  (write_enable[2]),
-    .write_address (write_address[2]),
-    .write_data    (write_data[2]),
-    .read_enable   (read_enable),
-    .read_address  (read_address[2]),
-    .read_data     (read_data[2])
+    .clk                (clk),
+    .test_enable        (scan_en),
+    .write_clock_enable (write_enable[2]),
+    .write_enable       (write_enable[2]),
+    .write_address      (write_address[2]),
+    .write_data         (write_data[2]),
+    .read_clock_enable  (read_enable),
+    .read_enable        (read_enable),
+    .read_address       (read_address[2]),
+    .read_data          (read_data[2])
   );
 
   // Row fields beside the read
