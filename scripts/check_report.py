@@ -84,7 +84,7 @@ def loop_slack(args):
     lines = read(args.logs[0])
     worst = None
     for line in lines:
-        if line.startswith("loop: ") and not line.startswith("loop: start "):
+        if line.startswith("loop: ") and not line.startswith(("loop: start ", "loop: end ")):
             print(line)
         match = re.match(r"loop: worst slack ([-\d.]+) ns", line)
         if match:

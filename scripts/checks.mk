@@ -1,6 +1,6 @@
 # Own checks on the final layout, for inclusion by the Makefile
 
-.PHONY: idle_power idle_power_case loop_slack loop_slack_case clock_report clock_report_case check_frozen_case
+.PHONY: idle_power idle_power_case loop_slack loop_slack_case loop_slack_unlisted_case clock_report clock_report_case check_frozen_case
 
 # Inputs
 # The netlist and the parasitics both come from the sign-off run: its
@@ -92,6 +92,22 @@ loop_slack_case:
 	grep -q '^FAIL loop_slack ' $(LOOP_BAD_DIR)/loop_slack.rpt
 	grep -q '^loop: sequencer_gates .* at u_sequencer.u_stepping_gate' $(LOOP_BAD_DIR)/loop_slack.log
 	@echo "loop slack check failed on the delayed stepping enable, as it must"
+
+# The check must also fail on loop paths that no name pattern covers: on a
+# copy with delay cells before the vector rows' ready register, and on one
+# whose in_rows register has an ECO's name and delay cells at its output
+LOOP_UNLISTED_DIR = build/checks_loop_slack_unlisted
+loop_slack_unlisted_case:
+	python3 tests/cases/loop_unlisted/make_case.py $(FINAL_NETLIST) $(LOOP_UNLISTED_DIR)
+	cp $(PARASITICS)/$(LOOP_CORNER).spef $(LOOP_UNLISTED_DIR)/ready_delayed/occ_final.spef
+	cp $(PARASITICS)/$(LOOP_CORNER).spef $(LOOP_UNLISTED_DIR)/start_renamed/occ_final.spef
+	$(call loop_slack_run,$(LOOP_UNLISTED_DIR)/ready_delayed); test $$? -eq 1
+	grep -q '^FAIL loop_slack ' $(LOOP_UNLISTED_DIR)/ready_delayed/loop_slack.rpt
+	grep -q '^loop: other_registers .* at u_vector_rows.vec_ready' $(LOOP_UNLISTED_DIR)/ready_delayed/loop_slack.log
+	$(call loop_slack_run,$(LOOP_UNLISTED_DIR)/start_renamed); test $$? -eq 1
+	grep -q '^FAIL loop_slack ' $(LOOP_UNLISTED_DIR)/start_renamed/loop_slack.rpt
+	grep -q '^loop: start rev2_u_sequencer.in_rows' $(LOOP_UNLISTED_DIR)/start_renamed/loop_slack.log
+	@echo "loop slack check failed on the delayed ready register and on the renamed start, as it must"
 
 # Clock tree
 # Insertion delay and skew at the registers and the memories' clock pins,

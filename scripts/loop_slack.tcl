@@ -6,61 +6,78 @@ if {![info exists ::loop_design_loaded]} {
     source [file join [file dirname [info script]] timing_setup.tcl]
 }
 
-# Registers that the step decision is made from: the registered fill
-# comparisons and their select, the row state and the output credit, and the
-# record taken in the cycle before, which is a register of the top.
-set start_names {
-    u_sequencer.step_last* u_sequencer.fills_hold* u_sequencer.fills_step*
-    u_sequencer.in_rows* u_sequencer.last_row* u_sequencer.credit* record_taken*
-}
-set registers [dict create]
-foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+# Start registers
+# The decision (read_issue, token_issue) is registered unchanged by the row
+# bus's first stage, so every register in the fanin of those two D pins is a
+# start. The starts are found by connection rather than by name, because a
+# revision can add a register to the decision (rows_read in the second) or
+# rename one.
+set decision [get_pins -quiet {u_sequencer.s1_valid*/D u_sequencer.s1_token*/D}]
 set starts {}
-foreach name $start_names {
-    foreach cell [get_cells -quiet $name] {
-        if {[dict exists $registers [get_full_name $cell]]} { lappend starts $cell }
-    }
+if {[llength $decision] == 2} {
+    set starts [get_fanin -to $decision -flat -startpoints_only -only_cells]
+} else {
+    puts "loop: [llength $decision] of the 2 decision registers found (u_sequencer.s1_valid, s1_token)"
 }
 puts "loop: [llength $starts] start registers"
 foreach cell $starts { puts "loop: start [get_full_name $cell]" }
 
-# Ends of the loop: the sequencer's registers, the enables of its clock
-# gates and of the lanes' entry-stage gates, as the architecture gives the
-# ends, and the windows' read stages and ready registers, which take the
-# decision in the same cycle
-set sequencer_registers {}
-set window_stages [get_pins -quiet u_window_*.u_*_gate.u_gate/GATE]
-foreach pin [all_registers -data_pins] {
-    set name [get_full_name [$pin instance]]
-    if {[string match u_sequencer.* $name]} { lappend sequencer_registers $pin }
-    if {[string match u_window_*.* $name]} { lappend window_stages $pin }
+# Ends
+# Every register input and gate enable that the starts reach in the same
+# cycle. Scan inputs are left out, since they only matter in shift. The names
+# below only sort the ends into the groups of the report and do not decide
+# which ends are timed.
+set ends {}
+if {[llength $starts]} {
+    set outputs [get_pins -of_objects $starts -filter "direction == output"]
+    foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+        if {[get_property $pin lib_pin_name] ni {SCD SCE}} { lappend ends $pin }
+    }
 }
-set groups [dict create \
-    sequencer_registers $sequencer_registers \
-    sequencer_gates [get_pins -quiet u_sequencer.u_*_gate.u_gate/GATE] \
-    lane_entry_gates [get_pins -quiet u_lane_*.u_select_gate.u_gate/GATE] \
-    window_stages $window_stages]
+puts "loop: [llength $ends] endpoints reached"
 
+set groups [dict create sequencer_registers {} sequencer_gates {} lane_entry_gates {} window_stages {} other_registers {}]
+foreach pin $ends {
+    set name [get_full_name $pin]
+    puts "loop: end $name"
+    if {[string match u_sequencer.u_*_gate.u_gate/GATE $name]} {
+        dict lappend groups sequencer_gates $pin
+    } elseif {[string match u_sequencer.* $name]} {
+        dict lappend groups sequencer_registers $pin
+    } elseif {[string match u_lane_*.u_select_gate.u_gate/GATE $name]} {
+        dict lappend groups lane_entry_gates $pin
+    } elseif {[string match u_window_*.* $name]} {
+        dict lappend groups window_stages $pin
+    } else {
+        dict lappend groups other_registers $pin
+    }
+}
+
+# Worst path per group
 set worst ""
 set worst_end ""
-foreach {group ends} $groups {
-    if {![llength $ends]} {
-        puts "loop: $group no endpoints found"
+foreach {group pins} $groups {
+    if {![llength $pins]} {
+        puts "loop: $group no endpoint reached"
+        continue
+    }
+    set group_slack ""
+    foreach path [find_timing_paths -from $starts -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        if {$group_slack eq "" || [$path slack] < $group_slack} {
+            set group_slack [$path slack]
+            set group_end [$path pin]
+        }
+    }
+    if {$group_slack eq ""} {
+        puts "loop: $group [llength $pins] endpoints, no path timed"
         set worst ""
         break
     }
-    set paths [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
-        puts "loop: $group [llength $ends] endpoints, none reached from the start registers"
-        continue
-    }
-    set path [lindex $paths 0]
-    set slack [$path slack]
-    puts [format "loop: %s %d endpoints, worst slack %.3f ns at %s" $group [llength $ends] \
-        [sta::time_sta_ui $slack] [get_full_name [$path pin]]]
-    if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-        set worst_end [$path pin]
+    puts [format "loop: %s %d endpoints, worst slack %.3f ns at %s" $group [llength $pins] \
+        [sta::time_sta_ui $group_slack] [get_full_name $group_end]]
+    if {$worst eq "" || $group_slack < $worst} {
+        set worst $group_slack
+        set worst_end $group_end
     }
 }
 
