@@ -380,8 +380,7 @@ foreach inst [$block getInsts] {
 # Otherwise the net gets a buffer on its wire: next to the driver where the
 # driver or a port misses, halfway to the worst load where only loads miss,
 # since the wire is then too long for any driver. The buffer is the weakest
-# of its family that is stronger than the driver. Clock nets belong to the
-# tree step and are only reported.
+# of its family that is stronger than the driver.
 regexp {^(\S+)} $::env(MIN_BUF_CELL_AND_PORTS) -> buffer_cell
 set buffers [family_cells $buffer_cell]
 set nets {}
@@ -392,10 +391,7 @@ foreach pin $misses {
 }
 foreach net [dict values $nets] {
   set name [$net getName]
-  if {[$net getSigType] eq "CLOCK"} {
-    puts "route repair: $name is a clock net, left as it is"
-    continue
-  }
+  set clock_net [expr {[$net getSigType] eq "CLOCK"}]
   set driver [driver_of $net]
   set driver_pin [expr {$driver eq "" ? "" : [pin_name $driver]}]
   set left [near_limits -net $name]
@@ -418,7 +414,15 @@ foreach net [dict values $nets] {
     set cells [family_cells $original]
     set stronger ""
     foreach cell [lrange $cells [expr {[lsearch $cells $original] + 1}] end] {
-      set spot [room_beside $footprint [[[ord::get_db] findMaster $cell] getWidth]]
+      set width [[[ord::get_db] findMaster $cell] getWidth]
+      set spot [room_beside $footprint $width]
+      # A clock driver may move up to 50 um to the nearest free sites, which
+      # changes its sinks' arrival far less than a buffer would
+      if {$spot eq "" && $clock_net} {
+        set near [nearest_spot [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+          $width [ord::microns_to_dbu 50]]
+        set spot [lrange $near 0 1]
+      }
       if {$spot eq ""} {
         continue
       }
@@ -428,7 +432,17 @@ foreach net [dict values $nets] {
       set worse [lmap pin [concat {*}[lmap input $inputs {near_limits -net $input}]] {
         expr {$pin in $input_misses ? [continue] : $pin}
       }]
-      if {$driver_pin ni [near_limits -net $name] && ![llength $worse]} {
+      # A clock net is held to the limits themselves, which the flow's
+      # extraction reads up to 7% above sign-off
+      if {$clock_net} {
+        lassign [list $::slew_share $::cap_share] slew_share cap_share
+        lassign {1.0 1.0} ::slew_share ::cap_share
+        set still [near_limits -net $name]
+        lassign [list $slew_share $cap_share] ::slew_share ::cap_share
+      } else {
+        set still [near_limits -net $name]
+      }
+      if {$driver_pin ni $still && ![llength $worse]} {
         set stronger $cell
         break
       }
@@ -440,27 +454,34 @@ foreach net [dict values $nets] {
       place_cell $inst [$inst getLocation]
       puts "route repair: $name driver [$inst getName] $original to $stronger"
     }
-    set left [near_limits -net $name]
+    set left [expr {$clock_net && $stronger ne "" ? {} : [near_limits -net $name]}]
   }
   if {![llength $left]} {
     continue
   }
 
   # Buffer on the wire
+  # A clock net that no stronger driver clears takes a clock buffer halfway
+  # along its wire to the worst load, which splits the wire's load. Such a
+  # net had gone round a congested region for 1.5 mm.
+  set family $buffers
+  if {$clock_net} {
+    set family [family_cells sky130_fd_sc_hd__clkbuf_4]
+  }
   if {$driver eq ""} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         set driver_box [$bterm getBBox]
       }
     }
-    set repeater [lindex $buffers end]
+    set repeater [lindex $family end]
   } else {
     set driver_box [$driver getBBox]
-    set repeater [lindex $buffers end]
+    set repeater [lindex $family end]
     set master [[$driver getInst] getMaster]
     if {![$master isBlock]} {
       set ohms [drive_resistance [$master getName] [[$driver getMTerm] getName]]
-      foreach cell $buffers {
+      foreach cell $family {
         set output [get_name [lindex [get_lib_pins -of_objects [get_lib_cells */$cell] -filter direction==output] 0]]
         if {[drive_resistance $cell $output] < $ohms} {
           set repeater $cell
@@ -470,7 +491,16 @@ foreach net [dict values $nets] {
     }
   }
   set loads [lsearch -all -inline -not -exact $left $driver_pin]
-  if {$driver eq "" || $driver_pin in $left} {
+  if {$clock_net && ![llength $loads]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_name $iterm]
+      }
+    }
+  }
+  if {$clock_net} {
+    set share 0.5
+  } elseif {$driver eq "" || $driver_pin in $left} {
     set share 0.0
     set loads {}
     foreach iterm [$net getITerms] {
