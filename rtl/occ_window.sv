@@ -123,7 +123,8 @@ module occ_window (
   logic        ready_accept;
 
   // Write stage
-  logic             write_clk;
+  logic [2:0]       write_select;
+  logic [2:0]       write_clk;
   logic [1:0]       write_bank;
   logic [1:0]       write_bank_second;
   logic [2:0]       write_enable;
@@ -379,16 +380,19 @@ module occ_window (
   end
 
   // Write stage, registered in the cycle after the transfer so that the
-  // banks write two cycles after it
-  occ_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (store),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
+  // banks write two cycles after it. A beat writes two of the three banks,
+  // and each bank's registers load only when that bank is written.
+  for (genvar b = 0; b < 3; b++) begin : g_write
+    assign write_select[b] = store & ((write_bank == 2'(b)) | (write_bank_second == 2'(b)));
 
-  always_ff @(posedge write_clk) begin
-    for (int b = 0; b < 3; b++) begin
+    occ_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_select[b]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk[b])
+    );
+
+    always_ff @(posedge write_clk[b]) begin
       write_address[b] <= {line_third, fill_strip[2:0], (write_bank_second == 2'(b))};
       write_data[b] <= (write_bank_second == 2'(b)) ? beat_data[63:32] : beat_data[31:0];
     end
@@ -398,9 +402,7 @@ module occ_window (
     if (!rst_n) begin
       write_enable <= '0;
     end else begin
-      for (int b = 0; b < 3; b++) begin
-        write_enable[b] <= store & ((write_bank == 2'(b)) | (write_bank_second == 2'(b)));
-      end
+      write_enable <= write_select;
     end
   end
 
