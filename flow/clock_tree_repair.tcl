@@ -232,6 +232,41 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
+# Power recovery
+# Cells that stand only on paths with more than OCC_RECOVER_MARGIN of setup
+# slack take smaller sizes. The repair recovers power only down to its own
+# margin, so the cones of the endpoints under OCC_RECOVER_MARGIN are held at
+# their sizes instead. The margin is left for the second revision, whose
+# patch lengthens paths through the sequencer and the register port and
+# which may resize at most 300 cells. The drivers of the base nets that the
+# third revision's spares tap keep their sizes too, since that revision can
+# add no buffer: the classifier's tested flags and the register port's read
+# data and IDENTITY select, with the logic ahead of them.
+set kept [get_cells {u_classifier.context_tested* u_classifier.background_tested* u_registers.read_data* u_registers.identity_read*}]
+foreach pin [get_pins -of_objects $kept -filter "direction == output"] {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    set kept [concat $kept [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]]
+  }
+}
+set kept [concat $kept [get_fanin -to [get_pins {u_registers.read_data*/D u_registers.identity_read*/D}] -flat -only_cells]]
+set near_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $::env(OCC_RECOVER_MARGIN)] {
+  lappend near_ends [$path pin]
+}
+if {[llength $near_ends]} {
+  set kept [concat $kept [get_fanin -to $near_ends -flat -only_cells]]
+}
+set kept [lsort -unique [lmap cell $kept {get_full_name $cell}]]
+set_dont_touch [get_cells $kept]
+puts "power recovery: [llength $near_ends] endpoints under the margin, [llength $kept] cells kept at their sizes"
+# Sizes only: a buffer added or taken out here would move the registers
+# under the tree that was just built, and stretch its leaves.
+repair_timing -recover_power 100 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+  -skip_remap -skip_cell_moves -verbose
+unset_dont_touch [get_cells $kept]
+detailed_placement
+
 # The repair leaves the strips between the macro rows and the central
 # macros at 80 to 90% of their rows, where global routing overflowed, so the
 # placement is improved for wire length and room for routes once more.

@@ -85,6 +85,7 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.05
+export OCC_RECOVER_MARGIN = 1.5
 export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
