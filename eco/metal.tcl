@@ -440,19 +440,39 @@ foreach {pin net} $select_pins {
   lappend points [source_of $net]
 }
 set revision_gate [nearest_spare or2 $points]
-set points [list [centre $revision_gate]]
-foreach {pin net} $select_pins {
-  lappend points [source_of $net]
+
+# Where a buffer next to identity_read drives it alone, the or2 takes that
+# net as it is. In release 1.3 the select is an antenna buffer's net, and the
+# gate before it stands 430 um away.
+set select_buffer ""
+set select_loads 0
+foreach iterm [$identity_select getITerms] {
+  if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+    set select_buffer [$iterm getInst]
+  } elseif {[$iterm isInputSignal]} {
+    incr select_loads
+  }
 }
-set select_copy [nearest_spare [master_type $select_gate] $points]
-foreach {pin net} $select_pins {
-  join_net [$select_copy findITerm $pin] [strongest_copy $net]
+if {$select_buffer ne "" && $select_loads == 1} {
+  join_net [$revision_gate findITerm A] $read_data_old
+  join_net [$revision_gate findITerm B] $identity_select
+  lappend ::used $revision_gate
+  puts "metal ECO: [$revision_gate getName] takes the IDENTITY select from [$select_buffer getName]"
+} else {
+  set points [list [centre $revision_gate]]
+  foreach {pin net} $select_pins {
+    lappend points [source_of $net]
+  }
+  set select_copy [nearest_spare [master_type $select_gate] $points]
+  foreach {pin net} $select_pins {
+    join_net [$select_copy findITerm $pin] [strongest_copy $net]
+  }
+  set identity_copy [odb::dbNet_create $block rev3_identity_select]
+  join_net [output_pin $select_copy] $identity_copy
+  join_net [$revision_gate findITerm A] $read_data_old
+  join_net [$revision_gate findITerm B] $identity_copy
+  lappend ::used $revision_gate $select_copy
 }
-set identity_copy [odb::dbNet_create $block rev3_identity_select]
-join_net [output_pin $select_copy] $identity_copy
-join_net [$revision_gate findITerm A] $read_data_old
-join_net [$revision_gate findITerm B] $identity_copy
-lappend ::used $revision_gate $select_copy
 carry $revision_gate $read_data_pin rev3_read_data_9
 
 # The nets whose pins changed lose their wires, so that each is routed
