@@ -598,3 +598,103 @@ inputs or open outputs. It did not route the patch or run the sign-off.
      - minor
      - Corrected to 148 um2
      - review of the text
+
+Findings of the review of the power recovery
+--------------------------------------------
+
+The power recovery of release 1.3 was planned from release 1.2's figures
+(``doc/microarchitecture.rst``, "Power"). The plan's own review found four
+faults (P1 to P4). The section with its measured breakdown and measures was
+then reviewed from the requirements and that section alone. That review
+recomputed every figure, walked the new enables through reset, disable,
+scan shift and stalls, and found DR40 to DR44. It also raised seven points
+that the two documents could not settle. The section now answers them: the
+vector write select implies ``taken``, ``read_valid1`` is high in the cycle
+in which the macro captures the read address, the count and target groups
+reset asynchronously and ``full`` clears at a frame start or disable, and
+the idle and gating shares, hold at the gated macro pins, the loop's slack
+and the second revision's power are given by the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan's duties and savings were those of an 80-cycle block row.
+       Two of the workload's three block rows repeat the neighborhood's edge
+       row and test 6 candidates in 62 cycles, so a window bank writes in
+       48% of cycles, not 40%, and the port gates leave about 107.4 mW.
+     - serious
+     - The duties are measured in the workload's gate-level simulation
+       (47.9%, 85.9%, 1.4% and 4.3%) and at least 2.5 mW is set for the
+       standard cells
+     - ``scripts/power_breakdown.py --activity`` (run r33); sign-off's
+       ``power_mw`` of all three revisions in the release run
+   * - P2
+     - Downsizing judged on the first revision's slack can leave the
+       second revision short (it closed at +0.139 ns with no cell moved or
+       resized), and the third can add no buffer to a weakened base net.
+     - serious
+     - The tree step downsizes only cells off the cones of endpoints under
+       1.5 ns, and keeps the drivers that the third revision taps
+     - setup, hold and slew of all three revisions in the release run
+   * - P3
+     - The plan gave the clock-pin energy as 36 mW. The timing views give
+       34.24 mW for twenty port clocks that run every cycle.
+     - minor
+     - The breakdown gives the measured 34.15 mW (the root gate was open in
+       99.8% of the workload)
+     - the breakdown of run r31 in the section
+   * - P4
+     - ``csb0`` of the vector macro is ``~store``, a combination of
+       ``taken``, ``waiting`` and a record bit, so a gate enabled by it
+       would see its enable late.
+     - moderate
+     - The gate takes the register ``taken``, which is high in every cycle
+       that ``store`` is
+     - the testbench's cycle-exact records, sign-off's setup at the gate's
+       enable and its gate-level simulation in the release run
+   * - DR40
+     - The section gave only estimates for the standard-cell measures, and
+       on them the first revision ended at 104.77 mW, with 0.11 mW to
+       spare for the second revision and none set aside for the third.
+     - moderate
+     - Each measure was measured after the tree, and sign-off read
+       102.40 mW on the first revision with all of them (run r33); a
+       window write-stage gate and sizing were added for margin
+     - runs r33 and the release run, which give all three revisions'
+       ``power_mw``
+   * - DR41
+     - With a synchronous reset, the count and target groups would keep
+       stale values through a core reset, because their gates open only
+       at a store, a take or a frame start.
+     - moderate
+     - None needed: both groups reset asynchronously on ``core_reset_n``,
+       which needs no clock edge. The section says so.
+     - testbench runs ``core_reset`` and ``config_reset``; the four-state
+       run (``make xcheck``)
+   * - DR42
+     - 9.59 pJ on both edges at 85.5 MHz is 1.640 mW a window port, not
+       the 1.636 mW of the table (2.362 mW, not 2.355 mW, for the vector
+       ports).
+     - minor
+     - The table's figures are measured; the section now gives both and
+       the cause, the root gate's 99.8% duty
+     - review of the text
+   * - DR43
+     - "4.6 mW more than the standard cells' whole clock network" matched
+       no sum of the table's rows.
+     - minor
+     - Corrected: about 12 mW more than the 22 mW of the clock network
+       with the flops' clock pins
+     - review of the text
+   * - DR44
+     - Rows named "each" port gave the total of nine ports.
+     - minor
+     - Rows name the nine ports
+     - review of the text

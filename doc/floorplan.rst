@@ -239,18 +239,27 @@ must run while the root gate is shut, and it stays in the east strip beside
 the queue, so the ungated net has two long branches: the stub to the root
 gate and the run to the queue.
 
-The tree builder balances the leaf-gated branches against the rest of the
-tree, but it puts the 20 SRAM clock pins on a tree of their own, which would
-clock the macros long before the registers that drive their address and
-data. The pins are therefore taken off the gated clock before the tree is
-built (``flow/clock_tree.tcl``) and joined to it afterwards
-(``flow/clock_tree_repair.tcl``). Each pin hangs on the nearest net of the
-tree below the root gate that leaves room for delay, behind a
-``clkbuf_16`` next to that net's driver, and ``clkbuf_4`` cells are added
-just outside the halo, one at a time, until the pin's arrival at the slow
-corner is within 0.1 ns of the mean arrival at the registers on its port
-(those that drive its address, data and selects, or take its read data).
-That takes two to eight buffers a pin, 92 in all.
+Since release 1.3 every SRAM port clock has its own gate in the SRAM
+wrapper (``doc/microarchitecture.rst``, "Power"). The port gate is a sink of
+the root gate's tree, like a leaf gate, and its output drives the macro pin
+alone, so the gate and the pin sit one gate deep, as the registers on the
+port do behind their leaf gates. After the tree is built
+(``flow/clock_tree_repair.tcl``), ``clkbuf_4`` cells are added on the gate's
+output just outside the macro halo, one at a time, until the pin's arrival
+at the slow corner is within 0.1 ns of the mean arrival at the registers on
+its port (those that drive its address, data and selects, or take its read
+data). In release 1.3 that took up to two buffers a pin, 8 in all, and the
+gated pins arrive from 0.10 ns before to 0.15 ns after their port registers
+at the slow corner (placement estimate), and hold at the macro pins is judged by sign-off at the fast
+corner.
+
+Before release 1.3 the tree builder put the ungated macro pins on a tree of
+their own, which would clock the macros long before the registers that
+drive their address and data. Such a pin is still taken off the clock
+before the tree is built (``flow/clock_tree.tcl``) and hung on the nearest
+net of the tree below the root gate that leaves room for delay, behind a
+``clkbuf_16`` next to that net's driver, before the same delay buffers. In
+release 1.2 that took two to eight buffers a pin, 92 in all.
 
 Sign-off limits the clock slew at register pins to 150 ps at the typical
 corner, while the tree builder works at the slow corner, where the same edge
