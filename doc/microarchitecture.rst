@@ -149,3 +149,147 @@ behind a second gate on the ungated clock (``u_queue_gate``), open while
 for ``rec_ready`` after enable is cleared keeps the root gate shut. Below the root, leaf gates take the stage valid bits, and
 the gates of the sequencer's stepping registers and the lanes' entry stage
 take the step decision. The gate's test enable is ``scan_en``.
+
+Power
+-----
+
+The sustained workload (the testbench's ``workload`` run, three frames of
+three block rows) must draw at most 105.0 mW at the typical corner, with the
+limits' macro allowance of 5 mW a window macro and 2 mW for the vector macro
+included. Release 1.2 drew 121.65 mW. We measured where it goes with
+``scripts/power_breakdown.py`` on sign-off's power of each instance, and the
+duties below in the workload's gate-level simulation
+(``build/checks_idle_power/workload.act``). The run records give the same
+tables for every later layout (runs r33 and the release run).
+
+Release 1.2, first revision, by sign-off (run r31):
+
+==============================================  ======
+Part                                            mW
+==============================================  ======
+Macro allowance of the limits                   47.00
+Window macro clock pins, 18 ports (1.636 each)  29.44
+Vector macro clock pins, 2 ports (2.355 each)   4.71
+Rest of the macro group                         0.29
+Clock buffers ahead of the root gate            0.75
+Clock buffers behind the gates                  10.56
+Clock gates                                     0.36
+Flops (clock pins and data)                     14.04
+Logic, repair buffers included                  14.51
+Total                                           121.65
+==============================================  ======
+
+The macros' timing views charge 9.59 pJ (window) and 13.81 pJ (vector) on
+each edge of a port clock, selected or not, which is 1.640 and 2.362 mW a
+port at 85.5 MHz. The root gate was open in 99.8% of the workload, so the 20
+port clocks drew 34.15 mW, about 12 mW more than the standard cells' whole
+clock network with the flops' clock pins. The rest of the macro group is
+their output switching and leakage (0.29 mW).
+
+About 10.4 mW of the flops' 14.04 mW is their clock pins. We read that from
+our own power run of the same netlist with every data net held still, so the
+clock network with the flops' clock pins takes about 22 mW, more than half
+of the standard cells' 40.21 mW.
+
+The largest clock branches, and the access duty of the SRAM ports:
+
+=========================================  ========  =====  ===========  =====
+Branch                                     Enable %  Sinks  Buffers mW   Flops mW
+=========================================  ========  =====  ===========  =====
+Root gate (``u_root_gate``), direct sinks  99.8      515    4.22         2.11
+Lane across stage (each of 3)              85.9      258    0.33--0.39   1.08--1.18
+Sequencer stepping registers               87.4      128    0.56         0.54
+Ungated configuration side                 100       78     0.75         0.30
+=========================================  ========  =====  ===========  =====
+
+===========================  ========
+SRAM port                    Access %
+===========================  ========
+Window bank write (port 0)   47.9
+Window bank read (port 1)    85.9
+Vector ring write (port 0)   1.4
+Vector ring read (port 1)    4.3
+===========================  ========
+
+A window bank writes in 48% of cycles because two of the workload's three
+block rows repeat the neighborhood's edge row and test 6 candidates in 62
+cycles, and each fill beat writes two of a frame's three banks.
+
+Measures
+~~~~~~~~
+
+Each measure comes from a line of the breakdown. The estimate is the
+breakdown's figure times the measured duty, and the saving is measured
+after the clock tree with ``make power_tree`` on the lines that the measure
+touches (run r33).
+
+===============================================  ========  ========
+Measure (mW)                                     Estimate  Measured
+===============================================  ========  ========
+Gates on the nine window write ports             7.67      14.5, the
+Gates on the nine window read ports              2.08      three
+Gates on the vector ring's two ports             4.58      together
+Lane taps picked after the row registers         1.7       2.4
+Vector rows' count and target behind two gates   0.9       1.1
+Window write registers gated per bank            0.4       0.7
+Sizing off the paths under 1.5 ns of slack       none      0.2
+===============================================  ========  ========
+
+The port gates alone leave about 107.4 mW, so at least 2.5 mW must come
+from the standard cells, and the first revision must end a little below
+105.0 mW because the second draws about 0.12 mW more. The four standard-cell
+measures give 4.4 mW after the tree, and sign-off reads 102.40 mW on the
+first revision with all of them, 102.55 mW on the second and 102.40 mW on the
+third (run r33). The release run gives the figures of record.
+
+*Port clock gates.* Each SRAM wrapper gates its two port clocks
+(``u_write_gate``, ``u_read_gate``). An enable is a register that is high
+in the cycle before the macro's capturing edge whenever the port is
+selected: ``write_enable`` and ``read_enable`` in the windows, and in the
+vector rows ``read_valid1`` for the read port and the transfer flag
+``taken`` for the write port. The vector ring's write select (``store``)
+is a combination of ``taken``, ``waiting`` and a record bit, so the gate
+takes ``taken``, which is high in every cycle that ``store`` is. None of
+them comes from the hold-or-advance decision. Scan shift opens every gate
+through its test enable. ``store`` is ``taken & (~waiting | record[30])``,
+so it is never true without ``taken``. ``read_valid1`` is registered from
+``read_issue`` in the same edge as the read address, so it is high in the
+cycle whose closing edge the macro captures the address on. A gated macro
+keeps its read data between reads, which the bank data registers never
+sample outside the cycle after a read.
+The clock tree puts each gated macro pin at the mean arrival of the
+registers that launch that port's address and data (doc/floorplan.rst,
+"Clock tree").
+
+*Vector rows.* The record count (``count``, ``count_plus``, ``count_row``,
+``count_col``, ``full``) changes only at a store, a frame start or when
+the core is disabled, and the fetch target (``target_*``, ``base_*``,
+``column_record``, ``room_limit``, ``row_limit``, ``read_pair``) only at a
+take or a frame start. These 163 flops sat on the root gate's clock. Each
+group now has a leaf gate with that condition as enable (``u_count_gate``,
+``u_target_gate``). Both groups reset asynchronously on the core reset, so
+a closed gate never holds a stale value through a reset, and ``full``
+clears at a frame start or when the core is disabled, both of which open
+the count's gate. The ready register and the waiting flag stay on the root
+gate's clock.
+
+*Window write stage.* A fill beat writes two of a frame's three banks, but
+the write stage loaded all three banks' address and data registers on every
+stored beat. Each bank's 40 flops now take the bank's own write select as
+gate enable, which is also the D input of its ``write_enable``.
+
+*Sizing.* After the tree's timing repair, cells that stand only on paths
+with more than 1.5 ns of setup slack take smaller sizes
+(``flow/clock_tree_repair.tcl``). The 1.5 ns is left for the second
+revision, whose patch lengthens paths through the sequencer and the
+register port and which may resize at most 300 cells. The drivers of the
+base nets that the third revision's spares tap keep their sizes, since that
+revision can add no buffer. Only sizes change, because buffers added or
+removed there moved registers under the new tree and broke the clock slew
+limit at ten pins (run r33).
+
+*Lane taps.* The across stage held the two vertical taps of the filter as
+registers. Each tap is the new row or the row before, which the stage
+already registers, so only the two fraction bits are registered now and
+the taps are picked by multiplexers ahead of the vertical sum. That removes
+128 flops from each lane's most active gated branch.

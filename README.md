@@ -123,6 +123,20 @@ the third revision is. The RTL, the synthesized netlist and the outline
 stay as they were; the spares raise the starting utilization from 36.25%
 to 36.78%.
 
+Release 1.3 changes the RTL for power, each change from a line of release
+1.2's power breakdown ([doc/microarchitecture.rst](doc/microarchitecture.rst),
+"Power"), with the outline kept and every testbench record on the same
+cycle:
+
+| Commit | Change | Reason in the breakdown |
+|---|---|---|
+| 5b45638 | a clock gate on each SRAM port in the wrappers | 34.15 mW of macro clock pins, charged on every edge; ports accessed in 47.9% (window write), 85.9% (window read), 1.4% and 4.3% (vector) of cycles |
+| 5b45638 | the vector rows' count and fetch target behind two leaf gates | 163 flops on the root gate's clock (2.11 mW of flops there), changed only at a store, a take or a frame start |
+| 5b45638 | a lane's vertical taps picked after the row registers | the lanes' across stages, the largest gated branches (258 sinks each, 1.1 mW of flops) held two copies of rows that the stage already registers |
+| d66382f | each window bank's write registers behind their own gate | 120 write-stage flops loaded on every stored beat (71.8%), a third of them for a bank not written |
+
+The starting utilization falls to 35.27% with them.
+
 ## Make targets
 
 | Target | What it does |
