@@ -50,8 +50,10 @@ def sinks(netlist, branch):
     clock_nets = {}
     for instance, owner in branch.items():
         pins = netlist.pins[instance]
-        output = pins.get("GCLK", pins.get("X", pins.get("Y")))
-        clock_nets[output] = owner
+        if "GCLK" in pins:
+            clock_nets[pins["GCLK"]] = instance
+        else:
+            clock_nets[pins.get("X", pins.get("Y"))] = owner
     clock_nets[CLOCK_PORT] = "root"
     for net, owner in clock_nets.items():
         for instance, pin in netlist.loads.get(net, []):
