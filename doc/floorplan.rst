@@ -466,6 +466,12 @@ spares). Their inputs are tied, so they switch only with the clock of their
 leaf, and idle power reads 4.16% of the workload's standard-cell power,
 against 4.11% at release 1.1 (r30 and r28).
 
+The lanes of release 1.3 hold fewer cells, so the same rule gives 32
+clusters there: 416 spares, 1.24% of 33,617 logic cells. The layout check
+reads a starting utilization of 36.20% with them, 0.49 points of it
+spares, and 55 spare flops on gated leaves, 6 on the root gate's net, one
+on the ungated clock and two on ``cfg_clk`` (r34).
+
 The spares show in the checks as follows. The RTL and the synthesized
 netlist have none, since they are added in the layout. Equivalence sees
 gates that drive nothing and flops whose outputs reach only the next scan

@@ -160,7 +160,7 @@ included. Release 1.2 drew 121.65 mW. We measured where it goes with
 ``scripts/power_breakdown.py`` on sign-off's power of each instance, and the
 duties below in the workload's gate-level simulation
 (``build/checks_idle_power/workload.act``). The run records give the same
-tables for every later layout (runs r33 and the release run).
+tables for later layouts (runs r33 and r34).
 
 Release 1.2, first revision, by sign-off (run r31):
 
@@ -240,7 +240,7 @@ from the standard cells, and the first revision must end a little below
 105.0 mW because the second draws about 0.12 mW more. The four standard-cell
 measures give 4.4 mW after the tree, and sign-off reads 102.40 mW on the
 first revision with all of them, 102.55 mW on the second and 102.40 mW on the
-third (run r33). The release run gives the figures of record.
+third (run r33), and release 1.3's run repeats those figures (run r34).
 
 *Port clock gates.* Each SRAM wrapper gates its two port clocks
 (``u_write_gate``, ``u_read_gate``). An enable is a register that is high

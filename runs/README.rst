@@ -291,6 +291,33 @@ figure on a path through a macro is an estimate.
      - 887 (first revision); 224 (second, ECO route); 3 (third, first metal route round)
      - 0 (kit deck), all three
      - 466,137; 468,956; 466,137
+   * - :doc:`r32_loop_trace`
+     - 060edc4
+     - timing sessions on r31's sign-off netlists: the loop traced, and checked by connection
+     - loop +1.670 (first); +2.569 (second)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r33_power_measures`
+     - 5b45638 to 0e0ab3f
+     - each power measure after the tree; layouts of all three revisions with sign-off's slack, electrical, clocks and power
+     - +0.398; second revision +0.121; third +0.397
+     - 0.0; 0.0; 0.0
+     - +0.096; +0.097; +0.096
+     - 592 (with the first three measures); 550 (all)
+     - 0
+     - n/a
+   * - :doc:`r34_release_1_3`
+     - dad65cb (release 1.3)
+     - all three revisions from a clean checkout with the power measures; whole sign-off of each (recorded), hand-off views, own checks
+     - +0.398; second revision +0.120; third +0.397
+     - 0.0; 0.0; 0.0
+     - +0.096; +0.097; +0.096
+     - 550 (first revision); 249 (second, ECO route); 4 (third, metal route)
+     - 0 (kit deck), all three
+     - 443,618; 446,987; 443,618
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

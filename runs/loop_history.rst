@@ -3,13 +3,17 @@ Hold-or-advance loop: closure history
 
 The sequencer decides in one cycle whether the next rows step or hold. The
 decision starts at its own registers (``step_last``, ``fills_hold``,
-``fills_step``, ``in_rows``, ``last_row``, the output credit) and at
-``record_taken``, and ends at the sequencer's registers, the enables of its
-clock gates and of the lanes' entry gates, and the windows' read stages and
-ready registers. The plan keeps 1.0 ns of setup slack on it at the slow
-corner for the second revision. ``make loop_slack`` measures it on the
-netlist and slow-corner extraction of a sign-off run, and fails on a copy
-with a delayed stepping enable.
+``fills_step``, ``in_rows``, ``last_row``, the output credit, and in the
+second revision ``rows_read``) and at ``record_taken``, and ends at the
+sequencer's registers, the enables of its clock gates, the windows' read
+stages and ready registers, and the vector rows' ready register and waiting
+flag. The plan keeps 1.0 ns of setup slack on it at the slow corner for the
+second revision. ``make loop_slack`` measures it on the netlist and
+slow-corner extraction of a sign-off run. Since run r32 it finds the starts
+as the registers ahead of the decision's row-bus registers and the ends as
+all that they reach in the same cycle, so every revision is measured the
+same way. It fails on a copy with a delayed stepping enable, and on copies
+delayed at ends or starts that no name covers.
 
 Every decisive run of the revisions:
 
@@ -72,6 +76,21 @@ r31    060edc4  third revision,         1.669 ns   ``frame_count[7]``, from     
                 release 1.2                        ``record_taken``                 among held wires; 1 ps below r30,
                                                                                     not traced; the first and second
                                                                                     revisions repeat r30's figures
+r32    060edc4  second revision,        2.569 ns   ``u_vector_rows.vec_ready``      the check by connection on r31's
+                release 1.2, checked                                                netlist: ``rows_read`` a start and
+                again                                                               the vector rows' ready an end; the
+                                                                                    patch's ``token_issue`` is one gate
+                                                                                    after ``credit_ok``, not four, so
+                                                                                    the frame counter's path gains
+                                                                                    1.185 ns (2.855 ns); the first
+                                                                                    revision reads 1.670 ns as before
+r34    dad65cb  first revision,         3.348 ns   ``block_row[4]``                 release 1.3, power measures; the
+                release 1.3                                                         frame counter's path is no longer
+                                                                                    under it, not traced
+r34    dad65cb  second revision,        1.975 ns   ``frame_count[7]``               release 1.3: the same patch on the
+                release 1.3                                                         new base
+r34    dad65cb  third revision,         3.345 ns   ``block_row[4]``                 release 1.3: the metal fix touches
+                release 1.3                                                         no net of the loop
 =====  =======  ======================  =========  ===============================  =======================================
 
 The slack of r04 is an estimate before the clock tree. From r10 on, every

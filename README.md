@@ -17,31 +17,32 @@ block that tests fewer than two candidates is labeled normal.
 
 <img src="doc/images/occ_routed.png" alt="Routed layout of the first revision" width="480">
 
-The first revision's routed layout at release 1.2 (`make routed_image`).
+The first revision's routed layout at release 1.3 (`make routed_image`).
 Only the logic cells are drawn, in gray, so a darker area holds fewer cells.
 Two rows of four window macros face the central logic band, which holds the
 vector macro at its west end and the ninth window macro near its east end.
 
 | Target (specification) | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
-| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.372 ns | passes, worst +0.139 ns | passes, worst +0.378 ns | sign-off |
-| hold at ff and ss, 50 ps uncertainty | passes, worst +0.053 ns | passes, worst +0.053 ns | passes, worst +0.053 ns | sign-off |
-| hold-or-advance loop keeps 1.0 ns of setup slack | 1.670 ns | 2.747 ns | 1.669 ns | `make loop_slack`, [closure history](runs/loop_history.rst) |
-| about 33,000 cells, `CANDIDATES` 6 to 8 | 26,160 cells after synthesis (sign-off's count), 6,831 registers; 466,137 um2 on the final layout with 442 spares | 26,331 cells, 6,841 registers; 468,956 um2 | 26,200 cells, 6,831 registers; 466,137 um2 (the first revision's cells) | sign-off |
-| 46% starting utilization | 36.78% with the spares (36.25% without), listed miss | the same outline | the same outline | `make check_layout` |
+| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.398 ns | passes, worst +0.120 ns | passes, worst +0.397 ns | sign-off |
+| hold at ff and ss, 50 ps uncertainty | passes, worst +0.096 ns | passes, worst +0.097 ns | passes, worst +0.096 ns | sign-off |
+| hold-or-advance loop keeps 1.0 ns of setup slack | 3.348 ns | 1.975 ns | 3.345 ns | `make loop_slack`, [closure history](runs/loop_history.rst) |
+| about 33,000 cells, `CANDIDATES` 6 to 8 | 25,934 cells after synthesis (sign-off's count), 6,453 registers; 443,618 um2 on the final layout with 416 spares | 26,464 cells, 6,463 registers; 446,987 um2 | 26,002 cells, 6,453 registers; 443,618 um2 (the first revision's cells) | sign-off |
+| 46% starting utilization | 36.20% with the spares by the layout check (35.27% without), listed miss | the same outline | the same outline | `make check_layout` |
 | outline at 46%: die at most 2,830,000 um2 | 3,030,478 um2, listed miss after four outlines | the same outline, listed | the same outline, listed | sign-off `goals` |
 | outline aspect at most 1.4:1 | 1.3995 | the same | the same | sign-off `goals` |
 | throughput: at most 14,843 cycles per full-width block row | 13,770; pans 13,818 and 13,912 | 13,770; 9,606 and 8,528 with 30% and 70% of the vectors out of reach | 13,770, as the first | bench `+test=workload`, `model/row_cycles.py` |
-| static IR drop at most 3% per rail | 0.041% | 0.041% | 0.041% | sign-off |
-| idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.16% | 4.16% | 4.16% | `make idle_power` |
-| at least 90% of flops behind clock gates | 96.75% (6,609 of 6,831, synthesized netlist) | 96.76% (6,685 of 6,909, with spares) | 96.75% (6,675 of 6,899, with spares) | `make check_gating` |
-| full scan, eight chains within 5% | 8 chains of 862 and 863, all shift | 8 chains of 862 to 871, all shift | as the first, all shift | `make scan_shift` |
+| sustained workload at most 105.0 mW at the typical corner, macro allowance included | 102.40 mW | 102.55 mW | 102.40 mW | sign-off `power`, `goals` |
+| static IR drop at most 3% per rail | 0.036% | 0.036% | 0.036% | sign-off |
+| idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.23% | 4.27% | 4.24% | `make idle_power` |
+| at least 90% of flops behind clock gates | 96.55% (6,292 of 6,517, final netlist with spares) | 96.55% (6,302 of 6,527) | 96.55% (6,292 of 6,517) | `make check_gating` |
+| full scan, eight chains within 5% | 8 chains of 814 and 815, all shift | 8 chains of 814 to 822, all shift | as the first, all shift | `make scan_shift` |
 | record within 11 cycles of its last row address | asserted in every bench run | asserted in every bench run | asserted in every bench run | bench |
-| port budgets, skew at port registers | pass (skew 0.196 ns of 0.5) | pass (0.202 ns) | pass (0.195 ns) | sign-off `sdc`, `clocks` |
-| slew, capacitance, fanout; register clock slew | pass (worst slew 0.383 ns, clock slew 139 ps) | pass (worst slew 0.387 ns, clock slew 142 ps) | pass (worst slew 0.383 ns, clock slew 140 ps) | sign-off |
+| port budgets, skew at port registers | pass (skew 0.180 ns of 0.5) | pass (0.180 ns) | pass (0.181 ns) | sign-off `sdc`, `clocks` |
+| slew, capacitance, fanout; register clock slew | pass (worst slew 0.348 ns, clock slew 121 ps) | pass (worst slew 0.367 ns, clock slew 127 ps) | pass (worst slew 0.348 ns, clock slew 121 ps) | sign-off |
 | DRC, LVS, antennas, routing | pass | pass | pass | sign-off |
 | testbench, every port every cycle; gate-level runs | 12 runs and gate simulation pass | 12 runs and gate simulation pass | 12 runs and gate simulation pass | sign-off `bench`, `gatesim` |
-| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | 99.69% and 99.46%; 27 of 30 and 19 of 20 | 99.68% and 99.44%; 27 of 30 and 19 of 20 | sign-off |
+| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.68% and 99.18%; 27 of 30 and 19 of 20 | 99.69% and 99.20%; 27 of 30 and 19 of 20 | 99.68% and 99.18%; 27 of 30 and 19 of 20 | sign-off |
 | no control output unknown after reset (four-state) | none on the RTL, placed and final netlists | none on the final netlist | none on the final netlist | `make xcheck_final` |
 | ECO: pins and clock tree frozen; at most 300 cells moved or resized; new flops on existing leaves and chains | n/a | `frozen` passes; 0 moved and 0 resized; 10 flops on existing leaves and chains | `frozen` with `base_layers` passes: no cell added, removed, moved or resized | sign-off `frozen`, `goals` |
 | ECO: macros and power grid frozen | n/a | passes | passes | `make check_frozen` |
@@ -53,25 +54,25 @@ recorded in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.2 is commit 060edc4. One `make -j 2 signoff NUM_CORES=8` from a
+Release 1.3 is commit dad65cb. One `make -j 2 signoff NUM_CORES=8` from a
 clean checkout of that commit rebuilt all three revisions, their hand-off
 views, their whole sign-off and every own check, and the table above comes
-from that run ([release 1.2 run](runs/r31_release_1_2.rst)). Commits after
-060edc4 change only records, documents, the README and the text of two
-pending rows.
+from that run ([release 1.3 run](runs/r34_release_1_3.rst)). Commits after
+dad65cb change only records, documents, pictures and the README.
 
 **No revision is signed off.** All three end `SIGNOFF OPEN`, each open only
-on the die area, and every own check passes. The first revision now carries
-442 spare cells in 34 clusters ([Floorplan, "Spare cells"](doc/floorplan.rst)),
-and the second revision is the same ECO rebuilt on that base. The third
-revision's slew miss of release 1.2's first run is closed, because the metal
-stage now routes the changed nets with every other wire held. The counts and
-pictures of both ECO revisions are in [ECO revisions](doc/eco.rst).
+on the die area, and every own check passes. Release 1.3 recovers power:
+the sustained workload draws 102.40 mW on the first revision, 102.55 mW on
+the second and 102.40 mW on the third, against 121.65 mW at release 1.2 and
+the limit of 105.0 mW. Each SRAM port clock has its own gate, and four
+standard-cell measures follow the power breakdown
+([Microarchitecture, "Power"](doc/microarchitecture.rst),
+[power measures](runs/r33_power_measures.rst)). The counts and pictures of
+both ECO revisions are in [ECO revisions](doc/eco.rst).
 
-Of the eleven mutants that survived the second revision's review draws,
-seven got tests that catch them and four are argued unobservable
-([testbench README, "Mutants"](tb/README.rst)). No mutant of the third
-revision's draws lies on a line of its patch.
+The four mutants that survive the first revision's draws are argued
+unobservable, and of the eleven that survived the second revision's draws
+seven got tests that catch them ([testbench README, "Mutants"](tb/README.rst)).
 
 Open items:
 
@@ -82,22 +83,27 @@ Open items:
   [rows of four](runs/r20_rows_at_46.rst),
   [columns](runs/r29_columns.rst) and
   [present floorplan](runs/r22_present_congestion.rst)).
-- Outside sign-off, global routing of the first revision ends 887 tracks
-  over its reserve before detailed routing (455 at release 1.1), because the
-  spares take sites in the central band. Detailed routing ends clean.
+- Outside sign-off, global routing of the first revision ends 550 tracks
+  over its reserve before detailed routing (887 at release 1.2), 390 of them
+  in the central band round the current window's third bank. Detailed
+  routing ends clean.
+- Not traced: why the first revision's loop slack rose from 1.670 to
+  3.348 ns in release 1.3, and why the second revision's loop gained on
+  release 1.1 beyond its patch ([loop trace](runs/r32_loop_trace.rst)).
 
 ## Releases
 
 | Release | Commit | Run | First revision | Second revision | Third revision | Open rows (`signoff/pending`) |
 |---|---|---|---|---|---|---|
+| 1.3 | dad65cb | [r34](runs/r34_release_1_3.rst), 44 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.40 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.55 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.40 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
 | 1.2 | 060edc4 | [r31](runs/r31_release_1_2.rst), 52 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
 | 1.2-rc1 | b5011a9 | [r30](runs/r30_release_1_2.rst), 45 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:electrical`, 2 pins at 0.5014 ns (third) |
 | 1.1 | 869706f | [r28](runs/r28_release_1_1.rst), 36 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 29 checks pass; every own check passes | none | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second) |
 | 1.0 | 26c8eb3 | [r26](runs/r26_release_1_0.rst), 38 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | none | as 1.1, and `occ_eco:electrical`, 21 slew pins (worst 0.884 ns) at the slow corner and one at the typical corner |
 
 Each release is the commit of one `make -j 2 signoff NUM_CORES=8` from a
-clean checkout. Release 1.2 rebuilt and checked the hand-off views of all
-three revisions in `build/occ/handoff`, `build/occ_rev2/handoff` and
+clean checkout. Releases 1.2 and 1.3 rebuilt and checked the hand-off views
+of all three revisions in `build/occ/handoff`, `build/occ_rev2/handoff` and
 `build/occ_rev3/handoff` ([Hand-off views](doc/handoff.rst)). Release 1.0
 had two earlier runs, commit 09a8109 ([first release 1.0 run](runs/r23_release_1_0.rst)),
 in which the second revision had no layout, and commit f98bb33
@@ -157,6 +163,7 @@ The starting utilization falls to 35.27% with them.
 | `make -k own_checks` | the project's own checks and their bad cases |
 | `make idle_power`, `make loop_slack`, `make clock_report` | own checks on the final layout |
 | `make loop_slack_tree` | the loop's slack after the clock tree, with placement parasitics, to judge a floorplan before routing |
+| `make power_tree` | the workload's power after the clock tree, with placement parasitics, broken down by part, unit, clock branch and SRAM port duty (`scripts/power_breakdown.py`), to judge a power measure before routing |
 | `make readme_image`, `make routed_image`, `make routed_image_rev2`, `make routed_image_rev3` | the layout pictures in `doc/images` |
 | `make global_route OCC_FLOORPLAN=columns`, `make variant_images OCC_FLOORPLAN=columns` | the column floorplan in `build/occ/flow_columns`, up to its global route, which stops on congestion, and its pictures |
 | `make ci` | what CI runs |
