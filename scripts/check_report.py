@@ -104,6 +104,7 @@ def loop_slack(args):
 def clock_report(args):
     failed = []
     summary = []
+    holds = []
     for path in args.logs:
         corner = re.sub(r"^clock_|\.log$", "", os.path.basename(path))
         lines = read(path)
@@ -117,15 +118,23 @@ def clock_report(args):
             match = re.match(r"clock: core_clk macros_minus_registers ([-\d.]+) ns", line)
             if match:
                 summary.append(f"{corner} {float(match.group(1)):+.3f} ns")
+            match = re.match(r"clock: macro_hold pins (\d+) worst ([-\d.]+) ns at (\S+),", line)
+            if match:
+                holds.append(f"{corner} {float(match.group(2)):+.3f} ns at {match.group(3)} ({match.group(1)} pins)")
         problems = tool_errors(lines) + parasitics_problems(path, lines)
         for problem in problems:
             print(f"{corner} clock: {problem}")
+        if not any(line.startswith("clock: macro_hold ") for line in lines):
+            print(f"{corner} clock: no line on hold at the macros in {path}")
+            problems.append("macro_hold")
         if faults is None or faults or problems:
             failed.append(corner)
     if failed:
-        print(f"FAIL clock_report a missing tree, latency or parasitics at {', '.join(failed)}")
+        print(f"FAIL clock_report a missing tree, latency, hold check or parasitics, or a negative hold slack "
+              f"at the macros, at {', '.join(failed)}")
         return 1
-    print(f"PASS clock_report core_clk macros against registers, mean latency: {', '.join(summary)}")
+    print(f"PASS clock_report core_clk macros against registers, mean latency: {', '.join(summary)}; "
+          f"worst hold at the macros' other input pins: {'; '.join(holds)}")
     return 0
 
 

@@ -1,6 +1,6 @@
 # Own checks on the final layout, for inclusion by the Makefile
 
-.PHONY: idle_power idle_power_case loop_slack loop_slack_case loop_slack_unlisted_case clock_report clock_report_case check_frozen_case
+.PHONY: idle_power idle_power_case loop_slack loop_slack_case loop_slack_unlisted_case clock_report clock_report_case clock_report_hold_case check_frozen_case
 
 # Inputs
 # The netlist and the parasitics both come from the sign-off run: its
@@ -111,7 +111,9 @@ loop_slack_unlisted_case:
 
 # Clock tree
 # Insertion delay and skew at the registers and the memories' clock pins,
-# at the slow and the fast corner. No limit applies, but a missing tree fails.
+# and hold at the memories' other input pins, at the slow and the fast
+# corner. No limit applies to the latencies, but a missing tree, a pin
+# without a hold check or a negative hold slack fails.
 CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
 CLOCK_DIR = build/checks_clock_report
 
@@ -139,6 +141,19 @@ clock_report_case:
 	grep -q '^FAIL clock_report ' $(CLOCK_BAD_DIR)/clock_report.rpt
 	grep -q '^clock: [0-9]* registers without a latency' $(CLOCK_BAD_DIR)/clock_$(firstword $(CLOCK_CORNERS)).log
 	@echo "clock report failed on the netlist without a tree, as it must"
+
+# The report must also fail on a copy whose window bank macro gets its
+# write clock through ten delay cells, so that hold at its pins fails
+CLOCK_HOLD_BAD_DIR = build/checks_clock_report_macro_late
+clock_report_hold_case:
+	mkdir -p $(CLOCK_HOLD_BAD_DIR)
+	python3 tests/cases/macro_clock_late/make_case.py $(FINAL_NETLIST) $(CLOCK_HOLD_BAD_DIR)/occ_final.v
+	cp $(foreach corner,$(CLOCK_CORNERS),$(PARASITICS)/$(corner).spef) $(CLOCK_HOLD_BAD_DIR)
+	$(call clock_report_run,$(CLOCK_HOLD_BAD_DIR)); test $$? -eq 1
+	grep -q '^FAIL clock_report ' $(CLOCK_HOLD_BAD_DIR)/clock_report.rpt
+	grep -q '^clock: macro_hold pins [0-9]* worst -[0-9.]* ns at u_window_prev.u_bank1.u_macro/.*, [1-9][0-9]* negative' \
+	  $(CLOCK_HOLD_BAD_DIR)/clock_ff_n40C_1v95.log
+	@echo "clock report failed on the late macro clock, as it must"
 
 # Frozen macros and power grid
 # The second revision's final DEF against the base's. Sign-off's [frozen]

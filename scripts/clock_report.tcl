@@ -100,6 +100,53 @@ foreach clock_name {core_clk cfg_clk} {
     }
 }
 
+# Hold at the SRAMs' data, address and select pins, which the gated macro
+# clock pins capture. Every such pin that a tie cell does not hold must have
+# a finite hold slack, and none may be negative.
+set hold_pins {}
+foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[get_property $pin name] in {clk0 clk1}} continue
+        lappend hold_pins $pin
+    }
+}
+proc tied {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return 0 }
+    string match "sky130_fd_sc_hd__conb_*" [get_property [$drivers instance] ref_name]
+}
+set hold_values {}
+set untimed 0
+set tied_pins {}
+foreach pin $hold_pins {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        if {[tied $pin]} {
+            dict incr tied_pins [regsub {\[\d+\]$} [get_property $pin name] ""]
+            continue
+        }
+        if {$untimed < 5} { puts "clock: no hold check at [get_full_name $pin]" }
+        incr untimed
+        continue
+    }
+    lappend hold_values [list $slack [get_full_name $pin]]
+}
+set tied_count [tcl::mathop::+ 0 {*}[dict values $tied_pins]]
+puts "clock: macro_hold tied $tied_count pins held by tie cells: $tied_pins"
+if {$untimed || ![llength $hold_values]} {
+    puts "clock: macro_hold [llength $hold_pins] pins, $untimed without a hold check"
+    incr faults
+} else {
+    set ranked [lsort -real -index 0 $hold_values]
+    set negative 0
+    foreach entry $ranked { if {[lindex $entry 0] < 0} { incr negative } }
+    puts [format "clock: macro_hold pins %d worst %.3f ns at %s, %d negative" \
+        [llength $ranked] [lindex $ranked 0 0] [lindex $ranked 0 1] $negative]
+    if {$negative} { incr faults }
+}
+
 if {$tree_cells == 0} {
     puts "clock: no clock tree"
     incr faults

@@ -161,7 +161,7 @@ The starting utilization falls to 35.27% with them.
 | `make rev3_gds`, `rev3_counts`, `rev3_checks` | its metal stage on spares and its GDS, its counts against the base (all zero) with the spares used, and its own checks |
 | `make rev3_bench_case`, `make rev3_layout_case` | the bench on the first revision's RTL with the third revision's records, and the metal stage without its spare buffers, which must both fail |
 | `make -k own_checks` | the project's own checks and their bad cases |
-| `make idle_power`, `make loop_slack`, `make clock_report` | own checks on the final layout |
+| `make idle_power`, `make loop_slack`, `make clock_report` | own checks on the final layout: idle power, the hold-or-advance loop's slack, and the clock tree's insertion delay with hold at the SRAMs' data, address and select pins at each corner |
 | `make loop_slack_tree` | the loop's slack after the clock tree, with placement parasitics, to judge a floorplan before routing |
 | `make power_tree` | the workload's power after the clock tree, with placement parasitics, broken down by part, unit, clock branch and SRAM port duty (`scripts/power_breakdown.py`), to judge a power measure before routing |
 | `make readme_image`, `make routed_image`, `make routed_image_rev2`, `make routed_image_rev3` | the layout pictures in `doc/images` |
