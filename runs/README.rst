@@ -318,6 +318,15 @@ figure on a path through a macro is an estimate.
      - 550 (first revision); 249 (second, ECO route); 4 (third, metal route)
      - 0 (kit deck), all three
      - 443,618; 446,987; 443,618
+   * - :doc:`r35_release_1_3_repeat`
+     - 14b955e
+     - release 1.3 repeated on a new build machine; hold at the SRAM pins by the clock report
+     - +0.398; second revision +0.120; third +0.397
+     - 0.0; 0.0; 0.0
+     - +0.096; +0.097; +0.096
+     - 550 (first revision); 249 (second, ECO route); 4 (third, metal route)
+     - 0 (kit deck), all three
+     - 443,618; 446,987; 443,618
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

@@ -104,8 +104,11 @@ Hold at the SRAM pins, fast corner
 ----------------------------------
 
 An openroad session on each revision's final netlist and fast-corner
-extraction from this run timed hold to all 552 data, address and select
-pins of the ten macros. The worst is +0.146 ns in all three revisions, at
+extraction from this run timed hold to the data, address and select pins
+of the ten macros. (The record said "all 552"; 50 of them, ``web0`` and
+``wmask0`` of each macro, are held by tie cells and have no hold check, as
+``make clock_report`` showed later on run r35, where it times the other
+502 with the same worst.) The worst is +0.146 ns in all three revisions, at
 ``u_window_prev.u_bank1.u_macro/din0[16]``, from ``write_data[48]`` of its
 bank's new write gate through one hold buffer. The gated macro clock pins
 arrive 1.183 to 1.277 ns after the clock port at the fast corner (first

@@ -57,8 +57,13 @@ recorded in `runs/signoff.csv`.
 Release 1.3 is commit dad65cb. One `make -j 2 signoff NUM_CORES=8` from a
 clean checkout of that commit rebuilt all three revisions, their hand-off
 views, their whole sign-off and every own check, and the table above comes
-from that run ([release 1.3 run](runs/r34_release_1_3.rst)). Commits after
-dad65cb change only records, documents, pictures and the README.
+from that run ([release 1.3 run](runs/r34_release_1_3.rst)). The same
+command repeated every verdict and figure at commit 14b955e on a new build
+machine ([r35](runs/r35_release_1_3_repeat.rst)). Commits after dad65cb
+change records, documents, pictures and the README, the power breakdown
+script, and the clock report, which now also gives hold at the SRAMs'
+data, address and select pins: +0.146 ns at the fast corner in all three
+revisions, on r35's layouts (commit 8b4e408).
 
 **No revision is signed off.** All three end `SIGNOFF OPEN`, each open only
 on the die area, and every own check passes. Release 1.3 recovers power:
