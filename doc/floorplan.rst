@@ -250,8 +250,12 @@ at the slow corner is within 0.1 ns of the mean arrival at the registers on
 its port (those that drive its address, data and selects, or take its read
 data). In release 1.3 that took up to two buffers a pin, 8 in all, and the
 gated pins arrive from 0.10 ns before to 0.15 ns after their port registers
-at the slow corner (placement estimate), and hold at the macro pins is judged by sign-off at the fast
-corner.
+at the slow corner (placement estimate). Hold at the macro pins is judged
+by sign-off at the fast corner, and ``make clock_report`` gives its worst
+at the macros' data, address and select pins: +0.146 ns at
+``u_window_prev.u_bank1.u_macro/din0[16]`` in all three revisions of
+release 1.3 (run r35), over 502 timed pins; the other 50 (``web0`` and
+``wmask0``) are held by tie cells.
 
 Before release 1.3 the tree builder put the ungated macro pins on a tree of
 their own, which would clock the macros long before the registers that
