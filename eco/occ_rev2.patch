@@ -2,7 +2,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
 
 --- a/rtl/occ.sv
 +++ b/rtl/occ.sv
-@@ -116,6 +116,8 @@
+@@ -117,6 +117,8 @@
    logic [CANDIDATES-1:0][2:0][5:0] slot_y;
    logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x;
    logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y;
@@ -11,7 +11,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    logic [3:0]                      slot_total;
    logic [2:0]                      background_slot;
    logic [19:0]                     background_vector;
-@@ -310,6 +312,8 @@
+@@ -321,6 +323,8 @@
      .slot_y                (slot_y),
      .slot_frac_x           (slot_frac_x),
      .slot_frac_y           (slot_frac_y),
@@ -20,7 +20,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      .slot_total            (slot_total),
      .background_slot       (background_slot),
      .background_vector     (background_vector),
-@@ -375,6 +379,8 @@
+@@ -386,6 +390,8 @@
      .slot_y            (slot_y),
      .slot_frac_x       (slot_frac_x),
      .slot_frac_y       (slot_frac_y),
@@ -185,7 +185,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    // Candidate to load, prepared ahead
    logic            load_first;
    logic            load_candidate;
-@@ -236,8 +271,8 @@
+@@ -239,8 +274,8 @@
    // before the decision, which has to reach the windows' ready registers at
    // the north pins in the same cycle.
    assign credit_ok = (credit != 2'd0) | record_taken;
@@ -196,7 +196,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign fills_ok = step_last ? fills_step : fills_hold;
    assign read_issue = fills_ok & issue_ready;
    assign token_issue = fills_ok & token_ready;
-@@ -270,6 +305,7 @@
+@@ -273,6 +308,7 @@
        active <= 1'b0;
        state <= FRAME_END;
        in_rows <= 1'b0;
@@ -204,7 +204,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        block_row <= '0;
        block_col <= '0;
        col_mod3 <= '0;
-@@ -280,6 +316,7 @@
+@@ -283,6 +319,7 @@
        if (!shadow_enable) begin
          state <= FRAME_END;
          in_rows <= 1'b0;
@@ -212,7 +212,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -288,6 +325,7 @@
+@@ -291,6 +328,7 @@
        end else if (frame_start) begin
          state <= BLOCK_WAIT;
          in_rows <= 1'b0;
@@ -220,7 +220,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -296,12 +334,14 @@
+@@ -299,12 +337,14 @@
        end else if (take) begin
          state <= SETUP;
        end else if (state == SETUP) begin
@@ -236,7 +236,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          if (last_block) begin
            state <= FRAME_END;
            block_row <= '0;
-@@ -327,16 +367,19 @@
+@@ -330,16 +370,19 @@
      end
    end
  
@@ -260,7 +260,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
-@@ -370,10 +413,24 @@
+@@ -373,10 +416,24 @@
      end
    end
  
@@ -288,7 +288,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign load_first = setup_last;
    assign load_candidate = load_first | row_end;
    assign select_enable = (state == SETUP) | (cand_row == 4'd0);
-@@ -385,7 +442,9 @@
+@@ -388,7 +445,9 @@
      end else if (take) begin
        prepare_slot <= '0;
      end else if (stepping_enable & load_candidate) begin
@@ -299,7 +299,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
-@@ -398,7 +457,7 @@
+@@ -401,7 +460,7 @@
  
    always_ff @(posedge select_clk) begin
      select_slot <= prepare_slot;
@@ -308,7 +308,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      select_vector <= slot_vector[prepare_slot];
      select_x <= slot_x[prepare_slot];
      select_y <= slot_y[prepare_slot];
-@@ -475,7 +534,7 @@
+@@ -478,7 +537,7 @@
        frac_x <= '0;
        frac_y <= '0;
      end else if (load_candidate) begin
@@ -317,7 +317,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        cand_slot <= load_slot;
        cand_row <= '0;
        row_end <= 1'b0;
-@@ -535,25 +594,28 @@
+@@ -538,21 +597,24 @@
      end
    end
  
@@ -337,19 +337,25 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
--  // Oldest strip released. Once no slot from the current one on reads
-+  // Oldest strip released. Once no slot inside from the current one on reads
-   // window columns 0 to 7 of a frame, the strip for the next block may take
-   // their places there. The flag is registered and cleared by a token, so a
-   // window sees it one cycle late and only for the block that set it.
+-  // Oldest strip released row by row. A slot from the current one on that
+-  // reads window columns 0 to 7 of a frame needs that strip from its window
+-  // row on, the current slot from the row that it reads next. The strip for
++  // Oldest strip released row by row. A slot inside from the current one on
++  // that reads window columns 0 to 7 of a frame needs that strip from its
++  // window row on, the current slot from the row that it reads next. The strip for
+   // the next block may take the places of the groups of three rows above the
+   // group of the first row still needed, because the three rows of a group
+   // share their addresses across the banks, and all 48 once no row is
+@@ -564,7 +626,7 @@
+ 
    always_comb begin
      for (int slot = 0; slot < CANDIDATES; slot++) begin
 -      remaining[slot] = (3'(slot) >= cand_slot) & (4'(slot) < slot_total);
 +      remaining[slot] = (3'(slot) >= cand_slot) & slot_inside[slot];
        for (int frame = 0; frame < 3; frame++) begin
          reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
-       end
-@@ -624,7 +686,7 @@
+         needed_row[slot][frame] = (remaining[slot] & reads_oldest[slot][frame])
+@@ -643,7 +705,7 @@
      end else begin
        block_background <= background_vector;
        block_slot0 <= slot_vector[0];

@@ -534,7 +534,7 @@ class Occ:
                 sequencer_row, done = config.rows, 0
             else:
                 sequencer_row, done = position
-            free = self.oldest_strip_free(sequencer_history)
+            free_rows = self.oldest_rows_free(sequencer_history)
             release = all(was_waiting[name] and marker_before[name] for name in STREAMS)
             ready = {}
             for name in FRAMES:
@@ -549,8 +549,10 @@ class Occ:
                     beat_row = stream.count // config.row_beats
                     strip = (stream.count % config.row_beats) // STRIP_BEATS
                     same_row = beat_row == sequencer_row
-                    limit = PREFILL_STRIPS + done + free[FRAMES.index(name)]
-                    ready[name] = int(beat_row < sequencer_row or (same_row and strip < limit))
+                    line = stream.count % STRIP_BEATS
+                    limit = PREFILL_STRIPS + done
+                    early = strip == limit and line < free_rows[FRAMES.index(name)]
+                    ready[name] = int(beat_row < sequencer_row or (same_row and (strip < limit or early)))
             if not active:
                 ready["vec"] = 0
             elif waiting["vec"]:
@@ -617,9 +619,10 @@ class Occ:
 
             in_rows = active and state == "rows"
             next_candidate = None
+            next_row = 0
             token = False
             if in_rows and plan_index < len(block.row_plan):
-                next_candidate = block.row_plan[plan_index][0]
+                next_candidate, next_row = block.row_plan[plan_index]
             if in_rows:
                 if not block.row_plan:
                     token = credit > 0
@@ -654,7 +657,7 @@ class Occ:
                         state = "wait"
             rows_trace.append(issued)
             sequencer_history = [sequencer_history[1],
-                                 (in_rows, token, in_rows and block, next_candidate)]
+                                 (in_rows, token, in_rows and block, next_candidate, next_row)]
 
             # state updates at the end of the cycle
             if taken:
@@ -705,19 +708,29 @@ class Occ:
         return block.first_slot // 2
 
     @staticmethod
-    def oldest_strip_free(history):
-        """Per frame, whether the strip of block c + 8 may enter: two cycles back the
-        block was in its row cycles, no token has gone out since, and no candidate
-        from the one whose row was next then reads window columns 0 to 7."""
+    def oldest_rows_free(history):
+        """Per frame, how many window rows of the strip of block c + 8 may enter: none
+        unless two cycles back the block was in its row cycles and no token has gone out
+        since; then the groups of three rows above the group of the first row that a read
+        from the row then next on still needs in window columns 0 to 7, and all 48 when no
+        such read is left. A group of three rows shares its addresses in the banks."""
         before, last = history
         if before is None or last is None:
             return [0, 0, 0]
-        in_rows, token, block, next_candidate = before
+        in_rows, token, block, next_candidate, next_row = before
         if not in_rows or token or last[1]:
             return [0, 0, 0]
-        remaining = block.candidates[next_candidate:] if next_candidate is not None else []
-        return [int(all(candidate.positions[f][0] >= STRIP_PIXELS for candidate in remaining))
-                for f in range(3)]
+        if next_candidate is None:
+            return [STRIP_BEATS] * 3
+        rows = []
+        for f in range(3):
+            first = STRIP_BEATS
+            for index in range(next_candidate, len(block.candidates)):
+                x, y, _, _ = block.candidates[index].positions[f]
+                if x < STRIP_PIXELS:
+                    first = min(first, y + (next_row if index == next_candidate else 0))
+            rows.append(first - first % 3)
+        return rows
 
 
 def run(candidates=8, revision=1, configs=None, fill=None, vec=None, offer=None,

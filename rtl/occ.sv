@@ -72,6 +72,7 @@ module occ #(
   // Root and queue gate enables
   logic core_active;
   logic core_active_next;
+  logic status_active;
   logic queue_active;
   logic sequencer_busy;
   logic match_busy;
@@ -97,7 +98,7 @@ module occ #(
   logic             frame_done;
   logic             token_next_row;
   logic             token_last;
-  logic [2:0]       oldest_free;
+  logic [2:0][5:0]  oldest_rows;
   logic [2:0][20:0] fill_count;
   logic [2:0]       fill_store;
   logic [2:0]       fill_complete;
@@ -222,7 +223,7 @@ module occ #(
     .shadow_match       (shadow_match),
     .shadow_margin      (shadow_margin),
     .shadow_gain        (shadow_gain),
-    .status_active      (core_active),
+    .status_active      (status_active),
     .status_frame_count (frame_count)
   );
 
@@ -238,6 +239,16 @@ module occ #(
       core_active <= 1'b1;
     end else begin
       core_active <= core_active_next;
+    end
+  end
+
+  // Core active for STATUS: the same term, but 0 in reset, where the root
+  // gate's enable is held high
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      status_active <= 1'b0;
+    end else begin
+      status_active <= core_active_next;
     end
   end
 
@@ -299,7 +310,7 @@ module occ #(
     .frame_done            (frame_done),
     .token_next_row        (token_next_row),
     .token_last            (token_last),
-    .oldest_free           (oldest_free),
+    .oldest_rows           (oldest_rows),
     .fill_count            (fill_count),
     .fill_store            (fill_store),
     .fill_complete         (fill_complete),
@@ -402,7 +413,7 @@ module occ #(
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
-    .oldest_free          (oldest_free[0]),
+    .oldest_rows          (oldest_rows[0]),
     .fill_count           (fill_count[0]),
     .fill_store           (fill_store[0]),
     .fill_complete        (fill_complete[0]),
@@ -442,7 +453,7 @@ module occ #(
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
-    .oldest_free          (oldest_free[1]),
+    .oldest_rows          (oldest_rows[1]),
     .fill_count           (fill_count[1]),
     .fill_store           (fill_store[1]),
     .fill_complete        (fill_complete[1]),
@@ -482,7 +493,7 @@ module occ #(
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
-    .oldest_free          (oldest_free[2]),
+    .oldest_rows          (oldest_rows[2]),
     .fill_count           (fill_count[2]),
     .fill_store           (fill_store[2]),
     .fill_complete        (fill_complete[2]),

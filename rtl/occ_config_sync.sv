@@ -40,6 +40,7 @@ module occ_config_sync (
   logic [8:0] status_value;
   logic [8:0] status_holding;
   logic status_request;
+  logic status_armed;
   logic status_stale;
   logic status_busy;
   logic status_send;
@@ -135,10 +136,23 @@ module occ_config_sync (
   // Status request, core side
   // A core reset marks the status stale and a configuration reset asks for it
   // through status_refresh, so STATUS is sent again after either reset even if
-  // the values match the last ones sent.
+  // the values match the last ones sent. After a core reset no request is
+  // raised and the holding register keeps its value until the first shadow
+  // copy after the release has landed. That copy comes after a whole round
+  // trip of the configuration handshake begun after the release, so by then
+  // the register side has answered and dropped any status request from before
+  // the reset, and the acknowledge synchronizer shows its true level.
   assign status_value = {status_frame_count, status_active};
   assign status_busy = status_request || status_acknowledge_core;
-  assign status_send = !status_busy && (status_stale || status_refresh_core || status_value != status_holding);
+  assign status_send = status_armed && !status_busy && (status_stale || status_refresh_core || status_value != status_holding);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_armed <= 1'b0;
+    end else if (config_load) begin
+      status_armed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

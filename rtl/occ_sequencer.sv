@@ -42,7 +42,7 @@ module occ_sequencer #(
   output logic                            frame_done,
   output logic                            token_next_row,
   output logic                            token_last,
-  output logic [2:0]                      oldest_free,
+  output logic [2:0][5:0]                 oldest_rows,
   input  logic [2:0][20:0]                fill_count,
   input  logic [2:0]                      fill_store,
   input  logic [2:0]                      fill_complete,
@@ -174,10 +174,13 @@ module occ_sequencer #(
   logic             fills_step;
   logic             step_last;
 
-  // Oldest strip, per slot and frame, and the slots still to be tested
-  logic [CANDIDATES-1:0][2:0] reads_oldest;
-  logic [CANDIDATES-1:0]      remaining;
-  logic [2:0]                 oldest_read;
+  // Oldest strip, per slot and frame, the slots still to be tested, and the
+  // first window row there that they still need
+  logic [CANDIDATES-1:0][2:0]      reads_oldest;
+  logic [CANDIDATES-1:0]           remaining;
+  logic [CANDIDATES-1:0][2:0][5:0] needed_row;
+  logic [3:0][7:0][5:0]            first_needed;
+  logic [2:0][5:0]                 oldest_first;
 
   // Decision
   logic        in_rows;
@@ -547,31 +550,47 @@ module occ_sequencer #(
     end
   end
 
-  // Oldest strip released. Once no slot from the current one on reads
-  // window columns 0 to 7 of a frame, the strip for the next block may take
-  // their places there. The flag is registered and cleared by a token, so a
-  // window sees it one cycle late and only for the block that set it.
+  // Oldest strip released row by row. A slot from the current one on that
+  // reads window columns 0 to 7 of a frame needs that strip from its window
+  // row on, the current slot from the row that it reads next. The strip for
+  // the next block may take the places of the groups of three rows above the
+  // group of the first row still needed, because the three rows of a group
+  // share their addresses across the banks, and all 48 once no row is
+  // needed. The count is registered and cleared by a token, so a window sees
+  // it one cycle late and only for the block that set it.
+  function automatic logic [5:0] first_row(input logic [5:0] a, input logic [5:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
   always_comb begin
     for (int slot = 0; slot < CANDIDATES; slot++) begin
       remaining[slot] = (3'(slot) >= cand_slot) & (4'(slot) < slot_total);
       for (int frame = 0; frame < 3; frame++) begin
         reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
+        needed_row[slot][frame] = (remaining[slot] & reads_oldest[slot][frame])
+            ? slot_y[slot][frame] + ((3'(slot) == cand_slot) ? 6'(cand_row) : 6'd0) : 6'd48;
       end
     end
+    first_needed = '0;
     for (int frame = 0; frame < 3; frame++) begin
-      oldest_read[frame] = 1'b0;
-      for (int slot = 0; slot < CANDIDATES; slot++) begin
-        oldest_read[frame] = oldest_read[frame] | (remaining[slot] & reads_oldest[slot][frame]);
+      for (int slot = 0; slot < 8; slot++) begin
+        first_needed[0][slot] = (slot < CANDIDATES) ? needed_row[slot][frame] : 6'd48;
       end
+      for (int level = 1; level < 4; level++) begin
+        for (int slot = 0; slot < (8 >> level); slot++) begin
+          first_needed[level][slot] = first_row(first_needed[level - 1][2 * slot], first_needed[level - 1][2 * slot + 1]);
+        end
+      end
+      oldest_first[frame] = 6'(first_needed[3][0] / 6'd3) * 6'd3;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      oldest_free <= '0;
+      oldest_rows <= '0;
     end else begin
       for (int frame = 0; frame < 3; frame++) begin
-        oldest_free[frame] <= in_rows & ~token_issue & ~oldest_read[frame];
+        oldest_rows[frame] <= (in_rows & ~token_issue) ? oldest_first[frame] : 6'd0;
       end
     end
   end

@@ -33,7 +33,7 @@ module occ_window (
   input  logic        frame_done,
   input  logic        token_next_row,
   input  logic        token_last,
-  input  logic        oldest_free,
+  input  logic [5:0]  oldest_rows,
 
   // Fill position {block row, strip, window row} of the beats counted so
   // far, the beat still being counted, and the whole frame accepted
@@ -107,9 +107,16 @@ module occ_window (
   logic        strip_edge_next;
   logic        strip_first;
   logic        strip_first_next;
-  logic        allow_same;
+  logic [2:0]  line_free;
+  logic        edge_hold;
+  logic        edge_accept;
+  logic        edge_cross_hold;
+  logic        edge_cross_accept;
+  logic        allow_hold;
+  logic        allow_accept;
   logic        widen_same;
-  logic        allow_cross;
+  logic        allow_cross_hold;
+  logic        allow_cross_accept;
   logic        widen_cross;
   logic        open_same;
   logic        open_cross;
@@ -300,9 +307,9 @@ module occ_window (
 
   // Ready of the next cycle. Beats of earlier block rows always enter, and
   // in the sequencer's block row the strip of block c + 1 enters once block
-  // c has sent its token, or earlier once none of its remaining candidates
-  // reads its oldest strip here. After the frame's last token every beat
-  // enters.
+  // c has sent its token, or earlier, three window rows at a time, into the
+  // rows of its oldest strip here that its remaining candidates no longer
+  // read. After the frame's last token every beat enters.
   // Beats of a later block row wait, because its first strips take the
   // window places that the row's last block still reads. A token only widens
   // the rule: by strip c + 8 within the row, and by the rest of the row and
@@ -319,18 +326,35 @@ module occ_window (
   assign strip_first = (fill_strip < 8'd8);
   assign strip_first_next = (fill_strip < 8'd7);
 
+  // The strip of block c + 1 enters row by row, as far as the sequencer lets
+  // it: the next beat is the counted line plus the beat in the pin register,
+  // plus this cycle's transfer for the accept outcome, and in the next strip
+  // it is line 0, or line 1 when the pin register holds the last line.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      line_free[k] = ((fill_line + 6'(k)) < oldest_rows);
+    end
+  end
+  assign edge_hold = store ? line_free[1] : line_free[0];
+  assign edge_accept = store ? line_free[2] : line_free[1];
+  assign edge_cross_hold = (oldest_rows != 6'd0);
+  assign edge_cross_accept = (last_line & store) ? (oldest_rows > 6'd1) : (oldest_rows != 6'd0);
+
   // Next beat in the counted strip
-  assign allow_same = frame_done | row_below | (row_here & (strip_open | (strip_edge & oldest_free)));
+  assign allow_hold = frame_done | row_below | (row_here & (strip_open | (strip_edge & edge_hold)));
+  assign allow_accept = frame_done | row_below | (row_here & (strip_open | (strip_edge & edge_accept)));
   assign widen_same = token_last | (token_next_row ? (row_here | (row_after & strip_first)) : (row_here & strip_edge));
   assign open_same = ~complete;
 
   // Next beat in the strip after it, or in the next block row
   always_comb begin
     if (!at_last_strip) begin
-      allow_cross = frame_done | row_below | (row_here & (strip_open_next | (strip_edge_next & oldest_free)));
+      allow_cross_hold = frame_done | row_below | (row_here & (strip_open_next | (strip_edge_next & edge_cross_hold)));
+      allow_cross_accept = frame_done | row_below | (row_here & (strip_open_next | (strip_edge_next & edge_cross_accept)));
       widen_cross = token_last | (token_next_row ? (row_here | (row_after & strip_first_next)) : (row_here & strip_edge_next));
     end else begin
-      allow_cross = frame_done | row_two_below | row_before;
+      allow_cross_hold = frame_done | row_two_below | row_before;
+      allow_cross_accept = allow_cross_hold;
       widen_cross = token_last | (token_next_row & (row_before | row_here));
     end
   end
@@ -346,10 +370,10 @@ module occ_window (
   assign cross_accept = last_line | (store & line_before_last);
   assign wait_quiet = frame_start_now | waiting_now;
   assign wait_token = wait_quiet | frame_start_on_token;
-  assign hold_quiet = wait_quiet ? ready_wait_hold : (cross_hold ? (open_cross & allow_cross) : (open_same & allow_same));
-  assign hold_token = wait_token ? ready_wait_hold : (cross_hold ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
-  assign accept_quiet = wait_quiet ? ready_wait_accept : (cross_accept ? (open_cross & allow_cross) : (open_same & allow_same));
-  assign accept_token = wait_token ? ready_wait_accept : (cross_accept ? (open_cross & (allow_cross | widen_cross)) : (open_same & (allow_same | widen_same)));
+  assign hold_quiet = wait_quiet ? ready_wait_hold : (cross_hold ? (open_cross & allow_cross_hold) : (open_same & allow_hold));
+  assign hold_token = wait_token ? ready_wait_hold : (cross_hold ? (open_cross & (allow_cross_hold | widen_cross)) : (open_same & (allow_hold | widen_same)));
+  assign accept_quiet = wait_quiet ? ready_wait_accept : (cross_accept ? (open_cross & allow_cross_accept) : (open_same & allow_accept));
+  assign accept_token = wait_token ? ready_wait_accept : (cross_accept ? (open_cross & (allow_cross_accept | widen_cross)) : (open_same & (allow_accept | widen_same)));
   assign ready_hold = token_issue ? hold_token : hold_quiet;
   assign ready_accept = token_issue ? accept_token : accept_quiet;
 
