@@ -185,7 +185,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    // Candidate to load, prepared ahead
    logic            load_first;
    logic            load_candidate;
-@@ -239,8 +274,8 @@
+@@ -243,8 +278,8 @@
    // before the decision, which has to reach the windows' ready registers at
    // the north pins in the same cycle.
    assign credit_ok = (credit != 2'd0) | record_taken;
@@ -196,7 +196,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign fills_ok = step_last ? fills_step : fills_hold;
    assign read_issue = fills_ok & issue_ready;
    assign token_issue = fills_ok & token_ready;
-@@ -273,6 +308,7 @@
+@@ -277,6 +312,7 @@
        active <= 1'b0;
        state <= FRAME_END;
        in_rows <= 1'b0;
@@ -204,7 +204,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        block_row <= '0;
        block_col <= '0;
        col_mod3 <= '0;
-@@ -283,6 +319,7 @@
+@@ -287,6 +323,7 @@
        if (!shadow_enable) begin
          state <= FRAME_END;
          in_rows <= 1'b0;
@@ -212,7 +212,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -291,6 +328,7 @@
+@@ -295,6 +332,7 @@
        end else if (frame_start) begin
          state <= BLOCK_WAIT;
          in_rows <= 1'b0;
@@ -220,7 +220,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -299,12 +337,14 @@
+@@ -303,12 +341,14 @@
        end else if (take) begin
          state <= SETUP;
        end else if (state == SETUP) begin
@@ -236,7 +236,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          if (last_block) begin
            state <= FRAME_END;
            block_row <= '0;
-@@ -330,16 +370,19 @@
+@@ -334,16 +374,19 @@
      end
    end
  
@@ -260,7 +260,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
-@@ -373,10 +416,24 @@
+@@ -377,10 +420,24 @@
      end
    end
  
@@ -288,7 +288,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign load_first = setup_last;
    assign load_candidate = load_first | row_end;
    assign select_enable = (state == SETUP) | (cand_row == 4'd0);
-@@ -388,7 +445,9 @@
+@@ -392,7 +449,9 @@
      end else if (take) begin
        prepare_slot <= '0;
      end else if (stepping_enable & load_candidate) begin
@@ -299,7 +299,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
-@@ -401,7 +460,7 @@
+@@ -405,7 +464,7 @@
  
    always_ff @(posedge select_clk) begin
      select_slot <= prepare_slot;
@@ -308,16 +308,16 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      select_vector <= slot_vector[prepare_slot];
      select_x <= slot_x[prepare_slot];
      select_y <= slot_y[prepare_slot];
-@@ -478,7 +537,7 @@
-       frac_x <= '0;
-       frac_y <= '0;
+@@ -484,7 +543,7 @@
+       cand_oldest <= '0;
+       cand_later <= '0;
      end else if (load_candidate) begin
 -      cand_has_next <= load_has_next;
 +      cand_has_next <= load_first ? any_above(inside_next, load_slot) : load_has_next;
        cand_slot <= load_slot;
        cand_row <= '0;
        row_end <= 1'b0;
-@@ -538,21 +597,24 @@
+@@ -546,21 +605,25 @@
      end
    end
  
@@ -339,23 +339,24 @@ Second revision of occ: a candidate whose read leaves the window is skipped
  
 -  // Oldest strip released row by row. A slot from the current one on that
 -  // reads window columns 0 to 7 of a frame needs that strip from its window
--  // row on, the current slot from the row that it reads next. The strip for
+-  // row on, the current slot from the row that it reads next (need_row).
 +  // Oldest strip released row by row. A slot inside from the current one on
 +  // that reads window columns 0 to 7 of a frame needs that strip from its
-+  // window row on, the current slot from the row that it reads next. The strip for
-   // the next block may take the places of the groups of three rows above the
-   // group of the first row still needed, because the three rows of a group
-   // share their addresses across the banks, and all 48 once no row is
-@@ -564,7 +626,7 @@
++  // window row on, the current slot from the row that it reads next
++  // (need_row).
+   // The strip for the next block may take the places of the groups of three
+   // rows above the group of the first row still needed, because the three
+   // rows of a group share their addresses across the banks, and of all 16
+@@ -576,7 +639,7 @@
  
    always_comb begin
      for (int slot = 0; slot < CANDIDATES; slot++) begin
--      remaining[slot] = (3'(slot) >= cand_slot) & (4'(slot) < slot_total);
-+      remaining[slot] = (3'(slot) >= cand_slot) & slot_inside[slot];
+-      load_later[slot] = (3'(slot) > load_slot) & (4'(slot) < slot_total);
++      load_later[slot] = (3'(slot) > load_slot) & inside_next[slot];
        for (int frame = 0; frame < 3; frame++) begin
          reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
-         needed_row[slot][frame] = (remaining[slot] & reads_oldest[slot][frame])
-@@ -643,7 +705,7 @@
+       end
+@@ -664,7 +727,7 @@
      end else begin
        block_background <= background_vector;
        block_slot0 <= slot_vector[0];

@@ -98,7 +98,7 @@ module occ #(
   logic             frame_done;
   logic             token_next_row;
   logic             token_last;
-  logic [2:0][5:0]  oldest_rows;
+  logic [2:0][4:0]  oldest_groups;
   logic [2:0][20:0] fill_count;
   logic [2:0]       fill_store;
   logic [2:0]       fill_complete;
@@ -310,7 +310,7 @@ module occ #(
     .frame_done            (frame_done),
     .token_next_row        (token_next_row),
     .token_last            (token_last),
-    .oldest_rows           (oldest_rows),
+    .oldest_groups         (oldest_groups),
     .fill_count            (fill_count),
     .fill_store            (fill_store),
     .fill_complete         (fill_complete),
@@ -413,7 +413,7 @@ module occ #(
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
-    .oldest_rows          (oldest_rows[0]),
+    .oldest_groups        (oldest_groups[0]),
     .fill_count           (fill_count[0]),
     .fill_store           (fill_store[0]),
     .fill_complete        (fill_complete[0]),
@@ -453,7 +453,7 @@ module occ #(
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
-    .oldest_rows          (oldest_rows[1]),
+    .oldest_groups        (oldest_groups[1]),
     .fill_count           (fill_count[1]),
     .fill_store           (fill_store[1]),
     .fill_complete        (fill_complete[1]),
@@ -493,7 +493,7 @@ module occ #(
     .frame_done           (frame_done),
     .token_next_row       (token_next_row),
     .token_last           (token_last),
-    .oldest_rows          (oldest_rows[2]),
+    .oldest_groups        (oldest_groups[2]),
     .fill_count           (fill_count[2]),
     .fill_store           (fill_store[2]),
     .fill_complete        (fill_complete[2]),

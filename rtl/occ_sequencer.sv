@@ -42,7 +42,7 @@ module occ_sequencer #(
   output logic                            frame_done,
   output logic                            token_next_row,
   output logic                            token_last,
-  output logic [2:0][5:0]                 oldest_rows,
+  output logic [2:0][4:0]                 oldest_groups,
   input  logic [2:0][20:0]                fill_count,
   input  logic [2:0]                      fill_store,
   input  logic [2:0]                      fill_complete,
@@ -177,10 +177,14 @@ module occ_sequencer #(
   // Oldest strip, per slot and frame, the slots still to be tested, and the
   // first window row there that they still need
   logic [CANDIDATES-1:0][2:0]      reads_oldest;
-  logic [CANDIDATES-1:0]           remaining;
-  logic [CANDIDATES-1:0][2:0][5:0] needed_row;
-  logic [3:0][7:0][5:0]            first_needed;
+  logic [CANDIDATES-1:0]           load_later;
+  logic [2:0]                      load_oldest;
+  logic [CANDIDATES-1:0]           cand_later;
+  logic [2:0]                      cand_oldest;
+  logic [3:0][7:0][5:0]            later_rows;
   logic [2:0][5:0]                 oldest_first;
+  logic                            oldest_open;
+  logic [2:0][4:0]                 oldest_count;
 
   // Decision
   logic        in_rows;
@@ -477,6 +481,8 @@ module occ_sequencer #(
       byte_offset <= '0;
       frac_x <= '0;
       frac_y <= '0;
+      cand_oldest <= '0;
+      cand_later <= '0;
     end else if (load_candidate) begin
       cand_has_next <= load_has_next;
       cand_slot <= load_slot;
@@ -495,6 +501,8 @@ module occ_sequencer #(
       byte_offset <= load_byte;
       frac_x <= load_frac_x;
       frac_y <= load_frac_y;
+      cand_oldest <= load_oldest;
+      cand_later <= load_later;
     end else begin
       cand_row <= cand_row + 4'd1;
       row_end <= (cand_row == 4'd7);
@@ -552,48 +560,61 @@ module occ_sequencer #(
 
   // Oldest strip released row by row. A slot from the current one on that
   // reads window columns 0 to 7 of a frame needs that strip from its window
-  // row on, the current slot from the row that it reads next. The strip for
-  // the next block may take the places of the groups of three rows above the
-  // group of the first row still needed, because the three rows of a group
-  // share their addresses across the banks, and all 48 once no row is
-  // needed. The count is registered and cleared by a token, so a window sees
-  // it one cycle late and only for the block that set it.
+  // row on, the current slot from the row that it reads next (need_row).
+  // The strip for the next block may take the places of the groups of three
+  // rows above the group of the first row still needed, because the three
+  // rows of a group share their addresses across the banks, and of all 16
+  // groups once no row is needed. The count is registered and cleared by a
+  // token, so a window sees it one cycle late and only for the block that
+  // set it. Which slots come after the current one, and whether the current
+  // one reads the oldest strip, are kept with the stepping registers. The
+  // rows of the later slots are read from the table in the cycle, because
+  // the last pair is placed in the cycle of the first load.
   function automatic logic [5:0] first_row(input logic [5:0] a, input logic [5:0] b);
     return (a < b) ? a : b;
   endfunction
 
   always_comb begin
     for (int slot = 0; slot < CANDIDATES; slot++) begin
-      remaining[slot] = (3'(slot) >= cand_slot) & (4'(slot) < slot_total);
+      load_later[slot] = (3'(slot) > load_slot) & (4'(slot) < slot_total);
       for (int frame = 0; frame < 3; frame++) begin
         reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
-        needed_row[slot][frame] = (remaining[slot] & reads_oldest[slot][frame])
-            ? slot_y[slot][frame] + ((3'(slot) == cand_slot) ? 6'(cand_row) : 6'd0) : 6'd48;
       end
     end
-    first_needed = '0;
+    later_rows = '0;
     for (int frame = 0; frame < 3; frame++) begin
+      load_oldest[frame] = 1'b0;
       for (int slot = 0; slot < 8; slot++) begin
-        first_needed[0][slot] = (slot < CANDIDATES) ? needed_row[slot][frame] : 6'd48;
+        if (slot < CANDIDATES) begin
+          load_oldest[frame] = load_oldest[frame] | ((3'(slot) == load_slot) & reads_oldest[slot][frame]);
+          later_rows[0][slot] = (cand_later[slot] & reads_oldest[slot][frame]) ? slot_y[slot][frame] : 6'd48;
+        end else begin
+          later_rows[0][slot] = 6'd48;
+        end
       end
       for (int level = 1; level < 4; level++) begin
         for (int slot = 0; slot < (8 >> level); slot++) begin
-          first_needed[level][slot] = first_row(first_needed[level - 1][2 * slot], first_needed[level - 1][2 * slot + 1]);
+          later_rows[level][slot] = first_row(later_rows[level - 1][2 * slot], later_rows[level - 1][2 * slot + 1]);
         end
       end
-      oldest_first[frame] = 6'(first_needed[3][0] / 6'd3) * 6'd3;
+      oldest_first[frame] = first_row(later_rows[3][0], cand_oldest[frame] ? need_row[frame] : 6'd48);
     end
   end
 
+  // The token reaches one flop here, because it closes the hold-or-advance loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      oldest_rows <= '0;
+      oldest_open <= 1'b0;
+      oldest_count <= '0;
     end else begin
+      oldest_open <= in_rows & ~token_issue;
       for (int frame = 0; frame < 3; frame++) begin
-        oldest_rows[frame] <= (in_rows & ~token_issue) ? oldest_first[frame] : 6'd0;
+        oldest_count[frame] <= 5'(oldest_first[frame] / 6'd3);
       end
     end
   end
+
+  assign oldest_groups = oldest_open ? oldest_count : '0;
 
   // Reads go to the windows in the decision cycle
   assign read_row_third = row_third;

@@ -33,7 +33,7 @@ module occ_window (
   input  logic        frame_done,
   input  logic        token_next_row,
   input  logic        token_last,
-  input  logic [5:0]  oldest_rows,
+  input  logic [4:0]  oldest_groups,
 
   // Fill position {block row, strip, window row} of the beats counted so
   // far, the beat still being counted, and the whole frame accepted
@@ -107,7 +107,7 @@ module occ_window (
   logic        strip_edge_next;
   logic        strip_first;
   logic        strip_first_next;
-  logic [2:0]  line_free;
+  logic [2:0]  group_free;
   logic        edge_hold;
   logic        edge_accept;
   logic        edge_cross_hold;
@@ -326,19 +326,20 @@ module occ_window (
   assign strip_first = (fill_strip < 8'd8);
   assign strip_first_next = (fill_strip < 8'd7);
 
-  // The strip of block c + 1 enters row by row, as far as the sequencer lets
-  // it: the next beat is the counted line plus the beat in the pin register,
-  // plus this cycle's transfer for the accept outcome, and in the next strip
-  // it is line 0, or line 1 when the pin register holds the last line.
+  // The strip of block c + 1 enters by groups of three window rows, as far
+  // as the sequencer lets it. The next beat is the counted line plus the beat
+  // in the pin register, plus this cycle's transfer for the accept outcome,
+  // so its group is the counted one or the one after it, and in the next
+  // strip it is group 0.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      line_free[k] = ((fill_line + 6'(k)) < oldest_rows);
+      group_free[k] = ({1'b0, line_third} + ((2'(line_mod3) + 2'(k) > 2'd2) ? 5'd1 : 5'd0)) < oldest_groups;
     end
   end
-  assign edge_hold = store ? line_free[1] : line_free[0];
-  assign edge_accept = store ? line_free[2] : line_free[1];
-  assign edge_cross_hold = (oldest_rows != 6'd0);
-  assign edge_cross_accept = (last_line & store) ? (oldest_rows > 6'd1) : (oldest_rows != 6'd0);
+  assign edge_hold = store ? group_free[1] : group_free[0];
+  assign edge_accept = store ? group_free[2] : group_free[1];
+  assign edge_cross_hold = (oldest_groups != 5'd0);
+  assign edge_cross_accept = (oldest_groups != 5'd0);
 
   // Next beat in the counted strip
   assign allow_hold = frame_done | row_below | (row_here & (strip_open | (strip_edge & edge_hold)));
