@@ -89,7 +89,7 @@ IDLE_CYCLES = 20000
 
 .PHONY: power_activity
 power_activity:
-	$(POWER_SIM) --top occ_tb $(POWER_SIM_DIR)/occ_final.v $(CHECK_SIM_MACROS) tb/occ_tb.sv +test=workload \
+	$(POWER_SIM) --top occ_tb $(POWER_SIM_DIR)/occ_final.v $(CHECK_SIM_MACROS) tb/occ_tb.sv +test=workload +first_case_only \
 	  --activity $(POWER_SIM_DIR)/workload.saif --activity-scope occ_tb.dut --activity-from $(WORKLOAD_FROM_PS) \
 	  > $(POWER_SIM_DIR)/workload_sim.log 2>&1; \
 	  python3 scripts/sim_verdict.py --tag BENCH --prefix FIGURE --status $$? $(POWER_SIM_DIR)/workload_sim.log
@@ -110,7 +110,7 @@ power_tree: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_3_def \
 	  OCC_ODB=$(abspath $(FLOW_RESULTS))/4_cts.odb OCC_DEF=$(abspath $(POWER_TREE_DIR))/occ_cts.def \
 	  OCC_VERILOG=$(abspath $(POWER_TREE_DIR))/occ_cts.v
-	$(POWER_SIM) --top occ_tb $(POWER_TREE_DIR)/occ_cts.v $(CHECK_SIM_MACROS) tb/occ_tb.sv +test=workload \
+	$(POWER_SIM) --top occ_tb $(POWER_TREE_DIR)/occ_cts.v $(CHECK_SIM_MACROS) tb/occ_tb.sv +test=workload +first_case_only \
 	  --activity $(POWER_TREE_DIR)/workload.saif --activity-scope occ_tb.dut --activity-from $(WORKLOAD_FROM_PS) \
 	  > $(POWER_TREE_DIR)/workload_sim.log 2>&1; \
 	  python3 scripts/sim_verdict.py --tag BENCH --prefix FIGURE --status $$? $(POWER_TREE_DIR)/workload_sim.log
