@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Cycles per full-width block row in both revisions, from the reference model, on fields with a
-share of vectors whose reads leave the window. Every input is offered and the output is always
-ready, as in the testbench's workload run, which measures the same figure on the RTL."""
+"""Cycles per full-width block row, and per frame, in the first and second revisions, from the
+reference model. Every input is offered and the output is always ready, as in the testbench's
+workload run, which measures the same figures on the RTL."""
 
 import argparse
 import os
@@ -15,6 +15,18 @@ from model.occ_model import (Config, block_neighborhood, build_candidates, proje
                              vector_record)
 
 STREAMS = ("prev", "cur", "next")
+REVISIONS = (1, 2)
+
+# specification, "Throughput": 1,425,000 cycles a frame, 14,843 a row over 96 block rows
+ROW_LIMIT = 14843
+FRAME_LIMIT = 1425000
+
+# estimator's worst case: vectors over the whole 10-bit range, the rest near zero
+NEAR_REACH = 12
+WEAK_SHARE = 0.1
+
+# generous cycles a row for the model's first try; it runs longer if a record is still missing
+ROW_CYCLES_BOUND = 17000
 
 
 def inside(vector, phase):
@@ -22,7 +34,7 @@ def inside(vector, phase):
 
 
 def field(config, share, seed):
-    """Distinct vectors, a given share of them beyond the window's reach."""
+    """Distinct vectors, a given share of them 30 to 60 pixels to one side."""
     rng = np.random.default_rng(seed)
     used = set()
     cells = []
@@ -39,14 +51,40 @@ def field(config, share, seed):
     return [vector_record(vx, vy, 0, int(index == 0)) for index, (vx, vy) in enumerate(cells)]
 
 
-def measure(config, records, revision):
+def range_field(config, share, seed):
+    """A share of the vectors drawn over the whole 10-bit range, random errors and weak flags."""
+    rng = np.random.default_rng(seed)
+    records = []
+    for index in range(config.rows * config.columns):
+        if rng.random() < share:
+            vx, vy = (int(value) for value in rng.integers(-512, 512, size=2))
+        else:
+            vx, vy = (int(value) for value in rng.integers(-NEAR_REACH, NEAR_REACH + 1, size=2))
+        error = int(rng.integers(0, 1024))
+        weak = int(rng.random() < WEAK_SHARE)
+        records.append(vector_record(vx, vy, error, int(index == 0), weak))
+    return records
+
+
+def takes(config, records, revision):
+    """Take cycle of every record of the frame, by (row, column)."""
     fill = {name: [(1, 0)] + [(0, int(beat == 0)) for beat in range(config.frame_beats)] for name in STREAMS}
-    result = run(candidates=8, revision=revision, configs=[config], fill=fill,
-                 vec=[vector_record(0, 0)] + records, cycles=200 * config.rows * (config.columns + 7))
-    takes = {(record.row, record.column): record.take_cycle for record in result.records if record.frame == 0}
+    cycles = ROW_CYCLES_BOUND * config.rows + 2000
+    while True:
+        result = run(candidates=8, revision=revision, configs=[config], fill=fill,
+                     vec=[vector_record(0, 0)] + records, cycles=cycles)
+        found = {(record.row, record.column): record.take_cycle for record in result.records
+                 if record.frame == 0 and record.take_cycle is not None}
+        if len(found) == config.frame_records:
+            return found
+        cycles *= 2
+
+
+def interior_rows(config, found):
+    """Cycles between the takes of the last records of consecutive block rows, for every row
+    whose blocks have all three neighbor rows."""
     last = config.columns - 1
-    rows = config.rows - 2
-    return (takes[(config.rows - 2, last)] - takes[(0, last)]) / rows
+    return [found[(row, last)] - found[(row - 1, last)] for row in range(1, config.rows - 1)]
 
 
 def first_slots(config, records):
@@ -64,16 +102,80 @@ def first_slots(config, records):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rows", type=int, default=4, help="block rows of the frame; the middle ones are measured")
-    parser.add_argument("--shares", type=float, nargs="*", default=[0.0, 0.3, 0.7])
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--shares", type=float, nargs="*", default=[0.0, 0.3, 0.7],
+                        help="shares of vectors 30 to 60 pixels to one side")
+    parser.add_argument("--range-shares", type=float, nargs="*", default=[0.3, 0.7, 1.0],
+                        help="shares of vectors over the whole 10-bit range")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1])
+    parser.add_argument("--revisions", type=int, nargs="+", choices=REVISIONS, default=list(REVISIONS))
+    parser.add_argument("--frame", type=float, metavar="SHARE",
+                        help="measure a whole 170 x 96 frame at this share over the whole range instead")
+    parser.add_argument("--row-limit", type=int, default=ROW_LIMIT)
+    parser.add_argument("--frame-limit", type=int, default=FRAME_LIMIT)
     args = parser.parse_args()
-    config = Config(columns=170, rows=args.rows, phase=8)
-    print("share outside  first revision  second revision  blocks by late start (0, 1, 2, 3 cycles, none inside)")
-    for share in args.shares:
-        records = field(config, share, args.seed)
-        counts = first_slots(config, records)
-        late = ", ".join(str(counts.get(key, 0)) for key in (0, 1, 2, 3, None))
-        print(f"{share:13.2f}  {measure(config, records, 1):14.0f}  {measure(config, records, 2):15.0f}  {late}")
+    over = []
+
+    def judge(name, value, limit):
+        if value > limit:
+            over.append(f"{name}: {value} cycles, limit {limit}")
+
+    # whole frame, cycle 0 to the take of its last record
+    if args.frame is not None:
+        config = Config(columns=170, rows=96, phase=8)
+        print(f"170 x 96 frame, {args.frame:.0%} of the vectors over the whole range")
+        print("seed  revision  frame cycles  worst interior row")
+        for seed in args.seeds:
+            records = range_field(config, args.frame, seed)
+            for revision in args.revisions:
+                found = takes(config, records, revision)
+                frame_cycles = found[(config.rows - 1, config.columns - 1)] + 1
+                rows = interior_rows(config, found)
+                worst = max(rows)
+                print(f"{seed:4d}  {revision:8d}  {frame_cycles:12d}  {worst:18d} (row {rows.index(worst) + 1})")
+                name = f"frame, {args.frame:.0%} over the range, seed {seed}, revision {revision}"
+                judge(name, frame_cycles, args.frame_limit)
+                judge(f"worst row of the {name}", worst, args.row_limit)
+    else:
+        config = Config(columns=170, rows=args.rows, phase=8)
+
+        # far vectors to one side
+        print("seed  share outside  first revision  second revision  "
+              "blocks by late start (0, 1, 2, 3 cycles, none inside)")
+        for seed in args.seeds:
+            for share in args.shares:
+                records = field(config, share, seed)
+                counts = first_slots(config, records)
+                late = ", ".join(str(counts.get(key, 0)) for key in (0, 1, 2, 3, None))
+                means = []
+                for revision in REVISIONS:
+                    rows = interior_rows(config, takes(config, records, revision))
+                    means.append(sum(rows) / len(rows))
+                    for row, cycles in enumerate(rows, 1):
+                        judge(f"row {row}, {share:.0%} to one side, seed {seed}, revision {revision}",
+                              cycles, args.row_limit)
+                print(f"{seed:4d}  {share:13.2f}  {means[0]:14.0f}  {means[1]:15.0f}  {late}")
+
+        # whole 10-bit range
+        print()
+        print(f"Vectors over the whole 10-bit range, cycles of interior rows 1 to {config.rows - 2}")
+        print(("share  seed  " + "  ".join(f"revision {revision}".ljust(14) for revision in args.revisions)).rstrip())
+        for share in args.range_shares:
+            for seed in args.seeds:
+                records = range_field(config, share, seed)
+                cells = []
+                for revision in args.revisions:
+                    rows = interior_rows(config, takes(config, records, revision))
+                    cells.append(" ".join(str(cycles) for cycles in rows).ljust(14))
+                    for row, cycles in enumerate(rows, 1):
+                        judge(f"row {row}, {share:.0%} over the range, seed {seed}, revision {revision}",
+                              cycles, args.row_limit)
+                print((f"{share:5.0%}  {seed:4d}  " + "  ".join(cells)).rstrip())
+
+    if over:
+        print()
+        for line in over:
+            print(f"OVER LIMIT {line}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -42,6 +42,11 @@ sdc = ["constraints/occ_shift.sdc"]
 name = ["*/addr0", "*/addr1", "*/wmask0"]
 reason = "the SRAMs ask for 0.04 ns on these pins, which no cell meets at the slow corner; the SDC holds them to 0.5 ns"
 
+# Power from the workload run's own case, without the far-vector fields that
+# it plays after it
+[power]
+workload = "test=workload +first_case_only"
+
 [[crossing]]
 scheme = "synchroniser"
 from = [
@@ -57,7 +62,7 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.config_holding", "u_config_sync.status_holding"]
-reason = "holding registers, loaded with the request and copied only after the request has passed its synchronizer"
+reason = "holding registers, each loaded only in the cycle that raises its request, never while a request or acknowledge of its direction is up, in its own side's reset or, for status, before the first shadow copy after a core reset, so each holds still from the request until the acknowledge returns and is copied only after the request has passed its synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -19,12 +19,13 @@ module occ_tb;
   localparam logic [31:0] NOT_COUNTED = 32'hFFFF_FFFF;
   localparam int MANIFEST_HEADER = 24;
   localparam int PAN_FIGURES = 4;
+  localparam int FAR_FIGURES = 3;
 
   localparam int PICTURE_DEPTH = 1 << 16;
   localparam int RAW_DEPTH = 1 << 12;
   localparam int CHUNK_DEPTH = 1 << 10;
   localparam int VECTOR_DEPTH = 1 << 14;
-  localparam int CYCLE_DEPTH = 1 << 17;
+  localparam int CYCLE_DEPTH = 1 << 18;
   localparam int RECORD_DEPTH = 1 << 14;
   localparam int EVENT_DEPTH = 1 << 9;
   localparam int MANIFEST_DEPTH = 2048;
@@ -36,6 +37,8 @@ module occ_tb;
 
   localparam int RECORD_LATENCY = 11;
   localparam real SHORT_RESET_NS = 2.0;
+  // interface, "Resets": cycle 0 at most this many core_clk cycles after a core reset's release
+  localparam real RESET_START_CYCLES = 40.0;
   localparam int CLEAR_LATENCY = 60;
   localparam int START_TIMEOUT = 400;
   localparam int ERROR_LIMIT = 20;
@@ -149,6 +152,8 @@ module occ_tb;
   int cycle = 0;
   bit armed = 1'b0;
   int armed_cycles = 0;
+  bit reset_armed = 1'b0;
+  realtime reset_released;
   bit finished = 1'b0;
   bit checks_on = 1'b0;
   bit loaded = 1'b0;
@@ -179,6 +184,14 @@ module occ_tb;
   int pan_last_take [PAN_FIGURES];
   string pan_names [PAN_FIGURES] = '{"row_cycles_pan_right", "row_cycles_pan_left", "row_cycles_pan_3",
                                      "row_cycles_pan_4"};
+  int far_count;
+  int worst_row;
+  bit row_figures = 1'b0;
+  int far_percent [FAR_FIGURES];
+  int far_first_record [FAR_FIGURES];
+  int far_last_record [FAR_FIGURES];
+  int far_first_take [FAR_FIGURES];
+  int far_last_take [FAR_FIGURES];
   bit frame_seen [FRAME_IDS];
   bit frame_new [FRAME_IDS];
   bit frame_old [FRAME_IDS];
@@ -205,6 +218,7 @@ module occ_tb;
 
   csr_op_t csr_queue [$];
   bit csr_busy = 1'b0;
+  logic [31:0] last_read [64];
 
   function automatic int segment_word(input int index, input int word);
     return manifest[MANIFEST_HEADER + SEGMENT_WORDS * index + word];
@@ -313,6 +327,18 @@ module occ_tb;
     has_alternates = manifest[8][0];
     has_figure = manifest[8][1];
     has_test_mode = manifest[8][2];
+
+    // far-field figures, three words each after the segments
+    far_count = int'(manifest[15][15:8]);
+    if (far_count > FAR_FIGURES) begin
+      $display("BENCH FAIL: %0d far-field figures, the bench holds %0d", far_count, FAR_FIGURES);
+      $fatal(1, "case files do not fit the bench");
+    end
+    for (int far = 0; far < far_count; far++) begin
+      far_percent[far] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far]);
+      far_first_record[far] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far + 1]);
+      far_last_record[far] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far + 2]);
+    end
     if (has_alternates) $readmemh({case_dir, "/alternates.hex"}, alternate_memory);
     $display("run %s, revision %0d, %0d candidates, %0d segments, %0d events, cases in %s",
              test_name, revision, candidates, segment_count, event_count, case_dir);
@@ -322,6 +348,7 @@ module occ_tb;
   // Cases that a run plays after its own, each from a reset of both domains
   function automatic string further_case(input string test, input int index);
     case (test)
+      "workload": if (index == 0 && !$test$plusargs("first_case_only")) return "far_fields";
       "neighbors": if (index == 0) return "margins";
       "long_frames": begin
         if (index == 0) return "frame_count";
@@ -410,13 +437,17 @@ module occ_tb;
           if (reset_hold == 0) begin
             reset_hold = 1;
             fork
-              #(SHORT_RESET_NS * 1ns) core_rst_n = 1'b1;
+              begin
+                #(SHORT_RESET_NS * 1ns) core_rst_n = 1'b1;
+                reset_released = $realtime;
+              end
             join_none
           end
         end
         EV_ARM: begin
           armed = 1'b1;
           armed_cycles = 0;
+          reset_armed = 1'b0;
         end
         default: fail($sformatf("unknown event kind %0d", op.kind));
       endcase
@@ -428,6 +459,7 @@ module occ_tb;
     if (reset_hold == 0) return;
     reset_hold--;
     if (reset_hold != 0) return;
+    if (core_rst_n !== 1'b1) reset_released = $realtime;
     core_rst_n = 1'b1;
     $display("core reset released at %0t", $time);
     if (reset_flags[0]) begin
@@ -437,13 +469,20 @@ module occ_tb;
     if (reset_flags[1]) begin
       armed = 1'b1;
       armed_cycles = 0;
+      reset_armed = 1'b1;
     end
   endtask
 
   // One core cycle between two segments, or before the first
   task automatic idle_cycle(output bit started);
+    real after_release;
     started = 1'b0;
     if (armed && ready === 4'b1111) begin
+      // this falling edge lies half a cycle into cycle 0
+      after_release = ($realtime - reset_released) / (core_period_ns * 1ns) - 0.5;
+      if (reset_armed && after_release > RESET_START_CYCLES)
+        fail($sformatf("cycle 0 came %0.1f cycles after the core reset's release", after_release));
+      reset_armed = 1'b0;
       if (segment + 1 >= segment_count) begin
         fail("a new run started after the last segment");
       end else begin
@@ -555,6 +594,10 @@ module occ_tb;
         for (int pan = 0; pan < PAN_FIGURES; pan++) begin
           if (record_next == manifest[16 + 2 * pan]) pan_first_take[pan] = cycle;
           if (record_next == manifest[17 + 2 * pan]) pan_last_take[pan] = cycle;
+        end
+        for (int far = 0; far < far_count; far++) begin
+          if (record_next == far_first_record[far]) far_first_take[far] = cycle;
+          if (record_next == far_last_record[far]) far_last_take[far] = cycle;
         end
         records_compared++;
         record_next++;
@@ -681,6 +724,10 @@ module occ_tb;
       pan_first_take[pan] = -1;
       pan_last_take[pan] = -1;
     end
+    for (int far = 0; far < FAR_FIGURES; far++) begin
+      far_first_take[far] = -1;
+      far_last_take[far] = -1;
+    end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 
     // Diagnosis only: carry on past the mismatch limit, so that every segment and figure is seen
@@ -701,6 +748,7 @@ module occ_tb;
       reset_both(1);
       play_case(further_case(test_name, index));
     end
+    if (row_figures && (errors == 0 || keep_going)) report_row_cycles();
     finish_run();
   end
 
@@ -719,13 +767,17 @@ module occ_tb;
 
   task automatic report_figures();
     int row_cycles;
+
+    // scene frame
     row_cycles = (figure_last_take - figure_first_take) / manifest[11];
-    $display("FIGURE row_cycles %0d", row_cycles);
+    worst_row = row_cycles;
+    row_figures = 1'b1;
+    $display("FIGURE row_cycles_scene %0d", row_cycles);
     $display("FIGURE cycles %0d", figure_frame_take + 1);
     if (row_cycles > int'(manifest[14])) fail($sformatf("a row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
 
     // steady pans, one block row each, against the same budget
-    for (int pan = 0; pan < int'(manifest[15]); pan++) begin
+    for (int pan = 0; pan < int'(manifest[15][7:0]); pan++) begin
       row_cycles = pan_last_take[pan] - pan_first_take[pan];
       $display("FIGURE %s %0d", pan_names[pan], row_cycles);
       if (pan_first_take[pan] < 0 || pan_last_take[pan] < 0)
@@ -733,6 +785,21 @@ module occ_tb;
       else if (row_cycles > int'(manifest[14]))
         fail($sformatf("a pan row takes %0d cycles, budget %0d", row_cycles, manifest[14]));
     end
+  endtask
+
+  // A far-field row over the budget does not fail the run, because a failing workload run would
+  // stop the gate-level, coverage and mutant checks. The sign-off goal on row_cycles judges it.
+  task automatic report_row_cycles();
+    int row_cycles;
+    for (int far = 0; far < far_count; far++) begin
+      row_cycles = far_last_take[far] - far_first_take[far];
+      $display("FIGURE row_cycles_far%0d %0d", far_percent[far], row_cycles);
+      if (far_first_take[far] < 0 || far_last_take[far] < 0)
+        fail($sformatf("no takes for row_cycles_far%0d", far_percent[far]));
+      else if (row_cycles > worst_row)
+        worst_row = row_cycles;
+    end
+    $display("FIGURE row_cycles %0d", worst_row);
   endtask
 
   task automatic finish_run();
@@ -875,6 +942,14 @@ module occ_tb;
     end
   endtask
 
+  // Expected value, the other value (flag bit 0) or the last value of the address that passed (flag
+  // bit 2)
+  function automatic bit read_matches(input csr_op_t op, input logic [31:0] data);
+    if ((data & op.c) === (op.b & op.c)) return 1'b1;
+    if (op.e[0] && (data & op.c) === (op.d & op.c)) return 1'b1;
+    return op.e[2] && (data & op.c) === (last_read[op.a[7:2]] & op.c);
+  endfunction
+
   // An access may keep the request high into the next one, a write or a read
   function automatic bit chained_next();
     return csr_queue.size() != 0 && (csr_queue[0].kind == EV_WRITE || csr_queue[0].kind == EV_READ);
@@ -899,7 +974,9 @@ module occ_tb;
           end
           EV_READ: begin
             csr_access(1'b0, op.a[7:0], 32'h0, keep, read_data, ok);
-            if (ok && (read_data & op.c) !== (op.b & op.c) && !(op.e[0] && (read_data & op.c) === (op.d & op.c)))
+            if (ok && read_matches(op, read_data))
+              last_read[op.a[7:2]] = read_data;
+            else if (ok)
               fail($sformatf("address %h reads %h, expected %h under mask %h", op.a[7:0], read_data, op.b, op.c));
             keep = op.e[1] && chained_next();
           end

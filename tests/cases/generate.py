@@ -65,7 +65,7 @@ LIMITS = {
     "raw": 1 << 12,
     "chunks": 1 << 10,
     "vectors": 1 << 14,
-    "cycles": 1 << 17,
+    "cycles": 1 << 18,
     "records": 1 << 14,
     "events": 1 << 9,
     "manifest": 2048,
@@ -82,6 +82,11 @@ STATUS_SETTLE = 80
 ROW_BUDGET = 14843
 PAN_SPEED = 64
 PAN_SPEEDS = (PAN_SPEED, -PAN_SPEED)
+
+# workload fields like the estimator's worst case: percent of the vectors over the whole 10-bit
+# range, the rest within 12 quarter pixels of zero
+FAR_SHARES = (30, 70, 100)
+NEAR_REACH = 12
 
 
 # Scenes
@@ -484,6 +489,7 @@ class Case:
         self.figure = None
         self.figure_rows = 0
         self.figure_frame_last = 0
+        self.far_figures = []
         self.test_mode = False
 
         # Every source holds one transfer without first from before cycle 0, which each stream
@@ -656,10 +662,11 @@ class Case:
             assert finish + 60 <= deadline, f"{self.name}: writes end at {finish}, frame starts at {deadline}"
         return finish
 
-    def read(self, segment, cycle, address, expected, mask=0xFFFFFFFF, other=None, held=False):
+    def read(self, segment, cycle, address, expected, mask=0xFFFFFFFF, other=None, held=False, previous=False):
         """A read compared under mask, with another value accepted where a crossing may be caught
-        halfway. A held read keeps the request high into the next access."""
-        flags = int(other is not None) | (int(held) << 1)
+        halfway, and with previous, also the value that the read before it of the same address
+        returned. A held read keeps the request high into the next access."""
+        flags = int(other is not None) | (int(held) << 1) | (int(previous) << 2)
         self.event(segment, cycle, EV_READ, address, expected, mask, other or 0, flags)
 
     def start(self, config, cycle=2):
@@ -1086,6 +1093,99 @@ def restore_during_reset(case, segment, stop, hold, restore):
     case.writes(segment, late, values[-1:])
 
 
+# STATUS across core resets
+
+# lengths of the core resets in the idle core after power-up, 110 cycles apart
+IDLE_RESETS = [1, 3, 12, 40]
+IDLE_SPACING = 110
+
+# (cycle of the core reset from the write that clears enable, reset length). The write takes effect
+# 2 to 5 cycles after its event and the shadow enable falls about 7 cycles later, so the resets land
+# just before core active 0 sets out for STATUS and while it crosses.
+CLEAR_RESETS = [(10, 24), (12, 3), (14, 24), (15, 3), (16, 40), (17, 12), (18, 24), (19, 3), (21, 40),
+                (23, 12)]
+
+# cycles that the reads go on after a release
+STATUS_TAIL = 100
+
+
+def chain_samples(start, until):
+    """Earliest and latest core cycle at which each access of a held chain queued at cycle start
+    samples its register, with a cycle to spare either way, up to the first access sampled at or
+    after cycle until. The first access is sampled half a cfg_clk cycle after the next falling edge
+    of cfg_clk and every later one two cfg_clk cycles after the one before."""
+    count = int(np.ceil(((until - start + 1) / CFG_IN_CORE - 0.5) / 2)) + 1
+    return [(start + (2 * k + 0.5) * CFG_IN_CORE - 1, start + (2 * k + 1.5) * CFG_IN_CORE + 1)
+            for k in range(count)]
+
+
+def idle_resets(case, start):
+    """Core resets of an idle core after power-up, with STATUS read back to back from before the
+    first until after the last. Nothing was ever enabled, so every read must show frame count 0 and
+    core active 0. Copy pending is checked only away from the resets, because the core asks for the
+    register values again after each one. Returns the cycle after the last read."""
+    resets = []
+    cycle = start + 24
+    for hold in IDLE_RESETS:
+        case.event(-1, cycle, EV_CORE_RESET, hold, 0)
+        resets.append((cycle, cycle + hold))
+        cycle += hold + IDLE_SPACING
+
+    # power-up counts as a release at cycle 0
+    samples = chain_samples(start, resets[-1][1] + STATUS_TAIL)
+    for index, (low, high) in enumerate(samples):
+        away = all(high < down or low >= up + STATUS_SETTLE for down, up in [(0, 0)] + resets)
+        case.read(-1, start, STATUS, 0, 0xFF03 if away else 0xFF02, held=index < len(samples) - 1)
+    return int(np.ceil(samples[-1][1])) + 1
+
+
+def clears_before_resets(case):
+    """Runs of one MARKER_CONFIG frame, each ended by a write that clears enable and by a core reset
+    near the cycle in which core active 0 sets out for STATUS. STATUS is read back to back from the
+    write until after the release. Up to the release it may show frame count 1 with core active 1
+    and then 0, never back. After the release it may keep that value or show frame count 0 with core
+    active 0, which every read must show once a status copy has had time to come. Each run ends with
+    the write that starts the next run, the last one too."""
+    config = MARKER_CONFIG
+
+    # own generator, so that the scenes drawn after these runs stay as they were
+    rng = np.random.default_rng(hash_seed(case.name) + 2)
+    for offset, hold in CLEAR_RESETS:
+        motion = (int(rng.integers(-40, 41)), int(rng.integers(-20, 21)))
+        layers = [make_layer(rng, config.columns, config.rows, motion, "busy")]
+        fields = [(int(rng.integers(0, 1024)), 0) for _ in range(config.frame_records)]
+        frame = case.frame(config, layers, scene_vectors(layers, config.columns, config.rows), fields=fields)
+        fill, vec = case.program([frame])
+        sim = case.complete([config], fill, vec)
+        segment = len(case.segments)
+
+        # one frame done and every stream full, enable still set
+        filled = 1 + max(t for name in ALL_STREAMS for t, ready in enumerate(sim.result.ready[name]) if ready)
+        settled = max(sim.frame_ends()[0] + STATUS_SETTLE, last_take(sim) + 1, filled)
+        case.status(segment, settled, 1, True)
+
+        clear = settled + op_cycles(1)
+        reset = clear + offset
+        release = reset + hold
+        case.writes(segment, clear, [(CONTROL, 0)], held=True, chained=True)
+        case.event(segment, reset, EV_CORE_RESET, hold, 0)
+        samples = chain_samples(clear, release + STATUS_TAIL)[1:]
+        for index, (low, high) in enumerate(samples):
+            held = index < len(samples) - 1
+            if high < release:
+                case.read(segment, clear, STATUS, status_value(1, False), 0xFF02, held=held, previous=True)
+            elif low >= release + STATUS_SETTLE:
+                case.status(segment, clear, 0, False, held=held)
+            else:
+                case.read(segment, clear, STATUS, status_value(0, False), 0xFF02, other=status_value(1, False),
+                          held=held, previous=True)
+
+        restart = int(np.ceil(samples[-1][1])) + 4
+        case.writes(segment, restart, [(CONTROL, 1)])
+        case.event(segment, restart, EV_ARM)
+        case.add(sim, reset, end=restart + 10, kind=1)
+
+
 # Runs
 
 def pan_frame(case, config, speed):
@@ -1093,6 +1193,22 @@ def pan_frame(case, config, speed):
     layers = [make_layer(case.rng, config.columns, config.rows, (speed, 0), "busy")]
     vectors = spread_vectors(scene_vectors(layers, config.columns, config.rows), SPREAD)
     return case.frame(config, layers, vectors, weak=0.05)
+
+
+def far_field_frame(case, scene, percent):
+    """Vectors over the whole 10-bit range in a share of the blocks, on the pictures of a scene
+    frame of the same size. Random errors, and one record in ten weak."""
+    rng = case.rng
+    records = []
+    for index in range(scene.config.frame_records):
+        if rng.random() < percent / 100:
+            vx, vy = (int(value) for value in rng.integers(-512, 512, size=2))
+        else:
+            vx, vy = (int(value) for value in rng.integers(-NEAR_REACH, NEAR_REACH + 1, size=2))
+        error = int(rng.integers(0, 1024))
+        weak = int(rng.random() < 0.1)
+        records.append(vector_record(vx, vy, error, int(index == 0), weak))
+    return Frame(scene.config, scene.pictures, records)
 
 
 def build_workload(case):
@@ -1136,6 +1252,37 @@ def build_workload(case):
     for first, last in case.figure[1:]:
         row = sim.result.records[last].take_cycle - sim.result.records[first].take_cycle
         assert row <= ROW_BUDGET, f"the model takes {row} cycles for a pan row"
+
+
+def build_far_fields(case):
+    """Fields with vectors over the whole 10-bit range in 30%, 70% and 100% of the blocks, on
+    full-width rows with every input offered and the output always ready. The workload run plays
+    this case after its own and takes the worst row over both."""
+    rng = case.rng
+    config = Config(columns=170, rows=3, phase=8, match_threshold=600, occlusion_margin=300, texture_gain=32)
+    layers = [make_layer(rng, 170, 3, (6, -2), "smooth")]
+    for x0 in range(60, 1300, 230):
+        layers.append(make_layer(rng, 170, 3, (-14, 4), "busy", rectangle(x0, -4, 90, 18)))
+    scene = case.frame(config, layers, scene_vectors(layers, 170, 3))
+
+    # The far fields share one scene's pictures, because nine pictures would overflow the bench's
+    # picture memory.
+    frames = [far_field_frame(case, scene, percent) for percent in FAR_SHARES]
+    case.start(config)
+    fill, vec = case.program(frames)
+    sim = case.complete([config], fill, vec)
+
+    stop = last_take(sim) + 40
+    case.event(0, stop, EV_WRITE, CONTROL, 0)
+    cycles = stop + 100
+    case.status(0, cycles + 20, len(frames), False, count=8)
+    case.add(sim, cycles, exact=stop, end=cycles + 120, kind=2)
+
+    # take of the last record of block rows 0 and 1 in each frame
+    for percent, frame in zip(FAR_SHARES, range(len(frames))):
+        first, _ = sim.record_at(frame, 0, 169)
+        last, _ = sim.record_at(frame, config.rows - 2, 169)
+        case.far_figures.append((percent, first, last))
 
 
 def build_stalls(case, seed):
@@ -1192,7 +1339,7 @@ def build_core_reset(case):
     offer = {name: Pattern("bursty", 30 + index, 0.85, 12) for index, name in enumerate(STREAMS)}
     rec_ready = Pattern("bursty", 37, 0.8, 10)
 
-    case.start(config)
+    case.start(config, idle_resets(case, 2))
     fill, vec = case.program(frames[:2])
     sim = case.complete([config], fill, vec, offer, rec_ready)
 
@@ -1278,6 +1425,9 @@ def build_core_reset(case):
     case.read(segment, finish, STATUS, 0, 0xFF02)
     assert finish + op_cycles(1) + 20 < reset_at + hold
     case.add(idle, reset_at, end=reset_at + hold + 600, kind=1)
+
+    # status copies caught by a core reset
+    clears_before_resets(case)
 
     # resets near frame starts with late markers; the last one restores the values
     stop_near_frame_starts(case, "reset", after)
@@ -2235,6 +2385,7 @@ RUNS = {
     "margins": (build_margins, None),
     "frame_count": (build_frame_count, None),
     "ring_limit": (build_ring_limit, None),
+    "far_fields": (build_far_fields, None),
 }
 
 
@@ -2334,9 +2485,12 @@ def render_case(case):
     header = [FORMAT_TAG, 0, CANDIDATES, case.revision, len(case.segments), len(events), len(records),
               len(cycles), int(has_alternates) | (int(case.figure is not None) << 1) | (int(case.test_mode) << 2),
               figures[0][0], figures[0][1], case.figure_rows, total, case.figure_frame_last, ROW_BUDGET,
-              len(figures) - 1] + pans
+              (len(figures) - 1) | (len(case.far_figures) << 8)] + pans
     assert len(header) == MANIFEST_HEADER
-    manifest = header + manifest_segments
+
+    # Far-field figures follow the segments, so that the cases of the other runs keep their layout.
+    far = [word for figure in case.far_figures for word in figure]
+    manifest = header + manifest_segments + far
 
     sizes = {"pictures": len(pictures), "raw": len(raw), "chunks": len(chunks), "vectors": len(vectors),
              "cycles": len(cycles), "records": len(records), "events": len(events), "manifest": len(manifest)}
