@@ -111,12 +111,12 @@ first candidate tested, which ``row_first_candidate`` marks as before.
 Fill streams
 ~~~~~~~~~~~~
 
-The strip of block ``c + 1`` enters once none of block ``c``'s remaining
-candidates reads the oldest strip (interface, "Fill streams"). The mask of
-remaining slots becomes the slots from ``cand_slot`` on that have
-``slot_inside``, so a skipped slot never holds the strip back. A block with
-no slot inside has an empty mask, and ``oldest_free`` rises in its cycles
-before the token as the model's rule says. In the DR15 case, where block
+The strip of block ``c + 1`` enters, three window rows at a time, as block
+``c``'s remaining candidates stop reading the oldest strip (interface, "Fill
+streams"). The mask of remaining slots becomes the slots from ``cand_slot``
+on that have ``slot_inside``, so a skipped slot never holds the strip back.
+A block with no slot inside has an empty mask, and ``oldest_rows`` is 48 in
+its cycles before the token as the model's rule says. In the DR15 case, where block
 ``c + 1`` skips every candidate, its token goes out alone right after setup,
 and the read of block ``c + 2`` that reaches strip ``c + 9`` still compares
 its own highest strip with the stream's count, so it waits for the strip.
@@ -234,25 +234,28 @@ record is offered within 11 cycles of its token, so that rule held as well.
 Run                  Second revision        Base revision
                      (cycles, records)      (cycles, records)
 ===================  =====================  =====================
-``workload``         pass, 106,329, 1,530   pass, 106,329, 1,530
+``workload``         pass, 183,926, 3,060   pass, 217,812, 3,060
 ``stalls``, seed 1   pass, 11,693, 57       pass, 11,693, 57
-``stalls``, seed 2   pass, 17,075, 63       pass, 17,146, 63
+``stalls``, seed 2   pass, 17,075, 63       pass, 17,079, 63
 ``stalls``, seed 3   pass, 10,980, 50       pass, 10,980, 50
-``core_reset``       pass, 40,387, 179      pass, 40,387, 179
+``core_reset``       pass, 49,356, 219      pass, 49,356, 219
 ``config_reset``     pass, 8,637, 53        pass, 8,637, 53
 ``enable``           pass, 43,983, 140      pass, 43,983, 140
 ``midframe_writes``  pass, 10,174, 78       pass, 10,174, 78
-``frame_edges``      pass, 21,995, 187      pass, 15,410, 91
-``neighbors``        pass, 17,574, 206      pass, 17,574, 206
-``long_frames``      pass, 83,065, 1,269    pass, 83,065, 1,269
+``frame_edges``      pass, 21,995, 187      pass, 15,399, 91
+``neighbors``        pass, 26,865, 286      pass, 26,865, 286
+``long_frames``      pass, 242,937, 10,078  pass, 173,639, 2,067
 ``back_pressure``    pass, 42,943, 163      pass, 42,943, 163
 ===================  =====================  =====================
 
-A run compares a fixed span of cycles, so the late start moves cycles and
-records within ``frame_edges`` and the second seed of ``stalls`` (whose
-case files changed with it) but not these totals. The workload figures are
-the base revision's (``row_cycles`` 13,770, pans 13,818 and 13,912),
-because no vector of that run leaves the window.
+The totals count every case that a run plays. The late start moves cycles
+and records within ``frame_edges`` and the second seed of ``stalls``, and
+the workload's far-vector fields and the further cases of ``long_frames``
+have case files of their own in each revision. The workload's own figures are the base
+revision's (``row_cycles_scene`` 13,770, pans 13,818 and 13,912), because no
+vector of its first case leaves the window, and its far-vector fields take
+9,888, 8,495 and 10,986 cycles a row, against 13,990, 14,506 and 14,799 in
+the base revision.
 
 Each check was also seen to fail, on scratch copies of the patched RTL with
 the bench of sign-off:
@@ -285,24 +288,41 @@ Cycles per block row
 ~~~~~~~~~~~~~~~~~~~~
 
 ``model/row_cycles.py`` runs the reference model on a full-width frame of
-four block rows, every input offered and the output always ready, with a
-share of the vectors beyond the window's reach, and measures the middle two
-rows. The testbench compares the RTL with the same model in every cycle,
-on the workload and on ``frame_edges``, whose late-start frame has such
-vectors.
+four block rows, every input offered and the output always ready, and
+measures the middle two rows. The testbench compares the RTL with the same
+model in every cycle, on the workload, on its far-vector fields and on
+``frame_edges``, whose late-start frame has vectors beyond reach.
+
+With a share of the vectors 30 to 60 pixels to one side (seed 1, mean of
+the two rows):
 
 =====================  ==============  ===============  ===================================
 Vectors outside        First revision  Second revision  Blocks late by 0, 1, 2, 3 cycles,
                                                         and with no slot inside
 =====================  ==============  ===============  ===================================
 none                   13,810          13,810           340, 0, 0, 0, 0
-30%                    14,061          9,606            298, 37, 5, 0, 0
-70%                    14,618          8,528            192, 82, 31, 15, 20
+30%                    13,920          9,606            298, 37, 5, 0, 0
+70%                    13,932          8,528            192, 82, 31, 15, 20
 =====================  ==============  ===============  ===================================
 
-Every row stays within the ``row_cycles`` goal of 14,843. A block starts
-``d`` cycles late only when it skips at least ``2d`` slots, which saves
-``18d`` cycles, so the second revision never takes longer than the first.
+With a share of the vectors drawn over the whole 10-bit range in both
+components (seeds 1 and 2, each of the two rows):
+
+=====================  =====================  =====================
+Vectors over the range First revision         Second revision
+=====================  =====================  =====================
+30%                    13,971 to 14,093       9,969 to 10,427
+70%                    14,251 to 14,535       8,482 to 8,529
+100%                   14,758 to 15,027       8,382 to 9,340
+=====================  =====================  =====================
+
+The second revision never takes longer than the first: a block starts ``d``
+cycles late only when it skips at least ``2d`` slots, which saves ``18d``
+cycles. Every row of the second revision stays within the ``row_cycles``
+goal of 14,843, and so does every row of the first revision with far
+vectors to one side or over the whole range at 70%. With every vector over
+the whole range the first revision misses it by up to 184 cycles a row
+(README, "Status").
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -154,16 +154,19 @@ in the revision that labels a block with fewer than two candidates normal.
 undefined records but never stop the handshakes.
 
 ``frame count`` counts, modulo 256, the frames whose last block has issued
-its end-of-block token since the core reset. ``core active`` is the enable
-of the core's root clock gate: the shadow ``enable``, or a row or token still
-in the pipeline. A record that waits in the output queue does not hold it
-high. Both arrive through the status crossing, so they lag the
+its end-of-block token since the core reset. ``core active`` is the shadow
+``enable``, or a row or token still in the pipeline, the same term that
+enables the core's root clock gate. It is 0 in a core reset and after it
+until the enable or the pipeline is up. A record that waits in the output
+queue does not hold it high. Both arrive through the status crossing, so they lag the
 core by a few ``cfg_clk`` cycles and a read may see either side of a change.
 
 Configuration crossing
 ----------------------
 
-A write to any rw register sets ``copy pending``. When a copy is pending
+A write to any rw register sets ``copy pending``, and so does the core's
+request for its values after a core reset (section "Resets"), until the
+copy that the core takes. When a copy is pending
 and none is in flight, the register side loads all rw values into a holding
 register, clears ``copy pending`` and raises its request. The core side
 synchronizes the request, copies the holding register into its shadow
@@ -182,7 +185,11 @@ Status returns the same way: the core loads ``core active`` and
 register side copies them into ``STATUS``. The core starts a new status
 copy whenever the values differ from the last one sent and none is in flight,
 and once after either reset, so ``STATUS`` is correct again within one status
-copy even with the core idle.
+copy even with the core idle. After a core reset the core raises no status
+request, and its holding register keeps its value, until the first copy of
+the register values after the release has landed. That copy follows a whole
+handshake begun after the release, so by then the register side has answered
+any status request from before the reset and dropped its acknowledge.
 
 Operation
 ---------
@@ -225,8 +232,10 @@ In the second case every source still holds its marker, because a source
 holds an offered transfer until it is taken, so the four markers are
 accepted together in cycle ``t``. Each is its frame's first beat or record,
 and the streams stop waiting. A waiting stream therefore drops at most one
-transfer every two cycles, and its first cycle with ready high comes no
-earlier than the second cycle after the frame start. A testbench that holds
+transfer every two cycles. Offers made before the frame start count, so
+ready can be high in the frame start's own cycle for a transfer with
+``first = 0`` offered in the cycle before, and markers held from before the
+frame start are accepted in the cycle after it. A testbench that holds
 a transfer with ``first = 0`` on every stream before the run sees every ready
 output high in cycle 0.
 
@@ -336,23 +345,32 @@ issued in that block row before cycle t. A stream that is not waiting for its
 marker has ``fill_*_ready`` high in cycle t if the core is active, the stream
 has accepted fewer than ``H B`` beats of the frame, and the next beat, the
 frame's beat ``L = R B + 48 s + w``, has either ``R`` below the sequencer's
-row, or ``R`` equal to it and ``s < 8 + done(t) + free_f(t)``.
+row, or ``R`` equal to it and ``s < 8 + done(t)``, or ``R`` equal to it,
+``s = 8 + done(t)`` and ``w < free_f(t)``.
 
-``free_f(t)`` lets the strip of block ``c + 1`` in early. It is 1 when, in
-cycle ``t-2``, the sequencer was in the row cycles of its current block
-``(r, c)`` and issued no token, it issued no token in cycle ``t-1`` either,
-and none of the block's candidates, from the one whose row was next in cycle
-``t-2`` to the last, reads window columns 0 to 7 of frame ``f`` (``x_f < 8``
-after clamping). A block that tests no candidate has none to read them, so
-``free_f(t)`` is 1 in its row cycles before the token. The new strip ``c + 8`` then takes the window places of
-strip ``c``, which the rest of the block no longer reads. Otherwise
-``free_f(t)`` is 0. In a steady pan whose reads reach the newest strip of a
-frame (20 pixels or more to the right), no candidate reads the oldest strip
-of that frame, so the strip for the next block fills while the current one
-is tested and the next block does not wait for it.
+``free_f(t)`` lets the strip of block ``c + 1`` in early, three window rows
+at a time. It is 0 unless, in cycle ``t-2``, the sequencer was in the row
+cycles of its current block ``(r, c)`` and issued no token, and it issued no
+token in cycle ``t-1`` either. Then let ``m`` be the first window row that
+the block still reads in columns 0 to 7 of frame ``f`` (``x_f < 8`` after
+clamping), counted from the row that was next in cycle ``t-2``: ``y_f + i``
+for row ``i`` of that row's candidate, and ``y_f`` for each later candidate.
+``free_f(t)`` is ``m`` rounded down to a multiple of 3, or 48 when no such
+read is left, as in a block that tests no candidate. The new strip
+``c + 8`` takes the window places of strip ``c``, and the three rows of a
+group share their addresses (microarchitecture, "Window memory"), so a group
+enters only once the block no longer reads any row of it. For example, when
+the last candidate that reads the oldest strip starts at window row 20, the
+new strip's rows 0 to 17 enter while the block's earlier candidates are
+tested, and rows 18 to 20 once that candidate has read row 20.
 
-The strip for block ``c + 1`` therefore enters once block ``c`` no longer
-reads its oldest strip, and at the latest once block ``c`` has issued its
+In a steady pan whose reads reach the newest strip of a frame (20 pixels or
+more to the right), no candidate reads the oldest strip of that frame, so
+the strip for the next block fills while the current one is tested and the
+next block does not wait for it.
+
+The strip for block ``c + 1`` therefore enters as block ``c``'s reads leave
+its oldest strip, and at the latest once block ``c`` has issued its
 token. A stream never enters the next block row while the current row's
 last block can still read, so a new block row's first eight strips enter
 once the previous row's last block has issued its token.
@@ -410,8 +428,16 @@ before or during the reset. The request stays up, so the register side
 sends its values once more, loaded after the release, and when that copy
 arrives with ``enable`` set a new run starts as after enabling, with every
 stream waiting for its marker. A write acknowledged during the core reset
-is therefore seen from the new run's first frame. The extra copy costs
-about 20 ``core_clk`` cycles between the release and cycle 0.
+is therefore seen from the new run's first frame. Cycle 0 comes at most 40
+``core_clk`` cycles after the release of ``core_rst_n`` at the rated clocks.
+The release takes two cycles through the reset synchronizer, the two copies
+take seven ``cfg_clk`` synchronizer and request steps on the register side
+and nine ``core_clk`` steps on the core side, and the root gate opens in the
+two cycles after the shadow ``enable`` is set. Over every phase of the two
+clocks and any length of the reset the shadow copy lands at most 37.8
+cycles after the release, the latest after a reset shorter than about four
+``cfg_clk`` cycles (``model/reset_cycle0.py``). The testbench checks the
+bound after every core reset.
 
 A **configuration reset** alone (``cfg_rst_n`` low) returns the registers
 to their reset values, clears ``copy pending``, and holds ``csr_ack`` low

@@ -120,6 +120,13 @@ exactly one live word, and the two words of a new strip land where the
 oldest strip's words were. A plain ``u mod 3`` interleave would fail where a
 read wraps from word 15 to word 0.
 
+Because 16 words is one more than a multiple of three, strip ``c + 8`` sits
+one bank on from strip ``c`` at the same addresses: its row ``w`` takes the
+place of strip ``c``'s row ``w + 1``, or ``w - 2`` for the last row of a
+group of three (rows 0 to 2, 3 to 5, and so on). The sequencer therefore lets
+the new strip in before block ``c``'s token only by whole groups of three
+rows that block ``c`` no longer reads (interface, "Fill streams").
+
 Fill writes use port 0 and reads use port 1. A fill beat accepted in cycle
 ``a`` is written at the edge that ends cycle ``a + 2`` (one register next to
 the pin and one write stage, which also crosses the central band for the

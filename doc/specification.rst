@@ -178,26 +178,38 @@ vectors, and take 62 cycles at most.
 Each block row also waits for the window prefill, which can only start
 after the previous row's last token. The first block of a row reads only
 the strips that it touches, so its reads overlap the last part of the
-384-beat prefill. In the reference model an interior 170-block row with
-small vectors takes ``170 x 80 + 170 = 13,770`` cycles, so a frame of 96 rows
-takes about 1.32 M cycles, against the 1,425,000 cycles that 60 interpolated
-frames a second allow (14,843 cycles a row). The plan's figure of 13,984
-cycles a row counted the whole prefill. The workload run of the testbench measures the
-figure ``row_cycles`` on full-width rows.
+384-beat prefill. On the scene of the testbench's workload run, whose
+vectors all stay within the window's reach, an interior 170-block row takes
+``170 x 80 + 170 = 13,770`` cycles, so a frame of 96 rows takes about
+1.32 M cycles, against the 1,425,000 cycles that 60 interpolated frames a
+second allow (14,843 cycles a row). The plan's figure of 13,984 cycles a row
+counted the whole prefill.
 
 A read that reaches the newest strip of the window (a displacement of 20
 pixels or more to the right) needs that strip before its block starts. The
 strip for block ``c + 1`` takes the window places of block ``c``'s oldest
-strip, so it enters as soon as none of block ``c``'s remaining candidates
-reads that oldest strip in the frame (interface, "Fill streams"). In a
-steady pan of 16 pixels a frame at phase 8, in either direction, no
-candidate reads both edges of one frame's window, the new strip fills while
-the block before is tested, and an interior 170-block row takes 13,914
-cycles in the reference model. Without that early release the pan to the
-left, which reads the previous frame 24 pixels to the right, would wait
-about 13 cycles in every block, and a row would take about 16,200 cycles.
-Only a neighborhood whose candidates read both edges of one frame's window
-still waits, for the first candidates of the next block.
+strip, so it enters, three window rows at a time, as block ``c``'s remaining
+candidates stop reading those rows of the oldest strip in the frame
+(interface, "Fill streams"). In the workload run's steady pans of 16 pixels
+a frame at phase 8, no candidate reads both edges of one frame's window, the
+new strip fills while the block before is tested, and an interior row takes
+13,818 cycles to the right and 13,912 to the left. Without that early release
+the pan to the left, which reads the previous frame 24 pixels to the right,
+would wait about 13 cycles in every block, and a row would take about 16,200
+cycles.
+
+A neighborhood whose candidates read both edges of one frame's window still
+waits. Far vectors do that in the base revision and revision 3, which clamp
+a far read to the window edge: a vector beyond reach is clamped to ``x = 0``
+in one frame and to ``x = 55`` in another, and a read clamped to ``y = 39``
+needs rows 39 to 47 of the newest strip, which enter last. With 70% of the
+vectors drawn over the whole 10-bit range, an interior row takes up to
+14,535 cycles in the reference model and a 96-row frame 1,378,380 cycles
+(``model/row_cycles.py``, seeds 1 and 2). With every vector drawn so, rows
+take 14,758 to 15,027 cycles, and up to 15,225 in a whole frame, which
+misses the row limit, although the frame takes 1,420,682 cycles (README,
+"Status"). Revision 2 skips such candidates and takes 8,382 to 9,340 cycles
+a row on the same fields.
 
 Clocks and resets
 -----------------
