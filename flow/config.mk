@@ -89,7 +89,7 @@ export OCC_RECOVER_MARGIN = 1.5
 export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
-# Repair on the global routes aims 30% below the slew limit and 20% below
+# Placement and the clock tree repair 30% below the slew limit and 20% below
 # the capacitance limits. Without the first, the detailed routes of the long
 # write-address wires along the east die margin reached 0.73 ns against the
 # 0.5 ns of the SDC at the slow corner. The second covers the slow corner's
@@ -99,6 +99,14 @@ export HOLD_SLACK_MARGIN = 0.15
 # but setup lost 0.18 ns and the hold-or-advance loop 0.30 ns (runs r18).
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+# The repairs on the global routes fix the limits alone, because their
+# buffers land in the congested band and channels. With the margins above,
+# the RTL of release 1.3.1 drew 3,100 buffers there, the incremental route
+# ended 16,592 tracks over and global routing failed (run r36); without
+# them the repair found 152 drivers and the stage ended 5,486 over, which
+# detailed routing cleared. The repair after routing keeps its margins.
+export OCC_GRT_SLEW_MARGIN = 0
+export OCC_GRT_CAP_MARGIN = 0
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl

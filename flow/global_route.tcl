@@ -108,3 +108,7 @@ set sram_input_nets [get_nets [dict keys $sram_input_nets]]
 set sram_input_layers met1-met4
 source $::env(OCC_ROUTER_TCL)
 puts "global route: [llength $sram_input_nets] nets into SRAM inputs kept to $sram_input_layers"
+
+# Margins of the repairs on the global routes, here and in the antenna step
+set ::env(SLEW_MARGIN) $::env(OCC_GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(OCC_GRT_CAP_MARGIN)
