@@ -126,6 +126,7 @@ if {$root_gate eq ""} {
 }
 set gated_leaves {}
 set running_leaves {}
+set core_clock_net [[$block findBTerm core_clk] getNet]
 foreach net [$block getNets] {
   set sinks {}
   set driver ""
@@ -144,6 +145,13 @@ foreach net [$block getNets] {
     lappend gated_leaves [list $net $sinks]
   } else {
     lappend running_leaves [list $net $sinks]
+    if {$driver ne "" && [$driver getInst] eq $root_gate} {
+      lappend running_kind(root) [list $net $sinks]
+    } elseif {$net eq $core_clock_net} {
+      lappend running_kind(ungated) [list $net $sinks]
+    } else {
+      lappend running_kind(configuration) [list $net $sinks]
+    }
   }
 }
 if {[llength $gated_leaves] == 0 || [llength $running_leaves] == 0} {
@@ -180,6 +188,55 @@ if {$scan_enable eq ""} {
   error "no scan flop with scan_en"
 }
 
+# Running leaf of each cluster's flop with reset: the nearest running clock
+# where a flop of it lies within 50 um, else none. A spare flop further from
+# its clock's flops drew a branch of the ungated tree across the band, whose
+# buffers then missed the slew limit. Each kind of running clock (the root
+# gate's, the ungated core clock and the configuration clock) still gets one
+# such flop, on the cluster nearest one of its flops, because a late fix may
+# need a spare register on any of them.
+set running_choice {}
+foreach anchor $anchors {
+  lassign $anchor x y
+  lassign [nearest_leaf $running_leaves $x $y] running distance
+  lappend running_choice [expr {$distance <= [ord::microns_to_dbu 50] ? $running : ""}]
+}
+foreach kind {root ungated configuration} {
+  if {![info exists running_kind($kind)]} {
+    error "no $kind clock leaf"
+  }
+  set covered 0
+  foreach choice $running_choice {
+    foreach entry $running_kind($kind) {
+      if {$choice eq [lindex $entry 0]} {
+        set covered 1
+      }
+    }
+  }
+  if {$covered} {
+    continue
+  }
+  set best_index -1
+  set best_distance 1e30
+  set index 0
+  foreach anchor $anchors {
+    lassign $anchor x y
+    lassign [nearest_leaf $running_kind($kind) $x $y] leaf distance
+    if {$distance < $best_distance && [lindex $running_choice $index] eq ""} {
+      set best_index $index
+      set best_distance $distance
+      set best_leaf $leaf
+    }
+    incr index
+  }
+  if {$best_index < 0} {
+    error "no cluster left for a spare flop on the $kind clock"
+  }
+  lset running_choice $best_index $best_leaf
+  puts [format "spare cells: cluster %d takes the %s clock, %.0f um from its nearest flop" $best_index $kind \
+    [ord::dbu_to_microns $best_distance]]
+}
+
 # Clusters
 set report [open $::env(OCC_SPARE_REPORT) w]
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
@@ -196,13 +253,10 @@ foreach anchor $anchors {
   $tie setDoNotTouch 1
 
   # The flop without reset on the nearest gated leaf, the one with reset on
-  # the nearest running clock where a flop of it lies within 50 um, and
-  # otherwise on the nearest gated leaf too. A spare flop further from its
-  # clock's flops drew a branch of the ungated tree across the band, whose
-  # buffers then missed the slew limit.
+  # the cluster's running leaf, and otherwise on the nearest gated leaf too
   set leaf(sdfxtp_1) [lindex [nearest_leaf $gated_leaves $x $y] 0]
-  lassign [nearest_leaf $running_leaves $x $y] running distance
-  if {$distance <= [ord::microns_to_dbu 50]} {
+  set running [lindex $running_choice $cluster]
+  if {$running ne ""} {
     set leaf(sdfrtp_1) $running
   } else {
     set leaf(sdfrtp_1) $leaf(sdfxtp_1)
