@@ -133,30 +133,108 @@ proc polarities {net} {
   return $found
 }
 
+# Value of a net for given values of some leaf nets, through the simple
+# gates that synthesis builds a wide OR from. Empty where the cone reaches
+# another net or a gate of another kind.
+proc cone_value {net leaves depth} {
+  if {[dict exists $leaves [$net getName]]} {
+    return [dict get $leaves [$net getName]]
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  set inst ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq ""} {
+    return ""
+  }
+  set type [master_type $inst]
+  if {![regexp {^(buf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv|and|nand|or|nor)\d?b*$} $type -> kind]} {
+    return ""
+  }
+  set values {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set value [cone_value [$iterm getNet] $leaves [expr {$depth - 1}]]
+    if {$value eq ""} {
+      return ""
+    }
+    if {[string match *_N [[$iterm getMTerm] getName]]} {
+      set value [expr {!$value}]
+    }
+    lappend values $value
+  }
+  switch -glob $kind {
+    inv - clkinv {return [expr {![lindex $values 0]}]}
+    and - nand {set result [expr {[lsearch $values 0] < 0}]}
+    or - nor {set result [expr {[lsearch $values 1] >= 0}]}
+    default {return [lindex $values 0]}
+  }
+  if {[string index $kind 0] eq "n"} {
+    set result [expr {!$result}]
+  }
+  return $result
+}
+
 # Patch points
-# context_tested != 0 is an or4 of the four flops. Where it meets
-# background_tested, whatever gate the repairs made of that, the or4's
-# signal is replaced by the same test on bits 3:1. Elsewhere it still
-# selects slot 0's vector.
+# context_tested != 0 is a wide OR of the four flops, which synthesis may
+# build as an or4 or as smaller gates with inverted outputs. The gate
+# nearest the flops whose output is that OR, or its inverse, is found by
+# its function. Where its signal meets background_tested, whatever gate the
+# repairs made of that, it is replaced by the same test on bits 3:1.
+# Elsewhere it still selects slot 0's vector.
 set tested {}
 for {set bit 0} {$bit < 4} {incr bit} {
   lappend tested [[[register "u_classifier.context_tested\[$bit\]"] findITerm Q] getNet]
 }
-set any_tested ""
-foreach iterm [loads_of [lindex $tested 0]] {
-  if {[master_type [$iterm getInst]] eq "or4"} {
-    set candidate [$iterm getInst]
-    set inputs [lmap pin {A B C D} {driver_of [[$candidate findITerm $pin] getNet]}]
-    set registers [lmap bit {0 1 2 3} {register "u_classifier.context_tested\[$bit\]"}]
-    if {[lsort $inputs] eq [lsort $registers]} {
-      set any_tested $candidate
+set any_net ""
+set any_inverted 0
+set frontier [lmap net $tested {list $net}]
+for {set level 0} {$level < 4 && $any_net eq ""} {incr level} {
+  set next {}
+  foreach entry $frontier {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [output_net [$iterm getInst]]
+      if {$output eq "NULL" || $any_net ne ""} {
+        continue
+      }
+      lappend next [list $output]
+      set table {}
+      for {set row 0} {$row < 16} {incr row} {
+        set leaves {}
+        for {set bit 0} {$bit < 4} {incr bit} {
+          dict set leaves [[lindex $tested $bit] getName] [expr {($row >> $bit) & 1}]
+        }
+        lappend table [cone_value $output $leaves 4]
+      }
+      if {$table eq [concat 0 [lrepeat 15 1]]} {
+        set any_net $output
+        set any_inverted 0
+      } elseif {$table eq [concat 1 [lrepeat 15 0]]} {
+        set any_net $output
+        set any_inverted 1
+      }
     }
   }
+  set frontier $next
 }
-if {$any_tested eq ""} {
-  error "metal ECO: no or4 of context_tested"
+if {$any_net eq ""} {
+  error "metal ECO: no gate gives context_tested != 0"
 }
-set count_nets [polarities [output_net $any_tested]]
+puts "metal ECO: context_tested != 0 is [$any_net getName], inverted $any_inverted"
+set count_nets {}
+dict for {name inverted} [polarities $any_net] {
+  dict set count_nets $name [expr {$inverted ^ $any_inverted}]
+}
 set flag_nets [polarities [[[register u_classifier.background_tested] findITerm Q] getNet]]
 set meeting {}
 foreach name [dict keys $flag_nets] {
@@ -370,17 +448,98 @@ proc within_span {points load} {
   return $points
 }
 
+# Drive number of a cell
+proc drive {inst} {
+  if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> number]} {
+    return 0
+  }
+  return $number
+}
+
+# Copies of a flop's signal: its own net and those behind the buffers that
+# repair put on it, but not behind delay cells, which are weak. A flop of
+# one drive and 180 um more of wire reached 0.73 ns of slew, so each spare
+# input takes the copy with the strongest driver.
+proc copies {net} {
+  set found {}
+  dict for {name inverted} [polarities $net] {
+    set copy [[ord::get_db_block] findNet $name]
+    if {$inverted} {
+      continue
+    }
+    set weak 0
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {__dly} [[[$iterm getInst] getMaster] getName]]} {
+        set weak 1
+      }
+    }
+    if {!$weak} {
+      lappend found $copy
+    }
+  }
+  return $found
+}
+
+# The copy with the strongest driver, the nearest of those
+proc nearest_copy {copies point} {
+  set best ""
+  set best_drive -1
+  set best_wire 1e30
+  foreach copy $copies {
+    lassign [source_of $copy] x y
+    set wire [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    set strength 0
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set strength [drive [$iterm getInst]]
+      }
+    }
+    if {$strength > $best_drive || ($strength == $best_drive && $wire < $best_wire)} {
+      set best $copy
+      set best_drive $strength
+      set best_wire $wire
+    }
+  }
+  return $best
+}
+
+# The unused spare of a type with the least wire to the nearest copy of
+# each of its inputs
+proc nearest_spare_to_copies {type inputs} {
+  set best ""
+  set best_wire 1e30
+  foreach inst [unused_spares $type] {
+    set point [centre $inst]
+    set wire 0
+    foreach input $inputs {
+      lassign [source_of [nearest_copy $input $point]] x y
+      incr wire [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    }
+    if {$wire < $best_wire} {
+      set best $inst
+      set best_wire $wire
+    }
+  }
+  if {$best eq ""} {
+    error "metal ECO: no unused spare $type"
+  }
+  puts [format "metal ECO: spare %s joins its pins with %.1f um of wire" [$best getName] [ord::dbu_to_microns $best_wire]]
+  return $best
+}
+
 # Bits 3:1 of the tested count, in the polarity of the pin they replace:
 # or2 then or2 or nor2
-set upper_gate [nearest_spare or2 [list [source_of [lindex $tested 1]] [source_of [lindex $tested 2]]]]
+set tested_copies [lmap net $tested {copies $net}]
+set upper_gate [nearest_spare_to_copies or2 [lrange $tested_copies 1 2]]
 set upper_tested [odb::dbNet_create $block rev3_upper_tested]
-join_net [$upper_gate findITerm A] [lindex $tested 1]
-join_net [$upper_gate findITerm B] [lindex $tested 2]
+join_net [$upper_gate findITerm A] [nearest_copy [lindex $tested_copies 1] [centre $upper_gate]]
+join_net [$upper_gate findITerm B] [nearest_copy [lindex $tested_copies 2] [centre $upper_gate]]
 join_net [$upper_gate findITerm X] $upper_tested
-set points [within_span [list [centre $upper_gate] [source_of [lindex $tested 3]]] [centre $patch_gate]]
+set third [nearest_copy [lindex $tested_copies 3] [centre $upper_gate]]
+set points [within_span [list [centre $upper_gate] [source_of $third]] [centre $patch_gate]]
 set last_gate [nearest_spare [expr {$count_inverted ? "nor2" : "or2"}] $points]
 join_net [$last_gate findITerm A] $upper_tested
-join_net [$last_gate findITerm B] [lindex $tested 3]
+join_net [$last_gate findITerm B] [nearest_copy [lindex $tested_copies 3] [centre $last_gate]]
 lappend ::used $upper_gate $last_gate
 carry $last_gate $patch_pin rev3_two_or_more
 
@@ -389,12 +548,6 @@ carry $last_gate $patch_pin rev3_two_or_more
 # already drives many loads (one select has 15, on a buf_6) rose from 0.39
 # to 0.57 ns of slew with one more pin 100 um away; the net before it, on a
 # buf_12, takes that pin where it passes the buffer.
-proc drive {inst} {
-  if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> number]} {
-    return 0
-  }
-  return $number
-}
 proc strongest_copy {net} {
   set original $net
   set best $net
