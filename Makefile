@@ -115,26 +115,28 @@ signoff_base: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def handoff
 BASE_BUILT = -o $(NETLIST) -o $(REPAIR_RESULTS)/6_final.odb -o $(REPAIR_RESULTS)/6_final.def \
   -o $(REPAIR_RESULTS)/6_final.v -o $(FINAL_GDS)
 
+# A revision whose layout fails is recorded as failed, as a failed sign-off
+# is, so that the other revisions still finish
 signoff_rev2: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def
 	rm -f build/signoff_eco.failed build/checks_eco.failed
-	$(MAKE) --no-print-directory rev2_synth $(BASE_BUILT)
-	$(MAKE) --no-print-directory rev2_gds rev2_final $(BASE_BUILT)
-	$(MAKE) --no-print-directory handoff_rev2 $(BASE_BUILT)
-	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
-	  || touch build/signoff_eco.failed
-	$(MAKE) --no-print-directory -k rev2_checks $(BASE_BUILT) || touch build/checks_eco.failed
+	if $(MAKE) --no-print-directory rev2_synth $(BASE_BUILT) && $(MAKE) --no-print-directory rev2_gds rev2_final $(BASE_BUILT) \
+	  && $(MAKE) --no-print-directory handoff_rev2 $(BASE_BUILT); then \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco \
+	    || touch build/signoff_eco.failed; \
+	  $(MAKE) --no-print-directory -k rev2_checks $(BASE_BUILT) || touch build/checks_eco.failed; \
+	else touch build/signoff_eco.failed build/checks_eco.failed; fi
 
 # The third revision is a metal fix on the base's final layout, so its
 # layout and sign-off wait for the base's layout only, and run beside the
 # base's sign-off and the second revision
 signoff_rev3: $(FINAL_GDS) $(REPAIR_RESULTS)/6_final.def
 	rm -f build/signoff_metal.failed build/checks_metal.failed
-	$(MAKE) --no-print-directory rev3_synth $(BASE_BUILT)
-	$(MAKE) --no-print-directory rev3_gds rev3_final $(BASE_BUILT)
-	$(MAKE) --no-print-directory handoff_rev3 $(BASE_BUILT)
-	signoff run signoff/$(DESIGN)_metal.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_metal \
-	  || touch build/signoff_metal.failed
-	$(MAKE) --no-print-directory -k rev3_checks $(BASE_BUILT) || touch build/checks_metal.failed
+	if $(MAKE) --no-print-directory rev3_synth $(BASE_BUILT) && $(MAKE) --no-print-directory rev3_gds rev3_final $(BASE_BUILT) \
+	  && $(MAKE) --no-print-directory handoff_rev3 $(BASE_BUILT); then \
+	  signoff run signoff/$(DESIGN)_metal.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out build/signoff_metal \
+	    || touch build/signoff_metal.failed; \
+	  $(MAKE) --no-print-directory -k rev3_checks $(BASE_BUILT) || touch build/checks_metal.failed; \
+	else touch build/signoff_metal.failed build/checks_metal.failed; fi
 
 # The project's own checks on the third revision's final netlist, as for
 # the second, and its counts against the base
