@@ -113,10 +113,13 @@ Fill streams
 
 The strip of block ``c + 1`` enters, three window rows at a time, as block
 ``c``'s remaining candidates stop reading the oldest strip (interface, "Fill
-streams"). The mask of remaining slots becomes the slots from ``cand_slot``
-on that have ``slot_inside``, so a skipped slot never holds the strip back.
-A block with no slot inside has an empty mask, and ``oldest_rows`` is 48 in
-its cycles before the token as the model's rule says. In the DR15 case, where block
+streams"). The mask of the slots after the current one, which the stepping
+registers take with each candidate (``cand_later``), becomes the slots
+after it that are inside (``inside_next``, which already holds the last
+pair's flags in the cycle of the first load), so a skipped slot never holds
+the strip back. A block with no slot inside reads nothing, and the window
+may take all 16 groups of three rows in its cycles before the token, as the
+model's rule says. In the DR15 case, where block
 ``c + 1`` skips every candidate, its token goes out alone right after setup,
 and the read of block ``c + 2`` that reaches strip ``c + 9`` still compares
 its own highest strip with the stream's count, so it waits for the strip.

@@ -327,6 +327,15 @@ figure on a path through a macro is an estimate.
      - 550 (first revision); 249 (second, ECO route); 4 (third, metal route)
      - 0 (kit deck), all three
      - 443,618; 446,987; 443,618
+   * - :doc:`r36_global_route_margins`
+     - 9dfb440 to dda9062, scratch checkouts
+     - first revision with the status and strip-release fixes, to global route; every trial stopped there, until the repairs on the global routes dropped their margins
+     - n/a
+     - n/a
+     - n/a
+     - 16,592 to 112,898 after the repairs; 5,486 with the fix, then 0 detailed-route violations
+     - n/a
+     - n/a
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
