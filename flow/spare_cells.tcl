@@ -221,11 +221,11 @@ foreach kind {root ungated configuration} {
   set index 0
   foreach anchor $anchors {
     lassign $anchor x y
-    lassign [nearest_leaf $running_kind($kind) $x $y] leaf distance
+    lassign [nearest_leaf $running_kind($kind) $x $y] kind_leaf distance
     if {$distance < $best_distance && [lindex $running_choice $index] eq ""} {
       set best_index $index
       set best_distance $distance
-      set best_leaf $leaf
+      set best_leaf $kind_leaf
     }
     incr index
   }
