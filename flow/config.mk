@@ -99,14 +99,18 @@ export HOLD_SLACK_MARGIN = 0.15
 # but setup lost 0.18 ns and the hold-or-advance loop 0.30 ns (runs r18).
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-# The repairs on the global routes fix the limits alone, because their
-# buffers land in the congested band and channels. With the margins above,
-# the RTL of release 1.3.1 drew 3,100 buffers there, the incremental route
-# ended 16,592 tracks over and global routing failed (run r36); without
-# them the repair found 152 drivers and the stage ended 5,486 over, which
-# detailed routing cleared. The repair after routing keeps its margins.
-export OCC_GRT_SLEW_MARGIN = 0
-export OCC_GRT_CAP_MARGIN = 0
+# The repairs on the global routes aim 15% below the slew limit and 10%
+# below the capacitance limits, because their buffers land in the congested
+# band and channels. With the margins above, the RTL of release 1.3.1 drew
+# 3,100 buffers there, the incremental route ended 16,592 tracks over and
+# global routing failed (run r36). Without margins the repair found 152
+# drivers and the stage ended 5,486 over, but after routing a clock net of
+# the south-west channel and the vector rows' data nets missed the slew
+# limit, and the buffer that the repair after routing put on that clock net
+# cost the vector rows' port registers 1.07 ns of skew (run r38). At 15% and
+# 10% the trial found 366 drivers and ended 4,297 over.
+export OCC_GRT_SLEW_MARGIN = 15
+export OCC_GRT_CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
