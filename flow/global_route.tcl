@@ -112,11 +112,3 @@ puts "global route: [llength $sram_input_nets] nets into SRAM inputs kept to $sr
 # Margins of the repairs on the global routes, here and in the antenna step
 set ::env(SLEW_MARGIN) $::env(OCC_GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(OCC_GRT_CAP_MARGIN)
-
-# Clock nets on met3 to met5
-# A clock net of the vector rows' branch runs along the channel above the
-# south macro row, whose lower layers are full, and went round by the die's
-# south edge, about 1 mm. The buffer that the repair after routing then put
-# on it made the branch 1.06 to 1.07 ns late against the port registers'
-# mean (runs r38 and r39). The upper layers keep free tracks there.
-set_routing_layers -signal met1-met5 -clock met3-met5
