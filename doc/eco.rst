@@ -682,9 +682,11 @@ records (``REV3_CASE_RECORDS=rev1``) every run passes and the target fails.
 Patch in gates
 ~~~~~~~~~~~~~~
 
-In the first revision's netlist the test ``context_tested != 0`` is an
-``or4`` of the four ``context_tested`` flops, which stand at the east end of
-the central band. Its inverse, ``nothing_tested``, selects slot 0's vector
+In the first revision's netlist of release 1.3 the test
+``context_tested != 0`` is an ``or4`` of the four ``context_tested`` flops,
+which stand at the east end of the central band. In that of release 1.3.1
+it is a ``nor3`` of three of them and an ``and2b`` with the fourth, so the
+script finds the gate by its function. Its inverse, ``nothing_tested``, selects slot 0's vector
 there, and a chain of repeaters carries it about 1,000 um west to the gate
 where it meets ``background_tested`` and becomes ``background_usable``.
 Synthesis made that gate an ``and2b``, and the repairs of the layout made it
@@ -721,6 +723,18 @@ select alone, the ``or2`` therefore takes that net as it is, as one more
 load 25 um away. The fix then takes seven spares: two ``or2_2``, one
 ``nor2_2`` and four ``buf_4``.
 
+On the base of release 1.3.1 the fix could not be made. The nearest spare
+cluster stands 175 um from the ``context_tested`` flops, which are
+``sdfxtp_1`` and ``sdfxtp_2``. In run r37 the stage found every patch point,
+but the new wires took the flops' outputs to 0.61 and 0.54 ns of slew against
+0.5 ns, even with each spare input on the copy of its signal with the
+strongest driver, and the timing guard stopped it with 13 misses. In the
+release run r38 the repairs had built the meeting of the count with
+``background_tested`` so that the script found it at no gate, and the stage
+stopped there. The spare rule knows nothing of any fix, so the third
+revision is not laid out on this base, and its last layout is release 1.3's,
+which carries neither mend of release 1.3.1 (README, "Status").
+
 The second revision's cone copy is not used here. The registers whose next
 state changes are the label, fetch and vector bits of the output queue, and
 their cones hold the decision and the vector select of all four
@@ -736,7 +750,9 @@ revision's final database
 (``build/occ/flow/results/sky130hd/occ/repair/6_final.odb``):
 
 #. ``eco/metal.tcl`` finds each point of the patch by query from registers
-   that keep their RTL names: the ``or4`` of ``context_tested``, the gate
+   that keep their RTL names: the gate nearest the ``context_tested`` flops
+   whose output is their OR or its inverse, found by evaluating its cone of
+   simple gates over all 16 inputs, the gate
    input where its signal (through buffers and inverters, in either
    polarity) meets ``background_tested``, the first repeater of the chain
    that serves that input alone, and the data inputs of ``read_data[9]``

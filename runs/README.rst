@@ -336,6 +336,33 @@ figure on a path through a macro is an estimate.
      - 16,592 to 112,898 after the repairs; 5,486 with the fix, then 0 detailed-route violations
      - n/a
      - n/a
+   * - :doc:`r37_release_1_3_1_first`
+     - dc56b73
+     - release run of 1.3.1; stopped by the third revision's metal stage before any sign-off
+     - n/a
+     - n/a
+     - n/a
+     - 5,486 (first revision)
+     - n/a
+     - n/a
+   * - :doc:`r38_release_1_3_1_second`
+     - ad5d8e3
+     - release run of 1.3.1; first revision fails slack, clocks and DRC; second revision fails slack, clocks and electrical; third not laid out
+     - -0.945; second revision -6.278
+     - n/a
+     - n/a
+     - n/a
+     - 10 ``ct.1_b`` markers (first revision)
+     - n/a
+   * - :doc:`r39_release_1_3_1_third`
+     - b299ee3
+     - release run of 1.3.1 with margins of 15% and 10% on the global routes; first revision fails clocks (port skew 1.06 ns) and electrical (4 pins); second and third not laid out
+     - +0.064
+     - 0.0
+     - +0.092
+     - n/a
+     - 0 (kit deck)
+     - 455,212
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

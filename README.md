@@ -22,6 +22,10 @@ Only the logic cells are drawn, in gray, so a darker area holds fewer cells.
 Two rows of four window macros face the central logic band, which holds the
 vector macro at its west end and the ninth window macro near its east end.
 
+The table gives the layouts of release 1.3 (commit dad65cb, run r34), the
+last that were signed off. They do not carry the two RTL mends of release
+1.3.1, whose own figures follow it.
+
 | Target (specification) | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
 | core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.398 ns | passes, worst +0.120 ns | passes, worst +0.397 ns | sign-off |
@@ -54,33 +58,68 @@ recorded in `runs/signoff.csv`.
 
 ## Status
 
+**Release 1.3.1 mends the RTL, and its layouts are not closed.** The two
+mends, for `STATUS` across a core reset and for the oldest strip's release
+when vectors reach far beyond the window, are in every revision's RTL and
+pass the bench, coverage and mutants of all three (table below). The layout
+of the mended RTL was run five times (runs
+[r36](runs/r36_global_route_margins.rst) to r40), and none ends signed
+off:
+
+- First revision (run [r39](runs/r39_release_1_3_1_third.rst), commit
+  b299ee3): `SIGNOFF FAIL` on `clocks` and `electrical` besides the open die
+  area. A clock net of the vector rows' branch goes round the full channel
+  above the south macro row by the die's south edge, and the vector rows'
+  33 port registers end 1.06 ns late against the mean (limit 0.5 ns); their
+  clock pins see 155 ps of slew at the typical corner (limit 150). Four
+  signal pins end at up to 0.554 ns of slew (limit 0.5). Setup (+0.064 ns),
+  hold (+0.092 ns), power (102.69 mW), DRC, LVS and the rest pass.
+- Second revision: its ECO on that base stopped in the repair after routing
+  (a query that found no object, with a worst slack of -13 ns on the ECO
+  route), so it has no layout of 1.3.1.
+- Third revision: the metal stage stopped. On r37's base the nearest spare
+  cluster stood 175 um from the classifier's `context_tested` flops, and the
+  new wires took their outputs to 0.61 and 0.54 ns of slew (limit 0.5); on
+  r39's base the stage found the count's meeting with `background_tested`
+  at no gate ([ECO revisions, "Third revision"](doc/eco.rst)).
+
+So release 1.3's layouts, views and sign-off (below) stay the last that
+were signed off, each open only on the die area, and they do not carry the
+mends. The misses of 1.3.1 are listed in `signoff/pending`.
+
+| Release 1.3.1, RTL | First revision | Second revision | Third revision | Checked by |
+|---|---|---|---|---|
+| bench, 12 runs | pass | pass | pass | sign-off `bench` |
+| coverage, lines and branches | 99.69%, 99.21% | 99.70%, 99.24% | 99.69%, 99.21% | sign-off `coverage` |
+| mutants, all modules and control | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
+| rows, workload scene and pans | 13,770; 13,818 and 13,912 | the same | the same | bench `+test=workload` |
+| rows, vectors anywhere in the 10-bit range, 30%, 70%, 100% | bench 13,990, 14,506, 14,799; model up to 14,093, 14,535 and 15,027, listed miss at 100% | bench 9,888, 8,495, 10,986 | as the first | bench `far_fields`, `model/row_cycles.py` |
+| cycle 0 at most 40 core cycles after a core reset's release | at most 38.3 seen; 39.8 derived | the same | the same | bench `core_reset`, `model/reset_cycle0.py` |
+
 Release 1.3 is commit dad65cb. One `make -j 2 signoff NUM_CORES=8` from a
 clean checkout of that commit rebuilt all three revisions, their hand-off
-views, their whole sign-off and every own check, and the table above comes
+views, their whole sign-off and every own check, and the first table comes
 from that run ([release 1.3 run](runs/r34_release_1_3.rst)). The same
 command repeated every verdict and figure at commit 14b955e on a new build
-machine ([r35](runs/r35_release_1_3_repeat.rst)). Commits after dad65cb
-change records, documents, pictures and the README, the power breakdown
-script, and the clock report, which now also gives hold at the SRAMs'
-data, address and select pins: +0.146 ns at the fast corner in all three
-revisions, on r35's layouts (commit 8b4e408).
-
-**No revision is signed off.** All three end `SIGNOFF OPEN`, each open only
-on the die area, and every own check passes. Release 1.3 recovers power:
-the sustained workload draws 102.40 mW on the first revision, 102.55 mW on
-the second and 102.40 mW on the third, against 121.65 mW at release 1.2 and
-the limit of 105.0 mW. Each SRAM port clock has its own gate, and four
-standard-cell measures follow the power breakdown
+machine ([r35](runs/r35_release_1_3_repeat.rst)). In release 1.3 all three
+revisions end `SIGNOFF OPEN`, each open only on the die area, and every own
+check passes. It recovered power: 102.40, 102.55 and 102.40 mW against
+121.65 mW at release 1.2 and the limit of 105.0 mW
 ([Microarchitecture, "Power"](doc/microarchitecture.rst),
 [power measures](runs/r33_power_measures.rst)). The counts and pictures of
 both ECO revisions are in [ECO revisions](doc/eco.rst).
 
-The four mutants that survive the first revision's draws are argued
-unobservable, and of the eleven that survived the second revision's draws
-seven got tests that catch them ([testbench README, "Mutants"](tb/README.rst)).
+The mutants that survive are argued unobservable
+([testbench README, "Mutants"](tb/README.rst)).
 
 Open items:
 
+- Release 1.3.1's layouts, as above.
+- With every vector anywhere in the 10-bit range, a full-width row of the
+  first and third revisions takes up to 15,027 cycles in the reference model
+  (15,225 in a whole frame), against 14,843, though a 96-row frame stays
+  within 1,425,000 cycles. The window holds exactly eight strips of a frame,
+  and three attempts missed (`signoff/pending`).
 - The die area of every revision, and the first revision's starting
   utilization, stand as listed misses in `signoff/pending`. The die area
   stays a miss after four outlines at 46%
@@ -88,10 +127,6 @@ Open items:
   [rows of four](runs/r20_rows_at_46.rst),
   [columns](runs/r29_columns.rst) and
   [present floorplan](runs/r22_present_congestion.rst)).
-- Outside sign-off, global routing of the first revision ends 550 tracks
-  over its reserve before detailed routing (887 at release 1.2), 390 of them
-  in the central band round the current window's third bank. Detailed
-  routing ends clean.
 - Not traced: why the first revision's loop slack rose from 1.670 to
   3.348 ns in release 1.3, and why the second revision's loop gained on
   release 1.1 beyond its patch ([loop trace](runs/r32_loop_trace.rst)).
@@ -100,6 +135,7 @@ Open items:
 
 | Release | Commit | Run | First revision | Second revision | Third revision | Open rows (`signoff/pending`) |
 |---|---|---|---|---|---|---|
+| 1.3.1, not closed | b299ee3 | [r39](runs/r39_release_1_3_1_third.rst), exit 2 | `SIGNOFF FAIL`, 25 checks pass; fails `clocks` (port skew 1.06 ns) and `electrical` (4 slew pins); 102.69 mW | ECO layout stopped; not signed off | metal stage stopped; not signed off | as 1.3, and the 1.3.1 rows: `occ:clocks`, `occ:electrical`, `occ_eco_layout`, `occ_metal_layout`, `row_cycles_far_vectors` |
 | 1.3 | dad65cb | [r34](runs/r34_release_1_3.rst), 44 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.40 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.55 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.40 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
 | 1.2 | 060edc4 | [r31](runs/r31_release_1_2.rst), 52 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
 | 1.2-rc1 | b5011a9 | [r30](runs/r30_release_1_2.rst), 45 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:electrical`, 2 pins at 0.5014 ns (third) |
@@ -107,7 +143,9 @@ Open items:
 | 1.0 | 26c8eb3 | [r26](runs/r26_release_1_0.rst), 38 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | none | as 1.1, and `occ_eco:electrical`, 21 slew pins (worst 0.884 ns) at the slow corner and one at the typical corner |
 
 Each release is the commit of one `make -j 2 signoff NUM_CORES=8` from a
-clean checkout. Releases 1.2 and 1.3 rebuilt and checked the hand-off views
+clean checkout. Release 1.3.1 is listed with its best run, which did not
+close, and the layouts of release 1.3 stay the signed-off ones. Releases
+1.2 and 1.3 rebuilt and checked the hand-off views
 of all three revisions in `build/occ/handoff`, `build/occ_rev2/handoff` and
 `build/occ_rev3/handoff` ([Hand-off views](doc/handoff.rst)). Release 1.0
 had two earlier runs, commit 09a8109 ([first release 1.0 run](runs/r23_release_1_0.rst)),
@@ -147,6 +185,19 @@ cycle:
 | d66382f | each window bank's write registers behind their own gate | 120 write-stage flops loaded on every stored beat (71.8%), a third of them for a bank not written |
 
 The starting utilization falls to 35.27% with them.
+
+Release 1.3.1 mends two design bugs in the RTL, each with a test that
+failed before the mend:
+
+| Commit | Change | Bug and test |
+|---|---|---|
+| 9dfb440 | the status crossing raises no request and holds its holding register from a core reset until the first shadow copy after the release; `STATUS`'s core active has its own flop, 0 in reset | `STATUS` showed frame count 0 with core active 1 during and after a core reset with nothing enabled, and a copy in flight at the reset could copy a changing register; the `core_reset` run reads `STATUS` back to back across resets of 1 to 40 cycles (57 failing reads on the RTL before) |
+| 9dfb440, dda9062 | the oldest strip of a frame is released to the next block by groups of three window rows that the remaining reads no longer need, instead of whole | rows took up to 16,587 cycles with every vector anywhere in the 10-bit range; the workload run plays three such fields, and `model/row_cycles.py` measures them (70%: at most 14,535; 100%: still over, listed) |
+
+The outline is kept. Global routing of the mended RTL needed the repairs on
+the global routes to aim only 15% and 10% below the limits (commits a9744b3
+and b299ee3, [r36](runs/r36_global_route_margins.rst)), and the layouts are
+not closed (Status).
 
 ## Make targets
 
