@@ -437,7 +437,7 @@ two cycles after the shadow ``enable`` is set. Over every phase of the two
 clocks and any length of the reset the shadow copy lands at most 37.8
 cycles after the release, the latest after a reset shorter than about four
 ``cfg_clk`` cycles (``model/reset_cycle0.py``). The testbench checks the
-bound after every core reset.
+bound after every core reset that leads to a new run.
 
 A **configuration reset** alone (``cfg_rst_n`` low) returns the registers
 to their reset values, clears ``copy pending``, and holds ``csr_ack`` low
