@@ -430,10 +430,10 @@ arrives with ``enable`` set a new run starts as after enabling, with every
 stream waiting for its marker. A write acknowledged during the core reset
 is therefore seen from the new run's first frame. Cycle 0 comes at most 40
 ``core_clk`` cycles after the release of ``core_rst_n`` at the rated clocks.
-The release takes two cycles through the reset synchronizer, the two copies
-take seven ``cfg_clk`` synchronizer and request steps on the register side
-and nine ``core_clk`` steps on the core side, and the root gate opens in the
-two cycles after the shadow ``enable`` is set. Over every phase of the two
+The release takes two cycles through the reset synchronizer, both copies
+then cross through the synchronizers and request registers of the two
+sides, and the root gate opens in the two cycles after the shadow
+``enable`` is set. Over every phase of the two
 clocks and any length of the reset the shadow copy lands at most 37.8
 cycles after the release, the latest after a reset shorter than about four
 ``cfg_clk`` cycles (``model/reset_cycle0.py``). The testbench checks the
