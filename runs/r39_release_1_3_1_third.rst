@@ -41,7 +41,9 @@ row, went round by the die's south edge, and took a ``clkbuf_16`` from the
 repair after routing at (480.7, 10.9). That branch feeds the vector rows'
 record gate and their port registers, which end 1.06 ns late. DRC, which
 failed in r38 with ten ``ct.1_b`` markers in that channel, passes here, and
-so does setup.
+so does setup. Every own check of the first revision passed, the hold-or-
+advance loop at 1.776 ns of slack (3.348 ns at release 1.3), idle power at
+4.26% and gating at 96.54%, and each bad case failed as it must.
 
 Second and third revisions
 --------------------------

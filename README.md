@@ -73,7 +73,9 @@ off:
   33 port registers end 1.06 ns late against the mean (limit 0.5 ns); their
   clock pins see 155 ps of slew at the typical corner (limit 150). Four
   signal pins end at up to 0.554 ns of slew (limit 0.5). Setup (+0.064 ns),
-  hold (+0.092 ns), power (102.69 mW), DRC, LVS and the rest pass.
+  hold (+0.092 ns), power (102.69 mW), DRC, LVS and the rest pass, and so
+  does every own check (loop slack 1.776 ns, idle power 4.26%, gating
+  96.54%).
 - Second revision: its ECO on that base stopped in the repair after routing
   (a query that found no object, with a worst slack of -13 ns on the ECO
   route), so it has no layout of 1.3.1.
