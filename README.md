@@ -62,9 +62,9 @@ recorded in `runs/signoff.csv`.
 mends, for `STATUS` across a core reset and for the oldest strip's release
 when vectors reach far beyond the window, are in every revision's RTL and
 pass the bench, coverage and mutants of all three (table below). The layout
-of the mended RTL was run five times (runs
-[r36](runs/r36_global_route_margins.rst) to r40), and none ends signed
-off:
+of the mended RTL went through the trials of run
+[r36](runs/r36_global_route_margins.rst) and four release runs (r37 to
+r40), and none ends signed off:
 
 - First revision (run [r39](runs/r39_release_1_3_1_third.rst), commit
   b299ee3): `SIGNOFF FAIL` on `clocks` and `electrical` besides the open die
