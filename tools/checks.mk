@@ -5,7 +5,28 @@ CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CHECK_SIM_CELLS = -DFUNCTIONAL -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 CHECK_SIM_MACROS = tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-.PHONY: xcheck xcheck_case xcheck_placed xcheck_final scan_shift scan_shift_case
+.PHONY: xcheck xcheck_case xcheck_placed xcheck_final scan_shift scan_shift_case frame_cycles
+
+# Whole frames of the saturated and the alternating far-vector field in the
+# RTL of each revision. The bench fails a frame over 1,425,000 cycles or a
+# block row over 14,843. About 2.7 million cycles are too many for
+# sign-off's bench runs, which the gate-level runs and the mutants repeat.
+FRAMES_DIR = build/checks_frames
+FRAMES_SIM = $(CHECK_SIM) $(CHECK_SIM_CELLS) -DUNIT_DELAY= --top occ_tb --seed 1 +test=frame_saturated
+FRAMES_VERDICT = python3 scripts/sim_verdict.py --tag BENCH --prefix FIGURE
+FRAMES_DESIGNS = 1:design.json 2:$(REV2_DESIGN) 3:$(REV3_DESIGN)
+
+frame_cycles: rev2_rtl rev3_rtl
+	mkdir -p $(FRAMES_DIR)
+	failed=0; for entry in $(FRAMES_DESIGNS); do \
+	  revision=$${entry%%:*}; design=$${entry#*:}; \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$design \
+	    > $(FRAMES_DIR)/rtl_$$revision.f; \
+	  $(FRAMES_SIM) -f $(FRAMES_DIR)/rtl_$$revision.f $(CHECK_SIM_MACROS) tb/occ_tb.sv \
+	    > $(FRAMES_DIR)/revision_$$revision.log 2>&1; \
+	  echo "revision $$revision:"; \
+	  $(FRAMES_VERDICT) --status $$? $(FRAMES_DIR)/revision_$$revision.log || failed=1; \
+	done; test $$failed -eq 0
 
 # Four-state run from an unknown start: the RTL, as design.json lists it
 XCHECK_DIR = build/checks_xcheck
