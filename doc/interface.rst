@@ -351,18 +351,25 @@ row, or ``R`` equal to it and ``s < 8 + done(t)``, or ``R`` equal to it,
 ``free_f(t)`` lets the strip of block ``c + 1`` in early, three window rows
 at a time. It is 0 unless, in cycle ``t-2``, the sequencer was in the row
 cycles of its current block ``(r, c)`` and issued no token, and it issued no
-token in cycle ``t-1`` either. Then let ``m`` be the first window row that
-the block still reads in columns 0 to 7 of frame ``f`` (``x_f < 8`` after
-clamping), counted from the row that was next in cycle ``t-2``: ``y_f + i``
-for row ``i`` of that row's candidate, and ``y_f`` for each later candidate.
-``free_f(t)`` is ``m`` rounded down to a multiple of 3, or 48 when no such
-read is left, as in a block that tests no candidate. The new strip
-``c + 8`` takes the window places of strip ``c``, and the three rows of a
-group share their addresses (microarchitecture, "Window memory"), so a group
-enters only once the block no longer reads any row of it. For example, when
-the last candidate that reads the oldest strip starts at window row 20, the
-new strip's rows 0 to 17 enter while the block's earlier candidates are
-tested, and rows 18 to 20 once that candidate has read row 20.
+token in cycle ``t-1`` either. Then take the groups of three window rows
+(rows ``3k`` to ``3k + 2``) in the order ``k`` = 0, 1, ..., 15, or in the
+turned order 3, 4, ..., 15, 0, 1, 2 where the last candidate of the block
+that reads columns 0 to 7 of frame ``f`` (``x_f < 8`` after clamping) reads
+them from window row 0 (``y_f = 0``). Count the groups before the first one
+in which the block still reads those columns, counted from the row that was
+next in cycle ``t-2``: rows ``y_f + i`` to ``y_f + 8`` for row ``i`` of that
+row's candidate, and ``y_f`` to ``y_f + 8`` for each later candidate.
+``free_f(t)`` is three times that count, or 48 when no such read is left, as
+in a block that tests no candidate. The new strip ``c + 8`` takes the window
+places of strip ``c``, and its groups take the places of strip ``c``'s
+groups in that order (microarchitecture, "Window memory"). For example, when
+the block's last candidate that reads the oldest strip reads window rows 20
+to 28 and no other candidate reads it, rows 0 to 17 of the new strip enter
+while the block's earlier candidates are tested, rows 18 to 20 once that
+candidate has read row 20, and so on. When the block reads the oldest strip
+only from row 0, where reads far up or left are clamped, the order is
+turned: rows 0 to 38 of the new strip enter at once, and rows 39 to 47 as
+the last such read leaves rows 2, 5 and 8.
 
 In a steady pan whose reads reach the newest strip of a frame (20 pixels or
 more to the right), no candidate reads the oldest strip of that frame, so

@@ -18,6 +18,9 @@ PREFILL_STRIPS = 8
 RING_ENTRIES = 512
 SETUP_CYCLES = 8
 ROWS_PER_CANDIDATE = 9
+# groups of three window rows, and the turn of a new strip after clamped reads
+GROUPS = 16
+GROUP_TURN = 3
 RECORD_LATENCY = 11
 QUEUE_ENTRIES = 2
 
@@ -711,9 +714,11 @@ class Occ:
     def oldest_rows_free(history):
         """Per frame, how many window rows of the strip of block c + 8 may enter: none
         unless two cycles back the block was in its row cycles and no token has gone out
-        since; then the groups of three rows above the group of the first row that a read
-        from the row then next on still needs in window columns 0 to 7, and all 48 when no
-        such read is left. A group of three rows shares its addresses in the banks."""
+        since; then three for each group of three window rows before the first group that
+        a read from the row then next on still needs in window columns 0 to 7, and all 48
+        when no such read is left. The groups are taken from group 0, or from group 3 with
+        groups 0 to 2 last where the block's last candidate that reads those columns
+        starts at window row 0 (the new strip's turn)."""
         before, last = history
         if before is None or last is None:
             return [0, 0, 0]
@@ -724,13 +729,27 @@ class Occ:
             return [STRIP_BEATS] * 3
         rows = []
         for f in range(3):
-            first = STRIP_BEATS
+            turn = Occ.strip_turn(block, f)
+            needed = set()
             for index in range(next_candidate, len(block.candidates)):
                 x, y, _, _ = block.candidates[index].positions[f]
                 if x < STRIP_PIXELS:
-                    first = min(first, y + (next_row if index == next_candidate else 0))
-            rows.append(first - first % 3)
+                    first = y + (next_row if index == next_candidate else 0)
+                    needed.update(row // 3 for row in range(first, y + ROWS_PER_CANDIDATE))
+            groups = 0
+            while groups < GROUPS and (groups + turn) % GROUPS not in needed:
+                groups += 1
+            rows.append(3 * groups)
         return rows
+
+    @staticmethod
+    def strip_turn(block, f):
+        """Groups by which the strip of block c + 8 is turned from block c's oldest strip
+        in frame f: three where the block's last candidate that reads window columns 0 to 7
+        starts at window row 0, else none."""
+        readers = [candidate.positions[f][1] for candidate in block.candidates
+                   if candidate.positions[f][0] < STRIP_PIXELS]
+        return GROUP_TURN if readers and readers[-1] == 0 else 0
 
 
 def run(candidates=8, revision=1, configs=None, fill=None, vec=None, offer=None,

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Cycles per full-width block row, and per frame, in the first and second revisions, from the
-reference model. Every input is offered and the output is always ready, as in the testbench's
-workload run, which measures the same figures on the RTL."""
+"""Cycles per full-width block row, and per frame, of each revision in the reference model. Every
+input is offered and the output is always ready, as in the testbench's workload run, which measures
+the same figures on the RTL."""
 
 import argparse
 import os
@@ -16,6 +16,7 @@ from model.occ_model import (Config, block_neighborhood, build_candidates, proje
 
 STREAMS = ("prev", "cur", "next")
 REVISIONS = (1, 2)
+ALL_REVISIONS = (1, 2, 3)
 
 # specification, "Throughput": 1,425,000 cycles a frame, 14,843 a row over 96 block rows
 ROW_LIMIT = 14843
@@ -24,6 +25,12 @@ FRAME_LIMIT = 1425000
 # estimator's worst case: vectors over the whole 10-bit range, the rest near zero
 NEAR_REACH = 12
 WEAK_SHARE = 0.1
+
+# the ends of the 10-bit range: every component within 7 of -512 or 511
+END_SPREAD = 8
+
+# the saturated and alternating fields, and the worst field that model/row_bound.py derives
+END_FIELDS = ("saturated", "alternating", "late")
 
 # generous cycles a row for the model's first try; it runs longer if a record is still missing
 ROW_CYCLES_BOUND = 17000
@@ -66,6 +73,43 @@ def range_field(config, share, seed):
     return records
 
 
+def saturated_field(config, seed):
+    """Both components of every vector within 7 of either end of the range, each with a random sign,
+    random errors and one record in ten weak."""
+    rng = np.random.default_rng(seed)
+    records = []
+    for index in range(config.frame_records):
+        components = []
+        for _ in range(2):
+            offset = int(rng.integers(0, END_SPREAD))
+            components.append(511 - offset if rng.random() < 0.5 else -512 + offset)
+        error = int(rng.integers(0, 1024))
+        weak = int(rng.random() < WEAK_SHARE)
+        records.append(vector_record(*components, error, int(index == 0), weak))
+    return records
+
+
+def alternating_field(config, seed):
+    """vx = vy = 511 - d in even block rows and -512 + d in odd ones, with d = 3 (c mod 3) + (r mod 3),
+    so every interior neighborhood holds nine vectors of both signs. Random errors, none weak."""
+    rng = np.random.default_rng(seed)
+    records = []
+    for row in range(config.rows):
+        for column in range(config.columns):
+            offset = 3 * (column % 3) + row % 3
+            value = 511 - offset if row % 2 == 0 else -512 + offset
+            records.append(vector_record(value, value, int(rng.integers(0, 1024)), int(row == 0 and column == 0)))
+    return records
+
+
+def end_field(config, name, seed):
+    if name == "late":
+        # model/row_bound.py reads this module's fields, so its own is taken here
+        from model.row_bound import late_field
+        return late_field(config)
+    return {"saturated": saturated_field, "alternating": alternating_field}[name](config, seed)
+
+
 def takes(config, records, revision):
     """Take cycle of every record of the frame, by (row, column)."""
     fill = {name: [(1, 0)] + [(0, int(beat == 0)) for beat in range(config.frame_beats)] for name in STREAMS}
@@ -106,10 +150,13 @@ def main():
                         help="shares of vectors 30 to 60 pixels to one side")
     parser.add_argument("--range-shares", type=float, nargs="*", default=[0.3, 0.7, 1.0],
                         help="shares of vectors over the whole 10-bit range")
+    parser.add_argument("--end-fields", nargs="*", choices=END_FIELDS, default=list(END_FIELDS),
+                        help="far-vector fields at the ends of the 10-bit range, and the worst one")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1])
-    parser.add_argument("--revisions", type=int, nargs="+", choices=REVISIONS, default=list(REVISIONS))
-    parser.add_argument("--frame", type=float, metavar="SHARE",
-                        help="measure a whole 170 x 96 frame at this share over the whole range instead")
+    parser.add_argument("--revisions", type=int, nargs="+", choices=ALL_REVISIONS, default=list(REVISIONS))
+    parser.add_argument("--frame", metavar="FIELD",
+                        help="measure a whole 170 x 96 frame instead: saturated, alternating, or a share of "
+                             "the vectors over the whole range")
     parser.add_argument("--row-limit", type=int, default=ROW_LIMIT)
     parser.add_argument("--frame-limit", type=int, default=FRAME_LIMIT)
     args = parser.parse_args()
@@ -122,17 +169,28 @@ def main():
     # whole frame, cycle 0 to the take of its last record
     if args.frame is not None:
         config = Config(columns=170, rows=96, phase=8)
-        print(f"170 x 96 frame, {args.frame:.0%} of the vectors over the whole range")
+        if args.frame in END_FIELDS:
+            title = f"the {args.frame} field"
+        else:
+            try:
+                share = float(args.frame)
+            except ValueError:
+                parser.error(f"--frame takes {', '.join(END_FIELDS)} or a share, not {args.frame}")
+            title = f"{share:.0%} of the vectors over the whole range"
+        print(f"170 x 96 frame, {title}")
         print("seed  revision  frame cycles  worst interior row")
         for seed in args.seeds:
-            records = range_field(config, args.frame, seed)
+            if args.frame in END_FIELDS:
+                records = end_field(config, args.frame, seed)
+            else:
+                records = range_field(config, share, seed)
             for revision in args.revisions:
                 found = takes(config, records, revision)
                 frame_cycles = found[(config.rows - 1, config.columns - 1)] + 1
                 rows = interior_rows(config, found)
                 worst = max(rows)
                 print(f"{seed:4d}  {revision:8d}  {frame_cycles:12d}  {worst:18d} (row {rows.index(worst) + 1})")
-                name = f"frame, {args.frame:.0%} over the range, seed {seed}, revision {revision}"
+                name = f"frame, {title}, seed {seed}, revision {revision}"
                 judge(name, frame_cycles, args.frame_limit)
                 judge(f"worst row of the {name}", worst, args.row_limit)
     else:
@@ -170,6 +228,22 @@ def main():
                         judge(f"row {row}, {share:.0%} over the range, seed {seed}, revision {revision}",
                               cycles, args.row_limit)
                 print((f"{share:5.0%}  {seed:4d}  " + "  ".join(cells)).rstrip())
+
+        # ends of the range
+        print()
+        print(f"Far-vector fields, cycles of interior rows 1 to {config.rows - 2}")
+        columns = "  ".join(f"revision {revision}".ljust(14) for revision in args.revisions)
+        print(f"field            seed  {columns}".rstrip())
+        for name in args.end_fields:
+            for seed in args.seeds:
+                records = end_field(config, name, seed)
+                cells = []
+                for revision in args.revisions:
+                    rows = interior_rows(config, takes(config, records, revision))
+                    cells.append(" ".join(str(cycles) for cycles in rows).ljust(14))
+                    for row, cycles in enumerate(rows, 1):
+                        judge(f"row {row}, {name} field, seed {seed}, revision {revision}", cycles, args.row_limit)
+                print((f"{name:15s}  {seed:4d}  " + "  ".join(cells)).rstrip())
 
     if over:
         print()

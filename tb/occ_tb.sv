@@ -4,7 +4,7 @@
 module occ_tb;
 
   // Case file layout, shared with tests/cases/generate.py
-  localparam logic [31:0] FORMAT_TAG = 32'h0CC0_0001;
+  localparam logic [31:0] FORMAT_TAG = 32'h0CC0_0002;
   localparam int EV_WRITE = 1;
   localparam int EV_READ = 2;
   localparam int EV_CORE_RESET = 3;
@@ -17,9 +17,13 @@ module occ_tb;
   localparam int CHUNK_RAW = 2;
   localparam int SEGMENT_WORDS = 20;
   localparam logic [31:0] NOT_COUNTED = 32'hFFFF_FFFF;
-  localparam int MANIFEST_HEADER = 24;
+  localparam int MANIFEST_HEADER = 25;
   localparam int PAN_FIGURES = 4;
-  localparam int FAR_FIGURES = 3;
+  localparam int FAR_FIGURES = 6;
+  localparam int FIELD_SATURATED = 2;
+  localparam int FIELD_ALTERNATING = 3;
+  localparam int FIELD_LATE = 4;
+  localparam int FRAME_ROWS = 128;
 
   localparam int PICTURE_DEPTH = 1 << 16;
   localparam int RAW_DEPTH = 1 << 12;
@@ -130,6 +134,7 @@ module occ_tb;
   logic [31:0] vector_memory [0:VECTOR_DEPTH-1];
   logic [19:0] cycle_memory [0:CYCLE_DEPTH-1];
   logic [255:0] record_memory [0:RECORD_DEPTH-1];
+  logic [191:0] steady_memory [0:RECORD_DEPTH-1];
   logic [127:0] alternate_memory [0:RECORD_DEPTH-1];
   logic [255:0] event_memory [0:EVENT_DEPTH-1];
 
@@ -143,6 +148,8 @@ module occ_tb;
   bit has_alternates;
   bit has_figure;
   bit has_test_mode;
+  bit has_steady;
+  string case_name;
 
   // Run state
   int errors = 0;
@@ -184,10 +191,12 @@ module occ_tb;
   int pan_last_take [PAN_FIGURES];
   string pan_names [PAN_FIGURES] = '{"row_cycles_pan_right", "row_cycles_pan_left", "row_cycles_pan_3",
                                      "row_cycles_pan_4"};
-  int far_count;
+  int far_count = 0;
+  int far_case_first = 0;
   int worst_row;
+  int frame_worst_row = -1;
   bit row_figures = 1'b0;
-  int far_percent [FAR_FIGURES];
+  logic [31:0] far_code [FAR_FIGURES];
   int far_first_record [FAR_FIGURES];
   int far_last_record [FAR_FIGURES];
   int far_first_take [FAR_FIGURES];
@@ -195,6 +204,15 @@ module occ_tb;
   bit frame_seen [FRAME_IDS];
   bit frame_new [FRAME_IDS];
   bit frame_old [FRAME_IDS];
+
+  // Steady segment: no cycle lines, every source offers and rec_ready is high in every cycle. The
+  // port lines are folded into a CRC-32 from the take before, and each take compares it with the
+  // model's.
+  bit steady;
+  logic [31:0] port_crc;
+  int frame_columns;
+  int frame_rows;
+  int row_take [FRAME_ROWS];
 
   // Sources
   int source_index [4];
@@ -251,9 +269,11 @@ module occ_tb;
     int window_row;
     int y;
     int x;
+    int tile;
     entry = chunk_memory[chunk];
     base = int'(entry[127:96]);
-    if (entry[159:128] == CHUNK_RAW) return raw_memory[base + k];
+    if (int'(entry[143:128]) == CHUNK_RAW) return raw_memory[base + k];
+    tile = int'(entry[159:144]);
     width = int'(entry[95:80]);
     height = int'(entry[79:64]);
     beat = int'(entry[63:32]) + k;
@@ -262,6 +282,8 @@ module occ_tb;
     strip = (beat % row_beats) / 48;
     window_row = beat % 48;
     y = clamp(8 * block_row - 20 + window_row, 0, 8 * height - 1);
+    // a tiled picture repeats its rows down the frame
+    if (tile != 0) y = y % tile;
     for (int i = 0; i < 8; i++) begin
       x = clamp(8 * strip - 28 + i, 0, 8 * width - 1);
       data[8*i +: 8] = picture_memory[base + y * width + x / 8][8*(x % 8) +: 8];
@@ -302,7 +324,11 @@ module occ_tb;
       $fatal(1, "case files missing");
     end
     if (manifest[1] == 1) begin
-      case_dir = $sformatf("%s/rev%0d", base_dir, revision);
+      // a revision whose cases equal an earlier one's reads that folder
+      if (revision >= 1 && revision <= int'(manifest[3]))
+        case_dir = $sformatf("%s/rev%0d", base_dir, manifest[3 + revision]);
+      else
+        case_dir = $sformatf("%s/rev%0d", base_dir, revision);
       manifest[0] = 32'h0;
       $readmemh({case_dir, "/run.hex"}, manifest);
       if (manifest[0] !== FORMAT_TAG) begin
@@ -327,17 +353,21 @@ module occ_tb;
     has_alternates = manifest[8][0];
     has_figure = manifest[8][1];
     has_test_mode = manifest[8][2];
+    has_steady = manifest[8][3];
+    if (has_steady) $readmemh({case_dir, "/steady.hex"}, steady_memory);
 
-    // far-field figures, three words each after the segments
-    far_count = int'(manifest[15][15:8]);
-    if (far_count > FAR_FIGURES) begin
-      $display("BENCH FAIL: %0d far-field figures, the bench holds %0d", far_count, FAR_FIGURES);
+    // far-field figures, three words each after the segments, kept over the cases of the run
+    far_case_first = far_count;
+    if (far_count + int'(manifest[15][15:8]) > FAR_FIGURES) begin
+      $display("BENCH FAIL: %0d far-field figures, the bench holds %0d", far_count + int'(manifest[15][15:8]),
+               FAR_FIGURES);
       $fatal(1, "case files do not fit the bench");
     end
-    for (int far = 0; far < far_count; far++) begin
-      far_percent[far] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far]);
-      far_first_record[far] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far + 1]);
-      far_last_record[far] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far + 2]);
+    for (int far = 0; far < int'(manifest[15][15:8]); far++) begin
+      far_code[far_count] = manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far];
+      far_first_record[far_count] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far + 1]);
+      far_last_record[far_count] = int'(manifest[MANIFEST_HEADER + SEGMENT_WORDS * segment_count + 3 * far + 2]);
+      far_count++;
     end
     if (has_alternates) $readmemh({case_dir, "/alternates.hex"}, alternate_memory);
     $display("run %s, revision %0d, %0d candidates, %0d segments, %0d events, cases in %s",
@@ -348,7 +378,12 @@ module occ_tb;
   // Cases that a run plays after its own, each from a reset of both domains
   function automatic string further_case(input string test, input int index);
     case (test)
-      "workload": if (index == 0 && !$test$plusargs("first_case_only")) return "far_fields";
+      "workload": begin
+        if ($test$plusargs("first_case_only")) return "";
+        if (index == 0) return "far_fields";
+      end
+      "frame_saturated": if (index == 0) return "frame_alternating";
+      "frame_edges": if (index == 0) return "credit_wait";
       "neighbors": if (index == 0) return "margins";
       "long_frames": begin
         if (index == 0) return "frame_count";
@@ -373,6 +408,11 @@ module occ_tb;
     taken_records = segment_word(segment, 13);
     vector_base = segment_word(segment, 7);
     source_total[3] = segment_word(segment, 8);
+    steady = (segment_word(segment, 14) & 1) != 0;
+    frame_columns = (segment_word(segment, 14) >> 8) & 255;
+    frame_rows = (segment_word(segment, 14) >> 16) & 127;
+    port_crc = 32'hFFFF_FFFF;
+    for (int row = 0; row < FRAME_ROWS; row++) row_take[row] = -1;
     for (int stream = 0; stream < 3; stream++) begin
       logic [31:0] span;
       span = segment_word(segment, 9 + stream);
@@ -508,9 +548,17 @@ module occ_tb;
     rec_ready_drive = 1'b1;
   endtask
 
+  // CRC-32 of zlib, one port line of three bytes at a time
+  function automatic logic [31:0] fold_line(input logic [31:0] crc, input logic [23:0] line);
+    for (int bit_index = 0; bit_index < 24; bit_index++)
+      crc = (crc[0] ^ line[bit_index]) ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+    return crc;
+  endfunction
+
   // One core cycle of a segment, compared with the model
   task automatic active_cycle();
     logic [19:0] line;
+    logic [191:0] entry;
     logic [3:0] valid_now;
     logic [3:0] accepted;
     logic [3:0] offer;
@@ -525,7 +573,7 @@ module occ_tb;
     int bound;
 
     exact = cycle < segment_exact;
-    line = cycle_memory[segment_word(segment, 0) + cycle];
+    line = steady ? 20'h0001F : cycle_memory[segment_word(segment, 0) + cycle];
     offer = line[3:0];
     expected_ready = line[11:8];
     expected_valid = line[15:12];
@@ -544,7 +592,9 @@ module occ_tb;
     rec_ready_drive = line[4];
 
     // ready outputs
-    if (exact) begin
+    if (steady) begin
+      port_crc = fold_line(port_crc, {7'd0, rec_valid, valid_now, ready, 3'd0, rec_ready_drive, offer});
+    end else if (exact) begin
       if (ready !== expected_ready) fail($sformatf("ready %b, model %b", ready, expected_ready));
       if (valid_now !== expected_valid)
         fail($sformatf("sources offer %b, the model's sources %b", valid_now, expected_valid));
@@ -563,10 +613,16 @@ module occ_tb;
 
     // output record
     if (rec_valid === 1'b1 && record_next < record_base + records_in_segment && !records_stopped) begin
-      head = record_memory[record_next];
+      if (steady) begin
+        // a steady record is taken 11 cycles after its token
+        entry = steady_memory[record_next];
+        head = {16'(64 * segment), 16'h0, entry[191:160] - 32'd11, entry[191:160], entry[191:160], entry[127:0]};
+      end else begin
+        head = record_memory[record_next];
+      end
       alternate = has_alternates ? alternate_memory[record_next] : head[127:0];
       frame_id = int'(head[255:240]);
-      if (!expected_rec_valid) fail("rec_valid high, model low");
+      if (!steady && !expected_rec_valid) fail("rec_valid high, model low");
       if (!head_offered) begin
         // the queue rule: 11 cycles after the token, or once the record ahead has gone
         bound = int'(head[223:192]) + RECORD_LATENCY;
@@ -595,9 +651,16 @@ module occ_tb;
           if (record_next == manifest[16 + 2 * pan]) pan_first_take[pan] = cycle;
           if (record_next == manifest[17 + 2 * pan]) pan_last_take[pan] = cycle;
         end
-        for (int far = 0; far < far_count; far++) begin
+        for (int far = far_case_first; far < far_count; far++) begin
           if (record_next == far_first_record[far]) far_first_take[far] = cycle;
           if (record_next == far_last_record[far]) far_last_take[far] = cycle;
+        end
+        if (steady) begin
+          if (~port_crc !== entry[159:128])
+            fail($sformatf("ports differ from the model's in cycles %0d to %0d", previous_take + 1, cycle));
+          port_crc = 32'hFFFF_FFFF;
+          if ((record_next - record_base) % frame_columns == frame_columns - 1)
+            row_take[(record_next - record_base) / frame_columns] = cycle;
         end
         records_compared++;
         record_next++;
@@ -609,7 +672,7 @@ module occ_tb;
     end else begin
       if (rec_valid !== 1'b0) fail("rec_valid unknown");
       if (rec_data !== 128'h0) fail("rec_data not zero while rec_valid is low");
-      if (expected_rec_valid) begin
+      if (!steady && expected_rec_valid) begin
         if (exact || head_offered) fail("rec_valid low, model high");
         else records_stopped = 1'b1;
       end
@@ -637,6 +700,11 @@ module occ_tb;
       fail($sformatf("%0d records delivered, at least %0d expected", delivered, minimum_records));
     if (segment_exact == segment_cycles && delivered != taken_records)
       fail($sformatf("%0d records delivered, model %0d", delivered, taken_records));
+    if (steady) begin
+      if (~port_crc !== segment_word(segment, 15))
+        fail($sformatf("ports differ from the model's in cycles %0d to %0d", previous_take + 1, cycle));
+      if (delivered == records_in_segment) report_frame();
+    end
     $display("segment %0d: %0d of %0d records taken by cycle %0d, %0d mismatches", segment, delivered,
              taken_records, segment_cycles, segment_errors);
     segment_errors = 0;
@@ -675,6 +743,7 @@ module occ_tb;
       frame_new[id] = 1'b1;
       frame_old[id] = 1'b1;
     end
+    case_name = folder;
     load_case(folder);
     loaded = 1'b1;
     limit_cycles = manifest[12];
@@ -787,18 +856,55 @@ module occ_tb;
     end
   endtask
 
+  // Whole frame of a steady segment: cycle 0 to the take of its last record, and the worst row
+  // whose blocks have all three neighbor rows, each held to its budget
+  task automatic report_frame();
+    int frame_cycles;
+    int row_cycles;
+    int worst;
+    int worst_index;
+    frame_cycles = row_take[frame_rows - 1] + 1;
+    worst = 0;
+    worst_index = 0;
+    for (int row = 1; row < frame_rows - 1; row++) begin
+      row_cycles = row_take[row] - row_take[row - 1];
+      if (row_cycles > worst) begin
+        worst = row_cycles;
+        worst_index = row;
+      end
+    end
+    $display("FIGURE %s_cycles %0d", case_name, frame_cycles);
+    $display("FIGURE %s_row_cycles %0d", case_name, worst);
+    if (frame_cycles > int'(manifest[24]))
+      fail($sformatf("the frame takes %0d cycles, budget %0d", frame_cycles, manifest[24]));
+    if (worst > int'(manifest[14]))
+      fail($sformatf("block row %0d takes %0d cycles, budget %0d", worst_index, worst, manifest[14]));
+    if (worst > frame_worst_row) frame_worst_row = worst;
+  endtask
+
+  function automatic string far_name(input logic [31:0] code);
+    case (int'(code[15:8]))
+      FIELD_SATURATED: return "row_cycles_saturated";
+      FIELD_ALTERNATING: return "row_cycles_alternating";
+      FIELD_LATE: return "row_cycles_late";
+      default: return $sformatf("row_cycles_far%0d", code[7:0]);
+    endcase
+  endfunction
+
   // A far-field row over the budget does not fail the run, because a failing workload run would
   // stop the gate-level, coverage and mutant checks. The sign-off goal on row_cycles judges it.
   task automatic report_row_cycles();
     int row_cycles;
     for (int far = 0; far < far_count; far++) begin
+      if (far_first_take[far] < 0 || far_last_take[far] < 0) begin
+        fail($sformatf("no takes for %s", far_name(far_code[far])));
+        continue;
+      end
       row_cycles = far_last_take[far] - far_first_take[far];
-      $display("FIGURE row_cycles_far%0d %0d", far_percent[far], row_cycles);
-      if (far_first_take[far] < 0 || far_last_take[far] < 0)
-        fail($sformatf("no takes for row_cycles_far%0d", far_percent[far]));
-      else if (row_cycles > worst_row)
-        worst_row = row_cycles;
+      $display("FIGURE %s %0d", far_name(far_code[far]), row_cycles);
+      if (row_cycles > worst_row) worst_row = row_cycles;
     end
+    if (frame_worst_row > worst_row) worst_row = frame_worst_row;
     $display("FIGURE row_cycles %0d", worst_row);
   endtask
 

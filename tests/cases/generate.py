@@ -5,6 +5,7 @@ import argparse
 import os
 import shutil
 import sys
+import zlib
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -14,6 +15,7 @@ sys.path.insert(0, ROOT)
 
 from model.occ_model import (NEIGHBOR_ORDER, Config, block_neighborhood, build_candidates,  # noqa: E402
                              record_vector, run, unpack_record, vector_record)
+from model.row_cycles import end_field  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CANDIDATES = 8
@@ -41,7 +43,7 @@ IDENTITY_MASK = 0xFFFF00FF
 DEFAULTS = {CONTROL: 0x0, PHASE: 0x8, GEOMETRY: 0x60AA, MATCH: 0x258, MARGIN: 0x12C, GAIN: 0x20}
 
 # shared with tb/occ_tb.sv
-FORMAT_TAG = 0x0CC00001
+FORMAT_TAG = 0x0CC00002
 EV_WRITE = 1
 EV_READ = 2
 EV_CORE_RESET = 3
@@ -58,8 +60,13 @@ CHUNK_RAW = 2
 FRAME_IDS = 8192
 SEGMENT_WORDS = 20
 NOT_COUNTED = 0xFFFFFFFF
-MANIFEST_HEADER = 24
+MANIFEST_HEADER = 25
 PAN_FIGURES = 4
+FIELD_RANGE = 1
+FIELD_SATURATED = 2
+FIELD_ALTERNATING = 3
+FIELD_LATE = 4
+STEADY = 1
 LIMITS = {
     "pictures": 1 << 16,
     "raw": 1 << 12,
@@ -67,6 +74,7 @@ LIMITS = {
     "vectors": 1 << 14,
     "cycles": 1 << 18,
     "records": 1 << 14,
+    "steady": 1 << 14,
     "events": 1 << 9,
     "manifest": 2048,
 }
@@ -78,15 +86,25 @@ SETUP = 8
 # core cycles kept between a STATUS read and a change of the frame count, either way
 STATUS_SETTLE = 80
 
-# a full-width row within 1/60 s over 96 rows, and the pans of the workload run (16 pixels a frame)
+# a frame within 1/60 s, a full-width row within that over 96 rows, and the pans of the workload run
+# (16 pixels a frame)
+FRAME_BUDGET = 1425000
 ROW_BUDGET = 14843
 PAN_SPEED = 64
 PAN_SPEEDS = (PAN_SPEED, -PAN_SPEED)
 
 # workload fields like the estimator's worst case: percent of the vectors over the whole 10-bit
-# range, the rest within 12 quarter pixels of zero
+# range, the rest within 12 quarter pixels of zero, then the fields at the ends of the range
 FAR_SHARES = (30, 70, 100)
 NEAR_REACH = 12
+END_FIELDS = (("saturated", FIELD_SATURATED), ("alternating", FIELD_ALTERNATING),
+              ("late", FIELD_LATE))
+END_SEED = 1
+
+# whole frames of the fields at the ends of the range, on pictures that repeat one block row of a
+# scene
+END_FRAME_CONFIG = Config()
+TILE_BLOCK_ROWS = 1
 
 
 # Scenes
@@ -475,6 +493,7 @@ class Segment:
     kind: int
     alternates: dict = field(default_factory=dict)
     handed: list = field(default_factory=list)
+    steady: bool = False
 
 
 class Case:
@@ -491,6 +510,7 @@ class Case:
         self.figure_frame_last = 0
         self.far_figures = []
         self.test_mode = False
+        self.tile_rows = {}
 
         # Every source holds one transfer without first from before cycle 0, which each stream
         # drops in cycle 0. A separate generator keeps the scenes of the runs as they were.
@@ -546,12 +566,15 @@ class Case:
         key = (picture, columns, rows)
         if key not in self.picture_beats:
             image = self.pictures[picture]
-            assert image.shape == (8 * rows, 8 * columns)
+            tile = self.tile_rows.get(picture)
+            assert image.shape == (tile or 8 * rows, 8 * columns)
             r = np.arange(rows)[:, None, None, None]
             s = np.arange(columns + 7)[None, :, None, None]
             w = np.arange(48)[None, None, :, None]
             k = np.arange(8)[None, None, None, :]
             y = np.clip(8 * r - 20 + w, 0, 8 * rows - 1)
+            if tile:
+                y = y % tile
             x = np.clip(8 * s - 28 + k, 0, 8 * columns - 1)
             pixels = image[y, x].astype(np.uint64)
             shifts = (8 * np.arange(8)).astype(np.uint64)
@@ -626,14 +649,13 @@ class Case:
             assert result.accept[name][0] == 1, f"{self.name}: the lead transfer of {name} is not dropped in cycle 0"
         return Sim(configs, fill, vec, offer_bits, ready_bits, result, cycles)
 
-    def complete(self, configs, fill, vec, offer=None, rec_ready=ALWAYS, frames=None, tail=False):
+    def complete(self, configs, fill, vec, offer=None, rec_ready=ALWAYS, frames=None, tail=False, cycles=None):
         """Runs the model until every record of the given frames is taken, and with a tail frame
         last in configs, its first block row too."""
         frames = len(configs) - int(tail) if frames is None else frames
         expected = sum(configs[min(k, len(configs) - 1)].frame_records for k in range(frames))
         if tail:
             expected += configs[-1].columns
-        cycles = None
         for _ in range(6):
             sim = self.simulate(configs, fill, vec, offer, rec_ready, cycles)
             taken = [r for r in sim.result.records if r.take_cycle is not None]
@@ -700,9 +722,15 @@ class Case:
 
     # segments
 
-    def add(self, sim, cycles, exact=None, end=None, minimum=None, kind=0, alternates=None):
+    def add(self, sim, cycles, exact=None, end=None, minimum=None, kind=0, alternates=None, steady=False):
+        """A segment of the first cycles of a run. A steady segment has no cycle lines: every source
+        offers and rec_ready is high in every cycle, and the bench checks its ports by digests."""
         exact = cycles if exact is None else exact
         end = cycles if end is None else end
+        if steady:
+            assert exact == cycles == end and not alternates
+            assert all(min(sim.offer[name][:cycles]) == 1 for name in ALL_STREAMS) and min(sim.rec_ready[:cycles]) == 1
+            assert not any(segment.steady for segment in self.segments), f"{self.name}: one steady segment a case"
         records = [r for r in sim.result.records if r.offer_cycle is not None and r.offer_cycle < cycles]
         taken = sum(1 for r in records if r.take_cycle is not None and r.take_cycle < cycles)
         if minimum is None:
@@ -714,7 +742,7 @@ class Case:
             accept = sim.result.accept[name]
             handed.append(sum(accept[:exact]) if sum(accept[exact:cycles]) == 0 else NOT_COUNTED)
         self.segments.append(Segment(sim, cycles, exact, end, records, minimum, taken, kind, alternates or {},
-                                     handed))
+                                     handed, steady))
         return len(self.segments) - 1
 
 
@@ -1211,6 +1239,21 @@ def far_field_frame(case, scene, percent):
     return Frame(scene.config, scene.pictures, records)
 
 
+def end_field_frame(scene, name):
+    """A field at the ends of the 10-bit range on the pictures of a scene frame of the same size."""
+    return Frame(scene.config, scene.pictures, end_field(scene.config, name, END_SEED))
+
+
+def far_scene(case, rows):
+    """The workload's kind of scene on full-width rows: a smooth background and busy objects."""
+    rng = case.rng
+    config = Config(columns=170, rows=rows, phase=8, match_threshold=600, occlusion_margin=300, texture_gain=32)
+    layers = [make_layer(rng, 170, rows, (6, -2), "smooth")]
+    for x0 in range(60, 1300, 230):
+        layers.append(make_layer(rng, 170, rows, (-14, 4), "busy", rectangle(x0, -4, 90, 18)))
+    return case.frame(config, layers, scene_vectors(layers, 170, rows))
+
+
 def build_workload(case):
     """Sustained workload over full-width rows, every input offered and the output always ready,
     then a steady pan of 16 pixels a frame to the right and one to the left."""
@@ -1255,22 +1298,21 @@ def build_workload(case):
 
 
 def build_far_fields(case):
-    """Fields with vectors over the whole 10-bit range in 30%, 70% and 100% of the blocks, on
-    full-width rows with every input offered and the output always ready. The workload run plays
-    this case after its own and takes the worst row over both."""
-    rng = case.rng
-    config = Config(columns=170, rows=3, phase=8, match_threshold=600, occlusion_margin=300, texture_gain=32)
-    layers = [make_layer(rng, 170, 3, (6, -2), "smooth")]
-    for x0 in range(60, 1300, 230):
-        layers.append(make_layer(rng, 170, 3, (-14, 4), "busy", rectangle(x0, -4, 90, 18)))
-    scene = case.frame(config, layers, scene_vectors(layers, 170, 3))
+    """Fields with vectors over the whole 10-bit range in 30%, 70% and 100% of the blocks, then the
+    saturated and the alternating field at the ends of the range and the worst field of the fill
+    order (model/row_bound.py), on full-width rows with every input offered and the output always
+    ready. The workload run plays this case after its own and takes the worst row over all."""
+    scene = far_scene(case, 3)
+    config = scene.config
 
-    # The far fields share one scene's pictures, because nine pictures would overflow the bench's
-    # picture memory.
+    # The far fields share one scene's pictures, which keeps the case small. A scene for each would
+    # take 61,200 of the bench's 65,536 picture words.
     frames = [far_field_frame(case, scene, percent) for percent in FAR_SHARES]
+    frames += [end_field_frame(scene, name) for name, _ in END_FIELDS]
+    codes = [(FIELD_RANGE << 8) | percent for percent in FAR_SHARES] + [code << 8 for _, code in END_FIELDS]
     case.start(config)
     fill, vec = case.program(frames)
-    sim = case.complete([config], fill, vec)
+    sim = case.complete([config], fill, vec, frames=len(frames))
 
     stop = last_take(sim) + 40
     case.event(0, stop, EV_WRITE, CONTROL, 0)
@@ -1279,10 +1321,73 @@ def build_far_fields(case):
     case.add(sim, cycles, exact=stop, end=cycles + 120, kind=2)
 
     # take of the last record of block rows 0 and 1 in each frame
-    for percent, frame in zip(FAR_SHARES, range(len(frames))):
+    for code, frame in zip(codes, range(len(frames))):
         first, _ = sim.record_at(frame, 0, 169)
         last, _ = sim.record_at(frame, config.rows - 2, 169)
-        case.far_figures.append((percent, first, last))
+        case.far_figures.append((code, first, last))
+
+
+def build_end_frame(case, name):
+    """A whole frame of 170 x 96 blocks of a field at the ends of the range, with every input offered
+    and the output always ready, at the reset values of the registers. The pictures repeat one block
+    row of a scene downwards, which the bench expands as the model does, so that the frame fits its
+    picture memory."""
+    scene = far_scene(case, TILE_BLOCK_ROWS)
+    for picture in scene.pictures.values():
+        case.tile_rows[picture] = 8 * TILE_BLOCK_ROWS
+    config = END_FRAME_CONFIG
+    frame = Frame(config, scene.pictures, end_field(config, name, END_SEED))
+    case.start(config)
+    fill, vec = case.program([frame])
+    sim = case.complete([config], fill, vec, cycles=2000 + config.rows * (ROW_BUDGET + 700))
+    case.add(sim, last_take(sim) + 20, steady=True)
+
+
+# A frame whose blocks (r, 5) test only (56, 0) in the second revision, which reads the previous frame
+# at x = 7, and whose blocks (r, 6) have no slot inside the window. Block (0, 6) waits at its token
+# for the output credit while the fill streams bring strip 14.
+CREDIT_WAIT_CONFIG = Config(12, 2, 8, 600, 300, 32)
+CREDIT_WAIT_VECTORS = {4: (56, 0), 5: (400, 0), 6: (400, 0), 7: (400, 0)}
+CREDIT_WAIT_TAKES = 4
+CREDIT_WAIT_HOLD = 300
+
+
+def build_credit_wait(case):
+    """A block without a slot inside the window, which waits at its token for the output credit
+    while every fill stream offers the strip of the block after it."""
+    rng = case.rng
+    config = CREDIT_WAIT_CONFIG
+    columns = [CREDIT_WAIT_VECTORS.get(c) or (int(rng.integers(-12, 13)), int(rng.integers(-12, 13)))
+               for c in range(config.columns)]
+    errors = [int(rng.integers(0, 1024)) for _ in range(config.columns)]
+    layers = [make_layer(rng, config.columns, config.rows, (4, 0), "busy")]
+    frame = case.frame(config, layers, [list(columns) for _ in range(config.rows)],
+                       fields=[(errors[c], 0) for _ in range(config.rows) for c in range(config.columns)])
+    assert window_positions(CREDIT_WAIT_VECTORS[4], config.phase)[0] == (7, 20)
+    assert not inside(CREDIT_WAIT_VECTORS[5], config.phase)
+    tail = case.tail_frame(Config(4, 2, 6, 700, 200, 48))
+    configs = [config, tail.config]
+    fill, vec = case.program([frame], tail)
+    case.start(config)
+
+    # rec_ready falls once four records have been taken
+    probe = case.complete(configs, fill, vec, tail=True)
+    fourth = probe.result.records[CREDIT_WAIT_TAKES - 1].take_cycle
+    rec_ready = ALWAYS.with_low(fourth + 1, fourth + 1 + CREDIT_WAIT_HOLD)
+    sim = case.complete(configs, fill, vec, rec_ready=rec_ready, tail=True)
+
+    # Block (0, 6) sends its token in the cycle after the take that frees the credit. In the second
+    # revision it tests nothing, and every stream takes the whole of strip 14 before that token.
+    _, before = sim.record_at(0, 0, 4)
+    _, waiting = sim.record_at(0, 0, 6)
+    assert waiting.token_cycle == before.take_cycle + 1 > fourth + CREDIT_WAIT_HOLD
+    if case.revision == 2:
+        assert [(sim.record_at(0, 0, c)[1].data >> 117) & 0xF for c in (5, 6)] == [1, 0]
+        for name in STREAMS:
+            assert accept_cycle(sim, name, 48 * 15 - 1) < waiting.token_cycle, f"{name} stops in strip 14"
+    case.config_writes_for(0, sim, 1, configs[1])
+    check = case.settled_status(0, sim, sim.frame_ends()[-1] + STATUS_SETTLE)
+    case.add(sim, max(last_take(sim) + 30, check))
 
 
 def build_stalls(case, seed):
@@ -2386,6 +2491,9 @@ RUNS = {
     "frame_count": (build_frame_count, None),
     "ring_limit": (build_ring_limit, None),
     "far_fields": (build_far_fields, None),
+    "frame_saturated": (build_end_frame, "saturated"),
+    "frame_alternating": (build_end_frame, "alternating"),
+    "credit_wait": (build_credit_wait, None),
 }
 
 
@@ -2395,6 +2503,33 @@ def hex_lines(values, digits):
     if not values:
         values = [0]
     return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def line_bytes(sim, start, stop):
+    """Cycle lines of the model as the bench folds them into a digest, three bytes a cycle."""
+    result = sim.result
+    lines = np.zeros(stop - start, dtype=np.uint32)
+    for bit, name in enumerate(ALL_STREAMS):
+        lines |= np.array(sim.offer[name][start:stop], dtype=np.uint32) << bit
+        lines |= np.array(result.ready[name][start:stop], dtype=np.uint32) << (8 + bit)
+        lines |= np.array(result.valid[name][start:stop], dtype=np.uint32) << (12 + bit)
+    lines |= np.array(sim.rec_ready[start:stop], dtype=np.uint32) << 4
+    lines |= np.array(result.rec_valid[start:stop], dtype=np.uint32) << 16
+    return lines.astype("<u4").view(np.uint8).reshape(-1, 4)[:, :3].tobytes()
+
+
+def steady_lines(segment):
+    """Steady records: take cycle, the digest of the cycle lines since the take before, and the
+    record. Returns them and the digest of the lines after the last take."""
+    lines = line_bytes(segment.sim, 0, segment.cycles)
+    entries = []
+    start = 0
+    for record in segment.records:
+        assert record.frame == 0 and record.take_cycle == record.offer_cycle == record.token_cycle + 11
+        digest = zlib.crc32(lines[3 * start:3 * (record.take_cycle + 1)])
+        entries.append((record.take_cycle << 160) | (digest << 128) | record.data)
+        start = record.take_cycle + 1
+    return entries, zlib.crc32(lines[3 * start:])
 
 
 def render_case(case):
@@ -2413,12 +2548,12 @@ def render_case(case):
     vectors = []
     cycles = []
     records = []
+    steady = []
     alternates = []
     manifest_segments = []
     has_alternates = False
     for index, segment in enumerate(case.segments):
         sim = segment.sim
-        result = sim.result
         chunk_words = []
         for name in STREAMS:
             base = len(chunks)
@@ -2427,7 +2562,8 @@ def render_case(case):
                     _, picture, columns, rows, start, count = chunk
                     if count == 0:
                         continue
-                    chunks.append((CHUNK_PICTURE << 128) | (picture_base[picture] << 96) | (columns << 80)
+                    kind = (case.tile_rows.get(picture, 0) << 16) | CHUNK_PICTURE
+                    chunks.append((kind << 128) | (picture_base[picture] << 96) | (columns << 80)
                                   | (rows << 64) | (start << 32) | count)
                 else:
                     if not chunk[1]:
@@ -2440,18 +2576,18 @@ def render_case(case):
         vectors.extend(sim.vec)
 
         cycle_base = len(cycles)
-        for t in range(segment.cycles):
-            line = 0
-            for bit, name in enumerate(ALL_STREAMS):
-                line |= sim.offer[name][t] << bit
-                line |= result.ready[name][t] << (8 + bit)
-                line |= result.valid[name][t] << (12 + bit)
-            line |= sim.rec_ready[t] << 4
-            line |= result.rec_valid[t] << 16
-            cycles.append(line)
-
-        record_base = len(records)
-        for record in segment.records:
+        if segment.steady:
+            config = sim.configs[0]
+            record_base = len(steady)
+            entries, tail = steady_lines(segment)
+            steady.extend(entries)
+            spare = [STEADY | (config.columns << 8) | (config.rows << 16), tail]
+        else:
+            spare = [0, 0]
+            lines = np.frombuffer(line_bytes(sim, 0, segment.cycles), dtype=np.uint8).reshape(-1, 3)
+            cycles.extend(int(a) | (int(b) << 8) | (int(c) << 16) for a, b, c in lines)
+            record_base = len(records)
+        for record in ([] if segment.steady else segment.records):
             frame_id = 64 * index + record.frame
             assert record.frame < 64 and frame_id < FRAME_IDS
             take = record.take_cycle
@@ -2465,7 +2601,7 @@ def render_case(case):
             alternates.append(alternate)
 
         words = [cycle_base, segment.cycles, segment.exact, segment.end, record_base, len(segment.records),
-                 segment.minimum, vector_base, len(sim.vec)] + chunk_words + [segment.kind, segment.taken, 0, 0]
+                 segment.minimum, vector_base, len(sim.vec)] + chunk_words + [segment.kind, segment.taken] + spare
         words += segment.handed
         assert len(words) == SEGMENT_WORDS
         manifest_segments.extend(words)
@@ -2482,10 +2618,11 @@ def render_case(case):
     figures = case.figure or [(0, 0)]
     pans = [word for pair in figures[1:] for word in pair]
     pans += [0] * (2 * PAN_FIGURES - len(pans))
+    flags = (int(has_alternates) | (int(case.figure is not None) << 1) | (int(case.test_mode) << 2)
+             | (int(bool(steady)) << 3))
     header = [FORMAT_TAG, 0, CANDIDATES, case.revision, len(case.segments), len(events), len(records),
-              len(cycles), int(has_alternates) | (int(case.figure is not None) << 1) | (int(case.test_mode) << 2),
-              figures[0][0], figures[0][1], case.figure_rows, total, case.figure_frame_last, ROW_BUDGET,
-              (len(figures) - 1) | (len(case.far_figures) << 8)] + pans
+              len(cycles), flags, figures[0][0], figures[0][1], case.figure_rows, total, case.figure_frame_last,
+              ROW_BUDGET, (len(figures) - 1) | (len(case.far_figures) << 8)] + pans + [FRAME_BUDGET]
     assert len(header) == MANIFEST_HEADER
 
     # Far-field figures follow the segments, so that the cases of the other runs keep their layout.
@@ -2493,7 +2630,8 @@ def render_case(case):
     manifest = header + manifest_segments + far
 
     sizes = {"pictures": len(pictures), "raw": len(raw), "chunks": len(chunks), "vectors": len(vectors),
-             "cycles": len(cycles), "records": len(records), "events": len(events), "manifest": len(manifest)}
+             "cycles": len(cycles), "records": len(records), "steady": len(steady), "events": len(events),
+             "manifest": len(manifest)}
     for key, size in sizes.items():
         assert size <= LIMITS[key], f"{case.name}: {size} {key} exceed the bench's {LIMITS[key]}"
 
@@ -2504,6 +2642,8 @@ def render_case(case):
     files["vectors.hex"] = hex_lines(vectors, 8)
     files["cycles.hex"] = hex_lines(cycles, 5)
     files["records.hex"] = hex_lines(records, 64)
+    if steady:
+        files["steady.hex"] = hex_lines(steady, 48)
     files["alternates.hex"] = hex_lines(alternates if has_alternates else [], 32)
     files["events.hex"] = hex_lines(events, 64)
     return files
@@ -2514,10 +2654,13 @@ def check_case(case):
     for segment in case.segments:
         result = segment.sim.result
         queue = [r for r in result.records if r.offer_cycle is not None]
+        head = 0
         for t in range(segment.cycles):
-            head = [r for r in queue if r.offer_cycle <= t and (r.take_cycle is None or t <= r.take_cycle)]
+            while head < len(queue) and queue[head].take_cycle is not None and queue[head].take_cycle < t:
+                head += 1
             if result.rec_valid[t]:
-                assert head and head[0].data == result.rec_data[t], f"{case.name}: record trace at {t}"
+                assert head < len(queue) and queue[head].offer_cycle <= t, f"{case.name}: record trace at {t}"
+                assert queue[head].data == result.rec_data[t], f"{case.name}: record trace at {t}"
             else:
                 assert result.rec_data[t] == 0
         for record in segment.records:
@@ -2526,12 +2669,12 @@ def check_case(case):
 
 
 def build(name, revision):
-    builder, seed = RUNS[name]
+    builder, argument = RUNS[name]
     case = Case(name, revision, hash_seed(name))
-    if seed is None:
+    if argument is None:
         builder(case)
     else:
-        builder(case, seed)
+        builder(case, argument)
     case.events.sort(key=lambda event: ((event[0] + 1) & 0xFFFFFFFF, event[1]))
     check_case(case)
     return case
@@ -2542,35 +2685,41 @@ def hash_seed(name):
 
 
 def write_run(name):
+    """One folder for a case that is the same in every revision. Otherwise a folder for each revision
+    whose files differ from those of every revision before it, and a list of the folder that each
+    revision reads."""
     renders = {revision: render_case(build(name, revision)) for revision in REVISIONS}
     directory = os.path.join(CASES, name)
     if os.path.isdir(directory):
         shutil.rmtree(directory)
     os.makedirs(directory)
-    first = renders[REVISIONS[0]]
     same = {revision: dict(renders[revision], **{"run.hex": retag(renders[revision]["run.hex"], 0)})
             for revision in REVISIONS}
     if all(same[revision] == same[REVISIONS[0]] for revision in REVISIONS):
         places = {0: directory}
-        texts = {0: first}
-        texts[0] = dict(first)
-        texts[0]["run.hex"] = retag(first["run.hex"], 0)
+        texts = {0: same[REVISIONS[0]]}
+        readers = {}
     else:
         places = {}
         texts = {}
+        readers = {}
         for revision in REVISIONS:
-            places[revision] = os.path.join(directory, f"rev{revision}")
-            os.makedirs(places[revision])
-            texts[revision] = renders[revision]
+            readers[revision] = next(other for other in REVISIONS if same[other] == same[revision])
+            if readers[revision] == revision:
+                places[revision] = os.path.join(directory, f"rev{revision}")
+                os.makedirs(places[revision])
+                texts[revision] = renders[revision]
         with open(os.path.join(directory, "run.hex"), "w") as handle:
-            handle.write(hex_lines([FORMAT_TAG, 1, CANDIDATES, 0], 8))
+            handle.write(hex_lines([FORMAT_TAG, 1, CANDIDATES, len(REVISIONS)] + [readers[r] for r in REVISIONS], 8))
     size = 0
     for key, place in places.items():
         for filename, text in texts[key].items():
             with open(os.path.join(place, filename), "w") as handle:
                 handle.write(text)
             size += len(text)
-    split = "split by revision" if len(places) > 1 else "same for every revision"
+    shared = ", ".join(f"revision {revision} reads rev{reader}" for revision, reader in readers.items()
+                       if reader != revision)
+    split = "same for every revision" if not readers else "split by revision" + (f" ({shared})" if shared else "")
     print(f"{name}: {size / 1024:.0f} KiB, {split}")
 
 
