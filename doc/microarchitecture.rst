@@ -109,9 +109,10 @@ A frame's window is 64 x 48 pixels, 16 words of four pixels by 48 rows,
 which is exactly the 768 words of three 256x32 banks. Word column ``u``
 counts four-pixel words from the left edge of block 0's window in the
 current block row, so strip ``s`` is words ``2s`` and ``2s + 1`` and block
-``c`` sees words ``2c`` to ``2c + 15``. The word at column ``u``, window row
-``w`` is kept in bank ``(u + w) mod 3`` at address ``16 floor(w / 3) +
-(u mod 16)``.
+``c`` sees words ``2c`` to ``2c + 15``. The window rows form 16 groups of
+three. The word at column ``u``, window row ``w`` is kept in bank
+``(u + w) mod 3`` at address ``16 ((floor(w / 3) + t) mod 16) + (u mod
+16)``, where ``t`` is the turn of the strip in that pair of word columns.
 
 Any three neighbouring words of one row then fall in three different banks,
 so a 9-pixel read at any offset (three words) takes one cycle, and a fill
@@ -121,11 +122,24 @@ oldest strip's words were. A plain ``u mod 3`` interleave would fail where a
 read wraps from word 15 to word 0.
 
 Because 16 words is one more than a multiple of three, strip ``c + 8`` sits
-one bank on from strip ``c`` at the same addresses: its row ``w`` takes the
-place of strip ``c``'s row ``w + 1``, or ``w - 2`` for the last row of a
-group of three (rows 0 to 2, 3 to 5, and so on). The sequencer therefore lets
-the new strip in before block ``c``'s token only by whole groups of three
-rows that block ``c`` no longer reads (interface, "Fill streams").
+one bank on from strip ``c`` at the same addresses, and a group of three
+rows of the new strip fits exactly where a group of the old one was. The
+new strip's turn is its predecessor's, or three more where the sequencer
+turns it (``oldest_turn``): then its group ``k`` takes the place of group
+``(k + 3) mod 16`` of strip ``c``. The sequencer lets the new strip in
+before block ``c``'s token only by whole groups whose places block ``c`` no
+longer reads, in that order (interface, "Fill streams"). It turns the strip
+where block ``c``'s last candidate that reads the oldest strip starts at
+window row 0, as far vectors up or to the left are clamped to. Those rows 0
+to 8 then come last, and the new strip's rows 39 to 47, which a far vector
+down or to the right reads at the newest strip, are the only ones held
+back. Without the turn the last candidate would hold group 0 until its
+third row and keep the whole strip out until then, and with it every group
+but the last three has been released by earlier candidates, so the turn
+never lets a row in later. Each window keeps the turns of its eight pairs
+of word columns in ``turn`` (4 bits each, 0 after reset), and while the new
+strip is written, reads of block ``c``'s oldest strip take three off its
+pair's turn (``refill_turned``).
 
 Fill writes use port 0 and reads use port 1. A fill beat accepted in cycle
 ``a`` is written at the edge that ends cycle ``a + 2`` (one register next to

@@ -2,7 +2,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
 
 --- a/rtl/occ.sv
 +++ b/rtl/occ.sv
-@@ -117,6 +117,8 @@
+@@ -118,6 +118,8 @@
    logic [CANDIDATES-1:0][2:0][5:0] slot_y;
    logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x;
    logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y;
@@ -11,7 +11,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    logic [3:0]                      slot_total;
    logic [2:0]                      background_slot;
    logic [19:0]                     background_vector;
-@@ -321,6 +323,8 @@
+@@ -323,6 +325,8 @@
      .slot_y                (slot_y),
      .slot_frac_x           (slot_frac_x),
      .slot_frac_y           (slot_frac_y),
@@ -20,7 +20,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      .slot_total            (slot_total),
      .background_slot       (background_slot),
      .background_vector     (background_vector),
-@@ -386,6 +390,8 @@
+@@ -388,6 +392,8 @@
      .slot_y            (slot_y),
      .slot_frac_x       (slot_frac_x),
      .slot_frac_y       (slot_frac_y),
@@ -128,7 +128,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
  module occ_sequencer #(
    parameter int CANDIDATES = 8
  ) (
-@@ -57,6 +60,8 @@
+@@ -58,6 +61,8 @@
    input  logic [CANDIDATES-1:0][2:0][5:0] slot_y,
    input  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_x,
    input  logic [CANDIDATES-1:0][2:0][1:0] slot_frac_y,
@@ -137,7 +137,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    input  logic [3:0]                      slot_total,
    input  logic [2:0]                      background_slot,
    input  logic [19:0]                     background_vector,
-@@ -102,9 +107,33 @@
+@@ -103,9 +108,33 @@
      return 2'(value % 6'd3);
    endfunction
  
@@ -172,7 +172,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    logic [1:0]  col_mod3;
    logic        last_col;
    logic        last_block;
-@@ -137,6 +166,12 @@
+@@ -138,6 +167,12 @@
    logic [2:0][1:0] frac_x;
    logic [2:0][1:0] frac_y;
  
@@ -185,7 +185,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    // Candidate to load, prepared ahead
    logic            load_first;
    logic            load_candidate;
-@@ -243,8 +278,8 @@
+@@ -246,8 +281,8 @@
    // before the decision, which has to reach the windows' ready registers at
    // the north pins in the same cycle.
    assign credit_ok = (credit != 2'd0) | record_taken;
@@ -196,7 +196,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign fills_ok = step_last ? fills_step : fills_hold;
    assign read_issue = fills_ok & issue_ready;
    assign token_issue = fills_ok & token_ready;
-@@ -277,6 +312,7 @@
+@@ -280,6 +315,7 @@
        active <= 1'b0;
        state <= FRAME_END;
        in_rows <= 1'b0;
@@ -204,7 +204,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        block_row <= '0;
        block_col <= '0;
        col_mod3 <= '0;
-@@ -287,6 +323,7 @@
+@@ -290,6 +326,7 @@
        if (!shadow_enable) begin
          state <= FRAME_END;
          in_rows <= 1'b0;
@@ -212,7 +212,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -295,6 +332,7 @@
+@@ -298,6 +335,7 @@
        end else if (frame_start) begin
          state <= BLOCK_WAIT;
          in_rows <= 1'b0;
@@ -220,7 +220,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          block_row <= '0;
          block_col <= '0;
          col_mod3 <= '0;
-@@ -303,12 +341,14 @@
+@@ -306,12 +344,14 @@
        end else if (take) begin
          state <= SETUP;
        end else if (state == SETUP) begin
@@ -236,7 +236,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          if (last_block) begin
            state <= FRAME_END;
            block_row <= '0;
-@@ -334,16 +374,19 @@
+@@ -337,16 +377,19 @@
      end
    end
  
@@ -260,7 +260,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
-@@ -377,10 +420,24 @@
+@@ -380,10 +423,24 @@
      end
    end
  
@@ -288,7 +288,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    assign load_first = setup_last;
    assign load_candidate = load_first | row_end;
    assign select_enable = (state == SETUP) | (cand_row == 4'd0);
-@@ -392,7 +449,9 @@
+@@ -395,7 +452,9 @@
      end else if (take) begin
        prepare_slot <= '0;
      end else if (stepping_enable & load_candidate) begin
@@ -299,7 +299,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
-@@ -405,7 +464,7 @@
+@@ -408,7 +467,7 @@
  
    always_ff @(posedge select_clk) begin
      select_slot <= prepare_slot;
@@ -308,8 +308,8 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      select_vector <= slot_vector[prepare_slot];
      select_x <= slot_x[prepare_slot];
      select_y <= slot_y[prepare_slot];
-@@ -484,7 +543,7 @@
-       cand_oldest <= '0;
+@@ -488,7 +547,7 @@
+       cand_top <= '0;
        cand_later <= '0;
      end else if (load_candidate) begin
 -      cand_has_next <= load_has_next;
@@ -317,7 +317,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        cand_slot <= load_slot;
        cand_row <= '0;
        row_end <= 1'b0;
-@@ -546,21 +605,25 @@
+@@ -553,22 +612,27 @@
      end
    end
  
@@ -337,17 +337,20 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      end
    end
  
--  // Oldest strip released row by row. A slot from the current one on that
--  // reads window columns 0 to 7 of a frame needs that strip from its window
--  // row on, the current slot from the row that it reads next (need_row).
-+  // Oldest strip released row by row. A slot inside from the current one on
-+  // that reads window columns 0 to 7 of a frame needs that strip from its
-+  // window row on, the current slot from the row that it reads next
-+  // (need_row).
-   // The strip for the next block may take the places of the groups of three
-   // rows above the group of the first row still needed, because the three
-   // rows of a group share their addresses across the banks, and of all 16
-@@ -576,7 +639,7 @@
+-  // Oldest strip released by groups of three rows. A slot from the current
+-  // one on that reads window columns 0 to 7 of a frame needs rows of that
+-  // strip from its window row on, the current slot from the row that it
+-  // reads next (need_row). The strip for the next block may take the places
++  // Oldest strip released by groups of three rows. A slot inside from the
++  // current one on that reads window columns 0 to 7 of a frame needs rows of
++  // that strip from its window row on, the current slot from the row that it
++  // reads next (need_row). A block without a slot inside loads no candidate,
++  // so its stepping registers still hold the last load of the block before,
++  // and it needs no row. The strip for the next block may take the places
+   // of whole groups, because the three rows of a group share their addresses
+   // across the banks, in the order that the window fills them: from group 0,
+   // or from group 3 with groups 0 to 2 last where the block's last slot that
+@@ -599,7 +663,7 @@
  
    always_comb begin
      for (int slot = 0; slot < CANDIDATES; slot++) begin
@@ -356,7 +359,27 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        for (int frame = 0; frame < 3; frame++) begin
          reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
        end
-@@ -664,7 +727,7 @@
+@@ -608,7 +672,7 @@
+     for (int frame = 0; frame < 3; frame++) begin
+       turned[frame] = 1'b0;
+       for (int slot = 0; slot < CANDIDATES; slot++) begin
+-        if ((4'(slot) < slot_total) & reads_oldest[slot][frame]) begin
++        if (inside_next[slot] & reads_oldest[slot][frame]) begin
+           turned[frame] = (slot_y[slot][frame] == 6'd0);
+         end
+       end
+@@ -629,7 +693,9 @@
+       end
+       oldest_first[frame] = first_row(later_rows[3][0],
+         cand_oldest[frame] ? rank(need_row[frame], cand_top[frame], turned[frame]) : 6'd63);
+-      if (turned[frame]) begin
++      if (!rows_read) begin
++        oldest_first[frame] = 6'd48;
++      end else if (turned[frame]) begin
+         oldest_first[frame] = first_row(oldest_first[frame], 6'd57) - 6'd9;
+       end else begin
+         oldest_first[frame] = first_row(oldest_first[frame], 6'd48);
+@@ -702,7 +768,7 @@
      end else begin
        block_background <= background_vector;
        block_slot0 <= slot_vector[0];

@@ -99,6 +99,7 @@ module occ #(
   logic             token_next_row;
   logic             token_last;
   logic [2:0][4:0]  oldest_groups;
+  logic [2:0]       oldest_turn;
   logic [2:0][20:0] fill_count;
   logic [2:0]       fill_store;
   logic [2:0]       fill_complete;
@@ -311,6 +312,7 @@ module occ #(
     .token_next_row        (token_next_row),
     .token_last            (token_last),
     .oldest_groups         (oldest_groups),
+    .oldest_turn           (oldest_turn),
     .fill_count            (fill_count),
     .fill_store            (fill_store),
     .fill_complete         (fill_complete),
@@ -414,6 +416,7 @@ module occ #(
     .token_next_row       (token_next_row),
     .token_last           (token_last),
     .oldest_groups        (oldest_groups[0]),
+    .oldest_turn          (oldest_turn[0]),
     .fill_count           (fill_count[0]),
     .fill_store           (fill_store[0]),
     .fill_complete        (fill_complete[0]),
@@ -454,6 +457,7 @@ module occ #(
     .token_next_row       (token_next_row),
     .token_last           (token_last),
     .oldest_groups        (oldest_groups[1]),
+    .oldest_turn          (oldest_turn[1]),
     .fill_count           (fill_count[1]),
     .fill_store           (fill_store[1]),
     .fill_complete        (fill_complete[1]),
@@ -494,6 +498,7 @@ module occ #(
     .token_next_row       (token_next_row),
     .token_last           (token_last),
     .oldest_groups        (oldest_groups[2]),
+    .oldest_turn          (oldest_turn[2]),
     .fill_count           (fill_count[2]),
     .fill_store           (fill_store[2]),
     .fill_complete        (fill_complete[2]),

@@ -43,6 +43,7 @@ module occ_sequencer #(
   output logic                            token_next_row,
   output logic                            token_last,
   output logic [2:0][4:0]                 oldest_groups,
+  output logic [2:0]                      oldest_turn,
   input  logic [2:0][20:0]                fill_count,
   input  logic [2:0]                      fill_store,
   input  logic [2:0]                      fill_complete,
@@ -181,8 +182,10 @@ module occ_sequencer #(
   logic [2:0]                      load_oldest;
   logic [CANDIDATES-1:0]           cand_later;
   logic [2:0]                      cand_oldest;
+  logic [2:0]                      cand_top;
   logic [3:0][7:0][5:0]            later_rows;
   logic [2:0][5:0]                 oldest_first;
+  logic [2:0]                      turned;
   logic                            oldest_open;
   logic [2:0][4:0]                 oldest_count;
 
@@ -482,6 +485,7 @@ module occ_sequencer #(
       frac_x <= '0;
       frac_y <= '0;
       cand_oldest <= '0;
+      cand_top <= '0;
       cand_later <= '0;
     end else if (load_candidate) begin
       cand_has_next <= load_has_next;
@@ -502,6 +506,9 @@ module occ_sequencer #(
       frac_x <= load_frac_x;
       frac_y <= load_frac_y;
       cand_oldest <= load_oldest;
+      for (int frame = 0; frame < 3; frame++) begin
+        cand_top[frame] <= (load_row[frame] == 6'd0);
+      end
       cand_later <= load_later;
     end else begin
       cand_row <= cand_row + 4'd1;
@@ -558,20 +565,36 @@ module occ_sequencer #(
     end
   end
 
-  // Oldest strip released row by row. A slot from the current one on that
-  // reads window columns 0 to 7 of a frame needs that strip from its window
-  // row on, the current slot from the row that it reads next (need_row).
-  // The strip for the next block may take the places of the groups of three
-  // rows above the group of the first row still needed, because the three
-  // rows of a group share their addresses across the banks, and of all 16
-  // groups once no row is needed. The count is registered and cleared by a
+  // Oldest strip released by groups of three rows. A slot from the current
+  // one on that reads window columns 0 to 7 of a frame needs rows of that
+  // strip from its window row on, the current slot from the row that it
+  // reads next (need_row). The strip for the next block may take the places
+  // of whole groups, because the three rows of a group share their addresses
+  // across the banks, in the order that the window fills them: from group 0,
+  // or from group 3 with groups 0 to 2 last where the block's last slot that
+  // reads the oldest strip starts at row 0, as clamped reads do. The new
+  // strip may take the groups before the first row still needed, and all 16
+  // once no row is needed. In the turned order a read that runs across row
+  // 9 holds group 3, the first. The count is registered and cleared by a
   // token, so a window sees it one cycle late and only for the block that
-  // set it. Which slots come after the current one, and whether the current
-  // one reads the oldest strip, are kept with the stepping registers. The
-  // rows of the later slots are read from the table in the cycle, because
-  // the last pair is placed in the cycle of the first load.
+  // set it. Which slots come after the current one, whether the current one
+  // reads the oldest strip and whether it starts at row 0 are kept with the
+  // stepping registers. The rows of the later slots are read from the table
+  // in the cycle, because the last pair is placed in the cycle of the first
+  // load.
   function automatic logic [5:0] first_row(input logic [5:0] a, input logic [5:0] b);
     return (a < b) ? a : b;
+  endfunction
+
+  // Rows as they are, or in the turned order plus nine
+  function automatic logic [5:0] rank(input logic [5:0] row, input logic from_top, input logic turn);
+    if (!turn || row >= 6'd9) begin
+      return row;
+    end else if (from_top) begin
+      return row + 6'd48;
+    end else begin
+      return 6'd9;
+    end
   endfunction
 
   always_comb begin
@@ -583,13 +606,20 @@ module occ_sequencer #(
     end
     later_rows = '0;
     for (int frame = 0; frame < 3; frame++) begin
+      turned[frame] = 1'b0;
+      for (int slot = 0; slot < CANDIDATES; slot++) begin
+        if ((4'(slot) < slot_total) & reads_oldest[slot][frame]) begin
+          turned[frame] = (slot_y[slot][frame] == 6'd0);
+        end
+      end
       load_oldest[frame] = 1'b0;
       for (int slot = 0; slot < 8; slot++) begin
         if (slot < CANDIDATES) begin
           load_oldest[frame] = load_oldest[frame] | ((3'(slot) == load_slot) & reads_oldest[slot][frame]);
-          later_rows[0][slot] = (cand_later[slot] & reads_oldest[slot][frame]) ? slot_y[slot][frame] : 6'd48;
+          later_rows[0][slot] = (cand_later[slot] & reads_oldest[slot][frame]) ?
+            rank(slot_y[slot][frame], slot_y[slot][frame] == 6'd0, turned[frame]) : 6'd63;
         end else begin
-          later_rows[0][slot] = 6'd48;
+          later_rows[0][slot] = 6'd63;
         end
       end
       for (int level = 1; level < 4; level++) begin
@@ -597,7 +627,13 @@ module occ_sequencer #(
           later_rows[level][slot] = first_row(later_rows[level - 1][2 * slot], later_rows[level - 1][2 * slot + 1]);
         end
       end
-      oldest_first[frame] = first_row(later_rows[3][0], cand_oldest[frame] ? need_row[frame] : 6'd48);
+      oldest_first[frame] = first_row(later_rows[3][0],
+        cand_oldest[frame] ? rank(need_row[frame], cand_top[frame], turned[frame]) : 6'd63);
+      if (turned[frame]) begin
+        oldest_first[frame] = first_row(oldest_first[frame], 6'd57) - 6'd9;
+      end else begin
+        oldest_first[frame] = first_row(oldest_first[frame], 6'd48);
+      end
     end
   end
 
@@ -606,8 +642,10 @@ module occ_sequencer #(
     if (!rst_n) begin
       oldest_open <= 1'b0;
       oldest_count <= '0;
+      oldest_turn <= '0;
     end else begin
       oldest_open <= in_rows & ~token_issue;
+      oldest_turn <= turned;
       for (int frame = 0; frame < 3; frame++) begin
         oldest_count[frame] <= 5'(oldest_first[frame] / 6'd3);
       end

@@ -2,8 +2,11 @@
 // pins and counted by block row, strip and window row in the next cycle, and
 // its two words are written into two of the three banks in the cycle after
 // that. The word at column u and window row w lives in bank (u + w) mod 3 at
-// address 16 floor(w / 3) + (u mod 16), so the three words of any read sit
-// in different banks and a row reads in one cycle.
+// address 16 ((floor(w / 3) + turn) mod 16) + (u mod 16), so the three words
+// of any read sit in different banks and a row reads in one cycle. A strip
+// that replaces the oldest strip of the sequencer's block is turned three
+// groups of three rows further than that strip where the sequencer asks for
+// it, so that its first rows go where the block's reads end first.
 module occ_window (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,6 +37,7 @@ module occ_window (
   input  logic        token_next_row,
   input  logic        token_last,
   input  logic [4:0]  oldest_groups,
+  input  logic        oldest_turn,
 
   // Fill position {block row, strip, window row} of the beats counted so
   // far, the beat still being counted, and the whole frame accepted
@@ -128,6 +132,18 @@ module occ_window (
   logic        accept_token;
   logic        ready_hold;
   logic        ready_accept;
+
+  // Turn of the groups of three rows, per pair of word columns
+  logic [7:0][3:0]  turn;
+  logic [7:0]       turn_select;
+  logic [7:0]       turn_clk;
+  logic             strip_refill;
+  logic             turn_now;
+  logic             refill_turned;
+  logic             refill_clk;
+  logic [3:0]       fill_turn;
+  logic [2:0][3:0]  read_turn;
+  logic [2:0][3:0]  read_column;
 
   // Write stage
   logic [2:0]       write_select;
@@ -388,6 +404,46 @@ module occ_window (
     end
   end
 
+  // A strip takes its turn when its first beat is counted
+  assign strip_refill = row_here & strip_edge;
+  assign turn_now = strip_refill & oldest_turn;
+
+  for (genvar strip = 0; strip < 8; strip++) begin : g_turn
+    assign turn_select[strip] = store & (fill_line == 6'd0) & turn_now & (fill_strip[2:0] == 3'(strip));
+
+    occ_clock_gate u_turn_gate (
+      .clk         (clk),
+      .enable      (turn_select[strip]),
+      .test_enable (scan_en),
+      .gated_clk   (turn_clk[strip])
+    );
+
+    always_ff @(posedge turn_clk[strip] or negedge rst_n) begin
+      if (!rst_n) begin
+        turn[strip] <= '0;
+      end else begin
+        turn[strip] <= turn[strip] + 4'd3;
+      end
+    end
+  end
+
+  occ_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (store & (fill_line == 6'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  always_ff @(posedge refill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_turned <= 1'b0;
+    end else begin
+      refill_turned <= turn_now;
+    end
+  end
+
+  assign fill_turn = turn[fill_strip[2:0]] + (((fill_line == 6'd0) & turn_now) ? 4'd3 : 4'd0);
+
   // Word 2s goes to bank (2s + w) mod 3 and word 2s + 1 to the bank after it
   always_comb begin
     case ({strip_mod3, line_mod3})
@@ -418,7 +474,7 @@ module occ_window (
     );
 
     always_ff @(posedge write_clk[b]) begin
-      write_address[b] <= {line_third, fill_strip[2:0], (write_bank_second == 2'(b))};
+      write_address[b] <= {line_third + fill_turn, fill_strip[2:0], (write_bank_second == 2'(b))};
       write_data[b] <= (write_bank_second == 2'(b)) ? beat_data[63:32] : beat_data[31:0];
     end
   end
@@ -440,9 +496,21 @@ module occ_window (
     .gated_clk   (address_clk)
   );
 
+  // The block's oldest strip keeps its turn while the strip after it is
+  // written over it
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      read_column[b] = read_word + 4'((3'(b) + 3'd3 - 3'(read_bank)) % 3'd3);
+      read_turn[b] = turn[read_column[b][3:1]];
+      if (strip_refill & refill_turned & (fill_line != 6'd0) & (read_column[b][3:1] == block_col[2:0])) begin
+        read_turn[b] = read_turn[b] - 4'd3;
+      end
+    end
+  end
+
   always_ff @(posedge address_clk) begin
     for (int b = 0; b < 3; b++) begin
-      read_address[b] <= {read_row_third, read_word + 4'((3'(b) + 3'd3 - 3'(read_bank)) % 3'd3)};
+      read_address[b] <= {read_row_third + read_turn[b], read_column[b]};
     end
   end
 
