@@ -169,3 +169,8 @@ endif
 # the repair leaves alone keep their wires, so their figures hardly move.
 export OCC_ROUTED_SLEW_MARGIN = 10
 export OCC_ROUTED_CAP_MARGIN = 10
+# The setup repair after routing aims 20 ps above the limit, for the pins
+# that its sizes move, and keeps hold at the fast corner above 50 ps or
+# the worst hold slack before it, whichever is lower.
+export OCC_ROUTED_SETUP_MARGIN = 0.02
+export OCC_ROUTED_HOLD_FLOOR = 0.05

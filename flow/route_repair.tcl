@@ -1,4 +1,4 @@
-# Slew, capacitance and fanout repair of the routed layout on sign-off's parasitics
+# Slew, capacitance, fanout and setup repair of the routed layout on sign-off's parasitics
 
 # Design and parasitics
 define_corners {*}$::env(CORNERS)
@@ -378,8 +378,10 @@ foreach inst [$block getInsts] {
 # A driver that misses takes the first stronger cell of its family that
 # clears the net on the extracted wires, where the sites beside it are free.
 # Otherwise the net gets a buffer on its wire: next to the driver where the
-# driver or a port misses, halfway to the worst load where only loads miss,
-# since the wire is then too long for any driver. The buffer is the weakest
+# driver or a port misses alone, halfway to the worst load where a load
+# misses, since the wire is then too long for any driver. A buffer next to
+# the driver of a wire that misses at both ends left the far end as it was
+# (run r48: 0.76 ns at the end of a 1.5 mm wire round the east window macro). The buffer is the weakest
 # of its family that is stronger than the driver.
 regexp {^(\S+)} $::env(MIN_BUF_CELL_AND_PORTS) -> buffer_cell
 set buffers [family_cells $buffer_cell]
@@ -515,7 +517,7 @@ foreach net [dict values $nets] {
   }
   if {$clock_net} {
     set share 0.5
-  } elseif {$driver eq "" || $driver_pin in $left} {
+  } elseif {$driver eq "" || ($driver_pin in $left && ![llength $loads])} {
     set share 0.0
     set loads {}
     foreach iterm [$net getITerms] {
@@ -566,6 +568,70 @@ foreach net [dict values $nets] {
   puts "route repair: $name buffer [$inst getName] $repeater at\
     ([join [lmap value $spot {ord::dbu_to_microns $value}] {, }]) before [llength $behind] of its loads"
 }
+
+# Setup
+# A path that still misses setup on the extracted wires takes the next
+# stronger cell of its family on its slowest stages, one at a time, where
+# the sites beside the cell are free, until it passes with a margin. The
+# wires stay, so the extraction still holds but for the pins that move. A
+# size is kept only where the path gains and hold stays above its margin.
+# In run r48 one path missed by 14 ps: from the current frame's lane to the
+# texture sums, across the die through seven buffers and five full adders.
+set setup_margin $::env(OCC_ROUTED_SETUP_MARGIN)
+set hold_floor [expr {min([worst_slack -min], $::env(OCC_ROUTED_HOLD_FLOOR))}]
+set sized 0
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $setup_margin -sort_by_slack] {
+  set endpoint [get_property $path endpoint]
+  if {[get_property $endpoint slack_max] >= $setup_margin} {
+    continue
+  }
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
+    }
+    set previous $arrival
+  }
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    set before_slack [get_property $endpoint slack_max]
+    if {$before_slack >= $setup_margin} {
+      break
+    }
+    set pin_name [lindex $stage 1]
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $tried} {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    set cells [family_cells $original]
+    set stronger [lindex $cells [expr {[lsearch $cells $original] + 1}]]
+    if {[lsearch $cells $original] < 0 || $stronger eq "" || [string match *clkp* $original]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set box [$inst getBBox]
+    set spot [room_beside [list [$box xMin] [$box yMin] [$box xMax]] [[[ord::get_db] findMaster $stronger] getWidth]]
+    if {$spot eq ""} {
+      continue
+    }
+    replace_cell [$inst getName] $stronger
+    $inst setLocation {*}$spot
+    if {[get_property $endpoint slack_max] > $before_slack && [worst_slack -min] >= $hold_floor} {
+      place_cell $inst $spot
+      lappend tried $inst
+      incr sized
+      puts "route repair: setup at [get_full_name $endpoint], [$inst getName] $original to $stronger,\
+        slack [format %.3f $before_slack] to [format %.3f [get_property $endpoint slack_max]] ns"
+    } else {
+      replace_cell [$inst getName] $original
+      $inst setLocation {*}$location
+    }
+  }
+}
+puts "route repair: $sized cells sized for setup, worst setup slack [format %.3f [worst_slack -max]] ns"
 
 # Legalization of the new and resized cells alone
 set changed {}
