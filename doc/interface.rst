@@ -355,10 +355,12 @@ token in cycle ``t-1`` either. Then take the groups of three window rows
 (rows ``3k`` to ``3k + 2``) in the order ``k`` = 0, 1, ..., 15, or in the
 turned order 3, 4, ..., 15, 0, 1, 2 where the last candidate of the block
 that reads columns 0 to 7 of frame ``f`` (``x_f < 8`` after clamping) reads
-them from window row 0 (``y_f = 0``). Count the groups before the first one
-in which the block still reads those columns, counted from the row that was
-next in cycle ``t-2``: rows ``y_f + i`` to ``y_f + 8`` for row ``i`` of that
-row's candidate, and ``y_f`` to ``y_f + 8`` for each later candidate.
+them from window row 0 (``y_f = 0``). Revision 2, whose candidates all read
+inside the window, always takes the first order. Count the groups before
+the first one in which the block still reads those columns, counted from
+the row that was next in cycle ``t-2``: rows ``y_f + i`` to ``y_f + 8`` for
+row ``i`` of that row's candidate, and ``y_f`` to ``y_f + 8`` for each later
+candidate.
 ``free_f(t)`` is three times that count, or 48 when no such read is left, as
 in a block that tests no candidate. The new strip ``c + 8`` takes the window
 places of strip ``c``, and its groups take the places of strip ``c``'s

@@ -317,7 +317,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        cand_slot <= load_slot;
        cand_row <= '0;
        row_end <= 1'b0;
-@@ -553,22 +612,29 @@
+@@ -553,22 +612,28 @@
      end
    end
  
@@ -346,13 +346,12 @@ Second revision of occ: a candidate whose read leaves the window is skipped
 +  // that strip from its window row on, the current slot from the row that it
 +  // reads next (need_row). A block without a slot inside loads no candidate,
 +  // so its stepping registers still hold the last load of the block before,
-+  // and it needs no row. The turn takes the table's own flags, which hold
-+  // the last pair from the first row cycle on, because the flags of the
-+  // cycle come late from the candidate stepping. The strip for the next block may take the places
++  // and it needs no row. No strip is turned, because every slot that is
++  // tested reads inside the window and none is clamped to row 0. The strip for the next block may take the places
    // of whole groups, because the three rows of a group share their addresses
    // across the banks, in the order that the window fills them: from group 0,
    // or from group 3 with groups 0 to 2 last where the block's last slot that
-@@ -599,7 +665,7 @@
+@@ -599,7 +664,7 @@
  
    always_comb begin
      for (int slot = 0; slot < CANDIDATES; slot++) begin
@@ -361,16 +360,19 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        for (int frame = 0; frame < 3; frame++) begin
          reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
        end
-@@ -608,7 +674,7 @@
+@@ -607,11 +672,6 @@
+     later_rows = '0;
      for (int frame = 0; frame < 3; frame++) begin
        turned[frame] = 1'b0;
-       for (int slot = 0; slot < CANDIDATES; slot++) begin
+-      for (int slot = 0; slot < CANDIDATES; slot++) begin
 -        if ((4'(slot) < slot_total) & reads_oldest[slot][frame]) begin
-+        if (slot_inside[slot] & reads_oldest[slot][frame]) begin
-           turned[frame] = (slot_y[slot][frame] == 6'd0);
-         end
-       end
-@@ -629,7 +695,9 @@
+-          turned[frame] = (slot_y[slot][frame] == 6'd0);
+-        end
+-      end
+       load_oldest[frame] = 1'b0;
+       for (int slot = 0; slot < 8; slot++) begin
+         if (slot < CANDIDATES) begin
+@@ -629,7 +689,9 @@
        end
        oldest_first[frame] = first_row(later_rows[3][0],
          cand_oldest[frame] ? rank(need_row[frame], cand_top[frame], turned[frame]) : 6'd63);
@@ -381,7 +383,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
          oldest_first[frame] = first_row(oldest_first[frame], 6'd57) - 6'd9;
        end else begin
          oldest_first[frame] = first_row(oldest_first[frame], 6'd48);
-@@ -702,7 +770,7 @@
+@@ -702,7 +764,7 @@
      end else begin
        block_background <= background_vector;
        block_slot0 <= slot_vector[0];

@@ -537,7 +537,7 @@ class Occ:
                 sequencer_row, done = config.rows, 0
             else:
                 sequencer_row, done = position
-            free_rows = self.oldest_rows_free(sequencer_history)
+            free_rows = self.oldest_rows_free(sequencer_history, turns=self.revision != 2)
             release = all(was_waiting[name] and marker_before[name] for name in STREAMS)
             ready = {}
             for name in FRAMES:
@@ -711,14 +711,15 @@ class Occ:
         return block.first_slot // 2
 
     @staticmethod
-    def oldest_rows_free(history):
+    def oldest_rows_free(history, turns=True):
         """Per frame, how many window rows of the strip of block c + 8 may enter: none
         unless two cycles back the block was in its row cycles and no token has gone out
         since; then three for each group of three window rows before the first group that
         a read from the row then next on still needs in window columns 0 to 7, and all 48
         when no such read is left. The groups are taken from group 0, or from group 3 with
         groups 0 to 2 last where the block's last candidate that reads those columns
-        starts at window row 0 (the new strip's turn)."""
+        starts at window row 0 (the new strip's turn). The second revision, whose
+        candidates all read inside the window, turns no strip."""
         before, last = history
         if before is None or last is None:
             return [0, 0, 0]
@@ -729,7 +730,7 @@ class Occ:
             return [STRIP_BEATS] * 3
         rows = []
         for f in range(3):
-            turn = Occ.strip_turn(block, f)
+            turn = Occ.strip_turn(block, f) if turns else 0
             needed = set()
             for index in range(next_candidate, len(block.candidates)):
                 x, y, _, _ = block.candidates[index].positions[f]
