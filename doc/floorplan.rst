@@ -484,6 +484,17 @@ puts it into the chain of its stripe like any other flop. The stitch
 counts flops into stripes, so chain balance is kept the same way as before,
 within 5% of the mean.
 
+Every metal revision changes the revision byte of ``IDENTITY``, at the
+read data registers by the configuration port, whose data and select come
+from weak cells there. The rule can leave that spot 200 um from every
+cluster, and on the first base of release 1.3.2 the third revision's
+``or2`` there reached 1.34 ns of slew on both inputs. So where no cluster
+stands within 100 um of the register of the ``IDENTITY`` select, the repair
+after routing puts the eleven logic cells of a cluster and its tie cell
+into free sites beside it (``flow/route_repair.tcl``). Coming after
+routing, they move no other cell or wire, which a cluster of the placement
+would, and they hold no flop, which would need a clock leaf and a chain.
+
 On the first revision's placement the rule gives 34 clusters: 442 spare
 cells and 34 tie cells, 1.29% of the 34,222 logic cells there. 25 logic
 cells stay more than 300 um from a cluster, the farthest at 389 um, in

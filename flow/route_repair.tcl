@@ -633,6 +633,64 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 
 }
 puts "route repair: $sized cells sized for setup, worst setup slack [format %.3f [worst_slack -max]] ns"
 
+# Spares by the register file
+# Every metal revision changes the revision byte of IDENTITY at the read
+# data registers, whose data and select come from weak cells there, and the
+# clusters of the placement may all stand 200 um off: on a base of release
+# 1.3.2 the third revision's or2 then reached 1.34 ns of slew on both
+# inputs. Where no cluster stands within 100 um of the register of the
+# IDENTITY select, the logic cells of a cluster and their tie cell go into
+# free sites beside it. They come after routing, so that no other cell or
+# wire moves, and hold no flop, which would need a clock leaf and a chain.
+set select [$block findInst {u_registers.identity_read$_DFF_PN0_}]
+if {$select eq "NULL"} {
+  error "route repair: no register u_registers.identity_read"
+}
+set box [$select getBBox]
+set read_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set read_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set clusters {}
+set near_cluster ""
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_tie$} [$inst getName] -> cluster]} {
+    lappend clusters $cluster
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $read_x) + abs([$box yMin] - $read_y) <= [ord::microns_to_dbu 100]} {
+      set near_cluster $cluster
+    }
+  }
+}
+if {$near_cluster eq ""} {
+  set cluster [expr {[tcl::mathfunc::max {*}$clusters] + 1}]
+  set low [odb::dbNet_create $block spare_${cluster}_low]
+  set reach [ord::microns_to_dbu 100]
+  set index 0
+  foreach type {conb_1 inv_2 inv_2 buf_4 nand2_2 nor2_2 and2_2 or2_2 mux2_2 xor2_2 a21oi_2 o21ai_2} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__$type]
+    set spot [nearest_spot $read_x $read_y [$master getWidth] $reach]
+    if {$spot eq ""} {
+      error "route repair: no free sites by the IDENTITY select register for a spare $type"
+    }
+    if {$type eq "conb_1"} {
+      set inst [odb::dbInst_create $block $master spare_${cluster}_tie]
+      [$inst findITerm LO] connect $low
+    } else {
+      set inst [odb::dbInst_create $block $master spare_${cluster}_${index}_$type]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      incr index
+    }
+    $inst setPlacementStatus PLACED
+    place_cell $inst [lrange $spot 0 1]
+    $inst setDoNotTouch 1
+  }
+  puts [format "route repair: spare cluster %d by the IDENTITY select register at (%.2f, %.2f) um" $cluster \
+    [ord::dbu_to_microns $read_x] [ord::dbu_to_microns $read_y]]
+}
+
 # Legalization of the new and resized cells alone
 set changed {}
 foreach inst [$block getInsts] {
