@@ -10,6 +10,7 @@ STEPS = [
     ("function", "signoff-function"),
     ("function of the second revision", "rev2_function"),
     ("function of the third revision", "rev3_function"),
+    ("whole far-vector frames of the three revisions", "frame_cycles"),
     ("place", "place"),
     ("equivalence", "equivalence"),
     ("early sign-off", "early_place"),
