@@ -117,9 +117,14 @@ streams"). The mask of the slots after the current one, which the stepping
 registers take with each candidate (``cand_later``), becomes the slots
 after it that are inside (``inside_next``, which already holds the last
 pair's flags in the cycle of the first load), so a skipped slot never holds
-the strip back. A block with no slot inside reads nothing, and the window
-may take all 16 groups of three rows in its cycles before the token, as the
-model's rule says. In the DR15 case, where block
+the strip back. No strip is turned (microarchitecture, "Window memory"),
+because every slot that is tested reads inside the window and none is
+clamped to window row 0, so the release takes the groups from group 0 and
+``oldest_turn`` stays low. A block with no slot inside reads nothing, and
+the window may take all 16 groups of three rows in its cycles before the
+token, as the model's rule says. Such a block loads no candidate, so the
+stepping registers still hold the last load of the block before, and the
+release counts no read of them while ``rows_read`` is low. In the DR15 case, where block
 ``c + 1`` skips every candidate, its token goes out alone right after setup,
 and the read of block ``c + 2`` that reaches strip ``c + 9`` still compares
 its own highest strip with the stream's count, so it waits for the strip.
@@ -256,9 +261,11 @@ and records within ``frame_edges`` and the second seed of ``stalls``, and
 the workload's far-vector fields and the further cases of ``long_frames``
 have case files of their own in each revision. The workload's own figures are the base
 revision's (``row_cycles_scene`` 13,770, pans 13,818 and 13,912), because no
-vector of its first case leaves the window, and its far-vector fields take
-9,888, 8,495 and 10,986 cycles a row, against 13,990, 14,506 and 14,799 in
-the base revision.
+vector of its first case leaves the window. Its far-vector fields take
+9,888, 8,495 and 10,986 cycles a row with 30, 70 and 100% of the vectors
+anywhere in the range, against 13,910, 14,040 and 14,164 in the base
+revision, and 1,530 on the saturated, the alternating and the late field,
+against 14,151, 13,933 and 18,665.
 
 Each check was also seen to fail, on scratch copies of the patched RTL with
 the bench of sign-off:
@@ -314,18 +321,24 @@ components (seeds 1 and 2, each of the two rows):
 =====================  =====================  =====================
 Vectors over the range First revision         Second revision
 =====================  =====================  =====================
-30%                    13,971 to 14,093       9,969 to 10,427
-70%                    14,251 to 14,535       8,482 to 8,529
-100%                   14,758 to 15,027       8,382 to 9,340
+30%                    13,868 to 13,968       9,969 to 10,427
+70%                    14,017 to 14,107       8,482 to 8,529
+100%                   14,130 to 14,287       8,382 to 9,340
 =====================  =====================  =====================
 
 The second revision never takes longer than the first: a block starts ``d``
 cycles late only when it skips at least ``2d`` slots, which saves ``18d``
-cycles. Every row of the second revision stays within the ``row_cycles``
-goal of 14,843, and so does every row of the first revision with far
-vectors to one side or over the whole range at 70%. With every vector over
-the whole range the first revision misses it by up to 184 cycles a row
-(README, "Status").
+cycles. Every row of both revisions on these fields stays within the
+``row_cycles`` goal of 14,843. On the far-vector fields at the ends of the
+range (specification, "Throughput") the second revision skips every
+candidate and takes 1,530 cycles a row and 147,071 a frame, while the first
+revision misses the goal on the worst of them, the late field, at 18,665
+cycles a row and 1,785,734 a frame. In a
+whole frame the row of the second revision after a row whose blocks all
+skip can take longer than the goal, because the fill streams still bring
+8,496 beats a row: in the 96-row frame with every vector anywhere in the
+range (seed 1) block row 43 takes 1,530 cycles and row 44 17,351, and the
+frame 815,051, about 8,490 a row.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -198,18 +198,66 @@ the pan to the left, which reads the previous frame 24 pixels to the right,
 would wait about 13 cycles in every block, and a row would take about 16,200
 cycles.
 
-A neighborhood whose candidates read both edges of one frame's window still
-waits. Far vectors do that in the base revision and revision 3, which clamp
-a far read to the window edge: a vector beyond reach is clamped to ``x = 0``
-in one frame and to ``x = 55`` in another, and a read clamped to ``y = 39``
-needs rows 39 to 47 of the newest strip, which enter last. With 70% of the
-vectors drawn over the whole 10-bit range, an interior row takes up to
-14,535 cycles in the reference model and a 96-row frame 1,378,380 cycles
-(``model/row_cycles.py``, seeds 1 and 2). With every vector drawn so, rows
-take 14,758 to 15,027 cycles, and up to 15,225 in a whole frame, which
-misses the row limit, although the frame takes 1,420,682 cycles (README,
-"Status"). Revision 2 skips such candidates and takes 8,382 to 9,340 cycles
-a row on the same fields.
+A neighborhood whose candidates read both edges of one frame's window can
+still wait. The new strip's groups of three rows enter in the window's
+order, and block ``c``'s remaining reads of its oldest strip hold back every
+group from the first one that they still need. Far vectors do this in the
+base revision and revision 3, which clamp a far read to the window edge: a
+vector beyond reach is clamped to ``x = 0`` in one frame and to ``x = 55``
+in another, and to window row 0 or 39. When block ``c``'s last candidate
+that reads the oldest strip of a frame starts at row 0, the window turns the
+new strip by three groups, so that rows 0 to 38 enter while block ``c`` is
+tested and rows 39 to 47, which a read clamped to row 39 needs first, as
+that candidate leaves rows 2, 5 and 8 (microarchitecture, "Window memory").
+Otherwise the order starts at group 0. The turn is taken only where it cannot
+delay the strip: the last candidate holds group 0 until its third row,
+so without the turn no group could enter before then, and with it every
+group but the last three has been released by earlier candidates.
+
+The far-vector fields below, every input offered and the output always
+ready, take the following cycles in the reference model
+(``model/row_cycles.py``, seeds 1 and 2 where a field is drawn at random).
+A row is an interior row of a four-row frame or, where a frame is given, of
+a whole frame of 96 block rows, which runs from cycle 0 to the take of its
+last record. The testbench measures the rows and frames of its own draws on
+the RTL. Every figure of revision 1 holds for revision 3. The first two
+fields were measured on four-row frames only.
+
+===============================================  ================  =============  =============
+Vector field                                     Row, rev. 1       Frame, rev. 1  Frame, rev. 2
+===============================================  ================  =============  =============
+30% of the vectors anywhere in the 10-bit range  13,868 to 13,968
+70% anywhere                                     14,017 to 14,107
+100% anywhere                                    14,130 to 14,379  1,354,697 and  815,051 and
+                                                                   1,354,861      815,288
+saturated: each component ``511 - a`` or         up to 14,349      1,352,766 and  147,071
+``-512 + a`` (``a`` up to 7), random signs                         1,353,243
+alternating: ``vx = vy = 511 - d`` in even       13,933            1,331,470      147,071
+block rows and ``-512 + d`` in odd ones,
+``d = 3 (c mod 3) + (r mod 3)``
+late: ``(216 + v, 152)`` in even block rows and  18,665            1,785,734      147,071
+``(-216 - v, -152)`` in odd ones, ``v = (c mod
+3) + 3 ((r / 2) mod 2)``
+===============================================  ================  =============  =============
+
+The last field is the worst that the mechanism allows, and it misses the
+limit: on such fields revisions 1 and 3 take longer than 1/60 s a frame.
+``model/row_bound.py`` derives the bound from the rules of the interface
+document, for any vector field and every phase, and checks it against the
+model on the fields above. A block's setup never stalls, the neighborhood
+fetch waits only in block (0, 0), and the output credit never waits, so
+every stall comes from the fill streams. A block waits longest when its
+first candidate reads rows 39 to 47 of the newest strip of a frame, and the
+block before holds the new strip back longest when its last candidate that
+reads the oldest strip of that frame starts at window row 1. That read is
+not clamped, so the strip is not turned, and it holds group 0 until its
+second row. No row of the new strip can then enter before the block's last
+seven row cycles, the block after it waits 28 cycles, and with eight
+candidates a block row takes at most 18,665 cycles, or 18,894 after a row
+that leaves beats of its last strips behind, and a frame at most 1,785,734.
+The late field above reaches 18,665 in every interior row and the frame
+bound exactly. Revision 2 skips these candidates and takes 1,530 cycles a
+row on the last three fields.
 
 Clocks and resets
 -----------------
