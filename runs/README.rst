@@ -408,6 +408,33 @@ figure on a path through a macro is an estimate.
      - 960
      - 0 (kit deck)
      - 456,823
+   * - :doc:`r46_place_table`
+     - 616598f and ``r46_place_table.patch``
+     - trial of a table of group places in each window; bench passes, but global routing fails at 31,530 tracks over (96,524 at the first routes)
+     - n/a
+     - n/a
+     - n/a
+     - 31,530
+     - n/a
+     - 2,404,485 with the macros, by synthesis
+   * - :doc:`r47_turn_every_strip`
+     - trial on 085b4d6's parent
+     - trial of a turn of three groups for every strip; layout passes slack, electrical and clocks, but some fields get slower
+     - +0.258
+     - 0.0
+     - +0.088
+     - 1,561 to 2,011
+     - n/a
+     - n/a
+   * - :doc:`r48_turned_strip_trials`
+     - 085b4d6 to 3cf659d
+     - trials of the turned strip; first revision -0.014 ns and one slew pin, mended by the setup sizing and the mid-wire buffer after routing; second revision's ECO and third revision's metal stage mended
+     - +0.053
+     - 0.0
+     - +0.102
+     - 936
+     - n/a
+     - n/a
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
