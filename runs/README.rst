@@ -435,6 +435,15 @@ figure on a path through a macro is an estimate.
      - 936
      - n/a
      - n/a
+   * - :doc:`r50_release_1_3_2`
+     - 7991146 (r49: c0b7828, the same figures; its reports were lost)
+     - release run of 1.3.2; first and third revisions SIGNOFF OPEN on the die area and the late field's 18,665 cycles a row, second on the die area alone; every own check passes
+     - +0.053
+     - 0.0
+     - +0.102
+     - 941
+     - 0 (kit deck)
+     - 475,909
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

@@ -17,37 +17,39 @@ block that tests fewer than two candidates is labeled normal.
 
 <img src="doc/images/occ_routed.png" alt="Routed layout of the first revision" width="480">
 
-The first revision's routed layout at release 1.3 (`make routed_image`).
-Only the logic cells are drawn, in gray, so a darker area holds fewer cells.
-Two rows of four window macros face the central logic band, which holds the
-vector macro at its west end and the ninth window macro near its east end.
+The first revision's routed layout of release 1.3.2 (run r50,
+`make routed_image`). Only the logic cells are drawn, in gray, so a darker
+area holds fewer cells. Two rows of four window macros face the central
+logic band, which holds the vector macro at its west end and the ninth
+window macro near its east end.
 
-The table gives the layouts of release 1.3 (commit dad65cb, run r34). They
-do not carry the two RTL mends of release 1.3.1, whose layouts end in the
-same state (Status, run r45); none is signed off, as every revision stays
-open on the die area.
+The table gives the layouts of release 1.3.2 (commit 7991146, run
+[r50](runs/r50_release_1_3_2.rst)), which carry the final RTL. None is
+signed off: every revision stays open on the die area, and the first and
+third on the throughput of the worst far-vector field (Status).
 
 | Target (specification) | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
-| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.398 ns | passes, worst +0.120 ns | passes, worst +0.397 ns | sign-off |
-| hold at ff and ss, 50 ps uncertainty | passes, worst +0.096 ns | passes, worst +0.097 ns | passes, worst +0.096 ns | sign-off |
-| hold-or-advance loop keeps 1.0 ns of setup slack | 3.348 ns | 1.975 ns | 3.345 ns | `make loop_slack`, [closure history](runs/loop_history.rst) |
-| about 33,000 cells, `CANDIDATES` 6 to 8 | 25,934 cells after synthesis (sign-off's count), 6,453 registers; 443,618 um2 on the final layout with 416 spares | 26,464 cells, 6,463 registers; 446,987 um2 | 26,002 cells, 6,453 registers; 443,618 um2 (the first revision's cells) | sign-off |
-| 46% starting utilization | 36.20% with the spares by the layout check (35.27% without), listed miss | the same outline | the same outline | `make check_layout` |
+| core clock 85.5 MHz (11.695 ns), setup at ss 1.60 V 100 C, 5% OCV, 0.35 ns uncertainty, both modes | passes, worst +0.053 ns | passes, worst +0.041 ns | passes, worst +0.053 ns | sign-off |
+| hold at ff and ss, 50 ps uncertainty | passes, worst +0.102 ns | passes, worst +0.101 ns | passes, worst +0.101 ns | sign-off |
+| hold-or-advance loop keeps 1.0 ns of setup slack | 2.608 ns | 2.759 ns | 2.608 ns | `make loop_slack`, [closure history](runs/loop_history.rst) |
+| about 33,000 cells, `CANDIDATES` 6 to 8 | 28,843 cells after synthesis (sign-off's count), 6,581 registers; 475,909 um2 on the final layout with the spares | 28,140 cells, 6,588 registers; 474,305 um2 | 29,109 cells, 6,581 registers; 475,909 um2 (the first revision's cells) | sign-off |
+| 46% starting utilization | 38.43% with the spares by the layout check (37.45% by the outline step), listed miss | the same outline | the same outline | `make check_layout` |
 | outline at 46%: die at most 2,830,000 um2 | 3,030,478 um2, listed miss after four outlines | the same outline, listed | the same outline, listed | sign-off `goals` |
 | outline aspect at most 1.4:1 | 1.3995 | the same | the same | sign-off `goals` |
-| throughput: at most 14,843 cycles per full-width block row | 13,770; pans 13,818 and 13,912 | 13,770; 9,606 and 8,528 with 30% and 70% of the vectors out of reach | 13,770, as the first | bench `+test=workload`, `model/row_cycles.py` |
-| sustained workload at most 105.0 mW at the typical corner, macro allowance included | 102.40 mW | 102.55 mW | 102.40 mW | sign-off `power`, `goals` |
+| throughput: at most 14,843 cycles per full-width block row, any legal vector field | **misses: 18,665 on the late field**, listed; scene 13,770, pans 13,818 and 13,912, saturated 14,151, alternating 13,933 | passes: 13,770 at worst; 9,888, 8,495 and 10,986 with 30, 70 and 100% far vectors, 1,530 on the saturated, alternating and late fields | misses as the first, listed | sign-off `goals` (bench `+test=workload`), `model/row_cycles.py`, `model/row_bound.py` |
+| frame within 1,425,000 cycles (60 interpolated frames a second) | **misses on such fields**: bound 1,785,734, reached by the late field; saturated 1,353,243, alternating 1,331,470 | 147,071 on the saturated and alternating fields | as the first | `make frame_cycles`, `model/row_bound.py` |
+| sustained workload at most 105.0 mW at the typical corner, macro allowance included | 104.31 mW | 104.42 mW | 104.31 mW | sign-off `power`, `goals` |
 | static IR drop at most 3% per rail | 0.036% | 0.036% | 0.036% | sign-off |
-| idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.23% | 4.27% | 4.24% | `make idle_power` |
-| at least 90% of flops behind clock gates | 96.55% (6,292 of 6,517, final netlist with spares) | 96.55% (6,302 of 6,527) | 96.55% (6,292 of 6,517) | `make check_gating` |
-| full scan, eight chains within 5% | 8 chains of 814 and 815, all shift | 8 chains of 814 to 822, all shift | as the first, all shift | `make scan_shift` |
+| idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.69% | 4.69% | 4.69% | `make idle_power` |
+| at least 90% of flops behind clock gates | 96.60% (6,357 of 6,581, synthesized netlist) | 96.61% (6,431 of 6,657) | 96.60% (6,421 of 6,647, final netlist with spares) | `make check_gating` |
+| full scan, eight chains within 5% | 8 chains of 830 and 831, all shift | 8 chains of 830 to 839, all shift | as the first, all shift | `make scan_shift` |
 | record within 11 cycles of its last row address | asserted in every bench run | asserted in every bench run | asserted in every bench run | bench |
-| port budgets, skew at port registers | pass (skew 0.180 ns of 0.5) | pass (0.180 ns) | pass (0.181 ns) | sign-off `sdc`, `clocks` |
-| slew, capacitance, fanout; register clock slew | pass (worst slew 0.348 ns, clock slew 121 ps) | pass (worst slew 0.367 ns, clock slew 127 ps) | pass (worst slew 0.348 ns, clock slew 121 ps) | sign-off |
+| port budgets, skew at port registers | pass (skew 0.174 ns of 0.5) | pass (0.176 ns) | pass (0.174 ns) | sign-off `sdc`, `clocks` |
+| slew, capacitance, fanout; register clock slew | pass (worst slew 0.361 ns, clock slew 120.3 ps) | pass (worst slew 0.361 ns, clock slew 120.3 ps) | pass (worst slew 0.361 ns, clock slew 122.0 ps) | sign-off |
 | DRC, LVS, antennas, routing | pass | pass | pass | sign-off |
-| testbench, every port every cycle; gate-level runs | 12 runs and gate simulation pass | 12 runs and gate simulation pass | 12 runs and gate simulation pass | sign-off `bench`, `gatesim` |
-| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.68% and 99.18%; 27 of 30 and 19 of 20 | 99.69% and 99.20%; 27 of 30 and 19 of 20 | 99.68% and 99.18%; 27 of 30 and 19 of 20 | sign-off |
+| testbench, every port every cycle; gate-level runs | 16 bench items and gate simulation pass | the same | the same | sign-off `bench`, `gatesim` |
+| coverage 90% of lines and branches; mutants 26/30 and 14/20 | 99.70% and 99.24%; 29 of 30 and 17 of 20 | 99.26% and 98.51%; 28 of 30 and 18 of 20 | 99.70% and 99.24%; 29 of 30 and 17 of 20 | sign-off |
 | no control output unknown after reset (four-state) | none on the RTL, placed and final netlists | none on the final netlist | none on the final netlist | `make xcheck_final` |
 | ECO: pins and clock tree frozen; at most 300 cells moved or resized; new flops on existing leaves and chains | n/a | `frozen` passes; 0 moved and 0 resized; 10 flops on existing leaves and chains | `frozen` with `base_layers` passes: no cell added, removed, moved or resized | sign-off `frozen`, `goals` |
 | ECO: macros and power grid frozen | n/a | passes | passes | `make check_frozen` |
@@ -59,103 +61,107 @@ recorded in `runs/signoff.csv`.
 
 ## Status
 
-**Release 1.3.1 mends the RTL, and all three revisions' layouts end as
-release 1.3's did: `SIGNOFF OPEN`, open only on the listed die area.** None
-is signed off, since `signoff` gives `SIGNOFF PASS` only with nothing open.
-The two mends, for `STATUS` across a core reset and for the oldest strip's
-release when vectors reach far beyond the window, are in every revision's
-RTL and pass the bench, coverage and mutants of all three (second table
-below). The layouts come from run [r45](runs/r45_release_1_3_1_fifth.rst),
-one `make -j 2 signoff NUM_CORES=8` from a clean checkout of commit
-bb7fe3f:
+**Release 1.3.2 mends two design bugs and lays out all three revisions
+again. None is signed off.** `signoff` gives `SIGNOFF PASS` only with
+nothing open, and every revision ends `SIGNOFF OPEN`. The figures come from
+run [r50](runs/r50_release_1_3_2.rst): one `make -j 2 signoff NUM_CORES=8`
+from a clean checkout of commit 7991146, exit 0 after 73 minutes.
 
-- First revision: `SIGNOFF OPEN`, 27 checks pass, open only on the listed
-  die area, as in release 1.3 (the same layout as run
-  [r44](runs/r44_strip_density.rst)). Setup +0.018 ns, hold +0.112 ns,
-  port skew 0.226 ns, clock slew 129.7 ps, 102.93 mW, no DRC marker.
-- Third revision: `SIGNOFF OPEN`, 28 checks pass, open only on the die
-  area. The metal fix takes four spares and routes in one round
-  ([ECO revisions, "Third revision"](doc/eco.rst)).
-- Second revision: `SIGNOFF OPEN`, 28 checks pass, open only on the die
-  area. Its ECO on the new base added 839 cells and 10 flops, moved one cell
-  and resized none. Setup +0.063 ns, hold +0.119 ns, clock slew 147.4 ps
-  (limit 150), 103.08 mW.
+- First revision: `SIGNOFF OPEN`, 28 checks pass. Open: the die area and
+  `bench_row_cycles`, 18,665 cycles a row on the late field. Setup
+  +0.053 ns, hold +0.102 ns, port skew 0.174 ns, clock slew 120.3 ps,
+  104.31 mW, no DRC marker.
+- Second revision: `SIGNOFF OPEN`, 29 checks pass, open only on the die
+  area. Its ECO on the new base added 1,865 cells and 10 flops and moved
+  or resized none. Setup +0.041 ns, hold +0.101 ns, 104.42 mW.
+- Third revision: `SIGNOFF OPEN`, 29 checks pass. Open: the die area and
+  `bench_row_cycles`, as the first. The metal fix takes four spares and
+  routes its 12 nets in one round ([ECO revisions, "Third revision"](doc/eco.rst)).
 - Every own check passes in all three, and each bad case fails as it must:
-  loop slack 1.541, 2.169 and 1.541 ns, idle power 4.44, 4.46 and 4.44%,
-  gating 96.54, 96.54 and 96.53%.
+  loop slack 2.608, 2.759 and 2.608 ns, idle power 4.69% in all three,
+  gating 96.60, 96.61 and 96.60%.
 
-Two flow changes closed the first revision, after the runs
-[r36](runs/r36_global_route_margins.rst) to
-[r43](runs/r43_release_1_3_1_fourth.rst) had not:
+The two mends, each with a test that fails on the RTL before it:
 
-- The cells on clock nets are held in place through the repairs on the
-  global routes. Before, the placement after each repair moved them in the
-  full strip between the vector macro and the south macro row, and the
-  incremental routes took their nets round the congestion: in r39 the
-  vector rows' branch went round by the die's south edge and its port
-  registers came 1.06 ns late ([r41](runs/r41_clock_cells_held.rst)).
-- The global placement keeps that strip at most half dense. At the full
-  density its rows ended 85 to 110% full after the repairs, and the setup
-  miss at `vec_ready` (-0.164 ns), 11 slew pins, two SRAM outputs over their
-  capacitance limit and a contact too long all lay there (r41, r43). With
-  the limit the repair after routing found 17 pins near a limit instead of
-  102 ([Floorplan, "Placement"](doc/floorplan.rst)). Setup then passes by
-  18 ps only.
+1. First and third revisions, far vectors of both signs. The new strip of
+   a frame enters, three rows at a time, into the places of the block
+   before's oldest strip as its reads leave them. When that block's last
+   read of the oldest strip starts at window row 0, where far reads are
+   clamped, the window now turns the new strip by three groups, so that
+   rows 39 to 47, which the next block's clamped reads need first, enter
+   early ([Specification, "Throughput"](doc/specification.rst)).
+   - The workload run plays saturated, alternating and late far-vector
+     fields, and `make frame_cycles` plays whole 96-row saturated and
+     alternating frames. Before the mend the bench failed in
+     `far_fields` at cycle 1,212 and took 15,515 cycles on a saturated row.
+   - Now: saturated 14,151 cycles a row (1,353,243 a frame), alternating
+     13,933 (1,331,470). The scene and pans keep 13,770, 13,818 and 13,912.
+2. Second revision, a block with no slot inside. Its release of the oldest
+   strip now counts no read while no candidate is loaded, so stale stepping
+   registers no longer hold the fill streams. The `credit_wait` case failed
+   before the mend at cycle 693 (fill ready 0100 against 0111).
 
-<img src="doc/images/occ_routed_1_3_1.png" alt="Routed layout of the first revision, release 1.3.1" width="480">
+**The throughput limit is still missed on some fields.** On such fields the
+first and third revisions take longer than 1/60 s a frame.
+`model/row_bound.py` derives the worst case from the fill and release
+rules for any legal vector field: 18,665 cycles a row and 1,785,734 cycles
+a 96-row frame, against 14,843 and 1,425,000. The late field of the bench,
+`(216 + v, 152)` in even block rows and `(-216 - v, -152)` in odd ones,
+reaches that bound, and sign-off judges the worst of the workload run's
+rows, so `bench_row_cycles` stays open under sign-off's own key for the
+first and third revisions (`signoff/pending`).
 
-The first revision's routed layout of run r45, drawn by
-`flow/layout_image.tcl` with the command of `make routed_image` from that
-run's repaired layout. The strip below the vector macro (left) holds fewer
-cells than at full density (runs r41 and r43), and the logic that meets the
-macros' read data spreads east of it.
+- Cause: the window holds exactly eight strips of a frame. Where the block
+  before's last read of the oldest strip starts at row 1, no clamp applies,
+  so the strip is not turned. That read holds group 0 until its second row,
+  and the next block, whose first candidate reads the newest strip from
+  row 39, waits 28 cycles.
+- Three approaches were tried:
+  - the timing of the release, in three variants (release 1.3.1);
+  - a table of each group's place (run [r46](runs/r46_place_table.rst)),
+    which meets the limit for any field but took 10,915 more cells and
+    failed global routing;
+  - the turn of three groups: for every strip
+    ([r47](runs/r47_turn_every_strip.rst)), which made some fields slower,
+    and after clamped reads ([r48](runs/r48_turned_strip_trials.rst)),
+    which is built.
+- The second revision skips far candidates and meets the limit: 13,770 at
+  worst, and 147,071 cycles a frame on the saturated and alternating fields.
 
-The first table at the top of this README is still release 1.3's (commit
-dad65cb, run r34), without the mends; the figures of release 1.3.1 are
-those above and in the run record.
+<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.3.2" width="480">
 
-| Release 1.3.1, RTL | First revision | Second revision | Third revision | Checked by |
+The picture above is the first revision's routed layout of run r50, as at
+the top of this README.
+
+| Release 1.3.2, RTL | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
-| bench, 12 runs | pass | pass | pass | sign-off `bench` |
-| coverage, lines and branches | 99.69%, 99.21% | 99.70%, 99.24% | 99.69%, 99.21% | sign-off `coverage` |
-| mutants, all modules and control | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
+| bench, 16 items | pass | pass | pass | sign-off `bench` |
+| coverage, lines and branches | 99.70%, 99.24% | 99.26%, 98.51% | 99.70%, 99.24% | sign-off `coverage` |
+| mutants, all modules and control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
 | rows, workload scene and pans | 13,770; 13,818 and 13,912 | the same | the same | bench `+test=workload` |
-| rows, vectors anywhere in the 10-bit range, 30%, 70%, 100% | bench 13,990, 14,506, 14,799; model up to 14,093, 14,535 and 15,027, listed miss at 100% | bench 9,888, 8,495, 10,986 | as the first | bench `far_fields`, `model/row_cycles.py` |
+| rows, 30%, 70%, 100% far vectors | 13,910, 14,040, 14,164 | 9,888, 8,495, 10,986 | as the first | bench `far_fields` |
+| rows, saturated, alternating, late | 14,151, 13,933, **18,665** (listed) | 1,530, 1,530, 1,530 | as the first | bench `+test=workload` |
+| whole frames, saturated and alternating | 1,353,243 and 1,331,470 | 147,071 and 147,071 | as the first | `make frame_cycles` |
 | cycle 0 at most 40 core cycles after a core reset's release | at most 38.3 seen; 39.8 derived | the same | the same | bench `core_reset`, `model/reset_cycle0.py` |
 
-Release 1.3 is commit dad65cb. One `make -j 2 signoff NUM_CORES=8` from a
-clean checkout of that commit rebuilt all three revisions, their hand-off
-views, their whole sign-off and every own check, and the first table comes
-from that run ([release 1.3 run](runs/r34_release_1_3.rst)). The same
-command repeated every verdict and figure at commit 14b955e on a new build
-machine ([r35](runs/r35_release_1_3_repeat.rst)). In release 1.3 all three
-revisions end `SIGNOFF OPEN`, each open only on the die area, and every own
-check passes. It recovered power: 102.40, 102.55 and 102.40 mW against
-121.65 mW at release 1.2 and the limit of 105.0 mW
-([Microarchitecture, "Power"](doc/microarchitecture.rst),
-[power measures](runs/r33_power_measures.rst)). The counts and pictures of
-both ECO revisions are in [ECO revisions](doc/eco.rst).
-
 The mutants that survive are argued unobservable
-([testbench README, "Mutants"](tb/README.rst)).
+([testbench README, "Mutants"](tb/README.rst)). The counts and pictures of
+both ECO revisions are in [ECO revisions](doc/eco.rst).
 
 Open items:
 
-- Release 1.3.1's margins are thin: setup of the first and third
-  revisions passes by 18 ps, and the second revision's register clock
-  slew is 147.4 ps against 150 ps.
-- With every vector anywhere in the 10-bit range, a full-width row of the
-  first and third revisions takes up to 15,027 cycles in the reference model
-  (15,225 in a whole frame), against 14,843, though a 96-row frame stays
-  within 1,425,000 cycles. The window holds exactly eight strips of a frame,
-  and three attempts missed (`signoff/pending`).
+- Throughput of the first and third revisions on far-vector fields such as
+  the late field: up to 18,665 cycles a row and 1,785,734 a frame, so such
+  frames take longer than 1/60 s (above, and `signoff/pending`).
 - The die area of every revision, and the first revision's starting
-  utilization, stand as listed misses in `signoff/pending`. The die area
-  stays a miss after four outlines at 46%
+  utilization (37.45% by the outline step), stand as listed misses in
+  `signoff/pending`. The die area stays a miss after four outlines at 46%
   ([turned macros](runs/r19_turned_macros.rst),
   [rows of four](runs/r20_rows_at_46.rst),
   [columns](runs/r29_columns.rst) and
   [present floorplan](runs/r22_present_congestion.rst)).
+- Margins are thin: setup passes by 53 ps (first and third) and 41 ps
+  (second); power is 104.31 and 104.42 mW against 105.0 mW.
 - Not traced: why the first revision's loop slack rose from 1.670 to
   3.348 ns in release 1.3, and why the second revision's loop gained on
   release 1.1 beyond its patch ([loop trace](runs/r32_loop_trace.rst)).
@@ -164,6 +170,7 @@ Open items:
 
 | Release | Commit | Run | First revision | Second revision | Third revision | Open rows (`signoff/pending`) |
 |---|---|---|---|---|---|---|
+| 1.3.2 | 7991146 | [r50](runs/r50_release_1_3_2.rst), 73 minutes, exit 0 (r49 on c0b7828: 40.5 minutes, exit 0, the same verdicts and recorded figures) | `SIGNOFF OPEN`, 28 checks pass; 104.31 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.42 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.31 mW; every own check passes | `occ:goals:die_area_um2`, `occ:goals:bench_row_cycles` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:goals:bench_row_cycles` (third) |
 | 1.3.1 | bb7fe3f | [r45](runs/r45_release_1_3_1_fifth.rst), 108 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.93 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 103.08 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.93 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third); `row_cycles_far_vectors` (first and third) |
 | 1.3 | dad65cb | [r34](runs/r34_release_1_3.rst), 44 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.40 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.55 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.40 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
 | 1.2 | 060edc4 | [r31](runs/r31_release_1_2.rst), 52 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `SIGNOFF OPEN`, 28 checks pass; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
@@ -227,8 +234,25 @@ The outline is kept. Global routing of the mended RTL needed the repairs on
 the global routes to aim only 15% and 10% below the limits (commits a9744b3
 and b299ee3, [r36](runs/r36_global_route_margins.rst)), the cells on clock
 nets held through those repairs (e2d6acc) and the strip below the vector
-macro at most half dense (a297f6d, 3f3cdc7); with those the layouts end as
-release 1.3's did (Status).
+macro at most half dense (a297f6d, 3f3cdc7); with those the layouts ended as
+release 1.3's did (run r45).
+
+Release 1.3.2 mends two design bugs in the RTL, each with a test that
+failed before the mend, and makes the throughput goal judge the worst
+far-vector field:
+
+| Commit | Change | Bug and test |
+|---|---|---|
+| 085b4d6 | the window turns the new strip by three groups when the block before's last read of the oldest strip starts at window row 0 (per-slot turn registers in `occ_window`) | rows and frames over the limit when far vectors of both signs meet; the workload run's saturated, alternating and late fields and `make frame_cycles` (bench failed at cycle 1,212 of `far_fields` before) |
+| 085b4d6, 30346ac, 57f128c | the second revision counts no read of the oldest strip while no candidate is loaded, and turns no strip | a block with no slot inside held the fill streams low at its token; `credit_wait` (failed at cycle 693 before) |
+| 70343b2, bf10bae | the reference model's release rule, `model/row_bound.py`, and `bench_row_cycles` as the worst of all the workload run's fields | sign-off had judged one lucky draw of each far field |
+| e533443, 3cf659d | the repair after routing sizes for setup on the extracted wires, adds a mid-wire buffer, and places a spare cluster by the IDENTITY select when none stands within 100 um; the metal stage takes that select directly | the layout trials of the turned strip (run r48): -0.014 ns, one slew pin, and 1.34 ns of slew at the third revision's `or2` |
+
+The outline is kept. The second revision's ECO and the third revision's
+metal stage run again on the new base, so none of their scripts became
+unneeded. The place-table trial's RTL is kept as
+`runs/r46_place_table.patch`, which applies at commit 616598f and is
+outside the build and CI.
 
 ## Make targets
 
@@ -253,12 +277,14 @@ release 1.3's did (Status).
 | `make power_tree` | the workload's power after the clock tree, with placement parasitics, broken down by part, unit, clock branch and SRAM port duty (`scripts/power_breakdown.py`), to judge a power measure before routing |
 | `make readme_image`, `make routed_image`, `make routed_image_rev2`, `make routed_image_rev3` | the layout pictures in `doc/images` |
 | `make global_route OCC_FLOORPLAN=columns`, `make variant_images OCC_FLOORPLAN=columns` | the column floorplan in `build/occ/flow_columns`, up to its global route, which stops on congestion, and its pictures |
+| `make frame_cycles` | the whole 96-row saturated and alternating frames on each revision's RTL, with the worst row and the frame's cycles |
+| `python3 model/row_cycles.py`, `python3 model/row_bound.py` | rows and frames of the far-vector fields in the reference model, and the bound for any vector field checked against the model |
 | `make ci` | what CI runs |
 
 CI runs `bash .ci/run`, which installs what it needs and runs `make ci`. That
 covers sign-off's function checks (`lock`, `design`, `bench`, `mutants`), the
 same `lock`, `design` and `bench` checks on the second and third revisions'
-patched RTL, synthesis and the layout flow through detailed placement with
+patched RTL, the whole far-vector frames of the three revisions, synthesis and the layout flow through detailed placement with
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, unconnected supplies), an equivalence proof of the placed netlist
 against the RTL, sign-off's early run on the placed DEF, and the layout check
