@@ -333,7 +333,8 @@ cycles. Every row of both revisions on these fields stays within the
 range (specification, "Throughput") the second revision skips every
 candidate and takes 1,530 cycles a row and 147,071 a frame, while the first
 revision misses the goal on the worst of them, the late field, at 18,665
-cycles a row and 1,785,734 a frame. In a
+cycles a row and 1,785,734 a frame, so on such fields the first and third
+revisions take longer than 1/60 s a frame. In a
 whole frame the row of the second revision after a row whose blocks all
 skip can take longer than the goal, because the fill streams still bring
 8,496 beats a row: in the 96-row frame with every vector anywhere in the
