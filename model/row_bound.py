@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst-case cycles of a block row and of a frame in the base revision, derived from the
+"""Worst-case cycles of a block row and of a frame in each revision, derived from the
 sequencer, fill, fetch and output rules, and checked against the reference model."""
 
 import argparse
@@ -10,12 +10,12 @@ import numpy as np
 
 sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..")))
 
-from model.occ_model import (NEIGHBOR_ORDER, PREFILL_STRIPS, RECORD_LATENCY, RING_ENTRIES,  # noqa: E402
-                             ROWS_PER_CANDIDATE, SETUP_CYCLES, STRIP_BEATS, STRIP_PIXELS,
+from model.occ_model import (NEIGHBOR_ORDER, PREFILL_STRIPS, QUEUE_ENTRIES, RECORD_LATENCY,  # noqa: E402
+                             RING_ENTRIES, ROWS_PER_CANDIDATE, SETUP_CYCLES, STRIP_BEATS, STRIP_PIXELS,
                              WINDOW_X_LAST, WINDOW_Y_LAST, Block, Candidate, Config, Occ,
                              clamp_position, fetch_reads, project, vector_record)
-from model.row_cycles import (FRAME_LIMIT, ROW_LIMIT, alternating_field, interior_rows,  # noqa: E402
-                              saturated_field, takes)
+from model.row_cycles import (FRAME_LIMIT, ROW_LIMIT, WINDOW_FIELDS, alternating_field,  # noqa: E402
+                              interior_rows, saturated_field, takes, window_field)
 
 CANDIDATES = 8
 GROUP_ROWS = 3
@@ -25,8 +25,13 @@ WINDOW_BEATS = PREFILL_STRIPS * STRIP_BEATS
 # markers are taken in cycle 3. Markers held from before cycle 0 are taken in cycle 1.
 MARKER_CYCLE = 3
 
-# table size in beats of lag, enough for a row start and what the row before left
+# table size in beats of lag, enough for a row start and what the row before left. Beyond it a
+# value is extended with a slope of one cycle a beat (Worst.extend).
 LAG_LIMIT = 2 * WINDOW_BEATS
+
+# A block of the second revision that tests no candidate sends its token in cycle 9 and waits
+# for no beat.
+LONE_TOKEN = SETUP_CYCLES + 1
 
 NONE = -(1 << 40)
 
@@ -95,8 +100,9 @@ class Release:
     choice whose groups another choice with the same last row covers is left out.
     """
 
-    def __init__(self, config):
+    def __init__(self, config, turns=True):
         self.config = config
+        self.turns = turns
         self.choices = [None] + list(range(WINDOW_Y_LAST + 1))
         self.least = {}
         self.pattern = {}
@@ -151,7 +157,7 @@ class Release:
             candidates.append(Candidate((index, 0), [position] * 3, True))
         block = Block(0, 1, 1, self.config, [], 0, candidates, 0)
         history = [(True, False, block, 0, row), (True, False, block, 0, row)]
-        return Occ.oldest_rows_free(history)[0]
+        return Occ.oldest_rows_free(history, turns=self.turns)[0]
 
     def free(self, candidates, plan_index):
         candidate, row = divmod(plan_index, ROWS_PER_CANDIDATE)
@@ -165,12 +171,22 @@ class Release:
 # newest one that a stream has not taken by cycle T + 1. From T + 1 the stream may take them
 # all, one a cycle, so the last arrives in cycle lag and every row can go from lag + 2 on.
 
-def issue_cycles(lag, candidates, need):
+def block_kinds(revision):
+    """Candidates and late start of every block that a revision can run. In the second revision
+    any slot can be outside the window, and a block whose first slot inside is in pair k issues
+    its first row k cycles late and tests at most 8 - 2k candidates."""
+    if revision == 2:
+        return [(0, 0)] + [(candidates, late) for late in range(4)
+                           for candidates in range(1, CANDIDATES - 2 * late + 1)]
+    return [(candidates, 0) for candidates in range(1, CANDIDATES + 1)]
+
+
+def issue_cycles(lag, candidates, need, late=0):
     """Issue cycle of each row when row i of every candidate needs window beat need + i."""
     first_missing = WINDOW_BEATS - lag
     cycles = []
     for index in range(ROWS_PER_CANDIDATE * candidates):
-        cycle = SETUP_CYCLES + 1 + index
+        cycle = SETUP_CYCLES + 1 + late + index
         beat = need + index % ROWS_PER_CANDIDATE
         if beat >= first_missing:
             cycle = max(cycle, beat - first_missing + 3)
@@ -181,48 +197,56 @@ def issue_cycles(lag, candidates, need):
 
 
 class Tables:
-    """Block outcomes for every lag and candidate count."""
+    """Block outcomes for every lag and kind of block (candidates, late start)."""
 
-    def __init__(self, release):
+    def __init__(self, release, revision=1):
         self.release = release
+        self.revision = revision
+        self.kinds = block_kinds(revision)
         self.entered_cache = {}
         self.paced = {}
         self.early = {}
         for lag in range(LAG_LIMIT + 1):
-            for candidates in range(1, CANDIDATES + 1):
-                paced, early = self.block_outcomes(lag, candidates)
-                self.paced[lag, candidates] = paced
-                self.early[lag, candidates] = early
+            for kind in self.kinds:
+                paced, early = self.block_outcomes(lag, *kind)
+                self.paced[lag, kind] = paced
+                self.early[lag, kind] = early
         self.longest = {}
         self.early_low = {}
         self.early_high = {}
         for limit in range(1, CANDIDATES + 1):
             longest = np.full((LAG_LIMIT + 1, STRIP_BEATS + 1), NONE, dtype=np.int64)
             for lag in range(LAG_LIMIT + 1):
-                for candidates in range(1, limit + 1):
-                    for _, token, next_lag in self.paced[lag, candidates]:
+                for kind in self.kinds_within(limit):
+                    for _, token, next_lag in self.paced[lag, kind]:
                         longest[lag, next_lag] = max(longest[lag, next_lag], token)
             self.longest[limit] = longest
-        for candidates in range(1, CANDIDATES + 1):
+        for kind in self.kinds:
             low = np.full(LAG_LIMIT + 1, -1, dtype=np.int64)
             high = np.full(LAG_LIMIT + 1, -2, dtype=np.int64)
             for lag in range(LAG_LIMIT + 1):
-                early = self.early[lag, candidates]
+                early = self.early[lag, kind]
                 if early and early[0] <= early[1]:
                     low[lag], high[lag] = early
-            self.early_low[candidates] = low
-            self.early_high[candidates] = high
+            self.early_low[kind] = low
+            self.early_high[kind] = high
 
-    def entered(self, lag, candidates, before, start, token):
+    def kinds_within(self, limit, testing=False):
+        """Kinds of a block whose neighborhood holds at most limit distinct records; with testing,
+        only those that test a candidate."""
+        return [kind for kind in self.kinds if kind[0] <= limit and (kind[0] > 0 or not testing)]
+
+    def entered(self, lag, candidates, before, start, token, late=0):
         """Beats of the next strip that the stream takes up to the token, at the least release.
-        before rows went out ahead of cycle start, and the rest go out one a cycle from start."""
-        key = (candidates, before) if lag > SETUP_CYCLES + 1 else None
+        before rows went out ahead of cycle start, and the rest go out one a cycle from start. The
+        release needs the block in its row cycles two cycles back, so not before its first row."""
+        key = (candidates, late, before) if lag > SETUP_CYCLES + 1 + late else None
         if key in self.entered_cache:
             return self.entered_cache[key]
         beats = 0
         for cycle in range(lag + 1, token + 1):
             seen = cycle - 2
-            if seen <= SETUP_CYCLES:
+            if seen <= SETUP_CYCLES + late:
                 free = 0
             elif seen < start:
                 free = self.release.free(candidates, max(0, before - (start - seen)))
@@ -234,26 +258,31 @@ class Tables:
             self.entered_cache[key] = beats
         return beats
 
-    def block_outcomes(self, lag, candidates):
+    def block_outcomes(self, lag, candidates, late=0):
         """What a block can cost: the rows still to go when the stream has caught up, with the
         block's cycles and the next lag, and the range of cycles of a block that ends while the
         stream still takes beats of its own window, which leaves lag - cycles + 48."""
+        if candidates == 0:
+            # no row, so no beat of the next strip enters before the token
+            if lag >= LONE_TOKEN:
+                return [], (LONE_TOKEN, LONE_TOKEN)
+            return [(0, LONE_TOKEN, STRIP_BEATS)], None
         rows = ROWS_PER_CANDIDATE * candidates
         caught_up = lag + 2
-        slowest = issue_cycles(lag, candidates, LATEST_NEED)
-        fastest = issue_cycles(lag, candidates, EARLIEST_NEED)
+        slowest = issue_cycles(lag, candidates, LATEST_NEED, late)
+        fastest = issue_cycles(lag, candidates, EARLIEST_NEED, late)
         fewest = sum(cycle < caught_up for cycle in slowest)
         most = sum(cycle < caught_up for cycle in fastest)
         assert fewest < rows
-        start = max(SETUP_CYCLES + 1, caught_up)
+        start = max(SETUP_CYCLES + 1 + late, caught_up)
         paced = []
         for before in range(fewest, min(most, rows - 1) + 1):
             token = start + rows - 1 - before
-            next_lag = STRIP_BEATS - self.entered(lag, candidates, before, start, token)
+            next_lag = STRIP_BEATS - self.entered(lag, candidates, before, start, token, late)
             paced.append((before, token, next_lag))
         early = None
         if most == rows:
-            low = max(SETUP_CYCLES + rows, fastest[-1])
+            low = max(SETUP_CYCLES + late + rows, fastest[-1])
             high = min(lag + 1, slowest[-1])
             if low <= high == lag + 1:
                 # a token in the cycle after the last beat may come before any beat of the next strip
@@ -263,22 +292,26 @@ class Tables:
         return paced, early
 
     def inner_lag(self):
-        """Largest lag that any block leaves behind."""
+        """Largest lag that any block that tests a candidate leaves behind. Blocks that test none
+        wait for no beat, so a run of them leaves any lag."""
         largest = 0
-        for (lag, candidates), paced in self.paced.items():
+        for (lag, kind), paced in self.paced.items():
+            if kind[0] == 0:
+                continue
             for _, _, next_lag in paced:
                 largest = max(largest, next_lag)
-            early = self.early[lag, candidates]
+            early = self.early[lag, kind]
             if early and early[0] <= early[1]:
                 largest = max(largest, lag - early[0] + STRIP_BEATS)
         return largest
 
     def carry(self, inner, limit):
-        """Most beats of a row that its last block can leave behind."""
+        """Most beats of a row that its last block can leave behind, where every block of the row
+        tests a candidate."""
         largest = 0
         for lag in range(inner + 1):
-            for candidates in range(1, limit + 1):
-                early = self.early[lag, candidates]
+            for kind in self.kinds_within(limit, testing=True):
+                early = self.early[lag, kind]
                 if early and early[0] <= early[1]:
                     largest = max(largest, lag - early[0])
         return largest
@@ -318,25 +351,41 @@ def candidate_limit(config, row, column):
 
 
 class Worst:
-    """Longest cycles from each block's predecessor token to the end, by lag."""
+    """Longest cycles from each block's predecessor token to the end, by lag. The tables stop
+    at LAG_LIMIT beats. A lag beyond it is taken to cost one cycle a beat more than the limit,
+    because one more beat to come delays each later beat, and so each later row, by at most one
+    cycle. Every value that is computed is checked to grow by at most one cycle a beat
+    (steepest)."""
 
     def __init__(self, tables, config):
         self.tables = tables
         self.config = config
         self.lags = np.arange(LAG_LIMIT + 1)
+        self.steepest = 0
+
+    @staticmethod
+    def extend(values, lag):
+        if lag <= LAG_LIMIT:
+            return int(values[lag])
+        return int(values[LAG_LIMIT]) + lag - LAG_LIMIT
+
+    def checked(self, values):
+        valid = (values[:-1] > NONE) & (values[1:] > NONE)
+        if np.any(valid):
+            self.steepest = max(self.steepest, int(np.max((values[1:] - values[:-1])[valid])))
+        return values
 
     def within_row(self, following, limit):
         longest = self.tables.longest[limit]
         value = (longest + following[None, :STRIP_BEATS + 1]).max(axis=1)
         gain = following - self.lags
-        for candidates in range(1, limit + 1):
-            low = self.tables.early_low[candidates]
-            high = self.tables.early_high[candidates]
+        for kind in self.tables.kinds_within(limit):
+            low = self.tables.early_low[kind]
+            high = self.tables.early_high[kind]
             base = self.lags + STRIP_BEATS
-            assert np.all((base - low <= LAG_LIMIT) | (low > high))
-            best = range_max(gain, base - high, base - low)
+            best = range_max(gain, np.minimum(base - high, LAG_LIMIT), np.minimum(base - low, LAG_LIMIT))
             value = np.maximum(value, np.where(best > NONE, base + best, NONE))
-        return value
+        return self.checked(value)
 
     def row_end(self, following, limit):
         """Last block of a row, followed by the first block of the next row."""
@@ -344,22 +393,21 @@ class Worst:
         value = np.where(longest > NONE, longest + following[WINDOW_BEATS], NONE)
         carries = np.arange(LAG_LIMIT + 1 - WINDOW_BEATS)
         gain = following[WINDOW_BEATS:] - carries
-        for candidates in range(1, limit + 1):
-            low = self.tables.early_low[candidates]
-            high = self.tables.early_high[candidates]
-            assert np.all((self.lags - low <= carries[-1]) | (low > high))
-            best = range_max(gain, np.maximum(self.lags - high, 0), self.lags - low)
+        for kind in self.tables.kinds_within(limit):
+            low = self.tables.early_low[kind]
+            high = self.tables.early_high[kind]
+            best = range_max(gain, np.minimum(np.maximum(self.lags - high, 0), carries[-1]),
+                             np.minimum(self.lags - low, carries[-1]))
             value = np.maximum(value, np.where(best > NONE, self.lags + best, NONE))
-        return value
+        return self.checked(value)
 
     def last(self, tail, limit):
         """Last block before a fixed tail of cycles."""
         value = self.tables.longest[limit].max(axis=1)
-        for candidates in range(1, limit + 1):
-            value = np.maximum(value, np.where(self.tables.early_high[candidates]
-                                               >= self.tables.early_low[candidates],
-                                               self.tables.early_high[candidates], NONE))
-        return np.where(value > NONE, value + tail, NONE)
+        for kind in self.tables.kinds_within(limit):
+            value = np.maximum(value, np.where(self.tables.early_high[kind] >= self.tables.early_low[kind],
+                                               self.tables.early_high[kind], NONE))
+        return self.checked(np.where(value > NONE, value + tail, NONE))
 
     def row(self, row, following=None, tail=0):
         """Values at every block of one row; following is the value at the next row's start."""
@@ -388,10 +436,11 @@ class Worst:
         """The outcome that reaches the value, for the trace."""
         limit = candidate_limit(self.config, row, column)
         best = None
-        for candidates in range(1, limit + 1):
+        table_lag = min(lag, LAG_LIMIT)
+        for kind in self.tables.kinds_within(limit):
             options = [(before, token, next_lag) for before, token, next_lag
-                       in self.tables.paced[lag, candidates]]
-            early = self.tables.early[lag, candidates]
+                       in self.tables.paced[table_lag, kind]]
+            early = self.tables.early[table_lag, kind]
             if early and early[0] <= early[1]:
                 for token in range(early[0], early[1] + 1):
                     options.append((None, token, lag - token + STRIP_BEATS))
@@ -400,25 +449,25 @@ class Worst:
                     value, state = token + tail, None
                 elif at_row_end:
                     carry = 0 if before is not None else lag - token
-                    value, state = token + following[WINDOW_BEATS + carry], WINDOW_BEATS + carry
+                    value, state = token + self.extend(following, WINDOW_BEATS + carry), WINDOW_BEATS + carry
                 else:
-                    value, state = token + following[next_lag], next_lag
+                    value, state = token + self.extend(following, next_lag), next_lag
                 if best is None or value > best[0]:
-                    best = (value, candidates, before, token, state)
+                    best = (value, kind, before, token, state)
         return best
 
 
 def trace_row(worst, row, lag, following, tail):
-    """Blocks of one row along a worst path: (candidates, rows before catching up, cycles, lag)."""
+    """Blocks of one row along a worst path: (kind, rows before catching up, cycles, lag)."""
     values = worst.row(row, following, tail)
     blocks = []
     columns = worst.config.columns
     for column in range(columns):
         at_end = column == columns - 1
         after = following if at_end else values[column + 1]
-        value, candidates, before, token, state = worst.choose(row, column, lag, after, at_end, tail)
-        assert value == values[column][lag]
-        blocks.append((candidates, before, token, lag))
+        value, kind, before, token, state = worst.choose(row, column, lag, after, at_end, tail)
+        assert lag > LAG_LIMIT or value == values[column][lag]
+        blocks.append((kind, before, token, lag))
         if state is None:
             break
         lag = state
@@ -465,6 +514,9 @@ class Bound:
         # A block's neighborhood and the output credit are both back before the next token
         assert fetch_margin(config) >= 0
         assert shortest_block() > max(fetch_cycles(config), RECORD_LATENCY)
+        if tables.revision == 2:
+            assert LONE_TOKEN >= fetch_cycles(config)
+            assert QUEUE_ENTRIES * LONE_TOKEN > RECORD_LATENCY
 
         self.inner = self.tables.inner_lag()
         self.carry = self.tables.carry(self.inner, candidate_limit(config, 1, config.columns - 1))
@@ -493,13 +545,18 @@ class Bound:
         return rows
 
 
+def shortest(kind):
+    candidates, late = kind
+    return SETUP_CYCLES + late + ROWS_PER_CANDIDATE * candidates if candidates else LONE_TOKEN
+
+
 def describe_row(blocks):
-    setup = SETUP_CYCLES * len(blocks)
-    reads = sum(ROWS_PER_CANDIDATE * candidates for candidates, _, _, _ in blocks)
-    first_wait = blocks[0][2] - SETUP_CYCLES - ROWS_PER_CANDIDATE * blocks[0][0]
-    waits = [token - SETUP_CYCLES - ROWS_PER_CANDIDATE * candidates
-             for candidates, _, token, _ in blocks[1:]]
-    return setup, reads, first_wait, waits
+    setup = sum(shortest((0, 0)) if kind[0] == 0 else SETUP_CYCLES for kind, _, _, _ in blocks)
+    reads = sum(ROWS_PER_CANDIDATE * kind[0] for kind, _, _, _ in blocks)
+    late = sum(kind[1] for kind, _, _, _ in blocks)
+    first_wait = blocks[0][2] - shortest(blocks[0][0])
+    waits = [token - shortest(kind) for kind, _, token, _ in blocks[1:]]
+    return setup, reads, late, first_wait, waits
 
 
 def describe_release(release, candidates):
@@ -511,16 +568,20 @@ def describe_release(release, candidates):
     return first, release.free(candidates, rows - 1), reads
 
 
+REVISION_TITLES = {1: "base revision (revision 3 has the same timing)",
+                   2: "second revision, which tests only candidates inside the window"}
+
+
 def report_bound(bound, release):
     config = bound.config
-    print(f"Upper bound, {config.columns} x {config.rows} blocks, phase 0 to 15, base revision"
-          f" (revision 3 has the same timing)")
+    revision = bound.tables.revision
+    print(f"Upper bound, {config.columns} x {config.rows} blocks, phase 0 to 15, {REVISION_TITLES[revision]}")
     print()
 
-    setup, reads, first_wait, waits = describe_row(bound.row_blocks)
+    setup, reads, late, first_wait, waits = describe_row(bound.row_blocks)
     counts = {}
-    for candidates, _, _, _ in bound.row_blocks:
-        counts[candidates] = counts.get(candidates, 0) + 1
+    for kind, _, _, _ in bound.row_blocks:
+        counts[kind[0]] = counts.get(kind[0], 0) + 1
     steady = [lag for _, _, _, lag in bound.row_blocks[1:]]
     first_row, last_free, holding = describe_release(release, CANDIDATES)
     newest = f"rows {WINDOW_Y_LAST} to {WINDOW_Y_LAST + ROWS_PER_CANDIDATE - 1} of strip {HIGHEST_STRIP}"
@@ -528,7 +589,10 @@ def report_bound(bound, release):
     print(f"  setup          {SETUP_CYCLES} cycles a block, never stalls: {setup} cycles")
     print(f"  row reads      {ROWS_PER_CANDIDATE} a candidate, blocks of "
           + ", ".join(f"{counts[n]} x {n}" for n in sorted(counts)) + f" candidates: {reads} cycles")
-    print(f"  row start      block 0 ({bound.row_blocks[0][0]} candidates) waits {first_wait} cycles:"
+    if revision == 2:
+        print(f"  late start     {late} cycles: the first slot inside the window in pair k starts k cycles"
+              f" late, and a block with no slot inside sends its token in cycle {LONE_TOKEN}")
+    print(f"  row start      block 0 ({bound.row_blocks[0][0][0]} candidates) waits {first_wait} cycles:"
           f" {WINDOW_BEATS} beats of prefill and {bound.row_carry} left from the row before,"
           f" candidate 0 reads window {newest}")
     print(f"  strip fill     blocks 1 to {config.columns - 1} wait {sum(waits)} cycles, at most"
@@ -539,19 +603,29 @@ def report_bound(bound, release):
     print(f"  fetch          waits only at the frame start: block (0, 0) takes its neighborhood in"
           f" cycle {bound.setup}, and later the ring holds {fetch_margin(config)} records more than a"
           f" fetch needs")
-    print(f"  output credit  never waits: tokens are at least {shortest_block()} cycles apart and a"
-          f" record is taken {RECORD_LATENCY} cycles after its token")
+    if revision == 2:
+        print(f"  output credit  never waits: tokens are at least {LONE_TOKEN} cycles apart, the queue"
+              f" holds {QUEUE_ENTRIES} records, and a record is taken {RECORD_LATENCY} cycles after its token")
+    else:
+        print(f"  output credit  never waits: tokens are at least {shortest_block()} cycles apart and a"
+              f" record is taken {RECORD_LATENCY} cycles after its token")
     print()
 
     rows = bound.frame_rows()
     totals = [sum(token for _, _, token, _ in blocks) for blocks in rows]
     inner = totals[1:-1]
-    print(f"Interior row, previous row's last token to its own: {bound.row} cycles"
+    after = "a row" if revision != 2 else "a row whose blocks all test a candidate"
+    print(f"Interior row, previous row's last token to its own: {bound.row} cycles after {after}"
           f" ({bound.row_clean} after a row that leaves no beat behind), limit {ROW_LIMIT}")
+    if revision == 2:
+        print(f"  a row that starts c beats of the row before behind takes at most {bound.row_clean} + c"
+              f" cycles; after rows whose blocks test nothing, c is up to the beats of those rows")
     print(f"Frame, cycle 0 to the take of its last record: {bound.frame} cycles, limit {FRAME_LIMIT}")
     print(f"  block (0, 0) takes its neighborhood in cycle {bound.setup} with {bound.start_lag} beats"
           f" of prefill to come, and along the worst path rows 1 to {config.rows - 2} take"
           f" {min(inner)} to {max(inner)} cycles, row 0 {totals[0]} and row {config.rows - 1} {totals[-1]}")
+    print(f"Values grow by at most {bound.worst.steepest} cycle(s) a beat of lag (the extension beyond"
+          f" {LAG_LIMIT} beats takes one)")
     return [("row", bound.row, ROW_LIMIT), ("frame", bound.frame, FRAME_LIMIT)]
 
 
@@ -631,21 +705,44 @@ def still_tail(records, config, columns=12):
     return records
 
 
+def skipped_rows(config):
+    """Block rows 0 to 2 at the ends of the range and small vectors below, so that in the second
+    revision rows 0 and 1 test no candidate and run ahead of the fill, and row 2 waits while the
+    streams catch up."""
+    def vector(row, column):
+        if row <= 2:
+            return (511 - column % 8, -512 + column % 8) if (row + column) % 2 else (-512 + column % 8, 511)
+        return (column % 5 - 2, row % 3 - 1)
+
+    return field_records(config, vector)
+
+
 def fields(seeds):
-    """Name, revision and builder of every field that is run through the model."""
+    """Name, revision, builder, phase and whether each interior row is held to the row bound, of
+    every field that is run through the model."""
     listed = [
-        ("late", 1, late_field),
-        ("late, rows swapped", 1, lambda config: late_field(config, flip=True)),
-        ("late, revision 3", 3, late_field),
-        ("late, still tail", 1, lambda config: still_tail(late_field(config), config)),
-        ("spread", 1, spread_field),
-        ("spread, still tail", 1, lambda config: still_tail(spread_field(config), config)),
+        ("late", 1, late_field, 8, True),
+        ("late, rows swapped", 1, lambda config: late_field(config, flip=True), 8, True),
+        ("late, revision 3", 3, late_field, 8, True),
+        ("late, still tail", 1, lambda config: still_tail(late_field(config), config), 8, True),
+        ("spread", 1, spread_field, 8, True),
+        ("spread, still tail", 1, lambda config: still_tail(spread_field(config), config), 8, True),
+    ]
+    for name, phase in WINDOW_FIELDS.items():
+        for revision in (1, 2, 3):
+            listed.append((f"{name}, revision {revision}", revision,
+                           lambda config, name=name: window_field(config, name, 1), phase, True))
+    listed += [
+        ("late, revision 2", 2, late_field, 8, True),
+        ("spread, revision 2", 2, spread_field, 8, True),
+        ("skipped rows, revision 2", 2, skipped_rows, 8, False),
     ]
     for seed in seeds:
         listed += [
-            (f"alternating, seed {seed}", 1, lambda config, seed=seed: alternating_field(config, seed)),
-            (f"alternating 153, seed {seed}", 1, lambda config, seed=seed: alternating_field(config, seed, 153)),
-            (f"saturated, seed {seed}", 1, lambda config, seed=seed: saturated_field(config, seed)),
+            (f"alternating, seed {seed}", 1, lambda config, seed=seed: alternating_field(config, seed), 8, True),
+            (f"alternating 152, seed {seed}", 1,
+             lambda config, seed=seed: alternating_field(config, seed, 152), 8, True),
+            (f"saturated, seed {seed}", 1, lambda config, seed=seed: saturated_field(config, seed), 8, True),
         ]
     return listed
 
@@ -675,49 +772,71 @@ def model_rows(config, records, revision=1):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2], help="seeds of the saturated and alternating fields")
+    parser.add_argument("--revisions", type=int, nargs="+", choices=(1, 2), default=[1, 2],
+                        help="revisions to derive; the third has the timing of the first")
     parser.add_argument("--frame-fields", nargs="*",
                         help="fields also run as a whole 96-row frame (slow); by default the one"
-                             " with the longest row in the 4-row frames")
+                             " with the longest row in the 4-row frames of each revision")
     parser.add_argument("--samples", type=int, default=20000, help="random blocks that check the release search")
     args = parser.parse_args()
     over = []
+    checks = []
 
     config = Config(columns=170, rows=96, phase=8)
-    release = Release(config)
-    misses = release_samples(release, config, args.samples)
-    if misses:
-        over.append(f"release: {misses} of {args.samples} random blocks let in less than the search found")
-    tables = Tables(release)
-    bound = Bound(config, tables)
-    checks = report_bound(bound, release)
+    short = Config(columns=170, rows=4, phase=8)
+    bounds = {}
+    for revision in args.revisions:
+        release = Release(config, turns=revision != 2)
+        misses = release_samples(release, config, args.samples)
+        if misses:
+            over.append(f"release, revision {revision}: {misses} of {args.samples} random blocks let in less"
+                        f" than the search found")
+        tables = Tables(release, revision)
+        bound = Bound(config, tables)
+        if revision != args.revisions[0]:
+            print()
+        checks += [(f"{name}, revision {revision}", value, limit) for name, value, limit in report_bound(bound, release)]
+        short_bound = Bound(short, tables)
+        for each in (bound, short_bound):
+            if each.worst.steepest > 1:
+                over.append(f"revision {revision}: a value grows by {each.worst.steepest} cycles a beat of lag")
+        bounds[revision] = (bound, short_bound)
+    bounds.setdefault(3, bounds.get(1))
 
     # model, 4-row frames
-    short = Config(columns=170, rows=4, phase=8)
-    short_bound = Bound(short, tables)
     print()
-    print(f"Reference model, {short.columns} x {short.rows} frames, bound {short_bound.row} cycles an"
-          f" interior row and {short_bound.frame} a frame")
-    print(f"{'field':24s}  {'row 1':>6s}  {'row 2':>6s}  {'frame':>7s}")
-    longest = None
-    for name, revision, build in fields(args.seeds):
-        rows, frame_cycles = model_rows(short, build(short), revision)
-        print(f"{name:24s}  {rows[0]:6d}  {rows[1]:6d}  {frame_cycles:7d}")
-        if max(rows) > short_bound.row:
+    print(f"Reference model, {short.columns} x {short.rows} frames; bounds of an interior row and a frame: "
+          + ", ".join(f"revision {revision} {pair[1].row} and {pair[1].frame}"
+                      for revision, pair in sorted(bounds.items()) if pair))
+    print(f"{'field':26s}  {'row 1':>6s}  {'row 2':>6s}  {'frame':>7s}")
+    longest = {}
+    for name, revision, build, phase, rows_held in fields(args.seeds):
+        if bounds.get(revision) is None:
+            continue
+        _, short_bound = bounds[revision]
+        field_config = Config(columns=short.columns, rows=short.rows, phase=phase)
+        rows, frame_cycles = model_rows(field_config, build(field_config), revision)
+        note = "" if rows_held else "  (rows after rows that test nothing: frame only)"
+        print(f"{name:26s}  {rows[0]:6d}  {rows[1]:6d}  {frame_cycles:7d}{note}")
+        if rows_held and max(rows) > short_bound.row:
             over.append(f"{name}: row of {max(rows)} cycles, bound {short_bound.row}")
         if frame_cycles > short_bound.frame:
             over.append(f"{name}: 4-row frame of {frame_cycles} cycles, bound {short_bound.frame}")
-        if longest is None or max(rows) > longest[1]:
-            longest = (name, max(rows))
+        kept = longest.get(revision)
+        if rows_held and (kept is None or max(rows) > kept[1]):
+            longest[revision] = (name, max(rows))
 
     # model, whole frames
-    chosen = args.frame_fields if args.frame_fields is not None else [longest[0]]
-    for name, revision, build in fields(args.seeds):
-        if name not in chosen:
+    chosen = args.frame_fields if args.frame_fields is not None else [name for name, _ in longest.values()]
+    for name, revision, build, phase, rows_held in fields(args.seeds):
+        if name not in chosen or bounds.get(revision) is None:
             continue
-        rows, frame_cycles = model_rows(config, build(config), revision)
+        bound, _ = bounds[revision]
+        field_config = Config(columns=config.columns, rows=config.rows, phase=phase)
+        rows, frame_cycles = model_rows(field_config, build(field_config), revision)
         print(f"{name}, {config.columns} x {config.rows} frame: {frame_cycles} cycles, interior rows"
               f" {min(rows)} to {max(rows)}, bound {bound.frame} and {bound.row}")
-        if max(rows) > bound.row:
+        if rows_held and max(rows) > bound.row:
             over.append(f"{name}: row of {max(rows)} cycles, bound {bound.row}")
         if frame_cycles > bound.frame:
             over.append(f"{name}: frame of {frame_cycles} cycles, bound {bound.frame}")

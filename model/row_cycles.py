@@ -32,6 +32,16 @@ END_SPREAD = 8
 # the saturated and alternating fields, and the worst field that model/row_bound.py derives
 END_FIELDS = ("saturated", "alternating", "late")
 
+# fields of vectors whose reads all stay inside the window, in the arrangement of the late field: the
+# phase that each is played at, and the vectors of even and odd block rows before v is added
+WINDOW_FIELDS = {"window_a": 8, "window_b": 0, "window_a_top": 8, "window_b_top": 0}
+WINDOW_VECTORS = {
+    "window_a": ((-60, -51), (60, 49)),
+    "window_b": ((84, 76), (-84, -76)),
+    "window_a_top": ((-60, -51), (60, 52)),
+    "window_b_top": ((84, 77), (-84, -77)),
+}
+
 # generous cycles a row for the model's first try; it runs longer if a record is still missing
 ROW_CYCLES_BOUND = 17000
 
@@ -89,20 +99,49 @@ def saturated_field(config, seed):
     return records
 
 
-def alternating_field(config, seed):
+def alternating_field(config, seed, vertical=None):
     """vx = vy = 511 - d in even block rows and -512 + d in odd ones, with d = 3 (c mod 3) + (r mod 3),
-    so every interior neighborhood holds nine vectors of both signs. Random errors, none weak."""
+    so every interior neighborhood holds nine vectors of both signs. With vertical, vy is that value
+    in even rows and its negative in odd ones. Random errors, none weak."""
     rng = np.random.default_rng(seed)
     records = []
     for row in range(config.rows):
         for column in range(config.columns):
             offset = 3 * (column % 3) + row % 3
             value = 511 - offset if row % 2 == 0 else -512 + offset
-            records.append(vector_record(value, value, int(rng.integers(0, 1024)), int(row == 0 and column == 0)))
+            vy = value if vertical is None else (vertical if row % 2 == 0 else -vertical)
+            records.append(vector_record(value, vy, int(rng.integers(0, 1024)), int(row == 0 and column == 0)))
+    return records
+
+
+def window_field(config, name, seed):
+    """Vectors of about 15 (window_a, phase 8) or 21 pixels a frame (window_b, phase 0) whose reads
+    of every candidate lie inside the window in all three frames, with v = (c mod 3) + 3 ((r / 2) mod 2)
+    in quarter pixels added to the horizontal component, away from zero:
+
+    - window_a: (-60 - v, -51) in even block rows and (60 + v, 49) in odd ones;
+    - window_b: (84 + v, 76) in even block rows and (-84 - v, -76) in odd ones.
+
+    The first candidate of a block in a waiting row reads rows 39 to 47 of a frame's newest strip, and
+    the block's last candidate that reads that frame's oldest strip starts at window row 1. In the
+    _top variants the vertical components 52 and 77 move that read to window row 0, which the first
+    and third revisions turn and the second does not. Random errors, none weak."""
+    assert config.phase == WINDOW_FIELDS[name], f"{name} is played at phase {WINDOW_FIELDS[name]}"
+    rng = np.random.default_rng(seed)
+    records = []
+    for row in range(config.rows):
+        for column in range(config.columns):
+            v = column % 3 + 3 * ((row // 2) % 2)
+            vx, vy = WINDOW_VECTORS[name][row % 2]
+            vector = (vx + v if vx > 0 else vx - v, vy)
+            assert inside(vector, config.phase)
+            records.append(vector_record(*vector, int(rng.integers(0, 1024)), int(row == 0 and column == 0)))
     return records
 
 
 def end_field(config, name, seed):
+    if name in WINDOW_FIELDS:
+        return window_field(config, name, seed)
     if name == "late":
         # model/row_bound.py reads this module's fields, so its own is taken here
         from model.row_bound import late_field
@@ -152,11 +191,13 @@ def main():
                         help="shares of vectors over the whole 10-bit range")
     parser.add_argument("--end-fields", nargs="*", choices=END_FIELDS, default=list(END_FIELDS),
                         help="far-vector fields at the ends of the 10-bit range, and the worst one")
+    parser.add_argument("--window-fields", nargs="*", choices=list(WINDOW_FIELDS), default=list(WINDOW_FIELDS),
+                        help="fields of vectors inside the window in the late field's arrangement")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1])
     parser.add_argument("--revisions", type=int, nargs="+", choices=ALL_REVISIONS, default=list(REVISIONS))
     parser.add_argument("--frame", metavar="FIELD",
-                        help="measure a whole 170 x 96 frame instead: saturated, alternating, or a share of "
-                             "the vectors over the whole range")
+                        help="measure a whole 170 x 96 frame instead: a far-vector or window field, or a share"
+                             " of the vectors over the whole range")
     parser.add_argument("--row-limit", type=int, default=ROW_LIMIT)
     parser.add_argument("--frame-limit", type=int, default=FRAME_LIMIT)
     args = parser.parse_args()
@@ -168,19 +209,20 @@ def main():
 
     # whole frame, cycle 0 to the take of its last record
     if args.frame is not None:
-        config = Config(columns=170, rows=96, phase=8)
-        if args.frame in END_FIELDS:
-            title = f"the {args.frame} field"
+        config = Config(columns=170, rows=96, phase=WINDOW_FIELDS.get(args.frame, 8))
+        if args.frame in END_FIELDS or args.frame in WINDOW_FIELDS:
+            title = f"the {args.frame} field at phase {config.phase}"
         else:
             try:
                 share = float(args.frame)
             except ValueError:
-                parser.error(f"--frame takes {', '.join(END_FIELDS)} or a share, not {args.frame}")
+                parser.error(f"--frame takes {', '.join(END_FIELDS + tuple(WINDOW_FIELDS))} or a share,"
+                             f" not {args.frame}")
             title = f"{share:.0%} of the vectors over the whole range"
         print(f"170 x 96 frame, {title}")
         print("seed  revision  frame cycles  worst interior row")
         for seed in args.seeds:
-            if args.frame in END_FIELDS:
+            if args.frame in END_FIELDS or args.frame in WINDOW_FIELDS:
                 records = end_field(config, args.frame, seed)
             else:
                 records = range_field(config, share, seed)
@@ -240,6 +282,22 @@ def main():
                 cells = []
                 for revision in args.revisions:
                     rows = interior_rows(config, takes(config, records, revision))
+                    cells.append(" ".join(str(cycles) for cycles in rows).ljust(14))
+                    for row, cycles in enumerate(rows, 1):
+                        judge(f"row {row}, {name} field, seed {seed}, revision {revision}", cycles, args.row_limit)
+                print((f"{name:15s}  {seed:4d}  " + "  ".join(cells)).rstrip())
+
+        # vectors inside the window
+        print()
+        print(f"Window fields, cycles of interior rows 1 to {config.rows - 2}")
+        print(f"field            seed  {columns}".rstrip())
+        for name in args.window_fields:
+            window_config = Config(columns=config.columns, rows=config.rows, phase=WINDOW_FIELDS[name])
+            for seed in args.seeds:
+                records = window_field(window_config, name, seed)
+                cells = []
+                for revision in args.revisions:
+                    rows = interior_rows(window_config, takes(window_config, records, revision))
                     cells.append(" ".join(str(cycles) for cycles in rows).ljust(14))
                     for row, cycles in enumerate(rows, 1):
                         judge(f"row {row}, {name} field, seed {seed}, revision {revision}", cycles, args.row_limit)
