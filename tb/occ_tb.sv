@@ -19,10 +19,14 @@ module occ_tb;
   localparam logic [31:0] NOT_COUNTED = 32'hFFFF_FFFF;
   localparam int MANIFEST_HEADER = 25;
   localparam int PAN_FIGURES = 4;
-  localparam int FAR_FIGURES = 6;
+  localparam int FAR_FIGURES = 14;
   localparam int FIELD_SATURATED = 2;
   localparam int FIELD_ALTERNATING = 3;
   localparam int FIELD_LATE = 4;
+  localparam int FIELD_WINDOW_A = 5;
+  localparam int FIELD_WINDOW_B = 6;
+  localparam int FIELD_WINDOW_A_TOP = 7;
+  localparam int FIELD_WINDOW_B_TOP = 8;
   localparam int FRAME_ROWS = 128;
 
   localparam int PICTURE_DEPTH = 1 << 16;
@@ -381,8 +385,13 @@ module occ_tb;
       "workload": begin
         if ($test$plusargs("first_case_only")) return "";
         if (index == 0) return "far_fields";
+        if (index == 1) return "window_fields";
       end
       "frame_saturated": if (index == 0) return "frame_alternating";
+      "frame_window_a": begin
+        if (index == 0) return "frame_window_b";
+        if (index == 1) return "frame_window_b_top";
+      end
       "frame_edges": if (index == 0) return "credit_wait";
       "neighbors": if (index == 0) return "margins";
       "long_frames": begin
@@ -887,6 +896,10 @@ module occ_tb;
       FIELD_SATURATED: return "row_cycles_saturated";
       FIELD_ALTERNATING: return "row_cycles_alternating";
       FIELD_LATE: return "row_cycles_late";
+      FIELD_WINDOW_A: return $sformatf("row_cycles_window_a_row%0d", code[7:0]);
+      FIELD_WINDOW_B: return $sformatf("row_cycles_window_b_row%0d", code[7:0]);
+      FIELD_WINDOW_A_TOP: return $sformatf("row_cycles_window_a_top_row%0d", code[7:0]);
+      FIELD_WINDOW_B_TOP: return $sformatf("row_cycles_window_b_top_row%0d", code[7:0]);
       default: return $sformatf("row_cycles_far%0d", code[7:0]);
     endcase
   endfunction

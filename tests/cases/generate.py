@@ -6,7 +6,7 @@ import os
 import shutil
 import sys
 import zlib
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -15,7 +15,7 @@ sys.path.insert(0, ROOT)
 
 from model.occ_model import (NEIGHBOR_ORDER, Config, block_neighborhood, build_candidates,  # noqa: E402
                              record_vector, run, unpack_record, vector_record)
-from model.row_cycles import end_field  # noqa: E402
+from model.row_cycles import WINDOW_FIELDS, end_field, window_field  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CANDIDATES = 8
@@ -66,6 +66,10 @@ FIELD_RANGE = 1
 FIELD_SATURATED = 2
 FIELD_ALTERNATING = 3
 FIELD_LATE = 4
+FIELD_WINDOW_A = 5
+FIELD_WINDOW_B = 6
+FIELD_WINDOW_A_TOP = 7
+FIELD_WINDOW_B_TOP = 8
 STEADY = 1
 LIMITS = {
     "pictures": 1 << 16,
@@ -100,6 +104,10 @@ NEAR_REACH = 12
 END_FIELDS = (("saturated", FIELD_SATURATED), ("alternating", FIELD_ALTERNATING),
               ("late", FIELD_LATE))
 END_SEED = 1
+
+# fields whose reads all lie inside the window, each at its own phase
+WINDOW_CODES = (("window_a", FIELD_WINDOW_A), ("window_b", FIELD_WINDOW_B), ("window_a_top", FIELD_WINDOW_A_TOP),
+                ("window_b_top", FIELD_WINDOW_B_TOP))
 
 # whole frames of the fields at the ends of the range, on pictures that repeat one block row of a
 # scene
@@ -1327,19 +1335,60 @@ def build_far_fields(case):
         case.far_figures.append((code, first, last))
 
 
+def build_window_fields(case):
+    """The window fields, one frame each at its own phase, on full-width frames of four block
+    rows with every input offered and the output always ready. The workload run plays this case
+    after far_fields, and rows 1 and 2 of each frame enter the run's worst row."""
+    scene = far_scene(case, 4)
+    frames = []
+    for name, _ in WINDOW_CODES:
+        config = replace(scene.config, phase=WINDOW_FIELDS[name])
+        records = window_field(config, name, END_SEED)
+        assert all(inside(record_vector(record), config.phase) for record in records), \
+            f"{case.name}: {name} has a vector outside the window"
+        frames.append(Frame(config, scene.pictures, records))
+    configs = [frame.config for frame in frames]
+    case.start(configs[0])
+    fill, vec = case.program(frames)
+    sim = case.complete(configs, fill, vec)
+    for frame in range(1, len(frames)):
+        case.config_writes_for(0, sim, frame, configs[frame])
+
+    stop = last_take(sim) + 40
+    case.event(0, stop, EV_WRITE, CONTROL, 0)
+    cycles = stop + 100
+    case.status(0, cycles + 20, len(frames), False, count=8)
+    case.add(sim, cycles, exact=stop, end=cycles + 120, kind=2)
+
+    # takes of the last records of each interior row and the row before it
+    for frame, (_, code) in enumerate(WINDOW_CODES):
+        for row in range(1, configs[frame].rows - 1):
+            first, _ = sim.record_at(frame, row - 1, 169)
+            last, _ = sim.record_at(frame, row, 169)
+            case.far_figures.append(((code << 8) | row, first, last))
+
+
 def build_end_frame(case, name):
-    """A whole frame of 170 x 96 blocks of a field at the ends of the range, with every input offered
-    and the output always ready, at the reset values of the registers. The pictures repeat one block
-    row of a scene downwards, which the bench expands as the model does, so that the frame fits its
-    picture memory."""
+    """A whole frame of 170 x 96 blocks of a field at the ends of the range or of a window field, with
+    every input offered and the output always ready, at the reset values of the registers apart from
+    a window field's phase. The pictures repeat one block row of a scene downwards, which the bench
+    expands as the model does, so that the frame fits its picture memory."""
     scene = far_scene(case, TILE_BLOCK_ROWS)
     for picture in scene.pictures.values():
         case.tile_rows[picture] = 8 * TILE_BLOCK_ROWS
-    config = END_FRAME_CONFIG
-    frame = Frame(config, scene.pictures, end_field(config, name, END_SEED))
+    # The window fields take up to 18,665 cycles a row, so the model's first try runs longer for them
+    if name in WINDOW_FIELDS:
+        config = replace(END_FRAME_CONFIG, phase=WINDOW_FIELDS[name])
+        records = window_field(config, name, END_SEED)
+        row_cycles = 20000
+    else:
+        config = END_FRAME_CONFIG
+        records = end_field(config, name, END_SEED)
+        row_cycles = ROW_BUDGET + 700
+    frame = Frame(config, scene.pictures, records)
     case.start(config)
     fill, vec = case.program([frame])
-    sim = case.complete([config], fill, vec, cycles=2000 + config.rows * (ROW_BUDGET + 700))
+    sim = case.complete([config], fill, vec, cycles=2000 + config.rows * row_cycles)
     case.add(sim, last_take(sim) + 20, steady=True)
 
 
@@ -2493,6 +2542,10 @@ RUNS = {
     "far_fields": (build_far_fields, None),
     "frame_saturated": (build_end_frame, "saturated"),
     "frame_alternating": (build_end_frame, "alternating"),
+    "window_fields": (build_window_fields, None),
+    "frame_window_a": (build_end_frame, "window_a"),
+    "frame_window_b": (build_end_frame, "window_b"),
+    "frame_window_b_top": (build_end_frame, "window_b_top"),
     "credit_wait": (build_credit_wait, None),
 }
 
