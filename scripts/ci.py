@@ -11,6 +11,8 @@ STEPS = [
     ("function of the second revision", "rev2_function"),
     ("function of the third revision", "rev3_function"),
     ("whole far-vector frames of the three revisions", "frame_cycles"),
+    ("whole window-field frames of the three revisions, failing only as listed", "frame_cycles_window"),
+    ("listed-miss verdict on passing frames", "frame_cycles_window_case"),
     ("place", "place"),
     ("equivalence", "equivalence"),
     ("early sign-off", "early_place"),
