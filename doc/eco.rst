@@ -326,20 +326,32 @@ Vectors over the range First revision         Second revision
 100%                   14,130 to 14,287       8,382 to 9,340
 =====================  =====================  =====================
 
-The second revision never takes longer than the first: a block starts ``d``
-cycles late only when it skips at least ``2d`` slots, which saves ``18d``
-cycles. Every row of both revisions on these fields stays within the
-``row_cycles`` goal of 14,843. On the far-vector fields at the ends of the
-range (specification, "Throughput") the second revision skips every
-candidate and takes 1,530 cycles a row and 147,071 a frame, while the first
-revision misses the goal on the worst of them, the late field, at 18,665
-cycles a row and 1,785,734 a frame, so on such fields the first and third
-revisions take longer than 1/60 s a frame. In a
-whole frame the row of the second revision after a row whose blocks all
-skip can take longer than the goal, because the fill streams still bring
-8,496 beats a row: in the 96-row frame with every vector anywhere in the
-range (seed 1) block row 43 takes 1,530 cycles and row 44 17,351, and the
-frame 815,051, about 8,490 a row.
+On these fields a block starts ``d`` cycles late only when it skips at least
+``2d`` slots, which saves ``18d`` cycles, and every row of both revisions
+stays within the ``row_cycles`` goal of 14,843. On the far-vector fields at
+the ends of the range (specification, "Throughput") the second revision
+skips every candidate and takes 1,530 cycles a row and 147,071 a frame.
+
+The second revision tests every candidate whose reads stay inside the
+window, so it waits like the first where the block before holds the new
+strip back, and it turns no strip after a read at window row 0. On the
+window fields of vectors of 15 to 21 pixels it takes 18,665 cycles a row
+(``window_a`` and ``window_b``, as the first revision) and 18,834
+(``window_a_top`` and ``window_b_top``, which the first revision turns and
+takes in 13,933). ``model/row_bound.py`` derives 18,834 cycles a row after a
+row that leaves no beat behind and 1,801,958 a frame for the second
+revision, so it misses the goal and can take longer than 1/60 s a frame,
+as the first and third revisions can (signoff/pending,
+``occ_eco:goals:bench_row_cycles``).
+
+A row of the second revision after a row whose blocks all skip can also take
+longer than the goal, because the fill streams still bring 8,496 beats a
+row while such blocks take 9 cycles each. In the 96-row frame with every
+vector anywhere in the range (seed 1) block row 43 takes 1,530 cycles and
+row 44 17,351, and the frame 815,051, about 8,490 a row. None of the
+workload run's fields has a row after a row whose blocks all skip, so the
+row figure that sign-off judges does not cover such rows, and the frame
+keeps its share.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
