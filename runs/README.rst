@@ -444,6 +444,24 @@ figure on a path through a macro is an estimate.
      - 941
      - 0 (kit deck)
      - 475,909
+   * - :doc:`r51_window_field_bounds`
+     - 09b2a1e
+     - reference model only: the window fields miss the row limit in every revision (18,665, and 18,834 in the second), bounds of the second revision, and a turn set by the last read, which leaves the spread field at 17,267
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r52_release_1_3_3`
+     - 8d23760
+     - release run of 1.3.3, the layouts of r50 with the window fields in the bench; all three revisions SIGNOFF OPEN on the die area and bench_row_cycles (18,665, 18,834 and 18,665); every own check passes
+     - +0.053
+     - 0.0
+     - +0.102
+     - 936
+     - 0 (kit deck)
+     - 475,909
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

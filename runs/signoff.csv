@@ -10,6 +10,14 @@ occ,bench_row_cycles_pan_left,13912
 occ,bench_row_cycles_pan_right,13818
 occ,bench_row_cycles_saturated,14151
 occ,bench_row_cycles_scene,13770
+occ,bench_row_cycles_window_a_row1,13915
+occ,bench_row_cycles_window_a_row2,18665
+occ,bench_row_cycles_window_a_top_row1,13915
+occ,bench_row_cycles_window_a_top_row2,13933
+occ,bench_row_cycles_window_b_row1,18665
+occ,bench_row_cycles_window_b_row2,18665
+occ,bench_row_cycles_window_b_top_row1,13933
+occ,bench_row_cycles_window_b_top_row2,13933
 occ,cell_area_um2,475909
 occ,core_area_um2,2.95632e+06
 occ,die_area_um2,3.03048e+06
@@ -25,7 +33,7 @@ occ,synth_cells,28843
 occ,timed_endpoints,29329
 occ,wire_length_um,2.50176e+06
 occ_eco,bench_cycles,35213
-occ_eco,bench_row_cycles,13770
+occ_eco,bench_row_cycles,18834
 occ_eco,bench_row_cycles_alternating,1530
 occ_eco,bench_row_cycles_far100,10986
 occ_eco,bench_row_cycles_far30,9888
@@ -35,6 +43,14 @@ occ_eco,bench_row_cycles_pan_left,13912
 occ_eco,bench_row_cycles_pan_right,13818
 occ_eco,bench_row_cycles_saturated,1530
 occ_eco,bench_row_cycles_scene,13770
+occ_eco,bench_row_cycles_window_a_row1,13915
+occ_eco,bench_row_cycles_window_a_row2,18665
+occ_eco,bench_row_cycles_window_a_top_row1,13915
+occ_eco,bench_row_cycles_window_a_top_row2,18834
+occ_eco,bench_row_cycles_window_b_row1,18665
+occ_eco,bench_row_cycles_window_b_row2,18665
+occ_eco,bench_row_cycles_window_b_top_row1,18834
+occ_eco,bench_row_cycles_window_b_top_row2,18834
 occ_eco,cell_area_um2,474305
 occ_eco,core_area_um2,2.95632e+06
 occ_eco,die_area_um2,3.03048e+06
@@ -61,6 +77,14 @@ occ_metal,bench_row_cycles_pan_left,13912
 occ_metal,bench_row_cycles_pan_right,13818
 occ_metal,bench_row_cycles_saturated,14151
 occ_metal,bench_row_cycles_scene,13770
+occ_metal,bench_row_cycles_window_a_row1,13915
+occ_metal,bench_row_cycles_window_a_row2,18665
+occ_metal,bench_row_cycles_window_a_top_row1,13915
+occ_metal,bench_row_cycles_window_a_top_row2,13933
+occ_metal,bench_row_cycles_window_b_row1,18665
+occ_metal,bench_row_cycles_window_b_row2,18665
+occ_metal,bench_row_cycles_window_b_top_row1,13933
+occ_metal,bench_row_cycles_window_b_top_row2,13933
 occ_metal,cell_area_um2,475909
 occ_metal,core_area_um2,2.95632e+06
 occ_metal,die_area_um2,3.03048e+06
