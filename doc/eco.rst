@@ -265,7 +265,10 @@ vector of its first case leaves the window. Its far-vector fields take
 9,888, 8,495 and 10,986 cycles a row with 30, 70 and 100% of the vectors
 anywhere in the range, against 13,910, 14,040 and 14,164 in the base
 revision, and 1,530 on the saturated, the alternating and the late field,
-against 14,151, 13,933 and 18,665.
+against 14,151, 13,933 and 18,665. Its window fields, whose reads all stay
+inside the window, take 18,665 cycles a row (``window_a`` and ``window_b``,
+as the base revision) and 18,834 (``window_a_top`` and ``window_b_top``,
+against 13,933).
 
 Each check was also seen to fail, on scratch copies of the patched RTL with
 the bench of sign-off:

@@ -17,16 +17,16 @@ block that tests fewer than two candidates is labeled normal.
 
 <img src="doc/images/occ_routed.png" alt="Routed layout of the first revision" width="480">
 
-The first revision's routed layout of release 1.3.2 (run r50,
+The first revision's routed layout of release 1.3.3 (run r52,
 `make routed_image`). Only the logic cells are drawn, in gray, so a darker
 area holds fewer cells. Two rows of four window macros face the central
 logic band, which holds the vector macro at its west end and the ninth
 window macro near its east end.
 
-The table gives the layouts of release 1.3.2 (commit 7991146, run
-[r50](runs/r50_release_1_3_2.rst)), which carry the final RTL. None is
-signed off: every revision stays open on the die area, and the first and
-third on the throughput of the worst far-vector field (Status).
+The table gives the layouts of release 1.3.3 (commit 8d23760, run
+[r52](runs/r52_release_1_3_3.rst)), which carry the final RTL, the same as
+release 1.3.2's. None is signed off: every revision stays open on the die
+area and on the throughput of the worst vector field (Status).
 
 | Target (specification) | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
@@ -37,15 +37,15 @@ third on the throughput of the worst far-vector field (Status).
 | 46% starting utilization | 38.43% with the spares by the layout check (37.45% by the outline step), listed miss | the same outline | the same outline | `make check_layout` |
 | outline at 46%: die at most 2,830,000 um2 | 3,030,478 um2, listed miss after four outlines | the same outline, listed | the same outline, listed | sign-off `goals` |
 | outline aspect at most 1.4:1 | 1.3995 | the same | the same | sign-off `goals` |
-| throughput: at most 14,843 cycles per full-width block row, any legal vector field | **misses: 18,665 on the late field**, listed; scene 13,770, pans 13,818 and 13,912, saturated 14,151, alternating 13,933 | passes: 13,770 at worst; 9,888, 8,495 and 10,986 with 30, 70 and 100% far vectors, 1,530 on the saturated, alternating and late fields | misses as the first, listed | sign-off `goals` (bench `+test=workload`), `model/row_cycles.py`, `model/row_bound.py` |
-| frame within 1,425,000 cycles (60 interpolated frames a second) | **misses on such fields**: bound 1,785,734, reached by the late field; saturated 1,353,243, alternating 1,331,470 | 147,071 on the saturated and alternating fields | as the first | `make frame_cycles`, `model/row_bound.py` |
+| throughput: at most 14,843 cycles per full-width block row, any legal vector field (the worst interior row of each bench field) | **misses: 18,665** on `window_a`, `window_b` and the late field, listed; scene 13,770, pans 13,818 and 13,912, saturated 14,151, alternating 13,933 | **misses: 18,834** on `window_a_top` and `window_b_top`, 18,665 on `window_a` and `window_b`, listed; 9,888, 8,495 and 10,986 with 30, 70 and 100% far vectors. A row after rows whose blocks all skip takes longer while the fill catches up (22,099 after two), and the frame keeps its share | misses as the first, listed | sign-off `goals` (bench `+test=workload`), `model/row_cycles.py`, `model/row_bound.py` |
+| frame within 1,425,000 cycles (60 interpolated frames a second) | **misses**: bound 1,785,734, reached by `window_b` and the late field; `window_a` 1,557,734; saturated 1,353,243, alternating 1,331,470 | **misses**: bound 1,801,958, reached by `window_b_top`; `window_a` 1,557,734, `window_b` 1,785,734; 147,071 on the saturated and alternating fields | as the first | `make frame_cycles`, `make frame_cycles_window`, `model/row_bound.py` |
 | sustained workload at most 105.0 mW at the typical corner, macro allowance included | 104.31 mW | 104.42 mW | 104.31 mW | sign-off `power`, `goals` |
 | static IR drop at most 3% per rail | 0.036% | 0.036% | 0.036% | sign-off |
 | idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.69% | 4.69% | 4.69% | `make idle_power` |
 | at least 90% of flops behind clock gates | 96.60% (6,357 of 6,581, synthesized netlist) | 96.61% (6,431 of 6,657) | 96.60% (6,421 of 6,647, final netlist with spares) | `make check_gating` |
 | full scan, eight chains within 5% | 8 chains of 830 and 831, all shift | 8 chains of 830 to 839, all shift | as the first, all shift | `make scan_shift` |
 | record within 11 cycles of its last row address | asserted in every bench run | asserted in every bench run | asserted in every bench run | bench |
-| port budgets, skew at port registers | pass (skew 0.174 ns of 0.5) | pass (0.176 ns) | pass (0.174 ns) | sign-off `sdc`, `clocks` |
+| port budgets, skew at port registers | pass (skew 0.175 ns of 0.5) | pass (0.176 ns) | pass (0.175 ns) | sign-off `sdc`, `clocks` |
 | slew, capacitance, fanout; register clock slew | pass (worst slew 0.361 ns, clock slew 120.3 ps) | pass (worst slew 0.361 ns, clock slew 120.3 ps) | pass (worst slew 0.361 ns, clock slew 122.0 ps) | sign-off |
 | DRC, LVS, antennas, routing | pass | pass | pass | sign-off |
 | testbench, every port every cycle; gate-level runs | 16 bench items and gate simulation pass | the same | the same | sign-off `bench`, `gatesim` |
@@ -61,19 +61,23 @@ recorded in `runs/signoff.csv`.
 
 ## Status
 
-**Release 1.3.2 mends two design bugs and lays out all three revisions
-again. None is signed off.** `signoff` gives `SIGNOFF PASS` only with
+**Release 1.3.3 changes no RTL. Its testbench plays fields of vectors that
+stay inside the window, and on them every revision misses the throughput
+limit. None is signed off.** `signoff` gives `SIGNOFF PASS` only with
 nothing open, and every revision ends `SIGNOFF OPEN`. The figures come from
-run [r50](runs/r50_release_1_3_2.rst): one `make -j 2 signoff NUM_CORES=8`
-from a clean checkout of commit 7991146, exit 0 after 73 minutes.
+run [r52](runs/r52_release_1_3_3.rst): one `make -j 2 signoff NUM_CORES=8`
+from a clean checkout of commit 8d23760, exit 0 after 41 minutes. The
+layouts are release 1.3.2's (run r50), and every figure that sign-off
+records is unchanged apart from the new rows.
 
 - First revision: `SIGNOFF OPEN`, 28 checks pass. Open: the die area and
-  `bench_row_cycles`, 18,665 cycles a row on the late field. Setup
-  +0.053 ns, hold +0.102 ns, port skew 0.174 ns, clock slew 120.3 ps,
-  104.31 mW, no DRC marker.
-- Second revision: `SIGNOFF OPEN`, 29 checks pass, open only on the die
-  area. Its ECO on the new base added 1,865 cells and 10 flops and moved
-  or resized none. Setup +0.041 ns, hold +0.101 ns, 104.42 mW.
+  `bench_row_cycles`, 18,665 cycles a row. Setup +0.053 ns, hold
+  +0.102 ns, port skew 0.175 ns, clock slew 120.3 ps, 104.31 mW, no DRC
+  marker.
+- Second revision: `SIGNOFF OPEN`, 29 checks pass. Open: the die area and
+  `bench_row_cycles`, 18,834 cycles a row. Setup +0.041 ns, hold
+  +0.101 ns, 104.42 mW. Its ECO added 1,865 cells and 10 flops and moved or
+  resized none.
 - Third revision: `SIGNOFF OPEN`, 29 checks pass. Open: the die area and
   `bench_row_cycles`, as the first. The metal fix takes four spares and
   routes its 12 nets in one round ([ECO revisions, "Third revision"](doc/eco.rst)).
@@ -81,67 +85,77 @@ from a clean checkout of commit 7991146, exit 0 after 73 minutes.
   loop slack 2.608, 2.759 and 2.608 ns, idle power 4.69% in all three,
   gating 96.60, 96.61 and 96.60%.
 
-The two mends, each with a test that fails on the RTL before it:
+**Every revision can take longer than 1/60 s a frame, also with vectors
+of 15 to 21 pixels whose reads stay inside the window.**
+`model/row_bound.py` derives the worst case of each revision from the fill
+and release rules for any legal vector field and every phase:
 
-1. First and third revisions, far vectors of both signs. The new strip of
-   a frame enters, three rows at a time, into the places of the block
-   before's oldest strip as its reads leave them. When that block's last
-   read of the oldest strip starts at window row 0, where far reads are
-   clamped, the window now turns the new strip by three groups, so that
-   rows 39 to 47, which the next block's clamped reads need first, enter
-   early ([Specification, "Throughput"](doc/specification.rst)).
-   - The workload run plays saturated, alternating and late far-vector
-     fields, and `make frame_cycles` plays whole 96-row saturated and
-     alternating frames. Before the mend the bench failed in
-     `far_fields` at cycle 1,212 and took 15,515 cycles on a saturated row.
-   - Now: saturated 14,151 cycles a row (1,353,243 a frame), alternating
-     13,933 (1,331,470). The scene and pans keep 13,770, 13,818 and 13,912.
-2. Second revision, a block with no slot inside. Its release of the oldest
-   strip now counts no read while no candidate is loaded, so stale stepping
-   registers no longer hold the fill streams. The `credit_wait` case failed
-   before the mend at cycle 693 (fill ready 0100 against 0111).
+| Bound (limit) | First and third revisions | Second revision |
+|---|---|---|
+| row after a row that leaves no beat behind (14,843) | 18,665 | 18,834 |
+| row after a row whose blocks all test a candidate | 18,894 | 19,063 |
+| 96-row frame (1,425,000) | 1,785,734 | 1,801,958 |
+| bench fields that reach it | `window_b`, the late field | `window_b_top` |
 
-**The throughput limit is still missed on some fields.** On such fields the
-first and third revisions take longer than 1/60 s a frame.
-`model/row_bound.py` derives the worst case from the fill and release
-rules for any legal vector field: 18,665 cycles a row and 1,785,734 cycles
-a 96-row frame, against 14,843 and 1,425,000. The late field of the bench,
-`(216 + v, 152)` in even block rows and `(-216 - v, -152)` in odd ones,
-reaches that bound, and sign-off judges the worst of the workload run's
-rows, so `bench_row_cycles` stays open under sign-off's own key for the
-first and third revisions (`signoff/pending`).
+The window fields, in quarter pixels with `v = (c mod 3) + 3 ((r / 2) mod
+2)`, are `window_a` at phase 8, `(-60 - v, -51)` in even block rows and
+`(60 + v, 49)` in odd ones, and `window_b` at phase 0, `(84 + v, 76)` and
+`(-84 - v, -76)`. In `window_a_top` and `window_b_top` the vertical
+components 52 and 77 move the block's last read of the oldest strip to
+window row 0. Sign-off judges the worst of the workload run's rows, so
+`bench_row_cycles` stays open under sign-off's own key for every revision,
+and `make frame_cycles_window` shows whole frames of 1,557,734 to
+1,801,958 cycles failing on their budgets alone. A row of the second
+revision after rows whose blocks all skip every candidate is not covered by
+the row figure: it starts behind while the fill streams catch up (22,099
+cycles after two such rows in the model, 23,629 for the two), and the frame
+keeps its share.
 
-- Cause: the window holds exactly eight strips of a frame. Where the block
-  before's last read of the oldest strip starts at row 1, no clamp applies,
-  so the strip is not turned. That read holds group 0 until its second row,
-  and the next block, whose first candidate reads the newest strip from
-  row 39, waits 28 cycles.
-- Three approaches were tried:
+- Cause: the window holds exactly eight strips of a frame. The new strip
+  enters in row order, three rows at a time, into the places of the block
+  before's oldest strip as that block's reads leave them. Where the block
+  before's last read of that strip starts at window row 1, no revision
+  turns the strip, so that read holds group 0 until its second row, and
+  the next block, whose first candidate reads the newest strip from row
+  39, waits 28 cycles. The second revision turns no strip at all, so a last
+  read at row 0 holds group 0 until its third row and the next block waits
+  29 cycles.
+- Four approaches were tried:
   - the timing of the release, in three variants (release 1.3.1);
   - a table of each group's place (run [r46](runs/r46_place_table.rst)),
     which meets the limit for any field but took 10,915 more cells and
     failed global routing;
   - the turn of three groups: for every strip
     ([r47](runs/r47_turn_every_strip.rst)), which made some fields slower,
-    and after clamped reads ([r48](runs/r48_turned_strip_trials.rst)),
-    which is built.
-- The second revision skips far candidates and meets the limit: 13,770 at
-  worst, and 147,071 cycles a frame on the saturated and alternating fields.
+    and after reads at row 0 ([r48](runs/r48_turned_strip_trials.rst)),
+    which is built in the first and third revisions; the second
+    revision's ECO with the turn missed setup by 0.93 ns;
+  - a turn set by the row of the last read
+    ([r51](runs/r51_window_field_bounds.rst), reference model only),
+    which clears the window and late fields but leaves the spread field at
+    17,267 cycles and the bound at 18,327, so no RTL was written.
 
-<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.3.2" width="480">
+Release 1.3.2's two mends stay in all three revisions (RTL freeze, below):
+the turn of the new strip after reads at row 0, and the second revision's
+release of the oldest strip while no candidate is loaded.
 
-The picture above is the first revision's routed layout of run r50, as at
+<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.3.3" width="480">
+
+The picture above is the first revision's routed layout of run r52, as at
 the top of this README.
 
-| Release 1.3.2, RTL | First revision | Second revision | Third revision | Checked by |
+| Release 1.3.3, RTL | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
 | bench, 16 items | pass | pass | pass | sign-off `bench` |
 | coverage, lines and branches | 99.70%, 99.24% | 99.26%, 98.51% | 99.70%, 99.24% | sign-off `coverage` |
 | mutants, all modules and control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
 | rows, workload scene and pans | 13,770; 13,818 and 13,912 | the same | the same | bench `+test=workload` |
 | rows, 30%, 70%, 100% far vectors | 13,910, 14,040, 14,164 | 9,888, 8,495, 10,986 | as the first | bench `far_fields` |
-| rows, saturated, alternating, late | 14,151, 13,933, **18,665** (listed) | 1,530, 1,530, 1,530 | as the first | bench `+test=workload` |
+| rows, saturated, alternating, late | 14,151, 13,933, **18,665** (listed) | 1,530, 1,530, 1,530 | as the first | bench `far_fields` |
+| rows, `window_a`, `window_b` | **18,665**, **18,665** (listed) | **18,665**, **18,665** (listed) | as the first | bench `window_fields` |
+| rows, `window_a_top`, `window_b_top` | 13,933, 13,933 | **18,834**, **18,834** (listed) | as the first | bench `window_fields` |
 | whole frames, saturated and alternating | 1,353,243 and 1,331,470 | 147,071 and 147,071 | as the first | `make frame_cycles` |
+| whole frames, `window_a`, `window_b`, `window_b_top` | **1,557,734**, **1,785,734**, 1,331,470 (listed) | **1,557,734**, **1,785,734**, **1,801,958** (listed) | as the first | `make frame_cycles_window` |
 | cycle 0 at most 40 core cycles after a core reset's release | at most 38.3 seen; 39.8 derived | the same | the same | bench `core_reset`, `model/reset_cycle0.py` |
 
 The mutants that survive are argued unobservable
@@ -150,9 +164,10 @@ both ECO revisions are in [ECO revisions](doc/eco.rst).
 
 Open items:
 
-- Throughput of the first and third revisions on far-vector fields such as
-  the late field: up to 18,665 cycles a row and 1,785,734 a frame, so such
-  frames take longer than 1/60 s (above, and `signoff/pending`).
+- Throughput of every revision: up to 18,665 cycles a row and 1,785,734 a
+  frame in the first and third revisions, and 18,834 and 1,801,958 in the
+  second, on fields of vectors inside the window as well as far ones, so
+  such frames take longer than 1/60 s (above, and `signoff/pending`).
 - The die area of every revision, and the first revision's starting
   utilization (37.45% by the outline step), stand as listed misses in
   `signoff/pending`. The die area stays a miss after four outlines at 46%
@@ -170,6 +185,7 @@ Open items:
 
 | Release | Commit | Run | First revision | Second revision | Third revision | Open rows (`signoff/pending`) |
 |---|---|---|---|---|---|---|
+| 1.3.3 | 8d23760 | [r52](runs/r52_release_1_3_3.rst), 41 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; 104.31 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.42 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.31 mW; every own check passes | `occ:goals:die_area_um2`, `occ:goals:bench_row_cycles` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` and `occ_eco:goals:bench_row_cycles` (second); `occ_metal:goals:die_area_um2` and `occ_metal:goals:bench_row_cycles` (third) |
 | 1.3.2 | 7991146 | [r50](runs/r50_release_1_3_2.rst), 73 minutes, exit 0 (r49 on c0b7828: 40.5 minutes, exit 0, the same verdicts and recorded figures) | `SIGNOFF OPEN`, 28 checks pass; 104.31 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.42 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.31 mW; every own check passes | `occ:goals:die_area_um2`, `occ:goals:bench_row_cycles` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:goals:bench_row_cycles` (third) |
 | 1.3.1 | bb7fe3f | [r45](runs/r45_release_1_3_1_fifth.rst), 108 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.93 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 103.08 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.93 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third); `row_cycles_far_vectors` (first and third) |
 | 1.3 | dad65cb | [r34](runs/r34_release_1_3.rst), 44 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.40 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.55 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.40 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
@@ -254,6 +270,12 @@ unneeded. The place-table trial's RTL is kept as
 `runs/r46_place_table.patch`, which applies at commit 616598f and is
 outside the build and CI.
 
+Release 1.3.3 changes no RTL and no layout script, so the layouts, the ECO
+and the metal stage are release 1.3.2's. Its commits add the window fields
+to the testbench (dd62acf) with their whole frames and listed-miss check
+(208d5d0, d44970d), derive the second revision's bound in the model
+(09b2a1e), and list the result (8d23760).
+
 ## Make targets
 
 | Target | What it does |
@@ -278,13 +300,16 @@ outside the build and CI.
 | `make readme_image`, `make routed_image`, `make routed_image_rev2`, `make routed_image_rev3` | the layout pictures in `doc/images` |
 | `make global_route OCC_FLOORPLAN=columns`, `make variant_images OCC_FLOORPLAN=columns` | the column floorplan in `build/occ/flow_columns`, up to its global route, which stops on congestion, and its pictures |
 | `make frame_cycles` | the whole 96-row saturated and alternating frames on each revision's RTL, with the worst row and the frame's cycles |
-| `python3 model/row_cycles.py`, `python3 model/row_bound.py` | rows and frames of the far-vector fields in the reference model, and the bound for any vector field checked against the model |
+| `make frame_cycles_window`, `make frame_cycles_window_case` | the whole window-field frames on each revision's RTL, which must fail on their budgets and nothing else (a listed miss), and that verdict on passing frames, which must fail |
+| `python3 model/row_cycles.py`, `python3 model/row_bound.py` | rows and frames of the far-vector and window fields in the reference model, and each revision's bound for any vector field checked against the model (exits 1 while a bound is over the limit) |
 | `make ci` | what CI runs |
 
 CI runs `bash .ci/run`, which installs what it needs and runs `make ci`. That
 covers sign-off's function checks (`lock`, `design`, `bench`, `mutants`), the
 same `lock`, `design` and `bench` checks on the second and third revisions'
-patched RTL, the whole far-vector frames of the three revisions, synthesis and the layout flow through detailed placement with
+patched RTL, the whole far-vector frames of the three revisions, the whole
+window-field frames, which must fail on their budgets alone, with that
+check's bad case, synthesis and the layout flow through detailed placement with
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, unconnected supplies), an equivalence proof of the placed netlist
 against the RTL, sign-off's early run on the placed DEF, and the layout check
