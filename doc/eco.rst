@@ -351,10 +351,10 @@ A row of the second revision after a row whose blocks all skip can also take
 longer than the goal, because the fill streams still bring 8,496 beats a
 row while such blocks take 9 cycles each. In the 96-row frame with every
 vector anywhere in the range (seed 1) block row 43 takes 1,530 cycles and
-row 44 17,351, and the frame 815,051, about 8,490 a row. None of the
-workload run's fields has a row after a row whose blocks all skip, so the
-row figure that sign-off judges does not cover such rows, and the frame
-keeps its share.
+row 44 17,351, and the frame 815,051, about 8,490 a row. No field of the
+workload run has a row that tests candidates after a row whose blocks all
+skip, so the row figure that sign-off judges does not cover such rows, and
+the frame keeps its share.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
