@@ -27,10 +27,10 @@ What the top sees of the difference is small. The mean ``core_clk``
 arrival at the registers is 3.569 ns at the slow corner in the first
 revision, 3.580 ns in the second and 3.571 ns in the third (release run
 r31); each revision's timing models carry its own. The first and third
-revisions have eight scan chains of 862 and 863 flops, 68 of them spare
-flops. The second revision's 10 new flops sit in the same chains, which
-then hold 862 to 871 flops, so a test program takes each chain's length from
-that revision's netlist. In the second revision a block whose first
+revisions have eight scan chains of 830 and 831 flops, 6,647 in all, 66 of
+them spare flops (release run r52). The second revision's 10 new flops sit
+in the same chains, which then hold 830 to 839 flops, so a test program
+takes each chain's length from that revision's netlist. In the second revision a block whose first
 candidate inside the window is a later slot starts its rows up to three
 cycles late (interface, "Sequencer"), which only the sequencer's timing
 shows. No revision is signed off; the README's release section lists the
@@ -92,6 +92,20 @@ middle of a frame never splits a frame. ``STATUS`` shows a copy pending and
 the frame count. Clearing ``enable`` stops the block at once, even with the
 reader stopped in the middle of a frame (game mode and 60 Hz pass-through),
 and the root clock gate then closes.
+
+Throughput
+----------
+
+With every input offered and the output always ready, an interior block
+row of ordinary motion takes about 13,770 cycles and a 170 x 96 frame about
+1.32 M cycles, within the 1,425,000 that 60 interpolated frames a second
+allow. Some vector fields make the block wait for its fill streams, also
+with vectors of 15 to 21 pixels whose reads stay inside the window: up to
+18,665 cycles a row and 1,785,734 a frame in the first and third
+revisions, and 18,834 and 1,801,958 in the second (specification,
+"Throughput"). Such a frame takes longer than 1/60 s, so the top must
+allow for a frame that ends late. Every revision lists this miss in
+``signoff/pending``.
 
 Estimates
 ---------
