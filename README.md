@@ -135,9 +135,10 @@ keeps its share.
     which clears the window and late fields but leaves the spread field at
     17,267 cycles and the bound at 18,327, so no RTL was written.
 
-Release 1.3.2's two mends stay in all three revisions (RTL freeze, below):
-the turn of the new strip after reads at row 0, and the second revision's
-release of the oldest strip while no candidate is loaded.
+Release 1.3.2's two mends stay (RTL freeze, below): the turn of the new
+strip after reads at row 0 in the first and third revisions, and the
+second revision's release of the oldest strip while no candidate is
+loaded.
 
 <img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.3.3" width="480">
 
