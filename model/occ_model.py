@@ -18,9 +18,9 @@ PREFILL_STRIPS = 8
 RING_ENTRIES = 512
 SETUP_CYCLES = 8
 ROWS_PER_CANDIDATE = 9
-# groups of three window rows, and the turn of a new strip after clamped reads
+# groups of three window rows, and the classes of their places
 GROUPS = 16
-GROUP_TURN = 3
+CLASSES = 2
 RECORD_LATENCY = 11
 QUEUE_ENTRIES = 2
 
@@ -537,7 +537,7 @@ class Occ:
                 sequencer_row, done = config.rows, 0
             else:
                 sequencer_row, done = position
-            free_rows = self.oldest_rows_free(sequencer_history, turns=self.revision != 2)
+            free_rows = self.oldest_rows_free(sequencer_history)
             release = all(was_waiting[name] and marker_before[name] for name in STREAMS)
             ready = {}
             for name in FRAMES:
@@ -711,15 +711,14 @@ class Occ:
         return block.first_slot // 2
 
     @staticmethod
-    def oldest_rows_free(history, turns=True):
+    def oldest_rows_free(history):
         """Per frame, how many window rows of the strip of block c + 8 may enter: none
         unless two cycles back the block was in its row cycles and no token has gone out
-        since; then three for each group of three window rows before the first group that
-        a read from the row then next on still needs in window columns 0 to 7, and all 48
-        when no such read is left. The groups are taken from group 0, or from group 3 with
-        groups 0 to 2 last where the block's last candidate that reads those columns
-        starts at window row 0 (the new strip's turn). The second revision, whose
-        candidates all read inside the window, turns no strip."""
+        since, and all 48 when no read from the row then next on still needs window columns
+        0 to 7. Otherwise a group of three rows of the new strip takes the place of a group
+        of block c's oldest strip that no such read needs, of its own class (even or odd
+        group number), in any order, so the new strip may enter up to its first group whose class
+        has no such group left."""
         before, last = history
         if before is None or last is None:
             return [0, 0, 0]
@@ -730,27 +729,19 @@ class Occ:
             return [STRIP_BEATS] * 3
         rows = []
         for f in range(3):
-            turn = Occ.strip_turn(block, f) if turns else 0
             needed = set()
             for index in range(next_candidate, len(block.candidates)):
                 x, y, _, _ = block.candidates[index].positions[f]
                 if x < STRIP_PIXELS:
                     first = y + (next_row if index == next_candidate else 0)
                     needed.update(row // 3 for row in range(first, y + ROWS_PER_CANDIDATE))
-            groups = 0
-            while groups < GROUPS and (groups + turn) % GROUPS not in needed:
-                groups += 1
+            free = [0] * CLASSES
+            for group in range(GROUPS):
+                if group not in needed:
+                    free[group % CLASSES] += 1
+            groups = min([GROUPS] + [CLASSES * count + kind for kind, count in enumerate(free)])
             rows.append(3 * groups)
         return rows
-
-    @staticmethod
-    def strip_turn(block, f):
-        """Groups by which the strip of block c + 8 is turned from block c's oldest strip
-        in frame f: three where the block's last candidate that reads window columns 0 to 7
-        starts at window row 0, else none."""
-        readers = [candidate.positions[f][1] for candidate in block.candidates
-                   if candidate.positions[f][0] < STRIP_PIXELS]
-        return GROUP_TURN if readers and readers[-1] == 0 else 0
 
 
 def run(candidates=8, revision=1, configs=None, fill=None, vec=None, offer=None,

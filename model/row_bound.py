@@ -95,56 +95,41 @@ class Release:
 
     The rule is asked, on made-up blocks, about every way that the remaining candidates can read
     the oldest strip of one frame (window columns 0 to 7, rows y to y + 8) or not read it. We
-    assume that what it lets in depends only on the groups still read and on the window row of
-    the block's last read of that strip, and never grows when more groups are still read, so a
-    choice whose groups another choice with the same last row covers is left out.
+    assume that what it lets in depends only on the groups still read and never grows when more
+    groups are still read, so a choice whose groups another choice covers is left out.
     """
 
-    def __init__(self, config, turns=True):
+    def __init__(self, config):
         self.config = config
-        self.turns = turns
         self.choices = [None] + list(range(WINDOW_Y_LAST + 1))
         self.least = {}
         self.pattern = {}
-        suffixes = {(0, None): ()}
+        suffixes = {0: ()}
         for left in range(1, CANDIDATES + 1):
             for row in range(ROWS_PER_CANDIDATE):
                 self.least[left, row], self.pattern[left, row] = self.search(suffixes, row)
             suffixes = self.extend(suffixes)
 
-    def extend(self, suffixes):
+    def extend(self, suffixes, row=0):
         grown = {}
-        for (mask, last), reads in suffixes.items():
+        for mask, reads in suffixes.items():
             for y in self.choices:
-                key = (mask | (read_groups(y) if y is not None else 0), last if last is not None else y)
+                key = mask | (read_groups(y, row) if y is not None else 0)
                 if key not in grown:
                     grown[key] = (y,) + reads
         return self.widest(grown)
 
     @staticmethod
     def widest(states):
-        by_last = {}
-        for (mask, last), reads in states.items():
-            by_last.setdefault(last, []).append((mask, reads))
         kept = {}
-        for last, entries in by_last.items():
-            entries.sort(key=lambda entry: -bin(entry[0]).count("1"))
-            masks = []
-            for mask, reads in entries:
-                if not any(covers(other, mask) for other in masks):
-                    masks.append(mask)
-                    kept[mask, last] = reads
+        for mask in sorted(states, key=lambda mask: -bin(mask).count("1")):
+            if not any(covers(other, mask) for other in kept):
+                kept[mask] = states[mask]
         return kept
 
     def search(self, suffixes, row):
-        finals = {}
-        for (mask, last), reads in suffixes.items():
-            for y in self.choices:
-                key = (mask | (read_groups(y, row) if y is not None else 0), last if last is not None else y)
-                if key not in finals:
-                    finals[key] = (y,) + reads
         best = None
-        for reads in self.widest(finals).values():
+        for reads in self.extend(suffixes, row).values():
             free = self.ask(reads, row)
             if best is None or free < best[0]:
                 best = (free, reads)
@@ -157,7 +142,7 @@ class Release:
             candidates.append(Candidate((index, 0), [position] * 3, True))
         block = Block(0, 1, 1, self.config, [], 0, candidates, 0)
         history = [(True, False, block, 0, row), (True, False, block, 0, row)]
-        return Occ.oldest_rows_free(history, turns=self.turns)[0]
+        return Occ.oldest_rows_free(history)[0]
 
     def free(self, candidates, plan_index):
         candidate, row = divmod(plan_index, ROWS_PER_CANDIDATE)
@@ -230,6 +215,26 @@ class Tables:
                     low[lag], high[lag] = early
             self.early_low[kind] = low
             self.early_high[kind] = high
+        self.repeat_lag = self.repeats()
+
+    def repeats(self):
+        """Least lag from which every block that tests a candidate, given one beat more, has the
+        same outcomes one cycle later up to the end of the table. Its value then grows by exactly
+        one cycle a beat, which is what Worst.extend takes beyond the table."""
+        for lag in range(LAG_LIMIT - 1, -1, -1):
+            for kind in self.kinds_within(CANDIDATES, testing=True):
+                if not self.shifted(lag, kind):
+                    return lag + 1
+        return 0
+
+    def shifted(self, lag, kind):
+        later = [(before, token + 1, next_lag) for before, token, next_lag in self.paced[lag, kind]]
+        low, high = self.early_low[kind], self.early_high[kind]
+        if low[lag] > high[lag] or low[lag + 1] > high[lag + 1]:
+            same_early = low[lag] > high[lag] and low[lag + 1] > high[lag + 1]
+        else:
+            same_early = low[lag + 1] == low[lag] + 1 and high[lag + 1] == high[lag] + 1
+        return later == self.paced[lag + 1, kind] and same_early
 
     def kinds_within(self, limit, testing=False):
         """Kinds of a block whose neighborhood holds at most limit distinct records; with testing,
@@ -285,8 +290,10 @@ class Tables:
             low = max(SETUP_CYCLES + late + rows, fastest[-1])
             high = min(lag + 1, slowest[-1])
             if low <= high == lag + 1:
-                # a token in the cycle after the last beat may come before any beat of the next strip
-                paced.append((rows, high, STRIP_BEATS))
+                # A token in the cycle after the last beat still lets in what the release of two
+                # cycles back allows in that cycle. Counting no beat here would be too pessimistic and
+                # make the value grow by two cycles a beat, which Worst.extend cannot follow.
+                paced.append((rows, high, STRIP_BEATS - self.entered(lag, candidates, rows, start, high, late)))
                 high = lag
             early = (low, high)
         return paced, early
@@ -625,7 +632,8 @@ def report_bound(bound, release):
           f" of prefill to come, and along the worst path rows 1 to {config.rows - 2} take"
           f" {min(inner)} to {max(inner)} cycles, row 0 {totals[0]} and row {config.rows - 1} {totals[-1]}")
     print(f"Values grow by at most {bound.worst.steepest} cycle(s) a beat of lag (the extension beyond"
-          f" {LAG_LIMIT} beats takes one)")
+          f" {LAG_LIMIT} beats takes one, as every block that tests a candidate does from"
+          f" {bound.tables.repeat_lag} beats on)")
     return [("row", bound.row, ROW_LIMIT), ("frame", bound.frame, FRAME_LIMIT)]
 
 
@@ -645,8 +653,8 @@ def field_records(config, vector):
 def late_field(config, flip=False):
     """One kind of block row reads window x 55 and y 39 in the next frame and x 1, y 1 in the
     current one, and the other kind the reverse, so that in both every block's candidate 0 reads
-    rows 39 to 47 of the newest strip of a frame, and its last candidate that reads that frame's
-    oldest strip starts at window row 1. flip swaps the kinds of the even and odd rows."""
+    rows 39 to 47 of the newest strip of a frame, and its reads of that frame's oldest strip start
+    at window row 1 and need four groups each. flip swaps the kinds of the even and odd rows."""
     table = component_positions(config.phase)
     right = pick(table, 0, lambda xs: xs[2] == WINDOW_X_LAST and xs[1] < STRIP_PIXELS, 6)
     left = pick(table, 0, lambda xs: xs[1] == WINDOW_X_LAST and xs[2] < STRIP_PIXELS, 6)
@@ -785,13 +793,15 @@ def main():
     config = Config(columns=170, rows=96, phase=8)
     short = Config(columns=170, rows=4, phase=8)
     bounds = {}
+    release = Release(config)
+    misses = release_samples(release, config, args.samples)
+    if misses:
+        over.append(f"release: {misses} of {args.samples} random blocks let in less than the search found")
     for revision in args.revisions:
-        release = Release(config, turns=revision != 2)
-        misses = release_samples(release, config, args.samples)
-        if misses:
-            over.append(f"release, revision {revision}: {misses} of {args.samples} random blocks let in less"
-                        f" than the search found")
         tables = Tables(release, revision)
+        if tables.repeat_lag > LAG_LIMIT - STRIP_BEATS:
+            over.append(f"revision {revision}: block outcomes still change {LAG_LIMIT - tables.repeat_lag}"
+                        f" beats before the end of the table")
         bound = Bound(config, tables)
         if revision != args.revisions[0]:
             print()

@@ -1376,7 +1376,7 @@ def build_end_frame(case, name):
     scene = far_scene(case, TILE_BLOCK_ROWS)
     for picture in scene.pictures.values():
         case.tile_rows[picture] = 8 * TILE_BLOCK_ROWS
-    # The window fields take up to 18,665 cycles a row, so the model's first try runs longer for them
+    # A window field plays at its own phase, with a longer first try of the model
     if name in WINDOW_FIELDS:
         config = replace(END_FRAME_CONFIG, phase=WINDOW_FIELDS[name])
         records = window_field(config, name, END_SEED)
