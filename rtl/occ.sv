@@ -99,7 +99,7 @@ module occ #(
   logic             token_next_row;
   logic             token_last;
   logic [2:0][4:0]  oldest_groups;
-  logic [2:0]       oldest_turn;
+  logic [2:0][15:0] oldest_free;
   logic [2:0][20:0] fill_count;
   logic [2:0]       fill_store;
   logic [2:0]       fill_complete;
@@ -312,7 +312,7 @@ module occ #(
     .token_next_row        (token_next_row),
     .token_last            (token_last),
     .oldest_groups         (oldest_groups),
-    .oldest_turn           (oldest_turn),
+    .oldest_free           (oldest_free),
     .fill_count            (fill_count),
     .fill_store            (fill_store),
     .fill_complete         (fill_complete),
@@ -416,7 +416,7 @@ module occ #(
     .token_next_row       (token_next_row),
     .token_last           (token_last),
     .oldest_groups        (oldest_groups[0]),
-    .oldest_turn          (oldest_turn[0]),
+    .oldest_free          (oldest_free[0]),
     .fill_count           (fill_count[0]),
     .fill_store           (fill_store[0]),
     .fill_complete        (fill_complete[0]),
@@ -457,7 +457,7 @@ module occ #(
     .token_next_row       (token_next_row),
     .token_last           (token_last),
     .oldest_groups        (oldest_groups[1]),
-    .oldest_turn          (oldest_turn[1]),
+    .oldest_free          (oldest_free[1]),
     .fill_count           (fill_count[1]),
     .fill_store           (fill_store[1]),
     .fill_complete        (fill_complete[1]),
@@ -498,7 +498,7 @@ module occ #(
     .token_next_row       (token_next_row),
     .token_last           (token_last),
     .oldest_groups        (oldest_groups[2]),
-    .oldest_turn          (oldest_turn[2]),
+    .oldest_free          (oldest_free[2]),
     .fill_count           (fill_count[2]),
     .fill_store           (fill_store[2]),
     .fill_complete        (fill_complete[2]),

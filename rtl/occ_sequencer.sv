@@ -43,7 +43,7 @@ module occ_sequencer #(
   output logic                            token_next_row,
   output logic                            token_last,
   output logic [2:0][4:0]                 oldest_groups,
-  output logic [2:0]                      oldest_turn,
+  output logic [2:0][15:0]                oldest_free,
   input  logic [2:0][20:0]                fill_count,
   input  logic [2:0]                      fill_store,
   input  logic [2:0]                      fill_complete,
@@ -176,18 +176,18 @@ module occ_sequencer #(
   logic             step_last;
 
   // Oldest strip, per slot and frame, the slots still to be tested, and the
-  // first window row there that they still need
-  logic [CANDIDATES-1:0][2:0]      reads_oldest;
-  logic [CANDIDATES-1:0]           load_later;
-  logic [2:0]                      load_oldest;
-  logic [CANDIDATES-1:0]           cand_later;
-  logic [2:0]                      cand_oldest;
-  logic [2:0]                      cand_top;
-  logic [3:0][7:0][5:0]            later_rows;
-  logic [2:0][5:0]                 oldest_first;
-  logic [2:0]                      turned;
-  logic                            oldest_open;
-  logic [2:0][4:0]                 oldest_count;
+  // groups of three window rows there that they still need
+  logic [CANDIDATES-1:0][2:0]       reads_oldest;
+  logic [CANDIDATES-1:0][2:0][15:0] slot_groups;
+  logic [CANDIDATES-1:0]            load_later;
+  logic [2:0][15:0]                 load_groups;
+  logic [CANDIDATES-1:0]            cand_later;
+  logic [2:0][15:0]                 cand_groups;
+  logic [2:0][15:0]                 needed_groups;
+  logic [2:0][1:0][3:0]             class_free;
+  logic [2:0][4:0]                  free_count;
+  logic                             oldest_open;
+  logic [2:0][4:0]                  oldest_count;
 
   // Decision
   logic        in_rows;
@@ -484,8 +484,7 @@ module occ_sequencer #(
       byte_offset <= '0;
       frac_x <= '0;
       frac_y <= '0;
-      cand_oldest <= '0;
-      cand_top <= '0;
+      cand_groups <= '0;
       cand_later <= '0;
     end else if (load_candidate) begin
       cand_has_next <= load_has_next;
@@ -505,10 +504,7 @@ module occ_sequencer #(
       byte_offset <= load_byte;
       frac_x <= load_frac_x;
       frac_y <= load_frac_y;
-      cand_oldest <= load_oldest;
-      for (int frame = 0; frame < 3; frame++) begin
-        cand_top[frame] <= (load_row[frame] == 6'd0);
-      end
+      cand_groups <= load_groups;
       cand_later <= load_later;
     end else begin
       cand_row <= cand_row + 4'd1;
@@ -566,35 +562,24 @@ module occ_sequencer #(
   end
 
   // Oldest strip released by groups of three rows. A slot from the current
-  // one on that reads window columns 0 to 7 of a frame needs rows of that
-  // strip from its window row on, the current slot from the row that it
-  // reads next (need_row). The strip for the next block may take the places
-  // of whole groups, because the three rows of a group share their addresses
-  // across the banks, in the order that the window fills them: from group 0,
-  // or from group 3 with groups 0 to 2 last where the block's last slot that
-  // reads the oldest strip starts at row 0, as clamped reads do. The new
-  // strip may take the groups before the first row still needed, and all 16
-  // once no row is needed. In the turned order a read that runs across row
-  // 9 holds group 3, the first. The count is registered and cleared by a
-  // token, so a window sees it one cycle late and only for the block that
-  // set it. Which slots come after the current one, whether the current one
-  // reads the oldest strip and whether it starts at row 0 are kept with the
-  // stepping registers. The rows of the later slots are read from the table
-  // in the cycle, because the last pair is placed in the cycle of the first
-  // load.
-  function automatic logic [5:0] first_row(input logic [5:0] a, input logic [5:0] b);
-    return (a < b) ? a : b;
-  endfunction
-
-  // Rows as they are, or in the turned order plus nine
-  function automatic logic [5:0] rank(input logic [5:0] row, input logic from_top, input logic turn);
-    if (!turn || row >= 6'd9) begin
-      return row;
-    end else if (from_top) begin
-      return row + 6'd48;
-    end else begin
-      return 6'd9;
+  // one on that reads window columns 0 to 7 of a frame needs the groups of
+  // that strip that its nine rows touch, the current slot only those from
+  // the group of the row that it reads next. Every other group may take a
+  // group of the strip for the next block of its own class (even or odd), in
+  // any order, because the window keeps the place of each group. The
+  // new strip may enter up to its first group whose class has no such group
+  // left, which is the count sent. The count and the mask are registered and
+  // cleared by a token, so a window sees them one cycle late and only for
+  // the block that set them. Which slots come after the current one, and the
+  // groups of the current one, are kept with the stepping registers. The
+  // groups of the later slots are worked out from the table in the cycle,
+  // because the last pair is placed in the cycle of the first load.
+  function automatic logic [15:0] span(input logic [5:0] first);
+    logic [15:0] groups;
+    for (int group = 0; group < 16; group++) begin
+      groups[group] = (first <= 6'(3 * group + 2)) & (7'(first) + 7'd8 >= 7'(3 * group));
     end
+    return groups;
   endfunction
 
   always_comb begin
@@ -602,37 +587,24 @@ module occ_sequencer #(
       load_later[slot] = (3'(slot) > load_slot) & (4'(slot) < slot_total);
       for (int frame = 0; frame < 3; frame++) begin
         reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
+        slot_groups[slot][frame] = reads_oldest[slot][frame] ? span(slot_y[slot][frame]) : 16'h0000;
       end
     end
-    later_rows = '0;
     for (int frame = 0; frame < 3; frame++) begin
-      turned[frame] = 1'b0;
+      load_groups[frame] = slot_groups[load_slot][frame];
+      needed_groups[frame] = cand_groups[frame] & (16'hffff << row_third[frame]);
       for (int slot = 0; slot < CANDIDATES; slot++) begin
-        if ((4'(slot) < slot_total) & reads_oldest[slot][frame]) begin
-          turned[frame] = (slot_y[slot][frame] == 6'd0);
-        end
+        needed_groups[frame] = needed_groups[frame] | (cand_later[slot] ? slot_groups[slot][frame] : 16'h0000);
       end
-      load_oldest[frame] = 1'b0;
-      for (int slot = 0; slot < 8; slot++) begin
-        if (slot < CANDIDATES) begin
-          load_oldest[frame] = load_oldest[frame] | ((3'(slot) == load_slot) & reads_oldest[slot][frame]);
-          later_rows[0][slot] = (cand_later[slot] & reads_oldest[slot][frame]) ?
-            rank(slot_y[slot][frame], slot_y[slot][frame] == 6'd0, turned[frame]) : 6'd63;
-        end else begin
-          later_rows[0][slot] = 6'd63;
+      free_count[frame] = 5'd16;
+      for (int kind = 0; kind < 2; kind++) begin
+        class_free[frame][kind] = 4'd8;
+        for (int group = kind; group < 16; group += 2) begin
+          class_free[frame][kind] = class_free[frame][kind] - 4'(needed_groups[frame][group]);
         end
-      end
-      for (int level = 1; level < 4; level++) begin
-        for (int slot = 0; slot < (8 >> level); slot++) begin
-          later_rows[level][slot] = first_row(later_rows[level - 1][2 * slot], later_rows[level - 1][2 * slot + 1]);
+        if ({class_free[frame][kind], 1'(kind)} < free_count[frame]) begin
+          free_count[frame] = {class_free[frame][kind], 1'(kind)};
         end
-      end
-      oldest_first[frame] = first_row(later_rows[3][0],
-        cand_oldest[frame] ? rank(need_row[frame], cand_top[frame], turned[frame]) : 6'd63);
-      if (turned[frame]) begin
-        oldest_first[frame] = first_row(oldest_first[frame], 6'd57) - 6'd9;
-      end else begin
-        oldest_first[frame] = first_row(oldest_first[frame], 6'd48);
       end
     end
   end
@@ -642,12 +614,12 @@ module occ_sequencer #(
     if (!rst_n) begin
       oldest_open <= 1'b0;
       oldest_count <= '0;
-      oldest_turn <= '0;
+      oldest_free <= '0;
     end else begin
       oldest_open <= in_rows & ~token_issue;
-      oldest_turn <= turned;
+      oldest_count <= free_count;
       for (int frame = 0; frame < 3; frame++) begin
-        oldest_count[frame] <= 5'(oldest_first[frame] / 6'd3);
+        oldest_free[frame] <= ~needed_groups[frame];
       end
     end
   end

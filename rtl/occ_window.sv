@@ -2,11 +2,12 @@
 // pins and counted by block row, strip and window row in the next cycle, and
 // its two words are written into two of the three banks in the cycle after
 // that. The word at column u and window row w lives in bank (u + w) mod 3 at
-// address 16 ((floor(w / 3) + turn) mod 16) + (u mod 16), so the three words
-// of any read sit in different banks and a row reads in one cycle. A strip
-// that replaces the oldest strip of the sequencer's block is turned three
-// groups of three rows further than that strip where the sequencer asks for
-// it, so that its first rows go where the block's reads end first.
+// address 16 p + (u mod 16), where p is the place of the group of three rows
+// of w in that strip, so the three words of any read sit in different banks
+// and a row reads in one cycle. Each group of a new strip takes the lowest
+// place of its class (p mod 2 equals the group mod 2) that the strip before
+// it in the same columns has released, and a table per pair of word columns
+// keeps where every group went.
 module occ_window (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,7 +38,7 @@ module occ_window (
   input  logic        token_next_row,
   input  logic        token_last,
   input  logic [4:0]  oldest_groups,
-  input  logic        oldest_turn,
+  input  logic [15:0] oldest_free,
 
   // Fill position {block row, strip, window row} of the beats counted so
   // far, the beat still being counted, and the whole frame accepted
@@ -133,17 +134,33 @@ module occ_window (
   logic        ready_hold;
   logic        ready_accept;
 
-  // Turn of the groups of three rows, per pair of word columns
-  logic [7:0][3:0]  turn;
-  logic [7:0]       turn_select;
-  logic [7:0]       turn_clk;
-  logic             strip_refill;
-  logic             turn_now;
-  logic             refill_turned;
-  logic             refill_clk;
-  logic [3:0]       fill_turn;
-  logic [2:0][3:0]  read_turn;
-  logic [2:0][3:0]  read_column;
+  // Group places, kept as p / 2. Entry i of the table is the pair of word
+  // columns i on from the pair being filled.
+  logic [7:0][15:0][2:0] places;
+  logic [15:0][2:0]      fresh;
+  logic [15:0]           fresh_select;
+  logic [15:0]           fresh_clk;
+  logic [2:0]            pair_base;
+  logic                  strip_done;
+  logic                  table_clk;
+  logic                  strip_refill;
+  logic                  group_start;
+  logic                  group_clk;
+  logic                  from_table;
+  logic                  refill_held;
+  logic [15:0]           group_open;
+  logic [15:0]           group_taken;
+  logic [15:0]           group_candidates;
+  logic [7:0]            group_class;
+  logic [2:0]            pick;
+  logic [3:0]            pick_place;
+  logic [3:0]            group_place;
+  logic [3:0]            write_place;
+  logic [7:0][2:0]       row_places;
+  logic [2:0]            fresh_place;
+  logic [2:0][2:0]       read_entry;
+  logic [2:0][3:0]       read_place;
+  logic [2:0][3:0]       read_column;
 
   // Write stage
   logic [2:0]       write_select;
@@ -404,45 +421,89 @@ module occ_window (
     end
   end
 
-  // A strip takes its turn when its first beat is counted
+  // Place of each group of the counted strip. In a strip that starts as the
+  // strip of the block after the sequencer's, the first beat of a group
+  // picks the lowest group of its class in the strip before it that the
+  // sequencer has released and that no earlier group of this strip took, and
+  // takes its place. After the block's token every group counts as
+  // released. No block reads the strip before any other strip, so the other
+  // strips keep the plain order, and the table needs no reset.
   assign strip_refill = row_here & strip_edge;
-  assign turn_now = strip_refill & oldest_turn;
+  assign group_start = store & (line_mod3 == 2'd0);
+  assign group_open = (fill_line == 6'd0) ? 16'hffff : ~group_taken;
+  assign group_candidates = group_open & (strip_refill ? oldest_free : 16'hffff);
+  assign from_table = (fill_line == 6'd0) ? strip_refill : refill_held;
 
-  for (genvar strip = 0; strip < 8; strip++) begin : g_turn
-    assign turn_select[strip] = store & (fill_line == 6'd0) & turn_now & (fill_strip[2:0] == 3'(strip));
-
-    occ_clock_gate u_turn_gate (
-      .clk         (clk),
-      .enable      (turn_select[strip]),
-      .test_enable (scan_en),
-      .gated_clk   (turn_clk[strip])
-    );
-
-    always_ff @(posedge turn_clk[strip] or negedge rst_n) begin
-      if (!rst_n) begin
-        turn[strip] <= '0;
-      end else begin
-        turn[strip] <= turn[strip] + 4'd3;
+  always_comb begin
+    for (int rank = 0; rank < 8; rank++) begin
+      group_class[rank] = group_candidates[{3'(rank), line_third[0]}];
+    end
+    pick = '0;
+    for (int rank = 7; rank >= 0; rank--) begin
+      if (group_class[rank]) begin
+        pick = 3'(rank);
       end
     end
   end
 
-  occ_clock_gate u_refill_gate (
+  assign pick_place = from_table ? {places[0][{pick, line_third[0]}], line_third[0]} : line_third;
+  assign write_place = group_start ? pick_place : group_place;
+
+  occ_clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (store & (fill_line == 6'd0)),
+    .enable      (group_start),
     .test_enable (scan_en),
-    .gated_clk   (refill_clk)
+    .gated_clk   (group_clk)
   );
 
-  always_ff @(posedge refill_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refill_turned <= 1'b0;
-    end else begin
-      refill_turned <= turn_now;
+  always_ff @(posedge group_clk) begin
+    group_place <= pick_place;
+    group_taken <= ((fill_line == 6'd0) ? 16'h0000 : group_taken) | (16'h0001 << {pick, line_third[0]});
+    refill_held <= from_table;
+  end
+
+  // The new strip's places, until its last beat moves them into the table
+  for (genvar group = 0; group < 16; group++) begin : g_fresh
+    assign fresh_select[group] = group_start & (line_third == 4'(group));
+
+    occ_clock_gate u_fresh_gate (
+      .clk         (clk),
+      .enable      (fresh_select[group]),
+      .test_enable (scan_en),
+      .gated_clk   (fresh_clk[group])
+    );
+
+    always_ff @(posedge fresh_clk[group]) begin
+      fresh[group] <= pick_place[3:1];
     end
   end
 
-  assign fill_turn = turn[fill_strip[2:0]] + (((fill_line == 6'd0) & turn_now) ? 4'd3 : 4'd0);
+  // At the last beat of a strip the table moves on by one pair, and the new
+  // strip goes in last. The first beat of a block row's first strip sets the
+  // base back to pair 0. No read of the new row needs a strip of the row
+  // before, so which entry then serves which pair does not matter.
+  assign strip_done = store & last_line;
+
+  occ_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (strip_done),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    places <= {fresh, places[7:1]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_base <= '0;
+    end else if (store & (fill_line == 6'd0) & (fill_strip == 8'd0)) begin
+      pair_base <= '0;
+    end else if (strip_done) begin
+      pair_base <= pair_base + 3'd1;
+    end
+  end
 
   // Word 2s goes to bank (2s + w) mod 3 and word 2s + 1 to the bank after it
   always_comb begin
@@ -474,7 +535,7 @@ module occ_window (
     );
 
     always_ff @(posedge write_clk[b]) begin
-      write_address[b] <= {line_third + fill_turn, fill_strip[2:0], (write_bank_second == 2'(b))};
+      write_address[b] <= {write_place, fill_strip[2:0], (write_bank_second == 2'(b))};
       write_data[b] <= (write_bank_second == 2'(b)) ? beat_data[63:32] : beat_data[31:0];
     end
   end
@@ -496,21 +557,29 @@ module occ_window (
     .gated_clk   (address_clk)
   );
 
-  // The block's oldest strip keeps its turn while the strip after it is
-  // written over it
+  // Places of the read's group in every pair. The pair being filled holds
+  // the strip before the counted one, which the sequencer's block may still
+  // read, until the first beat of the counted strip is in, and then the
+  // counted strip, but for the strip of the block after the sequencer's.
   always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      row_places[entry] = places[entry][read_row_third];
+    end
+    fresh_place = fresh[read_row_third];
     for (int b = 0; b < 3; b++) begin
       read_column[b] = read_word + 4'((3'(b) + 3'd3 - 3'(read_bank)) % 3'd3);
-      read_turn[b] = turn[read_column[b][3:1]];
-      if (strip_refill & refill_turned & (fill_line != 6'd0) & (read_column[b][3:1] == block_col[2:0])) begin
-        read_turn[b] = read_turn[b] - 4'd3;
+      read_entry[b] = read_column[b][3:1] - pair_base;
+      if ((read_entry[b] == 3'd0) & (fill_line != 6'd0) & ~strip_refill) begin
+        read_place[b] = {fresh_place, read_row_third[0]};
+      end else begin
+        read_place[b] = {row_places[read_entry[b]], read_row_third[0]};
       end
     end
   end
 
   always_ff @(posedge address_clk) begin
     for (int b = 0; b < 3; b++) begin
-      read_address[b] <= {read_row_third + read_turn[b], read_column[b]};
+      read_address[b] <= {read_place[b], read_column[b]};
     end
   end
 
