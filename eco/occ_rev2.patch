@@ -308,8 +308,8 @@ Second revision of occ: a candidate whose read leaves the window is skipped
      select_vector <= slot_vector[prepare_slot];
      select_x <= slot_x[prepare_slot];
      select_y <= slot_y[prepare_slot];
-@@ -488,7 +547,7 @@
-       cand_top <= '0;
+@@ -487,7 +546,7 @@
+       cand_groups <= '0;
        cand_later <= '0;
      end else if (load_candidate) begin
 -      cand_has_next <= load_has_next;
@@ -317,7 +317,7 @@ Second revision of occ: a candidate whose read leaves the window is skipped
        cand_slot <= load_slot;
        cand_row <= '0;
        row_end <= 1'b0;
-@@ -553,22 +612,28 @@
+@@ -549,31 +608,37 @@
      end
    end
  
@@ -338,20 +338,38 @@ Second revision of occ: a candidate whose read leaves the window is skipped
    end
  
 -  // Oldest strip released by groups of three rows. A slot from the current
--  // one on that reads window columns 0 to 7 of a frame needs rows of that
--  // strip from its window row on, the current slot from the row that it
--  // reads next (need_row). The strip for the next block may take the places
+-  // one on that reads window columns 0 to 7 of a frame needs the groups of
+-  // that strip that its nine rows touch, the current slot only those from
+-  // the group of the row that it reads next. Every other group may take a
+-  // group of the strip for the next block of its own class (even or odd), in
+-  // any order, because the window keeps the place of each group. The
+-  // new strip may enter up to its first group whose class has no such group
+-  // left, which is the count sent. The count and the mask are registered and
+-  // cleared by a token, so a window sees them one cycle late and only for
+-  // the block that set them. Which slots come after the current one, and the
+-  // groups of the current one, are kept with the stepping registers. The
+-  // groups of the later slots are worked out from the table in the cycle,
+-  // because the last pair is placed in the cycle of the first load.
 +  // Oldest strip released by groups of three rows. A slot inside from the
-+  // current one on that reads window columns 0 to 7 of a frame needs rows of
-+  // that strip from its window row on, the current slot from the row that it
-+  // reads next (need_row). A block without a slot inside loads no candidate,
-+  // so its stepping registers still hold the last load of the block before,
-+  // and it needs no row. No strip is turned, because every slot that is
-+  // tested reads inside the window and none is clamped to row 0. The strip for the next block may take the places
-   // of whole groups, because the three rows of a group share their addresses
-   // across the banks, in the order that the window fills them: from group 0,
-   // or from group 3 with groups 0 to 2 last where the block's last slot that
-@@ -599,7 +664,7 @@
++  // current one on that reads window columns 0 to 7 of a frame needs the
++  // groups of that strip that its nine rows touch, the current slot only
++  // those from the group of the row that it reads next. A block without a
++  // slot inside loads no candidate, so its stepping registers still hold the
++  // last load of the block before, and it needs no group. Every other group
++  // may take a group of the strip for the next block of its own class (even
++  // or odd), in any order, because the window keeps the place of each group.
++  // The new strip may enter up to its first group whose class has no such
++  // group left, which is the count sent. The count and the mask are
++  // registered and cleared by a token, so a window sees them one cycle late
++  // and only for the block that set them. Which slots come after the current
++  // one, and the groups of the current one, are kept with the stepping
++  // registers. The groups of the later slots are worked out from the table
++  // in the cycle, because the last pair is placed in the cycle of the first
++  // load.
+   function automatic logic [15:0] span(input logic [5:0] first);
+     logic [15:0] groups;
+     for (int group = 0; group < 16; group++) begin
+@@ -584,7 +649,7 @@
  
    always_comb begin
      for (int slot = 0; slot < CANDIDATES; slot++) begin
@@ -359,31 +377,18 @@ Second revision of occ: a candidate whose read leaves the window is skipped
 +      load_later[slot] = (3'(slot) > load_slot) & inside_next[slot];
        for (int frame = 0; frame < 3; frame++) begin
          reads_oldest[slot][frame] = (slot_x[slot][frame][5:3] == 3'd0);
+         slot_groups[slot][frame] = reads_oldest[slot][frame] ? span(slot_y[slot][frame]) : 16'h0000;
+@@ -596,6 +661,9 @@
+       for (int slot = 0; slot < CANDIDATES; slot++) begin
+         needed_groups[frame] = needed_groups[frame] | (cand_later[slot] ? slot_groups[slot][frame] : 16'h0000);
        end
-@@ -607,11 +672,6 @@
-     later_rows = '0;
-     for (int frame = 0; frame < 3; frame++) begin
-       turned[frame] = 1'b0;
--      for (int slot = 0; slot < CANDIDATES; slot++) begin
--        if ((4'(slot) < slot_total) & reads_oldest[slot][frame]) begin
--          turned[frame] = (slot_y[slot][frame] == 6'd0);
--        end
--      end
-       load_oldest[frame] = 1'b0;
-       for (int slot = 0; slot < 8; slot++) begin
-         if (slot < CANDIDATES) begin
-@@ -629,7 +689,9 @@
-       end
-       oldest_first[frame] = first_row(later_rows[3][0],
-         cand_oldest[frame] ? rank(need_row[frame], cand_top[frame], turned[frame]) : 6'd63);
--      if (turned[frame]) begin
 +      if (!rows_read) begin
-+        oldest_first[frame] = 6'd48;
-+      end else if (turned[frame]) begin
-         oldest_first[frame] = first_row(oldest_first[frame], 6'd57) - 6'd9;
-       end else begin
-         oldest_first[frame] = first_row(oldest_first[frame], 6'd48);
-@@ -702,7 +764,7 @@
++        needed_groups[frame] = '0;
++      end
+       free_count[frame] = 5'd16;
+       for (int kind = 0; kind < 2; kind++) begin
+         class_free[frame][kind] = 4'd8;
+@@ -674,7 +742,7 @@
      end else begin
        block_background <= background_vector;
        block_slot0 <= slot_vector[0];
