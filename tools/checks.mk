@@ -6,7 +6,7 @@ CHECK_SIM_CELLS = -DFUNCTIONAL -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/
 CHECK_SIM_MACROS = tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 .PHONY: xcheck xcheck_case xcheck_placed xcheck_final scan_shift scan_shift_case frame_cycles
-.PHONY: frame_cycles_window frame_cycles_window_case
+.PHONY: frame_cycles_window
 
 # Whole frames of the saturated and the alternating far-vector field in the
 # RTL of each revision. The bench fails a frame over 1,425,000 cycles or a
@@ -29,14 +29,10 @@ frame_cycles: rev2_rtl rev3_rtl
 	  $(FRAMES_VERDICT) --status $$? $(FRAMES_DIR)/revision_$$revision.log || failed=1; \
 	done; test $$failed -eq 0
 
-# Whole frames of the window fields, a listed miss of the throughput goal
-# (signoff/pending, bench_row_cycles). Each revision's run must play every
-# frame and fail on the frame and row budgets alone, so the target fails when
-# the miss goes away as well as on any other error. The three revisions run
-# side by side.
-WINDOW_FRAMES = frame_window_a frame_window_b frame_window_b_top
-WINDOW_FRAMES_SIM = $(CHECK_SIM) $(CHECK_SIM_CELLS) -DUNIT_DELAY= --top occ_tb --seed 1 +test=frame_window_a +keep_going
-WINDOW_VERDICT = python3 scripts/listed_miss.py --frames $(WINDOW_FRAMES)
+# Whole frames of the window fields (window_a, window_b and window_b_top, one
+# after the other) in the RTL of each revision, judged as the far-vector
+# frames above. The three revisions run side by side.
+WINDOW_FRAMES_SIM = $(CHECK_SIM) $(CHECK_SIM_CELLS) -DUNIT_DELAY= --top occ_tb --seed 1 +test=frame_window_a
 
 frame_cycles_window: rev2_rtl rev3_rtl
 	mkdir -p $(FRAMES_DIR)
@@ -49,17 +45,9 @@ frame_cycles_window: rev2_rtl rev3_rtl
 	done; wait
 	failed=0; for revision in 1 2 3; do \
 	  echo "revision $$revision:"; \
-	  $(WINDOW_VERDICT) --status $$(cat $(FRAMES_DIR)/window_$$revision.status) $(FRAMES_DIR)/window_$$revision.log \
+	  $(FRAMES_VERDICT) --status $$(cat $(FRAMES_DIR)/window_$$revision.status) $(FRAMES_DIR)/window_$$revision.log \
 	    || failed=1; \
 	done; test $$failed -eq 0
-
-# The same verdict must fail on a run that passes its budgets: the saturated
-# frames of make frame_cycles
-frame_cycles_window_case:
-	test -s $(FRAMES_DIR)/revision_1.log
-	$(WINDOW_VERDICT) --status 0 $(FRAMES_DIR)/revision_1.log > $(FRAMES_DIR)/window_case.out; test $$? -eq 1
-	grep -q '^LISTED MISS CHECK FAIL: the run passes' $(FRAMES_DIR)/window_case.out
-	@echo "the listed-miss verdict failed on the passing saturated frames, as it must"
 
 # Four-state run from an unknown start: the RTL, as design.json lists it
 XCHECK_DIR = build/checks_xcheck
