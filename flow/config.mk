@@ -57,9 +57,14 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export OCC_MACRO_ORIENTATIONS = R0 MX MY R180
 
 # Placement
-# At 0.60 and below, cells spread into the strips beside the central
-# macros, which the read data must cross, and global routing overflowed more.
-export PLACE_DENSITY = 0.70
+# The cells take about 63% of the rows, so at a low target the placer
+# spreads the central band's logic into the north and south bands, and
+# every wire between them crosses a macro row in a channel. With the
+# windows' group place tables, 0.70 left 440 such nets at the north row
+# (about 145 before the tables) and global routing ended 28,597 tracks
+# over. At 0.86 it ends 3,310 over; at 0.82 and at 0.90 and above the
+# repairs on the global routes overflowed it again (run r53).
+export PLACE_DENSITY = 0.86
 # Timing-driven global placement kept about a fifth more area in buffers and
 # spread them into the outer bands, and global routing then overflowed four
 # times as much. Timing is repaired after the clock tree instead.
