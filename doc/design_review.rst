@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below was fixed in the plan before the specification was written.
 The last column names the testbench run (``+test=NAME``) or the layout run
-that covers the finding. Runs are described in ``tb/README.rst`` and the
-layout runs in ``runs/``.
+that covers the finding. Runs are described in the testbench document
+("Runs"), and the layout runs in ``runs/``.
 
 Findings
 --------
@@ -97,7 +97,7 @@ Findings
        cycle of its own, and the record, the room check and the 11-cycle
        rule follow it. The record with every error saturated is defined.
      - ``frame_edges`` (the pan, clamped in the base revision and skipped
-       in the second, which runs on the patched RTL of ``doc/eco.rst``)
+       in the second, which runs on the patched RTL of ECO revisions)
    * - DR9
      - A threshold write's request passes the synchronizer, then
        ``cfg_rst_n`` asserts before the copy edge, so the core copied
@@ -159,7 +159,7 @@ Findings after the first synthesis
        utilization. The starting utilization (34.4%) stands as a miss in
        ``signoff/pending``; 46% would need 0.44 mm2 of cells. No logic is
        added to reach a size.
-     - ``doc/floorplan.rst``; the layout check reports the utilization as a
+     - floorplan; the layout check reports the utilization as a
        listed miss
 
 Findings of the second review
@@ -217,12 +217,19 @@ design before that change failed it.
        block waited about 13 cycles for the strip of the next block, and a
        170-block row took about 16,200 cycles against 14,843.
      - serious
-     - The strip of block ``c+1`` enters once none of block ``c``'s
-       remaining candidates reads its oldest strip in that frame
-       (interface, "Fill streams"). The design before the change failed it.
+     - The strip of block ``c+1`` enters, three window rows at a time, as
+       block ``c``'s remaining candidates release the groups of its oldest
+       strip in that frame. Each group of the new strip takes a released
+       place of its own parity, which the window keeps in a table of
+       places (interface, "Fill streams"; microarchitecture, "Window
+       memory"). The design before the change failed it.
      - ``workload`` (pans to the right and left, ``row_cycles_pan_right``
        13,818 and ``row_cycles_pan_left`` 13,912; the run fails above
-       14,843)
+       14,843), its ``far_fields`` and ``window_fields`` cases
+       (``row_cycles`` 13,933); ``make frame_cycles_window`` (``window_a``,
+       ``window_b`` and ``window_b_top`` as whole frames, held to both
+       budgets); ``model/row_bound.py`` (at most 14,838 cycles a row and
+       1,396,358 a frame in every revision)
    * - DR17
      - Enable cleared while a record waits and the interpolator, bypassed in
        game mode, holds ``rec_ready`` low. The root gate stayed open for the
@@ -253,7 +260,7 @@ design before that change failed it.
 Findings of the second revision's plan
 --------------------------------------
 
-The ECO plan (``doc/eco.rst``) worked the second revision through the
+The ECO plan (ECO revisions, "Plan") worked the second revision through the
 frozen RTL and found one case that the specification's estimate of the
 change leaves out.
 
@@ -425,7 +432,7 @@ faults below in the documents.
 Findings of the review of the column floorplan
 ----------------------------------------------
 
-The fourth outline at 46%, window macros in columns (``doc/floorplan.rst``,
+The fourth outline at 46%, window macros in columns (floorplan,
 "Macro columns"), was reviewed from the requirements, the plan, its scripts
 and the traffic measured on its four layouts. The review recomputed the
 outline, the strap lattice on every macro's ring (each gets one VDD and one
@@ -509,8 +516,8 @@ below, and agreed with the conclusion that the outline does not route at
 Findings of the review of the spare cells and the third revision
 ----------------------------------------------------------------
 
-The spare-cell rule (``doc/floorplan.rst``, "Spare cells") and the plan of
-the third revision (``doc/eco.rst``, "Third revision") were reviewed from the
+The spare-cell rule (floorplan, "Spare cells") and the plan of
+the third revision (ECO revisions, "Third revision") were reviewed from the
 requirements, the specification, the plan, their scripts and a placement
 and final layout of the first revision with the spares of the first rule (30
 clusters). The review found the patch equal to the patched RTL for all 16
@@ -603,7 +610,7 @@ Findings of the review of the power recovery
 --------------------------------------------
 
 The power recovery of release 1.3 was planned from release 1.2's figures
-(``doc/microarchitecture.rst``, "Power"). The plan's own review found four
+(microarchitecture, "Power"). The plan's own review found four
 faults (P1 to P4). The section with its measured breakdown and measures was
 then reviewed from the requirements and that section alone. That review
 recomputed every figure, walked the new enables through reset, disable,

@@ -111,24 +111,24 @@ first candidate tested, which ``row_first_candidate`` marks as before.
 Fill streams
 ~~~~~~~~~~~~
 
-The strip of block ``c + 1`` enters, three window rows at a time, as block
-``c``'s remaining candidates stop reading the oldest strip (interface, "Fill
-streams"). The mask of the slots after the current one, which the stepping
-registers take with each candidate (``cand_later``), becomes the slots
-after it that are inside (``inside_next``, which already holds the last
-pair's flags in the cycle of the first load), so a skipped slot never holds
-the strip back. No strip is turned (microarchitecture, "Window memory"),
-because every slot that is tested reads inside the window and none is
-clamped to window row 0, so the release takes the groups from group 0 and
-``oldest_turn`` stays low. A block with no slot inside reads nothing, and
-the window may take all 16 groups of three rows in its cycles before the
-token, as the model's rule says. Such a block loads no candidate, so the
-stepping registers still hold the last load of the block before, and the
-release counts no read of them while ``rows_read`` is low. In the DR15 case, where block
-``c + 1`` skips every candidate, its token goes out alone right after setup,
-and the read of block ``c + 2`` that reaches strip ``c + 9`` still compares
-its own highest strip with the stream's count, so it waits for the strip.
-``frame_edges`` has this case in both revisions.
+The second revision keeps the first one's table of group places and its
+release of the oldest strip (interface, "Fill streams"; microarchitecture,
+"Window memory"). The patch changes the release in two places only. The
+mask of the slots after the current one, which the stepping registers take
+with each candidate (``cand_later``), becomes the slots after it that are
+inside the window (``inside_next``, which already holds the last pair's
+flags in the cycle of the first load), so a skipped slot never holds a
+group of the oldest strip. A block with no slot inside loads no candidate,
+and its stepping registers still hold the last load of the block before,
+so the sequencer counts no group as needed while ``rows_read`` is low. The
+window may then take all 16 groups in the block's cycles before its token,
+as the model's rule says.
+
+In the DR15 case, where block ``c + 1`` skips every candidate, its token
+goes out alone right after setup, and the read of block ``c + 2`` that
+reaches strip ``c + 9`` still compares its own highest strip with the
+stream's count, so it waits for the strip. ``frame_edges`` has this case in
+both revisions.
 
 Changes
 ~~~~~~~
@@ -150,6 +150,8 @@ Module              Signal                                  Change
 ``occ_sequencer``   ``issue_ready``, ``token_ready``,       no row and a lone token for a block with no
                     ``fills_hold``                          slot inside
 ``occ_sequencer``   ``remaining``, ``block_tested``         slots with ``slot_inside``, and their count
+``occ_sequencer``   ``load_later``                          later slots inside the window only
+``occ_sequencer``   ``needed_groups``                       none while ``rows_read`` is low
 ``occ_registers``   ``REVISION``                            2
 ``occ``                                                     the new connections
 ==================  ======================================  ==============================================
@@ -263,12 +265,10 @@ have case files of their own in each revision. The workload's own figures are th
 revision's (``row_cycles_scene`` 13,770, pans 13,818 and 13,912), because no
 vector of its first case leaves the window. Its far-vector fields take
 9,888, 8,495 and 10,986 cycles a row with 30, 70 and 100% of the vectors
-anywhere in the range, against 13,910, 14,040 and 14,164 in the base
+anywhere in the range, against 13,906, 13,915 and 13,915 in the base
 revision, and 1,530 on the saturated, the alternating and the late field,
-against 14,151, 13,933 and 18,665. Its window fields, whose reads all stay
-inside the window, take 18,665 cycles a row (``window_a`` and ``window_b``,
-as the base revision) and 18,834 (``window_a_top`` and ``window_b_top``,
-against 13,933).
+against 13,924, 13,933 and 13,933. Its window fields, whose reads all stay
+inside the window, take the base revision's cycles, 13,915 or 13,933 a row.
 
 Each check was also seen to fail, on scratch copies of the patched RTL with
 the bench of sign-off:
@@ -303,8 +303,8 @@ Cycles per block row
 ``model/row_cycles.py`` runs the reference model on a full-width frame of
 four block rows, every input offered and the output always ready, and
 measures the middle two rows. The testbench compares the RTL with the same
-model in every cycle, on the workload, on its far-vector fields and on
-``frame_edges``, whose late-start frame has vectors beyond reach.
+model in every cycle, on the workload, on its far-vector and window fields
+and on ``frame_edges``, whose late-start frame has vectors beyond reach.
 
 With a share of the vectors 30 to 60 pixels to one side (seed 1, mean of
 the two rows):
@@ -314,19 +314,19 @@ Vectors outside        First revision  Second revision  Blocks late by 0, 1, 2, 
                                                         and with no slot inside
 =====================  ==============  ===============  ===================================
 none                   13,810          13,810           340, 0, 0, 0, 0
-30%                    13,920          9,606            298, 37, 5, 0, 0
-70%                    13,932          8,528            192, 82, 31, 15, 20
+30%                    13,916          9,606            298, 37, 5, 0, 0
+70%                    13,916          8,528            192, 82, 31, 15, 20
 =====================  ==============  ===============  ===================================
 
 With a share of the vectors drawn over the whole 10-bit range in both
 components (seeds 1 and 2, each of the two rows):
 
 =====================  =====================  =====================
-Vectors over the range First revision         Second revision
+Share over the range   First revision         Second revision
 =====================  =====================  =====================
-30%                    13,868 to 13,968       9,969 to 10,427
-70%                    14,017 to 14,107       8,482 to 8,529
-100%                   14,130 to 14,287       8,382 to 9,340
+30%                    13,816 to 13,915       9,969 to 10,427
+70%                    13,897 to 13,933       8,482 to 8,529
+100%                   13,897 to 13,933       8,382 to 9,340
 =====================  =====================  =====================
 
 On these fields a block starts ``d`` cycles late only when it skips at least
@@ -336,18 +336,14 @@ the ends of the range (specification, "Throughput") the second revision
 skips every candidate and takes 1,530 cycles a row and 147,071 a frame.
 
 The second revision tests every candidate whose reads stay inside the
-window, so it waits like the first where the block before holds the new
-strip back, and it turns no strip after a read at window row 0. On the
-window fields of vectors of 15 to 21 pixels it takes 18,665 cycles a row
-(``window_a`` and ``window_b``, as the first revision) and 18,834
-(``window_a_top`` and ``window_b_top``, which the first revision turns and
-takes in 13,933). ``model/row_bound.py`` derives 18,834 cycles a row after a
-row that leaves no beat behind and 1,801,958 a frame for the second
-revision, so it misses the goal and can take longer than 1/60 s a frame,
-as the first and third revisions can (signoff/pending,
-``occ_eco:goals:bench_row_cycles``).
+window as the first does, with the same release of the oldest strip, so on
+the window fields it takes the first revision's cycles: at most 13,933 a
+row, and 1,330,602 (``window_a`` and ``window_a_top``) or 1,331,470
+(``window_b`` and ``window_b_top``) a whole frame. ``model/row_bound.py``
+derives the same bound for both revisions, 14,838 cycles a row and
+1,396,358 a frame (specification, "Throughput").
 
-A row of the second revision after a row whose blocks all skip can also take
+A row of the second revision after a row whose blocks all skip can take
 longer than the goal, because the fill streams still bring 8,496 beats a
 row while such blocks take 9 cycles each. In the 96-row frame with every
 vector anywhere in the range (seed 1) block row 43 takes 1,530 cycles and
@@ -501,13 +497,8 @@ Steps
    router follow, with a time limit of an hour and once more with another
    seed while violations are left.
 
-On the final base floorplan this routes 1,125 nets again, and the detailed
-router closed them in one call. Release 1.0's patch, with 4,536 cells
-added, did not close that way (29,356 violations in r23, 7,365 after five
-passes in a later trial), so its stage routed every signal net again. With
-the smaller patch that is no longer needed. Macros, pins, the power grid
-and the clock tree's cells, places and sinks stay as they were ([frozen]
-and the macro and grid check below).
+Macros, pins, the power grid and the clock tree's cells, places and sinks
+stay as they were ([frozen] and the macro and grid check below).
 
 A timing round then runs on sign-off's parasitics of that route
 (``eco/route_timing.tcl``): setup and hold repair on the new cells, the base
@@ -576,91 +567,12 @@ macros or supply shapes, fails the check. It runs with ``make
 rev2_checks``, and ``make check_frozen_case`` shows it failing on copies of
 the base with one macro moved by a site and with one ground via removed.
 
-Release 1.0's layout passes it: the ten macros are unchanged, and VDD
-(11,542 wires, 17,520 vias) and VSS (11,143 wires, 16,833 vias) are the
-base's, wire for wire, although its stage routed every signal net again and
-removed decaps. Release 1.1's layout passes it as well (r28).
-
 Results
 ~~~~~~~
 
-Release 1.3.2's run (``runs/r50_release_1_3_2.rst``) rebuilt it on the
-first revision with the turned strip, from its own patched RTL, which turns
-no strip and counts no read while no candidate is loaded. The ECO added
-1,865 cells and 10 flops, removed 2,385, moved and resized none, and
-rerouted 2,730 nets, and its detailed route left no violation. The
-revision ends ``SIGNOFF OPEN``, open only on the die area: setup
-+0.041 ns at ``u_sequencer.state[0]``, hold +0.101 ns, register clock slew
-120.3 ps, 104.42 mW, loop slack 2.759 ns, idle power 4.69%, 96.61% of flops
-behind a clock gate, eight chains of 830 to 839 flops that shift.
-
-Release 1.3.1's run (``runs/r45_release_1_3_1_fifth.rst``) rebuilt it on
-the mended first revision, whose placement keeps the strip below the
-vector macro at half density. The ECO added 839 cells and 10 flops, moved
-one cell and resized none, and the revision ends ``SIGNOFF OPEN``, open
-only on the die area: setup +0.063 ns, hold +0.119 ns, register clock slew
-147.4 ps against 150, 103.08 mW. On the base of runs r41 and r43, before
-that limit, its setup had failed by 2.783 ns at ``vec_ready``.
-
-Release 1.3's run (``runs/r34_release_1_3.rst``) rebuilt the same ECO with
-the same scripts on the first revision of the power recovery, whose RTL
-changed in the windows, the lanes, the vector rows and the SRAM wrappers,
-none of which the patch touches. The revision ends open only on the die
-area, every own check passes, and it closes on the base's sizing (design
-review P2): setup +0.120 ns, hold +0.097 ns, loop 1.975 ns, no cell moved
-or resized. It draws 102.55 mW, 0.15 mW more than the first revision.
-Release 1.2's run had rebuilt it on the first revision with its spare
-cells, and the ECO uses none of them. Its timing and own check figures are
-in the README's table of targets, and its counts below.
-
-The release run of release 1.1 (``runs/r28_release_1_1.rst``) built the
-revision's layout from a clean checkout and judged it: ``SIGNOFF OPEN``, 29
-checks passed, among them setup (+0.119 ns) and hold (+0.069 ns) at every
-corner and mode, slew, capacitance and fanout (worst slew 0.373 ns, an SRAM
-address pin), equivalence with the revision's netlist and RTL, the bench,
-gate simulation, ``frozen``, clocks, routing, antennas, DRC, LVS, IR drop
-and power. The one open row is the die area of the frozen outline, as for
-the base (DR13).
-
-Every own check of the revision passes: no unknown control output after
-reset, all eight chains shift, 96.75% of flops behind a clock gate, idle
-power 4.10% of the workload's standard-cell power, loop slack 1.475 ns
-(1.630 ns before the ECO), the SRAM clock pins within 0.041 ns of their
-registers' mean latency, and the macros and the power grid as the base has
-them. Its hand-off views were built and checked as the base revision's are.
-
-Release 1.0's form of the patch, with its whole signal route, ended open on
-21 slew pins at the slow corner (worst 0.884 ns) with 6 ps of setup to
-spare (r26). The trials between the two are in ``runs/r27_eco_block_start.rst``.
-
-Counts
-~~~~~~
-
-Sign-off's ``frozen`` figures against the base revision's final layout,
-from the release runs of release 1.3 (r34), release 1.2 (r31) and release
-1.1 (r28):
-
-==========================  ===========  ===========  ======================================
-Count                       Release 1.3  Release 1.2  Release 1.1
-==========================  ===========  ===========  ======================================
-cells added                 804          730          762: 361 copied, 10 flops, and the
-                                                      repairs' buffers, hold cells and
-                                                      antenna diodes
-cells removed               269          295          278, swept with their diodes
-base cells moved            0            0            0
-base cells resized          0            0            0
-flops added                 10           10           10
-nets whose wiring changed   3,038        3,508        3,115
-spares used                 0            0            no spares in the base
-==========================  ===========  ===========  ======================================
-
-``eco_cells_changed`` is 0 in both, against at most 300. In release 1.1 the
-stage itself routed 1,137 nets again, and the timing round and the repairs
-routed what they changed. Its scan chains held 854, 854, 855, 855, 854,
-862, 854 and 853 flops, 0.8% from their mean at most.
-
-Release 1.0's layout had 4,536 cells added, 526 removed, 6 moved, 13
-resized and 28,226 nets with changed wiring (r26).
+The figures of each release's layout of the revision, with sign-off's
+``frozen`` counts against the base, are in the README's table of targets
+and in the run records.
 
 .. image:: images/occ_rev2_routed.png
    :alt: Routed layout of the second revision
@@ -866,45 +778,11 @@ against the same start. A setup, hold, slew or antenna problem of the
 changed nets may only be fixed with further spares or by layer changes,
 since no diode or buffer can be added.
 
-
 Results
 ~~~~~~~
 
-In the release 1.3 run (``runs/r34_release_1_3.rst``) the same scripts
-rebuilt the fix on the power-recovery base. The tested count enters a
-``nand2_1`` of the decision logic, and the new signal enters a ``buf_1`` of
-its repeater chain. The stage used seven spares:
-
-====================  ===========  =================================================
-Spare                 Cell         Use
-====================  ===========  =================================================
-``spare_20_6``        ``or2_2``    ``t1 | t2``, beside the ``context_tested`` flops
-``spare_20_4``        ``nor2_2``   ``!(t1 | t2 | t3)``
-``spare_20_2``        ``buf_4``    first buffer, beside the ``nor2``
-``spare_19_2``        ``buf_4``    buffer, 543 um from the load
-``spare_17_2``        ``buf_4``    buffer, 381 um from the load
-``spare_15_2``        ``buf_4``    buffer, 135 um from the load
-``spare_23_6``        ``or2_2``    bit 9 of the read data, with the IDENTITY
-                                   select from the antenna buffer by
-                                   ``identity_read``
-====================  ===========  =================================================
-
-The route needed one round: 18 nets, no violation, 4 tracks of global-route
-overflow. Sign-off's ``frozen`` passes with no cell added, removed, moved or
-resized and 18 nets whose wiring changed, and every check but the die area
-passes: setup +0.397 ns, hold +0.096 ns, worst slew 0.348 ns (the first
-revision's SRAM address pin), loop 3.345 ns, 102.40 mW.
-
-In release 1.3.1's run (``runs/r45_release_1_3_1_fifth.rst``) the tested
-count enters a ``nand2_8`` of the decision logic, and the new signal enters
-the ``inv_12`` that starts its repeater chain. The stage used four spares:
-``spare_20_6`` (``or2_2``, ``t1 | t2``), ``spare_1_6`` (``or2_2``, with
-``t3``), ``spare_1_2`` (``buf_4``, beside it, 220 um from the load) and
-``spare_22_6`` (``or2_2``, bit 9 of the read data, with the IDENTITY select
-from the repair buffer that drives it). The route needed one round of 13
-nets with no violation. Sign-off ends ``SIGNOFF OPEN`` with 28 checks
-passing, ``frozen`` among them, and only the die area open: setup +0.018
-ns, hold +0.112 ns, 102.93 mW.
+The figures of each release's layout are in the README's table of targets,
+and the spares that its fix used and its route are in the run records.
 
 .. image:: images/occ_rev3_routed.png
    :alt: Routed layout of the third revision
@@ -917,50 +795,3 @@ the ``context_tested`` flops at the east end of the central band, three of
 its four buffers carry the new signal west along the band's south edge, and
 the register fix stands by the register port in the strip along the die's
 south edge.
-
-In the release 1.2 run (``runs/r31_release_1_2.rst``) the stage found the
-count entering a ``nor2b_1`` of the decision logic and the new signal
-entering a ``buf_4`` of its repeater chain, about 680 um west of the flops,
-and it used these spares:
-
-====================  ===========  =================================================
-Spare                 Cell         Use
-====================  ===========  =================================================
-``spare_23_6``        ``or2_2``    ``t1 | t2``, beside the ``context_tested`` flops
-``spare_23_4``        ``nor2_2``   ``!(t1 | t2 | t3)``
-``spare_23_2``        ``buf_4``    first buffer, beside the ``nor2``
-``spare_22_2``        ``buf_4``    buffer, 547 um from the load
-``spare_21_2``        ``buf_4``    buffer, 351 um from the load
-``spare_19_2``        ``buf_4``    buffer, 109 um from the load
-``spare_5_4``         ``nor2_2``   the IDENTITY read select, rebuilt
-``spare_5_6``         ``or2_2``    bit 9 of the read data
-====================  ===========  =================================================
-
-The route took three rounds. The first, with every other net held, left
-10 violations where the new nets reach the spares' pins by the register
-port (``more nets than tracks``); 24 held nets named in them or touching
-them were let go, and the second round left 2; 8 more within 1 um were let
-go, and the third round was clean. So 52 nets were routed: the 20 changed
-ones and 32 neighbours let go. The global route of the first round ended 3
-tracks over on the 20 nets.
-
-Sign-off's ``frozen`` check, with ``base_layers``, ports, pins, pin order,
-outline and clock tree held against the first revision's final layout,
-passes: no cell is added, removed, moved or resized, and 34 nets changed
-their wiring. Equivalence of the final netlist with the synthesized patched
-RTL passes, as do the bench, gate simulation, coverage (99.68% of lines and
-99.44% of branches) and sign-off's mutants (27 of 30 and 19 of 20). Setup
-is +0.378 ns and hold +0.053 ns, the worst slew is the first revision's
-SRAM address pin at 0.383 ns, and the loop keeps 1.669 ns. Every check but
-the die area passes.
-
-Release 1.2's first run (``runs/r30_release_1_2.rst``) routed the changed
-nets in the loaded design, where sign-off counted 334 nets with changed
-wiring against the stage's 20: the router moved base nets to make way. One
-of them, ``_01637_`` by the register port, went from 0.469 ns of slew in
-the first revision to 0.5014 ns, 1.4 ps over the limit. With the other
-wires held, that net keeps the first revision's wires and slew. The flow's
-extraction reads it at 0.504 ns in both revisions, against sign-off's
-0.469, so the stage judges only the nets that it routed by that extraction,
-and sign-off judges the rest. Setup in that run was +0.372 ns, as in the first
-revision.

@@ -18,7 +18,7 @@ third labels every sub-block of a block that tests fewer than two
 candidates normal, with bidirectional fetch. The second revision is an ECO
 on the first one's routed layout, and the third a change of its metal
 alone, made on the spare cells that the first revision carries
-(``doc/eco.rst``). The chip selects a revision by taking that revision's
+(ECO revisions). The chip selects a revision by taking that revision's
 hand-off views, built by ``make handoff``, ``make handoff_rev2`` and ``make
 handoff_rev3``. Software can tell them apart by the revision byte of
 ``IDENTITY`` (bits 15:8), which reads 1, 2 or 3, and needs no other change.
@@ -98,14 +98,18 @@ Throughput
 
 With every input offered and the output always ready, an interior block
 row of ordinary motion takes about 13,770 cycles and a 170 x 96 frame about
-1.32 M cycles, within the 1,425,000 that 60 interpolated frames a second
-allow. Some vector fields make the block wait for its fill streams, also
-with vectors of 15 to 21 pixels whose reads stay inside the window: up to
-18,665 cycles a row and 1,785,734 a frame in the first and third
-revisions, and 18,834 and 1,801,958 in the second (specification,
-"Throughput"). Such a frame takes longer than 1/60 s, so the top must
-allow for a frame that ends late. Every revision lists this miss in
-``signoff/pending``.
+1.32 M cycles. No vector field takes longer than 1,396,358 cycles for a
+frame in any revision, or 14,838 cycles for a block row, apart from the
+rows of the second revision below (specification, "Throughput"). That is
+within the 1,425,000 cycles a frame and 14,843 a row that 60 interpolated
+frames a second allow, but the margin is only 28,642 cycles (about
+0.33 ms) a frame and 5 cycles a row. The bound assumes that the reader and
+the estimator always offer and that the interpolator is always ready, so
+any stall that they add comes out of that margin.
+
+In the second revision a block row after rows whose blocks skip every
+candidate can take longer than 14,843 cycles while the fill streams catch
+up, but such rows together stay within their share of the frame.
 
 Estimates
 ---------

@@ -351,27 +351,32 @@ row, or ``R`` equal to it and ``s < 8 + done(t)``, or ``R`` equal to it,
 ``free_f(t)`` lets the strip of block ``c + 1`` in early, three window rows
 at a time. It is 0 unless, in cycle ``t-2``, the sequencer was in the row
 cycles of its current block ``(r, c)`` and issued no token, and it issued no
-token in cycle ``t-1`` either. Then take the groups of three window rows
-(rows ``3k`` to ``3k + 2``) in the order ``k`` = 0, 1, ..., 15, or in the
-turned order 3, 4, ..., 15, 0, 1, 2 where the last candidate of the block
-that reads columns 0 to 7 of frame ``f`` (``x_f < 8`` after clamping) reads
-them from window row 0 (``y_f = 0``). Revision 2, whose candidates all read
-inside the window, always takes the first order. Count the groups before
-the first one in which the block still reads those columns, counted from
-the row that was next in cycle ``t-2``: rows ``y_f + i`` to ``y_f + 8`` for
-row ``i`` of that row's candidate, and ``y_f`` to ``y_f + 8`` for each later
-candidate.
-``free_f(t)`` is three times that count, or 48 when no such read is left, as
-in a block that tests no candidate. The new strip ``c + 8`` takes the window
-places of strip ``c``, and its groups take the places of strip ``c``'s
-groups in that order (microarchitecture, "Window memory"). For example, when
-the block's last candidate that reads the oldest strip reads window rows 20
-to 28 and no other candidate reads it, rows 0 to 17 of the new strip enter
-while the block's earlier candidates are tested, rows 18 to 20 once that
-candidate has read row 20, and so on. When the block reads the oldest strip
-only from row 0, where reads far up or left are clamped, the order is
-turned: rows 0 to 38 of the new strip enter at once, and rows 39 to 47 as
-the last such read leaves rows 2, 5 and 8.
+token in cycle ``t-1`` either. Then split the window rows into 16 groups of
+three (group ``k`` is rows ``3k`` to ``3k + 2``). A group is **needed** in
+frame ``f`` when the block, from the row that was next in cycle ``t-2`` on,
+still reads one of its rows in window columns 0 to 7 (``x_f < 8``, after
+any clamping): rows ``y_f + i`` to ``y_f + 8`` for row ``i`` of that row's
+candidate, and rows ``y_f`` to ``y_f + 8`` for each later candidate. With
+``e`` and ``o`` the numbers of even and odd groups that are not needed::
+
+    free_f(t) = 3 min(2e, 2o + 1, 16)
+
+This is 48 when no group is needed, as in a block that tests no candidate.
+The new strip ``c + 8`` takes the window places of strip ``c``, and each of
+its groups takes the place of a group of strip ``c`` that is not needed and
+whose number has the same parity (microarchitecture, "Window memory"). Its
+first ``e`` even and first ``o`` odd groups therefore have a place, and its
+rows enter up to the first group without one. Which place a group takes
+does not show at the ports.
+
+For example, let the block's only remaining read of the oldest strip be its
+last candidate, at window rows 1 to 9. Groups 0 to 3 are needed and ``e``
+and ``o`` are both 6, so rows 0 to 35 of the new strip enter while the
+earlier candidates are tested and during that candidate's first two rows.
+Once it has read row 2, group 0 is free, ``e`` is 7, and rows 36 to 38
+follow. Rows 39 to 41 follow once it has read row 5, rows 42 to 44 once it
+has read row 8, and rows 45 to 47 after its last row, once the token is
+out.
 
 In a steady pan whose reads reach the newest strip of a frame (20 pixels or
 more to the right), no candidate reads the oldest strip of that frame, so

@@ -19,7 +19,7 @@ Module                     Job
 ``occ_vector_rows``        vector stream, 512-entry ring, neighborhood fetch
 ``occ_candidates``         duplicate removal, statistics, background, projection
 ``occ_sequencer``          block and row order, hold-or-advance, credits, fill ready
-``occ_window``             one frame: fill stream, write mapping, three banks, read
+``occ_window``             one frame: fill stream, group places, write mapping, banks, read
 ``occ_lane``               one frame: byte selection, quarter-pixel interpolation
 ``occ_match_error``        sub-block errors for each candidate, texture
 ``occ_classifier``         best candidate, background errors, thresholds, decision
@@ -110,9 +110,9 @@ which is exactly the 768 words of three 256x32 banks. Word column ``u``
 counts four-pixel words from the left edge of block 0's window in the
 current block row, so strip ``s`` is words ``2s`` and ``2s + 1`` and block
 ``c`` sees words ``2c`` to ``2c + 15``. The window rows form 16 groups of
-three. The word at column ``u``, window row ``w`` is kept in bank
-``(u + w) mod 3`` at address ``16 ((floor(w / 3) + t) mod 16) + (u mod
-16)``, where ``t`` is the turn of the strip in that pair of word columns.
+three. The word at column ``u``, window row ``w`` is kept in bank ``(u + w)
+mod 3`` at address ``16 p + (u mod 16)``, where ``p`` (0 to 15) is the
+place of group ``floor(w / 3)`` of the strip that holds column ``u``.
 
 Any three neighbouring words of one row then fall in three different banks,
 so a 9-pixel read at any offset (three words) takes one cycle, and a fill
@@ -122,24 +122,83 @@ oldest strip's words were. A plain ``u mod 3`` interleave would fail where a
 read wraps from word 15 to word 0.
 
 Because 16 words is one more than a multiple of three, strip ``c + 8`` sits
-one bank on from strip ``c`` at the same addresses, and a group of three
-rows of the new strip fits exactly where a group of the old one was. The
-new strip's turn is its predecessor's, or three more where the sequencer
-turns it (``oldest_turn``): then its group ``k`` takes the place of group
-``(k + 3) mod 16`` of strip ``c``. The sequencer lets the new strip in
-before block ``c``'s token only by whole groups whose places block ``c`` no
-longer reads, in that order (interface, "Fill streams"). It turns the strip
-where block ``c``'s last candidate that reads the oldest strip starts at
-window row 0, as far vectors up or to the left are clamped to. Those rows 0
-to 8 then come last, and the new strip's rows 39 to 47, which a far vector
-down or to the right reads at the newest strip, are the only ones held
-back. Without the turn the last candidate would hold group 0 until its
-third row and keep the whole strip out until then, and with it every group
-but the last three has been released by earlier candidates, so the turn
-never lets a row in later. Each window keeps the turns of its eight pairs
-of word columns in ``turn`` (4 bits each, 0 after reset), and while the new
-strip is written, reads of block ``c``'s oldest strip take three off its
-pair's turn (``refill_turned``).
+one bank on from strip ``c`` at the same addresses. The bank of a word
+depends only on its column and its row within the group, so a group of the
+new strip fits exactly in the place of any group of the old one.
+
+Group places
+~~~~~~~~~~~~
+
+Most strips are written in the plain order, group ``k`` in place ``k``: the
+eight prefill strips of a block row, and a strip ``c + 8`` whose first beat
+comes after block ``c``'s token. The exception is the strip of the block
+after the sequencer's, strip ``c + 8`` while block ``c`` is tested, which
+enters while block ``c`` still reads strip ``c`` in the same columns
+(interface, "Fill streams").
+
+For that strip the sequencer works out, per frame, which groups of strip
+``c`` block ``c`` still needs: those of its current candidate from the group
+of the row that it reads next, and all those that the nine rows of each
+later candidate touch, wherever a candidate reads window columns 0 to 7. It
+sends each window the other groups (``oldest_free``, 16 bits) and, with
+``e`` and ``o`` of them even and odd, the count ``min(2e, 2o + 1, 16)`` of
+groups that the new strip may fill (``oldest_groups``, 5 bits). Both are
+registered, the count reads 0 from a token on, and a window sees them one
+cycle late. At the first beat of each group ``k`` of the new strip, the
+window picks the lowest group of strip ``c`` that has the same parity as
+``k``, is released and was not taken by an earlier group of the new strip,
+and group ``k`` takes its place. After block ``c``'s token every group
+counts as released.
+
+A place thus always has the parity of its group (``p mod 2 = k mod 2``).
+The places fall into two classes, and the window stores ``p / 2`` in three
+bits. The picker looks at the eight groups of one class only.
+
+Each window keeps the places in ``places``, eight entries of 16 groups, one
+entry a pair of word columns. The table is a shift register: entry 0 is the
+pair being filled and entry ``i`` the pair ``i`` on from it. The places of
+the strip being filled are gathered in ``fresh``, and at its last beat they
+go in as entry 7 while the table moves on by one pair. ``pair_base`` is the
+pair of entry 0: it steps at the last beat of every strip and goes back to
+0 at the first beat of a block row's first strip. A block row reads only
+strips that were written in that row, so the table needs no reset.
+
+==================  ============  ==================================================
+Register            Bits          Contents
+==================  ============  ==================================================
+``places``          8 x 16 x 3    ``p / 2`` of every group, entry ``i`` for the pair
+                                  ``i`` on from the pair being filled
+``fresh``           16 x 3        ``p / 2`` of the groups of the strip being filled
+``pair_base``       3             pair of word columns of entry 0
+``group_taken``     16            groups of the old strip taken by the new one
+``refill_held``     1             the strip being filled takes places from the table
+``group_place``     4             place of the group being filled
+==================  ============  ==================================================
+
+A read takes the place of its row's group for each of its three words from
+entry ``q - pair_base`` (mod 8), ``q`` being the word's pair. In the pair
+being filled, entry 0 still holds the old strip, so once the first beat of
+the strip being filled is in, a read of that pair takes its place from
+``fresh``. The strip of the block after the sequencer's is the exception.
+While it fills, reads of its pair keep entry 0, because block ``c`` still
+reads the old strip there and the new strip's groups sit only in places
+that block ``c`` has released. After the token, block ``c + 1`` reads the
+new strip through ``fresh`` until the strip is complete.
+
+For example, let block ``c``'s only remaining read of strip ``c`` in one
+frame be a candidate at window rows 1 to 9, and let strip ``c`` have the
+plain order. Groups 0 to 3 are needed, so the new strip's groups 0 to 11
+take places 4 to 15 while the earlier candidates are tested. Group 12 takes
+place 0 once the candidate has read row 2, group 13 place 1 after row 5,
+group 14 place 2 after row 8, and group 15 place 3 after the token. The new
+strip's entry then reads 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 0, 0, 1, 1 for
+groups 0 to 15.
+
+The number of classes trades the table's size against the row bound
+(specification, "Throughput"). With one class, a full 4-bit place for every
+group, the bound would be 14,331 cycles, but that table could not be laid
+out (run r53). With four classes (2-bit places) it would be 15,514 cycles,
+over the limit of 14,843. Two classes give 14,838.
 
 Fill writes use port 0 and reads use port 1. A fill beat accepted in cycle
 ``a`` is written at the edge that ends cycle ``a + 2`` (one register next to
@@ -279,7 +338,7 @@ cycle whose closing edge the macro captures the address on. A gated macro
 keeps its read data between reads, which the bank data registers never
 sample outside the cycle after a read.
 The clock tree puts each gated macro pin at the mean arrival of the
-registers that launch that port's address and data (doc/floorplan.rst,
+registers that launch that port's address and data (floorplan,
 "Clock tree").
 
 *Vector rows.* The record count (``count``, ``count_plus``, ``count_row``,

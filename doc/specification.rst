@@ -187,95 +187,91 @@ counted the whole prefill.
 
 A read that reaches the newest strip of the window (a displacement of 20
 pixels or more to the right) needs that strip before its block starts. The
-strip for block ``c + 1`` takes the window places of block ``c``'s oldest
-strip, so it enters, three window rows at a time, as block ``c``'s remaining
-candidates stop reading those rows of the oldest strip in the frame
-(interface, "Fill streams"). In the workload run's steady pans of 16 pixels
-a frame at phase 8, no candidate reads both edges of one frame's window, the
-new strip fills while the block before is tested, and an interior row takes
-13,818 cycles to the right and 13,912 to the left. Without that early release
-the pan to the left, which reads the previous frame 24 pixels to the right,
-would wait about 13 cycles in every block, and a row would take about 16,200
-cycles.
+strip for block ``c + 1`` therefore enters while block ``c`` is tested,
+three window rows at a time, into the window places of those groups of
+three rows of block ``c``'s oldest strip that block ``c``'s remaining
+candidates no longer read in that frame (interface, "Fill streams"). In the
+workload run's steady pans of 16 pixels a frame at phase 8, no candidate
+reads both edges of one frame's window, the new strip fills while the block
+before is tested, and an interior row takes 13,818 cycles to the right and
+13,912 to the left. Without that early release the pan to the left, which
+reads the previous frame 24 pixels to the right, would wait about 13 cycles
+in every block, and a row would take about 16,200 cycles.
 
-A neighborhood whose candidates read both edges of one frame's window can
-still wait, whether or not its vectors reach beyond the window. The new
-strip's groups of three rows enter in the window's order, and block ``c``'s
-remaining reads of its oldest strip hold back every group from the first one
-that they still need. In the base revision and revision 3, when block
-``c``'s last candidate that reads the oldest strip of a frame starts at
-window row 0, as a far read clamped to the top edge does, the window turns
-the new strip by three groups, so that rows 0 to 38 enter while block ``c``
-is tested and rows 39 to 47, which a read at row 39 needs first, as that
-candidate leaves rows 2, 5 and 8 (microarchitecture, "Window memory").
-Otherwise the order starts at group 0. The turn is taken only where it
-cannot delay the strip: the last candidate holds group 0 until its third
-row, so without the turn no group could enter before then, and with it
-every group but the last three has been released by earlier candidates.
-Revision 2 turns no strip.
+A group of the new strip may take the place of any released group of the
+oldest strip whose number has the same parity as its own, and the window
+keeps a table of where each group went (microarchitecture, "Window
+memory"). A neighborhood whose candidates read both edges of one frame's
+window, whether or not its vectors reach beyond the window, then holds the
+new strip back only from its first group for which no released group of
+the same parity is left. A read of nine rows needs at most two groups of each
+parity, so while a single candidate of block ``c`` still reads the oldest
+strip, rows 0 to 35 of the new strip can already enter.
 
 The fields below, every input offered and the output always ready, take the
 following cycles in the reference model (``model/row_cycles.py``, seeds 1
 and 2 where a field is drawn at random). A row is an interior row of a
-four-row frame or, where a frame is given, the worst interior row of a whole
-frame of 96 block rows, which runs from cycle 0 to the take of its last
-record. The testbench measures the rows and frames of its own draws on the
-RTL. Every figure of revision 1 holds for revision 3. With ``v = (c mod 3) +
-3 ((r / 2) mod 2)``, the window fields are played at the phase given, and
-all of their reads lie inside the window.
+four-row frame or, where a frame is given, also the worst interior row of a
+whole frame of 96 block rows, which runs from cycle 0 to the take of its
+last record. The testbench measures the rows and frames of its own draws on
+the RTL. Every figure of revision 1 holds for revision 3. With ``v = (c mod
+3) + 3 ((r / 2) mod 2)``, the window fields are played at the phase given,
+and all of their reads lie inside the window.
 
 ===============================================  ===========  =============  ===========  =============
 Vector field                                     Row, rev. 1  Frame, rev. 1  Row, rev. 2  Frame, rev. 2
 ===============================================  ===========  =============  ===========  =============
-30% of the vectors anywhere in the 10-bit range  13,868 to
-                                                 13,968
-70% anywhere                                     14,017 to
-                                                 14,107
-100% anywhere                                    14,130 to    1,354,697 and               815,051 and
-                                                 14,379       1,354,861                   815,288
-saturated: each component ``511 - a`` or         up to        1,352,766 and  1,530        147,071
-``-512 + a`` (``a`` up to 7), random signs       14,349       1,353,243
+30% of the vectors anywhere in the 10-bit range  13,816 to
+                                                 13,915
+70% anywhere                                     13,897 to
+                                                 13,933
+100% anywhere                                    13,897 to    1,329,962 and               815,051 and
+                                                 13,934       1,330,390                   815,288
+saturated: each component ``511 - a`` or         up to        1,329,159 and  1,530        147,071
+``-512 + a`` (``a`` up to 7), random signs       13,933       1,329,192
 alternating: ``vx = vy = 511 - d`` in even       13,933       1,331,470      1,530        147,071
 block rows and ``-512 + d`` in odd ones,
 ``d = 3 (c mod 3) + (r mod 3)``
-late: ``(216 + v, 152)`` in even block rows and  18,665       1,785,734      1,530        147,071
+late: ``(216 + v, 152)`` in even block rows and  13,933       1,331,470      1,530        147,071
 ``(-216 - v, -152)`` in odd ones
-window_a, phase 8: ``(-60 - v, -51)`` in even    18,665       1,557,734      18,665       1,557,734
+window_a, phase 8: ``(-60 - v, -51)`` in even    13,933       1,330,602      13,933       1,330,602
 block rows and ``(60 + v, 49)`` in odd ones
-window_b, phase 0: ``(84 + v, 76)`` and          18,665       1,785,734      18,665       1,785,734
+window_b, phase 0: ``(84 + v, 76)`` and          13,933       1,331,470      13,933       1,331,470
 ``(-84 - v, -76)``
-window_a_top, phase 8: ``(-60 - v, -51)`` and    13,933       1,330,602      18,834       1,565,846
+window_a_top, phase 8: ``(-60 - v, -51)`` and    13,933       1,330,602      13,933       1,330,602
 ``(60 + v, 52)``
-window_b_top, phase 0: ``(84 + v, 77)`` and      13,933       1,331,470      18,834       1,801,958
+window_b_top, phase 0: ``(84 + v, 77)`` and      13,933       1,331,470      13,933       1,331,470
 ``(-84 - v, -77)``
 ===============================================  ===========  =============  ===========  =============
 
-The worst of these miss the limit in every revision, so every revision can
-take longer than 1/60 s a frame, also with vectors of 15 to 21 pixels whose
-reads stay inside the window. ``model/row_bound.py`` derives the bound of
-each revision from the rules of the interface document, for any vector
-field and every phase, and checks it against the model on these fields. A
-block's setup never stalls, the neighborhood fetch waits only in block
-(0, 0), and the output credit never waits, so every stall comes from the
-fill streams. A block waits longest when its first candidate reads rows 39
-to 47 of the newest strip of a frame, and the block before holds the new
-strip back longest when its last candidate that reads the oldest strip of
-that frame starts at window row 1, which no revision turns. That read holds
-group 0 until its second row, no row of the new strip can enter before the
-block's last seven row cycles, and the block after it waits 28 cycles. With
-eight candidates a block row then takes at most 18,665 cycles, or 18,894
-after a row that leaves beats of its last strips behind, and a frame at most
-1,785,734. The late field and ``window_b`` reach these bounds.
+``model/row_bound.py`` derives the bound of each revision from the rules of
+the interface document, for any vector field and every phase, and checks it
+against the model on these fields (``nice python3 model/row_bound.py``,
+about 5 minutes, exit 0 when every bound is within its limit). A block's
+setup never stalls, the neighborhood fetch waits only in block (0, 0), and
+the output credit never waits, so every stall comes from the fill streams.
+In the worst case the first block of a row waits 598 cycles for the 384
+beats of prefill and 229 beats left from the row before, and each later
+block waits up to 4 cycles, 676 in all. That happens where every block's
+first candidate reads rows 39 to 47 of a frame's newest strip and the block
+before still reads its oldest strip from window rows 31, 25, 13 and 1. A
+block row then takes at most::
 
-Revision 2 tests a candidate inside the window as revision 1 does, so it
-waits in the same way on ``window_a`` and ``window_b``. It also turns no
-strip, so a last read at window row 0 holds group 0 until its third row and
-the block after waits 29 cycles: at most 18,834 cycles a row after a row
-that leaves no beat behind, 19,063 after a row whose blocks all test a
-candidate, and 1,801,958 a frame, which ``window_b_top`` reaches. A row
+    170 x 8 + 9 (168 x 8 + 2 x 6) + 598 + 676 = 14,838 cycles
+
+and 14,609 after a row that leaves no beat behind, and a 96-row frame at
+most 1,396,358 cycles. The bound is the same in every revision, so every
+revision meets the limits of 14,843 cycles a row and 1,425,000 a frame on
+any legal vector field, with the one exception of revision 2 below, whose
+rows still keep the frame's limit. The margin is 5 cycles a row and 28,642
+cycles a frame. Five cycles a row is very little. A change that adds one
+cycle to a block, to the fill path or to the release can break the limit, so
+every such change must be checked with ``model/row_bound.py`` first.
+
+Revision 2 tests a candidate inside the window as revision 1 does. A row
 after rows whose blocks all skip every candidate starts behind by the beats
 of those rows, because such blocks take 9 cycles and wait for no beat, and
-it takes at most 18,834 cycles plus the beats it starts behind. With block
+it takes at most 14,609 cycles plus the beats it starts behind. With block
 rows 0 to 2 at the ends of the range and small vectors below (phase 8), row
 1 takes 1,530 cycles and row 2 22,099, together 23,629 of the 29,686 that
 two rows may take, so such rows keep the frame's share.
