@@ -62,8 +62,10 @@ export OCC_MACRO_ORIENTATIONS = R0 MX MY R180
 # every wire between them crosses a macro row in a channel. With the
 # windows' group place tables, 0.70 left 440 such nets at the north row
 # (about 145 before the tables) and global routing ended 28,597 tracks
-# over. At 0.86 it ends 3,310 over; at 0.82 and at 0.90 and above the
-# repairs on the global routes overflowed it again (run r53).
+# over. At 0.86 it ends 3,310 over; at 0.78, 0.82 and at 0.88 and above
+# the repairs on the global routes overflowed it again (run r53). The layout
+# at 0.86 is not closed: it routes with no DRC marker but misses setup by
+# 2.72 ns on detoured wires, and the repair after routing leaves 36 shorts.
 export PLACE_DENSITY = 0.86
 # Timing-driven global placement kept about a fifth more area in buffers and
 # spread them into the outer bands, and global routing then overflowed four
