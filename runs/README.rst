@@ -462,6 +462,15 @@ figure on a path through a macro is an estimate.
      - 936
      - 0 (kit deck)
      - 475,909
+   * - :doc:`r53_place_table_layout`
+     - working tree of d963c22, and b304584
+     - layout trials of the table of group places (four-bit, three-bit in two classes, two-bit in four) at placement densities 0.64 to 0.94; two classes at 0.86 is the only one through global routing, and its first revision routes with no DRC marker but misses setup by 2.72 ns, and the repair after routing leaves 36 shorts, so no final layout
+     - -2.72 (routed, before repair)
+     - not read
+     - not read
+     - 3,310
+     - 0 after routing, 36 shorts after the repair
+     - n/a
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global
