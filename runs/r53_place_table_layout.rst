@@ -54,9 +54,12 @@ four-bit              0.64     108,335           30,920
 four-bit              0.76     108,453           36,856
 four classes          0.70     65,622            6,181           145
 three-bit             0.70     95,240            28,597          439
+three-bit             0.78     59,582            GRT-0232
 three-bit             0.80     84,566            18,916
 three-bit             0.82     59,435            GRT-0232
 three-bit             0.86     54,324            3,310
+three-bit, 6 um halo  0.86     53,099            GRT-0232
+three-bit             0.88     52,857            GRT-0232
 three-bit             0.90     52,370            GRT-0232
 three-bit             0.94     48,801            GRT-0232
 four-bit              0.94     51,984            GRT-0232
@@ -88,6 +91,9 @@ Tried and dropped:
   (``GPL-0301``, 345% in the rest of the core) and, with a 120 um region,
   legalization after the clock tree (``DPL-0036``, 4,357 sites short).
 - A 6 um halo in place of 10 um, four classes at 0.70: 7,765 tracks over.
+- Lower margins of the repair after placement, three bits at 0.70 (slew
+  and capacitance 10% and 10%, or 20% and 15%, for 30% and 20%): 28,465
+  and 27,620 tracks over, no better than the 28,597 of the flow's margins.
 
 Detailed route at 0.86
 ----------------------
