@@ -15,18 +15,27 @@ second is a functional ECO that skips such a candidate. The third is the
 first with one late fix, made in metal only on its spare cells, so that a
 block that tests fewer than two candidates is labeled normal.
 
-<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision" width="480">
+<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.3.3" width="480">
 
-The first revision's routed layout of release 1.3.3 (run r52,
-`make routed_image`). Only the logic cells are drawn, in gray, so a darker
-area holds fewer cells. Two rows of four window macros face the central
-logic band, which holds the vector macro at its west end and the ninth
-window macro near its east end.
+The first revision's routed layout of release 1.3.3 (commit 8d23760, run
+r52, `make routed_image`), the last layout that finished. Only the logic
+cells are drawn, in gray, so a darker area holds fewer cells. Two rows of
+four window macros face the central logic band, which holds the vector
+macro at its west end and the ninth window macro near its east end.
 
-The table gives the layouts of release 1.3.3 (commit 8d23760, run
-[r52](runs/r52_release_1_3_3.rst)), which carry the final RTL, the same as
-release 1.3.2's. None is signed off: every revision stays open on the die
-area and on the throughput of the worst vector field (Status).
+**The RTL at the head of `main` is release 1.4's, and its layout is not
+closed.** Release 1.4 mends the throughput fault of every revision: each
+window keeps a table of the place of every group of three window rows, so
+the next block's strip enters wherever the block before has stopped
+reading (Status). Its function passes in all three revisions, and every
+revision now meets the throughput limit on any legal vector field. Its
+layout reaches detailed routing with no DRC marker but misses setup by
+2.72 ns, and the repair after routing leaves 36 shorts, so there is no
+final layout, no hand-off view and no sign-off of release 1.4 (run
+[r53](runs/r53_place_table_layout.rst)). The last finished layouts are
+release 1.3.3's, of commit 8d23760, and the table below gives them. None is
+signed off: every revision is open there on the die area and on the
+throughput miss that release 1.4 mends.
 
 | Target (specification) | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
@@ -37,8 +46,8 @@ area and on the throughput of the worst vector field (Status).
 | 46% starting utilization | 38.43% with the spares by the layout check (37.45% by the outline step), listed miss | the same outline | the same outline | `make check_layout` |
 | outline at 46%: die at most 2,830,000 um2 | 3,030,478 um2, listed miss after four outlines | the same outline, listed | the same outline, listed | sign-off `goals` |
 | outline aspect at most 1.4:1 | 1.3995 | the same | the same | sign-off `goals` |
-| throughput: at most 14,843 cycles per full-width block row, any legal vector field (the worst interior row of each bench field) | **misses: 18,665** on `window_a`, `window_b` and the late field, listed; scene 13,770, pans 13,818 and 13,912, saturated 14,151, alternating 13,933 | **misses: 18,834** on `window_a_top` and `window_b_top`, 18,665 on `window_a` and `window_b`, listed; 9,888, 8,495 and 10,986 with 30, 70 and 100% far vectors. A row after rows whose blocks all skip takes longer while the fill catches up (22,099 after two), and the frame keeps its share | misses as the first, listed | sign-off `goals` (bench `+test=workload`), `model/row_cycles.py`, `model/row_bound.py` |
-| frame within 1,425,000 cycles (60 interpolated frames a second) | **misses**: bound 1,785,734, reached by `window_b` and the late field; `window_a` 1,557,734; saturated 1,353,243, alternating 1,331,470 | **misses**: bound 1,801,958, reached by `window_b_top`; `window_a` 1,557,734, `window_b` 1,785,734; 147,071 on the saturated and alternating fields | as the first | `make frame_cycles`, `make frame_cycles_window`, `model/row_bound.py` |
+| throughput: at most 14,843 cycles per full-width block row, any legal vector field (the worst interior row of each bench field) | **misses: 18,665** on `window_a`, `window_b` and the late field; scene 13,770, pans 13,818 and 13,912, saturated 14,151, alternating 13,933 | **misses: 18,834** on `window_a_top` and `window_b_top`, 18,665 on `window_a` and `window_b`; 9,888, 8,495 and 10,986 with 30, 70 and 100% far vectors. A row after rows whose blocks all skip takes longer while the fill catches up (22,099 after two), and the frame keeps its share | misses as the first | sign-off `goals` (bench `+test=workload`) at release 1.3.3; mended in the RTL of release 1.4 (Status) |
+| frame within 1,425,000 cycles (60 interpolated frames a second) | **misses**: bound 1,785,734, reached by `window_b` and the late field; `window_a` 1,557,734; saturated 1,353,243, alternating 1,331,470 | **misses**: bound 1,801,958, reached by `window_b_top`; `window_a` 1,557,734, `window_b` 1,785,734; 147,071 on the saturated and alternating fields | as the first | `make frame_cycles`, `make frame_cycles_window` at release 1.3.3; mended in the RTL of release 1.4 (Status) |
 | sustained workload at most 105.0 mW at the typical corner, macro allowance included | 104.31 mW | 104.42 mW | 104.31 mW | sign-off `power`, `goals` |
 | static IR drop at most 3% per rail | 0.036% | 0.036% | 0.036% | sign-off |
 | idle power at most 15% of the workload's standard-cell power, with a record waiting | 4.69% | 4.69% | 4.69% | `make idle_power` |
@@ -61,123 +70,89 @@ recorded in `runs/signoff.csv`.
 
 ## Status
 
-**Release 1.3.3 changes no RTL. Its testbench plays fields of vectors that
-stay inside the window, and on them every revision misses the throughput
-limit. None is signed off.** `signoff` gives `SIGNOFF PASS` only with
-nothing open, and every revision ends `SIGNOFF OPEN`. The figures come from
-run [r52](runs/r52_release_1_3_3.rst): one `make -j 2 signoff NUM_CORES=8`
-from a clean checkout of commit 8d23760, exit 0 after 41 minutes. The
-layouts are release 1.3.2's (run r50), and every figure that sign-off
-records is unchanged apart from the new rows.
+**Release 1.4 (RTL): function passes in every revision, and the throughput
+limit is met on any legal vector field. The layout is open, so nothing of
+release 1.4 is signed off.** The function figures come from runs on the
+RTL of commits d963c22 and 52285b0 (`make signoff-function`,
+`make rev2_function`, `make rev2_coverage`, `make rev3_function`,
+`make rev3_coverage`, `make frame_cycles_window`, `model/row_bound.py`),
+and the layout figures from run r53.
 
-- First revision: `SIGNOFF OPEN`, 28 checks pass. Open: the die area and
-  `bench_row_cycles`, 18,665 cycles a row. Setup +0.053 ns, hold
-  +0.102 ns, port skew 0.175 ns, clock slew 120.3 ps, 104.31 mW, no DRC
-  marker.
-- Second revision: `SIGNOFF OPEN`, 29 checks pass. Open: the die area and
-  `bench_row_cycles`, 18,834 cycles a row. Setup +0.041 ns, hold
-  +0.101 ns, 104.42 mW. Its ECO added 1,865 cells and 10 flops and moved or
-  resized none.
-- Third revision: `SIGNOFF OPEN`, 29 checks pass. Open: the die area and
-  `bench_row_cycles`, as the first. The metal fix takes four spares and
-  routes its 12 nets in one round ([ECO revisions, "Third revision"](doc/eco.rst)).
-- Every own check passes in all three, and each bad case fails as it must:
-  loop slack 2.608, 2.759 and 2.608 ns, idle power 4.69% in all three,
-  gating 96.60, 96.61 and 96.60%.
-
-**Every revision can take longer than 1/60 s a frame, also with vectors
-of 15 to 21 pixels whose reads stay inside the window.**
-`model/row_bound.py` derives the worst case of each revision from the fill
-and release rules for any legal vector field and every phase:
-
-| Bound (limit) | First and third revisions | Second revision |
-|---|---|---|
-| row after a row that leaves no beat behind (14,843) | 18,665 | 18,834 |
-| row after a row whose blocks all test a candidate | 18,894 | 19,063 |
-| 96-row frame (1,425,000) | 1,785,734 | 1,801,958 |
-| bench fields that reach it | `window_b`, the late field | `window_b_top` |
-
-The window fields, in quarter pixels with `v = (c mod 3) + 3 ((r / 2) mod
-2)`, are `window_a` at phase 8, `(-60 - v, -51)` in even block rows and
-`(60 + v, 49)` in odd ones, and `window_b` at phase 0, `(84 + v, 76)` and
-`(-84 - v, -76)`. In `window_a_top` and `window_b_top` the vertical
-components 52 and 77 move the block's last read of the oldest strip to
-window row 0. Sign-off judges the worst of the workload run's rows, so
-`bench_row_cycles` stays open under sign-off's own key for every revision,
-and `make frame_cycles_window` shows whole frames of 1,557,734 to
-1,801,958 cycles failing on their budgets alone. A row of the second
-revision after rows whose blocks all skip every candidate is not covered by
-the row figure: it starts behind while the fill streams catch up (22,099
-cycles after two such rows in the model, 23,629 for the two), and the frame
-keeps its share.
-
-- Cause: the window holds exactly eight strips of a frame. The new strip
-  enters in row order, three rows at a time, into the places of the block
-  before's oldest strip as that block's reads leave them. Where the block
-  before's last read of that strip starts at window row 1, no revision
-  turns the strip, so that read holds group 0 until its second row, and
-  the next block, whose first candidate reads the newest strip from row
-  39, waits 28 cycles. The second revision turns no strip at all, so a last
-  read at row 0 holds group 0 until its third row and the next block waits
-  29 cycles.
-- Four approaches were tried:
-  - the timing of the release, in three variants (release 1.3.1);
-  - a table of each group's place (run [r46](runs/r46_place_table.rst)),
-    which meets the limit for any field but took 10,915 more cells and
-    failed global routing;
-  - the turn of three groups: for every strip
-    ([r47](runs/r47_turn_every_strip.rst)), which made some fields slower,
-    and after reads at row 0 ([r48](runs/r48_turned_strip_trials.rst)),
-    which is built in the first and third revisions; the second
-    revision's ECO with the turn missed setup by 0.93 ns;
-  - a turn set by the row of the last read
-    ([r51](runs/r51_window_field_bounds.rst), reference model only),
-    which clears the window and late fields but leaves the spread field at
-    17,267 cycles and the bound at 18,327, so no RTL was written.
-
-Release 1.3.2's two mends stay (RTL freeze, below): the turn of the new
-strip after reads at row 0 in the first and third revisions, and the
-second revision's release of the oldest strip while no candidate is
-loaded.
-
-<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.3.3" width="480">
-
-The picture above is the first revision's routed layout of run r52, as at
-the top of this README.
-
-| Release 1.3.3, RTL | First revision | Second revision | Third revision | Checked by |
+| Release 1.4, RTL | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
-| bench, 16 items | pass | pass | pass | sign-off `bench` |
-| coverage, lines and branches | 99.70%, 99.24% | 99.26%, 98.51% | 99.70%, 99.24% | sign-off `coverage` |
-| mutants, all modules and control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| rows, workload scene and pans | 13,770; 13,818 and 13,912 | the same | the same | bench `+test=workload` |
-| rows, 30%, 70%, 100% far vectors | 13,910, 14,040, 14,164 | 9,888, 8,495, 10,986 | as the first | bench `far_fields` |
-| rows, saturated, alternating, late | 14,151, 13,933, **18,665** (listed) | 1,530, 1,530, 1,530 | as the first | bench `far_fields` |
-| rows, `window_a`, `window_b` | **18,665**, **18,665** (listed) | **18,665**, **18,665** (listed) | as the first | bench `window_fields` |
-| rows, `window_a_top`, `window_b_top` | 13,933, 13,933 | **18,834**, **18,834** (listed) | as the first | bench `window_fields` |
-| whole frames, saturated and alternating | 1,353,243 and 1,331,470 | 147,071 and 147,071 | as the first | `make frame_cycles` |
-| whole frames, `window_a`, `window_b`, `window_b_top` | **1,557,734**, **1,785,734**, 1,331,470 (listed) | **1,557,734**, **1,785,734**, **1,801,958** (listed) | as the first | `make frame_cycles_window` |
-| cycle 0 at most 40 core cycles after a core reset's release | at most 38.3 seen; 39.8 derived | the same | the same | bench `core_reset`, `model/reset_cycle0.py` |
+| bench, 16 items | pass | pass | pass | sign-off `bench` (`make signoff-function`, `make rev2_function`, `make rev3_function`) |
+| coverage, lines and branches | 99.70%, 99.24% | 99.71%, 99.27% | 99.70%, 99.24% | sign-off `coverage` |
+| mutants, all modules and control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`; every survivor argued in the [testbench README](tb/README.rst) |
+| worst row of the workload run's fields (14,843) | 13,933 | 13,933 | 13,933 | bench `+test=workload` |
+| rows, scene and pans | 13,770; 13,818 and 13,912 | the same | the same | bench `+test=workload` |
+| rows, 30%, 70%, 100% far vectors | 13,906, 13,915, 13,915 | 9,888, 8,495, 10,986 | as the first | bench `far_fields` |
+| rows, saturated, alternating, late | 13,924, 13,933, 13,933 | 1,530, 1,530, 1,530 | as the first | bench `far_fields` |
+| rows, `window_a`, `window_b`, `window_a_top`, `window_b_top` | 13,933 each | 13,933 each | 13,933 each | bench `window_fields` |
+| whole frames, `window_a`, `window_b`, `window_b_top` (1,425,000) | 1,330,602, 1,331,470, 1,331,470 | the same | the same | `make frame_cycles_window` |
+| bound for any vector field: row, row after a row that leaves no beat behind, frame | 14,838, 14,609, 1,396,358 | the same | the same | `model/row_bound.py` |
+| synthesis | 31,784 cells, 7,937 registers | | | synthesis |
+| layout | global route 3,310 tracks over; routed with no DRC marker; setup -2.72 ns before the repair after routing, whose route leaves 36 shorts | not run (needs the base's final layout) | not run (as the second) | run [r53](runs/r53_place_table_layout.rst) |
 
-The mutants that survive are argued unobservable
-([testbench README, "Mutants"](tb/README.rst)). The counts and pictures of
-both ECO revisions are in [ECO revisions](doc/eco.rst).
+The mend:
+
+- Cause: the window holds exactly eight strips of a frame, and the strip of
+  block c + 1 entered in row order, three rows at a time, into the places
+  of block c's oldest strip in the same order. A last read of that strip
+  from window row 1 held group 0 until its second row, and the next block,
+  whose first candidate reads the newest strip from row 39, waited 28
+  cycles (29 in the second revision): up to 18,665 cycles a row and
+  1,785,734 a frame in the first and third revisions, 18,834 and 1,801,958
+  in the second (release 1.3.3).
+- Mend (commit d963c22, [microarchitecture, "Window memory"](doc/microarchitecture.rst)):
+  a group of the new strip takes the place of any group of its own class
+  (even or odd) that the block's remaining reads no longer need, and a
+  table per pair of word columns keeps where each group went (three bits a
+  group). The table shifts by one pair at each strip's last beat, so it
+  needs no copy and no reset. The turn of release 1.3.2 is gone, and the
+  rule is the same in every revision. The second revision's patch was
+  carried onto the new base (52285b0).
+- Tests: the bench's `window_fields` and `far_fields` cases and
+  `make frame_cycles_window`, which failed on the RTL of release 1.3.3 in
+  every revision (rows of 18,665 and 18,834 cycles, frames of 1,557,734 to
+  1,801,958), now pass on the plain limits, and the `bench_row_cycles`
+  rows are gone from `signoff/pending`.
+- Bound: `model/row_bound.py` derives 14,838 cycles a row and 1,396,358 a
+  frame for any legal vector field at any phase, against 14,843 and
+  1,425,000. The margin of 5 cycles a row is small: any cycle added to a
+  block, to the fill path or to the release must be checked against it.
+  A table of four-bit places (any released group) would bound a row at
+  14,331, and two-bit places in four classes at 15,514, over the limit.
+- Layout (run [r53](runs/r53_place_table_layout.rst)): the table takes
+  2,931 cells and 1,356 registers over release 1.3.3, and the cells then
+  fill about 63% of the rows. At the old placement density of 0.70 the
+  central band's logic spilled into the outer bands, 439 nets crossed the
+  north macro row where about 145 had, and global routing ended 28,597
+  tracks over; four-bit places ended 17,888 to 57,189 over, and tables held
+  in the bands or in regions did worse or stopped the placer. At 0.86
+  (commit b304584) global routing ends 3,310 over, the only setting that
+  passes it; the detailed router then leaves no DRC marker, but setup
+  misses by 2.72 ns on wires that detour round the congestion, and the
+  repair after routing ends with 36 shorts, so the flow stops before its
+  final layout (`RCX-0577`).
 
 Open items:
 
-- Throughput of every revision: up to 18,665 cycles a row and 1,785,734 a
-  frame in the first and third revisions, and 18,834 and 1,801,958 in the
-  second, on fields of vectors inside the window as well as far ones, so
-  such frames take longer than 1/60 s (above, and `signoff/pending`).
+- The layout of release 1.4 in every revision: routing and setup of the
+  first revision (above), and then the second revision's ECO and the third
+  revision's metal stage on it, its hand-off views and its sign-off. Until
+  then `make signoff` stops in the first revision's repair after routing.
+- The delivered layouts stay release 1.3.3's (commit 8d23760, run
+  [r52](runs/r52_release_1_3_3.rst)), whose throughput misses the limit in
+  every revision: up to 18,665 cycles a row and 1,785,734 a frame in the
+  first and third revisions, and 18,834 and 1,801,958 in the second, as the
+  table above gives them.
 - The die area of every revision, and the first revision's starting
-  utilization (37.45% by the outline step), stand as listed misses in
-  `signoff/pending`. The die area stays a miss after four outlines at 46%
+  utilization, stand as listed misses in `signoff/pending`. The die area
+  stays a miss after four outlines at 46%
   ([turned macros](runs/r19_turned_macros.rst),
   [rows of four](runs/r20_rows_at_46.rst),
   [columns](runs/r29_columns.rst) and
   [present floorplan](runs/r22_present_congestion.rst)).
-- Margins are thin: setup passes by 53 ps (first and third) and 41 ps
-  (second); power is 104.31 and 104.42 mW against 105.0 mW.
 - Not traced: why the first revision's loop slack rose from 1.670 to
   3.348 ns in release 1.3, and why the second revision's loop gained on
   release 1.1 beyond its patch ([loop trace](runs/r32_loop_trace.rst)).
@@ -186,6 +161,7 @@ Open items:
 
 | Release | Commit | Run | First revision | Second revision | Third revision | Open rows (`signoff/pending`) |
 |---|---|---|---|---|---|---|
+| 1.4 (RTL) | the head of `main` | none: the first revision's layout stops in its repair after routing ([r53](runs/r53_place_table_layout.rst)) | bench passes; no layout | bench passes; no layout | bench passes; no layout | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
 | 1.3.3 | 8d23760 | [r52](runs/r52_release_1_3_3.rst), 41 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; 104.31 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.42 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.31 mW; every own check passes | `occ:goals:die_area_um2`, `occ:goals:bench_row_cycles` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` and `occ_eco:goals:bench_row_cycles` (second); `occ_metal:goals:die_area_um2` and `occ_metal:goals:bench_row_cycles` (third) |
 | 1.3.2 | 7991146 | [r50](runs/r50_release_1_3_2.rst), 73 minutes, exit 0 (r49 on c0b7828: 40.5 minutes, exit 0, the same verdicts and recorded figures) | `SIGNOFF OPEN`, 28 checks pass; 104.31 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.42 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.31 mW; every own check passes | `occ:goals:die_area_um2`, `occ:goals:bench_row_cycles` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:goals:bench_row_cycles` (third) |
 | 1.3.1 | bb7fe3f | [r45](runs/r45_release_1_3_1_fifth.rst), 108 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.93 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 103.08 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.93 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third); `row_cycles_far_vectors` (first and third) |
@@ -277,6 +253,20 @@ to the testbench (dd62acf) with their whole frames and listed-miss check
 (208d5d0, d44970d), derive the second revision's bound in the model
 (09b2a1e), and list the result (8d23760).
 
+Release 1.4 mends the throughput fault of every revision, with tests that
+failed before the mend, and keeps the outline:
+
+| Commit | Change | Bug and test |
+|---|---|---|
+| 610205c | the reference model's release: a group of the next block's strip takes any released group of its class (even or odd), and `model/row_bound.py` derives the bound of every revision under it | the bound was 18,665 cycles a row (18,834 in the second revision) on legal fields; now 14,838 |
+| d963c22 | a table of group places in each window, shifted by one pair at each strip's last beat, and the sequencer's mask and count of released groups; the turn of release 1.3.2 is removed | the window fields took 18,665 and 18,834 cycles a row; bench `window_fields` and `make frame_cycles_window` now pass in every revision |
+| 52285b0 | the second revision's patch carried onto the new base | the bench's sixteen runs pass on the patched RTL |
+| b304584 | placement density 0.86 | at 0.70 global routing ended 28,597 tracks over (run r53) |
+
+The second revision's ECO scripts and the third revision's metal stage
+are unchanged; they last ran at commit 8d23760 (run r52) and run again
+once the first revision's layout of release 1.4 finishes.
+
 ## Make targets
 
 | Target | What it does |
@@ -301,16 +291,15 @@ to the testbench (dd62acf) with their whole frames and listed-miss check
 | `make readme_image`, `make routed_image`, `make routed_image_rev2`, `make routed_image_rev3` | the layout pictures in `doc/images` |
 | `make global_route OCC_FLOORPLAN=columns`, `make variant_images OCC_FLOORPLAN=columns` | the column floorplan in `build/occ/flow_columns`, up to its global route, which stops on congestion, and its pictures |
 | `make frame_cycles` | the whole 96-row saturated and alternating frames on each revision's RTL, with the worst row and the frame's cycles |
-| `make frame_cycles_window`, `make frame_cycles_window_case` | the whole window-field frames on each revision's RTL, which must fail on their budgets and nothing else (a listed miss), and that verdict on passing frames, which must fail |
-| `python3 model/row_cycles.py`, `python3 model/row_bound.py` | rows and frames of the far-vector and window fields in the reference model, and each revision's bound for any vector field checked against the model (exits 1 while a bound is over the limit) |
+| `make frame_cycles_window` | the whole window-field frames (`window_a`, `window_b`, `window_b_top`) on each revision's RTL, with the worst row and each frame's cycles |
+| `python3 model/row_cycles.py`, `python3 model/row_bound.py` | rows and frames of the far-vector and window fields in the reference model, and each revision's bound for any vector field checked against the model (exits 1 when a bound is over the limit) |
 | `make ci` | what CI runs |
 
 CI runs `bash .ci/run`, which installs what it needs and runs `make ci`. That
 covers sign-off's function checks (`lock`, `design`, `bench`, `mutants`), the
 same `lock`, `design` and `bench` checks on the second and third revisions'
-patched RTL, the whole far-vector frames of the three revisions, the whole
-window-field frames, which must fail on their budgets alone, with that
-check's bad case, synthesis and the layout flow through detailed placement with
+patched RTL, the whole far-vector and window-field frames of the three revisions,
+synthesis and the layout flow through detailed placement with
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, unconnected supplies), an equivalence proof of the placed netlist
 against the RTL, sign-off's early run on the placed DEF, and the layout check
