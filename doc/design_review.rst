@@ -705,3 +705,88 @@ and the second revision's power are given by the release run.
      - minor
      - Rows name the nine ports
      - review of the text
+
+Findings of the review of the group place table
+-----------------------------------------------
+
+The table of group places of release 1.4 changes the window and the fill
+release. It was reviewed from the requirements and the plan's sections on
+throughput, window memory and fill streams alone. The review modelled the
+stated rules of one fill stream, reproduced the per-block waits of one,
+two and four classes (1, 4 and 8 cycles) and the row bound's parts, and
+worked place uniqueness, reads against writes, reads of two pairs, row
+changes, the pair base and the second revision's empty blocks through
+without a fault. It found DR45 to DR52.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR45
+     - The throughput section named reads of the oldest strip at window
+       rows 31, 25, 13 and 1 as the 4-cycle case, but they hold groups 0
+       to 13, leave one even and one odd group free, and cost one cycle.
+     - moderate
+     - The section names a case that costs 4 cycles (every even group
+       held until the candidate at row 22 ends). It is not played by the
+       testbench.
+     - ``model/row_bound.py``; the case is not a bench field
+   * - DR46
+     - The frame bound of 1,396,358 did not follow from the row figures,
+       which allow 94 rows of 14,838 (about 1,418,100).
+     - moderate
+     - The section says that the frame bound follows the beats left from
+       row to row along the derivation's worst path (rows of 14,609), and
+       gives the row-figure bound too, also within the limit
+     - ``model/row_bound.py``
+   * - DR47
+     - The plan gave no state that marks block ``c``'s token while its
+       successor's strip fills. If the strip fell back to the plain order
+       after the token, group 15 could take a place that group 11 holds.
+     - serious
+     - None needed in the RTL: the window decides at every cycle from the
+       counted strip and the block column whether the strip is the
+       successor's, and ``refill_held`` keeps the table's order for the
+       whole strip. The microarchitecture now says so.
+     - bench ``window_fields`` and ``far_fields``, whose tokens fall inside
+       such strips; ``make frame_cycles_window``
+   * - DR48
+     - The plan did not say in which cycle the table, ``fresh``,
+       ``pair_base`` and ``group_taken`` load. A load one cycle later than
+       the counted beat would let a read see an old place.
+     - minor
+     - The microarchitecture gives the edge: the one that ends the cycle
+       in which the beat is counted
+     - the testbench's cycle-exact records
+   * - DR49
+     - The plan did not say that ``group_taken`` and ``refill_held`` are
+       set anew at each strip's first beat, which a disable in the middle
+       of a strip needs.
+     - minor
+     - Stated in the microarchitecture
+     - bench ``enable`` and ``core_reset``
+   * - DR50
+     - The workload scene's 13,770 cycles is given as 170 x 80 + 170
+       without deriving the first block's wait.
+     - minor
+     - None: the figure is measured on the bench and the bound is derived
+       in full by ``model/row_bound.py``
+     - bench ``+test=workload``
+   * - DR51
+     - "48 as in a block that tests no candidate" was misleading, and in
+       the second revision a block after one that skips every candidate
+       waits about 33 cycles, more than the stated 4.
+     - minor
+     - The interface drops the clause, and the specification states the
+       second revision's longer wait and why the row bound still holds
+     - ``model/row_bound.py`` (second revision)
+   * - DR52
+     - "Once it has read row 2" mixed window rows with a candidate's rows.
+     - minor
+     - The examples say window row
+     - review of the text

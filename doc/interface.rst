@@ -361,7 +361,7 @@ candidate, and rows ``y_f`` to ``y_f + 8`` for each later candidate. With
 
     free_f(t) = 3 min(2e, 2o + 1, 16)
 
-This is 48 when no group is needed, as in a block that tests no candidate.
+This is 48 when no group is needed.
 The new strip ``c + 8`` takes the window places of strip ``c``, and each of
 its groups takes the place of a group of strip ``c`` that is not needed and
 whose number has the same parity (microarchitecture, "Window memory"). Its
@@ -373,10 +373,10 @@ For example, let the block's only remaining read of the oldest strip be its
 last candidate, at window rows 1 to 9. Groups 0 to 3 are needed and ``e``
 and ``o`` are both 6, so rows 0 to 35 of the new strip enter while the
 earlier candidates are tested and during that candidate's first two rows.
-Once it has read row 2, group 0 is free, ``e`` is 7, and rows 36 to 38
-follow. Rows 39 to 41 follow once it has read row 5, rows 42 to 44 once it
-has read row 8, and rows 45 to 47 after its last row, once the token is
-out.
+Once it has read window row 2 (its row 1), group 0 is free, ``e`` is 7, and
+rows 36 to 38 follow. Rows 39 to 41 follow once it has read window row 5,
+rows 42 to 44 once it has read window row 8, and rows 45 to 47 after its
+last row, once the token is out.
 
 In a steady pan whose reads reach the newest strip of a frame (20 pixels or
 more to the right), no candidate reads the oldest strip of that frame, so

@@ -150,6 +150,18 @@ window picks the lowest group of strip ``c`` that has the same parity as
 and group ``k`` takes its place. After block ``c``'s token every group
 counts as released.
 
+The window works out in every cycle whether its counted strip is the strip
+of the block after the sequencer's, from the counted strip and the
+sequencer's block column. That turns false at block ``c``'s token, so from
+then on the picker counts every group as released and reads of the new
+strip take ``fresh``. Whether the strip takes its places from the table at
+all is decided at its first beat and held in ``refill_held``, so a strip
+that started before the token keeps picking from the table after it, and
+``group_taken`` starts empty at every strip's first beat. Every register of
+this section loads at the edge that ends the cycle in which its beat is
+counted, the cycle after the beat's transfer, so a read issued two cycles
+after that transfer already sees the place.
+
 A place thus always has the parity of its group (``p mod 2 = k mod 2``).
 The places fall into two classes, and the window stores ``p / 2`` in three
 bits. The picker looks at the eight groups of one class only.
@@ -189,8 +201,9 @@ For example, let block ``c``'s only remaining read of strip ``c`` in one
 frame be a candidate at window rows 1 to 9, and let strip ``c`` have the
 plain order. Groups 0 to 3 are needed, so the new strip's groups 0 to 11
 take places 4 to 15 while the earlier candidates are tested. Group 12 takes
-place 0 once the candidate has read row 2, group 13 place 1 after row 5,
-group 14 place 2 after row 8, and group 15 place 3 after the token. The new
+place 0 once the candidate has read window row 2, group 13 place 1 after
+window row 5, group 14 place 2 after window row 8, and group 15 place 3
+after the token. The new
 strip's entry then reads 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 0, 0, 1, 1 for
 groups 0 to 15.
 

@@ -251,16 +251,22 @@ about 5 minutes, exit 0 when every bound is within its limit). A block's
 setup never stalls, the neighborhood fetch waits only in block (0, 0), and
 the output credit never waits, so every stall comes from the fill streams.
 In the worst case the first block of a row waits 598 cycles for the 384
-beats of prefill and 229 beats left from the row before, and each later
-block waits up to 4 cycles, 676 in all. That happens where every block's
+beats of prefill and 229 beats left from the row before, and the later
+blocks wait 676 cycles in all, 4 a block. A block waits 4 cycles where its
 first candidate reads rows 39 to 47 of a frame's newest strip and the block
-before still reads its oldest strip from window rows 31, 25, 13 and 1. A
-block row then takes at most::
+before holds every even group of its oldest strip until late: for example
+its candidates 2 to 7 read that strip from window rows 17, 7, 22, 10, 35
+and 2, so no group of the new strip can enter until the candidate at row
+22 has finished. A block row then takes at most::
 
     170 x 8 + 9 (168 x 8 + 2 x 6) + 598 + 676 = 14,838 cycles
 
-and 14,609 after a row that leaves no beat behind, and a 96-row frame at
-most 1,396,358 cycles. The bound is the same in every revision, so every
+and 14,609 after a row that leaves no beat behind. The frame bound follows
+the beats that each row leaves to the next along the derivation's worst
+path, on which rows 1 to 94 take 14,609 cycles each, row 0 11,372 and row
+95 11,549, so a 96-row frame takes at most 1,396,358 cycles. Ninety-four
+rows at the row bound of 14,838 would give about 1,418,100, which is also
+within the limit. The bound is the same in every revision, so every
 revision meets the limits of 14,843 cycles a row and 1,425,000 a frame on
 any legal vector field, with the one exception of revision 2 below, whose
 rows still keep the frame's limit. The margin is 5 cycles a row and 28,642
@@ -271,7 +277,10 @@ every such change must be checked with ``model/row_bound.py`` first.
 Revision 2 tests a candidate inside the window as revision 1 does. A row
 after rows whose blocks all skip every candidate starts behind by the beats
 of those rows, because such blocks take 9 cycles and wait for no beat, and
-it takes at most 14,609 cycles plus the beats it starts behind. With block
+it takes at most 14,609 cycles plus the beats it starts behind. For the
+same reason a block after a block that skips every candidate can wait
+about 33 cycles, more than the 4 above, and the row still keeps its bound
+because the skipping block took 9 cycles instead of about 80. With block
 rows 0 to 2 at the ends of the range and small vectors below (phase 8), row
 1 takes 1,530 cycles and row 2 22,099, together 23,629 of the 29,686 that
 two rows may take, so such rows keep the frame's share.
