@@ -91,6 +91,8 @@ and the layout figures from run r53.
 | whole frames, `window_a`, `window_b`, `window_b_top` (1,425,000) | 1,330,602, 1,331,470, 1,331,470 | the same | the same | `make frame_cycles_window` |
 | bound for any vector field: row, row after a row that leaves no beat behind, frame | 14,838, 14,609, 1,396,358 | the same | the same | `model/row_bound.py` |
 | synthesis | 31,784 cells, 7,937 registers | | | synthesis |
+| starting utilization (46%) | 42.41% by the outline step, listed miss | the same outline | the same outline | `make place` (CI) |
+| full scan, eight chains within 5% | 8 chains of 1,000 and 1,001 flops on the placed netlist | | | `make place` (CI) |
 | layout | global route 3,310 tracks over; routed with no DRC marker; setup -2.72 ns before the repair after routing, whose route leaves 36 shorts | not run (needs the base's final layout) | not run (as the second) | run [r53](runs/r53_place_table_layout.rst) |
 
 The mend:
