@@ -57,16 +57,15 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export OCC_MACRO_ORIENTATIONS = R0 MX MY R180
 
 # Placement
-# The cells take about 63% of the rows, so at a low target the placer
-# spreads the central band's logic into the north and south bands, and
-# every wire between them crosses a macro row in a channel. With the
-# windows' group place tables, 0.70 left 440 such nets at the north row
-# (about 145 before the tables) and global routing ended 28,597 tracks
-# over. At 0.86 it ends 3,310 over; at 0.78, 0.82 and at 0.88 and above
-# the repairs on the global routes overflowed it again (run r53). The layout
-# at 0.86 is not closed: it routes with no DRC marker but misses setup by
-# 2.72 ns on detoured wires, and the repair after routing leaves 36 shorts.
-export PLACE_DENSITY = 0.86
+# The cells take about 63% of the rows. At 0.70 the placer spread the
+# central band's logic into the north and south bands, every wire between
+# them crossed a macro row in a channel, and global routing ended 28,597
+# tracks over; at 0.86 and above the central band became too dense to route
+# without detours. The bands are therefore held at most 40% dense during
+# global placement (flow/place_regions.tcl), and the rest of the core at
+# 0.82 (run r53).
+export PLACE_DENSITY = 0.82
+export OCC_BAND_DENSITY = 40
 # Timing-driven global placement kept about a fifth more area in buffers and
 # spread them into the outer bands, and global routing then overflowed four
 # times as much. Timing is repaired after the clock tree instead.

@@ -75,3 +75,26 @@ set strip [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [expr {[
   [ord::dbu_to_microns [expr {[$vector xMax] + $halo}]] [ord::dbu_to_microns [expr {[$vector yMin] - $halo}]]]
 create_blockage -region $strip -max_density $::env(OCC_STRIP_DENSITY)
 puts "place regions: strip below the vector macro, [join $strip { }] um, at most $::env(OCC_STRIP_DENSITY)% dense"
+
+# North and south bands
+# The bands carry the pins' registers and the write stages of the outer
+# macro rows. Any other logic that the placer spreads into them talks to
+# the central band through the channels, and with the windows' group place
+# tables the cells no longer fit the central band at the placement's
+# density, so that 440 nets crossed the north row where about 145 had. The
+# placer keeps both bands at most this dense, which holds the central
+# band's logic together. The hook after global placement lifts the limit,
+# as for the strip above.
+set north_top 0
+set south_bottom [$core yMax]
+foreach box $macros {
+  set north_top [expr {max($north_top, [lindex $box 3])}]
+  set south_bottom [expr {min($south_bottom, [lindex $box 1])}]
+}
+set x_low [ord::dbu_to_microns [$core xMin]]
+set x_high [ord::dbu_to_microns [$core xMax]]
+set north_band [list $x_low [ord::dbu_to_microns [expr {$north_top + $halo}]] $x_high [ord::dbu_to_microns [$core yMax]]]
+set south_band [list $x_low [ord::dbu_to_microns [$core yMin]] $x_high [ord::dbu_to_microns [expr {$south_bottom - $halo}]]]
+create_blockage -region $north_band -max_density $::env(OCC_BAND_DENSITY)
+create_blockage -region $south_band -max_density $::env(OCC_BAND_DENSITY)
+puts "place regions: north band [join $north_band { }] um and south band [join $south_band { }] um, at most $::env(OCC_BAND_DENSITY)% dense"

@@ -1,13 +1,15 @@
 # Scan chains stitched by location after global placement, spare flops
 # included
 
-# The strip's density limit (flow/place_regions.tcl) is for the global
-# placement only: the legalizer takes every blockage that is not soft as a
-# hard one and then fails on the taps under it (DPL-0033).
+# The density limits of the strip and the bands (flow/place_regions.tcl)
+# are for the global placement only: the legalizer takes every blockage
+# that is not soft as a hard one and then fails on the taps under it
+# (DPL-0033).
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
+    set box [$blockage getBBox]
+    puts "scan stitch: density limit removed from [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] um"
     odb::dbBlockage_destroy $blockage
-    puts "scan stitch: density limit of the strip below the vector macro removed"
   }
 }
 

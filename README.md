@@ -131,8 +131,8 @@ The mend:
   north macro row where about 145 had, and global routing ended 28,597
   tracks over; four-bit places ended 17,888 to 57,189 over, and tables held
   in the bands or in regions did worse or stopped the placer. At 0.86
-  (commit b304584) global routing ends 3,310 over, the only setting that
-  passes it; the detailed router then leaves no DRC marker, but setup
+  (commit b304584) global routing ends 3,310 over, the only density at
+  which the stage finishes; the detailed router then leaves no DRC marker, but setup
   misses by 2.72 ns on wires that detour round the congestion, and the
   repair after routing ends with 36 shorts, so the flow stops before its
   final layout (`RCX-0577`).
@@ -148,6 +148,11 @@ Open items:
   every revision: up to 18,665 cycles a row and 1,785,734 a frame in the
   first and third revisions, and 18,834 and 1,801,958 in the second, as the
   table above gives them.
+- The bound's worst case, 4 cycles a block where the block before holds
+  every even group of its oldest strip until late (review finding DR45,
+  [design review](doc/design_review.rst)), is derived by
+  `model/row_bound.py` but is not a field of the testbench, whose worst
+  row is 13,933 cycles.
 - The die area of every revision, and the first revision's starting
   utilization, stand as listed misses in `signoff/pending`. The die area
   stays a miss after four outlines at 46%
