@@ -531,8 +531,14 @@ foreach net [dict values $nets] {
   set target ""
   set target_value -1
   foreach load $loads {
-    set slash [string last / $load]
-    set iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]]
+    # A port among the loads is no target. The report's names are the
+    # timer's, which the database may spell with escapes, so a pin is found
+    # through the timer.
+    set pins [get_pins -quiet $load]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pins]
     if {$share > 0} {
       set value [get_property [get_pins $load] slew_max]
     } else {
@@ -563,7 +569,12 @@ foreach net [dict values $nets] {
   lassign $split spot behind
   set buffer [insert_buffer -load_pins [get_pins $behind] -buffer_cell $repeater \
     -location [lmap value $spot {ord::dbu_to_microns $value}] -buffer_name route_repair -net_name route_repair]
-  set inst [$block findInst [get_full_name $buffer]]
+  # The insertion can return nothing, and then the net keeps its wire
+  set inst [expr {$buffer eq "" ? "NULL" : [$block findInst [get_full_name $buffer]]}]
+  if {$inst eq "NULL"} {
+    puts "route repair: $name got no buffer before [llength $behind] of its loads, left as it is"
+    continue
+  }
   place_cell $inst $spot
   puts "route repair: $name buffer [$inst getName] $repeater at\
     ([join [lmap value $spot {ord::dbu_to_microns $value}] {, }]) before [llength $behind] of its loads"
@@ -601,7 +612,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 
       break
     }
     set pin_name [lindex $stage 1]
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set pins [get_pins -quiet $pin_name]
+    set inst [expr {[llength $pins] == 1 ? [[sta::sta_to_db_pin $pins] getInst] : "NULL"}]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $tried} {
       continue
     }
