@@ -464,12 +464,12 @@ figure on a path through a macro is an estimate.
      - 475,909
    * - :doc:`r53_place_table_layout`
      - working tree of d963c22, and b304584
-     - layout trials of the table of group places (four-bit, three-bit in two classes, two-bit in four) at placement densities 0.64 to 0.94; two classes at 0.86 is the only one through global routing, and its first revision routes with no DRC marker but misses setup by 2.72 ns, and the repair after routing leaves 36 shorts, so no final layout
-     - -2.72 (routed, before repair)
+     - layout trials of the table of group places (four-bit, three-bit in two classes, two-bit in four) at placement densities 0.64 to 0.94 and with the outer bands held thin; at 0.86 the first revision routes but misses setup by 2.72 ns and its repair after routing leaves 36 shorts; at 0.82 with both bands at most 40% dense global routing ends 2,966 tracks over with setup met on its wires, taken by the release run
+     - -2.72 at 0.86, 0.00 at 0.82 with thin bands (global routes)
      - not read
      - not read
-     - 3,310
-     - 0 after routing, 36 shorts after the repair
+     - 2,966
+     - 0 after routing (0.86 and 0.82)
      - n/a
 
 Overflow is the number of global-route tracks over capacity in a trial

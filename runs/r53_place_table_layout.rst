@@ -62,6 +62,9 @@ three-bit, 6 um halo  0.86     53,099            GRT-0232
 three-bit             0.88     52,857            GRT-0232
 three-bit             0.90     52,370            GRT-0232
 three-bit             0.94     48,801            GRT-0232
+three-bit, bands 35%  0.74     67,926            GRT-0232
+three-bit, bands 40%  0.78     69,393            6,256
+three-bit, bands 40%  0.82     52,775            2,966
 four-bit              0.94     51,984            GRT-0232
 ====================  =======  ================  ==============  ================
 
@@ -94,6 +97,24 @@ Tried and dropped:
 - Lower margins of the repair after placement, three bits at 0.70 (slew
   and capacitance 10% and 10%, or 20% and 15%, for 30% and 20%): 28,465
   and 27,620 tracks over, no better than the 28,597 of the flow's margins.
+
+Bands held thin
+---------------
+
+The two failure modes pull apart: at a low target the placer spreads the
+central band's logic into the north and south bands, and at a high one the
+central band itself is too dense. A density limit on the bands during
+global placement, as the strip below the vector macro already has, removes
+the first without the second. At 0.82 with both bands at most 40% dense,
+global routing ends 2,966 tracks over, its repairs find 146 and then 22
+slew violations, and setup on the global routes is met (worst slack
+0.00 ns, against -0.31 ns for release 1.3.3 at the same stage and
+-3.29 ns at 0.86). The detailed router ends with no DRC marker and the
+first revision's finish report reads -0.15 ns (TNS -0.21 ns) before the
+repair after routing. That repair, run in the trial's own build folder,
+read sign-off's extraction of another layout, so its figures were
+discarded; the release run takes the setting (commit 823c90b) from a clean
+checkout (run r54).
 
 Detailed route at 0.86
 ----------------------
