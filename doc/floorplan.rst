@@ -204,19 +204,20 @@ chains of 772 and 773 flops, the frozen one 852 and 853.
 Placement
 ---------
 
-Global placement is driven by wire length, at a target density of 0.86.
-Timing-driven placement kept about a fifth more cell area in buffers, which it
-spread into the outer bands, so that many more nets crossed the macro rows.
-The flow therefore places for wire length and repairs timing after the clock
+Global placement is driven by wire length, at a target density of 0.82,
+with the north and south bands held at most 40% dense. Timing-driven
+placement kept about a fifth more cell area in buffers, which it spread
+into the outer bands, so that many more nets crossed the macro rows. The
+flow therefore places for wire length and repairs timing after the clock
 tree. The windows' tables of group places bring the cells to about 63% of
-the rows, and at a lower target the placer spreads the central band's logic
-into the north and south bands. At 0.70, which served the design without
-the tables, 439 nets then crossed the north macro row (about 145 without
-the tables) and global routing ended 28,597 tracks over. At 0.86 global
-routing ends 3,310 tracks over, and at 0.78, 0.82, 0.88 and above the
-repairs on the global routes overflow it again (run r53). The layout of
-the first revision at 0.86 is not closed: it routes with no DRC marker but
-misses setup by 2.72 ns, and the repair after routing leaves 36 shorts.
+the rows. At a uniform 0.70 the placer then spreads the central band's
+logic into the outer bands, where 439 nets crossed the north macro row
+(about 145 without the tables) and global routing ended 28,597 tracks
+over. At 0.86 the central band itself is too dense, and the routed layout
+missed setup by 2.72 ns on detoured wires. The bands' density limit keeps
+the central logic together at 0.82, and global routing ends 2,966 tracks
+over (runs r53 and r54). Like the strip's limit below, it holds during
+global placement only.
 
 The strip between the vector macro and the south macro row is the opposite
 case. Its rows take the logic that meets the read data of next-frame banks

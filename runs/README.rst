@@ -471,6 +471,15 @@ figure on a path through a macro is an estimate.
      - 2,966
      - 0 after routing (0.86 and 0.82)
      - n/a
+   * - :doc:`r54_release_1_4`
+     - 4196451
+     - release run of 1.4, the first layout of the group place tables; first revision SIGNOFF FAIL on setup (-0.206 ns, one endpoint), 7 slew and capacitance pins and 108.27 mW, all listed, with every own check passing; the third revision's metal stage stopped on far spares
+     - -0.206
+     - -0.206
+     - +0.099
+     - 2,966
+     - 0 (kit deck)
+     - 538,952
 
 Overflow is the number of global-route tracks over capacity in a trial
 global route of the placed design, and from r07 on in the flow's own global

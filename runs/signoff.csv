@@ -1,37 +1,37 @@
 name,figure,value
 occ,bench_cycles,35213
-occ,bench_row_cycles,18665
+occ,bench_row_cycles,13933
 occ,bench_row_cycles_alternating,13933
-occ,bench_row_cycles_far100,14164
-occ,bench_row_cycles_far30,13910
-occ,bench_row_cycles_far70,14040
-occ,bench_row_cycles_late,18665
+occ,bench_row_cycles_far100,13915
+occ,bench_row_cycles_far30,13906
+occ,bench_row_cycles_far70,13915
+occ,bench_row_cycles_late,13933
 occ,bench_row_cycles_pan_left,13912
 occ,bench_row_cycles_pan_right,13818
-occ,bench_row_cycles_saturated,14151
+occ,bench_row_cycles_saturated,13924
 occ,bench_row_cycles_scene,13770
 occ,bench_row_cycles_window_a_row1,13915
-occ,bench_row_cycles_window_a_row2,18665
+occ,bench_row_cycles_window_a_row2,13933
 occ,bench_row_cycles_window_a_top_row1,13915
 occ,bench_row_cycles_window_a_top_row2,13933
-occ,bench_row_cycles_window_b_row1,18665
-occ,bench_row_cycles_window_b_row2,18665
+occ,bench_row_cycles_window_b_row1,13933
+occ,bench_row_cycles_window_b_row2,13933
 occ,bench_row_cycles_window_b_top_row1,13933
 occ,bench_row_cycles_window_b_top_row2,13933
-occ,cell_area_um2,475909
+occ,cell_area_um2,538952
 occ,core_area_um2,2.95632e+06
 occ,die_area_um2,3.03048e+06
 occ,die_aspect,1.39952
-occ,excepted_endpoints,246
+occ,excepted_endpoints,284
 occ,exceptions,9
-occ,hold_slack_ns,0.10155
+occ,hold_slack_ns,0.099213
 occ,max_delays_ns,11.695
 occ,period_ns,11.695
-occ,power_mw,104.31
-occ,setup_slack_ns,0.053107
-occ,synth_cells,28843
-occ,timed_endpoints,29329
-occ,wire_length_um,2.50176e+06
+occ,power_mw,108.27
+occ,setup_slack_ns,-0.205948
+occ,synth_cells,31774
+occ,timed_endpoints,34812
+occ,wire_length_um,2.80783e+06
 occ_eco,bench_cycles,35213
 occ_eco,bench_row_cycles,18834
 occ_eco,bench_row_cycles_alternating,1530
