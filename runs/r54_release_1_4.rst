@@ -6,7 +6,8 @@ with ``build/`` a link to an empty folder. It is the first layout of the
 table of group places (three-bit places in two classes, placement density
 0.82 with both outer bands at most 40% dense, run r53). The first
 revision's layout finished and sign-off ran on it in full; the third
-revision's metal stage stopped, and the make ended with an error.
+revision's metal stage stopped and the second revision's ECO route ended
+with two shorts, so the make ended with an error after 50 minutes.
 
 An earlier start on commit 823c90b stopped in the repair after routing
 (``invalid command name "NULL"``): the stage looked a load up by the
@@ -72,9 +73,12 @@ Second and third revisions
 
 The second revision's ECO applied to the new base: 2,017 cells added, 839
 removed, one moved and none resized, 10 flops on existing leaves and
-chains, its first detailed route clean. Its timing and closing routes were
-still iterating when this record was written; see the Status of the README
-for the outcome.
+chains, its first detailed route clean. Its timing stage left setup at
+-1.38 ns (TNS -9.73 ns, on its own extraction) after three sizing rounds,
+with 23 pins over the slew limit, and the last route of its finishing
+stage left two shorts, so the final report stopped (``RCX-0577``, 2 faults
+of the layout) and the second revision has no final layout. The make ended
+there with exit 2 after 50 minutes.
 
 The third revision's metal stage stopped in its own check. On the new base
 the spare cells near the classifier's count logic lie elsewhere, and the
@@ -85,5 +89,5 @@ wire::
     metal ECO: slew 3.235583 ns at spare_25_6_or2_2/B
     Error: metal_check.tcl, 97 metal ECO: 2 timing or slew misses on the changed nets
 
-Not done: the third revision's layout, GDS and sign-off, and the release's
-hand-off views of the second and third revisions.
+Not done: the final layouts, GDS and sign-off of the second and third
+revisions, and their hand-off views.

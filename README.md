@@ -15,27 +15,28 @@ second is a functional ECO that skips such a candidate. The third is the
 first with one late fix, made in metal only on its spare cells, so that a
 block that tests fewer than two candidates is labeled normal.
 
-<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.3.3" width="480">
+<img src="doc/images/occ_routed.png" alt="Routed layout of the first revision, release 1.4" width="480">
 
-The first revision's routed layout of release 1.3.3 (commit 8d23760, run
-r52, `make routed_image`), the last layout that finished. Only the logic
-cells are drawn, in gray, so a darker area holds fewer cells. Two rows of
-four window macros face the central logic band, which holds the vector
-macro at its west end and the ninth window macro near its east end.
+The first revision's routed layout of release 1.4 (commit 4196451, run
+r54, `make routed_image`). Only the logic cells are drawn, in gray, so a
+darker area holds fewer cells. Two rows of four window macros face the
+central logic band, which holds the vector macro at its west end and the
+ninth window macro near its east end.
 
-**The RTL at the head of `main` is release 1.4's, and its layout is not
-closed.** Release 1.4 mends the throughput fault of every revision: each
-window keeps a table of the place of every group of three window rows, so
-the next block's strip enters wherever the block before has stopped
-reading (Status). Its function passes in all three revisions, and every
-revision now meets the throughput limit on any legal vector field. Its
-layout reaches detailed routing with no DRC marker but misses setup by
-2.72 ns, and the repair after routing leaves 36 shorts, so there is no
-final layout, no hand-off view and no sign-off of release 1.4 (run
-[r53](runs/r53_place_table_layout.rst)). The last finished layouts are
-release 1.3.3's, of commit 8d23760, and the table below gives them. None is
-signed off: every revision is open there on the die area and on the
-throughput miss that release 1.4 mends.
+**Release 1.4 mends the throughput fault of every revision, and nothing
+of it is signed off.** Each window keeps a table of the place of every
+group of three window rows, so the next block's strip enters wherever the
+block before has stopped reading, and every revision now meets the
+throughput limit on any legal vector field (Status). The first revision's
+layout is finished and sign-off ran on it in full (run
+[r54](runs/r54_release_1_4.rst)): it misses setup by 0.206 ns on one
+endpoint, seven pins miss a slew or capacitance limit, and the workload
+takes 108.27 mW against 105, besides the die area. The second revision's
+ECO and the third revision's metal stage did not finish on the new base
+(Status). The last release whose three layouts all finished is
+release 1.3.3 (commit 8d23760, run [r52](runs/r52_release_1_3_3.rst)),
+whose throughput misses the limit in every revision, and the table below
+gives its figures.
 
 | Target (specification) | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
@@ -65,18 +66,19 @@ throughput miss that release 1.4 mends.
 | pin edges, layers met1 to met5, power on met4 and met5; spare clusters | held by the layout check in CI | the same | the same | `make check_layout` |
 
 The SRAMs have a typical timing view only, so every figure on a path through
-a macro is an estimate. The sign-off figures of all three revisions are
-recorded in `runs/signoff.csv`.
+a macro is an estimate. `runs/signoff.csv` holds the first revision's
+recorded figures of run r54 and the second and third revisions' of run
+r52.
 
 ## Status
 
-**Release 1.4 (RTL): function passes in every revision, and the throughput
-limit is met on any legal vector field. The layout is open, so nothing of
-release 1.4 is signed off.** The function figures come from runs on the
+**Release 1.4: function passes in every revision, and the throughput
+limit is met on any legal vector field. The layouts are not closed, so
+nothing of release 1.4 is signed off.** The first revision's layout figures come
+from run r54 on commit 4196451, and the function figures from runs on the
 RTL of commits d963c22 and 52285b0 (`make signoff-function`,
 `make rev2_function`, `make rev2_coverage`, `make rev3_function`,
-`make rev3_coverage`, `make frame_cycles_window`, `model/row_bound.py`),
-and the layout figures from run r53.
+`make rev3_coverage`, `make frame_cycles_window`, `model/row_bound.py`).
 
 | Release 1.4, RTL | First revision | Second revision | Third revision | Checked by |
 |---|---|---|---|---|
@@ -93,7 +95,11 @@ and the layout figures from run r53.
 | synthesis | 31,784 cells, 7,937 registers | | | synthesis |
 | starting utilization (46%) | 42.41% by the outline step, listed miss | the same outline | the same outline | `make place` (CI) |
 | full scan, eight chains within 5% | 8 chains of 1,000 and 1,001 flops on the placed netlist | | | `make place` (CI) |
-| layout | global route 3,310 tracks over; routed with no DRC marker; setup -2.72 ns before the repair after routing, whose route leaves 36 shorts | not run (needs the base's final layout) | not run (as the second) | run [r53](runs/r53_place_table_layout.rst) |
+| layout, setup and hold at ss (ns) | -0.206 on one endpoint, listed; hold +0.099 | no final layout: -1.38 setup on the ECO's own extraction, two shorts | no layout: the metal stage stopped | sign-off, run [r54](runs/r54_release_1_4.rst) |
+| slew, capacitance | 6 slew pins (worst `rec_data[37]` 0.702 ns) and one SRAM output at 28.33 fF, listed | | | sign-off `electrical` |
+| power (105.0 mW) | 108.27 mW, listed | | | sign-off `goals` |
+| DRC, LVS, antennas, IR drop | pass, no DRC marker, 0.036% | | | sign-off |
+| idle power, loop slack, clock gating | 3.94%, 3.409 ns, 92.16% | | | `make idle_power`, `make loop_slack`, `make check_gating` |
 
 The mend:
 
@@ -124,30 +130,33 @@ The mend:
   block, to the fill path or to the release must be checked against it.
   A table of four-bit places (any released group) would bound a row at
   14,331, and two-bit places in four classes at 15,514, over the limit.
-- Layout (run [r53](runs/r53_place_table_layout.rst)): the table takes
-  2,931 cells and 1,356 registers over release 1.3.3, and the cells then
-  fill about 63% of the rows. At the old placement density of 0.70 the
-  central band's logic spilled into the outer bands, 439 nets crossed the
-  north macro row where about 145 had, and global routing ended 28,597
-  tracks over; four-bit places ended 17,888 to 57,189 over, and tables held
-  in the bands or in regions did worse or stopped the placer. At 0.86
-  (commit b304584) global routing ends 3,310 over, the only density at
-  which the stage finishes; the detailed router then leaves no DRC marker, but setup
-  misses by 2.72 ns on wires that detour round the congestion, and the
-  repair after routing ends with 36 shorts, so the flow stops before its
-  final layout (`RCX-0577`).
+- Layout (runs [r53](runs/r53_place_table_layout.rst) and
+  [r54](runs/r54_release_1_4.rst)): the table takes 2,931 cells and 1,356
+  registers over release 1.3.3, and the cells then fill about 63% of the
+  rows. At the old placement density of 0.70 the central band's logic
+  spilled into the outer bands, 439 nets crossed the north macro row where
+  about 145 had, and global routing ended 28,597 tracks over; at 0.86 and
+  above the central band became too dense. Holding both outer bands at
+  most 40% dense during global placement keeps the central logic together
+  at 0.82 (commit 823c90b): global routing ends 2,966 tracks over, and the
+  first revision routes with no DRC marker. The repair after routing
+  needed a fix for loads that are ports (4196451).
 
 Open items:
 
-- The layout of release 1.4 in every revision: routing and setup of the
-  first revision (above), and then the second revision's ECO and the third
-  revision's metal stage on it, its hand-off views and its sign-off. Until
-  then `make signoff` stops in the first revision's repair after routing.
-- The delivered layouts stay release 1.3.3's (commit 8d23760, run
-  [r52](runs/r52_release_1_3_3.rst)), whose throughput misses the limit in
-  every revision: up to 18,665 cycles a row and 1,785,734 a frame in the
-  first and third revisions, and 18,834 and 1,801,958 in the second, as the
-  table above gives them.
+- First revision of release 1.4, listed in `signoff/pending`: setup
+  -0.206 ns on the current frame's place-table pick to its write address,
+  six slew pins (output ports driven by a hold buffer alone) and one SRAM
+  output 0.8 fF over its capacitance limit, and 108.27 mW against 105.0 mW.
+  A form of the pick that selects by the refill flag last passed the bench
+  but failed global routing.
+- Second revision of release 1.4: its ECO applies within the frozen
+  limits, but its timing stage ends at -1.38 ns of setup with 23 slew pins
+  and its last route with two shorts, so it has no final layout (run r54).
+- Third revision of release 1.4: the metal fix found its spares 846 and
+  1,222 um from the logic it joins on the new base, and its check stopped
+  at 3.24 ns of slew; the spare clusters or the fix's choice of spares
+  must change.
 - The bound's worst case, 4 cycles a block where the block before holds
   every even group of its oldest strip until late (review finding DR45,
   [design review](doc/design_review.rst)), is derived by
@@ -168,7 +177,7 @@ Open items:
 
 | Release | Commit | Run | First revision | Second revision | Third revision | Open rows (`signoff/pending`) |
 |---|---|---|---|---|---|---|
-| 1.4 (RTL) | the head of `main` | none: the first revision's layout stops in its repair after routing ([r53](runs/r53_place_table_layout.rst)) | bench passes; no layout | bench passes; no layout | bench passes; no layout | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
+| 1.4 | 4196451 | [r54](runs/r54_release_1_4.rst), ended with an error in the third revision's metal stage | `SIGNOFF FAIL`, 26 checks pass; setup -0.206 ns, 7 slew and capacitance pins, 108.27 mW, all listed; every own check passes | ECO applied (2,017 cells added, one moved, none resized), but its routes end at setup -1.38 ns, 23 slew pins and two shorts, so no final layout | not laid out | `occ:slack`, `occ:electrical`, `occ:goals:power_mw`, `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third) |
 | 1.3.3 | 8d23760 | [r52](runs/r52_release_1_3_3.rst), 41 minutes, exit 0 | `SIGNOFF OPEN`, 28 checks pass; 104.31 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.42 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.31 mW; every own check passes | `occ:goals:die_area_um2`, `occ:goals:bench_row_cycles` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` and `occ_eco:goals:bench_row_cycles` (second); `occ_metal:goals:die_area_um2` and `occ_metal:goals:bench_row_cycles` (third) |
 | 1.3.2 | 7991146 | [r50](runs/r50_release_1_3_2.rst), 73 minutes, exit 0 (r49 on c0b7828: 40.5 minutes, exit 0, the same verdicts and recorded figures) | `SIGNOFF OPEN`, 28 checks pass; 104.31 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.42 mW; every own check passes | `SIGNOFF OPEN`, 29 checks pass; 104.31 mW; every own check passes | `occ:goals:die_area_um2`, `occ:goals:bench_row_cycles` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` and `occ_metal:goals:bench_row_cycles` (third) |
 | 1.3.1 | bb7fe3f | [r45](runs/r45_release_1_3_1_fifth.rst), 108 minutes, exit 0 | `SIGNOFF OPEN`, 27 checks pass; 102.93 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 103.08 mW; every own check passes | `SIGNOFF OPEN`, 28 checks pass; 102.93 mW; every own check passes | `occ:goals:die_area_um2` and `starting_utilization` (first); `occ_eco:goals:die_area_um2` (second); `occ_metal:goals:die_area_um2` (third); `row_cycles_far_vectors` (first and third) |
@@ -269,10 +278,10 @@ failed before the mend, and keeps the outline:
 | d963c22 | a table of group places in each window, shifted by one pair at each strip's last beat, and the sequencer's mask and count of released groups; the turn of release 1.3.2 is removed | the window fields took 18,665 and 18,834 cycles a row; bench `window_fields` and `make frame_cycles_window` now pass in every revision |
 | 52285b0 | the second revision's patch carried onto the new base | the bench's sixteen runs pass on the patched RTL |
 | b304584 | placement density 0.86 | at 0.70 global routing ended 28,597 tracks over (run r53) |
+| 823c90b, 4196451 | the outer bands at most 40% dense in global placement at 0.82, and the repair after routing finds pins through the timer | global routing overflowed at every density; the repair stopped on a port load (run r54) |
 
 The second revision's ECO scripts and the third revision's metal stage
-are unchanged; they last ran at commit 8d23760 (run r52) and run again
-once the first revision's layout of release 1.4 finishes.
+are unchanged and ran on the new base in run r54.
 
 ## Make targets
 
