@@ -26,11 +26,11 @@ handoff_rev3``. Software can tell them apart by the revision byte of
 What the top sees of the difference is small. The mean ``core_clk``
 arrival at the registers is 3.569 ns at the slow corner in the first
 revision, 3.580 ns in the second and 3.571 ns in the third (release run
-r31); each revision's timing models carry its own. The first and third
-revisions have eight scan chains of 830 and 831 flops, 6,647 in all, 66 of
-them spare flops (release run r52). The second revision's 10 new flops sit
-in the same chains, which then hold 830 to 839 flops, so a test program
-takes each chain's length from that revision's netlist. In the second revision a block whose first
+r31); each revision's timing models carry its own. The first revision of
+release 1.4 has eight scan chains of 1,000 and 1,001 flops (release run
+r54); the layouts of release 1.3.3 had 830 and 831, and the second
+revision's 10 new flops sit in the existing chains, so a test program takes
+each chain's length from that revision's netlist. In the second revision a block whose first
 candidate inside the window is a later slot starts its rows up to three
 cycles late (interface, "Sequencer"), which only the sequencer's timing
 shows. No revision is signed off; the README's release section lists the
